@@ -1,0 +1,728 @@
+=====================
+Smilax-SHP: the plan
+=====================
+
+Smilax-SHP is the subscriber rate shaper of one 1.6 Tb/s pipe of the BNG
+ASIC. It is built in ASAP7 at 892.8 MHz as two levels. The hardened partition
+``shaper_slice`` shapes the packets of 2,048 sessions for one 400 Gb/s port
+group, and the top ``smilax_shp`` holds four placements of it together with
+the policy table and the control path. The chip carries four of these tops,
+so sixteen slices in all.
+
+This document specifies both levels, with the floorplan and the clocking.
+The ports and registers, and what happens when requests meet at them, are
+specified in the interface specification. Figures marked "derived" come from
+the arithmetic shown here, and none of them has been measured yet.
+
+
+The design
+==========
+
+A session is one subscriber line. The queue manager owns the packet queues
+and tells the slice what happens to each session's queue. The slice keeps a
+virtual finish time per session, puts sessions on a timing wheel at the time
+their next packet may leave, and grants them back to the queue manager in
+order of eligibility. Rates come from the control plane. When a DSL or fiber
+line resyncs, the control plane writes the new net data rate to the top's
+register port, and the top turns it into an inverse rate for the owning
+slice.
+
+Sessions are numbered 0 to 8,191 at the top. The owning slice is
+``session[12:11]`` and the number local to the slice is ``session[10:0]``.
+Every slice port carries local numbers.
+
+Data flows through the top from west to east. The register port enters the
+clock-domain bridge on the west edge, then the register block, the policy
+lookup, the rate engine and the update dispatch, which feeds the four update
+links. The queue manager streams enter and leave at the notch in the
+north-east corner and pass two register stages in each direction on their
+way to and from the slices.
+
+.. list-table:: Top units
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``ctl_bridge``
+     - The register port in the ``ctl_clk`` domain and its crossing into the
+       core domain by a four-phase level handshake.
+   * - ``csr_block``
+     - The register map in the core domain, the event and grant counters and
+       the read-back of the last update.
+   * - ``policy_table``
+     - Four ``fakeram7_2048x39`` macros holding one 39-bit policy word per
+       session (ceiling rate, shaping percentage, profile, valid).
+   * - ``rate_engine``
+     - The effective rate and its inverse, by an iterative divider. One
+       update is in flight at a time.
+   * - ``update_dispatch``
+     - Sends each update as a two-beat message on the owning slice's update
+       link.
+   * - ``qm_port`` (x4)
+     - A port register stage at the notch and a transport register stage
+       beside the slice, in both directions, and the event and grant
+       counters of that port.
+   * - ``link_port`` (x4)
+     - A valid/ready register stage beside each slice for the update link
+       and a register for the slice's status flags.
+
+Inside the slice, an event from the queue manager passes the skid buffer
+(``event_in``), reads its session word (``session_store``), gets its wire
+length and scaled length (``length_scaler``), is charged (``finish_time``)
+and is then either granted at once or linked onto the wheel (``wheel``).
+Grants leave through ``grant_out``, which also holds the credit count and the
+error flags. Update messages are assembled by ``update_in``, which also
+writes the 16-entry ``profile_table``.
+
+
+The frame and the throughput
+============================
+
+The slice runs a fixed three-cycle frame, counted by a free-running two-bit
+counter ``frame`` that restarts at 0 when reset ends. Frame cycles 0 and 1
+each take one packet event into the pipeline. Frame cycle 2 takes one beat of
+the update link, advances the wheel and runs the scrub.
+
+Two events in three cycles at 892.8 MHz give 892.8 x 2 / 3 = 595.2 Mpps per
+slice (derived). That is 400 Gb/s of minimum Ethernet frames, each 84 bytes
+or 672 bits on the wire, because 400 Gb/s / 672 bits = 595.2 Mpps. The four
+slices give 4 x 595.2 = 2,380.8 Mpps at the top (derived).
+
+The rate holds when consecutive events spread across the eight session banks.
+A bank conflict holds ``ev_ready`` low for a cycle. An event that arrives in
+frame cycle 2 waits in the skid buffer for the next frame cycle 0.
+
+
+Session and slot words
+======================
+
+Each session has one 64-bit word in the session banks. The bank is
+``session[2:0]`` and the row ``session[10:3]``.
+
+======== ======== ========================================================
+Bits     Field    Meaning
+======== ======== ========================================================
+[63:31]  T        Time in 1/16 cycle. While the session is idle it is the
+                  virtual finish time of its last charged packet. While
+                  it is linked or granted it is the eligible time E.
+[30:17]  inverse  Inverse rate, 14-bit float (see `The charge`_)
+[16:13]  profile  Index into the profile table
+[12:2]   next     Next session in the same slot list
+[1:0]    state    0 idle, 1 linked, 2 granted (3 is never written)
+======== ======== ========================================================
+
+Keeping E in T while the session is linked lets the wheel tell a due session
+from a parked one when it pops them.
+
+Each wheel slot has one 32-bit word in the slot banks. The bank is
+``slot mod (WHEEL_SLOTS / 256)`` and the row ``slot / (WHEEL_SLOTS / 256)``,
+so at 1,024 slots the bank is ``slot[1:0]``.
+
+======== ========= ====================================
+Bits     Field     Meaning
+======== ========= ====================================
+[31:22]  reserved  Written 0
+[21:11]  tail      Last session in the slot's list
+[10:0]   head      First session in the slot's list
+======== ========= ====================================
+
+Whether a slot holds any session is kept in the occupancy bitmap, one flop
+per slot. The head and tail of an empty slot are not used.
+
+
+Events
+======
+
+The queue manager reports what happened to a session's queue, and the slice
+charges a packet when it departs. An event is 28 bits, ``{type[2:0],
+length[13:0], session[10:0]}``, with the length in bytes.
+
+====== ============== ================== ===================================================
+Type   Name           Session must be    Effect
+====== ============== ================== ===================================================
+1      ARRIVE         idle               E = max(T, now), state linked, then wheel or
+                                         direct grant
+2      DEPART_MORE    granted            VFT = E + scaled length, E = max(VFT, now), state
+                                         linked, then wheel or direct grant
+3      DEPART_EMPTY   granted            T = E + scaled length, state idle
+4      CHARGE         idle               T = max(T, now) + scaled length, state stays idle
+0,5-7  (invalid)      any                Dropped, flag ``bad_type``
+====== ============== ================== ===================================================
+
+ARRIVE means that a packet reached an empty queue. DEPART_MORE means that a
+granted packet of ``length`` bytes has left and another is waiting, and
+DEPART_EMPTY that it left the queue empty. CHARGE charges an idle session for
+a packet without making it eligible.
+
+An event whose session is in the wrong state changes nothing and sets its
+flag (``arrive_not_idle``, ``depart_not_granted`` or ``charge_not_idle``), so
+a list never holds a session twice. A length of 0 is legal and charges the
+profile's overhead alone.
+
+
+The charge
+==========
+
+Wire length
+-----------
+
+The profile table has 16 entries, each with VLAN bytes (8 bits), PPPoE bytes
+(8 bits) and an ATM flag. All entries are zero after reset. The overhead is
+the VLAN bytes plus the PPPoE bytes, and the wire length L is:
+
+* without ATM, L = length + overhead
+* with ATM, L = 53 x ceil((length + overhead + 8) / 48), which counts the
+  eight-byte AAL5 trailer and the cell tax
+
+For example, a 1,500-byte packet with 8 PPPoE bytes on an ATM line needs
+ceil(1,516 / 48) = 32 cells, so L = 1,696 bytes.
+
+Inverse rate
+------------
+
+The inverse rate is a 14-bit float ``{exp[4:0], man[8:0]}`` in sixteenths of
+a cycle per byte, with the value (512 + man) x 2^(exp - 12). The all-zero code
+means 0, which charges nothing. It is the value the sweep writes, so a
+session is unshaped until its first rate update.
+
+The top computes the code from the effective rate in kb/s. One byte at r kb/s
+takes 8 x 892.8e6 / (1,000 x r) cycles, so the inverse rate in sixteenths is
+K / r with K = 16 x 8 x 892.8e6 / 1,000 = 114,278,400 (derived). The rate
+engine forms q = floor(K x 4,096 / r), takes p as the position of the leading
+one of q, and sets exp = p - 9 and man = (q >> (p - 9)) & 511. Two special
+cases cover the ends. A rate of 0 gives the slowest code ``{31, 511}``, and
+q < 512 (a rate beyond what the code can hold) gives ``{0, 1}``. Because q is
+below 2^39, exp never exceeds 31. Both truncations round the inverse down, so
+a session is shaped at most 1/512 (0.2%) above its effective rate (derived).
+
+For example, 10 Mb/s gives q = floor(468,084,326,400 / 10,000) = 46,808,432,
+whose leading one is bit 25. So exp = 16 and man = 714 - 512 = 202, and the
+value is 714 x 16 = 11,424 sixteenths (714 cycles) per byte against the exact
+714.24.
+
+Scaled length and the finish time
+---------------------------------
+
+The scaled length in sixteenths is floor(L x (512 + man) x 2^(exp - 12)), or
+0 for the zero code. It is computed as P = L x (512 + man), shifted left by
+exp - 12 or right by 12 - exp with truncation, and saturated at 2^31. With
+the 10 Mb/s code above, a 1,500-byte packet with 8 PPPoE bytes (L = 1,508)
+scales to 1,508 x 714 x 16 = 17,227,392 sixteenths, 1.206 ms.
+
+The charge adds the scaled length to E (or to max(T, now) for CHARGE). The
+result is limited to now + 2^31 sixteenths (2^27 cycles), and the
+``saturated`` flag is set whenever the limit cut it.
+
+
+Time and its range
+==================
+
+The slice counts time in a 29-bit cycle counter ``now``, which is 0 in the
+first cycle after the sweep and wraps modulo 2^29. In sixteenths it is
+``{now, 4'b0}``, 33 bits, the width of T and E. Two times compare modulo
+2^33, so a >= b when (a - b) mod 2^33 < 2^32. The compare is right while the
+two times lie less than 2^28 cycles (300.7 ms) apart (derived).
+
+Two rules keep every T inside that half window. The charge saturates at
+now + 2^27 cycles, so no T runs more than 150.3 ms ahead. The scrub reads one
+session in each frame cycle 2, round robin over all 2,048, whenever that bank
+is free. If the session is idle and its T lies between 2^27 and 2^28 cycles
+in the past, the scrub writes T = now - 2^27 cycles and changes nothing else.
+A pass over all sessions takes 2,048 x 3 = 6,144 cycles (6.9 us) when it
+never waits, far inside the margin (derived).
+
+Linked and granted sessions are not scrubbed. Their E stays close to ``now``
+as long as the queue manager returns credits and reports departures, and we
+require it to do both within 2^27 cycles.
+
+The saturation sets the lowest rate that is shaped exactly. 2^27 cycles at
+892.8 MHz are 134,217,728 / 892.8e6 = 150.3 ms (derived). The longest packet,
+16,383 bytes, sent as ATM cells with no further overhead, occupies
+53 x ceil((16,383 + 8) / 48) = 53 x 342 = 18,126 bytes, or 145,008 bits. Its
+charge stays below the limit for rates down to 145,008 / 0.1503 s, about
+0.96 Mb/s. A 1,500-byte frame as ATM cells occupies
+53 x ceil(1,508 / 48) = 1,696 bytes, or 13,568 bits, so its limit is
+13,568 / 0.1503 s, about 90 kb/s (both derived). Below these rates a packet
+is charged 150.3 ms, and the flag tells the control plane.
+
+
+The timing wheel
+================
+
+Slots and horizon
+-----------------
+
+A slot spans 64 cycles. The real-time slot R advances every 64 cycles of
+``now``, in the first frame cycle 2 after the boundary. The service pointer S
+is the slot being served. Both count modulo ``WHEEL_SLOTS``. With 1,024
+slots the horizon is 1,024 x 64 = 65,536 cycles, or 73.4 us (derived), and it
+scales with the slot count.
+
+R never passes S + ``WHEEL_SLOTS`` - 1. If grants stall that long (credits
+held back), R waits and the ``overrun`` flag is set. This keeps a link from
+landing in the range that S is still serving.
+
+Linking
+-------
+
+When a session becomes linked with eligible time E, the link stage decides
+where it goes.
+
+1. If E <= now, the session is eligible now. It is granted directly if the
+   rule in `Direct grant`_ allows, and otherwise linked at R.
+2. Otherwise d = floor((E - start(R)) / 1,024) in sixteenths, where start(R)
+   is the time at which R started, and the target slot is R + d.
+3. If (target - S) mod ``WHEEL_SLOTS`` < ``WHEEL_SLOTS`` - 1, the session is
+   linked at the target. Otherwise it is parked at S - 1, the last slot S will
+   reach in this turn of the wheel.
+
+Links append at the tail of the slot's list, so a slot is first in, first
+out. Because the horizon counts from S, a link never wraps around into the
+slots from S to R that are still waiting to be served.
+
+A 10 Mb/s session with 1,500-byte packets, for example, has its next E about
+1.08 M cycles ahead, well beyond the horizon. It is parked, popped once per
+turn and parked again, until E falls within the horizon and it is linked at
+its own slot.
+
+Serving
+-------
+
+The search finds the first occupied slot from S up to R, R included. A link
+still in flight counts as occupying its target slot, so S never passes a slot
+whose bitmap bit has not been set yet. When the search finds a slot, S moves
+to it, the slot's list is loaded into flops (the list in service) and its
+bitmap bit is cleared.
+
+Sessions are popped from the head of the list in service. A popped session
+whose E is at or beyond the end of the real-time slot (E >= start(R) + 1,024)
+was parked, and it is relinked by the rules above without a grant. Any other
+popped session is granted and its state becomes granted. The grant's ``late``
+bit is set when now - E exceeds 1,024 sixteenths, one slot after
+eligibility.
+
+Sessions are granted slot by slot in the order S to R, and first in, first
+out within a slot.
+
+The list in service needs care because it is written while it is read.
+Appends to the slot in service go to the flops. A pop of the last session and
+an append in the same cycle leave head and tail at the appended session. The
+next pointer of the last tail is forwarded to the pop while its write is
+still queued. A load of a slot waits for, or takes over, appends to that slot
+still in flight.
+
+Direct grant
+------------
+
+An event whose new E is at or before ``now`` at the charge stage is granted
+straight from the grant register when nothing else is eligible. That means
+the list in service is empty, no bitmap bit is set from S to R, no earlier
+event headed for the wheel is still in flight, and a credit is available.
+Otherwise it is linked at R and granted in turn. An event is either granted
+directly or linked, never both.
+
+
+Pipeline hazards
+================
+
+The pipeline reads session words at the bank and writes them back several
+cycles later, so the slice resolves these cases in hardware.
+
+* Back-to-back events of one session. The charge VFT = E + scaled length is a
+  one-cycle loop. The scaled length is registered before the add, and each
+  event's session is compared with every event still ahead of the add. A match
+  takes both T and eligibility from the add, never from the bank.
+* Several writers of one session word. The event, the tail append, the pop,
+  the rate update and the scrub each write the word. Writes go through one
+  ordered write-back queue per bank, and each merges the fields of the writes
+  ahead of it, so none undoes another.
+* Equal-rate sessions. Sessions at one rate link into the same future slot.
+  A small cache of recently linked slot words forwards head and tail and
+  merges writes, so a link costs at most one slot-bank write and never appends
+  behind a stale tail.
+* Pop rate. The next pointer read from a bank addresses the next bank read in
+  the same cycle, pops run in all three frame cycles and the next list's head
+  and tail are prefetched. The wheel then keeps up with two grants every three
+  cycles from one slot.
+
+Per frame, an event's read and write, the old tail's read and write, the pop's
+read and write, the update merge and the scrub read need up to 15 of the 24
+bank cycles of the eight session banks. The search, the slot address and the
+slot bank read form the longest path of the wheel, so they get their own
+pipeline stages and sit beside the slot banks.
+
+
+Grants, latency and credits
+===========================
+
+Grant latency
+-------------
+
+Without contention, a grant leaves the top at most 8 cycles after its
+departure event enters it. The count starts at the edge at which the top's
+port register takes a DEPART_MORE event for a session that is eligible at
+once, with nothing else eligible, and ends at the edge that launches
+``qmN_gr_valid``.
+
+==== ==========================================================================
+Edge Where
+==== ==========================================================================
+0    Top port register at the notch takes the event
+1    Top transport register beside the slice drives the ``ev_`` pins
+2    Session bank read, address taken from the pins through the bank select
+3    Wire length and inverse rate registered
+4    Scaled length registered, and now - E
+5    Charge, eligibility and grant choice, grant register drives ``gr_`` pins
+6    Top transport register
+7    Top port register drives ``qmN_gr_valid``
+8    Limit, one cycle left for an event that meets frame cycle 2
+==== ==========================================================================
+
+The worst case equals the limit, so the bank read is issued straight from the
+pins and no stage can be added on this path. A session queued behind older
+eligible sessions is contention and is not bound by the figure. The top
+testbench reports the largest uncontended latency seen as
+``FIGURE grant_latency_cycles``.
+
+Credits
+-------
+
+Grants flow on credit and have no ready. A slice starts with 16 credits after
+reset. A grant needs a credit and uses it, and a 1 on ``gr_credit`` returns
+one. A return and a grant in the same cycle cancel. At 0 credits the grants
+wait on the wheel. A return while the count is already 16 is ignored and sets
+``credit_error``.
+
+The credit round trip from the slice's grant register through the top to the
+queue manager and back is at least 8 cycles. At two grants every three cycles
+that loop holds 8 x 2 / 3 = 5.3 grants, so full rate needs at least 6 credits
+plus 2/3 of a credit for every cycle the queue manager itself takes. With 16
+credits the queue manager may take up to 16 cycles, since (8 + 16) x 2 / 3 =
+16 (derived).
+
+
+Rate updates
+============
+
+A rate update starts with a write of the net data rate for one session. The
+top reads the session's policy word. If it is not valid, the update is
+dropped and STATUS.no_policy is set. Otherwise the rate engine computes
+
+   effective rate = min(floor(net rate x percentage / 100), ceiling rate)
+
+in kb/s and its inverse code (see `Inverse rate`_), and the dispatch sends a
+RATE message to slice ``session[12:11]``.
+
+The policy word has 39 bits: ceiling rate in kb/s [25:0], shaping percentage
+0 to 255 [33:26], profile [37:34] and valid [38]. The policy table is not
+cleared by reset, so the control plane writes every entry it uses.
+
+Every update-link message is two beats, a header and then a payload, each
+one valid/ready transfer. The header is ``{kind[3:0], session[10:0],
+profile[3:0], 13'b0}`` from bit 31 down.
+
+==== ======== ===================================================================
+Kind Name     Payload and effect
+==== ======== ===================================================================
+1    RATE     [13:0] inverse rate. The session's inverse rate and profile (from
+              the header) are rewritten together.
+2    PROFILE  [16:0] ``{atm, pppoe[7:0], vlan[7:0]}``, written to the profile
+              table at the header's profile index
+3    CLEAR    [7:0] mask of ``st_flags`` bits to clear
+else (none)   Both beats are consumed and ``bad_update`` is set
+==== ======== ===================================================================
+
+The slice merges a RATE update into the session word through the write-back
+queue. An event uses the rate and profile of the one word version it read or
+had forwarded, so a packet is never charged at a mix of two rates. A linked
+session keeps its slot, and only later charges see the new rate. The update
+never reorders the wheel.
+
+
+Registers
+=========
+
+The register port is a request and acknowledge port on ``ctl_clk`` with a
+16-bit byte address and 32-bit data. The registers live in the core domain.
+The full map with fields and reset values is in the interface specification.
+
+============== ========================= ======================================
+Address        Register                  Use
+============== ========================= ======================================
+0x0000         ID                        0x5348_5001
+0x0004         STATUS                    no_policy
+0x0010-0x001C  POLICY_INDEX, _LO, _HI,   Window on the policy table
+               _CMD
+0x0020-0x0024  RATE_SESSION, RATE_NET    Rate update command
+0x0030         PROFILE_WRITE             Profile entry, sent to all slices
+0x0034         FLAG_CLEAR                Clears one slice's flags
+0x0040-0x0048  LAST_SESSION, _RATE,      The last update sent
+               _INVERSE
+0x0100+0x10i   EVENTS_i, GRANTS_i,       Counters and flags of slice i
+               FLAGS_i
+============== ========================= ======================================
+
+
+Resets
+======
+
+``core_rst_n`` (both levels) and ``ctl_rst_n`` (top) are asynchronous and
+active low. Each domain has one two-flop reset synchronizer (``reset_sync``)
+that both asserts and releases synchronously. The raw reset only feeds the
+first flop's data input, because ASAP7's scan flops have no asynchronous
+reset. All other logic takes a synchronous, active-high reset from the
+synchronizer output. Both clocks must run during reset.
+
+================ ============================== ===========
+Reset            Minimum length                 Time
+================ ============================== ===========
+``core_rst_n``   16 ``core_clk`` cycles         17.9 ns
+``ctl_rst_n``    8 ``ctl_clk`` cycles           32 ns
+================ ============================== ===========
+
+The lengths follow from what each reset must clear.
+
+* The synchronizer needs two edges to assert the internal reset, and one more
+  edge with it asserted clears every control flop. Every pipeline valid bit
+  is reset, so the pipelines are empty after that one edge.
+* The other domain must see the reset state through its own two-flop
+  synchronizer, so that the bridge refuses a pending request. For a core
+  reset this is the long part, because the bridge's ``ctl_clk`` side samples
+  at 250 MHz. 16 core cycles are 17.9 ns, more than four ``ctl_clk``
+  periods, so the reset state is sampled at four edges or more. Even if the
+  first sample resolves late, the synchronizer output shows the reset for at
+  least two cycles.
+* For a control reset the core side samples at 892.8 MHz, so it sees the
+  state within three core cycles. 8 ``ctl_clk`` cycles cover the two
+  synchronizer edges and the clearing edge with margin, and they are about 28
+  core cycles.
+
+After the core reset ends, the slice sweeps its memories for 256 cycles. Each
+cycle writes one row in all eight session banks and in every slot bank with
+the zero word (T = 0, inverse rate 0, profile 0, next 0, state idle, and an
+empty slot). The bitmap, the list in service, the counters and the flags are
+reset by the reset itself. Only after the sweep do ``ev_ready`` and
+``up_ready`` rise, and ``now`` is 0 in the first cycle after it.
+
+A core reset alone clears the slices, the register block, the rate engine and
+the dispatch, and an update in progress is lost. The policy table keeps its
+contents. The control side keeps running, and every register request that
+meets the core reset is refused with ``reg_err``. After it the control plane
+resends the rate of every session, and the queue manager starts again with 16
+credits per slice and every session idle.
+
+A control reset alone clears the bridge's ``ctl_clk`` side. A request in
+progress is abandoned without ``reg_ack``, and a write that had already
+reached the core domain took effect at most once. Traffic, registers and the
+policy table are untouched.
+
+
+Clocks and crossings
+====================
+
+========== =========== ============ ==========================================
+Clock      ``func``    ``shift``    Drives
+========== =========== ============ ==========================================
+core_clk   892.8 MHz   100 MHz      The slices and the top's core logic
+ctl_clk    250 MHz     100 MHz      The register port side of ``ctl_bridge``
+========== =========== ============ ==========================================
+
+The two clocks are asynchronous. Every crossing is in ``ctl_bridge`` and the
+reset synchronizers. The bridge crosses by a four-phase level handshake, with
+request and acknowledge both idle at 0 and each passing a two-flop
+synchronizer (``bit_sync``). Address, write data and read data cross as
+held data, qualified by the handshake. Each side's reset state is synchronized
+into the other side.
+
+Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
+The clock uncertainty is 34 ps for setup and 8 ps for hold. The queue manager
+streams have 450 ps of input and output delay and the register port 2.0 ns.
+
+One ``core_clk`` tree at the top drives the four slice clock pins and the
+top's registers, balanced against the insertion delay in the slice's timing
+view. Each slice builds its own tree, with the SRAM clock pins on the same
+tree as the registers. ``ctl_clk`` has a small tree of its own in the west
+strip.
+
+
+Scan
+====
+
+Each slice has eight scan chains and the top four. Every chain holds flops of
+one clock only. At the top, the ``ctl_clk`` flops form one chain and the
+``core_clk`` flops the other three. Chains are stitched by location after
+placement, so in RTL the slices' and the top's own ``scan_out`` bits are 0.
+No chain ends on the first stage of a synchronizer.
+
+The top's 36-bit ``scan_in`` and ``scan_out`` carry bits [3:0] for the top
+chains and bit 4 + 8i + j for chain j of slice i (chain 5 of slice 2 is bit
+25). In mode ``shift`` both clocks run at 100 MHz, with ``scan_mode`` and
+``scan_en`` held at 1.
+
+
+Macros and sizes
+================
+
+================== ============= ========== ===================== ======================
+Macro              Size (um)     Area (um2) Use                   Count
+================== ============= ========== ===================== ======================
+fakeram_256x64     16.72 x 42.0  702.2      Session banks         8 per slice
+fakeram7_256x32    8.36 x 42.0   351.1      Slot banks            WHEEL_SLOTS/256 per
+                                                                  slice
+fakeram7_2048x39   20.33 x 166.6 3,387.0    Policy table          4 at the top
+================== ============= ========== ===================== ======================
+
+The policy macro is ``session[12:11]`` and its row ``session[10:0]``. The
+macros read one cycle after the edge that takes the address. The kit's own
+behavioral model ORs a write into the old word, so simulation uses a correct
+model of the same ports. The macros come with a typical-corner timing model
+only, so every timing and power figure that rests on them is an estimate.
+
+``WHEEL_SLOTS`` sets the slice's wheel size: 1,024 planned, 768 to 1,536
+accepted, in multiples of 256. Throughput does not change with it, but the
+horizon and the slot banks do.
+
+============ ============= ============== ============ ================
+WHEEL_SLOTS  Horizon       Horizon time   Slot banks   Macros in all
+             (cycles)                     per slice
+============ ============= ============== ============ ================
+768          49,152        55.1 us        3            48
+1,024        65,536        73.4 us        4            52
+1,280        81,920        91.8 us        5            56
+1,536        98,304        110.1 us       6            60
+============ ============= ============== ============ ================
+
+Macros in all count four slices of 8 session banks and their slot banks, and
+the 4 policy macros (derived). At 1,024 slots that is 4 x 12 + 4 = 52.
+
+
+Floorplan
+=========
+
+Slice
+-----
+
+The slice is a 1.25:1 landscape rectangle at 53% starting utilization, with
+the macros counted in. The first estimate of 24,000 cells is about
+2,900 um2 of standard cells. The macros add 8 x 702.2 + 4 x 351.1 =
+7,022.4 um2, so the total is 9,922.4 um2 and the core at 53% is 18,722 um2.
+At 1.25:1 that is 1.25 h^2 = 18,722, or about 153 x 122 um (all derived).
+The first synthesis sets the real cell area, and the run record of that run
+gives the outline taken from it.
+
+The macros have their pins on one long edge (M4). They stand in facing pairs,
+one of each pair mirrored, with a pin channel between them. The session
+banks run along the south and west edges. The slot banks and the bitmap sit
+in the north-east, where grants leave, so the search, slot address and slot
+read stay short.
+
+Pins are on the north and east edges on M4 and M5, and the supply pins on M6.
+The slice routes M1 to M6. All four instances are placed R0 from one
+abstract.
+
+Top
+---
+
+The top is a rectangle twice as wide as tall, with its north-east corner,
+40% of the width by half the height, notched out for the queue manager's
+descriptor memory. Its size comes from the slices. The west strip is 110 um
+wide, and three slices with two 12 um channels add 3 x 153 + 2 x 12 = 483 um,
+so the width is about 600 um. Two slices high with a channel take
+2 x 122 + 12 = 256 um, so the height is 300 um. The notch then spans
+x > 360 um and y > 150 um (derived).
+
+==================================== =====================================================
+Region                               Contents
+==================================== =====================================================
+West strip, x < 110 um               Register port pins, ``ctl_bridge``, the four policy
+                                     macros upright, ``csr_block``, ``rate_engine``
+South row                            Slices 0, 1 and 2 from west to east, 12 um apart.
+                                     Slice 2 lies under the notch.
+North-west                           Slice 3 above slice 0, 12 um apart
+East of slice 3, west of the notch   ``qm_port`` registers of slices 0 and 3, by the
+                                     notch's west edge
+Corridor under the notch             ``qm_port`` registers of slices 1 and 2, by the
+                                     notch's south edge
+==================================== =====================================================
+
+The queue manager streams cross the notch's two inner edges, the register
+port enters on the west edge and scan comes in on the south. Channels between
+slices are at most 12 um wide. Top signals use M2 to M7 and cross a slice only
+on M7, which runs north-south. East-west wires use the channel between slices
+0 and 3 and the corridor under the notch.
+
+Power
+-----
+
+The top's grid is an M8 and M9 mesh that drops through M7 onto the slices'
+M6 supply pins, with rails and local straps in the top's own cell regions.
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. The slice is allowed 1.0% and the top 2.0%. The analysis
+uses 4.0 mW per ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 6.0 mW
+per ``fakeram7_2048x39``, which is 42 mW of macros per slice and 24 mW at the
+top (derived).
+
+At each level, SLVT cells are at most 28% of the cells.
+
+Budgets
+-------
+
+The notch puts the queue manager next to slices 1 and 2 and across the die
+from slices 0 and 3, and the same slice pins see different wires in each
+placement. To let one constraint set serve all four, every slice pin is
+driven or taken by a top flop placed beside it (the transport stage of
+``qm_port`` and the stage of ``link_port``). The outside of each slice port
+is then a short wire in every context.
+
+The budget of each slice port is taken from the first top placement, and both
+levels close against it. A flat run with both netlists, each level's
+extracted parasitics and each instance's context gives every port's slack per
+instance. The budget is revised once from that run, recorded per port and
+instance with the figures before and after, and then used unchanged for the
+final flat timing of every instance.
+
+
+Verification
+============
+
+The sign-off testbenches are self-checking against the Python reference
+model. Every run checks grant order, one grant per linked event and the grant
+spacing of every session. The slice testbench reports ``FIGURE mpps`` from
+its sustained workload, and the top testbench reports ``FIGURE mpps`` and
+``FIGURE grant_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Run that covers it
+   * - 595.2 Mpps per slice, 16 credits at full rate
+     - Slice ``+test=workload``
+   * - Equal-rate sessions in one slot at minimum frames
+     - Slice ``+test=equal_rate``
+   * - 2,380.8 Mpps at the top
+     - Top ``+test=workload``
+   * - Wire length, ATM cell tax, inverse rate, scaled length, grant spacing
+       down to the lowest exact rates
+     - Slice ``+test=rates``
+   * - Saturation, scrub and the compare near each edge of the window
+     - Unit run ``tests/time_window``
+   * - Same-session events, update against event, list-in-service orderings,
+       links in flight, direct grant against link, write-back merges
+     - Slice ``+test=hazards``
+   * - Horizon, parking, relink, overrun and credits held back
+     - Slice ``+test=horizon``
+   * - Error flags, invalid types and kinds, credit errors, CLEAR
+     - Slice ``+test=errors``
+   * - Reset lengths, reset in mid-traffic, first cycle after reset, sweep
+     - Slice ``+test=resets``
+   * - Grant latency in every frame phase
+     - Top ``+test=latency``
+   * - Register map, policy window, rate engine, profiles, flags, counters
+     - Top ``+test=registers``
+   * - Each reset alone and together, in every cycle of a register transfer
+     - Top ``+test=resets``
+   * - ``WHEEL_SLOTS`` at 768 and 1,536
+     - Unit run ``tests/wheel_sizes``
