@@ -1,0 +1,613 @@
+===================================
+Smilax-SHP: interface specification
+===================================
+
+Smilax-SHP has two levels. The slice ``shaper_slice`` talks to the queue
+manager through an event stream and a grant stream, and to the top through
+an update link and its status flags. The top ``smilax_shp`` passes the four
+slices' streams to the queue manager and adds the control plane's register
+port. This document gives every port and register of both levels and the
+outcome wherever two requests can meet. The behavior behind the ports (the
+charge, the wheel and the rate engine) is specified in the plan.
+
+All bit fields are written most significant first. Every signal other than
+the clocks and resets is sampled at the rising edge of its clock.
+
+
+Stream rules
+============
+
+Event and update transfers use valid and ready. A transfer takes place at a
+rising edge of ``core_clk`` at which valid and ready are both 1. The source
+must not make valid depend on ready, and once it raises valid it must hold
+valid and the data unchanged until the transfer. Ready can be 1 with no
+valid present, and it can fall without a transfer.
+
+Grants have no ready. Each grant is one cycle with ``gr_valid`` at 1 and is
+issued only against a credit. A slice holds 16 credits after reset. A grant
+uses one, and every cycle with ``gr_credit`` at 1 returns one. A return and a
+grant in the same cycle leave the count unchanged. A return that would take
+the count above 16 is ignored and sets ``credit_error``. The queue manager
+must return each credit once it can take another grant.
+
+
+Slice ports
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 7 12 58
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - Core clock, 892.8 MHz in ``func``, 100 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Reset, active low, at least 16 ``core_clk`` cycles
+   * - ``ev_valid``
+     - in
+     - 1
+     - core_clk
+     - An event is offered
+   * - ``ev_ready``
+     - out
+     - 1
+     - core_clk
+     - The slice can take an event. Driven by a flop.
+   * - ``ev_data``
+     - in
+     - 28
+     - core_clk
+     - ``{type[2:0], length[13:0], session[10:0]}``
+   * - ``gr_valid``
+     - out
+     - 1
+     - core_clk
+     - One grant in this cycle. Driven by a flop.
+   * - ``gr_data``
+     - out
+     - 12
+     - core_clk
+     - ``{late, session[10:0]}``, valid with ``gr_valid``
+   * - ``gr_credit``
+     - in
+     - 1
+     - core_clk
+     - Returns one grant credit in each cycle at 1
+   * - ``up_valid``
+     - in
+     - 1
+     - core_clk
+     - An update beat is offered
+   * - ``up_ready``
+     - out
+     - 1
+     - core_clk
+     - The slice can take an update beat
+   * - ``up_data``
+     - in
+     - 32
+     - core_clk
+     - Header or payload beat of an update message
+   * - ``st_flags``
+     - out
+     - 8
+     - core_clk
+     - Sticky error flags. Driven by flops.
+   * - ``scan_en``
+     - in
+     - 1
+     - core_clk
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - core_clk
+     - Test mode, held at 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - core_clk
+     - Chain inputs, bit j for chain j
+   * - ``scan_out``
+     - out
+     - 8
+     - core_clk
+     - Chain outputs. Tied to 0 in RTL, since the chains are stitched in
+       layout.
+
+The parameter ``WHEEL_SLOTS`` (1,024 by default, 768 to 1,536 in multiples
+of 256) changes no port.
+
+Events
+------
+
+An event carries a type, a length in bytes and the local session number.
+The type codes are:
+
+==== ============== ====================== =============================
+Code Name           Session must be        Flag when it is not
+==== ============== ====================== =============================
+1    ARRIVE         idle                   ``arrive_not_idle``
+2    DEPART_MORE    granted                ``depart_not_granted``
+3    DEPART_EMPTY   granted                ``depart_not_granted``
+4    CHARGE         idle                   ``charge_not_idle``
+0, 5 (invalid)      any                    ``bad_type``
+6, 7 (invalid)      any                    ``bad_type``
+==== ============== ====================== =============================
+
+Invalid events and events in the wrong state are taken and dropped, and
+change nothing but the flag. Their effects are specified in the plan
+(section Events).
+
+The slice takes an event into its pipeline in frame cycles 0 and 1. An event
+taken at the pins in frame cycle 2 waits one cycle in the skid buffer, and a
+bank conflict holds ``ev_ready`` low. The time ``now`` used for an event is
+the slice's cycle count 3 cycles after the cycle in which the event enters
+the pipeline. ``now`` is 0 in the first cycle after the sweep.
+
+A testbench that checks absolute times allows 2 cycles either way, because
+the frame phase moves the entry cycle. The E values of one session are spaced
+by exactly the scaled lengths of its packets.
+
+Grants
+------
+
+A grant names the local session and carries the ``late`` bit. A session is
+granted no earlier than the start of the 64-cycle slot that contains its E,
+so up to 64 cycles before E, and ``late`` is 1 when the grant comes more than
+64 cycles (1,024 sixteenths) after E. A session eligible at once is granted
+directly when nothing else is eligible. The order of grants is slot by slot
+and, within a slot, first in, first out (plan, section The timing wheel).
+
+Update link
+-----------
+
+Each update message is two transfers, a header and then a payload. Their
+formats are given in the plan (section Rate updates). The slice takes at most
+one beat per frame, in frame cycle 2, so a message takes at least six cycles.
+A header with an unknown kind (0 or 4 to 15) sets ``bad_update`` and the
+slice still takes the next beat as its payload and discards it. The top
+sends reserved header bits as 0, and the slice ignores them.
+
+Status flags
+------------
+
+Each flag is set by its condition and stays set until a CLEAR message clears
+it.
+
+=== ====================== ======================================================
+Bit Name                   Set when
+=== ====================== ======================================================
+0   ``arrive_not_idle``    ARRIVE for a session that is not idle
+1   ``depart_not_granted`` DEPART_MORE or DEPART_EMPTY for a session not granted
+2   ``charge_not_idle``    CHARGE for a session that is not idle
+3   ``bad_type``           Event type 0, 5, 6 or 7
+4   ``overrun``            R was held back because it reached S + WHEEL_SLOTS - 1
+5   ``credit_error``       A credit returned while the count is already 16
+6   ``bad_update``         Update message with an unknown kind
+7   ``saturated``          A charge was limited at now + 2^27 cycles
+=== ====================== ======================================================
+
+Reset
+-----
+
+The slice is in reset while its synchronized reset is asserted. That reset
+follows ``core_rst_n`` by two ``core_clk`` edges at each end. In reset,
+``ev_ready``, ``up_ready``, ``gr_valid`` and ``st_flags`` are 0, and
+``gr_credit`` is ignored. In the first cycle after reset the slice starts the
+256-cycle sweep of its memories. ``frame`` is 0 in that cycle, and the
+outputs stay as in reset. In the first cycle after the sweep ``ev_ready`` and
+``up_ready`` rise, and an event or beat offered in that cycle is taken. The
+credit count is 16 from the end of reset, so a credit returned during the
+sweep sets ``credit_error``.
+
+Scan ports are not affected by reset.
+
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 7 12 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 892.8 MHz in ``func``, 100 MHz in ``shift``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, at least 16 ``core_clk`` cycles
+   * - ``ctl_clk``
+     - in
+     - 1
+     -
+     - Register port clock, 250 MHz in ``func``, 100 MHz in ``shift``
+   * - ``ctl_rst_n``
+     - in
+     - 1
+     - async
+     - Register port reset, active low, at least 8 ``ctl_clk`` cycles
+   * - ``reg_req``
+     - in
+     - 1
+     - ctl_clk
+     - Request, held with ``reg_we``, ``reg_addr`` and ``reg_wdata`` until
+       ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - ctl_clk
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ctl_clk
+     - Byte address. Bits [1:0] must be 0.
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ctl_clk
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ctl_clk
+     - The request is done, for one cycle
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ctl_clk
+     - Read data, valid with ``reg_ack``. 0 on a write or an error.
+   * - ``reg_err``
+     - out
+     - 1
+     - ctl_clk
+     - The request was refused, valid with ``reg_ack``
+   * - ``qmN_ev_valid``
+     - in
+     - 1
+     - core_clk
+     - Event offered to slice N (N = 0 to 3)
+   * - ``qmN_ev_ready``
+     - out
+     - 1
+     - core_clk
+     - The top can take an event for slice N. Driven by a flop.
+   * - ``qmN_ev_data``
+     - in
+     - 28
+     - core_clk
+     - As ``ev_data`` of the slice
+   * - ``qmN_gr_valid``
+     - out
+     - 1
+     - core_clk
+     - One grant from slice N. Driven by a flop.
+   * - ``qmN_gr_data``
+     - out
+     - 12
+     - core_clk
+     - As ``gr_data`` of the slice
+   * - ``qmN_gr_credit``
+     - in
+     - 1
+     - core_clk
+     - Returns one credit to slice N
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - Test mode, held at 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 36
+     - both
+     - [3:0] top chains, bit 4 + 8i + j for chain j of slice i. Chain 3 of
+       the top is the ``ctl_clk`` chain, all others are on ``core_clk``.
+   * - ``scan_out``
+     - out
+     - 36
+     - both
+     - As ``scan_in``. Bits [3:0] are 0 in RTL, and the slice bits are wired
+       through.
+
+Queue manager ports
+-------------------
+
+Each set of ``qmN_`` ports follows the stream rules above and reaches slice
+N through two register stages in each direction: a port stage at the notch
+and a transport stage beside the slice. The event stages are skid buffers,
+so ``qmN_ev_ready`` comes from a flop and events keep their order. Grants
+pass two stages and credits two stages, so credits and grants keep the
+slice's count. ``EVENTS_i`` counts events taken at ``qm_port`` i and
+``GRANTS_i`` the grants it sends.
+
+Without contention, ``qmN_gr_valid`` rises at most 8 cycles after the edge
+at which ``qmN_ev_valid`` and ``qmN_ev_ready`` take a DEPART_MORE event
+whose session is eligible at once (plan, section Grant latency).
+
+While the core domain is in reset, ``qmN_ev_ready`` and ``qmN_gr_valid`` are
+0 and ``qmN_gr_credit`` is ignored. The register stages are cleared, so
+events and credits held in them are dropped. After reset, the port stages can
+take a few events while the slice sweeps. They are kept in order and reach
+the slice when it raises ``ev_ready``, so an event offered in the first cycle
+after reset is either held off or taken, never lost.
+
+
+Register port
+=============
+
+Protocol
+--------
+
+A request is a level handshake on ``ctl_clk``.
+
+1. The requester raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
+   ``reg_wdata`` and holds all four until it sees ``reg_ack``.
+2. The top raises ``reg_ack`` for exactly one cycle. ``reg_rdata`` and
+   ``reg_err`` are valid in that cycle.
+3. The requester drops ``reg_req`` after ``reg_ack`` and keeps it at 0 for
+   at least one cycle before the next request.
+
+The latency is not fixed, because the request crosses into the core domain
+and back. A RATE_NET write is acknowledged only when the rate engine takes
+it. ``reg_ack`` is never raised without a request.
+
+The top answers with ``reg_err`` at 1 in these cases, and a refused write
+has no effect:
+
+* ``reg_addr[1:0]`` is not 0, or the address is not in the map
+* a write to a read-only register
+* the core domain was in reset when the request started, or entered reset
+  while it was pending (see `Resets at the register port`_)
+
+Reads of write-only registers return 0 without an error. Bits that a
+register does not define read as 0 and ignore writes.
+
+Register map
+------------
+
+All registers are 32 bits wide and live in the core domain. They take their
+reset values on a core reset, and a control reset leaves them as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 7 12 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x5348_5001
+     - [31:0] constant
+   * - 0x0004
+     - STATUS
+     - RW1C
+     - 0
+     - [0] no_policy: a rate update found its session's policy word not
+       valid and sent nothing. Writing 1 clears it.
+   * - 0x0010
+     - POLICY_INDEX
+     - RW
+     - 0
+     - [12:0] session for POLICY_CMD
+   * - 0x0014
+     - POLICY_LO
+     - RW
+     - 0
+     - [31:0] policy word bits [31:0]
+   * - 0x0018
+     - POLICY_HI
+     - RW
+     - 0
+     - [6:0] policy word bits [38:32]
+   * - 0x001C
+     - POLICY_CMD
+     - WO
+     - 
+     - [31:0] command. 1 writes {POLICY_HI[6:0], POLICY_LO} to the entry
+       at POLICY_INDEX. 2 reads that entry into POLICY_LO and POLICY_HI.
+       Any other value does nothing.
+   * - 0x0020
+     - RATE_SESSION
+     - RW
+     - 0
+     - [12:0] session of the next rate update
+   * - 0x0024
+     - RATE_NET
+     - WO
+     - 
+     - [31:0] net data rate in kb/s. The write issues a rate update for
+       RATE_SESSION.
+   * - 0x0030
+     - PROFILE_WRITE
+     - WO
+     - 
+     - [27:24] index, [16] atm, [15:8] PPPoE bytes, [7:0] VLAN bytes. The
+       write sends a PROFILE message to all four slices.
+   * - 0x0034
+     - FLAG_CLEAR
+     - WO
+     - 
+     - [9:8] slice, [7:0] mask. The write sends a CLEAR message to that
+       slice.
+   * - 0x0040
+     - LAST_SESSION
+     - RO
+     - 0
+     - [12:0] session of the last RATE message sent
+   * - 0x0044
+     - LAST_RATE
+     - RO
+     - 0
+     - [25:0] effective rate in kb/s of the last RATE message sent
+   * - 0x0048
+     - LAST_INVERSE
+     - RO
+     - 0
+     - [13:0] inverse rate code of the last RATE message sent
+   * - 0x0100 + 0x10i
+     - EVENTS_i
+     - RO
+     - 0
+     - [31:0] events taken at ``qm_port`` i, wrapping
+   * - 0x0104 + 0x10i
+     - GRANTS_i
+     - RO
+     - 0
+     - [31:0] grants sent at ``qm_port`` i, wrapping
+   * - 0x0108 + 0x10i
+     - FLAGS_i
+     - RO
+     - 0
+     - [7:0] ``st_flags`` of slice i, through the register in ``link_port``
+
+Here i is 0 to 3. Every other address, 0x010C + 0x10i included, answers with
+``reg_err``.
+
+The policy word has 39 bits: ceiling rate in kb/s [25:0], shaping
+percentage [33:26], profile [37:34] and valid [38]. The policy table is not
+cleared by any reset, and its contents after power-up are undefined.
+
+Rate update
+-----------
+
+The control plane writes RATE_SESSION and then RATE_NET. The RATE_NET write
+is acknowledged when the rate engine takes the command, and the engine reads
+the policy word of that session at that point. It takes a command only when
+the previous update has been sent, so the acknowledge also means that every
+earlier update has left.
+
+If the policy word is not valid, no message is sent, STATUS.no_policy is set
+and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. Otherwise the
+engine computes the effective rate and its inverse code (plan, section The
+charge) and sends a RATE message to slice ``session[12:11]`` with the local
+session ``session[10:0]`` and the profile from the policy word. LAST_SESSION,
+LAST_RATE and LAST_INVERSE are written when the payload beat is sent.
+
+For example, a policy word with a ceiling of 20,000 kb/s and 50% turns a net
+rate of 24,000 kb/s into an effective rate of min(12,000, 20,000) =
+12,000 kb/s. q = floor(468,084,326,400 / 12,000) = 39,007,027, whose leading
+one is bit 25, so the code is exp 16 and man 595 - 512 = 83.
+
+Resets at the register port
+---------------------------
+
+While ``ctl_rst_n`` is asserted, ``reg_ack`` stays 0 and requests are
+ignored. A request in progress when it asserts is abandoned without
+``reg_ack``. A write that had already reached the core domain took effect at
+most once, and nothing is replayed later. After the control reset the bridge
+is idle, and a request raised in its first cycle is served normally.
+
+A core reset refuses every request that meets it with ``reg_err``. The bridge
+sees a core reset end at most 4 ``ctl_clk`` cycles after ``core_rst_n``
+rises (two ``core_clk`` edges, then up to three ``ctl_clk`` edges through the
+synchronizer, 14.2 ns, derived). A request raised in the first cycle after
+the core reset ends is acknowledged, with ``reg_err`` while the bridge still
+sees the reset and normally after that. Registers are accessible during the
+slice sweep. A RATE_NET write in that time is taken, and its message waits
+for ``up_ready``.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two events of one session, adjacent (frame cycles 0 and 1) or two
+       cycles apart
+     - As if the second were taken after the first had finished. The second
+       sees the first's T, E and state. For example, CHARGE then ARRIVE
+       links the session at E = max(T + scaled length, now), and ARRIVE
+       then ARRIVE sets ``arrive_not_idle`` for the second.
+   * - An update and an event of one session
+     - An event whose bank read is issued after the update's payload beat
+       was taken at ``up_data`` uses the new inverse rate and profile. An
+       earlier one uses the old pair. No event mixes the two. A session
+       already linked keeps its slot. At the top, the order between a
+       RATE_NET write and the events of that session is free.
+   * - An append and a pop on one list
+     - Both take effect. The appended session goes behind every session
+       already in the list. A pop of the last session and an append in one
+       cycle leave the appended session alone in the list. No session is
+       lost or granted twice.
+   * - A link whose target slot S has passed
+     - Cannot occur. A link in flight counts as occupying its target slot,
+       so S does not pass it, and the session is granted in this turn of the
+       wheel. A session eligible at once is linked at R, which S has not
+       passed. A target ``WHEEL_SLOTS`` - 1 or more slots past S is parked
+       at S - 1.
+   * - A direct grant and an earlier event in flight to the wheel
+     - The later event is linked at R, not granted directly, so grants keep
+       their order.
+   * - A grant and a credit return in one cycle
+     - They cancel and the count is unchanged.
+   * - Two events in one session bank
+     - The second waits (``ev_ready`` low), and events keep their order.
+   * - The scrub and an event of one session
+     - Order free. The scrub changes only an idle T older than 2^27 cycles,
+       and the events that read an idle T use max(T, now), so the result is
+       the same either way.
+   * - A CLEAR and the setting of the same flag in one cycle
+     - The flag stays set.
+   * - A STATUS write of 1 and a new no_policy in one cycle
+     - The bit stays set.
+   * - A register request and a control reset
+     - The request is abandoned without ``reg_ack``. A write that reached
+       the core domain took effect at most once.
+   * - A register request and a core reset
+     - Refused with ``reg_err``. Registers show their reset values
+       afterwards. A POLICY_CMD write that had already written the policy
+       table before the reset stands, because reset does not clear the table.
+   * - Two register requests to the same policy entry
+     - The port serves one request at a time in the order they were made,
+       so the second sees the result of the first (a write then a read-back
+       returns the written word). A read command overwrites POLICY_LO and
+       POLICY_HI.
+   * - A POLICY_CMD write and a rate update of that session
+     - The rate update uses the policy word as written by every request
+       acknowledged before its RATE_NET write, and by none after.
+   * - A PROFILE write and an event using that profile
+     - Each slice writes the entry when it takes the payload beat. An event
+       whose wire length is computed after that uses the new entry, an
+       earlier one the old entry, and no event mixes them. The four slices
+       can apply the write in different cycles, and the order against
+       events at the top is free.
+   * - A RATE message and a later PROFILE or CLEAR message to one slice
+     - Order free. A control plane that needs the RATE message first waits
+       until LAST_SESSION and LAST_INVERSE show it.
+   * - A counter read and an event or grant at that port
+     - Order free. The read returns the count at some cycle during the
+       request.
