@@ -1,0 +1,235 @@
+// Register port bridge between ctl_clk and core_clk. A request is held in ctl
+// registers and crosses by a four-phase level handshake (request and
+// acknowledge idle at 0, each through a bit_sync); address, write data and the
+// response cross as held data qualified by those levels. The core side
+// reports "down" from its reset until it has seen the request low, so a
+// request that meets a core reset is refused with reg_err instead of being
+// lost or replayed.
+//
+// Core reset: the core side drops any access it has not committed and raises
+// core_down. Its acknowledge and response registers are not reset, so an
+// access committed just before the reset still completes normally. The ctl
+// side answers a pending request, or a new one, with reg_err while it sees
+// core_down. The core serves nothing until it has seen the request low, and
+// core_down clears then.
+//
+// Ctl reset: the request and the ctl state clear. The core sees the request
+// fall (and ctl_down rise), abandons an access it has not committed and
+// clears its acknowledge. A committed write is thus done at most once. The
+// ctl side takes a new request only after reg_req has been seen low, so a
+// request held across the reset is not replayed, and only with the
+// acknowledge back at 0.
+module ctl_bridge (
+  // ctl domain
+  input  logic        ctl_clk,
+  input  logic        ctl_rst,
+  input  logic        ctl_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  output logic        reg_err,
+
+  // core domain
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [15:0] access_address,
+  output logic [31:0] access_wdata,
+  input  logic        access_done,
+  input  logic [31:0] access_rdata,
+  input  logic        access_error
+);
+
+  // ctl side
+
+  typedef enum logic [1:0] {
+    CTL_IDLE,
+    CTL_LOAD,
+    CTL_PENDING
+  } ctl_state_t;
+
+  ctl_state_t  ctl_state;
+  logic        request;
+  logic        request_low_seen;
+  logic        hold_write;
+  logic [15:0] hold_address;
+  logic [31:0] hold_wdata;
+  logic        acknowledge_ctl;
+  logic        core_down_ctl;
+  logic        ack_pulse;
+  logic        err_flag;
+  logic        take;
+  logic        refuse_new;
+
+  logic        request_core;
+  logic        ctl_down_core;
+  logic        armed;
+  logic        busy;
+  logic        acknowledge;
+  logic        core_down;
+  logic        response_error;
+  logic [31:0] response_rdata;
+  logic        start;
+  logic        withdraw;
+
+  bit_sync u_acknowledge_sync (
+    .clk      (ctl_clk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_ctl)
+  );
+
+  bit_sync u_core_down_sync (
+    .clk      (ctl_clk),
+    .data_in  (core_down),
+    .data_out (core_down_ctl)
+  );
+
+  assign refuse_new = (ctl_state == CTL_IDLE) && reg_req && request_low_seen && core_down_ctl;
+  assign take       = (ctl_state == CTL_IDLE) && reg_req && request_low_seen && !core_down_ctl
+                      && !acknowledge_ctl;
+
+  // No reset: a reg_req held high across a ctl reset must be seen low before
+  // it is taken again.
+  always_ff @(posedge ctl_clk) begin
+    if (take || refuse_new) begin
+      request_low_seen <= 1'b0;
+    end else if (!reg_req) begin
+      request_low_seen <= 1'b1;
+    end
+  end
+
+  // request hold registers, no reset so they stay put under a ctl reset
+  always_ff @(posedge ctl_clk) begin
+    if (take) begin
+      hold_write   <= reg_we;
+      hold_address <= reg_addr;
+      hold_wdata   <= reg_wdata;
+    end
+  end
+
+  // handshake
+  always_ff @(posedge ctl_clk) begin
+    if (ctl_rst) begin
+      ctl_state <= CTL_IDLE;
+      request   <= 1'b0;
+      ack_pulse <= 1'b0;
+      err_flag  <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else begin
+      ack_pulse <= 1'b0;
+      err_flag  <= 1'b0;
+      reg_rdata <= 32'd0;
+      case (ctl_state)
+        CTL_IDLE: begin
+          if (refuse_new) begin
+            ack_pulse <= 1'b1;
+            err_flag  <= 1'b1;
+          end else if (take) begin
+            ctl_state <= CTL_LOAD;
+          end
+        end
+
+        // the held data settles one ctl cycle ahead of the request
+        CTL_LOAD: begin
+          ctl_state <= CTL_PENDING;
+          request   <= 1'b1;
+        end
+
+        // The acknowledge rises at least one core cycle before core_down can,
+        // so an access that was committed is never seen as refused.
+        CTL_PENDING: begin
+          if (acknowledge_ctl) begin
+            ctl_state <= CTL_IDLE;
+            request   <= 1'b0;
+            ack_pulse <= 1'b1;
+            err_flag  <= response_error;
+            reg_rdata <= response_rdata;
+          end else if (core_down_ctl) begin
+            ctl_state <= CTL_IDLE;
+            request   <= 1'b0;
+            ack_pulse <= 1'b1;
+            err_flag  <= 1'b1;
+          end
+        end
+
+        default: begin
+          ctl_state <= CTL_IDLE;
+          request   <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // The synchronizer releases the ctl reset two cycles after the pin asserts,
+  // so the pin itself holds off the acknowledge.
+  assign reg_ack = ack_pulse && ctl_rst_n;
+  assign reg_err = err_flag && ctl_rst_n;
+
+  // core side
+
+  bit_sync u_request_sync (
+    .clk      (core_clk),
+    .data_in  (request),
+    .data_out (request_core)
+  );
+
+  bit_sync u_ctl_down_sync (
+    .clk      (core_clk),
+    .data_in  (ctl_rst),
+    .data_out (ctl_down_core)
+  );
+
+  assign start    = !busy && !acknowledge && armed && request_core && !ctl_down_core;
+  assign withdraw = !request_core || ctl_down_core;
+
+  // armed once the request has been seen low after a core reset
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      armed     <= 1'b0;
+      core_down <= 1'b1;
+    end else begin
+      if (!request_core) begin
+        armed <= 1'b1;
+      end
+      core_down <= !armed;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (busy && (access_done || withdraw)) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // Not reset: the acknowledge of a committed access survives a core reset
+  // and returns to 0 only when the request does.
+  always_ff @(posedge core_clk) begin
+    acknowledge <= request_core && (acknowledge || (busy && access_done));
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (start) begin
+      access_write   <= hold_write;
+      access_address <= hold_address;
+      access_wdata   <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (busy && access_done) begin
+      response_error <= access_error;
+      response_rdata <= access_rdata;
+    end
+  end
+
+  assign access_valid = busy;
+
+endmodule

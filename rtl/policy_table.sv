@@ -1,0 +1,110 @@
+// Policy table of 8,192 words in four 2048x39 macros (macro = index[12:11]).
+// Two requesters share the macros: the rate engine's read port has priority
+// over the register port, which can read or write. Requests are registered
+// before the macro pins and the selected read word is registered after them,
+// so read data is registered three edges after the accepting edge.
+module policy_table (
+  input  logic        clk,
+  input  logic        rst,
+
+  // register port
+  input  logic        csr_valid,
+  output logic        csr_ready,
+  input  logic        csr_write,
+  input  logic [12:0] csr_index,
+  input  logic [38:0] csr_wdata,
+  output logic        csr_rvalid,
+
+  // rate engine port, read only
+  input  logic        engine_valid,
+  input  logic [12:0] engine_index,
+  output logic        engine_rvalid,
+
+  output logic [38:0] read_data
+);
+
+  logic [3:0]  macro_enable;
+  logic        macro_write;
+  logic [10:0] macro_address;
+  logic [38:0] macro_wdata;
+  logic [38:0] macro_rdata [4];
+
+  logic [12:0] request_index;
+  logic        request_valid;
+  logic        request_write;
+
+  logic [1:0]  macro_address_high;
+  logic [1:0]  output_macro;
+  logic        pin_csr;
+  logic        pin_engine;
+  logic        output_csr;
+  logic        output_engine;
+
+  // arbitration
+  assign csr_ready      = !engine_valid;
+  assign request_valid  = engine_valid || csr_valid;
+  assign request_write  = !engine_valid && csr_write;
+  assign request_index  = engine_valid ? engine_index : csr_index;
+
+  // macro pin registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      macro_enable <= 4'b0000;
+    end else begin
+      for (int m = 0; m < 4; m++) begin
+        macro_enable[m] <= request_valid && (request_index[12:11] == 2'(m));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid) begin
+      macro_write        <= request_write;
+      macro_address      <= request_index[10:0];
+      macro_address_high <= request_index[12:11];
+      macro_wdata        <= csr_wdata;
+    end
+  end
+
+  // macros
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    sram_2048x39 u_sram (
+      .clk          (clk),
+      .chip_enable  (macro_enable[m]),
+      .write_enable (macro_write),
+      .address      (macro_address),
+      .write_data   (macro_wdata),
+      .read_data    (macro_rdata[m])
+    );
+  end
+
+  // read tracking: pin stage, macro output stage, read data register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pin_csr        <= 1'b0;
+      pin_engine     <= 1'b0;
+      output_csr     <= 1'b0;
+      output_engine  <= 1'b0;
+      csr_rvalid     <= 1'b0;
+      engine_rvalid  <= 1'b0;
+    end else begin
+      pin_csr        <= csr_valid && !engine_valid && !csr_write;
+      pin_engine     <= engine_valid;
+      output_csr     <= pin_csr;
+      output_engine  <= pin_engine;
+      csr_rvalid     <= output_csr;
+      engine_rvalid  <= output_engine;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    output_macro <= macro_address_high;
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_csr || output_engine) begin
+      read_data <= macro_rdata[output_macro];
+    end
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+// Valid/ready register stage with a skid entry, full throughput
+module skid_buffer #(
+  parameter int WIDTH = 32
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic             accept;
+  logic             advance;
+
+  // ready comes straight from the skid flop
+  assign in_ready = !skid_valid;
+  assign accept   = in_valid && !skid_valid;
+  assign advance  = out_ready || !out_valid;
+
+  // valid bits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (advance) begin
+      out_valid  <= skid_valid || accept;
+      skid_valid <= 1'b0;
+    end else if (accept) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // data, no reset
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (accept) begin
+        out_data <= in_data;
+      end
+    end else if (accept) begin
+      skid_data <= in_data;
+    end
+  end
+
+endmodule
