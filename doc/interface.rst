@@ -131,50 +131,30 @@ of 256) changes no port.
 Events
 ------
 
-An event carries a type, a length in bytes and the local session number.
-The type codes are:
-
-==== ============== ====================== =============================
-Code Name           Session must be        Flag when it is not
-==== ============== ====================== =============================
-1    ARRIVE         idle                   ``arrive_not_idle``
-2    DEPART_MORE    granted                ``depart_not_granted``
-3    DEPART_EMPTY   granted                ``depart_not_granted``
-4    CHARGE         idle                   ``charge_not_idle``
-0, 5 (invalid)      any                    ``bad_type``
-6, 7 (invalid)      any                    ``bad_type``
-==== ============== ====================== =============================
-
-Invalid events and events in the wrong state are taken and dropped, and
-change nothing but the flag. Their effects are specified in the plan
-(section Events).
+An event carries a type, a length in bytes and the local session number. The
+type codes and their effects are given in the plan (section Events). An
+invalid type, or an event for a session in the wrong state, is taken and
+dropped and changes nothing but its flag.
 
 The slice takes an event into its pipeline in frame cycles 0 and 1. An event
 taken at the pins in frame cycle 2 waits one cycle in the skid buffer, and a
-bank conflict holds ``ev_ready`` low. The time ``now`` used for an event is
-the slice's cycle count 3 cycles after the cycle in which the event enters
-the pipeline. ``now`` is 0 in the first cycle after the sweep.
-
-A testbench that checks absolute times allows 2 cycles either way, because
-the frame phase moves the entry cycle. The E values of one session are spaced
-by exactly the scaled lengths of its packets.
+bank conflict holds ``ev_ready`` low until the bank is free. Events are
+processed in the order in which they were taken.
 
 Grants
 ------
 
-A grant names the local session and carries the ``late`` bit. A session is
-granted no earlier than the start of the 64-cycle slot that contains its E,
-so up to 64 cycles before E, and ``late`` is 1 when the grant comes more than
-64 cycles (1,024 sixteenths) after E. A session eligible at once is granted
-directly when nothing else is eligible. The order of grants is slot by slot
-and, within a slot, first in, first out (plan, section The timing wheel).
+A grant names the local session and carries the ``late`` bit. The bit, and
+when and in which order sessions are granted, are specified in the plan
+(section The timing wheel).
 
 Update link
 -----------
 
 Each update message is two transfers, a header and then a payload. Their
-formats are given in the plan (section Rate updates). The slice takes at most
-one beat per frame, in frame cycle 2, so a message takes at least six cycles.
+formats are given in the plan (section Rate updates). The slice processes one
+beat per frame, in frame cycle 2, so messages follow one another at most once
+every six cycles.
 A header with an unknown kind (0 or 4 to 15) sets ``bad_update`` and the
 slice still takes the next beat as its payload and discards it. The top
 sends reserved header bits as 0, and the slice ignores them.
@@ -346,9 +326,8 @@ pass two stages and credits two stages, so credits and grants keep the
 slice's count. ``EVENTS_i`` counts events taken at ``qm_port`` i and
 ``GRANTS_i`` the grants it sends.
 
-Without contention, ``qmN_gr_valid`` rises at most 8 cycles after the edge
-at which ``qmN_ev_valid`` and ``qmN_ev_ready`` take a DEPART_MORE event
-whose session is eligible at once (plan, section Grant latency).
+The grant latency from these ports is counted as in the plan (section Grant
+latency).
 
 While the core domain is in reset, ``qmN_ev_ready`` and ``qmN_gr_valid`` are
 0 and ``qmN_gr_credit`` is ignored. The register stages are cleared, so

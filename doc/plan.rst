@@ -90,8 +90,8 @@ or 672 bits on the wire, because 400 Gb/s / 672 bits = 595.2 Mpps. The four
 slices give 4 x 595.2 = 2,380.8 Mpps at the top (derived).
 
 The rate holds when consecutive events spread across the eight session banks.
-A bank conflict holds ``ev_ready`` low for a cycle. An event that arrives in
-frame cycle 2 waits in the skid buffer for the next frame cycle 0.
+A bank conflict holds ``ev_ready`` low until the bank is free. An event that
+arrives in frame cycle 2 waits in the skid buffer for the next frame cycle 0.
 
 
 Session and slot words
@@ -106,7 +106,7 @@ Bits     Field    Meaning
 [63:31]  T        Time in 1/16 cycle. While the session is idle it is the
                   virtual finish time of its last charged packet. While
                   it is linked or granted it is the eligible time E.
-[30:17]  inverse  Inverse rate, 14-bit float (see `The charge`_)
+[30:17]  inverse  Inverse rate, 14-bit float (see `Inverse rate`_)
 [16:13]  profile  Index into the profile table
 [12:2]   next     Next session in the same slot list
 [1:0]    state    0 idle, 1 linked, 2 granted (3 is never written)
@@ -233,8 +233,15 @@ A pass over all sessions takes 2,048 x 3 = 6,144 cycles (6.9 us) when it
 never waits, far inside the margin (derived).
 
 Linked and granted sessions are not scrubbed. Their E stays close to ``now``
-as long as the queue manager returns credits and reports departures, and we
-require it to do both within 2^27 cycles.
+while grants flow, so we require the queue manager to report each departure
+within 2^27 cycles (150.3 ms) of its grant and never to hold back all credits
+for that long.
+
+For an event, ``now`` is the count 3 cycles after the cycle in which the event
+enters the pipeline. A testbench sees only the transfer at the pins, and an
+event that meets frame cycle 2 or a bank conflict enters later, so the
+testbench allows 2 cycles either way on absolute times. The E values of one backlogged
+session are spaced by exactly the scaled lengths of its packets.
 
 The saturation sets the lowest rate that is shaped exactly. 2^27 cycles at
 892.8 MHz are 134,217,728 / 892.8e6 = 150.3 ms (derived). The longest packet,
@@ -243,8 +250,8 @@ The saturation sets the lowest rate that is shaped exactly. 2^27 cycles at
 charge stays below the limit for rates down to 145,008 / 0.1503 s, about
 0.96 Mb/s. A 1,500-byte frame as ATM cells occupies
 53 x ceil(1,508 / 48) = 1,696 bytes, or 13,568 bits, so its limit is
-13,568 / 0.1503 s, about 90 kb/s (both derived). Below these rates a packet
-is charged 150.3 ms, and the flag tells the control plane.
+13,568 / 0.1503 s, about 90 kb/s (both derived). Below these rates the
+charge of such a packet is cut to 150.3 ms and the ``saturated`` flag is set.
 
 
 The timing wheel
@@ -295,6 +302,9 @@ whose bitmap bit has not been set yet. When the search finds a slot, S moves
 to it, the slot's list is loaded into flops (the list in service) and its
 bitmap bit is cleared.
 
+When nothing from S to R is occupied and the list in service is empty, S
+follows R.
+
 Sessions are popped from the head of the list in service. A popped session
 whose E is at or beyond the end of the real-time slot (E >= start(R) + 1,024)
 was parked, and it is relinked by the rules above without a grant. Any other
@@ -302,8 +312,9 @@ popped session is granted and its state becomes granted. The grant's ``late``
 bit is set when now - E exceeds 1,024 sixteenths, one slot after
 eligibility.
 
-Sessions are granted slot by slot in the order S to R, and first in, first
-out within a slot.
+A session is therefore granted no earlier than the start of the slot that
+contains its E, which can be up to 64 cycles before E. Sessions are granted
+slot by slot in the order S to R, and first in, first out within a slot.
 
 The list in service needs care because it is written while it is read.
 Appends to the slot in service go to the flops. A pop of the last session and
@@ -346,9 +357,10 @@ cycles later, so the slice resolves these cases in hardware.
   and tail are prefetched. The wheel then keeps up with two grants every three
   cycles from one slot.
 
-Per frame, an event's read and write, the old tail's read and write, the pop's
-read and write, the update merge and the scrub read need up to 15 of the 24
-bank cycles of the eight session banks. The search, the slot address and the
+For each packet the session banks see the event's read and write, the old
+tail's read and write and the pop's read and write. With the update merge and
+the scrub read, a frame needs up to 15 of the 24 bank cycles of the eight
+banks. The search, the slot address and the
 slot bank read form the longest path of the wheel, so they get their own
 pipeline stages and sit beside the slot banks.
 
@@ -388,11 +400,9 @@ testbench reports the largest uncontended latency seen as
 Credits
 -------
 
-Grants flow on credit and have no ready. A slice starts with 16 credits after
-reset. A grant needs a credit and uses it, and a 1 on ``gr_credit`` returns
-one. A return and a grant in the same cycle cancel. At 0 credits the grants
-wait on the wheel. A return while the count is already 16 is ignored and sets
-``credit_error``.
+Grants flow on credit and have no ready. Each slice starts with 16 credits
+after reset, and at 0 credits the grants wait on the wheel. The port rules for
+credits are in the interface specification.
 
 The credit round trip from the slice's grant register through the top to the
 queue manager and back is at least 8 cycles. At two grants every three cycles
@@ -414,9 +424,10 @@ dropped and STATUS.no_policy is set. Otherwise the rate engine computes
 in kb/s and its inverse code (see `Inverse rate`_), and the dispatch sends a
 RATE message to slice ``session[12:11]``.
 
-The policy word has 39 bits: ceiling rate in kb/s [25:0], shaping percentage
-0 to 255 [33:26], profile [37:34] and valid [38]. The policy table is not
-cleared by reset, so the control plane writes every entry it uses.
+The policy word holds the ceiling rate, the shaping percentage (0 to 255),
+the profile and a valid bit, laid out as given in the interface
+specification. The control plane writes every entry it uses, because reset
+does not clear the table.
 
 Every update-link message is two beats, a header and then a payload, each
 one valid/ready transfer. The header is ``{kind[3:0], session[10:0],
@@ -550,7 +561,7 @@ Scan
 ====
 
 Each slice has eight scan chains and the top four. Every chain holds flops of
-one clock only. At the top, the ``ctl_clk`` flops form one chain and the
+one clock only. At the top, the ``ctl_clk`` flops form chain 3 and the
 ``core_clk`` flops the other three. Chains are stitched by location after
 placement, so in RTL the slices' and the top's own ``scan_out`` bits are 0.
 No chain ends on the first stage of a synchronizer.
@@ -574,9 +585,9 @@ fakeram7_2048x39   20.33 x 166.6 3,387.0    Policy table          4 at the top
 ================== ============= ========== ===================== ======================
 
 The policy macro is ``session[12:11]`` and its row ``session[10:0]``. The
-macros read one cycle after the edge that takes the address. The kit's own
-behavioral model ORs a write into the old word, so simulation uses a correct
-model of the same ports. The macros come with a typical-corner timing model
+read data of a macro appears in the cycle after the edge that takes the
+address. The kit's own behavioral model ORs a write into the old word, so
+simulation uses a correct model of the same ports. The macros come with a typical-corner timing model
 only, so every timing and power figure that rests on them is an estimate.
 
 ``WHEEL_SLOTS`` sets the slice's wheel size: 1,024 planned, 768 to 1,536
@@ -629,8 +640,9 @@ The top is a rectangle twice as wide as tall, with its north-east corner,
 descriptor memory. Its size comes from the slices. The west strip is 110 um
 wide, and three slices with two 12 um channels add 3 x 153 + 2 x 12 = 483 um,
 so the width is about 600 um. Two slices high with a channel take
-2 x 122 + 12 = 256 um, so the height is 300 um. The notch then spans
-x > 360 um and y > 150 um (derived).
+2 x 122 + 12 = 256 um, and the 2:1 outline makes the height 300 um. That
+leaves a corridor of 28 um between the south row and the notch (y from 122
+to 150 um). The notch spans x > 360 um and y > 150 um (derived).
 
 ==================================== =====================================================
 Region                               Contents
