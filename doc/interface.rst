@@ -52,7 +52,7 @@ Slice ports
      - in
      - 1
      - async
-     - Reset, active low, at least 16 ``core_clk`` cycles
+     - Reset, active low
    * - ``ev_valid``
      - in
      - 1
@@ -154,10 +154,10 @@ Update link
 Each update message is two transfers, a header and then a payload. Their
 formats are given in the plan (section Rate updates). The slice processes one
 beat per frame, in frame cycle 2, so messages follow one another at most once
-every six cycles.
-A header with an unknown kind (0 or 4 to 15) sets ``bad_update`` and the
-slice still takes the next beat as its payload and discards it. The top
-sends reserved header bits as 0, and the slice ignores them.
+every six cycles. A header with an unknown kind (0 or 4 to 15) sets
+``bad_update``, and the slice still takes the next beat as its payload and
+discards it. The top sends reserved header bits as 0, and the slice ignores
+them.
 
 Status flags
 ------------
@@ -181,7 +181,9 @@ Bit Name                   Set when
 Reset
 -----
 
-The slice is in reset while its synchronized reset is asserted. That reset
+``core_rst_n`` must stay low for at least the length given in the plan
+(section Resets), with ``core_clk`` running. The slice is in reset while its
+synchronized reset is asserted. That reset
 follows ``core_rst_n`` by two ``core_clk`` edges at each end. In reset,
 ``ev_ready``, ``up_ready``, ``gr_valid`` and ``st_flags`` are 0, and
 ``gr_credit`` is ignored. In the first cycle after reset the slice starts the
@@ -215,7 +217,7 @@ Top ports
      - in
      - 1
      - async
-     - Core reset, active low, at least 16 ``core_clk`` cycles
+     - Core reset, active low
    * - ``ctl_clk``
      - in
      - 1
@@ -225,7 +227,7 @@ Top ports
      - in
      - 1
      - async
-     - Register port reset, active low, at least 8 ``ctl_clk`` cycles
+     - Register port reset, active low
    * - ``reg_req``
      - in
      - 1
@@ -306,8 +308,8 @@ Top ports
      - in
      - 36
      - both
-     - [3:0] top chains, bit 4 + 8i + j for chain j of slice i. Chain 3 of
-       the top is the ``ctl_clk`` chain, all others are on ``core_clk``.
+     - [3:0] top chains, bit 4 + 8i + j for chain j of slice i (plan,
+       section Scan)
    * - ``scan_out``
      - out
      - 36
@@ -356,13 +358,14 @@ The latency is not fixed, because the request crosses into the core domain
 and back. A RATE_NET write is acknowledged only when the rate engine takes
 it. ``reg_ack`` is never raised without a request.
 
-The top answers with ``reg_err`` at 1 in these cases, and a refused write
-has no effect:
+The top answers with ``reg_err`` at 1 in these cases:
 
 * ``reg_addr[1:0]`` is not 0, or the address is not in the map
 * a write to a read-only register
 * the core domain was in reset when the request started, or entered reset
   while it was pending (see `Resets at the register port`_)
+
+A write refused for its address or its access has no effect.
 
 Reads of write-only registers return 0 without an error. Bits that a
 register does not define read as 0 and ignore writes.
@@ -500,20 +503,28 @@ one is bit 25, so the code is exp 16 and man 595 - 512 = 83.
 Resets at the register port
 ---------------------------
 
-While ``ctl_rst_n`` is asserted, ``reg_ack`` stays 0 and requests are
+Both resets have the minimum lengths given in the plan (section Resets), and
+both clocks run during either reset. While ``ctl_rst_n`` is asserted,
+``reg_ack`` stays 0 and requests are
 ignored. A request in progress when it asserts is abandoned without
 ``reg_ack``. A write that had already reached the core domain took effect at
 most once, and nothing is replayed later. After the control reset the bridge
 is idle, and a request raised in its first cycle is served normally.
 
-A core reset refuses every request that meets it with ``reg_err``. The bridge
-sees a core reset end at most 4 ``ctl_clk`` cycles after ``core_rst_n``
-rises (two ``core_clk`` edges, then up to three ``ctl_clk`` edges through the
-synchronizer, 14.2 ns, derived). A request raised in the first cycle after
-the core reset ends is acknowledged, with ``reg_err`` while the bridge still
-sees the reset and normally after that. Registers are accessible during the
-slice sweep. A RATE_NET write in that time is taken, and its message waits
-for ``up_ready``.
+A core reset refuses every request that meets it with ``reg_err``. A write
+refused this way leaves nothing behind in the registers, because the core
+reset returns them to their reset values. The one exception is a POLICY_CMD
+write that had already written the policy table when the reset asserted. It
+stands, because reset does not clear the table.
+
+The bridge sees the end of a core reset at most 4 ``ctl_clk`` cycles after
+``core_rst_n`` rises (two ``core_clk`` edges, then up to three ``ctl_clk``
+edges through the synchronizer, 14.2 ns, derived). A request that the bridge
+takes while it still sees the reset is refused, and any later one is served
+normally. A request raised in the first cycle after the core reset ends is
+therefore acknowledged, with or without ``reg_err``, and never left hanging.
+Registers are accessible during the slice sweep. A RATE_NET write in that
+time is taken, and its message waits for ``up_ready``.
 
 
 Where requests meet
@@ -544,7 +555,7 @@ Where requests meet
        lost or granted twice.
    * - A link whose target slot S has passed
      - Cannot occur. A link in flight counts as occupying its target slot,
-       so S does not pass it, and the session is granted in this turn of the
+       so S does not pass it, and the session is popped in this turn of the
        wheel. A session eligible at once is linked at R, which S has not
        passed. A target ``WHEEL_SLOTS`` - 1 or more slots past S is parked
        at S - 1.
@@ -564,12 +575,11 @@ Where requests meet
    * - A STATUS write of 1 and a new no_policy in one cycle
      - The bit stays set.
    * - A register request and a control reset
-     - The request is abandoned without ``reg_ack``. A write that reached
-       the core domain took effect at most once.
+     - Abandoned without ``reg_ack``, as described in `Resets at the
+       register port`_.
    * - A register request and a core reset
-     - Refused with ``reg_err``. Registers show their reset values
-       afterwards. A POLICY_CMD write that had already written the policy
-       table before the reset stands, because reset does not clear the table.
+     - Refused with ``reg_err``, as described in `Resets at the register
+       port`_.
    * - Two register requests to the same policy entry
      - The port serves one request at a time in the order they were made,
        so the second sees the result of the first (a write then a read-back
@@ -585,8 +595,8 @@ Where requests meet
        can apply the write in different cycles, and the order against
        events at the top is free.
    * - A RATE message and a later PROFILE or CLEAR message to one slice
-     - Order free. A control plane that needs the RATE message first waits
-       until LAST_SESSION and LAST_INVERSE show it.
+     - Order free. The RATE message of one RATE_NET write has surely left
+       once a later RATE_NET write is acknowledged.
    * - A counter read and an event or grant at that port
      - Order free. The read returns the count at some cycle during the
        request.
