@@ -5,7 +5,7 @@ Smilax-SHP: plan review
 The plan was reviewed by engineers who had no part in it and were given only
 the requirements and the plan. They worked concrete cases through it across
 both levels, in ordinary operation, at the limits, on errors and mode changes,
-and against the budgets. Every finding came with a failing case, and the plan
+and against the budgets. Each finding came with a failing case, and the plan
 was fixed before any RTL was written. The fixes are part of the plan and the
 interface specification. R15 came from a second reading of the fixed plan and
 was handled the same way.
@@ -24,7 +24,7 @@ was handled the same way.
        1.08 M cycles ahead, beyond the 65,536-cycle horizon, so it is parked.
        The word held only the finish time, so the pop could not tell it from
        a due session. It was granted once per turn, at about 164 Mb/s, and
-       every session below that rate failed the same way.
+       all sessions below that rate failed the same way.
      - Serious
      - Charge on departure. T holds E while the session is linked or
        granted, with a two-bit state, and the pop relinks a session whose E
@@ -51,7 +51,7 @@ was handled the same way.
        sessions cycled through the pop.
      - Serious
      - The horizon counts from S and a session beyond it parks at S - 1. R
-       never passes S + ``WHEEL_SLOTS`` - 1 and sets ``overrun`` when held.
+       does not pass S + ``WHEEL_SLOTS`` - 1 and sets ``overrun`` when held.
      - Slice ``+test=horizon`` with credits held back for 300 and for 1,100
        slot times while sessions link near the horizon
    * - R4
@@ -60,7 +60,7 @@ was handled the same way.
        bank and was granted at once, 120 us early. Two cycles apart failed
        the same way.
      - Serious
-     - Each event's session is compared with every event still ahead of the
+     - Each event's session is compared with the events still ahead of the
        add, and a match takes T and eligibility from the add.
      - Slice ``+test=hazards`` with two events of one idle session adjacent
        and two cycles apart
@@ -107,7 +107,7 @@ was handled the same way.
        not fit all four instances.
      - Moderate
      - ``link_port`` puts a valid/ready register stage beside each slice, so
-       a top flop drives or takes every slice port.
+       a top flop drives or takes each slice port.
      - First top placement (arrival at every slice pin in all four
        instances) and the flat timing run
    * - R10
@@ -140,7 +140,7 @@ was handled the same way.
      - A one-cycle pointer chase, pops in all three frame cycles and the next
        list's head and tail prefetched.
      - Slice ``+test=workload`` (``FIGURE mpps`` and the late grants) and
-       ``+test=equal_rate`` with every session in one slot
+       ``+test=equal_rate`` with all sessions in one slot
    * - R13
      - The credit round trip is at least 8 cycles, so fewer than 6 credits
        cap the rate. An event granted directly and also linked is granted
@@ -156,8 +156,8 @@ was handled the same way.
    * - R14
      - The event, tail append, pop, update and scrub each wrote all 64 bits
        from their own copy. A session linked into the slot in service and
-       popped at once had its pop write (granted) overtaken by its own event
-       write (linked), so it sat in no list and was never granted again.
+       popped at once had its pop write (granted) overtaken by its event
+       write (linked), so it sat in no list and was not granted again.
      - Serious
      - One ordered write-back queue per bank, in which each write merges the
        fields of the writes ahead of it.

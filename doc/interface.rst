@@ -6,11 +6,11 @@ Smilax-SHP has two levels. The slice ``shaper_slice`` talks to the queue
 manager through an event stream and a grant stream, and to the top through
 an update link and its status flags. The top ``smilax_shp`` passes the four
 slices' streams to the queue manager and adds the control plane's register
-port. This document gives every port and register of both levels and the
+port. This document gives the ports and registers of both levels and the
 outcome wherever two requests can meet. The behavior behind the ports (the
 charge, the wheel and the rate engine) is specified in the plan.
 
-All bit fields are written most significant first. Every signal other than
+All bit fields are written most significant first. Each signal other than
 the clocks and resets is sampled at the rising edge of its clock.
 
 
@@ -25,7 +25,7 @@ valid present, and it can fall without a transfer.
 
 Grants have no ready. Each grant is one cycle with ``gr_valid`` at 1 and is
 issued only against a credit. A slice holds 16 credits after reset. A grant
-uses one, and every cycle with ``gr_credit`` at 1 returns one. A return and a
+uses one, and each cycle with ``gr_credit`` at 1 returns one. A return and a
 grant in the same cycle leave the count unchanged. A return that would take
 the count above 16 is ignored and sets ``credit_error``. The queue manager
 must return each credit once it can take another grant.
@@ -356,7 +356,7 @@ A request is a level handshake on ``ctl_clk``.
 
 The latency is not fixed, because the request crosses into the core domain
 and back. A RATE_NET write is acknowledged only when the rate engine takes
-it. ``reg_ack`` is never raised without a request.
+it. ``reg_ack`` does not rise without a request.
 
 The top answers with ``reg_err`` at 1 in these cases:
 
@@ -472,7 +472,7 @@ reset values on a core reset, and a control reset leaves them as they are.
      - 0
      - [7:0] ``st_flags`` of slice i, through the register in ``link_port``
 
-Here i is 0 to 3. Every other address, 0x010C + 0x10i included, answers with
+Here i is 0 to 3. Any other address, 0x010C + 0x10i included, answers with
 ``reg_err``.
 
 The policy word has 39 bits: ceiling rate in kb/s [25:0], shaping
@@ -485,8 +485,8 @@ Rate update
 The control plane writes RATE_SESSION and then RATE_NET. The RATE_NET write
 is acknowledged when the rate engine takes the command, and the engine reads
 the policy word of that session at that point. It takes a command only when
-the previous update has been sent, so the acknowledge also means that every
-earlier update has left.
+the previous update has been sent, so the acknowledge also means that all
+earlier updates have left.
 
 If the policy word is not valid, no message is sent, STATUS.no_policy is set
 and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. Otherwise the
@@ -511,7 +511,7 @@ ignored. A request in progress when it asserts is abandoned without
 most once, and nothing is replayed later. After the control reset the bridge
 is idle, and a request raised in its first cycle is served normally.
 
-A core reset refuses every request that meets it with ``reg_err``. A write
+A core reset refuses each request that meets it with ``reg_err``. A write
 refused this way leaves nothing behind in the registers, because the core
 reset returns them to their reset values. The one exception is a POLICY_CMD
 write that had already written the policy table when the reset asserted. It
@@ -522,7 +522,7 @@ The bridge sees the end of a core reset at most 4 ``ctl_clk`` cycles after
 edges through the synchronizer, 14.2 ns, derived). A request that the bridge
 takes while it still sees the reset is refused, and any later one is served
 normally. A request raised in the first cycle after the core reset ends is
-therefore acknowledged, with or without ``reg_err``, and never left hanging.
+therefore acknowledged, with or without ``reg_err``, and not left hanging.
 Registers are accessible during the slice sweep. A RATE_NET write in that
 time is taken, and its message waits for ``up_ready``.
 
@@ -549,7 +549,7 @@ Where requests meet
        already linked keeps its slot. At the top, the order between a
        RATE_NET write and the events of that session is free.
    * - An append and a pop on one list
-     - Both take effect. The appended session goes behind every session
+     - Both take effect. The appended session goes behind all sessions
        already in the list. A pop of the last session and an append in one
        cycle leave the appended session alone in the list. No session is
        lost or granted twice.
@@ -586,7 +586,7 @@ Where requests meet
        returns the written word). A read command overwrites POLICY_LO and
        POLICY_HI.
    * - A POLICY_CMD write and a rate update of that session
-     - The rate update uses the policy word as written by every request
+     - The rate update uses the policy word as written by the requests
        acknowledged before its RATE_NET write, and by none after.
    * - A PROFILE write and an event using that profile
      - Each slice writes the entry when it takes the payload beat. An event

@@ -29,7 +29,7 @@ slice.
 
 Sessions are numbered 0 to 8,191 at the top. The owning slice is
 ``session[12:11]`` and the number local to the slice is ``session[10:0]``.
-Every slice port carries local numbers.
+The slice ports carry local numbers.
 
 Data flows through the top from west to east. The register port enters the
 clock-domain bridge on the west edge, then the register block, the policy
@@ -109,7 +109,7 @@ Bits     Field    Meaning
 [30:17]  inverse  Inverse rate, 14-bit float (see `Inverse rate`_)
 [16:13]  profile  Index into the profile table
 [12:2]   next     Next session in the same slot list
-[1:0]    state    0 idle, 1 linked, 2 granted (3 is never written)
+[1:0]    state    0 idle, 1 linked, 2 granted (3 unused)
 ======== ======== ========================================================
 
 Keeping E in T while the session is linked lets the wheel tell a due session
@@ -193,7 +193,7 @@ engine forms q = floor(K x 4,096 / r), takes p as the position of the leading
 one of q, and sets exp = p - 9 and man = (q >> (p - 9)) & 511. Two special
 cases cover the ends. A rate of 0 gives the slowest code ``{31, 511}``, and
 q < 512 (a rate beyond what the code can hold) gives ``{0, 1}``. Because q is
-below 2^39, exp never exceeds 31. Both truncations round the inverse down, so
+below 2^39, exp is at most 31. Both truncations round the inverse down, so
 a session is shaped at most 1/512 (0.2%) above its effective rate (derived).
 
 For example, 10 Mb/s gives q = floor(468,084,326,400 / 10,000) = 46,808,432,
@@ -224,17 +224,17 @@ first cycle after the sweep and wraps modulo 2^29. In sixteenths it is
 2^33, so a >= b when (a - b) mod 2^33 < 2^32. The compare is right while the
 two times lie less than 2^28 cycles (300.7 ms) apart (derived).
 
-Two rules keep every T inside that half window. The charge saturates at
+Two rules keep T inside that half window. The charge saturates at
 now + 2^27 cycles, so no T runs more than 150.3 ms ahead. The scrub reads one
 session in each frame cycle 2, round robin over all 2,048, whenever that bank
 is free. If the session is idle and its T lies between 2^27 and 2^28 cycles
 in the past, the scrub writes T = now - 2^27 cycles and changes nothing else.
 A pass over all sessions takes 2,048 x 3 = 6,144 cycles (6.9 us) when it
-never waits, far inside the margin (derived).
+does not wait, far inside the margin (derived).
 
 Linked and granted sessions are not scrubbed. Their E stays close to ``now``
 while grants flow, so we require the queue manager to report each departure
-within 2^27 cycles (150.3 ms) of its grant and never to hold back all credits
+within 2^27 cycles (150.3 ms) of its grant, and not to hold back all credits
 for that long.
 
 For an event, ``now`` is the count 3 cycles after the cycle in which the event
@@ -266,7 +266,7 @@ is the slot being served. Both count modulo ``WHEEL_SLOTS``. With 1,024
 slots the horizon is 1,024 x 64 = 65,536 cycles, or 73.4 us (derived), and it
 scales with the slot count.
 
-R never passes S + ``WHEEL_SLOTS`` - 1. If grants stall that long (credits
+R does not pass S + ``WHEEL_SLOTS`` - 1. If grants stall that long (credits
 held back), R waits and the ``overrun`` flag is set. This keeps a link from
 landing in the range that S is still serving.
 
@@ -285,20 +285,20 @@ where it goes.
    reach in this turn of the wheel.
 
 Links append at the tail of the slot's list, so a slot is first in, first
-out. Because the horizon counts from S, a link never wraps around into the
+out. Because the horizon counts from S, a link cannot wrap around into the
 slots from S to R that are still waiting to be served.
 
 A 10 Mb/s session with 1,500-byte packets, for example, has its next E about
 1.08 M cycles ahead, well beyond the horizon. It is parked, popped once per
 turn and parked again, until E falls within the horizon and it is linked at
-its own slot.
+its proper slot.
 
 Serving
 -------
 
 The search finds the first occupied slot from S up to R, R included. A link
-still in flight counts as occupying its target slot, so S never passes a slot
-whose bitmap bit has not been set yet. When the search finds a slot, S moves
+still in flight counts as occupying its target slot. This keeps S from passing
+a slot whose bitmap bit has not been set yet. When the search finds a slot, S moves
 to it, the slot's list is loaded into flops (the list in service) and its
 bitmap bit is cleared.
 
@@ -342,16 +342,16 @@ cycles later, so the slice resolves these cases in hardware.
 
 * Back-to-back events of one session. The charge VFT = E + scaled length is a
   one-cycle loop. The scaled length is registered before the add, and each
-  event's session is compared with every event still ahead of the add. A match
-  takes both T and eligibility from the add, never from the bank.
+  event's session is compared with the events still ahead of the add. A match
+  takes both T and eligibility from the add and not from the bank.
 * Several writers of one session word. The event, the tail append, the pop,
   the rate update and the scrub each write the word. Writes go through one
   ordered write-back queue per bank, and each merges the fields of the writes
   ahead of it, so none undoes another.
 * Equal-rate sessions. Sessions at one rate link into the same future slot.
   A small cache of recently linked slot words forwards head and tail and
-  merges writes, so a link costs at most one slot-bank write and never appends
-  behind a stale tail.
+  merges writes. A link then costs at most one slot-bank write and cannot
+  append behind a stale tail.
 * Pop rate. The next pointer read from a bank addresses the next bank read in
   the same cycle, pops run in all three frame cycles and the next list's head
   and tail are prefetched. The wheel then keeps up with two grants every three
@@ -361,8 +361,8 @@ For each packet the session banks see the event's read and write, the old
 tail's read and write and the pop's read and write. With the update merge and
 the scrub read, a frame needs up to 15 of the 24 bank cycles of the eight
 banks. The search, the slot address and the
-slot bank read form the longest path of the wheel, so they get their own
-pipeline stages and sit beside the slot banks.
+slot bank read form the longest path of the wheel. They get pipeline stages
+of their own and sit beside the slot banks.
 
 
 Grants, latency and credits
@@ -407,7 +407,7 @@ credits are in the interface specification.
 The credit round trip from the slice's grant register through the top to the
 queue manager and back is at least 8 cycles. At two grants every three cycles
 that loop holds 8 x 2 / 3 = 5.3 grants, so full rate needs at least 6 credits
-plus 2/3 of a credit for every cycle the queue manager itself takes. With 16
+plus 2/3 of a credit for each cycle the queue manager itself takes. With 16
 credits the queue manager may take up to 16 cycles, since (8 + 16) x 2 / 3 =
 16 (derived).
 
@@ -426,10 +426,10 @@ RATE message to slice ``session[12:11]``.
 
 The policy word holds the ceiling rate, the shaping percentage (0 to 255),
 the profile and a valid bit, laid out as given in the interface
-specification. The control plane writes every entry it uses, because reset
-does not clear the table.
+specification. Reset does not clear the table, and the control plane writes
+each entry it uses.
 
-Every update-link message is two beats, a header and then a payload, each
+An update-link message is two beats, a header and then a payload, each
 one valid/ready transfer. The header is ``{kind[3:0], session[10:0],
 profile[3:0], 13'b0}`` from bit 31 down.
 
@@ -446,9 +446,9 @@ else (none)   Both beats are consumed and ``bad_update`` is set
 
 The slice merges a RATE update into the session word through the write-back
 queue. An event uses the rate and profile of the one word version it read or
-had forwarded, so a packet is never charged at a mix of two rates. A linked
+had forwarded, and a packet is not charged at a mix of two rates. A linked
 session keeps its slot, and only later charges see the new rate. The update
-never reorders the wheel.
+does not reorder the wheel.
 
 
 Registers
@@ -495,8 +495,8 @@ Reset            Minimum length                 Time
 The lengths follow from what each reset must clear.
 
 * The synchronizer needs two edges to assert the internal reset, and one more
-  edge with it asserted clears every control flop. Every pipeline valid bit
-  is reset, so the pipelines are empty after that one edge.
+  edge with it asserted clears the control flops. The pipeline valid bits are
+  all reset, and the pipelines are empty after that one edge.
 * The other domain must see the reset state through its own two-flop
   synchronizer, so that the bridge refuses a pending request. For a core
   reset this is the long part, because the bridge's ``ctl_clk`` side samples
@@ -510,7 +510,7 @@ The lengths follow from what each reset must clear.
   core cycles.
 
 After the core reset ends, the slice sweeps its memories for 256 cycles. Each
-cycle writes one row in all eight session banks and in every slot bank with
+cycle writes one row in all eight session banks and in all slot banks with
 the zero word (T = 0, inverse rate 0, profile 0, next 0, state idle, and an
 empty slot). The bitmap, the list in service, the counters and the flags are
 reset by the reset itself. Only after the sweep do ``ev_ready`` and
@@ -518,10 +518,10 @@ reset by the reset itself. Only after the sweep do ``ev_ready`` and
 
 A core reset alone clears the slices, the register block, the rate engine and
 the dispatch, and an update in progress is lost. The policy table keeps its
-contents. The control side keeps running, and every register request that
-meets the core reset is refused with ``reg_err``. After it the control plane
-resends the rate of every session, and the queue manager starts again with 16
-credits per slice and every session idle.
+contents. The control side keeps running, and a register request that meets
+the core reset is refused with ``reg_err``. After it the control plane resends
+the rates of its sessions, and the queue manager starts again with 16 credits
+per slice and all sessions idle.
 
 A control reset alone clears the bridge's ``ctl_clk`` side. A request in
 progress is abandoned without ``reg_ack``, and a write that had already
@@ -539,7 +539,7 @@ core_clk   892.8 MHz   100 MHz      The slices and the top's core logic
 ctl_clk    250 MHz     100 MHz      The register port side of ``ctl_bridge``
 ========== =========== ============ ==========================================
 
-The two clocks are asynchronous. Every crossing is in ``ctl_bridge`` and the
+The two clocks are asynchronous. All crossings are in ``ctl_bridge`` and the
 reset synchronizers. The bridge crosses by a four-phase level handshake, with
 request and acknowledge both idle at 0 and each passing a two-flop
 synchronizer (``bit_sync``). Address, write data and read data cross as
@@ -552,18 +552,18 @@ streams have 450 ps of input and output delay and the register port 2.0 ns.
 
 One ``core_clk`` tree at the top drives the four slice clock pins and the
 top's registers, balanced against the insertion delay in the slice's timing
-view. Each slice builds its own tree, with the SRAM clock pins on the same
-tree as the registers. ``ctl_clk`` has a small tree of its own in the west
-strip.
+view. Each slice builds a tree of its own, with the SRAM clock pins on the
+same tree as the registers. ``ctl_clk`` has a small tree in the west strip.
 
 
 Scan
 ====
 
-Each slice has eight scan chains and the top four. Every chain holds flops of
-one clock only. At the top, the ``ctl_clk`` flops form chain 3 and the
+Each slice has eight scan chains and the top four. A chain holds flops of one
+clock only. At the top, the ``ctl_clk`` flops form chain 3 and the
 ``core_clk`` flops the other three. Chains are stitched by location after
-placement, so in RTL the slices' and the top's own ``scan_out`` bits are 0.
+placement, so in RTL the ``scan_out`` bits of the slice and of the top's own
+chains are 0.
 No chain ends on the first stage of a synchronizer.
 
 The top's 36-bit ``scan_in`` and ``scan_out`` carry bits [3:0] for the top
@@ -584,11 +584,14 @@ fakeram7_256x32    8.36 x 42.0   351.1      Slot banks            WHEEL_SLOTS/25
 fakeram7_2048x39   20.33 x 166.6 3,387.0    Policy table          4 at the top
 ================== ============= ========== ===================== ======================
 
-The policy macro is ``session[12:11]`` and its row ``session[10:0]``. The
+Macros, synchronizers and clock gates are instantiated only inside the
+wrappers ``sram_256x64``, ``sram_256x32``, ``sram_2048x39``, ``reset_sync``,
+``bit_sync`` and ``clock_gate``. The policy macro is ``session[12:11]`` and
+its row ``session[10:0]``. The
 read data of a macro appears in the cycle after the edge that takes the
 address. The kit's own behavioral model ORs a write into the old word, so
 simulation uses a correct model of the same ports. The macros come with a typical-corner timing model
-only, so every timing and power figure that rests on them is an estimate.
+only, and the timing and power figures that rest on them are estimates.
 
 ``WHEEL_SLOTS`` sets the slice's wheel size: 1,024 planned, 768 to 1,536
 accepted, in multiples of 256. Throughput does not change with it, but the
@@ -668,7 +671,7 @@ Power
 -----
 
 The top's grid is an M8 and M9 mesh that drops through M7 onto the slices'
-M6 supply pins, with rails and local straps in the top's own cell regions.
+M6 supply pins, with rails and local straps in the top's cell regions.
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. The slice is allowed 1.0% and the top 2.0%. The analysis
 uses 4.0 mW per ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 6.0 mW
@@ -682,25 +685,25 @@ Budgets
 
 The notch puts the queue manager next to slices 1 and 2 and across the die
 from slices 0 and 3, and the same slice pins see different wires in each
-placement. To let one constraint set serve all four, every slice pin is
+placement. To let one constraint set serve all four, each slice pin is
 driven or taken by a top flop placed beside it (the transport stage of
 ``qm_port`` and the stage of ``link_port``). The outside of each slice port
-is then a short wire in every context.
+is then a short wire in all four contexts.
 
 The budget of each slice port is taken from the first top placement, and both
 levels close against it. A flat run with both netlists, each level's
-extracted parasitics and each instance's context gives every port's slack per
-instance. The budget is revised once from that run, recorded per port and
+extracted parasitics and each instance's context gives the slack of each port
+per instance. The budget is revised once from that run, recorded per port and
 instance with the figures before and after, and then used unchanged for the
-final flat timing of every instance.
+final flat timing of all instances.
 
 
 Verification
 ============
 
 The sign-off testbenches are self-checking against the Python reference
-model. Every run checks grant order, one grant per linked event and the grant
-spacing of every session. The slice testbench reports ``FIGURE mpps`` from
+model. Each run checks grant order, one grant per linked event and the grant
+spacing of each session. The slice testbench reports ``FIGURE mpps`` from
 its sustained workload, and the top testbench reports ``FIGURE mpps`` and
 ``FIGURE grant_latency_cycles``.
 
@@ -728,13 +731,20 @@ its sustained workload, and the top testbench reports ``FIGURE mpps`` and
      - Slice ``+test=horizon``
    * - Error flags, invalid types and kinds, credit errors, CLEAR
      - Slice ``+test=errors``
-   * - Reset lengths, reset in mid-traffic, first cycle after reset, sweep
+   * - Core reset at its minimum length from a random state and in
+       mid-traffic, the sweep, an event in the first cycle after it
      - Slice ``+test=resets``
    * - Grant latency in every frame phase
      - Top ``+test=latency``
    * - Register map, policy window, rate engine, profiles, flags, counters
      - Top ``+test=registers``
-   * - Each reset alone and together, in every cycle of a register transfer
+   * - Each reset alone and both together at their minimum lengths, in each
+       cycle of a register transfer, and a request in the first cycle after
+       each reset
      - Top ``+test=resets``
    * - ``WHEEL_SLOTS`` at 768 and 1,536
      - Unit run ``tests/wheel_sizes``
+
+Two short simulations complete the checks. A scan shift simulation passes a
+pattern through each chain of both levels, and a four-state simulation
+checks that no control output is unknown after reset.
