@@ -363,9 +363,9 @@ The top answers with ``reg_err`` at 1 in these cases:
 * ``reg_addr[1:0]`` is not 0, or the address is not in the map
 * a write to a read-only register
 * the core domain was in reset when the request started, or entered reset
-  while it was pending (see `Resets at the register port`_)
+  before carrying it out (see `Resets at the register port`_)
 
-A write refused for its address or its access has no effect.
+A refused write has no effect.
 
 Reads of write-only registers return 0 without an error. Bits that a
 register does not define read as 0 and ignore writes.
@@ -484,9 +484,10 @@ Rate update
 
 The control plane writes RATE_SESSION and then RATE_NET. The RATE_NET write
 is acknowledged when the rate engine takes the command, and the engine reads
-the policy word of that session at that point. It takes a command only when
-the previous update has been sent, so the acknowledge also means that all
-earlier updates have left.
+the policy word of that session right after, before any later request can
+reach the table. The engine takes a command only when the update dispatch has
+taken its previous result, so a RATE message leaves ahead of every message
+from a request made after the next RATE_NET write is acknowledged.
 
 If the policy word is not valid, no message is sent, STATUS.no_policy is set
 and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. Otherwise the
@@ -509,22 +510,25 @@ both clocks run during either reset. While ``ctl_rst_n`` is asserted,
 ignored. A request in progress when it asserts is abandoned without
 ``reg_ack``. A write that had already reached the core domain took effect at
 most once, and nothing is replayed later. After the control reset the bridge
-is idle, and a request raised in its first cycle is served normally.
+is idle, and a request raised in its first cycle is served normally. A
+request held high across the reset is not taken, and the requester must drop
+``reg_req`` and raise it again.
 
-A core reset refuses each request that meets it with ``reg_err``. A write
-refused this way leaves nothing behind in the registers, because the core
-reset returns them to their reset values. The one exception is a POLICY_CMD
-write that had already written the policy table when the reset asserted. It
-stands, because reset does not clear the table.
+A request that the core domain had already carried out when a core reset
+asserts is acknowledged normally. Any other request that meets a core reset
+is refused with ``reg_err``, and a refused write has no effect. A write
+carried out just before the reset is then undone by the reset, which returns
+the registers to their reset values, except that a POLICY_CMD write stands
+because reset does not clear the policy table.
 
-The bridge sees the end of a core reset at most 4 ``ctl_clk`` cycles after
-``core_rst_n`` rises (two ``core_clk`` edges, then up to three ``ctl_clk``
-edges through the synchronizer, 14.2 ns, derived). A request that the bridge
-takes while it still sees the reset is refused, and any later one is served
-normally. A request raised in the first cycle after the core reset ends is
-therefore acknowledged, with or without ``reg_err``, and not left hanging.
-Registers are accessible during the slice sweep. A RATE_NET write in that
-time is taken, and its message waits for ``up_ready``.
+The bridge sees the end of a core reset about 4 ``ctl_clk`` cycles after
+``core_rst_n`` rises (two ``core_clk`` edges for the core synchronizer, then
+up to three ``ctl_clk`` edges for the bridge's own, derived). A request that
+the bridge takes while it still sees the reset is refused, and any later one
+is served normally. A request raised in the first cycle after the core reset
+ends is therefore acknowledged, with or without ``reg_err``, and not left
+hanging. Registers are accessible during the slice sweep. A RATE_NET write in
+that time is taken, and its message waits for ``up_ready``.
 
 
 Where requests meet
@@ -595,8 +599,8 @@ Where requests meet
        can apply the write in different cycles, and the order against
        events at the top is free.
    * - A RATE message and a later PROFILE or CLEAR message to one slice
-     - Order free. The RATE message of one RATE_NET write has surely left
-       once a later RATE_NET write is acknowledged.
+     - Order free, unless another RATE_NET write is acknowledged in between
+       (see `Rate update`_).
    * - A counter read and an event or grant at that port
      - Order free. The read returns the count at some cycle during the
        request.

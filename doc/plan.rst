@@ -519,7 +519,8 @@ reset by the reset itself. Only after the sweep do ``ev_ready`` and
 A core reset alone clears the slices, the register block, the rate engine and
 the dispatch, and an update in progress is lost. The policy table keeps its
 contents. The control side keeps running, and a register request that meets
-the core reset is refused with ``reg_err``. After it the control plane resends
+the core reset before the core domain has carried it out is refused with
+``reg_err``. After it the control plane resends
 the rates of its sessions, and the queue manager starts again with 16 credits
 per slice and all sessions idle.
 
