@@ -336,7 +336,10 @@ While the core domain is in reset, ``qmN_ev_ready`` and ``qmN_gr_valid`` are
 events and credits held in them are dropped. After reset, the port stages can
 take a few events while the slice sweeps. They are kept in order and reach
 the slice when it raises ``ev_ready``, so an event offered in the first cycle
-after reset is either held off or taken, never lost.
+after reset is either held off or taken, never lost. ``qmN_gr_valid`` stays
+0 after reset until the slice grants its first session.
+
+The scan ports are not affected by either reset.
 
 
 Register port

@@ -176,15 +176,15 @@ the VLAN bytes plus the PPPoE bytes, and the wire length L is:
   eight-byte AAL5 trailer and the cell tax
 
 For example, a 1,500-byte packet with 8 PPPoE bytes on an ATM line needs
-ceil(1,516 / 48) = 32 cells, so L = 1,696 bytes.
+ceil(1,516 / 48) = 32 cells and L = 1,696 bytes.
 
 Inverse rate
 ------------
 
 The inverse rate is a 14-bit float ``{exp[4:0], man[8:0]}`` in sixteenths of
 a cycle per byte, with the value (512 + man) x 2^(exp - 12). The all-zero code
-means 0, which charges nothing. It is the value the sweep writes, so a
-session is unshaped until its first rate update.
+means 0, which charges nothing. The sweep writes it, and a session stays
+unshaped until its first rate update.
 
 The top computes the code from the effective rate in kb/s. One byte at r kb/s
 takes 8 x 892.8e6 / (1,000 x r) cycles, so the inverse rate in sixteenths is
@@ -221,11 +221,11 @@ Time and its range
 The slice counts time in a 29-bit cycle counter ``now``, which is 0 in the
 first cycle after the sweep and wraps modulo 2^29. In sixteenths it is
 ``{now, 4'b0}``, 33 bits, the width of T and E. Two times compare modulo
-2^33, so a >= b when (a - b) mod 2^33 < 2^32. The compare is right while the
+2^33, and a >= b when (a - b) mod 2^33 < 2^32. The compare is right while the
 two times lie less than 2^28 cycles (300.7 ms) apart (derived).
 
 Two rules keep T inside that half window. The charge saturates at
-now + 2^27 cycles, so no T runs more than 150.3 ms ahead. The scrub reads one
+now + 2^27 cycles, and no T runs more than 150.3 ms ahead. The scrub reads one
 session in each frame cycle 2, round robin over all 2,048, whenever that bank
 is free. If the session is idle and its T lies between 2^27 and 2^28 cycles
 in the past, the scrub writes T = now - 2^27 cycles and changes nothing else.
@@ -338,7 +338,7 @@ Pipeline hazards
 ================
 
 The pipeline reads session words at the bank and writes them back several
-cycles later, so the slice resolves these cases in hardware.
+cycles later. The slice resolves these cases in hardware.
 
 * Back-to-back events of one session. The charge VFT = E + scaled length is a
   one-cycle loop. The scaled length is registered before the add, and each
@@ -347,7 +347,7 @@ cycles later, so the slice resolves these cases in hardware.
 * Several writers of one session word. The event, the tail append, the pop,
   the rate update and the scrub each write the word. Writes go through one
   ordered write-back queue per bank, and each merges the fields of the writes
-  ahead of it, so none undoes another.
+  ahead of it. None of them undoes another.
 * Equal-rate sessions. Sessions at one rate link into the same future slot.
   A small cache of recently linked slot words forwards head and tail and
   merges writes. A link then costs at most one slot-bank write and cannot
@@ -501,11 +501,11 @@ The lengths follow from what each reset must clear.
   synchronizer, so that the bridge refuses a pending request. For a core
   reset this is the long part, because the bridge's ``ctl_clk`` side samples
   at 250 MHz. 16 core cycles are 17.9 ns, more than four ``ctl_clk``
-  periods, so the reset state is sampled at four edges or more. Even if the
+  periods, and the reset state is sampled at four edges or more. Even if the
   first sample resolves late, the synchronizer output shows the reset for at
   least two cycles.
-* For a control reset the core side samples at 892.8 MHz, so it sees the
-  state within three core cycles. 8 ``ctl_clk`` cycles cover the two
+* For a control reset the core side samples at 892.8 MHz and sees the state
+  within three core cycles. 8 ``ctl_clk`` cycles cover the two
   synchronizer edges and the clearing edge with margin, and they are about 28
   core cycles.
 
@@ -621,7 +621,7 @@ Slice
 The slice is a 1.25:1 landscape rectangle at 53% starting utilization, with
 the macros counted in. The first estimate of 24,000 cells is about
 2,900 um2 of standard cells. The macros add 8 x 702.2 + 4 x 351.1 =
-7,022.4 um2, so the total is 9,922.4 um2 and the core at 53% is 18,722 um2.
+7,022.4 um2, for a total of 9,922.4 um2 and the core at 53% is 18,722 um2.
 At 1.25:1 that is 1.25 h^2 = 18,722, or about 153 x 122 um (all derived).
 The first synthesis sets the real cell area, and the run record of that run
 gives the outline taken from it.
@@ -629,8 +629,8 @@ gives the outline taken from it.
 The macros have their pins on one long edge (M4). They stand in facing pairs,
 one of each pair mirrored, with a pin channel between them. The session
 banks run along the south and west edges. The slot banks and the bitmap sit
-in the north-east, where grants leave, so the search, slot address and slot
-read stay short.
+in the north-east, where grants leave, which keeps the search, the slot
+address and the slot read short.
 
 Pins are on the north and east edges on M4 and M5, and the supply pins on M6.
 The slice routes M1 to M6. All four instances are placed R0 from one
