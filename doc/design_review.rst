@@ -8,7 +8,8 @@ both levels, in ordinary operation, at the limits, on errors and mode changes,
 and against the budgets. Each finding came with a failing case, and the plan
 was fixed before any RTL was written. The fixes are part of the plan and the
 interface specification. R15 came from a second reading of the fixed plan and
-was handled the same way.
+was handled the same way. A run is named by its testbench (slice or top) and
+its ``+test`` argument, or by its unit run under ``tests/``.
 
 .. list-table::
    :header-rows: 1

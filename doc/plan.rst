@@ -11,7 +11,8 @@ so sixteen slices in all.
 
 This document specifies both levels, with the floorplan and the clocking.
 The ports and registers, and what happens when requests meet at them, are
-specified in the interface specification. Figures marked "derived" come from
+specified in the interface specification. Targets and estimates that are not
+derived here come from the requirements. Figures marked "derived" come from
 the arithmetic shown here, and none of them has been measured yet.
 
 
@@ -288,7 +289,11 @@ Links append at the tail of the slot's list, so a slot is first in, first
 out. Because the horizon counts from S, a link cannot wrap around into the
 slots from S to R that are still waiting to be served.
 
-A 10 Mb/s session with 1,500-byte packets, for example, has its next E about
+For example, if R = 100 started at cycle 6,400 and a session gets E at cycle
+6,700, then d = floor(300 / 64) = 4 and the session is linked at slot 104.
+That slot starts at cycle 6,656, and the session can be granted from then on.
+
+A 10 Mb/s session with 1,500-byte packets has its next E about
 1.08 M cycles ahead, well beyond the horizon. It is parked, popped once per
 turn and parked again, until E falls within the horizon and it is linked at
 its proper slot.
