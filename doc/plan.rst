@@ -253,6 +253,9 @@ charge stays below the limit for rates down to 145,008 / 0.1503 s, about
 53 x ceil(1,508 / 48) = 1,696 bytes, or 13,568 bits, so its limit is
 13,568 / 0.1503 s, about 90 kb/s (both derived). Below these rates the
 charge of such a packet is cut to 150.3 ms and the ``saturated`` flag is set.
+The limit counts from ``now``, and charges that pile up ahead of it add up.
+Three 16,383-byte CHARGE events in a row at 2 Mb/s reach 3 x 65.5 =
+196.6 ms, for example, and are cut at 150.3 ms as well.
 
 
 The timing wheel
@@ -678,7 +681,7 @@ Power
 
 The top's grid is an M8 and M9 mesh that drops through M7 onto the slices'
 M6 supply pins, with rails and local straps in the top's cell regions.
-The static IR drop limit of 3% per rail is shared between the levels, because
+The static IR drop limit of 3% per rail is split between the levels, because
 their drops add. The slice is allowed 1.0% and the top 2.0%. The analysis
 uses 4.0 mW per ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 6.0 mW
 per ``fakeram7_2048x39``, which is 42 mW of macros per slice and 24 mW at the
