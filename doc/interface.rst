@@ -183,8 +183,8 @@ Reset
 
 ``core_rst_n`` must stay low for at least the length given in the plan
 (section Resets), with ``core_clk`` running. The slice is in reset while its
-synchronized reset is asserted. That reset
-follows ``core_rst_n`` by two ``core_clk`` edges at each end. In reset,
+synchronized reset is asserted, which follows ``core_rst_n`` by two
+``core_clk`` edges at each end. In reset,
 ``ev_ready``, ``up_ready``, ``gr_valid`` and ``st_flags`` are 0, and
 ``gr_credit`` is ignored. In the first cycle after reset the slice starts the
 256-cycle sweep of its memories. ``frame`` is 0 in that cycle, and the
@@ -509,9 +509,8 @@ Resets at the register port
 
 Both resets have the minimum lengths given in the plan (section Resets), and
 both clocks run during either reset. While ``ctl_rst_n`` is asserted,
-``reg_ack`` stays 0 and requests are
-ignored. A request in progress when it asserts is abandoned without
-``reg_ack``. A write that had already reached the core domain took effect at
+``reg_ack`` stays 0 and requests are ignored. A request in progress when it
+asserts is abandoned without ``reg_ack``. A write that had already reached the core domain took effect at
 most once, and nothing is replayed later. After the control reset the bridge
 is idle, and a request raised in its first cycle is served normally. A
 request held high across the reset is not taken, and the requester must drop
