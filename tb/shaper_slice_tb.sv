@@ -1,0 +1,1445 @@
+// Self-checking testbench of shaper_slice
+`timescale 1ns/1ps
+
+module slice_tb_core #(
+  parameter int WHEEL = 1024
+) (
+  output logic        core_clk,
+  output logic        core_rst_n,
+  output logic        ev_valid,
+  output logic [27:0] ev_data,
+  input  logic        ev_ready,
+  input  logic        gr_valid,
+  input  logic [11:0] gr_data,
+  output logic        gr_credit,
+  output logic        up_valid,
+  output logic [31:0] up_data,
+  input  logic        up_ready,
+  input  logic [7:0]  st_flags,
+  output logic        scan_en,
+  output logic        scan_mode,
+  output logic [7:0]  scan_in,
+  input  logic [7:0]  scan_out
+);
+
+  // encodings
+  localparam int SESSIONS = 2048;
+  localparam int ARRIVE = 1;
+  localparam int DEPART_MORE = 2;
+  localparam int DEPART_EMPTY = 3;
+  localparam int CHARGE = 4;
+  localparam int IDLE = 0;
+  localparam int LINKED = 1;
+  localparam int GRANTED = 2;
+  localparam int KIND_RATE = 1;
+  localparam int KIND_PROFILE = 2;
+  localparam int KIND_CLEAR = 3;
+  localparam int FLAG_ARRIVE = 0;
+  localparam int FLAG_DEPART = 1;
+  localparam int FLAG_CHARGE = 2;
+  localparam int FLAG_TYPE = 3;
+  localparam int FLAG_OVERRUN = 4;
+  localparam int FLAG_CREDIT = 5;
+  localparam int FLAG_UPDATE = 6;
+  localparam int FLAG_SATURATED = 7;
+  localparam int CREDITS = 16;
+  localparam int SWEEP_CYCLES = 256;
+  localparam longint LIMIT16 = 64'd1 << 31;
+  localparam longint NEVER = -64'd1 << 40;
+
+  // timing allowances, in cycles
+  // CHARGE_EARLY and CHARGE_LATE bound `now` at the charge stage around the
+  // accept edge; LINK_LATE adds the link stages; PIPE covers search, slot
+  // read, pop and the grant register.
+  localparam int SLOT = 64;
+  localparam int SLACK = 3;
+  localparam int CHARGE_EARLY = 1;
+  localparam int CHARGE_LATE = 6;
+  localparam int LINK_LATE = 8;
+  localparam int PIPE = 20;
+  localparam int ORDER_MARGIN = 16;
+  localparam int FLAG_SETTLE = 12;
+  localparam int SWEEP_LATE = 12;
+
+  // run control
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint cycle;
+  longint watchdog_cycles;
+  int     failures;
+  string  first_failure;
+  longint fail_cycle;
+
+  // reset and time base
+  logic   ready_seen;
+  longint time_zero;
+  longint release_cycle;
+  longint reset_cycles;
+
+  // scoreboard: sessions
+  int     session_state [SESSIONS];
+  longint time_low [SESSIONS];
+  longint time_high [SESSIONS];
+  int     code_new [SESSIONS];
+  int     code_old [SESSIONS];
+  int     profile_new [SESSIONS];
+  int     profile_old [SESSIONS];
+  longint code_cycle [SESSIONS];
+  longint link_accept [SESSIONS];
+  longint link_order [SESSIONS];
+  longint slot_low [SESSIONS];
+  longint slot_high [SESSIONS];
+  longint due_base [SESSIONS];
+  longint blocked_mark [SESSIONS];
+  longint grants_mark [SESSIONS];
+  bit     fifo_free [SESSIONS];
+  bit     order_free [SESSIONS];
+  bit     loose [SESSIONS];
+  int     link_epoch [SESSIONS];
+  longint last_grant [SESSIONS];
+  int     grant_count [SESSIONS];
+  int     pending [SESSIONS];
+
+  // scoreboard: profile table, flags, credits
+  int     table_new [16];
+  int     table_old [16];
+  longint table_cycle [16];
+  bit     flag_expect [8];
+  bit     flag_free [8];
+  longint flag_settle [8];
+  longint flag_cause [8];
+  int     outstanding;
+  longint blocked_total;
+  longint grants_total;
+  longint links_total;
+  int     linked_count;
+  int     blocked_history;
+  int     epoch;
+  bit     loose_mode;
+  bit     hold_mode;
+  int     late_grants;
+  longint max_lateness;
+
+  // queue manager model
+  bit     qm_on [SESSIONS];
+  int     qm_backlog [SESSIONS];
+  int     qm_length [SESSIONS];
+  int     qm_delay;
+  bit     qm_random_length;
+
+  // stimulus queues
+  typedef struct {
+    logic [27:0] data;
+    longint      not_before;
+    int          id;
+  } event_entry_t;
+  typedef struct {
+    logic [31:0] data;
+    longint      not_before;
+  } beat_entry_t;
+
+  event_entry_t event_queue [$];
+  beat_entry_t  beat_queue [$];
+  longint       credit_queue [$];
+  event_entry_t presented;
+  bit           presenting;
+  bit           presenting_filler;
+  bit           beat_presenting;
+  int           event_id_next;
+  int           events_accepted;
+  longint       accept_time [int];
+  longint       accepted_total;
+  bit           filler_on;
+  int           filler_first;
+  int           filler_count;
+  int           filler_next;
+  bit           credit_auto;
+  bit           credit_hold;
+  int           credit_delay;
+  int           extra_credits;
+  bit           update_header_seen;
+  logic [31:0]  update_header;
+  longint       update_payload_cycle;
+  bit           drive_during_reset;
+
+  // workload window
+  bit     window_open;
+  longint window_events;
+
+  // charge vectors
+  logic [159:0] vectors [0:2047];
+  int     vector_count;
+
+  // pseudo-random numbers, independent of $urandom
+  longint unsigned random_state;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  // failure report
+  function automatic void fail(string message);
+    failures++;
+    if (failures == 1) begin
+      first_failure = message;
+      fail_cycle = cycle;
+    end
+    if (failures <= 8)
+      $display("BENCH FAIL cycle %0d now %0d: %s", cycle, now_of(cycle), message);
+  endfunction
+
+  function automatic longint now_of(longint at);
+    return ready_seen ? at - time_zero : -1;
+  endfunction
+
+  // charge arithmetic
+  function automatic longint wire_length(int length, int entry);
+    int overhead;
+    overhead = (entry & 255) + ((entry >> 8) & 255);
+    if (entry[16])
+      return 53 * ((length + overhead + 8 + 47) / 48);
+    return length + overhead;
+  endfunction
+
+  function automatic longint scaled_length(longint wire_bytes, int code);
+    int exponent;
+    longint product;
+    if (code == 0)
+      return 0;
+    exponent = (code >> 9) & 31;
+    product = wire_bytes * (512 + (code & 511));
+    if (exponent >= 12)
+      product = product << (exponent - 12);
+    else
+      product = product >> (12 - exponent);
+    return product > LIMIT16 ? LIMIT16 : product;
+  endfunction
+
+  function automatic int inverse_code(int exponent, int mantissa);
+    return (exponent << 9) | mantissa;
+  endfunction
+
+  function automatic int profile_entry(int vlan, int pppoe, int atm);
+    return (atm << 16) | (pppoe << 8) | vlan;
+  endfunction
+
+  function automatic longint max2(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint min2(longint a, longint b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic longint floor_div(longint a, longint b);
+    return a >= 0 ? a / b : -((-a + b - 1) / b);
+  endfunction
+
+  // Range of scaled lengths for an event accepted at `at`. Near an update
+  // either word version is allowed, but never a mix of the two.
+  function automatic void charge_range(int session, int length, longint at, output longint low, output longint high);
+    int codes [2];
+    int profiles [2];
+    int versions;
+    low = 64'h7fff_ffff_ffff;
+    high = -1;
+    if (code_cycle[session] == NEVER || at > code_cycle[session]) begin
+      codes[0] = code_new[session];
+      profiles[0] = profile_new[session];
+      versions = 1;
+    end else if (at + 2 < code_cycle[session]) begin
+      codes[0] = code_old[session];
+      profiles[0] = profile_old[session];
+      versions = 1;
+    end else begin
+      codes[0] = code_new[session];
+      profiles[0] = profile_new[session];
+      codes[1] = code_old[session];
+      profiles[1] = profile_old[session];
+      versions = 2;
+    end
+    for (int v = 0; v < versions; v++) begin
+      int index;
+      longint value;
+      index = profiles[v];
+      if (table_cycle[index] == NEVER || at > table_cycle[index] + 4 || at + 4 < table_cycle[index]) begin
+        value = scaled_length(wire_length(length, (table_cycle[index] != NEVER && at + 4 < table_cycle[index]) ? table_old[index] : table_new[index]), codes[v]);
+        low = min2(low, value);
+        high = max2(high, value);
+      end else begin
+        value = scaled_length(wire_length(length, table_new[index]), codes[v]);
+        low = min2(low, value);
+        high = max2(high, value);
+        value = scaled_length(wire_length(length, table_old[index]), codes[v]);
+        low = min2(low, value);
+        high = max2(high, value);
+      end
+    end
+  endfunction
+
+  // flag expectations
+  function automatic void flag_set(int bit_index);
+    flag_expect[bit_index] = 1;
+    flag_settle[bit_index] = cycle + FLAG_SETTLE;
+    flag_cause[bit_index] = cycle;
+  endfunction
+
+  function automatic void flag_maybe(int bit_index);
+    flag_free[bit_index] = 1;
+    flag_cause[bit_index] = cycle;
+  endfunction
+
+  function automatic void flag_clear(int mask);
+    for (int b = 0; b < 8; b++) begin
+      if (mask[b]) begin
+        if (cycle - flag_cause[b] < 2 * FLAG_SETTLE) begin
+          flag_free[b] = 1;
+        end else begin
+          flag_free[b] = 0;
+          flag_expect[b] = 0;
+          flag_settle[b] = cycle + FLAG_SETTLE;
+        end
+      end
+    end
+  endfunction
+
+  // session links
+  function automatic void link_session(int session, longint at);
+    longint now_low;
+    longint now_high;
+    longint eligible_low;
+    longint eligible_high;
+    now_low = now_of(at) + CHARGE_EARLY;
+    now_high = now_of(at) + CHARGE_LATE + LINK_LATE;
+    eligible_low = max2(time_low[session] >>> 4, now_low);
+    eligible_high = max2((time_high[session] + 15) >>> 4, now_high);
+    session_state[session] = LINKED;
+    link_accept[session] = at;
+    link_order[session] = links_total;
+    links_total++;
+    linked_count++;
+    slot_low[session] = floor_div(eligible_low - SLACK, SLOT);
+    slot_high[session] = floor_div(eligible_high, SLOT);
+    due_base[session] = eligible_high + SLOT + PIPE;
+    blocked_mark[session] = blocked_total;
+    grants_mark[session] = grants_total;
+    loose[session] = loose_mode;
+    // A link near or past the horizon may be parked and relinked later, so
+    // its place within a slot is not known.
+    fifo_free[session] = eligible_high - now_low >= (WHEEL - 3) * SLOT || hold_mode;
+    order_free[session] = hold_mode;
+    link_epoch[session] = epoch;
+  endfunction
+
+  function automatic longint deadline(int session);
+    longint value;
+    value = due_base[session] + (blocked_total - blocked_mark[session]);
+    if (loose[session])
+      value += 2 * (grants_total - grants_mark[session]);
+    return value;
+  endfunction
+
+  // event at the accept edge
+  function automatic void model_event(logic [27:0] data, longint at);
+    int kind;
+    int length;
+    int session;
+    longint now_low;
+    longint now_high;
+    longint scaled_low;
+    longint scaled_high;
+    longint finish_low;
+    longint finish_high;
+    longint limit_low;
+    longint limit_high;
+    kind = data[27:25];
+    length = data[24:11];
+    session = data[10:0];
+    now_low = (now_of(at) + CHARGE_EARLY) * 16;
+    now_high = (now_of(at) + CHARGE_LATE) * 16;
+    limit_low = now_low + LIMIT16;
+    limit_high = now_high + LIMIT16;
+    case (kind)
+      ARRIVE: begin
+        if (session_state[session] != IDLE) begin
+          flag_set(FLAG_ARRIVE);
+        end else begin
+          time_low[session] = max2(time_low[session], now_low);
+          time_high[session] = max2(time_high[session], now_high);
+          link_session(session, at);
+        end
+      end
+      DEPART_MORE, DEPART_EMPTY: begin
+        if (session_state[session] != GRANTED) begin
+          flag_set(FLAG_DEPART);
+        end else begin
+          charge_range(session, length, at, scaled_low, scaled_high);
+          finish_low = time_low[session] + scaled_low;
+          finish_high = time_high[session] + scaled_high;
+          if (finish_low > limit_high)
+            flag_set(FLAG_SATURATED);
+          else if (finish_high > limit_low)
+            flag_maybe(FLAG_SATURATED);
+          finish_low = min2(finish_low, limit_low);
+          finish_high = min2(finish_high, limit_high);
+          if (kind == DEPART_EMPTY) begin
+            time_low[session] = finish_low;
+            time_high[session] = finish_high;
+            session_state[session] = IDLE;
+          end else begin
+            time_low[session] = max2(finish_low, now_low);
+            time_high[session] = max2(finish_high, now_high);
+            link_session(session, at);
+          end
+        end
+      end
+      CHARGE: begin
+        if (session_state[session] != IDLE) begin
+          flag_set(FLAG_CHARGE);
+        end else begin
+          charge_range(session, length, at, scaled_low, scaled_high);
+          finish_low = max2(time_low[session], now_low) + scaled_low;
+          finish_high = max2(time_high[session], now_high) + scaled_high;
+          if (finish_low > limit_high)
+            flag_set(FLAG_SATURATED);
+          else if (finish_high > limit_low)
+            flag_maybe(FLAG_SATURATED);
+          time_low[session] = min2(finish_low, limit_low);
+          time_high[session] = min2(finish_high, limit_high);
+        end
+      end
+      default: flag_set(FLAG_TYPE);
+    endcase
+  endfunction
+
+  // update message at the payload edge
+  function automatic void model_update(logic [31:0] header, logic [31:0] payload, longint at);
+    int kind;
+    int session;
+    int index;
+    kind = header[31:28];
+    session = header[27:17];
+    index = header[16:13];
+    case (kind)
+      KIND_RATE: begin
+        code_old[session] = code_new[session];
+        profile_old[session] = profile_new[session];
+        code_new[session] = payload[13:0];
+        profile_new[session] = index;
+        code_cycle[session] = at;
+      end
+      KIND_PROFILE: begin
+        table_old[index] = table_new[index];
+        table_new[index] = payload[16:0];
+        table_cycle[index] = at;
+      end
+      KIND_CLEAR: flag_clear(payload[7:0]);
+      default: flag_set(FLAG_UPDATE);
+    endcase
+  endfunction
+
+  // grant at its edge
+  function automatic void model_grant(logic [11:0] data, longint at);
+    int session;
+    bit late;
+    longint now_value;
+    longint decided_low;
+    longint decided_high;
+    session = data[10:0];
+    late = data[11];
+    now_value = now_of(at);
+    if (session_state[session] != LINKED) begin
+      fail($sformatf("grant of session %0d, which is %s", session,
+           session_state[session] == GRANTED ? "already granted" : "idle"));
+      return;
+    end
+    if (outstanding >= CREDITS)
+      fail($sformatf("grant of session %0d with no credit left (%0d outstanding)", session, outstanding));
+    if (now_value < (time_low[session] >>> 4) - SLOT - SLACK)
+      fail($sformatf("session %0d granted at %0d, before the start of the slot of E = %0d (expected not before %0d)",
+           session, now_value, time_low[session] >>> 4, (time_low[session] >>> 4) - SLOT));
+    if (now_value > deadline(session))
+      fail($sformatf("session %0d granted at %0d, later than its bound %0d (E = %0d, linked at %0d)",
+           session, now_value, deadline(session), time_high[session] >>> 4, now_of(link_accept[session])));
+    decided_low = (now_value - 4) * 16;
+    decided_high = (now_value + 1) * 16;
+    if (late && decided_high - time_low[session] <= 16 * SLOT)
+      fail($sformatf("session %0d granted at %0d with late set, E = %0d", session, now_value, time_low[session] >>> 4));
+    if (!late && decided_low - time_high[session] > 16 * SLOT)
+      fail($sformatf("session %0d granted at %0d without late, E = %0d", session, now_value, time_high[session] >>> 4));
+    if (late)
+      late_grants++;
+    max_lateness = max2(max_lateness, now_value - (time_high[session] >>> 4));
+    check_order(session, now_value);
+    session_state[session] = GRANTED;
+    linked_count--;
+    outstanding++;
+    grants_total++;
+    last_grant[session] = at;
+    grant_count[session]++;
+  endfunction
+
+  // Grant order: a session still waiting in a slot that is certainly
+  // earlier, and linked well before this slot began, must go first. Within
+  // one certain slot the link order holds.
+  function automatic void check_order(int session, longint now_value);
+    if (order_free[session])
+      return;
+    for (int other = 0; other < SESSIONS; other++) begin
+      if (other == session || session_state[other] != LINKED || order_free[other])
+        continue;
+      if (link_epoch[other] != link_epoch[session])
+        continue;
+      if (slot_high[other] < slot_low[session] &&
+          now_of(link_accept[other]) + ORDER_MARGIN < slot_low[session] * SLOT) begin
+        fail($sformatf("session %0d granted from slot %0d while session %0d waits in earlier slot %0d (E = %0d, linked at %0d)",
+             session, slot_low[session], other, slot_high[other], time_high[other] >>> 4, now_of(link_accept[other])));
+        return;
+      end
+      if (!fifo_free[session] && !fifo_free[other] && link_order[other] < link_order[session] &&
+          slot_low[other] == slot_high[other] && slot_low[session] == slot_high[session] &&
+          slot_low[other] == slot_low[session]) begin
+        fail($sformatf("session %0d granted ahead of session %0d, linked earlier into the same slot %0d",
+             session, other, slot_low[session]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void credit_return(longint at);
+    if (outstanding == 0)
+      flag_set(FLAG_CREDIT);
+    else
+      outstanding--;
+  endfunction
+
+  // model reset
+  function automatic void model_reset();
+    for (int s = 0; s < SESSIONS; s++) begin
+      session_state[s] = IDLE;
+      time_low[s] = 0;
+      time_high[s] = 0;
+      code_new[s] = 0;
+      code_old[s] = 0;
+      profile_new[s] = 0;
+      profile_old[s] = 0;
+      code_cycle[s] = NEVER;
+      link_accept[s] = 0;
+      link_order[s] = 0;
+      slot_low[s] = 0;
+      slot_high[s] = 0;
+      due_base[s] = 0;
+      blocked_mark[s] = 0;
+      grants_mark[s] = 0;
+      fifo_free[s] = 0;
+      order_free[s] = 0;
+      loose[s] = 0;
+      link_epoch[s] = 0;
+      last_grant[s] = NEVER;
+      grant_count[s] = 0;
+      pending[s] = 0;
+      qm_on[s] = 0;
+      qm_backlog[s] = 0;
+      qm_length[s] = 64;
+    end
+    for (int i = 0; i < 16; i++) begin
+      table_new[i] = 0;
+      table_old[i] = 0;
+      table_cycle[i] = NEVER;
+    end
+    for (int b = 0; b < 8; b++) begin
+      flag_expect[b] = 0;
+      flag_free[b] = 0;
+      flag_settle[b] = 0;
+      flag_cause[b] = NEVER;
+    end
+    outstanding = 0;
+    linked_count = 0;
+    blocked_history = 0;
+    event_queue.delete();
+    beat_queue.delete();
+    credit_queue.delete();
+    presenting = 0;
+    presenting_filler = 0;
+    beat_presenting = 0;
+    update_header_seen = 0;
+    extra_credits = 0;
+    ready_seen = 0;
+    epoch++;
+  endfunction
+
+  // clock
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.12;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // monitor and scoreboard
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    monitor_edge();
+  end
+
+  task automatic monitor_edge();
+    // reset checks
+    if (!core_rst_n) begin
+      reset_cycles++;
+      if (reset_cycles > 4) begin
+        if (ev_ready)
+          fail("ev_ready high during reset");
+        if (up_ready)
+          fail("up_ready high during reset");
+        if (gr_valid)
+          fail("gr_valid high during reset");
+        if (st_flags != 0)
+          fail($sformatf("st_flags %02x during reset", st_flags));
+      end
+      return;
+    end
+    reset_cycles = 0;
+    if (!ready_seen) begin
+      if (gr_valid && cycle - release_cycle > 4)
+        fail("gr_valid high during the sweep");
+      if (up_ready && !ev_ready)
+        fail("up_ready high before ev_ready after reset");
+      if (ev_ready) begin
+        if (cycle - release_cycle < SWEEP_CYCLES)
+          fail($sformatf("ev_ready high %0d cycles after reset, before the %0d-cycle sweep", cycle - release_cycle, SWEEP_CYCLES));
+        if (cycle - release_cycle > SWEEP_CYCLES + SWEEP_LATE)
+          fail($sformatf("ev_ready high only %0d cycles after reset", cycle - release_cycle));
+        ready_seen = 1;
+        time_zero = cycle;
+      end else begin
+        if (cycle - release_cycle > SWEEP_CYCLES + SWEEP_LATE + 4 && cycle - release_cycle < SWEEP_CYCLES + SWEEP_LATE + 6)
+          fail("ev_ready still low after the sweep");
+        return;
+      end
+    end
+
+    // credits blocked in this edge or the last three
+    blocked_history = ((blocked_history << 1) | (outstanding >= CREDITS ? 1 : 0)) & 15;
+    if (blocked_history != 0)
+      blocked_total++;
+
+    if (gr_valid)
+      model_grant(gr_data, cycle);
+    if (gr_credit)
+      credit_return(cycle);
+    if (gr_valid && qm_on[gr_data[10:0]])
+      queue_departure(gr_data[10:0]);
+    if (gr_valid && credit_auto)
+      credit_queue.push_back(cycle + credit_delay);
+
+    if (ev_valid && ev_ready) begin
+      model_event(ev_data, cycle);
+      accepted_total++;
+      if (window_open)
+        window_events++;
+      if (!presenting_filler) begin
+        accept_time[presented.id] = cycle;
+        events_accepted++;
+        if (pending[ev_data[10:0]] > 0)
+          pending[ev_data[10:0]]--;
+        void'(event_queue.pop_front());
+      end
+      presenting = 0;
+    end
+
+    if (up_valid && up_ready) begin
+      if (!update_header_seen) begin
+        update_header = up_data;
+        update_header_seen = 1;
+      end else begin
+        model_update(update_header, up_data, cycle);
+        update_header_seen = 0;
+        update_payload_cycle = cycle;
+      end
+      void'(beat_queue.pop_front());
+      beat_presenting = 0;
+    end
+
+    if (gr_credit && credit_queue.size() > 0 && extra_credits == 0)
+      void'(credit_queue.pop_front());
+    else if (gr_credit && extra_credits > 0)
+      extra_credits--;
+
+    // flags
+    for (int b = 0; b < 8; b++)
+      if (!flag_free[b] && cycle > flag_settle[b] && st_flags[b] != flag_expect[b])
+        fail($sformatf("st_flags bit %0d is %0d, expected %0d", b, st_flags[b], flag_expect[b]));
+
+    // bound on every linked session
+    if (cycle % 8 == 0 && linked_count > 0)
+      for (int s = 0; s < SESSIONS; s++)
+        if (session_state[s] == LINKED && now_of(cycle) > deadline(s) + 1) begin
+          fail($sformatf("session %0d not granted by its bound %0d (E = %0d, linked at %0d)",
+               s, deadline(s), time_high[s] >>> 4, now_of(link_accept[s])));
+          session_state[s] = GRANTED;
+          linked_count--;
+        end
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog after %0d cycles", cycle));
+      finish_run();
+    end
+  endtask
+
+  // queue manager reaction to a grant
+  function automatic void queue_departure(int session);
+    int kind;
+    int length;
+    length = qm_random_length ? random_length() : qm_length[session];
+    kind = qm_backlog[session] > 0 ? DEPART_MORE : DEPART_EMPTY;
+    if (qm_backlog[session] > 0 && qm_backlog[session] < 1000000)
+      qm_backlog[session]--;
+    push_event(kind, length, session, cycle + qm_delay);
+  endfunction
+
+  function automatic int random_length();
+    int pick;
+    pick = random_range(0, 7);
+    if (pick == 0)
+      return random_range(0, 16383);
+    if (pick < 3)
+      return random_range(40, 100);
+    return random_range(0, 1600);
+  endfunction
+
+  function automatic int push_event(int kind, int length, int session, longint not_before);
+    event_entry_t entry;
+    entry.data = {kind[2:0], length[13:0], session[10:0]};
+    entry.not_before = not_before;
+    entry.id = event_id_next;
+    event_id_next++;
+    pending[session]++;
+    event_queue.push_back(entry);
+    return entry.id;
+  endfunction
+
+  function automatic void push_update(int kind, int session, int index, logic [31:0] payload, longint not_before);
+    beat_entry_t entry;
+    entry.data = {kind[3:0], session[10:0], index[3:0], 13'd0};
+    entry.not_before = not_before;
+    beat_queue.push_back(entry);
+    entry.data = payload;
+    entry.not_before = 0;
+    beat_queue.push_back(entry);
+  endfunction
+
+  // drivers, away from the sampling edge
+  always @(negedge core_clk) begin
+    if (!presenting) begin
+      if (event_queue.size() > 0 && event_queue[0].not_before <= cycle && (core_rst_n || drive_during_reset)) begin
+        presented = event_queue[0];
+        presenting = 1;
+        presenting_filler = 0;
+      end else if (filler_on && core_rst_n) begin
+        presented.data = {3'(CHARGE), 14'd64, 11'(filler_first + filler_next)};
+        presented.id = -1;
+        presenting = 1;
+        presenting_filler = 1;
+        filler_next = (filler_next + 1) % filler_count;
+      end
+    end
+    ev_valid <= presenting;
+    ev_data <= presenting ? presented.data : 28'(next_random());
+    if (!beat_presenting && beat_queue.size() > 0 && beat_queue[0].not_before <= cycle && (core_rst_n || drive_during_reset))
+      beat_presenting = 1;
+    up_valid <= beat_presenting;
+    up_data <= beat_presenting ? beat_queue[0].data : next_random();
+    gr_credit <= core_rst_n && !credit_hold &&
+                 ((credit_queue.size() > 0 && credit_queue[0] <= cycle) || extra_credits > 0);
+  end
+
+  // helpers for directed runs
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_now(longint value);
+    while (now_of(cycle) < value)
+      @(posedge core_clk);
+  endtask
+
+  task automatic send_event(int kind, int length, int session, longint not_before = 0);
+    void'(push_event(kind, length, session, not_before));
+  endtask
+
+  task automatic send_wait(int kind, int length, int session, output longint at);
+    int id;
+    id = push_event(kind, length, session, 0);
+    while (events_accepted <= id)
+      @(posedge core_clk);
+    at = accept_time[id];
+  endtask
+
+  task automatic update_wait();
+    while (beat_queue.size() > 0)
+      @(posedge core_clk);
+    @(posedge core_clk);
+  endtask
+
+  task automatic set_rate(int session, int code, int index);
+    push_update(KIND_RATE, session, index, 32'(code), 0);
+  endtask
+
+  task automatic set_profile(int index, int entry);
+    push_update(KIND_PROFILE, 0, index, 32'(entry), 0);
+  endtask
+
+  task automatic clear_flags(int mask);
+    push_update(KIND_CLEAR, 0, 0, 32'(mask), 0);
+  endtask
+
+  task automatic wait_state(int session, int state, int limit);
+    int count;
+    count = 0;
+    while (session_state[session] != state && count < limit) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (session_state[session] != state)
+      fail($sformatf("session %0d did not reach state %0d within %0d cycles", session, state, limit));
+  endtask
+
+  task automatic wait_grants(int session, int count, longint limit);
+    longint waited;
+    waited = 0;
+    while (grant_count[session] < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (grant_count[session] < count)
+      fail($sformatf("session %0d had %0d grants after %0d cycles, expected %0d", session, grant_count[session], limit, count));
+  endtask
+
+  task automatic wait_events_done(int limit);
+    int count;
+    count = 0;
+    while ((event_queue.size() > 0 || beat_queue.size() > 0 || presenting) && count < limit) begin
+      @(posedge core_clk);
+      count++;
+    end
+  endtask
+
+  // Stop the queue manager's backlog and wait for every linked session to be
+  // granted and every departure to be taken.
+  task automatic drain(int limit);
+    int count;
+    for (int s = 0; s < SESSIONS; s++)
+      qm_backlog[s] = 0;
+    count = 0;
+    while ((linked_count > 0 || event_queue.size() > 0 || beat_queue.size() > 0 || presenting) && count < limit) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (linked_count > 0)
+      fail($sformatf("%0d sessions still linked after the %0d-cycle drain", linked_count, limit));
+    credit_hold = 0;
+    count = 0;
+    while (outstanding > 0 && count < 200) begin
+      @(posedge core_clk);
+      count++;
+    end
+  endtask
+
+  task automatic apply_reset(int length);
+    core_rst_n = 0;
+    model_reset();
+    repeat (length) @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 1;
+    release_cycle = cycle + 1;
+  endtask
+
+  task automatic wait_ready(int limit);
+    int count;
+    count = 0;
+    while (!ready_seen && count < limit) begin
+      @(posedge core_clk);
+      count++;
+    end
+    if (!ready_seen)
+      fail("ev_ready never rose after reset");
+  endtask
+
+  task automatic finish_run();
+    $display("%s: %0d cycles, %0d events, %0d grants, %0d late", test_name, cycle, accepted_total, grants_total, late_grants);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures, first at cycle %0d", failures, fail_cycle);
+      $display("BENCH FAIL %s", first_failure);
+    end
+    $finish;
+  endtask
+
+  // test bodies follow
+
+  // sustained workload: equal rates, minimum frames, ev_valid held high
+  task automatic test_workload();
+    int sessions;
+    int code;
+    longint window_start;
+    longint window_cycles;
+    real mpps;
+    sessions = 1536;
+    // 442/16 cycles per byte, 84-byte wire frames: 2,320.5 cycles per packet
+    code = inverse_code(11, 372);
+    set_profile(1, profile_entry(4, 8, 0));
+    qm_delay = 2;
+    filler_first = sessions;
+    filler_count = SESSIONS - sessions;
+    filler_on = 1;
+    for (int s = 0; s < sessions; s++) begin
+      set_rate(s, code, s % 2);
+      qm_on[s] = 1;
+      qm_backlog[s] = 1000000;
+      qm_length[s] = s % 2 ? 72 : 84;
+    end
+    for (int s = 0; s < sessions; s++) begin
+      while (code_new[s] != code)
+        @(posedge core_clk);
+      send_event(ARRIVE, 0, s, cycle + 6);
+    end
+    wait_events_done(20000);
+    wait_cycles(2400);
+    window_cycles = 3000;
+    window_start = cycle;
+    window_events = 0;
+    window_open = 1;
+    wait_cycles(int'(window_cycles));
+    window_open = 0;
+    mpps = real'(window_events) / (real'(window_cycles) * period_ns) * 1000.0;
+    $display("FIGURE mpps %.1f", mpps);
+    $display("FIGURE late_grants %0d", late_grants);
+    $display("FIGURE max_lateness_cycles %0d", max_lateness);
+    if (window_events * 3 < window_cycles * 2)
+      fail($sformatf("%0d events taken in %0d cycles, below two every three cycles", window_events, window_cycles));
+    filler_on = 0;
+    drain(8000);
+  endtask
+
+  // R1, R5, R14 and the charge vectors
+  task automatic test_rates();
+    int slow_code;
+    int old_code;
+    int new_code;
+    int background [8];
+    int lengths [8];
+    longint at;
+    longint park_slot;
+    int offsets_seen [int];
+    int driven;
+    int picked;
+    int stride;
+    int index_used [16];
+
+    // 10 Mb/s (714 cycles per byte): 92 and 96 bytes land just past the horizon
+    slow_code = inverse_code(16, 202);
+    old_code = inverse_code(9, 0);
+    new_code = inverse_code(7, 0);
+    set_profile(4, profile_entry(255, 255, 0));
+    set_rate(10, slow_code, 0);
+    set_rate(21, slow_code, 0);
+    qm_on[10] = 1;
+    qm_backlog[10] = 2;
+    qm_length[10] = 92;
+    qm_on[21] = 1;
+    qm_backlog[21] = 1;
+    qm_length[21] = 96;
+    lengths = '{64, 300, 700, 1500, 90, 1000, 500, 200};
+    for (int i = 0; i < 8; i++) begin
+      background[i] = 100 + i * 9;
+      set_rate(background[i], old_code, 0);
+      qm_on[background[i]] = 1;
+      qm_backlog[background[i]] = 1000000;
+      qm_length[background[i]] = lengths[i];
+    end
+    update_wait();
+    send_event(ARRIVE, 0, 10);
+    send_event(ARRIVE, 0, 21);
+    for (int i = 0; i < 8; i++)
+      send_event(ARRIVE, 0, background[i], cycle + 40 * i);
+
+    // update 8 cycles before to 8 cycles after an event of its session
+    for (int k = 0; k < 17; k++) begin
+      int session;
+      session = 200 + 8 * k + (k % 8);
+      set_rate(session, old_code, 0);
+    end
+    update_wait();
+    for (int k = 0; k < 17; k++)
+      send_event(ARRIVE, 0, 200 + 8 * k + (k % 8));
+    for (int k = 0; k < 17; k++)
+      wait_state(200 + 8 * k + (k % 8), GRANTED, 200);
+    for (int k = 0; k < 17; k++) begin
+      int session;
+      int offset;
+      longint start;
+      session = 200 + 8 * k + (k % 8);
+      offset = k - 8;
+      // the payload follows the header by about one frame
+      start = cycle + 16;
+      push_update(KIND_RATE, session, 4, 32'(new_code), start - 3);
+      send_event(DEPART_MORE, 100, session, start + offset);
+      while (beat_queue.size() > 0 || pending[session] > 0)
+        @(posedge core_clk);
+      offsets_seen[int'(link_accept[session] - update_payload_cycle)] = 1;
+      qm_on[session] = 1;
+      qm_backlog[session] = 3;
+      qm_length[session] = 100;
+      wait_cycles(12);
+    end
+    $write("update offsets covered:");
+    foreach (offsets_seen[o])
+      $write(" %0d", o);
+    $write("\n");
+
+    // charge vectors through the slice
+    driven = 0;
+    for (int i = 0; i < vector_count; i++)
+      if (vectors[i][159])
+        driven++;
+    stride = driven / 40 > 0 ? driven / 40 : 1;
+    picked = 0;
+    for (int i = 0; i < 16; i++)
+      index_used[i] = 0;
+    for (int i = 0, n = 0; i < vector_count && picked < 40; i++) begin
+      if (!vectors[i][159])
+        continue;
+      n++;
+      if (n % stride != 0)
+        continue;
+      if (!index_used[vectors[i][158:155]]) begin
+        set_profile(vectors[i][158:155], vectors[i][112:96]);
+        index_used[vectors[i][158:155]] = 1;
+      end
+      set_rate(600 + picked, vectors[i][77:64], vectors[i][158:155]);
+      picked++;
+    end
+    update_wait();
+    picked = 0;
+    for (int i = 0, n = 0; i < vector_count && picked < 40; i++) begin
+      if (!vectors[i][159])
+        continue;
+      n++;
+      if (n % stride != 0)
+        continue;
+      send_event(CHARGE, vectors[i][141:128], 600 + picked);
+      send_event(ARRIVE, 0, 600 + picked);
+      picked++;
+    end
+
+    // a due session joins the slot that holds the parked 10 Mb/s session
+    wait_grants(10, 1, 400);
+    wait_state(10, LINKED, 400);
+    park_slot = floor_div(now_of(link_accept[10]), SLOT) + WHEEL - 1;
+    set_rate(31, inverse_code(12, 0), 0);
+    update_wait();
+    send_wait(CHARGE, int'((park_slot * SLOT + 30 - now_of(cycle) - 4) / 32), 31, at);
+    send_event(ARRIVE, 0, 31);
+    wait_now(park_slot * SLOT + 8);
+    send_event(ARRIVE, 0, 30);
+    wait_grants(30, 1, 200);
+    wait_grants(10, 2, 2 * SLOT * WHEEL);
+    wait_grants(10, 3, 2 * SLOT * WHEEL);
+    for (int i = 0; i < 8; i++)
+      qm_backlog[background[i]] = 0;
+    drain(2 * SLOT * WHEEL);
+    for (int k = 0; k < 17; k++)
+      if (grant_count[200 + 8 * k + (k % 8)] != 5)
+        fail($sformatf("session %0d had %0d grants, expected 5", 200 + 8 * k + (k % 8), grant_count[200 + 8 * k + (k % 8)]));
+    if (grant_count[10] != 3 || grant_count[21] != 2)
+      fail($sformatf("10 Mb/s sessions had %0d and %0d grants, expected 3 and 2", grant_count[10], grant_count[21]));
+    for (int j = 0; j < picked; j++)
+      if (grant_count[600 + j] != 1)
+        fail($sformatf("vector session %0d had %0d grants", 600 + j, grant_count[600 + j]));
+  endtask
+
+  // R4, R11, R14 and the link in flight across a slot boundary
+  task automatic test_hazards();
+    int code;
+    int session;
+    longint at;
+    longint boundary;
+    code = inverse_code(12, 0);
+
+    // R4: events of one idle session adjacent and a few cycles apart
+    for (int gap = 0; gap < 4; gap++) begin
+      set_rate(500 + gap, code, 0);
+      set_rate(520 + gap, code, 0);
+      set_rate(540 + gap, code, 0);
+    end
+    update_wait();
+    for (int gap = 0; gap < 4; gap++) begin
+      send_wait(CHARGE, 50, 500 + gap, at);
+      send_event(ARRIVE, 0, 500 + gap, at + gap);
+      send_wait(CHARGE, 30, 520 + gap, at);
+      send_event(CHARGE, 20, 520 + gap, at + gap);
+      send_event(ARRIVE, 0, 520 + gap, at + 2 * gap);
+      send_wait(ARRIVE, 0, 540 + gap, at);
+      wait_state(540 + gap, GRANTED, 100);
+      send_wait(DEPART_EMPTY, 40, 540 + gap, at);
+      send_event(ARRIVE, 0, 540 + gap, at + gap);
+      wait_cycles(7);
+    end
+
+    // R11: pops of the list in service against appends, with credits held
+    drain(4000);
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS; s++)
+      send_event(ARRIVE, 0, 1900 + s);
+    while (outstanding < CREDITS)
+      @(posedge core_clk);
+    for (int delta = -4; delta <= 8; delta++) begin
+      int head_session;
+      int tail_session;
+      head_session = 700 + 2 * (delta + 4);
+      tail_session = 701 + 2 * (delta + 4);
+      send_wait(ARRIVE, 0, head_session, at);
+      wait_cycles(30);
+      extra_credits = 1;
+      send_event(ARRIVE, 0, tail_session, cycle + 4 + delta);
+      wait_state(head_session, GRANTED, 100);
+      wait_cycles(30);
+      extra_credits = 1;
+      wait_state(tail_session, GRANTED, 100);
+    end
+    for (int delta = -6; delta <= 6; delta++) begin
+      int base;
+      base = 740 + 32 * (delta + 6);
+      for (int j = 0; j < 4; j++)
+        send_event(ARRIVE, 0, base + 8 * j);
+      wait_cycles(20);
+      extra_credits = 3;
+      for (int j = 4; j < 8; j++)
+        send_event(ARRIVE, 0, base + 8 * j - 32 + 1, cycle + 6 + delta);
+      wait_cycles(40);
+      extra_credits = 5;
+      wait_cycles(40);
+    end
+    extra_credits = 0;
+    credit_auto = 1;
+    for (int s = 0; s < outstanding; s++)
+      credit_queue.push_back(cycle + s);
+    drain(2000);
+
+    // R11: links into a future slot as it becomes the slot in service
+    for (int delta = -8; delta <= 4; delta++) begin
+      set_rate(1200 + 2 * (delta + 8), inverse_code(8, 0), 0);
+      set_rate(1201 + 2 * (delta + 8), inverse_code(8, 0), 0);
+    end
+    update_wait();
+    for (int delta = -8; delta <= 4; delta++) begin
+      int early;
+      int late_link;
+      early = 1200 + 2 * (delta + 8);
+      late_link = 1201 + 2 * (delta + 8);
+      boundary = (floor_div(now_of(cycle), SLOT) + 3) * SLOT;
+      // E in the slot after the boundary, 2 cycles per byte
+      send_wait(CHARGE, int'((boundary + 20 - now_of(cycle) - 4) / 2), early, at);
+      send_event(ARRIVE, 0, early);
+      wait_now(boundary + delta - 4 - 8);
+      send_wait(CHARGE, 10, late_link, at);
+      send_event(ARRIVE, 0, late_link);
+      wait_state(late_link, GRANTED, 400);
+      wait_state(early, GRANTED, 400);
+    end
+
+    // R14: a link into the slot in service popped at once, over and over
+    for (int j = 0; j < 4; j++) begin
+      set_rate(1300 + 8 * j, inverse_code(3, 0), 0);
+      qm_on[1300 + 8 * j] = 1;
+      qm_backlog[1300 + 8 * j] = 30;
+      qm_length[1300 + 8 * j] = 64;
+    end
+    update_wait();
+    for (int j = 0; j < 4; j++)
+      send_event(ARRIVE, 0, 1300 + 8 * j, cycle + j);
+    for (int j = 0; j < 4; j++)
+      wait_grants(1300 + 8 * j, 31, 4000);
+    for (int j = 0; j < 4; j++)
+      if (grant_count[1300 + 8 * j] != 31)
+        fail($sformatf("session %0d had %0d grants, expected 31", 1300 + 8 * j, grant_count[1300 + 8 * j]));
+
+    // A link whose target is the current slot, in flight while R moves on
+    // to a slot that holds another session: it must not wait a turn.
+    for (int delta = -12; delta <= 4; delta++) begin
+      int waiting;
+      int racing;
+      waiting = 1400 + 2 * (delta + 12);
+      racing = 1401 + 2 * (delta + 12);
+      set_rate(waiting, inverse_code(8, 0), 0);
+      update_wait();
+      boundary = (floor_div(now_of(cycle), SLOT) + 4) * SLOT;
+      send_wait(CHARGE, int'((boundary + 24 - now_of(cycle) - 4) / 2), waiting, at);
+      send_event(ARRIVE, 0, waiting);
+      wait_now(boundary + delta - 1);
+      send_event(ARRIVE, 0, racing);
+      wait_state(racing, GRANTED, 300);
+      wait_state(waiting, GRANTED, 300);
+    end
+    drain(4000);
+  endtask
+
+  // every error flag and its clearing
+  task automatic test_errors();
+    longint at;
+    int code;
+    code = inverse_code(12, 0);
+
+    // arrive_not_idle: a second ARRIVE for a linked session changes nothing
+    set_rate(50, code, 0);
+    update_wait();
+    send_wait(CHARGE, 100, 50, at);
+    send_wait(ARRIVE, 0, 50, at);
+    send_wait(ARRIVE, 0, 50, at);
+    wait_cycles(40);
+    clear_flags(8'h01);
+    update_wait();
+    wait_cycles(30);
+
+    // depart_not_granted: DEPART for an idle and for a linked session
+    send_wait(DEPART_MORE, 100, 51, at);
+    wait_cycles(40);
+    clear_flags(8'h02);
+    update_wait();
+    wait_cycles(30);
+    send_wait(DEPART_EMPTY, 100, 50, at);
+    wait_cycles(40);
+    clear_flags(8'h02);
+    update_wait();
+    wait_state(50, GRANTED, 4000);
+
+    // charge_not_idle: CHARGE for a granted and for a linked session
+    send_wait(CHARGE, 100, 50, at);
+    wait_cycles(40);
+    clear_flags(8'h04);
+    update_wait();
+    wait_cycles(30);
+    send_wait(DEPART_MORE, 100, 50, at);
+    send_wait(CHARGE, 100, 50, at);
+    wait_cycles(40);
+    clear_flags(8'h04);
+    update_wait();
+    wait_state(50, GRANTED, 4000);
+    send_wait(DEPART_EMPTY, 10, 50, at);
+
+    // bad_type for each unused code
+    for (int kind = 0; kind < 8; kind++) begin
+      if (kind >= 1 && kind <= 4)
+        continue;
+      send_wait(kind, 10, 52, at);
+      wait_cycles(40);
+      clear_flags(8'h08);
+      update_wait();
+      wait_cycles(30);
+    end
+
+    // bad_update: both beats go, the next message still applies
+    for (int kind = 0; kind < 16; kind += 4) begin
+      if (kind >= 1 && kind <= 3)
+        continue;
+      push_update(kind, 53, 0, 32'(code), 0);
+      update_wait();
+      wait_cycles(40);
+      clear_flags(8'h40);
+      update_wait();
+      wait_cycles(30);
+    end
+    push_update(15, 53, 0, 32'(code), 0);
+    set_rate(53, code, 0);
+    update_wait();
+    wait_cycles(30);
+    clear_flags(8'h40);
+    update_wait();
+    send_wait(CHARGE, 100, 53, at);
+    send_wait(ARRIVE, 0, 53, at);
+    wait_state(53, GRANTED, 4000);
+
+    // credit_error: a credit returned with none outstanding
+    drain(4000);
+    wait_cycles(20);
+    extra_credits = 1;
+    wait_cycles(40);
+    clear_flags(8'h20);
+    update_wait();
+    wait_cycles(30);
+
+    // saturated: a second charge of 2^27 cycles passes the limit
+    set_rate(54, (31 << 9) | 511, 0);
+    update_wait();
+    send_wait(CHARGE, 16383, 54, at);
+    wait_cycles(40);
+    send_wait(CHARGE, 16383, 54, at);
+    wait_cycles(40);
+
+    // partial clears leave the other flags set
+    send_wait(0, 0, 55, at);
+    send_wait(DEPART_MORE, 0, 55, at);
+    wait_cycles(40);
+    clear_flags(8'h08);
+    update_wait();
+    wait_cycles(40);
+    clear_flags(8'hff);
+    update_wait();
+    wait_cycles(40);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "rates": test_rates();
+      "hazards": test_hazards();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // vectors self check against the model's file
+  task automatic check_vectors();
+    int errors;
+    errors = 0;
+    for (int i = 0; i < vector_count; i++) begin
+      logic [159:0] line;
+      int length;
+      int entry;
+      int code;
+      longint wire_bytes;
+      longint scaled;
+      line = vectors[i];
+      length = line[141:128];
+      entry = line[112:96];
+      code = line[77:64];
+      wire_bytes = wire_length(length, entry);
+      scaled = scaled_length(wire_bytes, code);
+      if (wire_bytes != longint'(line[63:32]) || scaled != longint'(line[31:0])) begin
+        if (errors < 4)
+          fail($sformatf("bench arithmetic differs from the model for vector %0d: wire %0d/%0d scaled %0d/%0d",
+               i, wire_bytes, line[63:32], scaled, line[31:0]));
+        errors++;
+      end
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    failures = 0;
+    first_failure = "";
+    fail_cycle = 0;
+    epoch = 0;
+    links_total = 0;
+    grants_total = 0;
+    blocked_total = 0;
+    accepted_total = 0;
+    event_id_next = 0;
+    events_accepted = 0;
+    late_grants = 0;
+    max_lateness = 0;
+    loose_mode = 0;
+    hold_mode = 0;
+    window_open = 0;
+    window_events = 0;
+    filler_on = 0;
+    filler_first = 0;
+    filler_count = 1;
+    filler_next = 0;
+    credit_auto = 1;
+    credit_hold = 0;
+    credit_delay = 8;
+    qm_delay = 4;
+    qm_random_length = 0;
+    drive_during_reset = 0;
+    reset_cycles = 0;
+    release_cycle = 0;
+    time_zero = 0;
+    update_payload_cycle = NEVER;
+    core_rst_n = 0;
+    ev_valid = 0;
+    ev_data = 0;
+    up_valid = 0;
+    up_data = 0;
+    gr_credit = 0;
+    scan_en = 0;
+    scan_mode = 0;
+    scan_in = 0;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed) * 64'h2545_f491_4f6c_dd1d;
+    if (random_state == 0)
+      random_state = 1;
+    watchdog_cycles = 400000;
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 400000;
+    for (int i = 0; i < 2048; i++)
+      vectors[i] = '0;
+    $readmemh("tests/cases/charge_vectors.hex", vectors);
+    vector_count = 0;
+    while (vector_count < 2048 && vectors[vector_count] != 0)
+      vector_count++;
+    if (vector_count == 0)
+      fail("no charge vectors read from tests/cases/charge_vectors.hex");
+    check_vectors();
+    apply_reset(20);
+    wait_ready(SWEEP_CYCLES + 100);
+    run_test();
+    wait_cycles(20);
+    finish_run();
+  end
+
+endmodule
+
+module shaper_slice_tb;
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        ev_valid;
+  logic        ev_ready;
+  logic [27:0] ev_data;
+  logic        gr_valid;
+  logic [11:0] gr_data;
+  logic        gr_credit;
+  logic        up_valid;
+  logic        up_ready;
+  logic [31:0] up_data;
+  logic [7:0]  st_flags;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [7:0]  scan_in;
+  logic [7:0]  scan_out;
+
+  slice_tb_core #(.WHEEL(1024)) bench (.*);
+
+  shaper_slice dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready),
+    .ev_data    (ev_data),
+    .gr_valid   (gr_valid),
+    .gr_data    (gr_data),
+    .gr_credit  (gr_credit),
+    .up_valid   (up_valid),
+    .up_ready   (up_ready),
+    .up_data    (up_data),
+    .st_flags   (st_flags),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+endmodule
