@@ -56,21 +56,20 @@ module csr_block (
   localparam logic [3:0] KIND_PROFILE = 4'd2;
   localparam logic [3:0] KIND_CLEAR   = 4'd3;
 
-  typedef enum logic [3:0] {
-    OP_READ,
-    OP_ERROR,
-    OP_NONE,
-    OP_STATUS,
-    OP_INDEX,
-    OP_LOW,
-    OP_HIGH,
-    OP_SESSION,
-    OP_POLICY_WRITE,
-    OP_POLICY_READ,
-    OP_RATE,
-    OP_PROFILE,
-    OP_CLEAR
-  } operation_t;
+  // operations
+  localparam logic [3:0] OP_READ         = 4'd0;
+  localparam logic [3:0] OP_ERROR        = 4'd1;
+  localparam logic [3:0] OP_NONE         = 4'd2;
+  localparam logic [3:0] OP_STATUS       = 4'd3;
+  localparam logic [3:0] OP_INDEX        = 4'd4;
+  localparam logic [3:0] OP_LOW          = 4'd5;
+  localparam logic [3:0] OP_HIGH         = 4'd6;
+  localparam logic [3:0] OP_SESSION      = 4'd7;
+  localparam logic [3:0] OP_POLICY_WRITE = 4'd8;
+  localparam logic [3:0] OP_POLICY_READ  = 4'd9;
+  localparam logic [3:0] OP_RATE         = 4'd10;
+  localparam logic [3:0] OP_PROFILE      = 4'd11;
+  localparam logic [3:0] OP_CLEAR        = 4'd12;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -79,8 +78,8 @@ module csr_block (
   } state_t;
 
   state_t      state;
-  operation_t  operation;
-  operation_t  decoded;
+  logic [3:0]  operation;
+  logic [3:0]  decoded;
   logic [31:0] read_value;
   logic [31:0] selected;
   logic        aborted;
@@ -222,7 +221,7 @@ module csr_block (
   // commit
   always_comb begin
     access_done = 1'b0;
-    if (access_valid) begin
+    if (access_valid && !rst) begin
       case (state)
         EXECUTE: begin
           case (operation)

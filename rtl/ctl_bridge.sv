@@ -1,22 +1,21 @@
 // Register port bridge between ctl_clk and core_clk. A request is held in ctl
 // registers and crosses by a four-phase level handshake (request and
 // acknowledge idle at 0, each through a bit_sync); address, write data and the
-// response cross as held data qualified by those levels. The core side
-// reports "down" from its reset until it has seen the request low, so a
-// request that meets a core reset is refused with reg_err instead of being
-// lost or replayed.
+// response cross as held data qualified by those levels. The core side gives
+// every request exactly one answer on the acknowledge: the access result, or
+// a refusal while the core domain is in reset.
 //
-// Core reset: the core side drops any access it has not committed and raises
-// core_down. Its acknowledge and response registers are not reset, so an
-// access committed just before the reset still completes normally. The ctl
-// side answers a pending request, or a new one, with reg_err while it sees
-// core_down. The core serves nothing until it has seen the request low, and
-// core_down clears then.
+// Core reset: the core side drops an access it has not committed and, while
+// its reset lasts, answers a pending or new request with reg_err. The
+// acknowledge and response registers are not reset, so an access committed
+// just before the reset still completes normally and is never refused. The
+// refusal travels on the acknowledge rather than on a reset flag of its own,
+// so the ctl side can never see the refusal of an access that was done.
 //
-// Ctl reset: the request and the ctl state clear. The core sees the request
-// fall (and ctl_down rise), abandons an access it has not committed and
-// clears its acknowledge. A committed write is thus done at most once. The
-// ctl side takes a new request only after reg_req has been seen low, so a
+// Ctl reset: the request and the ctl state clear, and ctl_rst crosses into the
+// core domain beside the request level. The core abandons an access it has
+// not committed and clears its acknowledge, so a write is done at most once.
+// The ctl side takes a new request only after reg_req has been seen low, so a
 // request held across the reset is not replayed, and only with the
 // acknowledge back at 0.
 module ctl_bridge (
@@ -44,14 +43,13 @@ module ctl_bridge (
   input  logic        access_error
 );
 
-  // ctl side
-
   typedef enum logic [1:0] {
     CTL_IDLE,
     CTL_LOAD,
     CTL_PENDING
   } ctl_state_t;
 
+  // ctl side
   ctl_state_t  ctl_state;
   logic        request;
   logic        request_low_seen;
@@ -59,22 +57,23 @@ module ctl_bridge (
   logic [15:0] hold_address;
   logic [31:0] hold_wdata;
   logic        acknowledge_ctl;
-  logic        core_down_ctl;
   logic        ack_pulse;
   logic        err_flag;
   logic        take;
-  logic        refuse_new;
 
+  // core side
   logic        request_core;
   logic        ctl_down_core;
-  logic        armed;
   logic        busy;
   logic        acknowledge;
-  logic        core_down;
-  logic        response_error;
-  logic [31:0] response_rdata;
+  logic        commit;
+  logic        refuse;
   logic        start;
   logic        withdraw;
+  logic        response_error;
+  logic [31:0] response_rdata;
+
+  // ctl side
 
   bit_sync u_acknowledge_sync (
     .clk      (ctl_clk),
@@ -82,27 +81,19 @@ module ctl_bridge (
     .data_out (acknowledge_ctl)
   );
 
-  bit_sync u_core_down_sync (
-    .clk      (ctl_clk),
-    .data_in  (core_down),
-    .data_out (core_down_ctl)
-  );
-
-  assign refuse_new = (ctl_state == CTL_IDLE) && reg_req && request_low_seen && core_down_ctl;
-  assign take       = (ctl_state == CTL_IDLE) && reg_req && request_low_seen && !core_down_ctl
-                      && !acknowledge_ctl;
+  assign take = !ctl_rst && (ctl_state == CTL_IDLE) && reg_req && request_low_seen && !acknowledge_ctl;
 
   // No reset: a reg_req held high across a ctl reset must be seen low before
   // it is taken again.
   always_ff @(posedge ctl_clk) begin
-    if (take || refuse_new) begin
+    if (take) begin
       request_low_seen <= 1'b0;
     end else if (!reg_req) begin
       request_low_seen <= 1'b1;
     end
   end
 
-  // request hold registers, no reset so they stay put under a ctl reset
+  // request hold registers, not reset so they stay put under a ctl reset
   always_ff @(posedge ctl_clk) begin
     if (take) begin
       hold_write   <= reg_we;
@@ -125,10 +116,7 @@ module ctl_bridge (
       reg_rdata <= 32'd0;
       case (ctl_state)
         CTL_IDLE: begin
-          if (refuse_new) begin
-            ack_pulse <= 1'b1;
-            err_flag  <= 1'b1;
-          end else if (take) begin
+          if (take) begin
             ctl_state <= CTL_LOAD;
           end
         end
@@ -139,8 +127,6 @@ module ctl_bridge (
           request   <= 1'b1;
         end
 
-        // The acknowledge rises at least one core cycle before core_down can,
-        // so an access that was committed is never seen as refused.
         CTL_PENDING: begin
           if (acknowledge_ctl) begin
             ctl_state <= CTL_IDLE;
@@ -148,11 +134,6 @@ module ctl_bridge (
             ack_pulse <= 1'b1;
             err_flag  <= response_error;
             reg_rdata <= response_rdata;
-          end else if (core_down_ctl) begin
-            ctl_state <= CTL_IDLE;
-            request   <= 1'b0;
-            ack_pulse <= 1'b1;
-            err_flag  <= 1'b1;
           end
         end
 
@@ -164,8 +145,8 @@ module ctl_bridge (
     end
   end
 
-  // The synchronizer releases the ctl reset two cycles after the pin asserts,
-  // so the pin itself holds off the acknowledge.
+  // The synchronizer asserts the ctl reset two cycles after the pin, so the
+  // pin itself holds off the acknowledge.
   assign reg_ack = ack_pulse && ctl_rst_n;
   assign reg_err = err_flag && ctl_rst_n;
 
@@ -183,36 +164,35 @@ module ctl_bridge (
     .data_out (ctl_down_core)
   );
 
-  assign start    = !busy && !acknowledge && armed && request_core && !ctl_down_core;
+  assign start    = !core_rst && !busy && !acknowledge && request_core && !ctl_down_core;
+  assign refuse   = core_rst && !busy && !acknowledge && request_core;
   assign withdraw = !request_core || ctl_down_core;
-
-  // armed once the request has been seen low after a core reset
-  always_ff @(posedge core_clk) begin
-    if (core_rst) begin
-      armed     <= 1'b0;
-      core_down <= 1'b1;
-    end else begin
-      if (!request_core) begin
-        armed <= 1'b1;
-      end
-      core_down <= !armed;
-    end
-  end
+  assign commit   = !core_rst && busy && access_done;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       busy <= 1'b0;
     end else if (start) begin
       busy <= 1'b1;
-    end else if (busy && (access_done || withdraw)) begin
+    end else if (commit || withdraw) begin
       busy <= 1'b0;
     end
   end
 
-  // Not reset: the acknowledge of a committed access survives a core reset
-  // and returns to 0 only when the request does.
+  // Not reset: the acknowledge works through a core reset, answering with a
+  // refusal, and returns to 0 only when the request does.
   always_ff @(posedge core_clk) begin
-    acknowledge <= request_core && (acknowledge || (busy && access_done));
+    acknowledge <= request_core && (acknowledge || commit || refuse);
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (commit) begin
+      response_error <= access_error;
+      response_rdata <= access_rdata;
+    end else if (refuse) begin
+      response_error <= 1'b1;
+      response_rdata <= 32'd0;
+    end
   end
 
   always_ff @(posedge core_clk) begin
@@ -220,13 +200,6 @@ module ctl_bridge (
       access_write   <= hold_write;
       access_address <= hold_address;
       access_wdata   <= hold_wdata;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (busy && access_done) begin
-      response_error <= access_error;
-      response_rdata <= access_rdata;
     end
   end
 

@@ -135,15 +135,15 @@ module smilax_shp (
 
   // resets
   reset_sync u_core_reset (
-    .clk      (core_clk),
-    .rst_n_in (core_rst_n),
-    .rst_out  (core_rst)
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .rst   (core_rst)
   );
 
   reset_sync u_ctl_reset (
-    .clk      (ctl_clk),
-    .rst_n_in (ctl_rst_n),
-    .rst_out  (ctl_rst)
+    .clk   (ctl_clk),
+    .rst_n (ctl_rst_n),
+    .rst   (ctl_rst)
   );
 
   // register port
