@@ -564,6 +564,8 @@ module slice_tb_core #(
     outstanding = 0;
     linked_count = 0;
     blocked_history = 0;
+    // queued events die with the reset
+    events_accepted = event_id_next;
     event_queue.delete();
     beat_queue.delete();
     credit_queue.delete();
@@ -757,7 +759,7 @@ module slice_tb_core #(
       beat_presenting = 1;
     up_valid <= beat_presenting;
     up_data <= beat_presenting ? beat_queue[0].data : next_random();
-    gr_credit <= core_rst_n && !credit_hold &&
+    gr_credit <= (core_rst_n || drive_during_reset) && !credit_hold &&
                  ((credit_queue.size() > 0 && credit_queue[0] <= cycle) || extra_credits > 0);
   end
 
@@ -853,13 +855,21 @@ module slice_tb_core #(
     end
   endtask
 
-  task automatic apply_reset(int length);
+  task automatic apply_reset_only(int length);
     core_rst_n = 0;
     model_reset();
     repeat (length) @(posedge core_clk);
     #(period_ns / 4.0);
+  endtask
+
+  task automatic release_reset();
     core_rst_n = 1;
     release_cycle = cycle + 1;
+  endtask
+
+  task automatic apply_reset(int length);
+    apply_reset_only(length);
+    release_reset();
   endtask
 
   task automatic wait_ready(int limit);
@@ -1297,12 +1307,283 @@ module slice_tb_core #(
     wait_cycles(40);
   endtask
 
+  // R3: credits held back for 300 and for 1,100 slot times
+  task automatic probe_horizon(longint stuck, ref int next_session, input bit after_overrun);
+    longint real_slot;
+    longint critical;
+    longint at;
+    int offsets [6];
+    real_slot = floor_div(now_of(cycle), SLOT);
+    critical = WHEEL - 1 - (real_slot - stuck);
+    offsets = after_overrun ? '{1, 10, 100, 300, 2, 5} : '{-2, -1, 0, 1, 2, 200};
+    for (int j = 0; j < 6; j++) begin
+      longint distance;
+      distance = after_overrun ? offsets[j] : critical + offsets[j];
+      if (distance < 1)
+        continue;
+      // 2 bytes per slot at 32 cycles per byte
+      send_wait(CHARGE, int'(2 * distance), next_session, at);
+      send_event(ARRIVE, 0, next_session);
+      next_session++;
+    end
+  endtask
+
+  task automatic test_horizon();
+    int code;
+    int next_session;
+    longint stuck;
+    code = inverse_code(12, 0);
+    loose_mode = 1;
+    for (int s = 1000; s < 1100; s++)
+      set_rate(s, code, 0);
+    update_wait();
+    next_session = 1000;
+
+    // hold 1: S stays on the slot of four due sessions
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS; s++)
+      send_event(ARRIVE, 0, 1900 + s);
+    while (outstanding < CREDITS)
+      @(posedge core_clk);
+    hold_mode = 1;
+    for (int s = 0; s < 4; s++)
+      send_event(ARRIVE, 0, 1600 + s);
+    wait_state(1603, LINKED, 100);
+    stuck = slot_low[1600];
+    for (int k = 1; k <= 5; k++) begin
+      wait_now((stuck + 50 * k) * SLOT + 10);
+      probe_horizon(stuck, next_session, 0);
+    end
+    wait_now((stuck + 300) * SLOT);
+    hold_mode = 0;
+    for (int s = 0; s < 12; s++)
+      send_event(ARRIVE, 0, 1920 + s);
+    extra_credits = CREDITS;
+    while (outstanding < CREDITS || extra_credits > 0)
+      @(posedge core_clk);
+    wait_cycles(8);
+
+    // hold 2: R reaches S + W - 1 and waits, overrun is set
+    hold_mode = 1;
+    send_event(ARRIVE, 0, 1604);
+    wait_state(1604, LINKED, 100);
+    stuck = slot_low[1604];
+    for (int k = 1; k <= 3; k++) begin
+      wait_now((stuck + 100 + 400 * (k - 1)) * SLOT + 10);
+      probe_horizon(stuck, next_session, 0);
+    end
+    wait_now((stuck + 1000) * SLOT);
+    flag_maybe(FLAG_OVERRUN);
+    wait_now((stuck + 1030) * SLOT);
+    if (!st_flags[FLAG_OVERRUN])
+      fail($sformatf("overrun not set with S held at slot %0d for 1,030 slot times", stuck));
+    flag_free[FLAG_OVERRUN] = 0;
+    flag_expect[FLAG_OVERRUN] = 1;
+    wait_now((stuck + 1040) * SLOT + 10);
+    probe_horizon(stuck, next_session, 1);
+    wait_now((stuck + 1100) * SLOT);
+    hold_mode = 0;
+    epoch++;
+    credit_auto = 1;
+    extra_credits = CREDITS;
+    while (extra_credits > 0)
+      @(posedge core_clk);
+    wait_cycles(400);
+    clear_flags(1 << FLAG_OVERRUN);
+    update_wait();
+    drain(400 * SLOT);
+  endtask
+
+  // random legal traffic from the queue manager model
+  int random_sessions [64];
+  int random_count;
+  longint random_update_at [SESSIONS];
+
+  task automatic random_setup(int count);
+    random_count = count;
+    for (int i = 0; i < count; i++) begin
+      random_sessions[i] = (i * 37 + seed * 11) % SESSIONS;
+      random_update_at[random_sessions[i]] = NEVER;
+    end
+    for (int p = 0; p < 4; p++)
+      set_profile(p, profile_entry(random_range(0, 30), random_range(0, 1) * 8, random_range(0, 3) == 0));
+    for (int i = 0; i < count; i++)
+      set_rate(random_sessions[i], random_code(), random_range(0, 3));
+    update_wait();
+  endtask
+
+  function automatic int random_code();
+    int pick;
+    pick = random_range(0, 15);
+    if (pick == 0)
+      return 0;
+    if (pick == 1)
+      return 1;
+    return inverse_code(random_range(3, 9), random_range(0, 511));
+  endfunction
+
+  task automatic random_traffic(int duration);
+    qm_random_length = 1;
+    loose_mode = 1;
+    for (int t = 0; t < duration; t++) begin
+      int pick;
+      int session;
+      @(posedge core_clk);
+      if (!core_rst_n)
+        continue;
+      if (random_range(0, 3) == 0 && event_queue.size() < 8) begin
+        session = random_sessions[random_range(0, random_count - 1)];
+        if (session_state[session] == IDLE && pending[session] == 0) begin
+          pick = random_range(0, 3);
+          if (pick == 0) begin
+            send_event(CHARGE, random_length(), session);
+          end else begin
+            qm_on[session] = 1;
+            qm_backlog[session] = random_range(0, 3);
+            send_event(ARRIVE, 0, session);
+          end
+        end
+      end
+      if (random_range(0, 199) == 0 && beat_queue.size() == 0) begin
+        session = random_sessions[random_range(0, random_count - 1)];
+        if (cycle - random_update_at[session] > 64) begin
+          random_update_at[session] = cycle;
+          set_rate(session, random_code(), random_range(0, 3));
+        end
+      end
+      if (random_range(0, 999) == 0 && beat_queue.size() == 0)
+        set_profile(random_range(0, 3), profile_entry(random_range(0, 255), random_range(0, 255), random_range(0, 1)));
+      if (random_range(0, 499) == 0) begin
+        credit_delay = random_range(1, 30);
+        qm_delay = random_range(1, 12);
+      end
+      if (random_range(0, 3999) == 0 && !credit_hold)
+        credit_hold = 1;
+      else if (credit_hold && random_range(0, 299) == 0)
+        credit_hold = 0;
+    end
+    credit_hold = 0;
+    qm_random_length = 0;
+  endtask
+
+  task automatic test_random();
+    random_setup(48);
+    random_traffic(30000);
+    drain(200000);
+  endtask
+
+  // reset in mid-traffic, at minimum length, and the first cycle after the sweep
+  task automatic reset_in_traffic(int length);
+    longint at;
+    int session;
+    session = random_sessions[0];
+    drive_during_reset = 1;
+    #(period_ns / 4.0);
+    apply_reset_only(length);
+    // offered through the reset and taken in the first ready cycle
+    send_event(ARRIVE, 0, 77);
+    push_update(KIND_RATE, 78, 0, 32'(inverse_code(12, 0)), 0);
+    extra_credits = 3;
+    release_reset();
+    wait_ready(SWEEP_CYCLES + 100);
+    drive_during_reset = 0;
+    extra_credits = 0;
+    if (accept_time.exists(event_id_next - 1) && accept_time[event_id_next - 1] != time_zero)
+      fail($sformatf("event offered through reset taken %0d cycles after ev_ready rose", accept_time[event_id_next - 1] - time_zero));
+    wait_state(77, GRANTED, 100);
+    update_wait();
+    send_wait(CHARGE, 40, 78, at);
+    send_event(ARRIVE, 0, 78);
+    wait_grants(78, 1, 2000);
+
+    // credits restart at 16 even with returns during reset
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS + 3; s++)
+      send_event(ARRIVE, 0, 1700 + s);
+    wait_cycles(200);
+    if (outstanding != CREDITS)
+      fail($sformatf("%0d grants with no credit returned after reset, expected %0d", outstanding, CREDITS));
+    credit_auto = 1;
+    extra_credits = CREDITS;
+    while (extra_credits > 0)
+      @(posedge core_clk);
+    drain(1000);
+    random_setup(24);
+  endtask
+
+  task automatic test_resets();
+    random_setup(24);
+    random_traffic(3000 + random_range(0, 500));
+    reset_in_traffic(random_range(16, 40));
+    random_traffic(2000 + random_range(0, 500));
+    reset_in_traffic(16);
+    random_traffic(1000);
+    drain(200000);
+  endtask
+
+  // R8 and R12: every session linked into one slot, then equal rates with
+  // minimum frames relinking into one slot again
+  task automatic test_equal_rate();
+    int code;
+    longint target;
+    longint start;
+    longint granted_before;
+    longint window_grants;
+    // 585/16 cycles per byte: 84-byte frames are 3,071.25 cycles, 48 slots
+    code = inverse_code(12, 73);
+    loose_mode = 1;
+    credit_delay = 6;
+    qm_delay = 2;
+    target = (floor_div(now_of(cycle), SLOT) + 260) * SLOT + 32;
+    for (int s = 0; s < SESSIONS; s++)
+      set_rate(s, code, 0);
+    for (int s = 0; s < SESSIONS; s++) begin
+      longint estimate;
+      while (code_new[s] != code)
+        @(posedge core_clk);
+      estimate = now_of(cycle) + 10;
+      send_event(CHARGE, int'(((target - estimate) * 16 + 292) / 585), s, cycle + 6);
+      send_event(ARRIVE, 0, s, cycle + 6);
+      qm_on[s] = 1;
+      qm_backlog[s] = 2;
+      qm_length[s] = 84;
+    end
+    wait_events_done(20000);
+    if (now_of(cycle) > target - 2 * SLOT)
+      fail("setup of the one-slot run took too long");
+    for (int s = 0; s < SESSIONS; s++)
+      if (session_state[s] != LINKED || slot_high[s] != floor_div(target, SLOT))
+        fail($sformatf("session %0d not linked into slot %0d as planned (state %0d, slots %0d to %0d, E %0d to %0d, accepted at %0d)",
+             s, floor_div(target, SLOT), session_state[s], slot_low[s], slot_high[s], time_low[s] >>> 4, time_high[s] >>> 4, now_of(link_accept[s])));
+
+    // the pop keeps two grants every three cycles while the slot drains
+    wait_now(target + 100);
+    granted_before = grants_total;
+    start = cycle;
+    wait_cycles(1500);
+    window_grants = grants_total - granted_before;
+    $display("FIGURE one_slot_grants_per_1500_cycles %0d", window_grants);
+    if (window_grants < 1000 - 4)
+      fail($sformatf("%0d grants in 1,500 cycles from one slot, below two every three cycles", window_grants));
+
+    // two more rounds relink into one slot 48 slots on
+    for (int waited = 0; waited < 16000 && grants_total - granted_before < 3 * SESSIONS - 1500; waited++)
+      @(posedge core_clk);
+    if (grants_total - granted_before < 3 * SESSIONS - 1500)
+      fail($sformatf("only %0d of %0d grants in the relink rounds", grants_total - granted_before, 3 * SESSIONS));
+    drain(30000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "rates": test_rates();
       "hazards": test_hazards();
       "errors": test_errors();
+      "horizon": test_horizon();
+      "random": test_random();
+      "resets": test_resets();
+      "equal_rate": test_equal_rate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
