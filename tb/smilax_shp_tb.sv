@@ -1,0 +1,1439 @@
+// Sign-off testbench of the Smilax-SHP top
+`timescale 1ns/1ps
+
+module smilax_shp_tb;
+
+  // event types and session states
+  localparam logic [2:0] ARRIVE       = 3'd1;
+  localparam logic [2:0] DEPART_MORE  = 3'd2;
+  localparam logic [2:0] DEPART_EMPTY = 3'd3;
+  localparam logic [2:0] CHARGE       = 3'd4;
+  localparam int IDLE    = 0;
+  localparam int LINKED  = 1;
+  localparam int GRANTED = 2;
+
+  // register map
+  localparam logic [15:0] A_ID            = 16'h0000;
+  localparam logic [15:0] A_STATUS        = 16'h0004;
+  localparam logic [15:0] A_POLICY_INDEX  = 16'h0010;
+  localparam logic [15:0] A_POLICY_LO     = 16'h0014;
+  localparam logic [15:0] A_POLICY_HI     = 16'h0018;
+  localparam logic [15:0] A_POLICY_CMD    = 16'h001C;
+  localparam logic [15:0] A_RATE_SESSION  = 16'h0020;
+  localparam logic [15:0] A_RATE_NET      = 16'h0024;
+  localparam logic [15:0] A_PROFILE_WRITE = 16'h0030;
+  localparam logic [15:0] A_FLAG_CLEAR    = 16'h0034;
+  localparam logic [15:0] A_LAST_SESSION  = 16'h0040;
+  localparam logic [15:0] A_LAST_RATE     = 16'h0044;
+  localparam logic [15:0] A_LAST_INVERSE  = 16'h0048;
+  localparam logic [31:0] ID_VALUE        = 32'h5348_5001;
+  localparam logic [31:0] CEILING_MAX     = 32'd67_108_863;
+
+  // Outputs launched by the edges before a synchronized reset acts are not
+  // judged: the reset reaches the logic two edges after the pin, and the
+  // third edge clears the flops.
+  localparam int RESET_GRACE = 3;
+  localparam int REG_TIMEOUT = 400;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int CREDITS = 16;
+
+  // run options
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  real ctl_period;
+  real ctl_phase;
+  int unsigned random_state;
+
+  // clocks and resets
+  logic core_clk = 1'b0;
+  logic ctl_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ctl_rst_n = 1'b0;
+
+  // register port
+  logic        reg_req = 1'b0;
+  logic        reg_we = 1'b0;
+  logic [15:0] reg_addr = 16'h0;
+  logic [31:0] reg_wdata = 32'h0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  wire         reg_err;
+
+  // queue manager streams
+  logic [3:0]  ev_valid = 4'h0;
+  logic [27:0] ev_data [4];
+  wire  [3:0]  ev_ready;
+  wire  [3:0]  gr_valid;
+  wire  [11:0] gr_data [4];
+  logic [3:0]  gr_credit = 4'h0;
+
+  // scan held off
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [35:0] scan_in = 36'h0;
+  wire  [35:0] scan_out;
+
+  smilax_shp dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .ctl_clk       (ctl_clk),
+    .ctl_rst_n     (ctl_rst_n),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .reg_err       (reg_err),
+    .qm0_ev_valid  (ev_valid[0]),
+    .qm0_ev_ready  (ev_ready[0]),
+    .qm0_ev_data   (ev_data[0]),
+    .qm0_gr_valid  (gr_valid[0]),
+    .qm0_gr_data   (gr_data[0]),
+    .qm0_gr_credit (gr_credit[0]),
+    .qm1_ev_valid  (ev_valid[1]),
+    .qm1_ev_ready  (ev_ready[1]),
+    .qm1_ev_data   (ev_data[1]),
+    .qm1_gr_valid  (gr_valid[1]),
+    .qm1_gr_data   (gr_data[1]),
+    .qm1_gr_credit (gr_credit[1]),
+    .qm2_ev_valid  (ev_valid[2]),
+    .qm2_ev_ready  (ev_ready[2]),
+    .qm2_ev_data   (ev_data[2]),
+    .qm2_gr_valid  (gr_valid[2]),
+    .qm2_gr_data   (gr_data[2]),
+    .qm2_gr_credit (gr_credit[2]),
+    .qm3_ev_valid  (ev_valid[3]),
+    .qm3_ev_ready  (ev_ready[3]),
+    .qm3_ev_data   (ev_data[3]),
+    .qm3_gr_valid  (gr_valid[3]),
+    .qm3_gr_data   (gr_data[3]),
+    .qm3_gr_credit (gr_credit[3]),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // Reporting
+  // ---------------------------------------------------------------------
+
+  longint core_cycle = 0;
+  longint ctl_cycle = 0;
+  bit     failed = 1'b0;
+
+  task automatic fail(input string message);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL core cycle %0d ctl cycle %0d (%0.3f ns): %s", core_cycle, ctl_cycle, $realtime, message);
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned random_below(input int unsigned limit);
+    return random32() % limit;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "regs";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.12;
+    ctl_period = 4.0;
+    ctl_phase = 0.17 + 0.23 * real'(seed % 17);
+    random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h1234_5);
+    if (random_state == 0) random_state = 1;
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(ctl_phase);
+        forever #(ctl_period / 2.0) ctl_clk = ~ctl_clk;
+      end
+    join_none
+  end
+
+  always @(posedge core_clk) core_cycle <= core_cycle + 1;
+  always @(posedge ctl_clk) ctl_cycle <= ctl_cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // Reset tracking
+  // ---------------------------------------------------------------------
+
+  // edges sampled with each reset low, and since it rose
+  int  core_low_edges = 0;
+  int  core_high_edges = 1000;
+  int  ctl_low_edges = 0;
+  int  ctl_high_edges = 1000;
+  bit  checks_armed = 1'b0;
+  bit  core_quiet = 1'b0;
+  bit  ctl_quiet = 1'b0;
+  int  core_resets_seen = 0;
+  int  ctl_resets_seen = 0;
+  real core_rise_time = -1000.0;
+  real core_fall_time = -1000.0;
+  real ctl_rise_time = -1000.0;
+
+  always @(negedge core_rst_n) core_fall_time = $realtime;
+  always @(posedge core_rst_n) core_rise_time = $realtime;
+  always @(posedge ctl_rst_n) ctl_rise_time = $realtime;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == RESET_GRACE + 1) begin
+        core_quiet = 1'b1;
+        core_resets_seen++;
+        core_reset_flush();
+      end
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000) core_high_edges++;
+      if (core_high_edges >= RESET_GRACE) core_quiet = 1'b0;
+    end
+  end
+
+  always @(posedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      ctl_low_edges++;
+      ctl_high_edges = 0;
+      if (ctl_low_edges == RESET_GRACE + 1) begin
+        ctl_quiet = 1'b1;
+        ctl_resets_seen++;
+      end
+    end else begin
+      ctl_low_edges = 0;
+      if (ctl_high_edges < 1000) ctl_high_edges++;
+      if (ctl_high_edges >= RESET_GRACE) ctl_quiet = 1'b0;
+    end
+  end
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ctl(input int cycles);
+    repeat (cycles) @(posedge ctl_clk);
+  endtask
+
+  // Resets change a fraction of a period after an edge of their own clock,
+  // so each one is asynchronous to the other domain.
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ctl_reset_assert();
+    @(posedge ctl_clk);
+    #(ctl_period * 0.3);
+    ctl_rst_n = 1'b0;
+  endtask
+
+  task automatic ctl_reset_release();
+    @(posedge ctl_clk);
+    #(ctl_period * 0.3);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // low for exactly the given number of core_clk cycles
+  task automatic core_reset_pulse(input int cycles);
+    core_reset_assert();
+    repeat (cycles - 1) @(posedge core_clk);
+    core_reset_release();
+  endtask
+
+  task automatic ctl_reset_pulse(input int cycles);
+    ctl_reset_assert();
+    repeat (cycles - 1) @(posedge ctl_clk);
+    ctl_reset_release();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Queue manager model and scoreboard, one per stream
+  // ---------------------------------------------------------------------
+
+  // explicit events, offered first
+  logic [27:0] event_queue [4][0:2047];
+  int          event_read [4];
+  int          event_write [4];
+
+  // workload: granted sessions waiting for their departure, by bank
+  logic [10:0] bank_pool [4][8][0:255];
+  int          pool_read [4][8];
+  int          pool_write [4][8];
+  logic [10:0] idle_pool [4][0:2047];
+  int          idle_read [4];
+  int          idle_write [4];
+  int          last_bank [4];
+  bit          workload_on [4];
+  bit          workload_mix [4];
+  int          workload_lengths [4];
+
+  // offer register
+  bit          offer_valid [4];
+  logic [27:0] offer_data [4];
+  bit          offer_workload [4];
+
+  // session states as the queue manager sees them
+  int          session_state [4][0:2047];
+  longint      link_cycle [4][0:2047];
+  longint      grant_cycle [4][0:2047];
+  int          grant_count [4][0:2047];
+  int          linked_count [4];
+
+  // grant order for sessions eligible at once
+  bit          order_check [4];
+  logic [10:0] order_queue [4][0:2047];
+  int          order_read [4];
+  int          order_write [4];
+
+  // credits
+  bit          credit_enable [4];
+  int          credit_delay [4];
+  longint      credit_due [4][0:63];
+  int          credit_read [4];
+  int          credit_write [4];
+  int          credits_held [4];
+  longint      last_credit_cycle [4];
+  bit          extra_credit [4];
+
+  // counts since the last core reset
+  int          events_taken [4];
+  int          grants_seen [4];
+  int          late_grants [4];
+  logic [7:0]  expected_flags [4];
+
+  // latency probe
+  bit          probe_armed [4];
+  logic [10:0] probe_session [4];
+  longint      probe_accept [4];
+  int          probe_latency [4];
+  int          worst_latency = 0;
+
+  function automatic logic [27:0] make_event(input logic [2:0] kind, input int length, input int session);
+    return {kind, length[13:0], session[10:0]};
+  endfunction
+
+  task automatic push_event(input int stream, input logic [2:0] kind, input int length, input int session);
+    if (event_write[stream] - event_read[stream] >= 2048) fail("bench event queue overflow");
+    event_queue[stream][event_write[stream] % 2048] = make_event(kind, length, session);
+    event_write[stream]++;
+  endtask
+
+  function automatic bit events_pending(input int stream);
+    return (event_write[stream] != event_read[stream]) || offer_valid[stream];
+  endfunction
+
+  function automatic void pool_push(input int stream, input int session);
+    int bank;
+    bank = session % 8;
+    bank_pool[stream][bank][pool_write[stream][bank] % 256] = session[10:0];
+    pool_write[stream][bank]++;
+  endfunction
+
+  function automatic void idle_push(input int stream, input int session);
+    idle_pool[stream][idle_write[stream] % 2048] = session[10:0];
+    idle_write[stream]++;
+  endfunction
+
+  task automatic scoreboard_clear(input int stream);
+    for (int session = 0; session < 2048; session++) begin
+      session_state[stream][session] = IDLE;
+      grant_count[stream][session] = 0;
+    end
+    linked_count[stream] = 0;
+    order_read[stream] = 0;
+    order_write[stream] = 0;
+    credit_read[stream] = 0;
+    credit_write[stream] = 0;
+    credits_held[stream] = 0;
+    events_taken[stream] = 0;
+    grants_seen[stream] = 0;
+    late_grants[stream] = 0;
+    expected_flags[stream] = 8'h00;
+    probe_armed[stream] = 1'b0;
+    extra_credit[stream] = 1'b0;
+  endtask
+
+  task automatic stream_flush(input int stream);
+    event_read[stream] = event_write[stream];
+    offer_valid[stream] = 1'b0;
+    for (int bank = 0; bank < 8; bank++) pool_read[stream][bank] = pool_write[stream][bank];
+    idle_read[stream] = idle_write[stream];
+    workload_on[stream] = 1'b0;
+  endtask
+
+  // A core reset in effect clears the queue manager too: events not yet
+  // taken, credits owed and the session states all start again.
+  task automatic core_reset_flush();
+    for (int stream = 0; stream < 4; stream++) begin
+      stream_flush(stream);
+      scoreboard_clear(stream);
+    end
+  endtask
+
+  initial begin
+    for (int stream = 0; stream < 4; stream++) begin
+      event_read[stream] = 0;
+      event_write[stream] = 0;
+      for (int bank = 0; bank < 8; bank++) begin
+        pool_read[stream][bank] = 0;
+        pool_write[stream][bank] = 0;
+      end
+      idle_read[stream] = 0;
+      idle_write[stream] = 0;
+      last_bank[stream] = 0;
+      workload_on[stream] = 1'b0;
+      workload_mix[stream] = 1'b0;
+      workload_lengths[stream] = 64;
+      offer_valid[stream] = 1'b0;
+      offer_data[stream] = 28'h0;
+      offer_workload[stream] = 1'b0;
+      order_check[stream] = 1'b0;
+      credit_enable[stream] = 1'b1;
+      credit_delay[stream] = 3;
+      last_credit_cycle[stream] = 0;
+      ev_data[stream] = 28'h0;
+      scoreboard_clear(stream);
+    end
+  end
+
+  // scoreboard update for an event taken at the port
+  task automatic event_taken(input int stream, input logic [27:0] data);
+    int kind;
+    int session;
+    kind = data[27:25];
+    session = data[10:0];
+    events_taken[stream]++;
+    if (probe_armed[stream] && session == probe_session[stream] && kind == DEPART_MORE) probe_accept[stream] = core_cycle;
+    case (kind)
+      ARRIVE: begin
+        if (session_state[stream][session] == IDLE) begin
+          session_state[stream][session] = LINKED;
+          link_cycle[stream][session] = core_cycle;
+          linked_count[stream]++;
+          if (order_check[stream]) begin
+            order_queue[stream][order_write[stream] % 2048] = session[10:0];
+            order_write[stream]++;
+          end
+        end else expected_flags[stream][0] = 1'b1;
+      end
+      DEPART_MORE: begin
+        if (session_state[stream][session] == GRANTED) begin
+          session_state[stream][session] = LINKED;
+          link_cycle[stream][session] = core_cycle;
+          linked_count[stream]++;
+          if (order_check[stream]) begin
+            order_queue[stream][order_write[stream] % 2048] = session[10:0];
+            order_write[stream]++;
+          end
+        end else expected_flags[stream][1] = 1'b1;
+      end
+      DEPART_EMPTY: begin
+        if (session_state[stream][session] == GRANTED) session_state[stream][session] = IDLE;
+        else expected_flags[stream][1] = 1'b1;
+      end
+      CHARGE: begin
+        if (session_state[stream][session] != IDLE) expected_flags[stream][2] = 1'b1;
+      end
+      default: expected_flags[stream][3] = 1'b1;
+    endcase
+  endtask
+
+  // scoreboard update for a grant seen at the port
+  task automatic grant_seen(input int stream, input logic [11:0] data);
+    int session;
+    session = data[10:0];
+    grants_seen[stream]++;
+    if (data[11]) late_grants[stream]++;
+    if (session_state[stream][session] != LINKED)
+      fail($sformatf("stream %0d: grant for session %0d, which is not linked (state %0d)", stream, session, session_state[stream][session]));
+    session_state[stream][session] = GRANTED;
+    grant_cycle[stream][session] = core_cycle;
+    grant_count[stream][session]++;
+    linked_count[stream]--;
+    if (order_check[stream]) begin
+      if (order_read[stream] == order_write[stream])
+        fail($sformatf("stream %0d: grant for session %0d with no linked event in order", stream, session));
+      if (order_queue[stream][order_read[stream] % 2048] != session[10:0])
+        fail($sformatf("stream %0d: grant out of order, session %0d granted, %0d expected first", stream, session,
+                       order_queue[stream][order_read[stream] % 2048]));
+      order_read[stream]++;
+    end
+    if (probe_armed[stream] && session == probe_session[stream]) begin
+      probe_latency[stream] = int'(core_cycle - 1 - probe_accept[stream]);
+      probe_armed[stream] = 1'b0;
+      if (data[11]) fail($sformatf("stream %0d: uncontended grant of session %0d has the late bit set", stream, session));
+    end
+    credits_held[stream]++;
+    if (credits_held[stream] > CREDITS)
+      fail($sformatf("stream %0d: %0d grants outstanding, more than the %0d credits", stream, credits_held[stream], CREDITS));
+    credit_due[stream][credit_write[stream] % 64] = core_cycle + credit_delay[stream];
+    credit_write[stream]++;
+    if (workload_on[stream]) pool_push(stream, session);
+  endtask
+
+  // next workload event, taken round robin over the banks
+  function automatic bit workload_pick(input int stream, output logic [27:0] data);
+    int bank;
+    int session;
+    int length;
+    if (workload_mix[stream] && idle_read[stream] != idle_write[stream] && random_below(8) == 0) begin
+      session = idle_pool[stream][idle_read[stream] % 2048];
+      idle_read[stream]++;
+      data = make_event(ARRIVE, 0, session);
+      return 1'b1;
+    end
+    for (int step = 1; step <= 8; step++) begin
+      bank = (last_bank[stream] + step) % 8;
+      if (pool_read[stream][bank] != pool_write[stream][bank]) begin
+        session = bank_pool[stream][bank][pool_read[stream][bank] % 256];
+        pool_read[stream][bank]++;
+        last_bank[stream] = bank;
+        length = workload_lengths[stream] == 0 ? 64 + random_below(1455) : workload_lengths[stream];
+        if (workload_mix[stream] && random_below(10) == 0) begin
+          data = make_event(DEPART_EMPTY, length, session);
+          idle_push(stream, session);
+        end else data = make_event(DEPART_MORE, length, session);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  always @(posedge core_clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      // transfers and grants at this edge
+      if (ev_valid[stream] && ev_ready[stream]) begin
+        if (checks_armed && core_quiet)
+          fail($sformatf("stream %0d: event taken while the core domain is in reset", stream));
+        if (offer_valid[stream]) event_taken(stream, offer_data[stream]);
+        offer_valid[stream] = 1'b0;
+      end
+      if (gr_valid[stream] && checks_armed) begin
+        if (core_quiet) fail($sformatf("stream %0d: grant while the core domain is in reset", stream));
+        grant_seen(stream, gr_data[stream]);
+      end
+      if (checks_armed && core_quiet && ev_ready[stream])
+        fail($sformatf("stream %0d: qm%0d_ev_ready is 1 while the core domain is in reset", stream, stream));
+
+      // next offer, held until it is taken
+      if (!offer_valid[stream] && core_rst_n) begin
+        if (event_read[stream] != event_write[stream]) begin
+          offer_data[stream] = event_queue[stream][event_read[stream] % 2048];
+          event_read[stream]++;
+          offer_valid[stream] = 1'b1;
+        end else if (workload_on[stream]) begin
+          offer_valid[stream] = workload_pick(stream, offer_data[stream]);
+        end
+      end
+      ev_valid[stream] <= offer_valid[stream];
+      ev_data[stream] <= offer_valid[stream] ? offer_data[stream] : 28'h0;
+
+      // credit return, one per cycle at most
+      if (extra_credit[stream]) begin
+        gr_credit[stream] <= 1'b1;
+        extra_credit[stream] = 1'b0;
+        last_credit_cycle[stream] = core_cycle;
+      end else if (credit_enable[stream] && credit_read[stream] != credit_write[stream]
+                   && credit_due[stream][credit_read[stream] % 64] <= core_cycle) begin
+        gr_credit[stream] <= 1'b1;
+        credit_read[stream]++;
+        credits_held[stream]--;
+        last_credit_cycle[stream] = core_cycle;
+      end else gr_credit[stream] <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Register port driver and checker
+  // ---------------------------------------------------------------------
+
+  localparam int ACKED = 0;
+  localparam int ABANDONED = 1;
+
+  bit     request_driven = 1'b0;
+  bit     request_abandoned = 1'b0;
+  bit     grace_ack_seen = 1'b0;
+  bit     grace_ack_err = 1'b0;
+  bit     ack_last = 1'b0;
+  int     transfers_done = 0;
+  int     last_transfer_cycles = 0;
+  real    request_start_time = 0.0;
+
+  function automatic bit address_error(input logic [15:0] address, input bit write);
+    int offset;
+    if (address[1:0] != 2'b00) return 1'b1;
+    if (address >= 16'h0100 && address < 16'h0140) begin
+      offset = address[3:0];
+      if (offset == 4'hC) return 1'b1;
+      return write;
+    end
+    case (address)
+      A_ID, A_LAST_SESSION, A_LAST_RATE, A_LAST_INVERSE: return write;
+      A_STATUS, A_POLICY_INDEX, A_POLICY_LO, A_POLICY_HI, A_POLICY_CMD, A_RATE_SESSION, A_RATE_NET,
+      A_PROFILE_WRITE, A_FLAG_CLEAR: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // Tasks wake on ctl_tick, after the monitor below has sampled the port at
+  // the edge, because a task resumed by the edge itself can see the values
+  // launched at that edge.
+  event        ctl_tick;
+  logic        sampled_ack = 1'b0;
+  logic        sampled_err = 1'b0;
+  logic [31:0] sampled_rdata = 32'h0;
+  logic        sampled_ctl_rst_n = 1'b0;
+
+  // one transfer; the caller owns the port
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit err, output int status);
+    int waited;
+    bit start_quiet;
+    int start_core_resets;
+    bit core_ended_long_ago;
+    @(ctl_tick);
+    while (!sampled_ctl_rst_n || !ctl_rst_n) @(ctl_tick);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= wdata;
+    request_driven = 1'b1;
+    request_abandoned = 1'b0;
+    grace_ack_seen = 1'b0;
+    request_start_time = $realtime;
+    start_quiet = core_quiet && !core_rst_n;
+    start_core_resets = core_resets_seen;
+    core_ended_long_ago = core_rst_n && ($realtime - core_rise_time > 5.0 * ctl_period)
+                          && ($realtime - core_fall_time > 5.0 * ctl_period);
+    waited = 0;
+    rdata = 32'h0;
+    err = 1'b0;
+    forever begin
+      @(ctl_tick);
+      waited++;
+      if (sampled_ack) begin
+        rdata = sampled_rdata;
+        err = sampled_err;
+        status = ACKED;
+        break;
+      end
+      if (!sampled_ctl_rst_n) begin
+        status = ABANDONED;
+        request_abandoned = 1'b1;
+        break;
+      end
+      if (waited > REG_TIMEOUT)
+        fail($sformatf("register request at 0x%04h left hanging for %0d ctl_clk cycles", address, waited));
+    end
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+    reg_addr <= 16'h0;
+    reg_wdata <= 32'h0;
+    request_driven = 1'b0;
+    last_transfer_cycles = waited;
+    if (status == ACKED) begin
+      transfers_done++;
+      if (start_quiet && core_resets_seen == start_core_resets && !core_rst_n && !err)
+        fail($sformatf("request at 0x%04h served without reg_err while the core domain was in reset", address));
+      if (core_ended_long_ago && core_rst_n && ($realtime - core_fall_time > ($realtime - request_start_time) + 2.0)
+          && err != address_error(address, write))
+        fail($sformatf("request %s 0x%04h: reg_err %0d, expected %0d", write ? "write" : "read", address, err,
+                       address_error(address, write)));
+      if ((write || err) && rdata != 32'h0)
+        fail($sformatf("reg_rdata 0x%08h with the ack of a %s, expected 0", rdata, err ? "refused request" : "write"));
+    end
+  endtask
+
+  bit trace_registers = 1'b0;
+  initial trace_registers = $test$plusargs("trace_registers");
+
+  // port checks at every edge; reg_req here is the value the design sampled
+  always @(posedge ctl_clk) begin
+    sampled_ack = reg_ack;
+    sampled_err = reg_err;
+    sampled_rdata = reg_rdata;
+    sampled_ctl_rst_n = ctl_rst_n;
+    if (trace_registers && (reg_req || reg_ack))
+      $display("ctl %0d: req %b we %b addr %04h wdata %08h ack %b err %b rdata %08h", ctl_cycle, reg_req, reg_we, reg_addr,
+               reg_wdata, reg_ack, reg_err, reg_rdata);
+    if (checks_armed) begin
+      if (reg_ack && ack_last) fail("reg_ack high for more than one ctl_clk cycle");
+      if (reg_ack && ctl_quiet) fail("reg_ack while ctl_rst_n is asserted");
+      if (reg_ack && !reg_req && !ack_last) begin
+        if (request_abandoned && ctl_low_edges >= 1 && ctl_low_edges <= RESET_GRACE) begin
+          grace_ack_seen = 1'b1;
+          grace_ack_err = reg_err;
+        end else fail("reg_ack without a request");
+      end
+    end
+    ack_last = reg_ack;
+    -> ctl_tick;
+  end
+
+  // checked accesses
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    reg_access(1'b1, address, wdata, rdata, err, status);
+    if (status != ACKED) fail($sformatf("write to 0x%04h abandoned", address));
+    if (err) fail($sformatf("write of 0x%08h to 0x%04h refused with reg_err", wdata, address));
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] rdata);
+    bit err;
+    int status;
+    reg_access(1'b0, address, 32'h0, rdata, err, status);
+    if (status != ACKED) fail($sformatf("read of 0x%04h abandoned", address));
+    if (err) fail($sformatf("read of 0x%04h refused with reg_err", address));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    reg_read(address, rdata);
+    if (rdata != expected) fail($sformatf("%s: read 0x%08h at 0x%04h, expected 0x%08h", what, rdata, address, expected));
+  endtask
+
+  task automatic reg_expect_err(input bit write, input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    reg_access(write, address, wdata, rdata, err, status);
+    if (status != ACKED) fail($sformatf("access to 0x%04h abandoned", address));
+    if (!err) fail($sformatf("%s at 0x%04h acknowledged without reg_err, expected a refusal", write ? "write" : "read", address));
+    if (rdata != 32'h0) fail($sformatf("refused access at 0x%04h returned 0x%08h, expected 0", address, rdata));
+  endtask
+
+  // retried after a core reset until the bridge serves it
+  task automatic reg_read_retry(input logic [15:0] address, output logic [31:0] rdata, output int refusals);
+    bit err;
+    int status;
+    refusals = 0;
+    forever begin
+      reg_access(1'b0, address, 32'h0, rdata, err, status);
+      if (status == ACKED && !err) break;
+      refusals++;
+      if (refusals > 20) fail($sformatf("read of 0x%04h refused %0d times after the core reset ended", address, refusals));
+    end
+  endtask
+
+  // policy window
+  function automatic logic [38:0] policy_word(input int ceiling, input int percent, input int profile, input bit valid);
+    return {valid, profile[3:0], percent[7:0], ceiling[25:0]};
+  endfunction
+
+  task automatic policy_write(input int session, input logic [38:0] word);
+    reg_write(A_POLICY_INDEX, session);
+    reg_write(A_POLICY_LO, word[31:0]);
+    reg_write(A_POLICY_HI, {25'h0, word[38:32]});
+    reg_write(A_POLICY_CMD, 32'd1);
+  endtask
+
+  task automatic policy_read(input int session, output logic [38:0] word);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_write(A_POLICY_INDEX, session);
+    reg_write(A_POLICY_CMD, 32'd2);
+    reg_read(A_POLICY_LO, low);
+    reg_read(A_POLICY_HI, high);
+    if (high[31:7] != 0) fail($sformatf("POLICY_HI reads 0x%08h, bits [31:7] must be 0", high));
+    word = {high[6:0], low};
+  endtask
+
+  task automatic policy_expect(input int session, input logic [38:0] expected, input string what);
+    logic [38:0] word;
+    policy_read(session, word);
+    if (word != expected) fail($sformatf("%s: policy entry %0d is 0x%010h, expected 0x%010h", what, session, word, expected));
+  endtask
+
+  // rate update and its read-back
+  task automatic rate_update(input int session, input int net);
+    reg_write(A_RATE_SESSION, session);
+    reg_write(A_RATE_NET, net);
+  endtask
+
+  task automatic last_update_expect(input int session, input int eff, input int code, input string what);
+    logic [31:0] rdata;
+    int polls;
+    polls = 0;
+    forever begin
+      reg_read(A_LAST_SESSION, rdata);
+      if (rdata == session) break;
+      polls++;
+      if (polls > 40) fail($sformatf("%s: LAST_SESSION stays 0x%08h, expected %0d", what, rdata, session));
+    end
+    reg_expect(A_LAST_RATE, eff, {what, ", LAST_RATE"});
+    reg_expect(A_LAST_INVERSE, code, {what, ", LAST_INVERSE"});
+  endtask
+
+  // rate engine arithmetic, as in the reference model
+  function automatic int effective_rate(input longint net, input longint percent, input longint ceiling);
+    longint product;
+    product = net * percent / 100;
+    return int'(product < ceiling ? product : ceiling);
+  endfunction
+
+  function automatic int inverse_code(input longint eff);
+    longint q;
+    int p;
+    if (eff == 0) return (31 << 9) | 511;
+    q = 64'd468_084_326_400 / eff;
+    if (q < 512) return 1;
+    p = 0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) if (q[bit_index]) p = bit_index;
+    return ((p - 9) << 9) | int'((q >> (p - 9)) & 511);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Common sequences
+  // ---------------------------------------------------------------------
+
+  // power-up with both resets low, then the sweep
+  task automatic bring_up();
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    wait_core(24);
+    checks_armed = 1'b1;
+    ctl_reset_release();
+    core_reset_release();
+    wait_core(SWEEP_CYCLES + 24);
+  endtask
+
+  task automatic wait_drained(input int stream, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (linked_count[stream] != 0 || events_pending(stream)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("%s: stream %0d still has %0d linked sessions and %0d events waiting after %0d cycles", what, stream,
+                       linked_count[stream], event_write[stream] - event_read[stream], limit));
+    end
+  endtask
+
+  task automatic wait_all_drained(input int limit, input string what);
+    for (int stream = 0; stream < 4; stream++) wait_drained(stream, limit, what);
+    wait_core(24);
+  endtask
+
+  task automatic flags_expect(input string what);
+    for (int stream = 0; stream < 4; stream++)
+      reg_expect(16'h0108 + 16'h10 * stream, {24'h0, expected_flags[stream]}, $sformatf("%s, FLAGS_%0d", what, stream));
+  endtask
+
+  task automatic counters_expect(input string what);
+    for (int stream = 0; stream < 4; stream++) begin
+      reg_expect(16'h0100 + 16'h10 * stream, events_taken[stream], $sformatf("%s, EVENTS_%0d", what, stream));
+      reg_expect(16'h0104 + 16'h10 * stream, grants_seen[stream], $sformatf("%s, GRANTS_%0d", what, stream));
+    end
+  endtask
+
+  // sessions linked with ARRIVE, spread over the banks
+  task automatic arrive_sessions(input int stream, input int first, input int count);
+    for (int index = 0; index < count; index++) push_event(stream, ARRIVE, 0, first + index);
+  endtask
+
+  task automatic start_workload(input int stream, input int first, input int count, input int length, input bit mix);
+    workload_lengths[stream] = length;
+    workload_mix[stream] = mix;
+    workload_on[stream] = 1'b1;
+    arrive_sessions(stream, first, count);
+  endtask
+
+  task automatic stop_workload();
+    for (int stream = 0; stream < 4; stream++) workload_on[stream] = 1'b0;
+  endtask
+
+  // a grant expected for a session within a window of cycles
+  task automatic wait_grant(input int stream, input int session, input longint after, input int limit, output longint cycle);
+    int waited;
+    waited = 0;
+    while (!(session_state[stream][session] == GRANTED && grant_cycle[stream][session] > after)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) fail($sformatf("stream %0d: no grant for session %0d within %0d cycles", stream, session, limit));
+    end
+    cycle = grant_cycle[stream][session];
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Register tests
+  // ---------------------------------------------------------------------
+
+  task automatic test_regs();
+    logic [31:0] rdata;
+    logic [38:0] words [8];
+    int indices [8];
+    logic [15:0] bad [19];
+
+    bring_up();
+
+    // identity and reset values
+    reg_expect(A_ID, ID_VALUE, "ID");
+    reg_expect(A_STATUS, 0, "STATUS after reset");
+    reg_expect(A_POLICY_INDEX, 0, "POLICY_INDEX after reset");
+    reg_expect(A_POLICY_LO, 0, "POLICY_LO after reset");
+    reg_expect(A_POLICY_HI, 0, "POLICY_HI after reset");
+    reg_expect(A_RATE_SESSION, 0, "RATE_SESSION after reset");
+    reg_expect(A_LAST_SESSION, 0, "LAST_SESSION after reset");
+    reg_expect(A_LAST_RATE, 0, "LAST_RATE after reset");
+    reg_expect(A_LAST_INVERSE, 0, "LAST_INVERSE after reset");
+    counters_expect("after reset");
+    flags_expect("after reset");
+
+    // read-write fields, undefined bits read 0
+    reg_write(A_POLICY_INDEX, 32'hFFFF_FFFF);
+    reg_expect(A_POLICY_INDEX, 32'h0000_1FFF, "POLICY_INDEX field");
+    reg_write(A_POLICY_LO, 32'hA5C3_3C5A);
+    reg_expect(A_POLICY_LO, 32'hA5C3_3C5A, "POLICY_LO");
+    reg_write(A_POLICY_HI, 32'hFFFF_FFD5);
+    reg_expect(A_POLICY_HI, 32'h0000_0055, "POLICY_HI field");
+    reg_write(A_RATE_SESSION, 32'hFFFF_F123);
+    reg_expect(A_RATE_SESSION, 32'h0000_1123, "RATE_SESSION field");
+    reg_write(A_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, 0, "STATUS after writing ones with no_policy clear");
+
+    // write-only registers read 0
+    reg_expect(A_POLICY_CMD, 0, "POLICY_CMD read");
+    reg_expect(A_RATE_NET, 0, "RATE_NET read");
+    reg_expect(A_PROFILE_WRITE, 0, "PROFILE_WRITE read");
+    reg_expect(A_FLAG_CLEAR, 0, "FLAG_CLEAR read");
+
+    // refused addresses, reads and writes
+    bad = '{16'h0001, 16'h0002, 16'h0003, 16'h0008, 16'h000C, 16'h0016, 16'h0028, 16'h002C, 16'h0038, 16'h003C,
+            16'h004C, 16'h0050, 16'h00FC, 16'h010C, 16'h011C, 16'h012C, 16'h013C, 16'h0140, 16'hFFFC};
+    foreach (bad[index]) begin
+      reg_expect_err(1'b0, bad[index], 32'h0);
+      reg_expect_err(1'b1, bad[index], 32'hDEAD_BEEF);
+    end
+    reg_expect_err(1'b0, 16'h8010, 32'h0);
+    reg_expect_err(1'b1, 16'h4014, 32'h1111_1111);
+    reg_expect(A_POLICY_LO, 32'hA5C3_3C5A, "POLICY_LO after refused writes near it");
+    reg_expect(A_POLICY_INDEX, 32'h0000_1FFF, "POLICY_INDEX after refused writes");
+
+    // writes to read-only registers
+    reg_expect_err(1'b1, A_ID, 32'h0);
+    reg_expect_err(1'b1, A_LAST_SESSION, 32'h55);
+    reg_expect_err(1'b1, A_LAST_RATE, 32'h55);
+    reg_expect_err(1'b1, A_LAST_INVERSE, 32'h55);
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      reg_expect_err(1'b1, 16'h0100 + 16'h10 * slice_index, 32'h1234);
+      reg_expect_err(1'b1, 16'h0104 + 16'h10 * slice_index, 32'h1234);
+      reg_expect_err(1'b1, 16'h0108 + 16'h10 * slice_index, 32'hFF);
+    end
+    reg_expect(A_ID, ID_VALUE, "ID after a refused write");
+    reg_expect(A_LAST_SESSION, 0, "LAST_SESSION after a refused write");
+    counters_expect("after refused writes");
+    flags_expect("after refused writes");
+
+    // policy window over all four macros
+    indices = '{0, 1, 2047, 2048, 4095, 4096, 6143, 8191};
+    foreach (indices[index]) begin
+      words[index] = {random32()[6:0], random32()};
+      policy_write(indices[index], words[index]);
+    end
+    foreach (indices[index]) policy_expect(indices[index], words[index], "policy read-back");
+    reg_expect(A_POLICY_CMD, 0, "POLICY_CMD read after commands");
+
+    // other command values do nothing
+    reg_write(A_POLICY_INDEX, indices[3]);
+    reg_write(A_POLICY_LO, 32'h0F0F_0F0F);
+    reg_write(A_POLICY_HI, 32'h0000_0011);
+    reg_write(A_POLICY_CMD, 32'd3);
+    reg_write(A_POLICY_CMD, 32'd0);
+    reg_write(A_POLICY_CMD, 32'h0000_0101);
+    reg_expect(A_POLICY_LO, 32'h0F0F_0F0F, "POLICY_LO after command values that do nothing");
+    policy_expect(indices[3], words[3], "policy entry after command values that do nothing");
+
+    // the policy table survives a core reset, the registers do not
+    core_reset_pulse(20);
+    wait_core(8);
+    reg_read_retry(A_POLICY_LO, rdata, indices[0]);
+    if (rdata != 0) fail($sformatf("POLICY_LO reads 0x%08h after a core reset, expected 0", rdata));
+    reg_expect(A_POLICY_INDEX, 0, "POLICY_INDEX after a core reset");
+    foreach (indices[index]) policy_expect(indices[index], words[index], "policy entry after a core reset");
+
+    // no_policy: nothing is sent and STATUS is sticky until a 1 is written
+    words[0] = policy_word(446_400, 100, 3, 1'b0);
+    policy_write(100, words[0]);
+    rate_update(100, 446_400);
+    wait_ctl(60);
+    reg_expect(A_STATUS, 1, "STATUS.no_policy after an update of an invalid entry");
+    reg_expect(A_LAST_SESSION, 0, "LAST_SESSION after an update of an invalid entry");
+    reg_expect(A_LAST_INVERSE, 0, "LAST_INVERSE after an update of an invalid entry");
+    reg_write(A_STATUS, 0);
+    reg_expect(A_STATUS, 1, "STATUS after writing 0");
+    reg_write(A_STATUS, 1);
+    reg_expect(A_STATUS, 0, "STATUS after writing 1");
+
+    // a valid entry is sent and read back
+    words[1] = policy_word(CEILING_MAX, 100, 2, 1'b1);
+    policy_write(8191, words[1]);
+    rate_update(8191, 7_142_400);
+    last_update_expect(8191, 7_142_400, 7 << 9, "rate update of session 8191");
+    reg_expect(A_STATUS, 0, "STATUS after a valid update");
+    reg_expect(A_ID, ID_VALUE, "ID at the end");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Rate engine vectors
+  // ---------------------------------------------------------------------
+
+  task automatic test_rate();
+    int file;
+    int count;
+    int fields;
+    string line;
+    int session;
+    int ceiling;
+    int percent;
+    int profile;
+    longint net;
+    longint eff;
+    int code;
+    logic [31:0] rdata;
+
+    bring_up();
+    file = $fopen("tests/cases/top_rate_vectors.txt", "r");
+    if (file == 0) fail("cannot open tests/cases/top_rate_vectors.txt");
+    count = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      if (line.len() == 0 || line.substr(0, 0) == "#") continue;
+      fields = $sscanf(line, "%d %d %d %d %d %d %d", session, ceiling, percent, profile, net, eff, code);
+      if (fields != 7) continue;
+
+      // the bench's own arithmetic agrees with the model
+      if (effective_rate(net, percent, ceiling) != eff || inverse_code(eff) != code)
+        fail($sformatf("vector %0d: bench arithmetic gives %0d kb/s code %0d, the model %0d kb/s code %0d", count,
+                       effective_rate(net, percent, ceiling), inverse_code(eff), eff, code));
+
+      policy_write(session, policy_word(ceiling, percent, profile, 1'b1));
+      rate_update(session, int'(net));
+      last_update_expect(session, int'(eff), code, $sformatf("vector %0d (net %0d kb/s, %0d%%, ceiling %0d)", count, net, percent, ceiling));
+      count++;
+    end
+    $fclose(file);
+    if (count < 20) fail($sformatf("only %0d rate vectors read", count));
+    reg_expect(A_STATUS, 0, "STATUS after the vectors");
+
+    // back to back: the second ack means the first update has left
+    policy_write(300, policy_word(CEILING_MAX, 100, 1, 1'b1));
+    policy_write(2048 + 301, policy_word(CEILING_MAX, 50, 2, 1'b1));
+    rate_update(300, 1_000_000);
+    rate_update(2048 + 301, 1_000_000);
+    reg_read(A_LAST_SESSION, rdata);
+    if (rdata != 300 && rdata != 2048 + 301)
+      fail($sformatf("LAST_SESSION is %0d after two back-to-back updates, expected 300 or 2349", rdata));
+    last_update_expect(2048 + 301, 500_000, inverse_code(500_000), "second of two back-to-back updates");
+    $display("rate vectors checked: %0d", count);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // PROFILE_WRITE broadcast and RATE routing, seen in grant spacing
+  // ---------------------------------------------------------------------
+
+  // 16 cycles per byte, code {11, 0}
+  localparam int SLOW_KBPS = 446_400;
+  localparam int CYCLES_PER_BYTE = 16;
+  localparam int PROBE = 37;
+
+  function automatic int wire_bytes(input int length, input int vlan, input int pppoe, input bit atm);
+    if (atm) return 53 * ((length + vlan + pppoe + 8 + 47) / 48);
+    return length + vlan + pppoe;
+  endfunction
+
+  // E is tracked in bench cycles: the charge stage sees an event about 5
+  // cycles after the top takes it, and a wheel grant comes at most one slot
+  // (64 cycles) before E and a few cycles after it.
+  longint probe_eligible [4];
+  longint probe_granted [4];
+
+  task automatic shaped_push(input logic [2:0] kind, input int length);
+    for (int stream = 0; stream < 4; stream++) push_event(stream, kind, length, PROBE);
+  endtask
+
+  task automatic shaped_expect(input int charge_cycles [4], input string what);
+    longint cycle;
+    longint eligible;
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, PROBE, probe_granted[stream], 2000, cycle);
+      eligible = probe_eligible[stream] + charge_cycles[stream];
+      if (eligible < link_cycle[stream][PROBE] + 5) eligible = link_cycle[stream][PROBE] + 5;
+      if (cycle < eligible - 68 || cycle > eligible + 24)
+        fail($sformatf("slice %0d, %s: granted at cycle %0d, expected about %0d (charge %0d cycles, window -68..+24)", stream,
+                       what, cycle, eligible, charge_cycles[stream]));
+      probe_eligible[stream] = eligible;
+      probe_granted[stream] = cycle;
+    end
+  endtask
+
+  task automatic test_profile();
+    int charge [4];
+    int vlan;
+    int pppoe;
+    bit atm;
+    longint cycle;
+
+    bring_up();
+
+    // profile 3 plain with 12 bytes, profile 5 ATM with 8 PPPoE bytes
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b0, 8'd8, 8'd4});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b1, 8'd8, 8'd0});
+
+    // one session per slice at 16 cycles per byte, even slices on profile 3
+    for (int stream = 0; stream < 4; stream++) begin
+      policy_write(2048 * stream + PROBE, policy_word(SLOW_KBPS, 100, stream % 2 == 0 ? 3 : 5, 1'b1));
+      rate_update(2048 * stream + PROBE, SLOW_KBPS);
+      last_update_expect(2048 * stream + PROBE, SLOW_KBPS, 11 << 9, $sformatf("rate of slice %0d", stream));
+    end
+
+    // linked at once, and a neighbour of the same local number stays unshaped
+    for (int stream = 0; stream < 4; stream++) begin
+      probe_eligible[stream] = 0;
+      probe_granted[stream] = 0;
+      charge[stream] = 0;
+      push_event(stream, ARRIVE, 0, PROBE + 1);
+    end
+    shaped_push(ARRIVE, 0);
+    shaped_expect(charge, "ARRIVE");
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, PROBE + 1, 0, 100, cycle);
+      push_event(stream, DEPART_MORE, 500, PROBE + 1);
+    end
+
+    // length 0 charges the overhead alone, then a 20-byte packet
+    for (int stream = 0; stream < 4; stream++) begin
+      vlan = stream % 2 == 0 ? 4 : 0;
+      pppoe = 8;
+      atm = stream % 2 == 1;
+      charge[stream] = CYCLES_PER_BYTE * wire_bytes(0, vlan, pppoe, atm);
+    end
+    shaped_push(DEPART_MORE, 0);
+    shaped_expect(charge, "overhead alone");
+    for (int stream = 0; stream < 4; stream++) begin
+      if (grant_cycle[stream][PROBE + 1] - link_cycle[stream][PROBE + 1] > 20)
+        fail($sformatf("slice %0d: unshaped session %0d granted %0d cycles after its departure", stream, PROBE + 1,
+                       grant_cycle[stream][PROBE + 1] - link_cycle[stream][PROBE + 1]));
+      vlan = stream % 2 == 0 ? 4 : 0;
+      atm = stream % 2 == 1;
+      charge[stream] = CYCLES_PER_BYTE * wire_bytes(20, vlan, 8, atm);
+    end
+    shaped_push(DEPART_MORE, 20);
+    shaped_expect(charge, "20-byte packet");
+
+    // both entries rewritten to no overhead and no ATM, seen by every slice
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b0, 8'd0, 8'd0});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b0, 8'd0, 8'd0});
+    wait_core(40);
+    for (int stream = 0; stream < 4; stream++) charge[stream] = CYCLES_PER_BYTE * 20;
+    shaped_push(DEPART_MORE, 20);
+    shaped_expect(charge, "20 bytes after the profile write");
+
+    shaped_push(DEPART_EMPTY, 0);
+    for (int stream = 0; stream < 4; stream++) push_event(stream, DEPART_EMPTY, 0, PROBE + 1);
+    wait_all_drained(200, "profile test");
+    flags_expect("after the profile test");
+    counters_expect("after the profile test");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Slice errors, FLAGS_i, FLAG_CLEAR and the counters
+  // ---------------------------------------------------------------------
+
+  task automatic test_flags();
+    bring_up();
+
+    // a very slow session in slice 1 for the saturated flag
+    policy_write(2048 + 900, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    rate_update(2048 + 900, 1);
+    last_update_expect(2048 + 900, 1, (29 << 9) | 359, "1 kb/s session");
+
+    // slice 0: ARRIVE twice
+    push_event(0, ARRIVE, 64, 100);
+    push_event(0, ARRIVE, 64, 100);
+
+    // slice 1: DEPART for idle sessions, two CHARGEs at 1 kb/s
+    push_event(1, DEPART_MORE, 64, 101);
+    push_event(1, DEPART_EMPTY, 64, 102);
+    push_event(1, CHARGE, 16000, 900);
+    push_event(1, CHARGE, 16000, 900);
+
+    // slice 2: CHARGE of a linked or granted session, invalid types
+    push_event(2, ARRIVE, 0, 103);
+    push_event(2, CHARGE, 64, 103);
+    push_event(2, 3'd0, 64, 104);
+    push_event(2, 3'd5, 64, 105);
+    push_event(2, 3'd6, 64, 106);
+    push_event(2, 3'd7, 64, 107);
+
+    // slice 3: ARRIVE twice, then a credit returned with none outstanding
+    push_event(3, ARRIVE, 64, 108);
+    push_event(3, ARRIVE, 64, 108);
+    wait_all_drained(200, "error events");
+    for (int stream = 0; stream < 4; stream++) begin
+      if (grant_count[stream][100] > 1 || grant_count[stream][108] > 1)
+        fail($sformatf("stream %0d: a session granted twice after ARRIVE twice", stream));
+    end
+    if (session_state[1][101] != IDLE || session_state[1][102] != IDLE) fail("DEPART for an idle session changed the bench state");
+    wait_core(40);
+    extra_credit[3] = 1'b1;
+    expected_flags[3][5] = 1'b1;
+    expected_flags[1][7] = 1'b1;
+    wait_core(40);
+    flags_expect("after the error events");
+    counters_expect("after the error events");
+
+    // no grant from the dropped events
+    if (grants_seen[1] != 0) fail($sformatf("slice 1 granted %0d times after dropped events only", grants_seen[1]));
+    if (grants_seen[2] != 1) fail($sformatf("slice 2 granted %0d times, expected 1", grants_seen[2]));
+
+    // FLAG_CLEAR clears its own slice and mask only
+    reg_write(A_FLAG_CLEAR, {22'h0, 2'd2, 8'h04});
+    expected_flags[2][2] = 1'b0;
+    wait_core(40);
+    flags_expect("after clearing bit 2 of slice 2");
+    reg_write(A_FLAG_CLEAR, {22'h0, 2'd1, 8'h02});
+    expected_flags[1][1] = 1'b0;
+    reg_write(A_FLAG_CLEAR, {22'h0, 2'd3, 8'h20});
+    expected_flags[3][5] = 1'b0;
+    wait_core(40);
+    flags_expect("after clearing bit 1 of slice 1 and bit 5 of slice 3");
+    for (int stream = 0; stream < 4; stream++) begin
+      reg_write(A_FLAG_CLEAR, {22'h0, stream[1:0], 8'hFF});
+      expected_flags[stream] = 8'h00;
+    end
+    wait_core(40);
+    flags_expect("after clearing all flags");
+
+    // a flag set again after its clear
+    push_event(0, DEPART_MORE, 64, 110);
+    wait_all_drained(100, "second error event");
+    wait_core(20);
+    flags_expect("after a new error in slice 0");
+
+    // normal traffic sets nothing and the counters follow it
+    for (int stream = 0; stream < 4; stream++) start_workload(stream, 200, 40, 0, 1'b1);
+    wait_core(600);
+    stop_workload();
+    wait_all_drained(400, "traffic after the error events");
+    counters_expect("after traffic");
+    flags_expect("after traffic");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Sustained workload
+  // ---------------------------------------------------------------------
+
+  localparam int WINDOW_CYCLES = 3000;
+
+  task automatic test_workload();
+    int window_events [4];
+    int start_events [4];
+    int total;
+    real mpps;
+    real start_ns;
+    real end_ns;
+    int session;
+
+    bring_up();
+    for (int stream = 0; stream < 4; stream++) begin
+      credit_delay[stream] = 2;
+      start_workload(stream, 0, 128, 0, 1'b1);
+    end
+
+    // rate updates while traffic flows: the fastest shaped rate on a quarter of the sessions
+    fork
+      begin
+        reg_write(A_POLICY_LO, policy_word(CEILING_MAX, 100, 1, 1'b1) & 39'hFFFF_FFFF);
+        reg_write(A_POLICY_HI, {25'h0, policy_word(CEILING_MAX, 100, 1, 1'b1) >> 32});
+        reg_write(A_PROFILE_WRITE, {4'h0, 4'd1, 7'h0, 1'b0, 8'd8, 8'd4});
+        for (int index = 0; index < 32; index++) begin
+          session = 2048 * (index % 4) + 4 * (index / 4) + 1;
+          reg_write(A_POLICY_INDEX, session);
+          reg_write(A_POLICY_CMD, 1);
+          rate_update(session, CEILING_MAX);
+        end
+      end
+      begin
+        wait_core(400);
+        for (int stream = 0; stream < 4; stream++) start_events[stream] = events_taken[stream];
+        start_ns = $realtime;
+        wait_core(WINDOW_CYCLES);
+        end_ns = $realtime;
+        for (int stream = 0; stream < 4; stream++) window_events[stream] = events_taken[stream] - start_events[stream];
+      end
+    join
+    stop_workload();
+
+    total = 0;
+    for (int stream = 0; stream < 4; stream++) begin
+      total += window_events[stream];
+      $display("stream %0d: %0d events in %0d cycles, %0d late grants", stream, window_events[stream], WINDOW_CYCLES,
+               late_grants[stream]);
+    end
+    mpps = real'(total) / (real'(WINDOW_CYCLES) * core_period) * 1000.0;
+    $display("FIGURE mpps %0.1f", mpps);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+
+    wait_all_drained(3000, "workload drain");
+    last_update_expect(2048 * 3 + 4 * 7 + 1, CEILING_MAX, inverse_code(CEILING_MAX), "last update of the workload");
+    counters_expect("after the workload");
+    flags_expect("after the workload");
+    if (mpps < 2380.8) fail($sformatf("workload %0.1f Mpps, below the specification's 2,380.8", mpps));
+    for (int stream = 0; stream < 4; stream++)
+      if (window_events[stream] * 3 < WINDOW_CYCLES * 2)
+        fail($sformatf("stream %0d took %0d events in %0d cycles, below two in three", stream, window_events[stream], WINDOW_CYCLES));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Grant latency, full rate on reset credits, order
+  // ---------------------------------------------------------------------
+
+  task automatic latency_probe(input int session, input int length, input int phase, input string what);
+    longint target;
+    int limit;
+    for (int stream = 0; stream < 4; stream++) wait_drained(stream, 200, what);
+    wait_core(30);
+    target = core_cycle + 3;
+    while (target % 3 != phase) target++;
+    while (core_cycle < target - 1) @(posedge core_clk);
+    for (int stream = 0; stream < 4; stream++) begin
+      if (session_state[stream][session] != GRANTED) fail($sformatf("%s: probe session %0d not granted", what, session));
+      probe_session[stream] = session[10:0];
+      probe_latency[stream] = -1;
+      probe_armed[stream] = 1'b1;
+      push_event(stream, DEPART_MORE, length, session);
+    end
+    limit = 0;
+    while (probe_armed[0] || probe_armed[1] || probe_armed[2] || probe_armed[3]) begin
+      @(posedge core_clk);
+      if (++limit > 100) fail($sformatf("%s: no grant within 100 cycles of the departure", what));
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      $display("latency slice %0d %s phase %0d: %0d cycles", stream, what, phase, probe_latency[stream]);
+      if (probe_latency[stream] > worst_latency) worst_latency = probe_latency[stream];
+      if (probe_latency[stream] > 8)
+        fail($sformatf("slice %0d %s phase %0d: grant latency %0d cycles, the limit is 8", stream, what, phase, probe_latency[stream]));
+    end
+  endtask
+
+  task automatic test_latency();
+    int first_grants [4];
+    int first_events [4];
+    longint cycle;
+
+    bring_up();
+
+    // fast shaped probes, rate set during the idle time
+    for (int stream = 0; stream < 4; stream++) begin
+      policy_write(2048 * stream + 500, policy_word(CEILING_MAX, 100, 0, 1'b1));
+      rate_update(2048 * stream + 500, CEILING_MAX);
+    end
+    last_update_expect(2048 * 3 + 500, CEILING_MAX, inverse_code(CEILING_MAX), "fast probe rate");
+
+    // full rate on the 16 reset credits, grants in order
+    for (int stream = 0; stream < 4; stream++) begin
+      order_check[stream] = 1'b1;
+      credit_delay[stream] = 4;
+      start_workload(stream, 0, 64, 64, 1'b0);
+    end
+    wait_core(200);
+    for (int stream = 0; stream < 4; stream++) begin
+      first_grants[stream] = grants_seen[stream];
+      first_events[stream] = events_taken[stream];
+    end
+    wait_core(600);
+    for (int stream = 0; stream < 4; stream++) begin
+      if ((grants_seen[stream] - first_grants[stream]) * 3 < 600 * 2 - 3)
+        fail($sformatf("slice %0d: %0d grants in 600 cycles on the reset credits, expected 400", stream,
+                       grants_seen[stream] - first_grants[stream]));
+      if ((events_taken[stream] - first_events[stream]) * 3 < 600 * 2 - 3)
+        fail($sformatf("slice %0d: %0d events in 600 cycles on the reset credits, expected 400", stream,
+                       events_taken[stream] - first_events[stream]));
+    end
+    stop_workload();
+    wait_all_drained(200, "full-rate drain");
+    for (int stream = 0; stream < 4; stream++) order_check[stream] = 1'b0;
+
+    // unshaped probe in every frame phase, twice
+    for (int round = 0; round < 2; round++)
+      for (int phase = 0; phase < 3; phase++) latency_probe(7, 64, phase, "zero code");
+
+    // fast shaped probe, eligible again at once
+    for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, 500);
+    for (int stream = 0; stream < 4; stream++) wait_grant(stream, 500, 0, 100, cycle);
+    for (int phase = 0; phase < 3; phase++) latency_probe(500, 64, phase, "fast rate");
+
+    $display("FIGURE grant_latency_cycles %0d", worst_latency);
+
+    // credits held back: grants stop at 16 outstanding, then resume
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
+    for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, 600, 24);
+    wait_core(200);
+    for (int stream = 0; stream < 4; stream++)
+      if (credits_held[stream] != CREDITS)
+        fail($sformatf("slice %0d: %0d grants outstanding with credits held back, expected %0d", stream, credits_held[stream], CREDITS));
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
+    wait_all_drained(200, "credit release");
+    counters_expect("after the latency test");
+    flags_expect("after the latency test");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Top
+  // ---------------------------------------------------------------------
+
+  longint watchdog_cycles;
+
+  initial begin
+    #1;
+    watchdog_cycles = 60_000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (core_cycle > watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, watchdog_cycles));
+  end
+
+  initial begin
+    #0.01;
+    $display("test %s, seed %0d, core_clk %0.3f ns, ctl_clk %0.3f ns at phase %0.3f ns", test_name, seed, core_period,
+             ctl_period, ctl_phase);
+    case (test_name)
+      "regs": test_regs();
+      "rate": test_rate();
+      "profile": test_profile();
+      "flags": test_flags();
+      "workload": test_workload();
+      "latency": test_latency();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_core(20);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
