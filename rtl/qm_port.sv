@@ -34,6 +34,7 @@ module qm_port (
   logic        transport_gr_valid;
   logic [11:0] transport_gr_data;
   logic        transport_credit;
+  logic        event_taken;
 
   // events
   skid_buffer #(.WIDTH(28)) u_port_skid (
@@ -78,13 +79,15 @@ module qm_port (
     qm_gr_data        <= transport_gr_data;
   end
 
-  // counters
+  // counters; the accept is registered first to keep the pin off the carry chain
   always_ff @(posedge clk) begin
     if (rst) begin
+      event_taken <= 1'b0;
       event_count <= 32'd0;
       grant_count <= 32'd0;
     end else begin
-      if (qm_ev_valid && qm_ev_ready) begin
+      event_taken <= qm_ev_valid && qm_ev_ready;
+      if (event_taken) begin
         event_count <= event_count + 32'd1;
       end
       if (qm_gr_valid) begin

@@ -1,8 +1,9 @@
 // Turns a rate command (session, net rate in kb/s) into the slice's inverse
 // rate. It reads the session's policy word, takes eff = min(floor(net * pct /
-// 100), ceiling) with a two-cycle multiply and a one-bit-per-cycle restoring
-// divider, then divides K * 4096 by eff on the same divider and normalizes the
-// quotient into {exp, man}. One update is in flight at a time.
+// 100), ceiling) with a bit-serial multiply (8 cycles) and a one-bit-per-cycle
+// restoring divider (40 cycles), then divides K * 4096 by eff on the same
+// divider and normalizes the quotient into {exp, man}. One update is in flight
+// at a time; an update takes about 130 cycles.
 module rate_engine (
   input  logic        clk,
   input  logic        rst,
@@ -39,8 +40,7 @@ module rate_engine (
     IDLE,
     POLICY_REQUEST,
     POLICY_WAIT,
-    MULTIPLY_PARTIAL,
-    MULTIPLY_SUM,
+    MULTIPLY,
     DIVIDE_PERCENT,
     LIMIT,
     DIVIDE_INVERSE,
@@ -53,9 +53,6 @@ module rate_engine (
   logic [31:0] net;
   logic [25:0] ceiling;
   logic [7:0]  percent;
-
-  logic [35:0] partial_low;
-  logic [35:0] partial_high;
 
   logic [39:0] dividend;
   logic [25:0] remainder;
@@ -105,7 +102,7 @@ module rate_engine (
         POLICY_WAIT: begin
           if (policy_rvalid) begin
             if (policy_data[38]) begin
-              state <= MULTIPLY_PARTIAL;
+              state <= MULTIPLY;
             end else begin
               state     <= IDLE;
               no_policy <= 1'b1;
@@ -113,12 +110,10 @@ module rate_engine (
           end
         end
 
-        MULTIPLY_PARTIAL: begin
-          state <= MULTIPLY_SUM;
-        end
-
-        MULTIPLY_SUM: begin
-          state <= DIVIDE_PERCENT;
+        MULTIPLY: begin
+          if (step == 6'd7) begin
+            state <= DIVIDE_PERCENT;
+          end
         end
 
         DIVIDE_PERCENT: begin
@@ -174,18 +169,20 @@ module rate_engine (
           percent        <= policy_data[33:26];
           result_profile <= policy_data[37:34];
         end
+        dividend <= 40'd0;
+        step     <= 6'd0;
       end
 
-      MULTIPLY_PARTIAL: begin
-        partial_low  <= 36'(net) * 36'(percent[3:0]);
-        partial_high <= 36'(net) * 36'(percent[7:4]);
-      end
-
-      MULTIPLY_SUM: begin
-        dividend  <= {4'b0000, partial_low} + {partial_high, 4'b0000};
-        remainder <= 26'd0;
-        divisor   <= PERCENT_DIVISOR;
-        step      <= 6'd0;
+      // shift and add, percentage bits from the top
+      MULTIPLY: begin
+        dividend <= {dividend[38:0], 1'b0} + (percent[7] ? {8'd0, net} : 40'd0);
+        percent  <= {percent[6:0], 1'b0};
+        step     <= step + 6'd1;
+        if (step == 6'd7) begin
+          remainder <= 26'd0;
+          divisor   <= PERCENT_DIVISOR;
+          step      <= 6'd0;
+        end
       end
 
       DIVIDE_PERCENT,
