@@ -1,0 +1,407 @@
+// Event pipeline from the bank read to the write-back.
+// Stage 1 returns the session word, stage 2 forms E - now, stage 3 charges
+// VFT' = E + scaled length, decides eligibility and chooses between a direct
+// grant and a link, and stage 4 holds the result for the write-back and the
+// wheel. An event whose session matches an operation ahead of it takes time
+// and state from the newest such operation at stage 4, so a follower one cycle
+// behind its leader charges from the leader's fresh result (the one-cycle loop).
+module finish_time (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [28:0] now,
+  // issue
+  input  logic        issue_valid,
+  input  logic [2:0]  issue_type,
+  input  logic        issue_scrub,
+  input  logic        issue_read,
+  input  logic [10:0] issue_session,
+  input  logic [13:0] issue_length,
+  // stage 1 word and operands for the length scaler
+  input  logic [63:0] read_word,
+  output logic [3:0]  profile_index,
+  output logic [13:0] stage1_length,
+  output logic [13:0] stage1_rate,
+  input  logic [31:0] scaled,
+  // rate update written this cycle
+  input  logic        update_valid,
+  input  logic [10:0] update_session,
+  input  logic [17:0] update_fields,
+  // grant choice
+  input  logic        wheel_idle,
+  input  logic        credit_ok,
+  output logic        direct_grant,
+  output logic [10:0] direct_session,
+  // write-back
+  output logic        write_valid,
+  output logic [10:0] write_session,
+  output logic [63:0] write_word,
+  output logic        release_valid,
+  output logic [2:0]  release_bank,
+  // wheel link
+  output logic        link_valid,
+  output logic [10:0] link_session,
+  output logic [32:0] link_time,
+  output logic        link_release,
+  // st_flags bits 0 to 3 and 7
+  output logic [7:0]  flag_set
+);
+
+  localparam logic [2:0] ARRIVE = 3'd1;
+  localparam logic [2:0] DEPART_MORE = 3'd2;
+  localparam logic [2:0] DEPART_EMPTY = 3'd3;
+  localparam logic [2:0] CHARGE = 3'd4;
+  localparam logic [1:0] IDLE = 2'd0;
+  localparam logic [1:0] LINKED = 2'd1;
+  localparam logic [1:0] GRANTED = 2'd2;
+
+  // stage 1
+  logic        s1_valid;
+  logic [2:0]  s1_type;
+  logic        s1_scrub;
+  logic        s1_read;
+  logic [10:0] s1_session;
+  logic [13:0] s1_length;
+
+  // stage 2
+  logic        s2_valid;
+  logic [2:0]  s2_type;
+  logic        s2_scrub;
+  logic        s2_match;
+  logic        s2_read;
+  logic [10:0] s2_session;
+  logic [63:0] s2_word;
+
+  // stage 3
+  logic        s3_valid;
+  logic [2:0]  s3_type;
+  logic        s3_scrub;
+  logic        s3_match;
+  logic        s3_read;
+  logic [10:0] s3_session;
+  logic [63:0] s3_word;
+  logic [32:0] s3_base;
+  logic [32:0] s3_ahead;
+  logic        s3_arrive_eligible;
+  logic        s3_scrub_old;
+  logic        s3_depend;
+
+  // stage 4
+  logic        s4_match;
+  logic        s4_read;
+  logic [10:0] s4_session;
+  logic [63:0] s4_word;
+  logic        s4_write;
+  logic        s4_link;
+  logic        s4_link_reserved;
+
+  logic [32:0] now16;
+  logic [32:0] now16_next;
+  logic [32:0] now16_limit;
+  logic [32:0] now16_scrub;
+
+  assign now16 = {now, 4'd0};
+  assign now16_next = {now + 29'd1, 4'd0};
+  assign now16_limit = {now[28:27] + 2'd1, now[26:0], 4'd0};
+  assign now16_scrub = {now[28:27] - 2'd1, now[26:0], 4'd0};
+
+  // stage 1 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_type <= issue_type;
+    s1_scrub <= issue_scrub;
+    s1_read <= issue_valid && issue_read;
+    s1_session <= issue_session;
+    s1_length <= issue_length;
+  end
+
+  // stage 1: word view and scaler operands
+  logic        s1_from_s4;
+  logic        s1_cancel;
+  logic [63:0] s1_view;
+
+  assign s1_from_s4 = s4_match && (s4_session == s1_session);
+  assign s1_cancel = s1_scrub && ((s2_match && (s2_session == s1_session))
+                                  || (s3_match && (s3_session == s1_session)) || s1_from_s4);
+
+  always_comb begin
+    s1_view = read_word;
+    if (s1_from_s4) begin
+      s1_view[63:31] = s4_word[63:31];
+      s1_view[1:0] = s4_word[1:0];
+    end
+    if (update_valid && (update_session == s1_session)) begin
+      s1_view[30:13] = update_fields;
+    end
+  end
+
+  assign profile_index = read_word[16:13];
+  assign stage1_rate = read_word[30:17];
+  assign stage1_length = s1_length;
+
+  // stage 2 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_type <= s1_type;
+    s2_scrub <= s1_scrub;
+    s2_match <= s1_valid && s1_read && !s1_cancel;
+    s2_read <= s1_valid && s1_read;
+    s2_session <= s1_session;
+    s2_word <= s1_view;
+  end
+
+  // stage 2: E - now against the charge cycle's now
+  logic        s2_from_s4;
+  logic [32:0] s2_time;
+  logic [1:0]  s2_state;
+  logic [32:0] s2_delta;
+  // only the top two bits of the age are needed for the scrub window
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] s2_age;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        s2_depart;
+  logic        s2_time_ahead;
+  logic [63:0] s2_view;
+
+  assign s2_from_s4 = s4_match && (s4_session == s2_session);
+  assign s2_time = s2_from_s4 ? s4_word[63:31] : s2_word[63:31];
+  assign s2_state = s2_from_s4 ? s4_word[1:0] : s2_word[1:0];
+  assign s2_delta = s2_time - now16_next;
+  assign s2_age = now16_next - s2_time;
+  assign s2_depart = (s2_type == DEPART_MORE) || (s2_type == DEPART_EMPTY);
+  assign s2_time_ahead = !s2_delta[32];
+
+  always_comb begin
+    s2_view = s2_word;
+    s2_view[63:31] = s2_time;
+    s2_view[1:0] = s2_state;
+    if (update_valid && (update_session == s2_session)) begin
+      s2_view[30:13] = update_fields;
+    end
+  end
+
+  // stage 3 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_type <= s2_type;
+    s3_scrub <= s2_scrub;
+    s3_match <= s2_match;
+    s3_read <= s2_read;
+    s3_session <= s2_session;
+    s3_word <= s2_view;
+    s3_base <= (s2_depart || s2_time_ahead) ? s2_time : now16_next;
+    s3_ahead <= (s2_depart || s2_time_ahead) ? s2_delta : 33'd0;
+    s3_arrive_eligible <= s2_delta[32] || (s2_delta == 33'd0);
+    s3_scrub_old <= (s2_age[32:31] == 2'b01);
+    s3_depend <= s2_match && s3_match && (s3_session == s2_session);
+  end
+
+  // stage 3: charge
+  logic [32:0] scaled33;
+  logic [32:0] leader_time;
+  logic [1:0]  leader_state;
+  logic [32:0] leader_delta;
+  logic        leader_ahead;
+  logic [32:0] leader_sum;
+  logic [32:0] now_sum;
+  logic [32:0] carry_sum;
+  logic [32:0] carry_bits;
+  logic [32:0] leader_excess;
+  logic [32:0] plain_vft;
+  logic [32:0] plain_excess;
+  logic [32:0] vft;
+  logic [32:0] excess;
+  logic        saturate;
+  logic        later;
+  logic [32:0] vft_limited;
+  logic [32:0] eligible_time;
+  logic        charge_eligible;
+  logic        s3_depart;
+  logic [1:0]  state;
+  logic [32:0] view_time;
+  logic [32:0] arrive_time;
+  logic        arrive_eligible;
+
+  assign scaled33 = {1'b0, scaled};
+  assign s3_depart = (s3_type == DEPART_MORE) || (s3_type == DEPART_EMPTY);
+
+  // leader one cycle ahead, held at stage 4
+  assign leader_time = s4_word[63:31];
+  assign leader_state = s4_word[1:0];
+  assign leader_delta = leader_time - now16;
+  assign leader_ahead = !leader_delta[32];
+  assign leader_sum = leader_time + scaled33;
+  assign now_sum = now16 + scaled33;
+
+  // leader + scaled - now in carry-save form, so the loop has one carry chain
+  assign carry_sum = leader_time ^ scaled33 ^ ~now16;
+  assign carry_bits = {(leader_time[31:0] & scaled33[31:0]) | (leader_time[31:0] & ~now16[31:0])
+                       | (scaled33[31:0] & ~now16[31:0]), 1'b1};
+  assign leader_excess = carry_sum + carry_bits;
+
+  // operands prepared in stage 2
+  assign plain_vft = s3_base + scaled33;
+  assign plain_excess = s3_ahead + scaled33;
+
+  always_comb begin
+    if (!s3_depend) begin
+      vft = plain_vft;
+      excess = plain_excess;
+    end else if (s3_depart || leader_ahead) begin
+      vft = leader_sum;
+      excess = leader_excess;
+    end else begin
+      vft = now_sum;
+      excess = scaled33;
+    end
+  end
+
+  // excess = VFT' - now: saturate above 2^31, later than now when in (0, 2^32)
+  assign saturate = (excess[32:31] == 2'b10) || ((excess[32:31] == 2'b01) && (excess[30:0] != 31'd0));
+  assign later = !excess[32] && (excess != 33'd0);
+  assign vft_limited = saturate ? now16_limit : vft;
+  assign eligible_time = (saturate || later) ? vft_limited : now16;
+  assign charge_eligible = !saturate && !later;
+
+  assign state = s3_depend ? leader_state : s3_word[1:0];
+  assign view_time = s3_depend ? leader_time : s3_word[63:31];
+  assign arrive_time = s3_depend ? (leader_ahead ? leader_time : now16) : s3_base;
+  assign arrive_eligible = s3_depend ? (leader_delta[32] || (leader_delta == 33'd0)) : s3_arrive_eligible;
+
+  // outcome
+  logic        legal;
+  logic        links;
+  logic        eligible;
+  logic        grant_now;
+  logic        writes;
+  logic [32:0] time_next;
+  logic [1:0]  state_next;
+  logic        type_valid;
+  logic [63:0] word_next;
+
+  assign type_valid = (s3_type == ARRIVE) || (s3_type == DEPART_MORE) || (s3_type == DEPART_EMPTY)
+                    || (s3_type == CHARGE);
+
+  always_comb begin
+    legal = 1'b0;
+    links = 1'b0;
+    eligible = 1'b0;
+    writes = 1'b0;
+    time_next = view_time;
+    state_next = state;
+    if (s3_scrub) begin
+      if (s3_match && (state == IDLE) && s3_scrub_old) begin
+        writes = 1'b1;
+        time_next = now16_scrub;
+      end
+    end else begin
+      case (s3_type)
+        ARRIVE: begin
+          legal = (state == IDLE);
+          links = legal;
+          eligible = arrive_eligible;
+          time_next = legal ? arrive_time : view_time;
+        end
+        DEPART_MORE: begin
+          legal = (state == GRANTED);
+          links = legal;
+          eligible = charge_eligible;
+          time_next = legal ? eligible_time : view_time;
+        end
+        DEPART_EMPTY: begin
+          legal = (state == GRANTED);
+          time_next = legal ? vft_limited : view_time;
+          state_next = legal ? IDLE : state;
+        end
+        CHARGE: begin
+          legal = (state == IDLE);
+          time_next = legal ? vft_limited : view_time;
+        end
+        default: begin
+          legal = 1'b0;
+        end
+      endcase
+      writes = legal;
+    end
+  end
+
+  // a direct grant only when nothing else is eligible, including a link at stage 4
+  assign grant_now = s3_valid && links && eligible && wheel_idle && !s4_link && credit_ok;
+
+  always_comb begin
+    word_next = s3_word;
+    word_next[63:31] = time_next;
+    word_next[1:0] = links ? (grant_now ? GRANTED : LINKED) : state_next;
+    if (update_valid && (update_session == s3_session)) begin
+      word_next[30:13] = update_fields;
+    end
+  end
+
+  assign direct_grant = grant_now;
+  assign direct_session = s3_session;
+
+  // flags
+  always_comb begin
+    flag_set = 8'd0;
+    if (s3_valid && !s3_scrub) begin
+      flag_set[0] = (s3_type == ARRIVE) && !legal;
+      flag_set[1] = s3_depart && !legal;
+      flag_set[2] = (s3_type == CHARGE) && !legal;
+      flag_set[3] = !type_valid;
+      flag_set[7] = legal && (s3_type != ARRIVE) && saturate;
+    end
+  end
+
+  // stage 4 registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_match <= 1'b0;
+      s4_read <= 1'b0;
+      s4_write <= 1'b0;
+      s4_link <= 1'b0;
+      s4_link_reserved <= 1'b0;
+    end else begin
+      s4_match <= s3_valid && s3_match;
+      s4_read <= s3_valid && s3_read;
+      s4_write <= s3_valid && s3_match && writes;
+      s4_link <= s3_valid && links && !grant_now;
+      s4_link_reserved <= s3_valid && !s3_scrub && ((s3_type == ARRIVE) || (s3_type == DEPART_MORE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_session <= s3_session;
+    s4_word <= word_next;
+  end
+
+  assign write_valid = s4_write;
+  assign write_session = s4_session;
+  assign write_word = s4_word;
+  assign release_valid = s4_read;
+  assign release_bank = s4_session[2:0];
+  assign link_valid = s4_link;
+  assign link_session = s4_session;
+  assign link_time = s4_word[63:31];
+  assign link_release = s4_link_reserved;
+
+endmodule

@@ -1,0 +1,74 @@
+// Grant register, credit counter and sticky error flags
+module grant_out (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        active,
+  input  logic        direct_valid,
+  input  logic [10:0] direct_session,
+  input  logic        pop_valid,
+  input  logic [10:0] pop_session,
+  input  logic        pop_late,
+  input  logic        gr_credit,
+  output logic        gr_valid,
+  output logic [11:0] gr_data,
+  output logic [4:0]  credits,
+  input  logic [7:0]  flag_set,
+  input  logic [7:0]  flag_clear,
+  output logic [7:0]  st_flags
+);
+
+  localparam logic [4:0] CREDITS_RESET = 5'd16;
+
+  logic grant;
+  logic credit_in;
+  logic credit_error;
+
+  assign grant = direct_valid || pop_valid;
+  assign credit_in = gr_credit && active;
+  assign credit_error = credit_in && !grant && (credits == CREDITS_RESET);
+
+  // grant register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gr_valid <= 1'b0;
+      gr_data <= 12'd0;
+    end else begin
+      gr_valid <= grant;
+      if (direct_valid) begin
+        gr_data <= {1'b0, direct_session};
+      end else if (pop_valid) begin
+        gr_data <= {pop_late, pop_session};
+      end
+    end
+  end
+
+  // credits
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits <= CREDITS_RESET;
+    end else if (grant && !credit_in) begin
+      credits <= credits - 5'd1;
+    end else if (credit_in && !grant && !credit_error) begin
+      credits <= credits + 5'd1;
+    end
+  end
+
+  // sticky flags, a set in the cycle of a clear wins
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_flags <= 8'd0;
+    end else begin
+      st_flags <= (st_flags & ~flag_clear) | flag_set | {2'b00, credit_error, 5'b00000};
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(direct_valid && pop_valid)) else $error("direct grant and pop grant in one cycle");
+      assert (!(grant && credits == 5'd0)) else $error("grant without a credit");
+    end
+  end
+`endif
+
+endmodule

@@ -1,0 +1,177 @@
+// Session words of all 2,048 sessions in eight banks (bank = session[2:0]).
+// Each bank has its own write queue; this level routes the reads and the four
+// writers to the banks, returns the pipeline and pop read words, and keeps a
+// count of reserved queue entries per bank so that the event pipeline and the
+// pops, which cannot wait once issued, always find room for their write-back.
+module session_store #(
+  parameter int DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        sweep_valid,
+  input  logic [7:0]  sweep_row,
+  // pipeline read, reserves a queue entry
+  input  logic        pipe_read,
+  input  logic [10:0] pipe_session,
+  output logic [63:0] pipe_word,
+  // pop read, reserves a queue entry
+  input  logic        pop_read,
+  input  logic [10:0] pop_session,
+  output logic [63:0] pop_word,
+  // pipeline write-back and release
+  input  logic        event_write,
+  input  logic [10:0] event_session,
+  input  logic [63:0] event_word,
+  input  logic        event_release,
+  input  logic [2:0]  event_release_bank,
+  // pop write-back and release
+  input  logic        pop_write,
+  input  logic [10:0] pop_write_session,
+  input  logic [63:0] pop_write_word,
+  input  logic        pop_release,
+  input  logic [2:0]  pop_release_bank,
+  // tail next pointer
+  input  logic        tail_valid,
+  input  logic [10:0] tail_session,
+  input  logic [10:0] tail_next,
+  output logic        tail_accept,
+  // rate and profile update
+  input  logic        update_valid,
+  input  logic [10:0] update_session,
+  input  logic [17:0] update_fields,
+  output logic        update_accept,
+  // room for one reserved write per bank
+  output logic [7:0]  bank_room
+);
+
+  localparam logic [3:0] MASK_ALL = 4'hf;
+  localparam logic [3:0] MASK_RATE = 4'h4;
+  localparam logic [3:0] MASK_NEXT = 4'h2;
+
+  logic [7:0]        pipe_select;
+  logic [7:0]        pop_select;
+  logic [2:0]        pipe_bank_last;
+  logic [2:0]        pop_bank_last;
+  logic [63:0]       bank_word [8];
+  logic [2:0]        bank_used [8];
+  logic [2:0]        reserved [8];
+  logic [3:0]        room [8];
+  logic [2:0]        tail_bank;
+  logic [2:0]        update_bank;
+  logic [1:0]        tail_claim;
+  logic [1:0]        update_claim;
+
+  assign tail_bank = tail_session[2:0];
+  assign update_bank = update_session[2:0];
+
+  // room per bank
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      room[b] = 4'(DEPTH) - {1'b0, bank_used[b]} - {1'b0, reserved[b]};
+      bank_room[b] = (room[b] != 4'd0) && !room[b][3];
+    end
+  end
+
+  // the tail and update writes take room left after this cycle's reservations
+  always_comb begin
+    tail_claim = {1'b0, pipe_read && (pipe_session[2:0] == tail_bank)}
+               + {1'b0, pop_read && (pop_session[2:0] == tail_bank)};
+    tail_accept = tail_valid && !room[tail_bank][3] && (room[tail_bank] > {2'b00, tail_claim});
+    update_claim = {1'b0, pipe_read && (pipe_session[2:0] == update_bank)}
+                 + {1'b0, pop_read && (pop_session[2:0] == update_bank)};
+    update_accept = update_valid && !room[update_bank][3]
+                  && (room[update_bank] > ({2'b00, update_claim}
+                                           + {3'b000, tail_accept && (tail_bank == update_bank)}));
+  end
+
+  // reservations
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int b = 0; b < 8; b++) begin
+        reserved[b] <= 3'd0;
+      end
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        reserved[b] <= reserved[b]
+                     + {2'b00, pipe_read && (pipe_session[2:0] == 3'(b))}
+                     + {2'b00, pop_read && (pop_session[2:0] == 3'(b))}
+                     - {2'b00, event_release && (event_release_bank == 3'(b))}
+                     - {2'b00, pop_release && (pop_release_bank == 3'(b))};
+      end
+    end
+  end
+
+  // read return
+  always_ff @(posedge clk) begin
+    if (pipe_read) begin
+      pipe_bank_last <= pipe_session[2:0];
+    end
+    if (pop_read) begin
+      pop_bank_last <= pop_session[2:0];
+    end
+  end
+
+  assign pipe_word = bank_word[pipe_bank_last];
+  assign pop_word = bank_word[pop_bank_last];
+
+  // banks
+  for (genvar b = 0; b < 8; b++) begin : bank
+    logic [3:0]       write_valid;
+    logic [3:0][7:0]  write_row;
+    logic [3:0][3:0]  write_mask;
+    logic [3:0][63:0] write_word;
+
+    assign pipe_select[b] = pipe_read && (pipe_session[2:0] == 3'(b));
+    assign pop_select[b] = pop_read && (pop_session[2:0] == 3'(b));
+
+    assign write_valid[0] = event_write && (event_session[2:0] == 3'(b));
+    assign write_row[0] = event_session[10:3];
+    assign write_mask[0] = MASK_ALL;
+    assign write_word[0] = event_word;
+
+    assign write_valid[1] = pop_write && (pop_write_session[2:0] == 3'(b));
+    assign write_row[1] = pop_write_session[10:3];
+    assign write_mask[1] = MASK_ALL;
+    assign write_word[1] = pop_write_word;
+
+    assign write_valid[2] = tail_accept && (tail_bank == 3'(b));
+    assign write_row[2] = tail_session[10:3];
+    assign write_mask[2] = MASK_NEXT;
+    assign write_word[2] = {51'd0, tail_next, 2'b00};
+
+    assign write_valid[3] = update_accept && (update_bank == 3'(b));
+    assign write_row[3] = update_session[10:3];
+    assign write_mask[3] = MASK_RATE;
+    assign write_word[3] = {33'd0, update_fields, 13'd0};
+
+    session_bank #(
+      .DEPTH (DEPTH)
+    ) unit (
+      .clk         (clk),
+      .rst         (rst),
+      .sweep_valid (sweep_valid),
+      .sweep_row   (sweep_row),
+      .pipe_read   (pipe_select[b]),
+      .pipe_row    (pipe_session[10:3]),
+      .pop_read    (pop_select[b]),
+      .pop_row     (pop_session[10:3]),
+      .write_valid (write_valid),
+      .write_row   (write_row),
+      .write_mask  (write_mask),
+      .write_word  (write_word),
+      .read_word   (bank_word[b]),
+      .used        (bank_used[b])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int b = 0; b < 8; b++) begin
+        assert (!room[b][3]) else $error("session bank %0d write queue over-committed", b);
+      end
+    end
+  end
+`endif
+
+endmodule

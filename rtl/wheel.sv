@@ -1,0 +1,657 @@
+// Timing wheel: occupancy bitmap, slot lists, list in service and pops.
+// Sessions link into slot lists through a queue and a three-step link path
+// (slot choice, redirect against the service pointer S, apply). Slot words sit
+// in WHEEL_SLOTS/256 banks behind a small write-through cache, so a link costs
+// one slot-bank write and never appends behind a stale tail. The list of slot S
+// is held in flops and popped by a one-cycle pointer chase through the session
+// banks; a popped session is granted, or relinked when it was parked.
+module wheel #(
+  parameter int WHEEL_SLOTS = 1024
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        active,
+  input  logic [1:0]  frame,
+  input  logic [28:0] now,
+  input  logic        sweep_valid,
+  input  logic [7:0]  sweep_row,
+  // links from the event pipeline
+  input  logic        event_link_valid,
+  input  logic [10:0] event_link_session,
+  input  logic [32:0] event_link_time,
+  input  logic        link_reserve,
+  input  logic        link_release,
+  output logic        link_ok,
+  // session store
+  input  logic [7:0]  bank_room,
+  input  logic        pipe_read,
+  input  logic [2:0]  pipe_bank,
+  output logic        pop_read,
+  output logic [10:0] pop_session,
+  input  logic [63:0] pop_word,
+  output logic        tail_valid,
+  output logic [10:0] tail_session,
+  output logic [10:0] tail_next,
+  input  logic        tail_accept,
+  output logic        pop_write,
+  output logic [10:0] pop_write_session,
+  output logic [63:0] pop_write_word,
+  output logic        pop_release,
+  output logic [2:0]  pop_release_bank,
+  input  logic        update_valid,
+  input  logic [10:0] update_session,
+  input  logic [17:0] update_fields,
+  // grants
+  input  logic [4:0]  credits,
+  output logic        grant_valid,
+  output logic [10:0] grant_session,
+  output logic        grant_late,
+  output logic        idle,
+  output logic        overrun
+);
+
+  localparam int W = WHEEL_SLOTS;
+  localparam int SB = $clog2(W);
+  localparam int NB = W / 256;
+  localparam int LD = 8;
+  localparam int CE = 4;
+  localparam int BB = $clog2(NB);
+  localparam logic [SB-1:0] LAST = SB'(W - 1);
+  localparam logic [1:0] GRANTED = 2'd2;
+
+  // slot arithmetic modulo W
+  function automatic logic [SB-1:0] add_mod(input logic [SB-1:0] a, input logic [SB-1:0] b);
+    logic [SB:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    if (sum >= (SB + 1)'(W)) begin
+      sum = sum - (SB + 1)'(W);
+    end
+    return sum[SB-1:0];
+  endfunction
+
+  function automatic logic [SB-1:0] sub_mod(input logic [SB-1:0] a, input logic [SB-1:0] b);
+    logic [SB:0] diff;
+    diff = {1'b0, a} - {1'b0, b};
+    if (a < b) begin
+      diff = diff + (SB + 1)'(W);
+    end
+    return diff[SB-1:0];
+  endfunction
+
+  function automatic logic [7:0] slot_row(input logic [SB-1:0] slot);
+    return 8'(slot / SB'(NB));
+  endfunction
+
+  function automatic logic [BB-1:0] slot_bank(input logic [SB-1:0] slot);
+    return BB'(slot % SB'(NB));
+  endfunction
+
+  logic [32:0] now16;
+  assign now16 = {now, 4'd0};
+
+  // wheel state
+  logic [SB-1:0] r_slot;
+  logic [SB-1:0] s_slot;
+  logic [28:0]   r_start;
+  logic [W-1:0]  bitmap;
+
+  // list in service
+  logic          head_reg;
+  logic          head_flight;
+  logic [10:0]   svc_head;
+  logic [10:0]   svc_tail;
+  logic          loading;
+  logic          load_read;
+
+  // pops
+  logic          pb_valid;
+  logic [10:0]   pb_session;
+  logic          pc_valid;
+  logic [10:0]   pc_session;
+  // the state bits of the popped word are replaced
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]   pc_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // link queue and link path
+  logic [10:0]   queue_session [LD];
+  logic [32:0]   queue_time [LD];
+  logic [2:0]    queue_read;
+  logic [2:0]    queue_write;
+  logic [3:0]    queue_count;
+  logic [3:0]    link_reserved;
+  logic          l1_valid;
+  logic [10:0]   l1_session;
+  logic [SB-1:0] l1_offset;
+  logic [SB-1:0] l1_service_at;
+  logic          l2_valid;
+  logic [10:0]   l2_session;
+  logic [SB-1:0] l2_target;
+  logic          l2_service;
+  logic          l2_fill;
+
+  // slot word cache
+  logic [CE-1:0] cache_valid;
+  logic [SB-1:0] cache_slot [CE];
+  logic [10:0]   cache_head [CE];
+  logic [10:0]   cache_tail [CE];
+  logic [1:0]    cache_victim;
+
+  // slot banks
+  logic [NB-1:0] slot_ce;
+  logic          slot_we;
+  logic [7:0]    slot_addr;
+  logic [31:0]   slot_wdata;
+  logic [31:0]   slot_rdata_bank [NB];
+  // slot word bits 31:22 are reserved
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]   slot_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [BB-1:0] slot_read_bank;
+
+  // real-time slot R
+  // only the high bits or the sign of these differences are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0]   r_age;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic          r_due;
+  logic [SB-1:0] lag;
+  logic          r_block;
+  logic          r_advance;
+
+  assign r_age = now - r_start;
+  assign r_due = (r_age[28:6] != 23'd0);
+  assign lag = sub_mod(r_slot, s_slot);
+  assign r_block = (lag == LAST);
+  assign r_advance = active && (frame == 2'd2) && r_due && !r_block;
+  assign overrun = active && (frame == 2'd2) && r_due && r_block;
+
+  // service pointer S steps one slot at a time up to R
+  logic          svc_empty;
+  logic          step;
+  logic [SB-1:0] s_plus;
+  logic          step_load;
+
+  assign svc_empty = !head_reg && !head_flight;
+  assign s_plus = add_mod(s_slot, SB'(1));
+  assign step = active && svc_empty && !loading && !l2_valid && ((s_slot != r_slot) || r_advance);
+  assign step_load = step && bitmap[s_plus];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_slot <= '0;
+      s_slot <= '0;
+      r_start <= 29'd0;
+    end else begin
+      if (r_advance) begin
+        r_slot <= add_mod(r_slot, SB'(1));
+        r_start <= r_start + 29'd64;
+      end
+      if (step) begin
+        s_slot <= s_plus;
+      end
+    end
+  end
+
+  // load of the new slot in service, from the cache or the slot bank
+  logic          load_hit;
+  logic [1:0]    load_index;
+  logic          load_port;
+  logic          load_done;
+  logic [10:0]   load_head;
+  logic [10:0]   load_tail;
+
+  always_comb begin
+    load_hit = 1'b0;
+    load_index = 2'd0;
+    for (int e = 0; e < CE; e++) begin
+      if (cache_valid[e] && (cache_slot[e] == s_slot)) begin
+        load_hit = 1'b1;
+        load_index = 2'(e);
+      end
+    end
+  end
+
+  assign load_port = loading && !load_read && !load_hit;
+  assign load_done = loading && (load_read || load_hit);
+  assign load_head = load_read ? slot_rdata[10:0] : cache_head[load_index];
+  assign load_tail = load_read ? slot_rdata[21:11] : cache_tail[load_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      loading <= 1'b0;
+      load_read <= 1'b0;
+    end else begin
+      if (step_load) begin
+        loading <= 1'b1;
+      end else if (load_done) begin
+        loading <= 1'b0;
+      end
+      load_read <= load_port;
+    end
+  end
+
+  // pop issue, from the head register or straight from the next pointer read
+  logic          candidate_valid;
+  logic [10:0]   candidate;
+  logic          candidate_tail;
+  logic [1:0]    pops_pending;
+  logic          pop_issue;
+  logic [3:0]    link_total;
+
+  assign candidate_valid = head_flight || head_reg;
+  assign candidate = head_flight ? pop_word[12:2] : svc_head;
+  assign candidate_tail = (candidate == svc_tail);
+  assign pops_pending = {1'b0, pb_valid} + {1'b0, pc_valid};
+  assign link_total = queue_count + link_reserved;
+  assign link_ok = (link_total <= 4'(LD - 2));
+  assign pop_issue = active && candidate_valid && (credits > {3'd0, pops_pending})
+                   && bank_room[candidate[2:0]] && link_ok
+                   && !(pipe_read && (pipe_bank == candidate[2:0]));
+
+  assign pop_read = pop_issue;
+  assign pop_session = candidate;
+
+  // link path stage 0: slot offset from S for time E
+  logic [10:0]   l0_session;
+  logic [32:0]   l0_time;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0]   l0_wait;
+  logic [32:0]   l0_distance;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [22:0]   l0_slots;
+  logic [SB:0]   l0_sum;
+  logic [SB-1:0] l0_offset;
+  logic          l0_take;
+  logic          l1_move;
+  logic          l2_done;
+
+  assign l0_session = queue_session[queue_read];
+  assign l0_time = queue_time[queue_read];
+  assign l0_wait = now16 - l0_time;
+  assign l0_distance = l0_time - {r_start, 4'd0};
+  assign l0_slots = l0_distance[32:10];
+  assign l0_sum = {1'b0, lag} + {1'b0, l0_slots[SB-1:0]};
+
+  always_comb begin
+    if (!l0_wait[32] || l0_distance[32]) begin
+      l0_offset = lag;
+    end else if ((l0_slots >= 23'(W - 1)) || (l0_sum >= (SB + 1)'(W - 1))) begin
+      l0_offset = LAST;
+    end else begin
+      l0_offset = l0_sum[SB-1:0];
+    end
+  end
+
+  assign l1_move = l1_valid && !step && (!l2_valid || l2_done);
+  assign l0_take = (queue_count != 4'd0) && (!l1_valid || l1_move);
+
+  // link path stage 1: a target that S has passed goes to the slot in service
+  logic [SB-1:0] l1_passed;
+  logic [SB-1:0] l1_remaining;
+
+  assign l1_passed = sub_mod(s_slot, l1_service_at);
+  assign l1_remaining = (l1_offset < l1_passed) ? '0 : (l1_offset - l1_passed);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_valid <= 1'b0;
+      l2_valid <= 1'b0;
+    end else begin
+      if (l0_take) begin
+        l1_valid <= 1'b1;
+      end else if (l1_move) begin
+        l1_valid <= 1'b0;
+      end
+      if (l1_move) begin
+        l2_valid <= 1'b1;
+      end else if (l2_done) begin
+        l2_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l0_take) begin
+      l1_session <= l0_session;
+      l1_offset <= l0_offset;
+      l1_service_at <= s_slot;
+    end
+    if (l1_move) begin
+      l2_session <= l1_session;
+      l2_target <= add_mod(s_slot, l1_remaining);
+      l2_service <= (l1_remaining == '0);
+    end
+  end
+
+  // link path stage 2: apply
+  logic          l2_bit;
+  logic          l2_hit;
+  logic [1:0]    l2_index;
+  logic          slot_port_busy;
+  logic          need_tail;
+  logic          append;
+  logic          l2_set;
+  logic          l2_slot_write;
+  logic          l2_slot_read;
+  logic          cache_write;
+  logic [SB-1:0] cache_write_slot;
+  logic [10:0]   cache_write_head;
+  logic [10:0]   cache_write_tail;
+
+  assign l2_bit = bitmap[l2_target];
+
+  always_comb begin
+    l2_hit = 1'b0;
+    l2_index = 2'd0;
+    for (int e = 0; e < CE; e++) begin
+      if (cache_valid[e] && (cache_slot[e] == l2_target)) begin
+        l2_hit = 1'b1;
+        l2_index = 2'(e);
+      end
+    end
+  end
+
+  assign slot_port_busy = load_port || sweep_valid;
+
+  // an append behind a tail that is being popped now starts a new list
+  assign need_tail = candidate_valid && !(pop_issue && candidate_tail);
+
+  always_comb begin
+    append = 1'b0;
+    l2_done = 1'b0;
+    l2_set = 1'b0;
+    l2_slot_write = 1'b0;
+    l2_slot_read = 1'b0;
+    tail_valid = 1'b0;
+    tail_session = svc_tail;
+    cache_write = 1'b0;
+    cache_write_slot = l2_target;
+    cache_write_head = l2_session;
+    cache_write_tail = l2_session;
+    if (l2_valid) begin
+      if (l2_service) begin
+        if (!loading) begin
+          tail_valid = need_tail;
+          if (!need_tail || tail_accept) begin
+            append = 1'b1;
+            l2_done = 1'b1;
+          end
+        end
+      end else if (l2_fill) begin
+        cache_write = 1'b1;
+        cache_write_head = slot_rdata[10:0];
+        cache_write_tail = slot_rdata[21:11];
+      end else if (!slot_port_busy) begin
+        if (!l2_bit) begin
+          l2_slot_write = 1'b1;
+          l2_set = 1'b1;
+          l2_done = 1'b1;
+          cache_write = 1'b1;
+        end else if (l2_hit) begin
+          tail_valid = 1'b1;
+          tail_session = cache_tail[l2_index];
+          if (tail_accept) begin
+            l2_slot_write = 1'b1;
+            l2_done = 1'b1;
+            cache_write = 1'b1;
+            cache_write_head = cache_head[l2_index];
+          end
+        end else begin
+          l2_slot_read = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign tail_next = l2_session;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_fill <= 1'b0;
+    end else begin
+      l2_fill <= l2_slot_read;
+    end
+  end
+
+  // bitmap
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bitmap <= '0;
+    end else begin
+      if (step_load) begin
+        bitmap[s_plus] <= 1'b0;
+      end
+      if (l2_set) begin
+        bitmap[l2_target] <= 1'b1;
+      end
+    end
+  end
+
+  // cache: a hit is updated in place, a miss replaces round robin
+  logic          cache_hit;
+  logic [1:0]    cache_hit_index;
+
+  always_comb begin
+    cache_hit = 1'b0;
+    cache_hit_index = 2'd0;
+    for (int e = 0; e < CE; e++) begin
+      if (cache_valid[e] && (cache_slot[e] == cache_write_slot)) begin
+        cache_hit = 1'b1;
+        cache_hit_index = 2'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cache_valid <= '0;
+      cache_victim <= 2'd0;
+    end else begin
+      if (load_done && load_hit) begin
+        cache_valid[load_index] <= 1'b0;
+      end
+      if (cache_write) begin
+        if (cache_hit) begin
+          cache_valid[cache_hit_index] <= 1'b1;
+        end else begin
+          cache_valid[cache_victim] <= 1'b1;
+          cache_victim <= cache_victim + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cache_write) begin
+      if (cache_hit) begin
+        cache_head[cache_hit_index] <= cache_write_head;
+        cache_tail[cache_hit_index] <= cache_write_tail;
+      end else begin
+        cache_slot[cache_victim] <= cache_write_slot;
+        cache_head[cache_victim] <= cache_write_head;
+        cache_tail[cache_victim] <= cache_write_tail;
+      end
+    end
+  end
+
+  // list in service
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_reg <= 1'b0;
+      head_flight <= 1'b0;
+    end else if (load_done) begin
+      head_reg <= 1'b1;
+      head_flight <= 1'b0;
+    end else if (append) begin
+      if (!candidate_valid || (pop_issue && candidate_tail)) begin
+        head_reg <= 1'b1;
+        head_flight <= 1'b0;
+      end else if (pop_issue) begin
+        head_reg <= 1'b0;
+        head_flight <= 1'b1;
+      end else begin
+        head_reg <= 1'b1;
+        head_flight <= 1'b0;
+      end
+    end else if (pop_issue) begin
+      head_reg <= 1'b0;
+      head_flight <= !candidate_tail;
+    end else if (head_flight) begin
+      head_reg <= 1'b1;
+      head_flight <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_done) begin
+      svc_head <= load_head;
+      svc_tail <= load_tail;
+    end else if (append) begin
+      svc_tail <= l2_session;
+      if (!candidate_valid || (pop_issue && candidate_tail)) begin
+        svc_head <= l2_session;
+      end else if (!pop_issue) begin
+        svc_head <= candidate;
+      end
+    end else if (!pop_issue && head_flight) begin
+      svc_head <= candidate;
+    end
+  end
+
+  // pop stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pb_valid <= 1'b0;
+      pc_valid <= 1'b0;
+    end else begin
+      pb_valid <= pop_issue;
+      pc_valid <= pb_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_issue) begin
+      pb_session <= candidate;
+    end
+    pc_session <= pb_session;
+    pc_word <= pop_word;
+    if (update_valid && (update_session == pb_session)) begin
+      pc_word[30:13] <= update_fields;
+    end
+  end
+
+  // pop outcome: grant, or relink when E lies beyond the real-time slot
+  logic [32:0] pc_time;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [32:0] pc_beyond;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0] pc_age;
+  logic        pc_due;
+
+  assign pc_time = pc_word[63:31];
+  assign pc_beyond = pc_time - ({r_start, 4'd0} + 33'd1024);
+  assign pc_age = now16 - pc_time;
+  assign pc_due = pc_beyond[32];
+
+  assign grant_valid = pc_valid && pc_due;
+  assign grant_session = pc_session;
+  assign grant_late = !pc_age[32] && (pc_age > 33'd1024);
+  assign pop_write = pc_valid && pc_due;
+  assign pop_write_session = pc_session;
+  assign pop_write_word = {pc_word[63:2], GRANTED};
+  assign pop_release = pc_valid;
+  assign pop_release_bank = pc_session[2:0];
+
+  // link queue: the event pipeline and the relink of a parked session
+  logic relink;
+  logic [1:0] pushes;
+
+  assign relink = pc_valid && !pc_due;
+  assign pushes = {1'b0, event_link_valid} + {1'b0, relink};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_read <= 3'd0;
+      queue_write <= 3'd0;
+      queue_count <= 4'd0;
+      link_reserved <= 4'd0;
+    end else begin
+      queue_write <= queue_write + {1'b0, pushes};
+      if (l0_take) begin
+        queue_read <= queue_read + 3'd1;
+      end
+      queue_count <= queue_count + {2'd0, pushes} - {3'd0, l0_take};
+      link_reserved <= link_reserved + {3'd0, link_reserve} + {3'd0, pop_issue}
+                     - {3'd0, link_release} - {3'd0, pc_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (event_link_valid) begin
+      queue_session[queue_write] <= event_link_session;
+      queue_time[queue_write] <= event_link_time;
+    end
+    if (relink) begin
+      queue_session[queue_write + {2'd0, event_link_valid}] <= pc_session;
+      queue_time[queue_write + {2'd0, event_link_valid}] <= pc_time;
+    end
+  end
+
+  // slot banks: sweep, load read, link write or link read, one per cycle
+  always_comb begin
+    slot_ce = '0;
+    slot_we = 1'b0;
+    slot_addr = slot_row(l2_target);
+    slot_wdata = {10'd0, l2_session, (l2_bit ? cache_head[l2_index] : l2_session)};
+    if (sweep_valid) begin
+      slot_ce = '1;
+      slot_we = 1'b1;
+      slot_addr = sweep_row;
+      slot_wdata = 32'd0;
+    end else if (load_port) begin
+      slot_ce[slot_bank(s_slot)] = 1'b1;
+      slot_addr = slot_row(s_slot);
+    end else if (l2_slot_write || l2_slot_read) begin
+      slot_ce[slot_bank(l2_target)] = 1'b1;
+      slot_we = l2_slot_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_port) begin
+      slot_read_bank <= slot_bank(s_slot);
+    end else if (l2_slot_read) begin
+      slot_read_bank <= slot_bank(l2_target);
+    end
+  end
+
+  assign slot_rdata = slot_rdata_bank[slot_read_bank];
+
+  for (genvar b = 0; b < NB; b++) begin : slot_bank_unit
+    sram_256x32 ram (
+      .clk   (clk),
+      .ce    (slot_ce[b]),
+      .we    (slot_we),
+      .addr  (slot_addr),
+      .wdata (slot_wdata),
+      .rdata (slot_rdata_bank[b])
+    );
+  end
+
+  // nothing on the wheel is due or on its way
+  assign idle = (s_slot == r_slot) && svc_empty && !loading && !pb_valid && !pc_valid
+              && (queue_count == 4'd0) && !l1_valid && !l2_valid;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (queue_count + {2'd0, pushes} <= 4'(LD)) else $error("link queue overflow");
+      assert (!(load_port && (l2_slot_write || l2_slot_read))) else $error("slot port conflict");
+      assert (!bitmap[s_slot]) else $error("bitmap bit of the slot in service is set");
+      assert (!(step && append)) else $error("S moved while appending to the list in service");
+    end
+  end
+`endif
+
+endmodule
