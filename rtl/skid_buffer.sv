@@ -14,26 +14,31 @@ module skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
+  logic             ready;
   logic             skid_valid;
+  logic             skid_next;
   logic [WIDTH-1:0] skid_data;
   logic             accept;
   logic             advance;
 
-  // ready comes straight from the skid flop
-  assign in_ready = !skid_valid;
-  assign accept   = in_valid && !skid_valid;
-  assign advance  = out_ready || !out_valid;
+  // ready is a flop: the inverse of the skid entry, and 0 during reset
+  assign in_ready  = ready;
+  assign accept    = in_valid && ready;
+  assign advance   = out_ready || !out_valid;
+  assign skid_next = !advance && (skid_valid || accept);
 
   // valid bits
   always_ff @(posedge clk) begin
     if (rst) begin
+      ready      <= 1'b0;
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
-    end else if (advance) begin
-      out_valid  <= skid_valid || accept;
-      skid_valid <= 1'b0;
-    end else if (accept) begin
-      skid_valid <= 1'b1;
+    end else begin
+      ready      <= !skid_next;
+      skid_valid <= skid_next;
+      if (advance) begin
+        out_valid <= skid_valid || accept;
+      end
     end
   end
 

@@ -147,6 +147,18 @@ module top_smoke_tb;
     end
   end
 
+  // no transfer at the queue manager ports while the core domain is in reset;
+  // the synchronizer and the flops take three edges to act
+  int core_low_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    if (core_low_edges > 3 && (ev_ready != 4'd0 || gr_valid != 4'd0)) begin
+      $display("ERROR: ev_ready %b gr_valid %b during core reset at %0t", ev_ready, gr_valid, $time);
+      errors++;
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
