@@ -520,8 +520,18 @@ module smilax_shp_tb;
     return 1'b0;
   endfunction
 
+  // random activity at every input before the first reset
+  bit random_inputs = 1'b0;
+
   always @(posedge core_clk) begin
     for (int stream = 0; stream < 4; stream++) begin
+      if (random_inputs) begin
+        ev_valid[stream] <= random32()[0];
+        ev_data[stream] <= random32()[27:0];
+        gr_credit[stream] <= random32()[0];
+        continue;
+      end
+
       // transfers and grants at this edge
       if (ev_valid[stream] && ev_ready[stream]) begin
         if (checks_armed && core_quiet)
@@ -577,6 +587,13 @@ module smilax_shp_tb;
   bit     grace_ack_err = 1'b0;
   bit     ack_last = 1'b0;
   int     transfers_done = 0;
+  int     transfers_at_core_reset = 0;
+  int     transfers_at_ctl_reset = 0;
+  real    last_reset_edge_time = -1000.0;
+
+  always @(posedge core_rst_n) transfers_at_core_reset = transfers_done;
+  always @(posedge ctl_rst_n) transfers_at_ctl_reset = transfers_done;
+  always @(core_rst_n or ctl_rst_n) last_reset_edge_time = $realtime;
   int     last_transfer_cycles = 0;
   real    request_start_time = 0.0;
 
@@ -654,8 +671,10 @@ module smilax_shp_tb;
     last_transfer_cycles = waited;
     if (status == ACKED) begin
       transfers_done++;
-      if (start_quiet && core_resets_seen == start_core_resets && !core_rst_n && !err)
-        fail($sformatf("request at 0x%04h served without reg_err while the core domain was in reset", address));
+      if (start_quiet && !err)
+        fail($sformatf("request at 0x%04h raised %0.1f ns after core_rst_n fell, acknowledged without reg_err (core_rst_n %s)",
+                       address, request_start_time - core_fall_time,
+                       core_rst_n ? $sformatf("rose %0.1f ns before the ack", $realtime - core_rise_time) : "still low"));
       if (core_ended_long_ago && core_rst_n && ($realtime - core_fall_time > ($realtime - request_start_time) + 2.0)
           && err != address_error(address, write))
         fail($sformatf("request %s 0x%04h: reg_err %0d, expected %0d", write ? "write" : "read", address, err,
@@ -1404,6 +1423,410 @@ module smilax_shp_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  // pulses placed at an arbitrary point of the other clock
+  task automatic core_pulse_now(input int cycles);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ctl_pulse_now(input int cycles);
+    ctl_rst_n = 1'b0;
+    repeat (cycles) @(posedge ctl_clk);
+    #(ctl_period * 0.3);
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // Events offered in the first cycle after the core reset ends, one per
+  // stream: held off or taken, then granted once the sweep is over.
+  localparam int FIRST_SESSION = 2001;
+  longint core_release_cycle;
+
+  task automatic first_cycle_events();
+    core_release_cycle = core_cycle;
+    for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, FIRST_SESSION);
+  endtask
+
+  task automatic first_cycle_events_expect(input string what);
+    longint cycle;
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, FIRST_SESSION, core_release_cycle, SWEEP_CYCLES + 80, cycle);
+      if (cycle < core_release_cycle + SWEEP_CYCLES)
+        fail($sformatf("%s: slice %0d granted the first-cycle event %0d cycles after the reset ended, inside the %0d-cycle sweep",
+                       what, stream, cycle - core_release_cycle, SWEEP_CYCLES));
+    end
+  endtask
+
+  // a request raised in the first ctl_clk cycle after a core reset ends
+  task automatic first_access_after_core_reset(input string what);
+    logic [31:0] rdata;
+    int refusals;
+    reg_read_retry(A_ID, rdata, refusals);
+    if (rdata != ID_VALUE) fail($sformatf("%s: ID reads 0x%08h", what, rdata));
+    if (refusals > 3) fail($sformatf("%s: %0d refusals after the core reset ended, the bridge must serve within 4 ctl_clk cycles", what, refusals));
+  endtask
+
+  // all sessions idle, unshaped, 16 credits, no flags, counters at 0
+  task automatic fresh_state_expect(input string what);
+    longint cycle;
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
+    for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, 1000, 24);
+    wait_core(160);
+    for (int stream = 0; stream < 4; stream++)
+      if (credits_held[stream] != CREDITS)
+        fail($sformatf("%s: slice %0d has %0d grants outstanding with credits held back, expected %0d", what, stream,
+                       credits_held[stream], CREDITS));
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
+    wait_all_drained(200, what);
+    flags_expect(what);
+    counters_expect(what);
+    for (int stream = 0; stream < 4; stream++)
+      for (int session = 1000; session < 1024; session++) push_event(stream, DEPART_EMPTY, 0, session);
+    wait_all_drained(100, what);
+  endtask
+
+  // a register loop that judges values only where no reset came near it
+  bit     register_loop_on = 1'b0;
+  int     register_loop_checked = 0;
+  logic [31:0] register_loop_value = 32'h0;
+
+  task automatic register_loop();
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    real start;
+    logic [31:0] value;
+    while (register_loop_on) begin
+      start = $realtime;
+      value = random32();
+      reg_access(1'b1, A_POLICY_LO, value, rdata, err, status);
+      reg_access(1'b0, A_POLICY_LO, 32'h0, rdata, err, status);
+      if (start - last_reset_edge_time > 8.0 * ctl_period && core_rst_n && ctl_rst_n) begin
+        if (status != ACKED || err) fail("register loop: a read refused or abandoned with no reset near it");
+        if (rdata != value) fail($sformatf("register loop: POLICY_LO reads 0x%08h, 0x%08h written", rdata, value));
+        register_loop_checked++;
+      end
+      register_loop_value = value;
+    end
+  endtask
+
+  task automatic test_reset_mid();
+    int taken_before [4];
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    logic [31:0] known;
+    logic [31:0] pending;
+    longint cycle;
+
+    bring_up();
+    policy_write(5000, policy_word(1234, 56, 7, 1'b1));
+    for (int stream = 0; stream < 4; stream++) start_workload(stream, 0, 128, 0, 1'b1);
+    wait_core(400);
+
+    // core reset alone while events, grants and register requests are in flight
+    register_loop_on = 1'b1;
+    fork
+      register_loop();
+      begin
+        wait_core(200 + random_below(40));
+        register_loop_on = 1'b0;
+        core_reset_assert();
+        repeat (23) @(posedge core_clk);
+        core_reset_release();
+        first_cycle_events();
+      end
+    join
+    first_access_after_core_reset("first request after a core reset in traffic");
+    reg_expect(A_POLICY_LO, 0, "POLICY_LO after a core reset");
+    for (int stream = 0; stream < 4; stream++) if (grants_seen[stream] != 0)
+      fail($sformatf("slice %0d: a grant during the sweep after the core reset", stream));
+    first_cycle_events_expect("core reset in traffic");
+    policy_expect(5000, policy_word(1234, 56, 7, 1'b1), "policy entry after a core reset in traffic");
+    for (int stream = 0; stream < 4; stream++) start_workload(stream, 0, 128, 0, 1'b1);
+    wait_core(300);
+
+    // control reset alone: the core side carries on, a pending write lands at most once
+    reg_write(A_POLICY_LO, 32'h1357_9BDF);
+    known = 32'h1357_9BDF;
+    pending = 32'h2468_ACE0;
+    for (int stream = 0; stream < 4; stream++) taken_before[stream] = events_taken[stream];
+    fork
+      begin
+        reg_access(1'b1, A_POLICY_LO, pending, rdata, err, status);
+        if (status == ACKED && !err) known = pending;
+      end
+      begin
+        wait_ctl(1 + random_below(3));
+        ctl_reset_assert();
+        repeat (9) @(posedge ctl_clk);
+        ctl_reset_release();
+      end
+    join
+    for (int stream = 0; stream < 4; stream++)
+      if (events_taken[stream] - taken_before[stream] < 20)
+        fail($sformatf("slice %0d took %0d events during the control reset, the core side must carry on", stream,
+                       events_taken[stream] - taken_before[stream]));
+    reg_access(1'b0, A_POLICY_LO, 32'h0, rdata, err, status);
+    if (status != ACKED || err) fail("first request after a control reset not served normally");
+    if (rdata != known && rdata != pending)
+      fail($sformatf("POLICY_LO reads 0x%08h after a control reset, expected 0x%08h or the abandoned 0x%08h", rdata, known, pending));
+    if (grace_ack_seen && !grace_ack_err && rdata != pending) fail("a write acknowledged as the control reset asserted did not land");
+    wait_ctl(12);
+    reg_expect(A_POLICY_LO, rdata, "POLICY_LO later, nothing replayed");
+    policy_expect(5000, policy_word(1234, 56, 7, 1'b1), "policy entry after a control reset");
+
+    // traffic still clean
+    stop_workload();
+    wait_all_drained(3000, "after both resets");
+    counters_expect("after both resets in traffic");
+    flags_expect("after both resets in traffic");
+    $display("register loop values checked: %0d", register_loop_checked);
+  endtask
+
+  // minimum lengths, alone and together, from a random start
+  task automatic min_resets_together(input bit core_first, input string what);
+    real core_delay;
+    real ctl_delay;
+    core_delay = core_first ? 0.0 : real'(random_below(2000)) / 100.0;
+    ctl_delay = core_first ? real'(random_below(1000)) / 100.0 : 0.0;
+    fork
+      begin
+        #(core_delay);
+        core_reset_assert();
+        repeat (15) @(posedge core_clk);
+        core_reset_release();
+        first_cycle_events();
+      end
+      begin
+        #(ctl_delay);
+        ctl_reset_assert();
+        repeat (7) @(posedge ctl_clk);
+        ctl_reset_release();
+        first_access_after_core_reset({what, ", first request"});
+      end
+    join
+    checks_armed = 1'b1;
+    first_cycle_events_expect(what);
+    fresh_state_expect(what);
+  endtask
+
+  task automatic test_reset_min();
+    int cycles;
+    logic [31:0] rdata;
+    bit err;
+    int status;
+
+    // random start: every input toggles with both resets high
+    core_rst_n = 1'b1;
+    ctl_rst_n = 1'b1;
+    random_inputs = 1'b1;
+    cycles = 100 + random_below(300);
+    fork
+      repeat (cycles) @(posedge core_clk);
+      repeat (cycles / 3) begin
+        @(posedge ctl_clk);
+        reg_req <= random32()[0];
+        reg_we <= random32()[0];
+        reg_addr <= {random32()[9:2] == 0 ? 8'h00 : 8'h01, random32()[7:2], 2'b00};
+        reg_wdata <= random32();
+      end
+    join
+    @(posedge ctl_clk);
+    reg_req <= 1'b0;
+    reg_we <= 1'b0;
+    random_inputs = 1'b0;
+    @(posedge core_clk);
+    for (int stream = 0; stream < 4; stream++) begin
+      ev_valid[stream] <= 1'b0;
+      gr_credit[stream] <= 1'b0;
+    end
+
+    // both at their minimum, then the design must be as after power-up
+    min_resets_together(random_below(2), "both resets at minimum length from a random start");
+
+    // core alone at minimum, in traffic
+    for (int stream = 0; stream < 4; stream++) start_workload(stream, 0, 64, 0, 1'b1);
+    wait_core(200);
+    core_reset_assert();
+    repeat (15) @(posedge core_clk);
+    core_reset_release();
+    first_cycle_events();
+    first_access_after_core_reset("core reset at minimum length");
+    first_cycle_events_expect("core reset at minimum length");
+    fresh_state_expect("core reset at minimum length");
+
+    // control alone at minimum, with a request pending and traffic running
+    reg_write(A_POLICY_LO, 32'h0BAD_F00D);
+    for (int stream = 0; stream < 4; stream++) start_workload(stream, 0, 64, 0, 1'b1);
+    fork
+      reg_access(1'b0, A_ID, 32'h0, rdata, err, status);
+      begin
+        wait_ctl(1 + random_below(4));
+        ctl_reset_assert();
+        repeat (7) @(posedge ctl_clk);
+        ctl_reset_release();
+      end
+    join
+    reg_access(1'b0, A_POLICY_LO, 32'h0, rdata, err, status);
+    if (status != ACKED || err || rdata != 32'h0BAD_F00D)
+      fail($sformatf("first request after a control reset at minimum length: status %0d err %0d data 0x%08h, expected 0x0BADF00D",
+                     status, err, rdata));
+    stop_workload();
+    wait_all_drained(2000, "control reset at minimum length");
+    counters_expect("control reset at minimum length");
+    flags_expect("control reset at minimum length");
+
+    // both again, the other one first
+    min_resets_together(random_below(2), "both resets at minimum length again");
+  endtask
+
+  // a core reset pulse in each ctl_clk cycle of a POLICY_CMD write
+  localparam int SWEEP_INDEX = 4100;
+  localparam logic [38:0] CANARY = 39'h55_AA55_AA55;
+
+  task automatic test_sweep_core();
+    logic [38:0] current;
+    logic [38:0] written;
+    logic [38:0] word;
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int length;
+    int refusals;
+    int standing;
+    int dropped;
+    int acked;
+
+    bring_up();
+    policy_write(0, CANARY);
+    current = 39'h12_3456_789A;
+    policy_write(SWEEP_INDEX, current);
+    length = last_transfer_cycles;
+    $display("POLICY_CMD write takes %0d ctl_clk cycles", length);
+    standing = 0;
+    dropped = 0;
+    acked = 0;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = -2; offset <= length + 1; offset++) begin
+        written = {parity[0], offset[5:0], random32()};
+        reg_write(A_POLICY_INDEX, SWEEP_INDEX);
+        reg_write(A_POLICY_LO, written[31:0]);
+        reg_write(A_POLICY_HI, {25'h0, written[38:32]});
+        while ((transfers_done - transfers_at_core_reset) % 2 != parity) reg_expect(A_ID, ID_VALUE, "filler read");
+
+        fork
+          begin
+            if (offset < 0) repeat (-offset) @(ctl_tick);
+            reg_access(1'b1, A_POLICY_CMD, 32'd1, rdata, err, status);
+          end
+          begin
+            if (offset >= 0) begin
+              @(ctl_tick);
+              repeat (offset) @(ctl_tick);
+            end
+            #1.0;
+            core_pulse_now(16);
+          end
+        join
+        if (status != ACKED) fail($sformatf("offset %0d: POLICY_CMD write abandoned with no control reset", offset));
+
+        // registers back at their reset values
+        reg_read_retry(A_POLICY_INDEX, rdata, refusals);
+        if (rdata != 0) fail($sformatf("offset %0d: POLICY_INDEX reads %0d after the core reset, expected 0", offset, rdata));
+
+        // An acknowledged write stands. A refused one may stand only if it had
+        // written the table before the reset, as the interface specification allows.
+        policy_read(SWEEP_INDEX, word);
+        if (!err) begin
+          acked++;
+          if (word != written)
+            fail($sformatf("offset %0d parity %0d: acknowledged POLICY_CMD write lost, entry 0x%010h, written 0x%010h", offset,
+                           parity, word, written));
+        end else if (word == written) standing++;
+        else if (word == current) dropped++;
+        else fail($sformatf("offset %0d parity %0d: refused POLICY_CMD write left 0x%010h, expected 0x%010h or 0x%010h", offset,
+                            parity, word, current, written));
+        current = word;
+        if (offset == length / 2 || offset == length + 1) policy_expect(0, CANARY, "entry 0, untouched by the sweep");
+      end
+    end
+    $display("core reset sweep over %0d cycles: %0d acknowledged, %0d refused and dropped, %0d refused but standing", length + 4,
+             acked, dropped, standing);
+    if (acked == 0 || dropped == 0) fail("the core reset sweep never hit both outcomes");
+  endtask
+
+  // a control reset pulse in each ctl_clk cycle of a register write
+  task automatic test_sweep_ctl();
+    logic [31:0] current;
+    logic [31:0] written;
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int length;
+    int abandoned;
+    int landed;
+    int swept_status;
+    bit swept_err;
+    bit swept_grace_ack;
+
+    bring_up();
+    start_workload(0, 0, 32, 0, 1'b1);
+    current = 32'hC0DE_0000;
+    reg_write(A_POLICY_LO, current);
+    length = last_transfer_cycles;
+    $display("POLICY_LO write takes %0d ctl_clk cycles", length);
+    abandoned = 0;
+    landed = 0;
+
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = 0; offset <= length + 1; offset++) begin
+        while ((transfers_done - transfers_at_ctl_reset) % 2 != parity) reg_expect(A_POLICY_LO, current, "filler read");
+        written = {parity[0], offset[6:0], random32()[23:0]};
+        fork
+          reg_access(1'b1, A_POLICY_LO, written, rdata, err, status);
+          begin
+            @(ctl_tick);
+            repeat (offset) @(ctl_tick);
+            #1.0;
+            ctl_pulse_now(8);
+          end
+        join
+        swept_status = status;
+        swept_err = err;
+        swept_grace_ack = grace_ack_seen && !grace_ack_err;
+        if (status == ACKED && err) fail($sformatf("offset %0d: write refused with the core domain running", offset));
+
+        // raised in the first cycle after the reset, served normally
+        reg_access(1'b0, A_POLICY_LO, 32'h0, rdata, err, status);
+        if (status != ACKED || err)
+          fail($sformatf("offset %0d: first request after the control reset not served normally (status %0d, err %0d)", offset,
+                         status, err));
+        if (status == ACKED && !err && rdata != written && rdata != current)
+          fail($sformatf("offset %0d: POLICY_LO reads 0x%08h, expected 0x%08h or 0x%08h", offset, rdata, current, written));
+        if ((swept_status == ACKED || swept_grace_ack) && rdata != written)
+          fail($sformatf("offset %0d: acknowledged write of 0x%08h lost, POLICY_LO reads 0x%08h", offset, written, rdata));
+        if (swept_status == ABANDONED) abandoned++;
+        if (rdata == written) landed++;
+        current = rdata;
+        wait_ctl(6);
+        reg_expect(A_POLICY_LO, current, $sformatf("offset %0d: POLICY_LO later, nothing replayed", offset));
+      end
+    end
+    $display("control reset sweep over %0d cycles: %0d abandoned, %0d landed", length + 2, abandoned, landed);
+    if (abandoned == 0) fail("the control reset sweep never hit a transfer in progress");
+    stop_workload();
+    wait_all_drained(400, "control reset sweep");
+    counters_expect("after the control reset sweep");
+    flags_expect("after the control reset sweep");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top
   // ---------------------------------------------------------------------
 
@@ -1428,6 +1851,10 @@ module smilax_shp_tb;
       "flags": test_flags();
       "workload": test_workload();
       "latency": test_latency();
+      "reset_mid": test_reset_mid();
+      "reset_min": test_reset_min();
+      "sweep_core": test_sweep_core();
+      "sweep_ctl": test_sweep_ctl();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(20);
