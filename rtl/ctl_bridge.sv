@@ -1,16 +1,19 @@
 // Register port bridge between ctl_clk and core_clk. A request is held in ctl
 // registers and crosses by a four-phase level handshake (request and
 // acknowledge idle at 0, each through a bit_sync); address, write data and the
-// response cross as held data qualified by those levels. The core side gives
-// every request exactly one answer on the acknowledge: the access result, or
-// a refusal while the core domain is in reset.
+// response cross as held data qualified by those levels. Each side's reset
+// state is synchronized into the other, and every request gets exactly one
+// answer: the access result, or a refusal with reg_err.
 //
-// Core reset: the core side drops an access it has not committed and, while
-// its reset lasts, answers a pending or new request with reg_err. The
-// acknowledge and response registers are not reset, so an access committed
-// just before the reset still completes normally and is never refused. The
-// refusal travels on the acknowledge rather than on a reset flag of its own,
-// so the ctl side can never see the refusal of an access that was done.
+// Core reset: the core drives core_down from its reset until four cycles after
+// it, long enough for the ctl side to sample it. A new request is held in the
+// ctl side for three cycles (the latency of that path) and refused there if
+// core_down is seen, so a request raised during a core reset is never sent.
+// A request already sent is answered by the core side itself: an access not
+// yet committed is dropped and refused, during the reset and afterwards until
+// the core has seen the request low. The acknowledge and response registers
+// are not reset, so an access committed just before the reset completes
+// normally and is never refused.
 //
 // Ctl reset: the request and the ctl state clear, and ctl_rst crosses into the
 // core domain beside the request level. The core abandons an access it has
@@ -45,7 +48,7 @@ module ctl_bridge (
 
   typedef enum logic [1:0] {
     CTL_IDLE,
-    CTL_LOAD,
+    CTL_SETTLE,
     CTL_PENDING
   } ctl_state_t;
 
@@ -57,6 +60,8 @@ module ctl_bridge (
   logic [15:0] hold_address;
   logic [31:0] hold_wdata;
   logic        acknowledge_ctl;
+  logic        core_down_ctl;
+  logic [1:0]  settle_count;
   logic        ack_pulse;
   logic        err_flag;
   logic        take;
@@ -64,6 +69,9 @@ module ctl_bridge (
   // core side
   logic        request_core;
   logic        ctl_down_core;
+  logic        armed;
+  logic        core_down;
+  logic [1:0]  down_count;
   logic        busy;
   logic        acknowledge;
   logic        commit;
@@ -79,6 +87,12 @@ module ctl_bridge (
     .clk      (ctl_clk),
     .data_in  (acknowledge),
     .data_out (acknowledge_ctl)
+  );
+
+  bit_sync u_core_down_sync (
+    .clk      (ctl_clk),
+    .data_in  (core_down),
+    .data_out (core_down_ctl)
   );
 
   assign take = !ctl_rst && (ctl_state == CTL_IDLE) && reg_req && request_low_seen && !acknowledge_ctl;
@@ -105,26 +119,35 @@ module ctl_bridge (
   // handshake
   always_ff @(posedge ctl_clk) begin
     if (ctl_rst) begin
-      ctl_state <= CTL_IDLE;
-      request   <= 1'b0;
-      ack_pulse <= 1'b0;
-      err_flag  <= 1'b0;
-      reg_rdata <= 32'd0;
+      ctl_state    <= CTL_IDLE;
+      settle_count <= 2'd0;
+      request      <= 1'b0;
+      ack_pulse    <= 1'b0;
+      err_flag     <= 1'b0;
+      reg_rdata    <= 32'd0;
     end else begin
       ack_pulse <= 1'b0;
       err_flag  <= 1'b0;
       reg_rdata <= 32'd0;
       case (ctl_state)
         CTL_IDLE: begin
+          settle_count <= 2'd0;
           if (take) begin
-            ctl_state <= CTL_LOAD;
+            ctl_state <= CTL_SETTLE;
           end
         end
 
-        // the held data settles one ctl cycle ahead of the request
-        CTL_LOAD: begin
-          ctl_state <= CTL_PENDING;
-          request   <= 1'b1;
+        // wait out the core_down path; the held data settles meanwhile
+        CTL_SETTLE: begin
+          settle_count <= settle_count + 2'd1;
+          if (core_down_ctl) begin
+            ctl_state <= CTL_IDLE;
+            ack_pulse <= 1'b1;
+            err_flag  <= 1'b1;
+          end else if (settle_count == 2'd2) begin
+            ctl_state <= CTL_PENDING;
+            request   <= 1'b1;
+          end
         end
 
         CTL_PENDING: begin
@@ -164,10 +187,31 @@ module ctl_bridge (
     .data_out (ctl_down_core)
   );
 
-  assign start    = !core_rst && !busy && !acknowledge && request_core && !ctl_down_core;
-  assign refuse   = core_rst && !busy && !acknowledge && request_core;
+  assign start    = !core_rst && armed && !busy && !acknowledge && request_core && !ctl_down_core;
+  assign refuse   = (core_rst || !armed) && !busy && !acknowledge && request_core;
   assign withdraw = !request_core || ctl_down_core;
   assign commit   = !core_rst && busy && access_done;
+
+  // armed once the request has been seen low after a core reset
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      armed <= 1'b0;
+    end else if (!request_core) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // core_down lasts four cycles past the reset, so a ctl edge always samples it
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_down  <= 1'b1;
+      down_count <= 2'd3;
+    end else if (down_count != 2'd0) begin
+      down_count <= down_count - 2'd1;
+    end else begin
+      core_down <= 1'b0;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
