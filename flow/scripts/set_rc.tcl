@@ -1,0 +1,7 @@
+# Layer RC for estimates, clock wires on M5
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed
+# on M4 and M5 (about 19 ohm/um), so estimate it on M5.
+set_wire_rc -clock -layer M5

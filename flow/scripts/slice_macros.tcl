@@ -1,0 +1,91 @@
+# Slice macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+# Instances of one master, in name order so that banks keep their numbers.
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# A facing pair: the west bank mirrored so that both pin edges (M4, on the
+# master's west side) face the channel between them.
+proc place_pair {pair x y channel} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $pair west east
+  set width [expr {[[$west getMaster] getWidth] / double($dbu)}]
+  if {$east eq ""} {
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0
+  } else {
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  }
+  foreach inst $pair {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+proc pairs_of {insts} {
+  set pairs {}
+  for {set i 0} {$i < [llength $insts]} {incr i 2} {
+    lappend pairs [lrange $insts $i [expr {$i + 1}]]
+  }
+  return $pairs
+}
+
+# Pin channel wide enough for 139 pins a bank plus a few hold buffers on
+# each SRAM input, back-to-back gap with no rows, and a keep-out from the
+# north and east pin edges.
+set channel 8.0
+set gap 3.0
+set pin_keepout 8.0
+
+# session banks
+# Facing pairs in an L from the south-west corner: east along the south
+# edge, then north along the west edge. The pins edges stay free.
+set session [pairs_of [macros_of fakeram_256x64]]
+set bank [lindex [macros_of fakeram_256x64] 0]
+set bank_w [expr {[[$bank getMaster] getWidth] / double($dbu)}]
+set bank_h [expr {[[$bank getMaster] getHeight] / double($dbu)}]
+set pair_w [expr {2 * $bank_w + $channel}]
+set south_room [expr {int(($core_ux - $core_lx - $pin_keepout + $gap) / ($pair_w + $gap))}]
+set west_room [expr {int(($core_uy - $core_ly - $pin_keepout + $gap) / ($bank_h + $gap))}]
+set places {}
+for {set i 0} {$i < $south_room} {incr i} {
+  lappend places [list [expr {$core_lx + $i * ($pair_w + $gap)}] $core_ly]
+}
+for {set i 1} {$i < $west_room} {incr i} {
+  lappend places [list $core_lx [expr {$core_ly + $i * ($bank_h + $gap)}]]
+}
+if {[llength $places] < [llength $session]} {
+  utl::error FLW 910 "Slice outline holds [llength $places] session bank pairs, needs [llength $session]"
+}
+foreach pair $session place [lrange $places 0 [llength $session]-1] {
+  place_pair $pair {*}$place $channel
+}
+
+# slot banks
+# Side by side in the north-east corner, under the pin keep-out, where the
+# bitmap search and the grant register sit.
+set slot [pairs_of [macros_of fakeram7_256x32]]
+set slot_bank [lindex [macros_of fakeram7_256x32] 0]
+set slot_w [expr {[[$slot_bank getMaster] getWidth] / double($dbu)}]
+set slot_h [expr {[[$slot_bank getMaster] getHeight] / double($dbu)}]
+set x [expr {$core_ux - $pin_keepout}]
+set y [expr {$core_uy - $pin_keepout - $slot_h}]
+foreach pair [lreverse $slot] {
+  set x [expr {$x - [llength $pair] * $slot_w - ([llength $pair] - 1) * $channel}]
+  place_pair $pair $x $y $channel
+  set x [expr {$x - $gap}]
+}

@@ -1,0 +1,31 @@
+# Slice power grid, M1 to M6, with the M6 straps as the block's supply pins
+
+# global connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# standard cell grid
+# M1 and M2 follow the rails. M5 straps cross the macros, whose supply pins
+# are M4 bars, and M6 straps carry the supply to the top as block pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM grid
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [[$inst getMaster] getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [lsort -unique $srams] \
+  -halo {1.5 1.5 1.5 1.5}
+add_pdn_connect -grid sram -layers {M4 M5}

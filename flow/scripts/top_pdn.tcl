@@ -1,0 +1,35 @@
+# Top power grid: rails and local straps for the top's cells, an M8/M9
+# mesh, and M7 straps that drop it onto the slices' M6 supply pins
+
+# global connections
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M6 to M7 cuts at 0.078 um and M8 to M9 cuts at 0.114 um pitch, because
+# pdngen's default via arrays there break the cut spacing rules.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# slices
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells shaper_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# policy SRAMs
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {1.5 1.5 1.5 1.5}
+add_pdn_connect -grid sram -layers {M4 M5}

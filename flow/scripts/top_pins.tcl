@@ -1,0 +1,61 @@
+# Top pin placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {[$die xMax] / double($dbu)}]
+set die_h [expr {[$die yMax] / double($dbu)}]
+set notch_x [expr {int(0.6 * $die_w * $dbu) / double($dbu)}]
+set notch_y [expr {int(0.5 * $die_h * $dbu) / double($dbu)}]
+
+# Ports whose names start with the prefix, supply pins aside.
+proc ports_with {prefix} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[string match $prefix* [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Pins of one queue manager port spread along a stretch of a notch edge,
+# just outside the notch's keep-out. Pins stand 0.3 um deep, on M4 on the
+# west edge and on M5 on the south edge.
+proc place_along {names edge from to} {
+  upvar notch_x notch_x notch_y notch_y
+  set step [expr {($to - $from) / [llength $names]}]
+  set position [expr {$from + $step / 2}]
+  foreach name $names {
+    if {$edge eq "west"} {
+      place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.15}] $position] -pin_size {0.3 0.024}
+    } else {
+      place_pin -pin_name $name -layer M5 -location [list $position [expr {$notch_y - 0.15}]] -pin_size {0.024 0.3}
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# queue manager ports
+# qm0 and qm3 (slices 0 and 3, west of the notch) on the notch's west edge,
+# qm0 below qm3. qm1 and qm2 (slices 1 and 2, under the notch) on its south
+# edge, qm1 to the west.
+set west_mid [expr {($notch_y + $die_h) / 2}]
+set south_mid [expr {($notch_x + $die_w) / 2}]
+place_along [ports_with qm0_] west [expr {$notch_y + 2}] [expr {$west_mid - 1}]
+place_along [ports_with qm3_] west [expr {$west_mid + 1}] [expr {$die_h - 2}]
+place_along [ports_with qm1_] south [expr {$notch_x + 2}] [expr {$south_mid - 1}]
+place_along [ports_with qm2_] south [expr {$south_mid + 1}] [expr {$die_w - 2}]
+
+# register port on the west edge, scan and the rest on the south edge of the
+# west strip, below the policy macros' channel
+set strip_x [lindex [lsort -real [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "shaper_slice"} continue
+  expr {[lindex [$inst getLocation] 0] / double($dbu)}
+}]] 0]
+set_io_pin_constraint -region left:* -pin_names [concat [ports_with reg_] [ports_with ctl_]]
+set_io_pin_constraint -region bottom:0-[expr {int($strip_x)}] \
+  -pin_names [concat [ports_with scan_] [ports_with core_]]

@@ -1,0 +1,71 @@
+# shaper_slice constraints, one set for all four instances (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# mode: func (default) or shift, from MODE as a Tcl or environment variable
+set mode func
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+  error "shaper_slice.sdc: unknown mode $mode"
+}
+
+# core_clk
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 1120
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 34 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# scan shift
+if {$mode eq "shift"} {
+  # Shift holds both scan controls high, so only the chains through SI are timed here.
+  set_case_analysis 1 [get_ports scan_mode]
+  # See scan_mode above.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# boundary electrical
+set data_inputs [get_ports {ev_valid ev_data[*] gr_credit up_valid up_data[*] scan_en scan_mode scan_in[*]}]
+set data_outputs [get_ports {ev_ready gr_valid gr_data[*] up_ready st_flags[*] scan_out[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_rst_n]
+set_load 4 $data_outputs
+
+# Port budget. Every slice port faces a top flop beside the slice (qm_port
+# transport stage or link_port), so one budget serves all four placements.
+# An input arrives after the top flop's clock-to-output at SS (about 70 ps),
+# 20 to 30 um of wire and a repeater (about 60 ps), and the slice's own input
+# buffer (about 30 ps). Another 50 ps covers the skew between that flop and
+# the slice's mean clock arrival and 70 ps is left for the far placements,
+# giving 280 ps. An output must be ready as long before the next edge:
+# output buffer and wire back to the top flop, its setup and the same skew.
+# For hold, an input may change right at the edge (0 ps), and an output must
+# stay stable 30 ps past it for the top flop's hold time and skew.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 280 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 280 $data_outputs
+set_output_delay {*}$outside -min -30 $data_outputs
+
+# reset
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+# core_rst_n is asynchronous and feeds only the first stage of the reset
+# synchronizer, so its wire is bounded to one core_clk period, not timed.
+set_max_delay -ignore_clock_latency 1120 -from [get_ports core_rst_n]
+# An asynchronous reset has no hold relation to core_clk.
+set_false_path -hold -from [get_ports core_rst_n]

@@ -1,0 +1,128 @@
+# smilax_shp constraints (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# mode: func (default) or shift, from MODE as a Tcl or environment variable
+set mode func
+if {[info exists ::MODE]} {
+  set mode $::MODE
+} elseif {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+  error "smilax_shp.sdc: unknown mode $mode"
+}
+
+# core_clk
+if {$mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 1120
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 34 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ctl_clk
+if {$mode eq "shift"} {
+  set ctl_period 10000
+} else {
+  set ctl_period 4000
+}
+create_clock -name ctl_clk -period $ctl_period [get_ports ctl_clk]
+set_clock_uncertainty -setup 34 [get_clocks ctl_clk]
+set_clock_uncertainty -hold 8 [get_clocks ctl_clk]
+
+# scan shift
+if {$mode eq "shift"} {
+  # Shift holds both scan controls high, so only the chains through SI are timed here.
+  set_case_analysis 1 [get_ports scan_mode]
+  # See scan_mode above.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+
+# boundary electrical
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# queue manager streams
+set qm_inputs [get_ports {qm*_ev_valid qm*_ev_data[*] qm*_gr_credit}]
+set qm_outputs [get_ports {qm*_ev_ready qm*_gr_valid qm*_gr_data[*]}]
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 450 $qm_inputs
+set_input_delay {*}$outside -min 0 $qm_inputs
+set_output_delay {*}$outside -max 450 $qm_outputs
+set_output_delay {*}$outside -min 0 $qm_outputs
+
+# register port
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*] reg_err}]
+set outside [at_mean_arrival ctl_clk]
+set_input_delay {*}$outside -max 2000 $reg_inputs
+set_input_delay {*}$outside -min 0 $reg_inputs
+set_output_delay {*}$outside -max 2000 $reg_outputs
+set_output_delay {*}$outside -min 0 $reg_outputs
+
+# scan ports
+# Chain 0 of the top is stitched through the ctl_clk registers and the other
+# chains through core_clk registers, so each chain's ports take its own clock.
+# scan_en and scan_mode reach both domains. They get the queue manager budget.
+set core_scan_inputs [get_ports {scan_en scan_mode}]
+set core_scan_outputs {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_full_name $port]
+  if {$name eq "scan_in\[0\]" || $name eq "scan_out\[0\]"} continue
+  if {[string match scan_in* $name]} {
+    lappend core_scan_inputs $port
+  } else {
+    lappend core_scan_outputs $port
+  }
+}
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 450 $core_scan_inputs
+set_input_delay {*}$outside -min 0 $core_scan_inputs
+set_output_delay {*}$outside -max 450 $core_scan_outputs
+set_output_delay {*}$outside -min 0 $core_scan_outputs
+set outside [at_mean_arrival ctl_clk]
+set_input_delay {*}$outside -max 450 [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
+set_input_delay {*}$outside -max 450 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
+set_output_delay {*}$outside -max 450 [get_ports {scan_out[0]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
+
+# resets
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+# core_rst_n is asynchronous and feeds only the first stage of each
+# core_clk reset synchronizer (the top's and one in every slice), so its wire
+# is bounded to one core_clk period, not timed.
+set_max_delay -ignore_clock_latency 1120 -from [get_ports core_rst_n]
+# An asynchronous reset has no hold relation to core_clk.
+set_false_path -hold -from [get_ports core_rst_n]
+set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
+# ctl_rst_n is asynchronous and feeds only the first stage of the ctl_clk
+# reset synchronizer, so its wire is bounded to one core_clk period.
+set_max_delay -ignore_clock_latency 1120 -from [get_ports ctl_rst_n]
+# An asynchronous reset has no hold relation to ctl_clk.
+set_false_path -hold -from [get_ports ctl_rst_n]
+
+# clock domain crossings
+# core_clk and ctl_clk are asynchronous. Every crossing in ctl_bridge is a
+# two-flop synchronizer input or held data qualified by a synchronized
+# handshake, so it is bounded to one core_clk period, below the two-stage
+# synchronizer latency, instead of a single-cycle check.
+set_max_delay -ignore_clock_latency 1120 -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+# The same bound for the acknowledge, read data and reset state going back.
+set_max_delay -ignore_clock_latency 1120 -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+# Hold between asynchronous clocks has no fixed edge relation to check.
+set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+# See the ctl_clk to core_clk hold exception above.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk]

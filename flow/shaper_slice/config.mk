@@ -1,0 +1,56 @@
+# shaper_slice, the hardened partition
+
+export PLATFORM = asap7
+export DESIGN_NAME = shaper_slice
+export DESIGN_NICKNAME = shaper_slice
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# libraries
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/shaper_slice.sdc
+export SDC_SOURCE = $(SDC_FILE)
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1120
+
+# floorplan
+export SLICE_UTILIZATION = 53
+export SLICE_ASPECT = 1.25
+export SLICE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/slice_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export ASYNC_INPUTS = core_rst_n
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(FLOW_SCRIPTS)/slice_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.58
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core_clk:8
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl

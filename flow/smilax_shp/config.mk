@@ -1,0 +1,64 @@
+# smilax_shp, the top, with four shaper_slice instances from one abstract
+
+export PLATFORM = asap7
+export DESIGN_NAME = smilax_shp
+export DESIGN_NICKNAME = smilax_shp
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# libraries
+export SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/shaper_slice/abstract
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+                         $(SLICE_ABSTRACT)/shaper_slice.lef
+# The slice's SRAM views are read by synthesis only: the front end parses
+# every RTL file, the slice's SRAM wrappers too, and needs their macros.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                         $(SLICE_ABSTRACT)/shaper_slice_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                        $(SLICE_ABSTRACT)/shaper_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
+                        $(SLICE_ABSTRACT)/shaper_slice_fast.lib
+
+# synthesis
+# The slice is a hardened block whose Liberty view stands for it, so its top
+# file is left out and none of its logic is synthesized here.
+export VERILOG_FILES = $(filter-out $(RTL_DIR)/shaper_slice.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/smilax_shp.sdc
+export SDC_SOURCE = $(SDC_FILE)
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1120
+
+# floorplan
+export TOP_CHANNEL = 12
+export TOP_MARGIN = 2.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export ASYNC_INPUTS = core_rst_n ctl_rst_n
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.5
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = ctl_clk:1 core_clk:3
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export TNS_END_PERCENT = 100
+export HOLD_SLACK_MARGIN = 20
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
