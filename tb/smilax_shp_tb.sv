@@ -277,12 +277,9 @@ module smilax_shp_tb;
   int          event_write [4];
 
   // workload: granted sessions waiting for their departure, by bank
-  logic [10:0] bank_pool [4][8][0:255];
+  logic [11:0] bank_pool [4][8][0:255];
   int          pool_read [4][8];
   int          pool_write [4][8];
-  logic [10:0] idle_pool [4][0:2047];
-  int          idle_read [4];
-  int          idle_write [4];
   int          last_bank [4];
   bit          workload_on [4];
   bit          workload_mix [4];
@@ -343,16 +340,11 @@ module smilax_shp_tb;
     return (event_write[stream] != event_read[stream]) || offer_valid[stream];
   endfunction
 
-  function automatic void pool_push(input int stream, input int session);
+  function automatic void pool_push(input int stream, input int session, input bit idle);
     int bank;
     bank = session % 8;
-    bank_pool[stream][bank][pool_write[stream][bank] % 256] = session[10:0];
+    bank_pool[stream][bank][pool_write[stream][bank] % 256] = {idle, session[10:0]};
     pool_write[stream][bank]++;
-  endfunction
-
-  function automatic void idle_push(input int stream, input int session);
-    idle_pool[stream][idle_write[stream] % 2048] = session[10:0];
-    idle_write[stream]++;
   endfunction
 
   task automatic scoreboard_clear(input int stream);
@@ -378,7 +370,6 @@ module smilax_shp_tb;
     event_read[stream] = event_write[stream];
     offer_valid[stream] = 1'b0;
     for (int bank = 0; bank < 8; bank++) pool_read[stream][bank] = pool_write[stream][bank];
-    idle_read[stream] = idle_write[stream];
     workload_on[stream] = 1'b0;
   endtask
 
@@ -399,8 +390,6 @@ module smilax_shp_tb;
         pool_read[stream][bank] = 0;
         pool_write[stream][bank] = 0;
       end
-      idle_read[stream] = 0;
-      idle_write[stream] = 0;
       last_bank[stream] = 0;
       workload_on[stream] = 1'b0;
       workload_mix[stream] = 1'b0;
@@ -489,30 +478,29 @@ module smilax_shp_tb;
       fail($sformatf("stream %0d: %0d grants outstanding, more than the %0d credits", stream, credits_held[stream], CREDITS));
     credit_due[stream][credit_write[stream] % 64] = core_cycle + credit_delay[stream];
     credit_write[stream]++;
-    if (workload_on[stream]) pool_push(stream, session);
+    if (workload_on[stream]) pool_push(stream, session, 1'b0);
   endtask
 
-  // next workload event, taken round robin over the banks
+  // Next workload event, taken round robin over the banks so that two
+  // consecutive events never share a session bank. A pool entry is either a
+  // granted session (its departure) or an idle one (its next ARRIVE).
   function automatic bit workload_pick(input int stream, output logic [27:0] data);
     int bank;
     int session;
     int length;
-    if (workload_mix[stream] && idle_read[stream] != idle_write[stream] && random_below(8) == 0) begin
-      session = idle_pool[stream][idle_read[stream] % 2048];
-      idle_read[stream]++;
-      data = make_event(ARRIVE, 0, session);
-      return 1'b1;
-    end
+    logic [11:0] entry;
     for (int step = 1; step <= 8; step++) begin
       bank = (last_bank[stream] + step) % 8;
       if (pool_read[stream][bank] != pool_write[stream][bank]) begin
-        session = bank_pool[stream][bank][pool_read[stream][bank] % 256];
+        entry = bank_pool[stream][bank][pool_read[stream][bank] % 256];
+        session = entry[10:0];
         pool_read[stream][bank]++;
         last_bank[stream] = bank;
         length = workload_lengths[stream] == 0 ? 64 + random_below(1455) : workload_lengths[stream];
-        if (workload_mix[stream] && random_below(10) == 0) begin
+        if (entry[11]) data = make_event(ARRIVE, 0, session);
+        else if (workload_mix[stream] && random_below(10) == 0) begin
           data = make_event(DEPART_EMPTY, length, session);
-          idle_push(stream, session);
+          pool_push(stream, session, 1'b1);
         end else data = make_event(DEPART_MORE, length, session);
         return 1'b1;
       end
@@ -522,6 +510,8 @@ module smilax_shp_tb;
 
   // random activity at every input before the first reset
   bit random_inputs = 1'b0;
+  bit trace_stalls = 1'b0;
+  initial trace_stalls = $test$plusargs("trace_stalls");
 
   always @(posedge core_clk) begin
     for (int stream = 0; stream < 4; stream++) begin
@@ -533,9 +523,13 @@ module smilax_shp_tb;
       end
 
       // transfers and grants at this edge
+      if (trace_stalls && ev_valid[stream] && !ev_ready[stream] && core_rst_n)
+        $display("stall stream %0d cycle %0d (mod 3 = %0d) event %07h", stream, core_cycle, core_cycle % 3, ev_data[stream]);
       if (ev_valid[stream] && ev_ready[stream]) begin
         if (checks_armed && core_quiet)
           fail($sformatf("stream %0d: event taken while the core domain is in reset", stream));
+        if (trace_stalls) $display("event stream %0d cycle %0d: type %0d length %0d session %0d bank %0d", stream, core_cycle,
+                                   ev_data[stream][27:25], ev_data[stream][24:11], ev_data[stream][10:0], ev_data[stream][2:0]);
         if (offer_valid[stream]) event_taken(stream, offer_data[stream]);
         offer_valid[stream] = 1'b0;
       end
