@@ -1,8 +1,9 @@
 // Event stream input.
 // Events are taken at the pins and issued into the pipeline in frame cycles 0
-// and 1; an event that cannot issue at once waits in a two-entry skid queue.
-// ev_ready is registered and only high while the queue can take one more
-// event whatever happens in the cycle it is seen.
+// and 1; an event that cannot issue at once waits in a four-entry skid queue,
+// deep enough that a source bursting around the two-in-three rate keeps
+// ev_ready high. ev_ready is registered and only high while the queue can take
+// one more event whatever happens in the cycle it is seen.
 module event_in (
   input  logic        clk,
   input  logic        rst,
@@ -16,12 +17,14 @@ module event_in (
   output logic [1:0]  frame
 );
 
-  logic [27:0] queue [2];
-  logic [1:0]  count;
+  localparam int DEPTH = 4;
+
+  logic [27:0] queue [DEPTH];
+  logic [2:0]  count;
   logic        accept;
   logic        push;
   logic        pop;
-  logic [1:0]  count_next;
+  logic [2:0]  count_next;
 
   // frame counter
   always_ff @(posedge clk) begin
@@ -36,31 +39,29 @@ module event_in (
 
   // head of line
   assign accept = ev_valid && ev_ready;
-  assign head_valid = (count != 2'd0) || accept;
-  assign head_data = (count != 2'd0) ? queue[0] : ev_data;
+  assign head_valid = (count != 3'd0) || accept;
+  assign head_data = (count != 3'd0) ? queue[0] : ev_data;
 
-  assign pop = issue && (count != 2'd0);
-  assign push = accept && !(issue && (count == 2'd0));
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  assign pop = issue && (count != 3'd0);
+  assign push = accept && !(issue && (count == 3'd0));
+  assign count_next = count + {2'b00, push} - {2'b00, pop};
 
   // skid queue
   always_ff @(posedge clk) begin
     if (rst) begin
-      count <= 2'd0;
+      count <= 3'd0;
     end else begin
       count <= count_next;
     end
   end
 
+  // entry 0 is the head; a push lands behind the entries that remain
   always_ff @(posedge clk) begin
-    if (pop) begin
-      queue[0] <= queue[1];
-    end
-    if (push) begin
-      if (count_next == 2'd2) begin
-        queue[1] <= ev_data;
-      end else begin
-        queue[0] <= ev_data;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && (3'(i) == count_next - 3'd1)) begin
+        queue[i] <= ev_data;
+      end else if (pop && (i < DEPTH - 1)) begin
+        queue[i] <= queue[i + 1];
       end
     end
   end
@@ -69,7 +70,7 @@ module event_in (
     if (rst) begin
       ev_ready <= 1'b0;
     end else begin
-      ev_ready <= active && (count_next <= 2'd1);
+      ev_ready <= active && (count_next <= 3'(DEPTH - 1));
     end
   end
 

@@ -1,26 +1,27 @@
 // One session bank: SRAM, field-merging write queue and port arbitration.
 // Writes to one row merge into one queue entry, each writer changing only its
-// own fields, so writers never undo one another. A partial entry is completed
-// by a read of the row (read-modify-write) before it drains. Reads take the
-// port ahead of drains, and the word read is returned merged with the queue
-// entry of its row.
+// own fields, so writers never undo one another. A full-word write whose row
+// has no entry goes straight to the SRAM when the port is free. A partial
+// entry drains by a read of its row and, in the next free cycle, a write of
+// the merged word. Reads take the port first, and the word read is returned
+// merged with the queue entry of its row.
 module session_bank #(
   parameter int DEPTH = 4
 ) (
-  input  logic            clk,
-  input  logic            rst,
-  input  logic            sweep_valid,
-  input  logic [7:0]      sweep_row,
-  input  logic            pipe_read,
-  input  logic [7:0]      pipe_row,
-  input  logic            pop_read,
-  input  logic [7:0]      pop_row,
-  input  logic [3:0]      write_valid,
-  input  logic [3:0][7:0] write_row,
-  input  logic [3:0][3:0] write_mask,
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             sweep_valid,
+  input  logic [7:0]       sweep_row,
+  input  logic             pipe_read,
+  input  logic [7:0]       pipe_row,
+  input  logic             pop_read,
+  input  logic [7:0]       pop_row,
+  input  logic [3:0]       write_valid,
+  input  logic [3:0][7:0]  write_row,
+  input  logic [3:0][3:0]  write_mask,
   input  logic [3:0][63:0] write_word,
-  output logic [63:0]     read_word,
-  output logic [2:0]      used
+  output logic [63:0]      read_word,
+  output logic [2:0]       used
 );
 
   localparam int IW = $clog2(DEPTH);
@@ -30,76 +31,100 @@ module session_bank #(
     return {{33{mask[3]}}, {18{mask[2]}}, {11{mask[1]}}, {2{mask[0]}}};
   endfunction
 
-  logic [DEPTH-1:0]  entry_valid;
-  logic [7:0]        entry_row [DEPTH];
-  logic [3:0]        entry_mask [DEPTH];
-  logic [63:0]       entry_word [DEPTH];
+  logic [DEPTH-1:0] entry_valid;
+  logic [7:0]       entry_row [DEPTH];
+  logic [3:0]       entry_mask [DEPTH];
+  logic [63:0]      entry_word [DEPTH];
+  logic [DEPTH-1:0] entry_read;
 
-  logic [DEPTH-1:0]  next_valid;
-  logic [7:0]        next_row [DEPTH];
-  logic [3:0]        next_mask [DEPTH];
-  logic [63:0]       next_word [DEPTH];
+  logic             ram_ce;
+  logic             ram_we;
+  logic [7:0]       ram_addr;
+  logic [63:0]      ram_wdata;
+  logic [63:0]      ram_rdata;
 
-  logic              ram_ce;
-  logic              ram_we;
-  logic [7:0]        ram_addr;
-  logic [63:0]       ram_wdata;
-  logic [63:0]       ram_rdata;
+  // writers against the registered rows
+  logic [3:0][DEPTH-1:0] hit;
+  logic [3:0]            hit_any;
 
-  logic              drain_write;
-  logic              drain_read;
-  logic [IW-1:0]     drain_index;
-  logic              fill_valid;
-  logic [IW-1:0]     fill_index;
-  logic [7:0]        read_row;
-  logic              forward_hit;
-  logic [IW-1:0]     forward_index;
-  logic [DEPTH-1:0]  fill_wait;
-
-  // drain choice: a full entry is written, else a partial one is read
   always_comb begin
-    drain_write = 1'b0;
-    drain_read = 1'b0;
-    drain_index = '0;
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (entry_valid[e] && !fill_wait[e] && (entry_mask[e] != 4'hf)) begin
-        drain_read = 1'b1;
-        drain_index = IW'(e);
+    for (int s = 0; s < 4; s++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        hit[s][e] = entry_valid[e] && (entry_row[e] == write_row[s]);
       end
-    end
-    for (int e = DEPTH - 1; e >= 0; e--) begin
-      if (entry_valid[e] && (entry_mask[e] == 4'hf)) begin
-        drain_write = 1'b1;
-        drain_read = 1'b0;
-        drain_index = IW'(e);
-      end
-    end
-    if (sweep_valid || pipe_read || pop_read) begin
-      drain_write = 1'b0;
-      drain_read = 1'b0;
+      hit_any[s] = |hit[s];
     end
   end
 
-  // port
+  // drain candidates
+  logic          full_any;
+  logic [IW-1:0] full_index;
+  logic          part_any;
+  logic [IW-1:0] part_index;
+  logic          merge_valid;
+  logic [IW-1:0] merge_index;
+
   always_comb begin
-    ram_ce = 1'b0;
-    ram_we = 1'b0;
-    ram_addr = entry_row[drain_index];
-    ram_wdata = entry_word[drain_index];
+    full_any = 1'b0;
+    full_index = '0;
+    part_any = 1'b0;
+    part_index = '0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (entry_valid[e] && (entry_mask[e] == 4'hf)) begin
+        full_any = 1'b1;
+        full_index = IW'(e);
+      end
+      if (entry_valid[e] && (entry_mask[e] != 4'hf) && !entry_read[e]) begin
+        part_any = 1'b1;
+        part_index = IW'(e);
+      end
+    end
+  end
+
+  // port, in priority order
+  logic read_busy;
+  logic merge_write;
+  logic direct_event;
+  logic direct_pop;
+  logic drain_write;
+  logic drain_read;
+
+  assign read_busy = sweep_valid || pipe_read || pop_read;
+  assign merge_write = !read_busy && merge_valid && entry_read[merge_index];
+  assign direct_event = !read_busy && !merge_write && write_valid[0] && !hit_any[0];
+  assign direct_pop = !read_busy && !merge_write && !direct_event && write_valid[1] && !hit_any[1];
+  assign drain_write = !read_busy && !merge_write && !direct_event && !direct_pop && full_any;
+  assign drain_read = !read_busy && !merge_write && !direct_event && !direct_pop && !full_any && part_any;
+
+  always_comb begin
+    ram_ce = 1'b1;
+    ram_we = 1'b1;
+    ram_addr = entry_row[full_index];
+    ram_wdata = entry_word[full_index];
     if (sweep_valid) begin
-      ram_ce = 1'b1;
-      ram_we = 1'b1;
       ram_addr = sweep_row;
       ram_wdata = 64'd0;
     end else if (pipe_read) begin
-      ram_ce = 1'b1;
+      ram_we = 1'b0;
       ram_addr = pipe_row;
     end else if (pop_read) begin
-      ram_ce = 1'b1;
+      ram_we = 1'b0;
       ram_addr = pop_row;
-    end else if (drain_write || drain_read) begin
-      ram_ce = 1'b1;
-      ram_we = drain_write;
+    end else if (merge_write) begin
+      ram_addr = entry_row[merge_index];
+      ram_wdata = read_word;
+    end else if (direct_event) begin
+      ram_addr = write_row[0];
+      ram_wdata = write_word[0];
+    end else if (direct_pop) begin
+      ram_addr = write_row[1];
+      ram_wdata = write_word[1];
+    end else if (drain_read) begin
+      ram_we = 1'b0;
+      ram_addr = entry_row[part_index];
+    end else if (!drain_write) begin
+      ram_ce = 1'b0;
+      ram_we = 1'b0;
     end
   end
 
@@ -113,16 +138,13 @@ module session_bank #(
   );
 
   // read tracking
+  logic [7:0] read_row;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_valid <= 1'b0;
-      fill_wait <= '0;
+      merge_valid <= 1'b0;
     end else begin
-      fill_valid <= drain_read;
-      fill_wait <= '0;
-      if (drain_read) begin
-        fill_wait[drain_index] <= 1'b1;
-      end
+      merge_valid <= drain_read;
     end
   end
 
@@ -131,11 +153,15 @@ module session_bank #(
       read_row <= ram_addr;
     end
     if (drain_read) begin
-      fill_index <= drain_index;
+      merge_index <= part_index;
     end
   end
 
-  // forward the queue entry of the row read last cycle
+  // Forward the queue entry of the row read last cycle. After the read of a
+  // partial entry this is also the merged word that completes it.
+  logic          forward_hit;
+  logic [IW-1:0] forward_index;
+
   always_comb begin
     forward_hit = 1'b0;
     forward_index = '0;
@@ -152,68 +178,86 @@ module session_bank #(
                       | (entry_word[forward_index] & field_bits(entry_mask[forward_index])))
                    : ram_rdata;
 
-  // queue update: fill, drain, then merge the writers in order
+  // Queue update. Writers are matched against the registered rows only: two
+  // writers never meet on one row in one cycle (the update is held back when
+  // it would), so a row has at most one entry.
+  logic [3:0]            enqueue;
+  logic [3:0][DEPTH-1:0] allocate;
+  logic [3:0][DEPTH-1:0] take;
+  logic [DEPTH-1:0]      written;
+  logic [DEPTH-1:0]      allocated;
+  logic [DEPTH-1:0]      free;
+
+  assign enqueue = write_valid & ~{2'b00, direct_pop, direct_event};
+
   always_comb begin
-    logic          hit;
-    logic [IW-1:0] index;
-    logic [63:0]   bits;
-    hit = 1'b0;
-    index = '0;
-    bits = '0;
-    next_valid = entry_valid;
-    next_row = entry_row;
-    next_mask = entry_mask;
-    next_word = entry_word;
-
-    if (fill_valid) begin
-      bits = field_bits(entry_mask[fill_index]);
-      next_word[fill_index] = (ram_rdata & ~bits) | (entry_word[fill_index] & bits);
-      next_mask[fill_index] = 4'hf;
-    end
-
-    if (drain_write) begin
-      next_valid[drain_index] = 1'b0;
-    end
-
+    logic [DEPTH-1:0] open_entries;
+    open_entries = ~entry_valid;
     for (int s = 0; s < 4; s++) begin
-      if (write_valid[s]) begin
-        hit = 1'b0;
-        index = '0;
+      allocate[s] = '0;
+      if (enqueue[s] && !hit_any[s]) begin
         for (int e = DEPTH - 1; e >= 0; e--) begin
-          if (!next_valid[e]) begin
-            index = IW'(e);
+          if (open_entries[e]) begin
+            allocate[s] = '0;
+            allocate[s][e] = 1'b1;
           end
         end
-        for (int e = 0; e < DEPTH; e++) begin
-          if (next_valid[e] && (next_row[e] == write_row[s])) begin
-            hit = 1'b1;
-            index = IW'(e);
-          end
-        end
-        if (!hit) begin
-          next_valid[index] = 1'b1;
-          next_row[index] = write_row[s];
-          next_mask[index] = 4'h0;
-        end
-        bits = field_bits(write_mask[s]);
-        next_word[index] = (next_word[index] & ~bits) | (write_word[s] & bits);
-        next_mask[index] = next_mask[index] | write_mask[s];
       end
+      open_entries = open_entries & ~allocate[s];
+      take[s] = enqueue[s] ? (hit[s] | allocate[s]) : '0;
+    end
+    written = take[0] | take[1] | take[2] | take[3];
+    allocated = allocate[0] | allocate[1] | allocate[2] | allocate[3];
+    free = '0;
+    if (drain_write) begin
+      free[full_index] = !written[full_index];
+    end
+    if (merge_write) begin
+      free[merge_index] = !written[merge_index];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
+      entry_read <= '0;
     end else begin
-      entry_valid <= next_valid;
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_valid[e] <= (entry_valid[e] && !free[e]) || written[e];
+        if (drain_read && (part_index == IW'(e))) begin
+          entry_read[e] <= 1'b1;
+        end else if (merge_valid && (merge_index == IW'(e))) begin
+          entry_read[e] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    entry_row <= next_row;
-    entry_mask <= next_mask;
-    entry_word <= next_word;
+    for (int e = 0; e < DEPTH; e++) begin
+      // time and state from the full writers
+      if (take[0][e]) begin
+        entry_word[e] <= write_word[0];
+      end else if (take[1][e]) begin
+        entry_word[e] <= write_word[1];
+      end else begin
+        // next pointer and rate fields from the partial writers
+        if (take[2][e]) begin
+          entry_word[e][12:2] <= write_word[2][12:2];
+        end
+        if (take[3][e]) begin
+          entry_word[e][30:13] <= write_word[3][30:13];
+        end
+      end
+      entry_mask[e] <= (allocated[e] ? 4'h0 : entry_mask[e])
+                     | (take[0][e] ? write_mask[0] : 4'h0) | (take[1][e] ? write_mask[1] : 4'h0)
+                     | (take[2][e] ? write_mask[2] : 4'h0) | (take[3][e] ? write_mask[3] : 4'h0);
+      for (int s = 0; s < 4; s++) begin
+        if (allocate[s][e]) begin
+          entry_row[e] <= write_row[s];
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -227,6 +271,9 @@ module session_bank #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(pipe_read && pop_read)) else $error("two reads in one bank cycle");
+      for (int s = 0; s < 4; s++) begin
+        assert (!(enqueue[s] && !hit_any[s] && (allocate[s] == '0))) else $error("write queue full");
+      end
     end
   end
 `endif

@@ -4,7 +4,7 @@
 // count of reserved queue entries per bank so that the event pipeline and the
 // pops, which cannot wait once issued, always find room for their write-back.
 module session_store #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 5
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -60,6 +60,13 @@ module session_store #(
   logic [2:0]        update_bank;
   logic [1:0]        tail_claim;
   logic [1:0]        update_claim;
+  logic              update_meets_write;
+
+  // The update waits a cycle rather than meet another write of its session,
+  // so a bank queue never has to merge two writers into one new entry.
+  assign update_meets_write = (event_write && (event_session == update_session))
+                            || (pop_write && (pop_write_session == update_session))
+                            || (tail_valid && (tail_session == update_session));
 
   assign tail_bank = tail_session[2:0];
   assign update_bank = update_session[2:0];
@@ -81,7 +88,8 @@ module session_store #(
                  + {1'b0, pop_read && (pop_session[2:0] == update_bank)};
     update_accept = update_valid && !room[update_bank][3]
                   && (room[update_bank] > ({2'b00, update_claim}
-                                           + {3'b000, tail_accept && (tail_bank == update_bank)}));
+                                           + {3'b000, tail_accept && (tail_bank == update_bank)}))
+                  && !update_meets_write;
   end
 
   // reservations
@@ -169,6 +177,14 @@ module session_store #(
     if (!rst) begin
       for (int b = 0; b < 8; b++) begin
         assert (!room[b][3]) else $error("session bank %0d write queue over-committed", b);
+      end
+      assert (!(event_write && pop_write && (event_session == pop_write_session)))
+        else $error("event and pop write one session in one cycle");
+      assert (!(event_write && tail_accept && (event_session == tail_session)))
+        else $error("event and tail write one session in one cycle");
+      assert (!(pop_write && tail_accept && (pop_write_session == tail_session)))
+        else $error("pop and tail write one session in one cycle");
+      for (int b = 0; b < 8; b++) begin
       end
     end
   end

@@ -53,7 +53,7 @@ module wheel #(
   localparam int W = WHEEL_SLOTS;
   localparam int SB = $clog2(W);
   localparam int NB = W / 256;
-  localparam int LD = 8;
+  localparam int LD = 12;
   localparam int CE = 4;
   localparam int BB = $clog2(NB);
   localparam logic [SB-1:0] LAST = SB'(W - 1);
@@ -76,6 +76,15 @@ module wheel #(
       diff = diff + (SB + 1)'(W);
     end
     return diff[SB-1:0];
+  endfunction
+
+  function automatic logic [3:0] queue_index(input logic [3:0] index, input logic [1:0] step_count);
+    logic [4:0] sum;
+    sum = {1'b0, index} + {3'd0, step_count};
+    if (sum >= 5'(LD)) begin
+      sum = sum - 5'(LD);
+    end
+    return sum[3:0];
   endfunction
 
   function automatic logic [7:0] slot_row(input logic [SB-1:0] slot);
@@ -116,8 +125,8 @@ module wheel #(
   // link queue and link path
   logic [10:0]   queue_session [LD];
   logic [32:0]   queue_time [LD];
-  logic [2:0]    queue_read;
-  logic [2:0]    queue_write;
+  logic [3:0]    queue_read;
+  logic [3:0]    queue_write;
   logic [3:0]    queue_count;
   logic [3:0]    link_reserved;
   logic          l1_valid;
@@ -572,14 +581,14 @@ module wheel #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_read <= 3'd0;
-      queue_write <= 3'd0;
+      queue_read <= 4'd0;
+      queue_write <= 4'd0;
       queue_count <= 4'd0;
       link_reserved <= 4'd0;
     end else begin
-      queue_write <= queue_write + {1'b0, pushes};
+      queue_write <= queue_index(queue_write, pushes);
       if (l0_take) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= queue_index(queue_read, 2'd1);
       end
       queue_count <= queue_count + {2'd0, pushes} - {3'd0, l0_take};
       link_reserved <= link_reserved + {3'd0, link_reserve} + {3'd0, pop_issue}
@@ -593,8 +602,8 @@ module wheel #(
       queue_time[queue_write] <= event_link_time;
     end
     if (relink) begin
-      queue_session[queue_write + {2'd0, event_link_valid}] <= pc_session;
-      queue_time[queue_write + {2'd0, event_link_valid}] <= pc_time;
+      queue_session[queue_index(queue_write, {1'b0, event_link_valid})] <= pc_session;
+      queue_time[queue_index(queue_write, {1'b0, event_link_valid})] <= pc_time;
     end
   end
 
