@@ -100,6 +100,8 @@ module slice_tb_core #(
   longint last_grant [SESSIONS];
   int     grant_count [SESSIONS];
   int     pending [SESSIONS];
+  int     linked_list [SESSIONS];
+  int     linked_position [SESSIONS];
 
   // scoreboard: profile table, flags, credits
   int     table_new [16];
@@ -170,6 +172,13 @@ module slice_tb_core #(
   // charge vectors
   logic [159:0] vectors [0:2047];
   int     vector_count;
+
+  // session traces for debugging (+trace=N, +trace2=N)
+  int     trace_session [2];
+
+  function automatic bit traced(int session);
+    return session == trace_session[0] || session == trace_session[1];
+  endfunction
 
   // pseudo-random numbers, independent of $urandom
   longint unsigned random_state;
@@ -321,10 +330,15 @@ module slice_tb_core #(
     now_high = now_of(at) + CHARGE_LATE + LINK_LATE;
     eligible_low = max2(time_low[session] >>> 4, now_low);
     eligible_high = max2((time_high[session] + 15) >>> 4, now_high);
+    if (traced(session))
+      $display("trace %0d: linked, E %0d..%0d (cycles %0d..%0d)", session, time_low[session], time_high[session],
+               time_low[session] >>> 4, eligible_high);
     session_state[session] = LINKED;
     link_accept[session] = at;
     link_order[session] = links_total;
     links_total++;
+    linked_list[linked_count] = session;
+    linked_position[session] = linked_count;
     linked_count++;
     slot_low[session] = floor_div(eligible_low - SLACK, SLOT);
     slot_high[session] = floor_div(eligible_high, SLOT);
@@ -337,6 +351,14 @@ module slice_tb_core #(
     fifo_free[session] = eligible_high - now_low >= (WHEEL - 3) * SLOT || hold_mode;
     order_free[session] = hold_mode;
     link_epoch[session] = epoch;
+  endfunction
+
+  function automatic void unlink_session(int session);
+    int position;
+    position = linked_position[session];
+    linked_count--;
+    linked_list[position] = linked_list[linked_count];
+    linked_position[linked_list[position]] = position;
   endfunction
 
   function automatic longint deadline(int session);
@@ -363,6 +385,9 @@ module slice_tb_core #(
     kind = data[27:25];
     length = data[24:11];
     session = data[10:0];
+    if (traced(session))
+      $display("trace %0d: event %0d length %0d accepted at now %0d, state %0d, T %0d..%0d", session, kind, length,
+               now_of(at), session_state[session], time_low[session], time_high[session]);
     now_low = (now_of(at) + CHARGE_EARLY) * 16;
     now_high = (now_of(at) + CHARGE_LATE) * 16;
     limit_low = now_low + LIMIT16;
@@ -408,9 +433,10 @@ module slice_tb_core #(
           charge_range(session, length, at, scaled_low, scaled_high);
           finish_low = max2(time_low[session], now_low) + scaled_low;
           finish_high = max2(time_high[session], now_high) + scaled_high;
-          if (finish_low > limit_high)
+          // the limit moves with now, so compare each end at its own now
+          if (max2(time_low[session] - now_high, 0) + scaled_low > LIMIT16)
             flag_set(FLAG_SATURATED);
-          else if (finish_high > limit_low)
+          else if (max2(time_high[session] - now_low, 0) + scaled_high > LIMIT16)
             flag_maybe(FLAG_SATURATED);
           time_low[session] = min2(finish_low, limit_low);
           time_high[session] = min2(finish_high, limit_high);
@@ -428,6 +454,8 @@ module slice_tb_core #(
     kind = header[31:28];
     session = header[27:17];
     index = header[16:13];
+    if (kind == KIND_RATE && traced(session))
+      $display("trace %0d: rate %04x profile %0d at now %0d", session, payload[13:0], index, now_of(at));
     case (kind)
       KIND_RATE: begin
         code_old[session] = code_new[session];
@@ -456,13 +484,18 @@ module slice_tb_core #(
     session = data[10:0];
     late = data[11];
     now_value = now_of(at);
+    if (traced(session))
+      $display("trace %0d: granted at now %0d late %0d, state %0d, E %0d..%0d", session, now_value, late,
+               session_state[session], time_low[session] >>> 4, time_high[session] >>> 4);
+    if (outstanding >= CREDITS)
+      fail($sformatf("grant of session %0d with no credit left (%0d outstanding)", session, outstanding));
+    outstanding++;
+    grants_total++;
     if (session_state[session] != LINKED) begin
       fail($sformatf("grant of session %0d, which is %s", session,
            session_state[session] == GRANTED ? "already granted" : "idle"));
       return;
     end
-    if (outstanding >= CREDITS)
-      fail($sformatf("grant of session %0d with no credit left (%0d outstanding)", session, outstanding));
     if (now_value < (time_low[session] >>> 4) - SLOT - SLACK)
       fail($sformatf("session %0d granted at %0d, before the start of the slot of E = %0d (expected not before %0d)",
            session, now_value, time_low[session] >>> 4, (time_low[session] >>> 4) - SLOT));
@@ -480,9 +513,7 @@ module slice_tb_core #(
     max_lateness = max2(max_lateness, now_value - (time_high[session] >>> 4));
     check_order(session, now_value);
     session_state[session] = GRANTED;
-    linked_count--;
-    outstanding++;
-    grants_total++;
+    unlink_session(session);
     last_grant[session] = at;
     grant_count[session]++;
   endfunction
@@ -493,8 +524,10 @@ module slice_tb_core #(
   function automatic void check_order(int session, longint now_value);
     if (order_free[session])
       return;
-    for (int other = 0; other < SESSIONS; other++) begin
-      if (other == session || session_state[other] != LINKED || order_free[other])
+    for (int i = 0; i < linked_count; i++) begin
+      int other;
+      other = linked_list[i];
+      if (other == session || order_free[other])
         continue;
       if (link_epoch[other] != link_epoch[session])
         continue;
@@ -642,6 +675,20 @@ module slice_tb_core #(
     if (gr_valid && credit_auto)
       credit_queue.push_back(cycle + credit_delay);
 
+    // an update and an event at one edge: the event may see either word
+    if (up_valid && up_ready) begin
+      if (!update_header_seen) begin
+        update_header = up_data;
+        update_header_seen = 1;
+      end else begin
+        model_update(update_header, up_data, cycle);
+        update_header_seen = 0;
+        update_payload_cycle = cycle;
+      end
+      void'(beat_queue.pop_front());
+      beat_presenting = 0;
+    end
+
     if (ev_valid && ev_ready) begin
       model_event(ev_data, cycle);
       accepted_total++;
@@ -657,19 +704,6 @@ module slice_tb_core #(
       presenting = 0;
     end
 
-    if (up_valid && up_ready) begin
-      if (!update_header_seen) begin
-        update_header = up_data;
-        update_header_seen = 1;
-      end else begin
-        model_update(update_header, up_data, cycle);
-        update_header_seen = 0;
-        update_payload_cycle = cycle;
-      end
-      void'(beat_queue.pop_front());
-      beat_presenting = 0;
-    end
-
     if (gr_credit && credit_queue.size() > 0 && extra_credits == 0)
       void'(credit_queue.pop_front());
     else if (gr_credit && extra_credits > 0)
@@ -681,14 +715,17 @@ module slice_tb_core #(
         fail($sformatf("st_flags bit %0d is %0d, expected %0d", b, st_flags[b], flag_expect[b]));
 
     // bound on every linked session
-    if (cycle % 8 == 0 && linked_count > 0)
-      for (int s = 0; s < SESSIONS; s++)
-        if (session_state[s] == LINKED && now_of(cycle) > deadline(s) + 1) begin
+    if (cycle % 8 == 0)
+      for (int i = linked_count - 1; i >= 0; i--) begin
+        int s;
+        s = linked_list[i];
+        if (now_of(cycle) > deadline(s) + 1) begin
           fail($sformatf("session %0d not granted by its bound %0d (E = %0d, linked at %0d)",
                s, deadline(s), time_high[s] >>> 4, now_of(link_accept[s])));
           session_state[s] = GRANTED;
-          linked_count--;
+          unlink_session(s);
         end
+      end
 
     if (cycle > watchdog_cycles) begin
       fail($sformatf("watchdog after %0d cycles", cycle));
@@ -769,6 +806,9 @@ module slice_tb_core #(
   endtask
 
   task automatic wait_now(longint value);
+    // long idle stretches pass by delay rather than edge by edge
+    if (value - now_of(cycle) > 1000)
+      #(real'(value - now_of(cycle) - 100) * period_ns);
     while (now_of(cycle) < value)
       @(posedge core_clk);
   endtask
@@ -954,8 +994,11 @@ module slice_tb_core #(
     int picked;
     int stride;
     int index_used [16];
+    int parked_length;
 
-    // 10 Mb/s (714 cycles per byte): 92 and 96 bytes land just past the horizon
+    // 10 Mb/s is 714 cycles per byte, so 92 and 96 bytes land just past the
+    // horizon of 1,024 slots
+    parked_length = ((WHEEL - 1) * SLOT + 713) / 714 + 1;
     slow_code = inverse_code(16, 202);
     old_code = inverse_code(9, 0);
     new_code = inverse_code(7, 0);
@@ -964,10 +1007,10 @@ module slice_tb_core #(
     set_rate(21, slow_code, 0);
     qm_on[10] = 1;
     qm_backlog[10] = 2;
-    qm_length[10] = 92;
+    qm_length[10] = parked_length;
     qm_on[21] = 1;
     qm_backlog[21] = 1;
-    qm_length[21] = 96;
+    qm_length[21] = parked_length + 4;
     lengths = '{64, 300, 700, 1500, 90, 1000, 500, 200};
     for (int i = 0; i < 8; i++) begin
       background[i] = 100 + i * 9;
@@ -1183,21 +1226,29 @@ module slice_tb_core #(
       if (grant_count[1300 + 8 * j] != 31)
         fail($sformatf("session %0d had %0d grants, expected 31", 1300 + 8 * j, grant_count[1300 + 8 * j]));
 
-    // A link whose target is the current slot, in flight while R moves on
-    // to a slot that holds another session: it must not wait a turn.
+    // Links whose target is the current slot, in flight while R moves on to
+    // a slot that holds another session: they must not wait a turn. The
+    // first is headed for the wheel (E a few cycles ahead), so the second,
+    // due now, is linked behind it rather than granted directly.
     for (int delta = -12; delta <= 4; delta++) begin
       int waiting;
+      int ahead;
       int racing;
-      waiting = 1400 + 2 * (delta + 12);
-      racing = 1401 + 2 * (delta + 12);
+      waiting = 1400 + 3 * (delta + 12);
+      ahead = 1401 + 3 * (delta + 12);
+      racing = 1402 + 3 * (delta + 12);
       set_rate(waiting, inverse_code(8, 0), 0);
+      set_rate(ahead, inverse_code(8, 0), 0);
       update_wait();
       boundary = (floor_div(now_of(cycle), SLOT) + 4) * SLOT;
       send_wait(CHARGE, int'((boundary + 24 - now_of(cycle) - 4) / 2), waiting, at);
       send_event(ARRIVE, 0, waiting);
-      wait_now(boundary + delta - 1);
+      wait_now(boundary + delta - 8);
+      send_event(CHARGE, 6, ahead);
+      send_event(ARRIVE, 0, ahead);
       send_event(ARRIVE, 0, racing);
       wait_state(racing, GRANTED, 300);
+      wait_state(ahead, GRANTED, 300);
       wait_state(waiting, GRANTED, 300);
     end
     drain(4000);
@@ -1307,7 +1358,7 @@ module slice_tb_core #(
     wait_cycles(40);
   endtask
 
-  // R3: credits held back for 300 and for 1,100 slot times
+  // R3: credits held back for 300 and for WHEEL + 76 (1,100) slot times
   task automatic probe_horizon(longint stuck, ref int next_session, input bit after_overrun);
     longint real_slot;
     longint critical;
@@ -1369,19 +1420,19 @@ module slice_tb_core #(
     wait_state(1604, LINKED, 100);
     stuck = slot_low[1604];
     for (int k = 1; k <= 3; k++) begin
-      wait_now((stuck + 100 + 400 * (k - 1)) * SLOT + 10);
+      wait_now((stuck + 100 + (WHEEL * 2 / 5) * (k - 1)) * SLOT + 10);
       probe_horizon(stuck, next_session, 0);
     end
-    wait_now((stuck + 1000) * SLOT);
+    wait_now((stuck + WHEEL - 24) * SLOT);
     flag_maybe(FLAG_OVERRUN);
-    wait_now((stuck + 1030) * SLOT);
+    wait_now((stuck + WHEEL + 6) * SLOT);
     if (!st_flags[FLAG_OVERRUN])
-      fail($sformatf("overrun not set with S held at slot %0d for 1,030 slot times", stuck));
+      fail($sformatf("overrun not set with S held at slot %0d for %0d slot times", stuck, WHEEL + 6));
     flag_free[FLAG_OVERRUN] = 0;
     flag_expect[FLAG_OVERRUN] = 1;
-    wait_now((stuck + 1040) * SLOT + 10);
+    wait_now((stuck + WHEEL + 16) * SLOT + 10);
     probe_horizon(stuck, next_session, 1);
-    wait_now((stuck + 1100) * SLOT);
+    wait_now((stuck + WHEEL + 76) * SLOT);
     hold_mode = 0;
     epoch++;
     credit_auto = 1;
@@ -1574,6 +1625,84 @@ module slice_tb_core #(
     drain(30000);
   endtask
 
+  // Finish time and scrub with now near the edges of the 2^29-cycle window.
+  // This run lasts 2^29 cycles and more, so it is a unit run only.
+  task automatic test_window();
+    int code;
+    longint at;
+    longint window_edge;
+    code = inverse_code(12, 0);
+    for (int s = 10; s < 40; s++)
+      set_rate(s, code, 0);
+    set_rate(13, (31 << 9) | 511, 0);
+    update_wait();
+    qm_delay = 3;
+
+    // an idle session with T a little ahead keeps it through the scrub
+    send_wait(CHARGE, 1000, 12, at);
+    wait_now(20000);
+    send_event(ARRIVE, 0, 12);
+    wait_grants(12, 1, 40000);
+    send_event(DEPART_EMPTY, 0, 12);
+
+    // idle since reset, older than 2^27 and 2^28 cycles: eligible at once
+    window_edge = 64'd1 << 27;
+    wait_now(window_edge + 5000);
+    send_event(ARRIVE, 0, 10);
+    wait_grants(10, 1, 200);
+    send_event(DEPART_EMPTY, 100, 10);
+    window_edge = 64'd1 << 28;
+    wait_now(window_edge - 3000);
+    send_event(ARRIVE, 0, 16);
+    wait_grants(16, 1, 200);
+    wait_now(window_edge + 5000);
+    send_event(ARRIVE, 0, 11);
+    wait_grants(11, 1, 200);
+    send_event(DEPART_EMPTY, 100, 11);
+    $display("window: past 2^28 at now %0d", now_of(cycle));
+
+    // saturated charges just before the wrap, eligible after it
+    window_edge = 64'd1 << 29;
+    wait_now(window_edge - (64'd1 << 27) + 10000);
+    send_wait(CHARGE, 16383, 13, at);
+    send_wait(CHARGE, 16383, 13, at);
+    send_event(ARRIVE, 0, 13);
+    wait_cycles(100);
+    clear_flags(1 << FLAG_SATURATED);
+
+    // a backlogged session across the wrap
+    wait_now(window_edge - 40000);
+    qm_on[14] = 1;
+    qm_backlog[14] = 12;
+    qm_length[14] = 200;
+    send_event(ARRIVE, 0, 14);
+
+    // idle since reset, just before the wrap
+    wait_now(window_edge - 1000);
+    send_event(ARRIVE, 0, 15);
+    wait_grants(15, 1, 200);
+
+    // grants held across the wrap come out late
+    credit_hold = 1;
+    wait_now(window_edge - 150);
+    for (int s = 20; s < 26; s++)
+      send_event(ARRIVE, 0, s);
+    wait_now(window_edge + 100);
+    credit_hold = 0;
+    for (int s = 20; s < 26; s++)
+      wait_grants(s, 1, 400);
+
+    // after the wrap
+    wait_now(window_edge + 1000);
+    send_event(ARRIVE, 0, 17);
+    wait_grants(17, 1, 200);
+    send_event(DEPART_EMPTY, 100, 17);
+    wait_grants(14, 13, 200000);
+    wait_grants(13, 1, 100000);
+    $display("window: saturated session granted at now %0d", now_of(last_grant[13]));
+    drain(100000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1584,6 +1713,7 @@ module slice_tb_core #(
       "random": test_random();
       "resets": test_resets();
       "equal_rate": test_equal_rate();
+      "window": test_window();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1657,6 +1787,10 @@ module slice_tb_core #(
     scan_in = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("trace=%d", trace_session[0]))
+      trace_session[0] = -1;
+    if (!$value$plusargs("trace2=%d", trace_session[1]))
+      trace_session[1] = -1;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ longint'(seed) * 64'h2545_f491_4f6c_dd1d;
