@@ -54,7 +54,11 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/smilax_shp/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/smilax_shp/config.mk \
   WORK_HOME=$(TOP_WORK) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
 
-.PHONY: top_synth top_floorplan top_place
+.PHONY: top_synth_only top_synth top_floorplan top_place
+# The netlist alone needs no slice views, since the slice is a black box.
+top_synth_only:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
 top_synth: slice_abstract
 	$(TOP_ORFS) synth
 

@@ -83,17 +83,27 @@ class Check:
                     self.expect(level <= top, f"pin {bterm.getName()} on "
                                 f"{box.getTechLayer().getName()}, above {settings['MAX_ROUTING_LAYER']}")
 
+    def legalized(self):
+        rows = {row.getOrigin()[1] for row in self.block.getRows()}
+        cells = self.std_cells()
+        on_rows = sum(1 for inst in cells if inst.getLocation()[1] in rows)
+        return on_rows == len(cells)
+
     def macro_keepouts(self, halo_x, halo_y):
+        # Rows are cut around every macro. Cells are judged too once they are
+        # legalized, since global placement may still overlap a halo.
         halos = []
         for macro in self.macros():
             box = macro.getBBox()
             halos.append((macro.getName(), box.xMin() - halo_x, box.yMin() - halo_y,
                           box.xMax() + halo_x, box.yMax() + halo_y))
-        for inst in self.std_cells():
-            box = inst.getBBox()
+        shapes = [(f"row {row.getName()}", row.getBBox()) for row in self.block.getRows()]
+        if self.legalized():
+            shapes += [(f"cell {inst.getName()}", inst.getBBox()) for inst in self.std_cells()]
+        for label, box in shapes:
             for name, lx, ly, ux, uy in halos:
                 if box.xMin() < ux and box.xMax() > lx and box.yMin() < uy and box.yMax() > ly:
-                    self.failures.append(f"cell {inst.getName()} inside the keep-out of {name}")
+                    self.failures.append(f"{label} inside the keep-out of {name}")
                     break
 
     def chains(self):

@@ -22,7 +22,11 @@ proc macros_of {master_name} {
   return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
 }
 
+# place_macro moves a macro up onto the 0.048 um track grid, so positions
+# are rounded down to it first: channels then stay within their width.
 proc place_fixed {inst x y orientation} {
+  set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus LOCKED
 }
@@ -38,13 +42,14 @@ set slice [lindex $slices 0]
 set slice_w [expr {[[$slice getMaster] getWidth] / double($dbu)}]
 set slice_h [expr {[[$slice getMaster] getHeight] / double($dbu)}]
 set slice_x [expr {$core_ux - 3 * $slice_w - 2 * $channel}]
-foreach inst $slices place [list \
-    [list $slice_x $core_ly] \
-    [list [expr {$slice_x + $slice_w + $channel}] $core_ly] \
-    [list [expr {$slice_x + 2 * ($slice_w + $channel)}] $core_ly] \
-    [list $slice_x [expr {$core_ly + $slice_h + $channel}]]] {
-  place_fixed $inst {*}$place R0
+set x $slice_x
+foreach inst [lrange $slices 0 2] {
+  place_fixed $inst $x $core_ly R0
+  set x [expr {[[$inst getBBox] xMax] / double($dbu) + $channel}]
 }
+set slice_0 [lindex $slices 0]
+place_fixed [lindex $slices 3] [expr {[[$slice_0 getBBox] xMin] / double($dbu)}] \
+  [expr {[[$slice_0 getBBox] yMax] / double($dbu) + $channel}] R0
 
 # policy macros
 # Upright in facing pairs at the foot of the west strip, pins (M4, on the

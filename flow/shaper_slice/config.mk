@@ -9,11 +9,14 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# Synthesis also reads the policy SRAM's view: the front end parses every RTL
+# file, the top's SRAM wrapper too.
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -54,3 +57,9 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L

@@ -10,10 +10,9 @@ export SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/shaper_slice/abstract
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                          $(SLICE_ABSTRACT)/shaper_slice.lef
-# The slice's SRAM views are read by synthesis only: the front end parses
-# every RTL file, the slice's SRAM wrappers too, and needs their macros.
+# Synthesis reads only the SRAM views: the front end parses every RTL file,
+# the slice's SRAM wrappers too. The slice's own views join at floorplan.
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
-                         $(SLICE_ABSTRACT)/shaper_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
@@ -23,10 +22,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2
                         $(SLICE_ABSTRACT)/shaper_slice_fast.lib
 
 # synthesis
-# The slice is a hardened block whose Liberty view stands for it, so its top
-# file is left out and none of its logic is synthesized here.
-export VERILOG_FILES = $(filter-out $(RTL_DIR)/shaper_slice.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The slice is a hardened block: a black box with its RTL's ports, so none of
+# its logic is synthesized here.
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = shaper_slice
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackbox.tcl
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/smilax_shp.sdc
 export SDC_SOURCE = $(SDC_FILE)
 export CORNER = WC
@@ -62,3 +63,9 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
