@@ -587,7 +587,10 @@ module smilax_shp_tb;
 
   always @(posedge core_rst_n) transfers_at_core_reset = transfers_done;
   always @(posedge ctl_rst_n) transfers_at_ctl_reset = transfers_done;
-  always @(core_rst_n or ctl_rst_n) last_reset_edge_time = $realtime;
+  always @(negedge core_rst_n) last_reset_edge_time = $realtime;
+  always @(posedge core_rst_n) last_reset_edge_time = $realtime;
+  always @(negedge ctl_rst_n) last_reset_edge_time = $realtime;
+  always @(posedge ctl_rst_n) last_reset_edge_time = $realtime;
   int     last_transfer_cycles = 0;
   real    request_start_time = 0.0;
 
@@ -1500,7 +1503,9 @@ module smilax_shp_tb;
       reg_access(1'b1, A_POLICY_LO, value, rdata, err, status);
       reg_access(1'b0, A_POLICY_LO, 32'h0, rdata, err, status);
       if (start - last_reset_edge_time > 8.0 * ctl_period && core_rst_n && ctl_rst_n) begin
-        if (status != ACKED || err) fail("register loop: a read refused or abandoned with no reset near it");
+        if (status != ACKED || err)
+          fail($sformatf("register loop: read refused or abandoned (status %0d, err %0d), started %0.1f ns after the last reset edge",
+                         status, err, start - last_reset_edge_time));
         if (rdata != value) fail($sformatf("register loop: POLICY_LO reads 0x%08h, 0x%08h written", rdata, value));
         register_loop_checked++;
       end
@@ -1695,6 +1700,8 @@ module smilax_shp_tb;
     int standing;
     int dropped;
     int acked;
+    int parity;
+    real phase;
 
     bring_up();
     policy_write(0, CANARY);
@@ -1706,7 +1713,9 @@ module smilax_shp_tb;
     dropped = 0;
     acked = 0;
 
-    for (int parity = 0; parity < 2; parity++) begin
+    for (int pass = 0; pass < 4; pass++) begin
+      parity = pass % 2;
+      phase = pass < 2 ? 1.0 : 2.9;
       for (int offset = -2; offset <= length + 1; offset++) begin
         written = {parity[0], offset[5:0], random32()};
         reg_write(A_POLICY_INDEX, SWEEP_INDEX);
@@ -1724,7 +1733,7 @@ module smilax_shp_tb;
               @(ctl_tick);
               repeat (offset) @(ctl_tick);
             end
-            #1.0;
+            #(phase);
             core_pulse_now(16);
           end
         join
@@ -1750,7 +1759,7 @@ module smilax_shp_tb;
         if (offset == length / 2 || offset == length + 1) policy_expect(0, CANARY, "entry 0, untouched by the sweep");
       end
     end
-    $display("core reset sweep over %0d cycles: %0d acknowledged, %0d refused and dropped, %0d refused but standing", length + 4,
+    $display("core reset sweep over %0d cycles at two phases: %0d acknowledged, %0d refused and dropped, %0d refused but standing", length + 4,
              acked, dropped, standing);
     if (acked == 0 || dropped == 0) fail("the core reset sweep never hit both outcomes");
   endtask
@@ -1768,6 +1777,8 @@ module smilax_shp_tb;
     int swept_status;
     bit swept_err;
     bit swept_grace_ack;
+    int parity;
+    real phase;
 
     bring_up();
     start_workload(0, 0, 32, 0, 1'b1);
@@ -1778,7 +1789,9 @@ module smilax_shp_tb;
     abandoned = 0;
     landed = 0;
 
-    for (int parity = 0; parity < 2; parity++) begin
+    for (int pass = 0; pass < 4; pass++) begin
+      parity = pass % 2;
+      phase = pass < 2 ? 1.0 : 2.9;
       for (int offset = 0; offset <= length + 1; offset++) begin
         while ((transfers_done - transfers_at_ctl_reset) % 2 != parity) reg_expect(A_POLICY_LO, current, "filler read");
         written = {parity[0], offset[6:0], random32()[23:0]};
@@ -1787,7 +1800,7 @@ module smilax_shp_tb;
           begin
             @(ctl_tick);
             repeat (offset) @(ctl_tick);
-            #1.0;
+            #(phase);
             ctl_pulse_now(8);
           end
         join
@@ -1812,7 +1825,7 @@ module smilax_shp_tb;
         reg_expect(A_POLICY_LO, current, $sformatf("offset %0d: POLICY_LO later, nothing replayed", offset));
       end
     end
-    $display("control reset sweep over %0d cycles: %0d abandoned, %0d landed", length + 2, abandoned, landed);
+    $display("control reset sweep over %0d cycles at two phases: %0d abandoned, %0d landed", length + 2, abandoned, landed);
     if (abandoned == 0) fail("the control reset sweep never hit a transfer in progress");
     stop_workload();
     wait_all_drained(400, "control reset sweep");
