@@ -110,7 +110,7 @@ module wheel #(
   logic [10:0]   svc_head;
   logic [10:0]   svc_tail;
   logic          loading;
-  logic          load_read;
+  logic [1:0]    load_phase;
 
   // pops
   logic          pb_valid;
@@ -137,6 +137,7 @@ module wheel #(
   logic [10:0]   l2_session;
   logic [SB-1:0] l2_target;
   logic          l2_service;
+  logic          l2_read_wait;
   logic          l2_fill;
 
   // slot word cache
@@ -146,11 +147,16 @@ module wheel #(
   logic [10:0]   cache_tail [CE];
   logic [1:0]    cache_victim;
 
-  // slot banks
+  // slot banks, driven from the request registers
   logic [NB-1:0] slot_ce;
   logic          slot_we;
   logic [7:0]    slot_addr;
   logic [31:0]   slot_wdata;
+  logic [NB-1:0] slot_ce_q;
+  logic          slot_we_q;
+  logic [7:0]    slot_addr_q;
+  logic [31:0]   slot_wdata_q;
+  logic [BB-1:0] slot_request_bank;
   logic [31:0]   slot_rdata_bank [NB];
   // slot word bits 31:22 are reserved
   /* verilator lint_off UNUSEDSIGNAL */
@@ -221,22 +227,27 @@ module wheel #(
     end
   end
 
-  assign load_port = loading && !load_read && !load_hit;
-  assign load_done = loading && (load_read || load_hit);
-  assign load_head = load_read ? slot_rdata[10:0] : cache_head[load_index];
-  assign load_tail = load_read ? slot_rdata[21:11] : cache_tail[load_index];
+  // phase 0 takes a cache hit or requests the read, phase 2 has the word
+  assign load_port = loading && (load_phase == 2'd0) && !load_hit;
+  assign load_done = loading && (((load_phase == 2'd0) && load_hit) || (load_phase == 2'd2));
+  assign load_head = (load_phase == 2'd2) ? slot_rdata[10:0] : cache_head[load_index];
+  assign load_tail = (load_phase == 2'd2) ? slot_rdata[21:11] : cache_tail[load_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       loading <= 1'b0;
-      load_read <= 1'b0;
+      load_phase <= 2'd0;
     end else begin
       if (step_load) begin
         loading <= 1'b1;
       end else if (load_done) begin
         loading <= 1'b0;
       end
-      load_read <= load_port;
+      if (load_done) begin
+        load_phase <= 2'd0;
+      end else if (load_port || (load_phase == 2'd1)) begin
+        load_phase <= load_phase + 2'd1;
+      end
     end
   end
 
@@ -387,6 +398,8 @@ module wheel #(
             l2_done = 1'b1;
           end
         end
+      end else if (l2_read_wait) begin
+        cache_write = 1'b0;
       end else if (l2_fill) begin
         cache_write = 1'b1;
         cache_write_head = slot_rdata[10:0];
@@ -417,9 +430,11 @@ module wheel #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      l2_read_wait <= 1'b0;
       l2_fill <= 1'b0;
     end else begin
-      l2_fill <= l2_slot_read;
+      l2_read_wait <= l2_slot_read;
+      l2_fill <= l2_read_wait;
     end
   end
 
@@ -607,7 +622,9 @@ module wheel #(
     end
   end
 
-  // slot banks: sweep, load read, link write or link read, one per cycle
+  // Slot banks: sweep, load read, link write or link read, one per cycle. The
+  // request is registered so the bitmap lookup and the slot bank have a cycle
+  // each; a read word arrives two cycles after its request.
   always_comb begin
     slot_ce = '0;
     slot_we = 1'b0;
@@ -628,11 +645,24 @@ module wheel #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_port) begin
-      slot_read_bank <= slot_bank(s_slot);
-    end else if (l2_slot_read) begin
-      slot_read_bank <= slot_bank(l2_target);
+    if (rst) begin
+      slot_ce_q <= '0;
+      slot_we_q <= 1'b0;
+    end else begin
+      slot_ce_q <= slot_ce;
+      slot_we_q <= slot_we;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_addr_q <= slot_addr;
+    slot_wdata_q <= slot_wdata;
+    if (load_port) begin
+      slot_request_bank <= slot_bank(s_slot);
+    end else if (l2_slot_read) begin
+      slot_request_bank <= slot_bank(l2_target);
+    end
+    slot_read_bank <= slot_request_bank;
   end
 
   assign slot_rdata = slot_rdata_bank[slot_read_bank];
@@ -640,10 +670,10 @@ module wheel #(
   for (genvar b = 0; b < NB; b++) begin : slot_bank_unit
     sram_256x32 ram (
       .clk   (clk),
-      .ce    (slot_ce[b]),
-      .we    (slot_we),
-      .addr  (slot_addr),
-      .wdata (slot_wdata),
+      .ce    (slot_ce_q[b]),
+      .we    (slot_we_q),
+      .addr  (slot_addr_q),
+      .wdata (slot_wdata_q),
       .rdata (slot_rdata_bank[b])
     );
   end

@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module slice_smoke_tb;
 
-  localparam int W = 1024;
+  parameter int W = 1024;
   localparam logic [2:0] ARRIVE = 3'd1;
   localparam logic [2:0] DEPART_MORE = 3'd2;
   localparam logic [2:0] DEPART_EMPTY = 3'd3;
@@ -61,6 +61,7 @@ module slice_smoke_tb;
   longint cycle = 0;
   bit     check_timing = 1'b1;
   int     late_grants = 0;
+  longint max_lateness = 0;
 
   localparam longint MOD = 64'd1 << 33;
   localparam longint HALF = 64'd1 << 32;
@@ -104,6 +105,31 @@ module slice_smoke_tb;
   event_t accepted [$];
   event_t to_send [$];
 
+  // Rates take effect at the payload beat, and an event uses the rate in
+  // force when it is issued into the pipeline (its bank read).
+  int rate_now [2048];
+  int profile_now [2048];
+  int issued_rate [$];
+  int issued_profile [$];
+  logic [31:0] update_header;
+  bit          update_second = 1'b0;
+
+  always @(posedge clk) begin
+    if (up_valid && up_ready) begin
+      if (!update_second) begin
+        update_header = up_data;
+      end else if (update_header[31:28] == 4'd1) begin
+        rate_now[update_header[27:17]] = int'(up_data[13:0]);
+        profile_now[update_header[27:17]] = int'(update_header[16:13]);
+      end
+      update_second = !update_second;
+    end
+    if (rst_n && dut.issue_event) begin
+      issued_rate.push_back(rate_now[dut.head_session]);
+      issued_profile.push_back(profile_now[dut.head_session]);
+    end
+  end
+
   // model update at the charge stage, seen through the pipeline's stage 3
   always @(posedge clk) begin
     if (rst_n && dut.pipeline.s3_valid && !dut.pipeline.s3_scrub) begin
@@ -117,6 +143,8 @@ module slice_smoke_tb;
       end else begin
         e = accepted.pop_front();
         s = e.session;
+        model_rate[s] = issued_rate.pop_front();
+        model_profile[s] = issued_profile.pop_front();
         now16 = longint'(dut.now) * 16;
         if (e.session != dut.pipeline.s3_session || e.kind != dut.pipeline.s3_type) begin
           $display("ERROR cycle %0d: stage 3 order, expected session %0d type %0d", cycle, e.session, e.kind);
@@ -231,6 +259,9 @@ module slice_smoke_tb;
         $display("ERROR cycle %0d: session %0d granted early, E %0d now16 %0d", cycle, s, model_time[s], now16);
         errors++;
       end
+      if (time_ge(now16, model_time[s]) && (now16 - model_time[s]) / 16 > max_lateness) begin
+        max_lateness = (now16 - model_time[s]) / 16;
+      end
       model_state[s] = GRANTED;
       if (backlog[s] > 0) begin
         backlog[s]--;
@@ -255,8 +286,6 @@ module slice_smoke_tb;
   task automatic set_rate(int session, int rate, int profile);
     send_beat({4'd1, 11'(session), 4'(profile), 13'd0});
     send_beat({18'd0, 14'(rate)});
-    model_rate[session] = rate;
-    model_profile[session] = profile;
   endtask
 
   task automatic set_profile(int index, int vlan, int pppoe, bit atm);
@@ -342,6 +371,8 @@ module slice_smoke_tb;
     int sessions;
 
     for (int s = 0; s < 2048; s++) begin
+      rate_now[s] = 0;
+      profile_now[s] = 0;
       model_time[s] = 0;
       model_state[s] = IDLE;
       model_rate[s] = 0;
@@ -494,6 +525,106 @@ module slice_smoke_tb;
     clear_flags(8'hff);
     wait_cycles(10);
 
+    // case 9: same-session events one, two and three cycles apart
+    for (int gap = 0; gap < 4; gap++) begin
+      int sa;
+      sa = 20 + gap * 8;
+      set_rate(sa, inverse_rate(200000), 0);
+      backlog[sa] = -1;
+      send_event(CHARGE, sa, 1000);
+      for (int k = 0; k < gap; k++) send_event(CHARGE, 600 + k, 10);
+      send_event(ARRIVE, sa, 0);
+      start_cycle = cycle;
+      while (model_state[sa] != GRANTED && cycle - start_cycle < 100000) @(posedge clk);
+      $display("case 9: CHARGE and ARRIVE %0d apart, granted after %0d cycles, charge %0d cycles", gap + 1,
+               cycle - start_cycle, scaled_length(1000, sa) / 16);
+      if (model_state[sa] != GRANTED || cycle - start_cycle < scaled_length(1000, sa) / 16 - 70) begin
+        $display("ERROR case 9: gap %0d", gap);
+        errors++;
+      end
+    end
+    // DEPART_EMPTY then ARRIVE at once: E = max(VFT', now)
+    backlog[19] = -1;
+    set_rate(19, inverse_rate(200000), 0);
+    send_event(ARRIVE, 19, 0);
+    while (model_state[19] != GRANTED) @(posedge clk);
+    wait_cycles(3);
+    send_event(DEPART_EMPTY, 19, 1000);
+    send_event(ARRIVE, 19, 0);
+    wait_cycles(10);
+    start_cycle = cycle;
+    while (model_state[19] != GRANTED && cycle - start_cycle < 100000) @(posedge clk);
+    $display("case 9: DEPART_EMPTY then ARRIVE granted after %0d cycles", cycle - start_cycle);
+    wait_quiet(100);
+    expect_flags(8'h00, "case 9");
+
+    // case 10: rate updates swept around events of a backlogged session
+    set_rate(40, inverse_rate(5000000), 0);
+    backlog[40] = 200;
+    backlog_length = 200;
+    send_event(ARRIVE, 40, 0);
+    for (int k = 0; k < 24; k++) begin
+      wait_cycles(k % 9);
+      set_rate(40, inverse_rate((k % 2 == 0) ? 2000000 : 8000000), k % 3);
+    end
+    start_cycle = cycle;
+    while (grants[40] < 201 && cycle - start_cycle < 200000) @(posedge clk);
+    wait_quiet(2000);
+    $display("case 10: %0d grants with 24 rate updates in flight", grants[40]);
+    if (grants[40] != 201) begin
+      $display("ERROR case 10: grants %0d", grants[40]);
+      errors++;
+    end
+    expect_flags(8'h00, "case 10");
+
+    // case 11: a charge saturated at 2^27 cycles
+    set_rate(41, {5'd31, 9'd511}, 0);
+    send_event(CHARGE, 41, 16383);
+    send_event(CHARGE, 41, 16383);
+    wait_quiet(100);
+    expect_flags(8'h80, "case 11 saturated");
+    clear_flags(8'hff);
+    wait_cycles(10);
+
+    // case 12: grants held back for more than a wheel turn, R stops at
+    // S + W - 1, and a link made meanwhile far ahead must park at S - 1
+    credit_return = 1'b0;
+    for (int s = 50; s < 66; s++) begin
+      backlog[s] = -1;
+      send_event(ARRIVE, s, 0);
+    end
+    wait_quiet(200);
+    $display("case 12: credits %0d", dut.grants.credits);
+    for (int s = 66; s < 76; s++) begin
+      backlog[s] = -1;
+      send_event(ARRIVE, s, 0);
+    end
+    set_rate(76, inverse_rate(1000000), 0);
+    backlog[76] = -1;
+    wait_cycles(W * 32);
+    send_event(CHARGE, 76, 8000);
+    send_event(ARRIVE, 76, 0);
+    wait_cycles(W * 32 + 5000);
+    expect_flags(8'h10, "case 12 overrun");
+    manual_credits = 16;
+    credit_return = 1'b1;
+    wait_cycles(2000);
+    for (int s = 66; s < 76; s++) begin
+      if (model_state[s] != GRANTED) begin
+        $display("ERROR case 12: session %0d not granted", s);
+        errors++;
+      end
+    end
+    start_cycle = cycle;
+    while (model_state[76] != GRANTED && cycle - start_cycle < 400000) @(posedge clk);
+    $display("case 12: parked session granted %0d cycles after the credits came back", cycle - start_cycle);
+    clear_flags(8'hff);
+    wait_cycles(10);
+    for (int s = 50; s < 77; s++) send_event(DEPART_EMPTY, s, 0);
+    wait_quiet(100);
+
+    max_lateness = 0;
+
     // case 8: sustained events over many sessions and all banks, paced at
     // two events every three cycles: shaped below capacity so that sessions
     // link ahead and pop when due, then above capacity with all sessions
@@ -529,8 +660,13 @@ module slice_smoke_tb;
                ready_drops, late_grants);
       $display("case 8.%0d: pops %0d, list empty %0d, stalls credit %0d link %0d room %0d bank %0d",
                phase, pops, svc_empty_cycles, stall_credit, stall_link, stall_room, stall_bank);
-      $display("case 8.%0d: event issue held by room %0d link %0d update %0d",
-               phase, block_room, block_link, block_update);
+      $display("case 8.%0d: event issue held by room %0d link %0d update %0d, largest lateness %0d cycles",
+               phase, block_room, block_link, block_update, max_lateness);
+      if (phase == 0 && max_lateness > 200) begin
+        $display("ERROR case 8.0: grants late by %0d cycles below capacity", max_lateness);
+        errors++;
+      end
+      max_lateness = 0;
       block_room = 0;
       block_link = 0;
       block_update = 0;
