@@ -25,7 +25,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   "$root"/rtl/policy_table.sv "$root"/rtl/rate_engine.sv "$root"/rtl/update_dispatch.sv \
   "$root"/rtl/qm_port.sv "$root"/rtl/link_port.sv \
   $slice_files "$slice" "$reset_sync" \
-  "$root/tb/models/fakeram7_2048x39.v" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+  "$root"/tb/models/*.v > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
 
 "$build/top_smoke" | tee "$build/run.log"
 grep -q "^[0-9]* passed, 0 failed$" "$build/run.log"
