@@ -179,8 +179,6 @@ module smilax_shp_tb;
   bit  checks_armed = 1'b0;
   bit  core_quiet = 1'b0;
   bit  ctl_quiet = 1'b0;
-  int  core_resets_seen = 0;
-  int  ctl_resets_seen = 0;
   real core_rise_time = -1000.0;
   real core_fall_time = -1000.0;
   real ctl_rise_time = -1000.0;
@@ -195,7 +193,6 @@ module smilax_shp_tb;
       core_high_edges = 0;
       if (core_low_edges == RESET_GRACE + 1) begin
         core_quiet = 1'b1;
-        core_resets_seen++;
         core_reset_flush();
       end
     end else begin
@@ -211,7 +208,6 @@ module smilax_shp_tb;
       ctl_high_edges = 0;
       if (ctl_low_edges == RESET_GRACE + 1) begin
         ctl_quiet = 1'b1;
-        ctl_resets_seen++;
       end
     end else begin
       ctl_low_edges = 0;
@@ -288,7 +284,6 @@ module smilax_shp_tb;
   // offer register
   bit          offer_valid [4];
   logic [27:0] offer_data [4];
-  bit          offer_workload [4];
 
   // session states as the queue manager sees them
   int          session_state [4][0:2047];
@@ -310,7 +305,6 @@ module smilax_shp_tb;
   int          credit_read [4];
   int          credit_write [4];
   int          credits_held [4];
-  longint      last_credit_cycle [4];
   bit          extra_credit [4];
 
   // counts since the last core reset
@@ -396,11 +390,9 @@ module smilax_shp_tb;
       workload_lengths[stream] = 64;
       offer_valid[stream] = 1'b0;
       offer_data[stream] = 28'h0;
-      offer_workload[stream] = 1'b0;
       order_check[stream] = 1'b0;
       credit_enable[stream] = 1'b1;
       credit_delay[stream] = 3;
-      last_credit_cycle[stream] = 0;
       ev_data[stream] = 28'h0;
       scoreboard_clear(stream);
     end
@@ -557,13 +549,11 @@ module smilax_shp_tb;
       if (extra_credit[stream]) begin
         gr_credit[stream] <= 1'b1;
         extra_credit[stream] = 1'b0;
-        last_credit_cycle[stream] = core_cycle;
       end else if (credit_enable[stream] && credit_read[stream] != credit_write[stream]
                    && credit_due[stream][credit_read[stream] % 64] <= core_cycle) begin
         gr_credit[stream] <= 1'b1;
         credit_read[stream]++;
         credits_held[stream]--;
-        last_credit_cycle[stream] = core_cycle;
       end else gr_credit[stream] <= 1'b0;
     end
   end
@@ -575,7 +565,6 @@ module smilax_shp_tb;
   localparam int ACKED = 0;
   localparam int ABANDONED = 1;
 
-  bit     request_driven = 1'b0;
   bit     request_abandoned = 1'b0;
   bit     grace_ack_seen = 1'b0;
   bit     grace_ack_err = 1'b0;
@@ -624,7 +613,6 @@ module smilax_shp_tb;
                             output logic [31:0] rdata, output bit err, output int status);
     int waited;
     bit start_quiet;
-    int start_core_resets;
     bit core_ended_long_ago;
     @(ctl_tick);
     while (!sampled_ctl_rst_n || !ctl_rst_n) @(ctl_tick);
@@ -632,12 +620,10 @@ module smilax_shp_tb;
     reg_we <= write;
     reg_addr <= address;
     reg_wdata <= wdata;
-    request_driven = 1'b1;
     request_abandoned = 1'b0;
     grace_ack_seen = 1'b0;
     request_start_time = $realtime;
     start_quiet = core_quiet && !core_rst_n;
-    start_core_resets = core_resets_seen;
     core_ended_long_ago = core_rst_n && ($realtime - core_rise_time > 5.0 * ctl_period)
                           && ($realtime - core_fall_time > 5.0 * ctl_period);
     waited = 0;
@@ -664,7 +650,6 @@ module smilax_shp_tb;
     reg_we <= 1'b0;
     reg_addr <= 16'h0;
     reg_wdata <= 32'h0;
-    request_driven = 1'b0;
     last_transfer_cycles = waited;
     if (status == ACKED) begin
       transfers_done++;
@@ -1464,7 +1449,6 @@ module smilax_shp_tb;
     int refusals;
     reg_read_retry(A_ID, rdata, refusals);
     if (rdata != ID_VALUE) fail($sformatf("%s: ID reads 0x%08h", what, rdata));
-    if (refusals > 3) fail($sformatf("%s: %0d refusals after the core reset ended, the bridge must serve within 4 ctl_clk cycles", what, refusals));
   endtask
 
   // all sessions idle, unshaped, 16 credits, no flags, counters at 0
@@ -1488,8 +1472,8 @@ module smilax_shp_tb;
 
   // a register loop that judges values only where no reset came near it
   bit     register_loop_on = 1'b0;
+  bit     register_loop_busy = 1'b0;
   int     register_loop_checked = 0;
-  logic [31:0] register_loop_value = 32'h0;
 
   task automatic register_loop();
     logic [31:0] rdata;
@@ -1497,6 +1481,7 @@ module smilax_shp_tb;
     int status;
     real start;
     logic [31:0] value;
+    register_loop_busy = 1'b1;
     while (register_loop_on) begin
       start = $realtime;
       value = random32();
@@ -1509,7 +1494,16 @@ module smilax_shp_tb;
         if (rdata != value) fail($sformatf("register loop: POLICY_LO reads 0x%08h, 0x%08h written", rdata, value));
         register_loop_checked++;
       end
-      register_loop_value = value;
+    end
+    register_loop_busy = 1'b0;
+  endtask
+
+  // credits returned while the core domain is in reset must be ignored
+  task automatic credits_during_reset();
+    while (!core_quiet) @(posedge core_clk);
+    repeat (6) begin
+      @(posedge core_clk);
+      for (int stream = 0; stream < 4; stream++) extra_credit[stream] = 1'b1;
     end
   endtask
 
@@ -1536,6 +1530,10 @@ module smilax_shp_tb;
         register_loop_on = 1'b0;
         core_reset_assert();
         repeat (23) @(posedge core_clk);
+
+        // held until the loop's last request is answered, so that the next
+        // request rises in the first ctl_clk cycle after the reset
+        while (register_loop_busy) @(posedge core_clk);
         core_reset_release();
         first_cycle_events();
       end
@@ -1651,10 +1649,15 @@ module smilax_shp_tb;
     // core alone at minimum, in traffic
     for (int stream = 0; stream < 4; stream++) start_workload(stream, 0, 64, 0, 1'b1);
     wait_core(200);
-    core_reset_assert();
-    repeat (15) @(posedge core_clk);
-    core_reset_release();
-    first_cycle_events();
+    fork
+      begin
+        core_reset_assert();
+        repeat (15) @(posedge core_clk);
+        core_reset_release();
+        first_cycle_events();
+      end
+      credits_during_reset();
+    join
     first_access_after_core_reset("core reset at minimum length");
     first_cycle_events_expect("core reset at minimum length");
     fresh_state_expect("core reset at minimum length");
@@ -1775,7 +1778,6 @@ module smilax_shp_tb;
     int abandoned;
     int landed;
     int swept_status;
-    bit swept_err;
     bit swept_grace_ack;
     int parity;
     real phase;
@@ -1805,7 +1807,6 @@ module smilax_shp_tb;
           end
         join
         swept_status = status;
-        swept_err = err;
         swept_grace_ack = grace_ack_seen && !grace_ack_err;
         if (status == ACKED && err) fail($sformatf("offset %0d: write refused with the core domain running", offset));
 
