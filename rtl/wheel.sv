@@ -186,11 +186,18 @@ module wheel #(
   logic          step;
   logic [SB-1:0] s_plus;
   logic          step_load;
+  logic [SB-1:0] lookup_slot;
+  logic          lookup_bit;
 
   assign svc_empty = !head_reg && !head_flight;
+
+  // The step and the link apply never share a cycle (a step waits for an empty
+  // link stage 2), so one bitmap lookup and one bitmap write port serve both.
+  assign lookup_slot = l2_valid ? l2_target : s_plus;
+  assign lookup_bit = bitmap[lookup_slot];
   assign s_plus = add_mod(s_slot, SB'(1));
   assign step = active && svc_empty && !loading && !l2_valid && ((s_slot != r_slot) || r_advance);
-  assign step_load = step && bitmap[s_plus];
+  assign step_load = step && lookup_bit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -359,7 +366,7 @@ module wheel #(
   logic [10:0]   cache_write_head;
   logic [10:0]   cache_write_tail;
 
-  assign l2_bit = bitmap[l2_target];
+  assign l2_bit = lookup_bit;
 
   always_comb begin
     l2_hit = 1'b0;
@@ -443,11 +450,8 @@ module wheel #(
     if (rst) begin
       bitmap <= '0;
     end else begin
-      if (step_load) begin
-        bitmap[s_plus] <= 1'b0;
-      end
-      if (l2_set) begin
-        bitmap[l2_target] <= 1'b1;
+      if (step_load || l2_set) begin
+        bitmap[lookup_slot] <= l2_set;
       end
     end
   end
