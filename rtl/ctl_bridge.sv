@@ -15,7 +15,9 @@
 // are not reset, so an access committed just before the reset completes
 // normally and is never refused.
 //
-// Ctl reset: the request and the ctl state clear, and ctl_rst crosses into the
+// Ctl reset: it acts two edges after the pin, through the synchronizer, and an
+// acknowledge launched before that belongs to a committed access. Then the
+// request and the ctl state clear, and ctl_rst crosses into the
 // core domain beside the request level. The core abandons an access it has
 // not committed and clears its acknowledge, so a write is done at most once.
 // The ctl side takes a new request only after reg_req has been seen low, so a
@@ -25,7 +27,6 @@ module ctl_bridge (
   // ctl domain
   input  logic        ctl_clk,
   input  logic        ctl_rst,
-  input  logic        ctl_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -168,10 +169,8 @@ module ctl_bridge (
     end
   end
 
-  // The synchronizer asserts the ctl reset two cycles after the pin, so the
-  // pin itself holds off the acknowledge.
-  assign reg_ack = ack_pulse && ctl_rst_n;
-  assign reg_err = err_flag && ctl_rst_n;
+  assign reg_ack = ack_pulse;
+  assign reg_err = err_flag;
 
   // core side
 

@@ -127,21 +127,25 @@ module top_smoke_tb;
     end
   end
 
-  // no acknowledge while the ctl reset pin is low, none without a request;
-  // reg_req is taken at the rising edge, as the bridge sees it
+  // No acknowledge once the ctl reset is in effect (three edges after the
+  // pin), and none without a request except in those three edges, where a
+  // requester reset with the bridge has already dropped reg_req. reg_req is
+  // taken at the rising edge, as the bridge sees it.
   logic request_seen = 1'b0;
+  int   ctl_low_edges = 0;
 
   always @(posedge ctl_clk) begin
     request_seen <= reg_req;
+    ctl_low_edges = ctl_rst_n ? 0 : ctl_low_edges + 1;
   end
 
   always @(negedge ctl_clk) begin
     #1;
-    if (reg_ack && !ctl_rst_n) begin
+    if (reg_ack && ctl_low_edges > 3) begin
       $display("ERROR: reg_ack during ctl reset at %0t", $time);
       errors++;
     end
-    if (reg_ack && !request_seen) begin
+    if (reg_ack && !request_seen && !(ctl_low_edges >= 1 && ctl_low_edges <= 3)) begin
       $display("ERROR: reg_ack without a request at %0t", $time);
       errors++;
     end
