@@ -623,6 +623,41 @@ module slice_smoke_tb;
     for (int s = 50; s < 77; s++) send_event(DEPART_EMPTY, s, 0);
     wait_quiet(100);
 
+    // case 13: the scrub lifts an idle T older than 2^27 cycles to now - 2^27
+    begin
+      longint now16;
+      longint old_time;
+      longint fresh_time;
+      logic [63:0] word;
+      now16 = longint'(dut.now) * 16;
+      old_time = (now16 - (64'd3 << 30) + MOD) % MOD;
+      fresh_time = (now16 - (64'd1 << 20) + MOD) % MOD;
+      dut.store.bank[3].unit.ram.macro.mem[125] = {old_time[32:0], 31'd0};
+      dut.store.bank[3].unit.ram.macro.mem[126] = {fresh_time[32:0], 31'd0};
+      dut.store.bank[3].unit.ram.macro.mem[127] = {old_time[32:0], 29'd0, 2'd2};
+      wait_cycles(3 * 2048 + 200);
+      now16 = longint'(dut.now) * 16;
+      word = dut.store.bank[3].unit.ram.macro.mem[125];
+      if (!time_ge(longint'(word[63:31]), (now16 - (64'd1 << 31) - 16 * 7000 + MOD) % MOD)
+          || time_ge(longint'(word[63:31]), (now16 - (64'd1 << 31) + MOD) % MOD + 16)) begin
+        $display("ERROR case 13: old idle session not scrubbed, T %0d now16 %0d", word[63:31], now16);
+        errors++;
+      end
+      if (dut.store.bank[3].unit.ram.macro.mem[126] != {fresh_time[32:0], 31'd0}) begin
+        $display("ERROR case 13: fresh session changed");
+        errors++;
+      end
+      if (dut.store.bank[3].unit.ram.macro.mem[127] != {old_time[32:0], 29'd0, 2'd2}) begin
+        $display("ERROR case 13: granted session changed");
+        errors++;
+      end
+      $display("case 13: scrubbed T is now16 - 2^31 - %0d", ((now16 - (64'd1 << 31) + MOD) % MOD) - longint'(word[63:31]));
+      model_time[1003] = longint'(word[63:31]);
+      model_time[1011] = fresh_time;
+      model_time[1019] = old_time;
+      model_state[1019] = GRANTED;
+    end
+
     max_lateness = 0;
 
     // case 8: sustained events over many sessions and all banks, paced at
