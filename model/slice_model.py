@@ -385,22 +385,29 @@ def backlog_spacing_exact(length, entry, code, start_now, packets):
 
 
 def sweep(report=True):
+    """Lowest rates shaped exactly, and every rate from there up to 400 Gb/s in factors of two."""
     rows = []
-    for name, length, entry in (('16,383-byte packet as ATM cells', 16383, profile_entry(0, 0, 1)),
-                                ('1,500-byte ATM frame', 1500, profile_entry(0, 0, 1))):
+    cases = (('16,383-byte packet as ATM cells', 16383, profile_entry(0, 0, 1)),
+             ('16,383-byte packet as ATM cells, 510 bytes overhead', 16383, profile_entry(255, 255, 1)),
+             ('1,500-byte ATM frame', 1500, profile_entry(0, 0, 1)),
+             ('1,500-byte ATM frame, 510 bytes overhead', 1500, profile_entry(255, 255, 1)))
+    starts = (0, NOW_MOD // 2 - 5000, NOW_MOD - 5000, NOW_MOD - 1)
+    for name, length, entry in cases:
         wire = wire_length(length, entry)
         rate = lowest_exact_rate(wire)
         code = rate_inverse(rate)
-        below = rate_inverse(rate - 1)
-        exact = all(backlog_spacing_exact(length, entry, code, start, 4)
-                    for start in (0, NOW_MOD // 2 - 5000, NOW_MOD - 5000, NOW_MOD - 1))
+        exact = True
+        step = rate
+        while step <= 400_000_000:
+            exact &= all(backlog_spacing_exact(length, entry, rate_inverse(step), start, 4) for start in starts)
+            step *= 2
         # one step slower, the charge saturates and the spacing is cut
-        saturates = not backlog_spacing_exact(length, entry, below, 0, 4)
+        saturates = not backlog_spacing_exact(length, entry, rate_inverse(rate - 1), 0, 4)
         rows.append((name, wire, rate, code, scaled_length(wire, code), exact, saturates))
     if report:
-        print('%-34s %6s %10s %7s %12s %6s %s' % ('packet', 'wire', 'kb/s', 'code', 'scaled', 'exact', 'next slower saturates'))
+        print('%-52s %6s %6s %7s %11s %6s %s' % ('packet', 'wire', 'kb/s', 'code', 'scaled', 'exact', 'one kb/s slower saturates'))
         for name, wire, rate, code, scaled, exact, saturates in rows:
-            print('%-34s %6d %10d  0x%04x %12d %6s %s' % (name, wire, rate, code, scaled, exact, saturates))
+            print('%-52s %6d %6d  0x%04x %11d %6s %s' % (name, wire, rate, code, scaled, exact, saturates))
     return rows
 
 
@@ -573,8 +580,9 @@ def selftest():
     failures += window_failures
     passed += ['window'] if not window_failures else []
     rows = sweep(report=False)
-    check('1 Mb/s long ATM packet exact', rows[0][5] and rows[0][6] and 900 <= rows[0][2] <= 1100)
-    check('90 kb/s 1,500-byte ATM exact', rows[1][5] and rows[1][6] and 85 <= rows[1][2] <= 95)
+    check('1 Mb/s long ATM packet exact', rows[0][5] and rows[0][6] and rows[0][2] == 965)
+    check('90 kb/s 1,500-byte ATM exact', rows[2][5] and rows[2][6] and rows[2][2] == 91)
+    check('every sweep row exact', all(row[5] and row[6] for row in rows))
     for name in failures:
         print('FAIL', name)
     print('%d passed, %d failed' % (len(passed), len(failures)))

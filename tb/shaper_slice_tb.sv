@@ -68,6 +68,7 @@ module slice_tb_core #(
   longint cycle;
   longint watchdog_cycles;
   int     failures;
+  int     max_messages;
   string  first_failure;
   longint fail_cycle;
 
@@ -201,7 +202,7 @@ module slice_tb_core #(
       first_failure = message;
       fail_cycle = cycle;
     end
-    if (failures <= 8)
+    if (failures <= max_messages)
       $display("BENCH FAIL cycle %0d now %0d: %s", cycle, now_of(cycle), message);
   endfunction
 
@@ -540,8 +541,9 @@ module slice_tb_core #(
       if (!fifo_free[session] && !fifo_free[other] && link_order[other] < link_order[session] &&
           slot_low[other] == slot_high[other] && slot_low[session] == slot_high[session] &&
           slot_low[other] == slot_low[session]) begin
-        fail($sformatf("session %0d granted ahead of session %0d, linked earlier into the same slot %0d",
-             session, other, slot_low[session]));
+        fail($sformatf("session %0d (E = %0d, linked at %0d) granted ahead of session %0d (E = %0d, linked at %0d), both in slot %0d",
+             session, time_high[session] >>> 4, now_of(link_accept[session]), other, time_high[other] >>> 4,
+             now_of(link_accept[other]), slot_low[session]));
         return;
       end
     end
@@ -1148,6 +1150,33 @@ module slice_tb_core #(
       wait_cycles(7);
     end
 
+    // Slice share of the grant latency: a DEPART_MORE that leaves the
+    // session eligible now, with nothing else eligible, is granted 4 edges
+    // after it is taken, 5 when it meets frame cycle 2.
+    drain(4000);
+    begin
+      int worst;
+      int best;
+      worst = 0;
+      best = 1000;
+      send_wait(ARRIVE, 0, 1800, at);
+      for (int trial = 0; trial < 12; trial++) begin
+        int latency;
+        wait_grants(1800, trial + 1, 100);
+        wait_cycles(20 + trial % 3);
+        send_wait(DEPART_MORE, 64, 1800, at);
+        while (grant_count[1800] < trial + 2 && cycle - at < 100)
+          @(posedge core_clk);
+        latency = int'(last_grant[1800] - at);
+        worst = latency > worst ? latency : worst;
+        best = latency < best ? latency : best;
+      end
+      $display("FIGURE slice_grant_latency_cycles %0d", worst);
+      if (worst > 5 || best > 4)
+        fail($sformatf("direct grant %0d to %0d edges after the event was taken, expected 4 (5 in frame cycle 2)", best, worst));
+      send_event(DEPART_EMPTY, 0, 1800);
+    end
+
     // R11: pops of the list in service against appends, with credits held
     drain(4000);
     credit_auto = 0;
@@ -1683,14 +1712,21 @@ module slice_tb_core #(
     wait_grants(15, 1, 200);
 
     // grants held across the wrap come out late
-    credit_hold = 1;
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS; s++)
+      send_event(ARRIVE, 0, 40 + s);
+    while (outstanding < CREDITS)
+      @(posedge core_clk);
     wait_now(window_edge - 150);
     for (int s = 20; s < 26; s++)
       send_event(ARRIVE, 0, s);
     wait_now(window_edge + 100);
-    credit_hold = 0;
+    credit_auto = 1;
+    extra_credits = CREDITS;
     for (int s = 20; s < 26; s++)
       wait_grants(s, 1, 400);
+    if (late_grants < 6)
+      fail($sformatf("%0d late grants after a hold across the wrap, expected 6", late_grants));
 
     // after the wrap
     wait_now(window_edge + 1000);
@@ -1787,6 +1823,8 @@ module slice_tb_core #(
     scan_in = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("messages=%d", max_messages))
+      max_messages = 8;
     if (!$value$plusargs("trace=%d", trace_session[0]))
       trace_session[0] = -1;
     if (!$value$plusargs("trace2=%d", trace_session[1]))
@@ -1836,7 +1874,7 @@ module shaper_slice_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  slice_tb_core #(.WHEEL(1024)) bench (.*);
+  slice_tb_core bench (.*);
 
   shaper_slice dut (
     .core_clk   (core_clk),
