@@ -1,0 +1,38 @@
+include = "signoff/shaper_slice.limits.toml"
+design = "designs/shaper_slice.json"
+
+[files]
+synth = "build/shaper_slice/results/asap7/shaper_slice/base/1_2_yosys.v"
+odb = "build/shaper_slice/results/asap7/shaper_slice/base/6_final.odb"
+gds = "build/shaper_slice/results/asap7/shaper_slice/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/shaper_slice.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shaper_slice.sdc"]
+vars = { MODE = "shift" }
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched by location after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset is asynchronous and enters only the two-flop reset synchronizer"

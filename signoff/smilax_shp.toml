@@ -1,0 +1,49 @@
+include = "signoff/smilax_shp.limits.toml"
+design = "designs/smilax_shp.json"
+
+[files]
+synth = "build/smilax_shp/results/asap7/smilax_shp/base/1_2_yosys.v"
+odb = "build/smilax_shp/results/asap7/smilax_shp/base/6_final.odb"
+gds = "build/smilax_shp/results/asap7/smilax_shp/base/6_final.gds"
+
+# the hardened slice, placed four times
+[[macro]]
+name = "shaper_slice"
+lef = "build/shaper_slice/abstract/shaper_slice.lef"
+gds = "build/shaper_slice/results/asap7/shaper_slice/base/6_final.gds"
+lib = { slow = "build/shaper_slice/abstract/shaper_slice_slow.lib", typical = "build/shaper_slice/abstract/shaper_slice_typical.lib", fast = "build/shaper_slice/abstract/shaper_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tb/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/smilax_shp.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/smilax_shp.sdc"]
+vars = { MODE = "shift" }
+
+# scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched by location after it"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous and enter only their two-flop reset synchronizers"
