@@ -457,14 +457,67 @@ module wheel #(
   end
 
   // cache: a hit is updated in place, a miss replaces round robin
+  // Prefetch: while slot S is popped, the word of slot S + 1 is read into the
+  // cache, so the load after the step hits. A link to that slot meanwhile
+  // writes the cache first, and the fill then finds the entry and is dropped.
+  logic          prefetch_request;
+  logic          prefetch_wait;
+  logic          prefetch_fill;
+  logic [SB-1:0] prefetch_slot;
+  logic          prefetch_present;
+  logic          prefetch_cached;
+  logic          fill_write;
+  logic          cache_update;
+  logic [SB-1:0] cache_update_slot;
+  logic [10:0]   cache_update_head;
+  logic [10:0]   cache_update_tail;
   logic          cache_hit;
   logic [1:0]    cache_hit_index;
+
+  always_comb begin
+    prefetch_present = 1'b0;
+    prefetch_cached = 1'b0;
+    for (int e = 0; e < CE; e++) begin
+      if (cache_valid[e] && (cache_slot[e] == prefetch_slot)) begin
+        prefetch_present = 1'b1;
+      end
+      if (cache_valid[e] && (cache_slot[e] == s_plus)) begin
+        prefetch_cached = 1'b1;
+      end
+    end
+  end
+
+  assign prefetch_request = active && !l2_valid && !loading && !svc_empty && (s_slot != r_slot)
+                          && lookup_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
+                          && !sweep_valid;
+  assign fill_write = prefetch_fill && !cache_write && !prefetch_present && !loading
+                    && (prefetch_slot != s_slot);
+  assign cache_update = cache_write || fill_write;
+  assign cache_update_slot = cache_write ? cache_write_slot : prefetch_slot;
+  assign cache_update_head = cache_write ? cache_write_head : slot_rdata[10:0];
+  assign cache_update_tail = cache_write ? cache_write_tail : slot_rdata[21:11];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetch_wait <= 1'b0;
+      prefetch_fill <= 1'b0;
+    end else begin
+      prefetch_wait <= prefetch_request;
+      prefetch_fill <= prefetch_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_request) begin
+      prefetch_slot <= s_plus;
+    end
+  end
 
   always_comb begin
     cache_hit = 1'b0;
     cache_hit_index = 2'd0;
     for (int e = 0; e < CE; e++) begin
-      if (cache_valid[e] && (cache_slot[e] == cache_write_slot)) begin
+      if (cache_valid[e] && (cache_slot[e] == cache_update_slot)) begin
         cache_hit = 1'b1;
         cache_hit_index = 2'(e);
       end
@@ -479,7 +532,7 @@ module wheel #(
       if (load_done && load_hit) begin
         cache_valid[load_index] <= 1'b0;
       end
-      if (cache_write) begin
+      if (cache_update) begin
         if (cache_hit) begin
           cache_valid[cache_hit_index] <= 1'b1;
         end else begin
@@ -491,14 +544,14 @@ module wheel #(
   end
 
   always_ff @(posedge clk) begin
-    if (cache_write) begin
+    if (cache_update) begin
       if (cache_hit) begin
-        cache_head[cache_hit_index] <= cache_write_head;
-        cache_tail[cache_hit_index] <= cache_write_tail;
+        cache_head[cache_hit_index] <= cache_update_head;
+        cache_tail[cache_hit_index] <= cache_update_tail;
       end else begin
-        cache_slot[cache_victim] <= cache_write_slot;
-        cache_head[cache_victim] <= cache_write_head;
-        cache_tail[cache_victim] <= cache_write_tail;
+        cache_slot[cache_victim] <= cache_update_slot;
+        cache_head[cache_victim] <= cache_update_head;
+        cache_tail[cache_victim] <= cache_update_tail;
       end
     end
   end
@@ -645,6 +698,9 @@ module wheel #(
     end else if (l2_slot_write || l2_slot_read) begin
       slot_ce[slot_bank(l2_target)] = 1'b1;
       slot_we = l2_slot_write;
+    end else if (prefetch_request) begin
+      slot_ce[slot_bank(s_plus)] = 1'b1;
+      slot_addr = slot_row(s_plus);
     end
   end
 
@@ -665,6 +721,8 @@ module wheel #(
       slot_request_bank <= slot_bank(s_slot);
     end else if (l2_slot_read) begin
       slot_request_bank <= slot_bank(l2_target);
+    end else if (prefetch_request) begin
+      slot_request_bank <= slot_bank(s_plus);
     end
     slot_read_bank <= slot_request_bank;
   end

@@ -341,10 +341,16 @@ module slice_smoke_tb;
   longint stall_link = 0;
   longint svc_empty_cycles = 0;
   longint pops = 0;
+  longint load_hits = 0;
+  longint load_misses = 0;
   longint block_room = 0;
   longint block_link = 0;
   longint block_update = 0;
   always @(posedge clk) begin
+    if (watch_ready && dut.timing_wheel.load_done) begin
+      if (dut.timing_wheel.load_phase == 2'd0) load_hits++;
+      else load_misses++;
+    end
     if (watch_ready && dut.active && dut.frame != 2 && dut.head_valid && !dut.issue_event) begin
       if (dut.rate_pending) block_update++;
       else if (!dut.link_ok) block_link++;
@@ -697,6 +703,9 @@ module slice_smoke_tb;
                phase, pops, svc_empty_cycles, stall_credit, stall_link, stall_room, stall_bank);
       $display("case 8.%0d: event issue held by room %0d link %0d update %0d, largest lateness %0d cycles",
                phase, block_room, block_link, block_update, max_lateness);
+      $display("case 8.%0d: slot loads from the cache %0d, from the slot bank %0d", phase, load_hits, load_misses);
+      load_hits = 0;
+      load_misses = 0;
       if (phase == 0 && max_lateness > 200) begin
         $display("ERROR case 8.0: grants late by %0d cycles below capacity", max_lateness);
         errors++;
