@@ -101,6 +101,7 @@ module slice_tb_core #(
   longint last_grant [SESSIONS];
   int     grant_count [SESSIONS];
   int     pending [SESSIONS];
+  bit     overdue [SESSIONS];
   int     linked_list [SESSIONS];
   int     linked_position [SESSIONS];
 
@@ -352,6 +353,7 @@ module slice_tb_core #(
     fifo_free[session] = eligible_high - now_low >= (WHEEL - 3) * SLOT || hold_mode;
     order_free[session] = hold_mode;
     link_epoch[session] = epoch;
+    overdue[session] = 0;
   endfunction
 
   function automatic void unlink_session(int session);
@@ -500,7 +502,7 @@ module slice_tb_core #(
     if (now_value < (time_low[session] >>> 4) - SLOT - SLACK)
       fail($sformatf("session %0d granted at %0d, before the start of the slot of E = %0d (expected not before %0d)",
            session, now_value, time_low[session] >>> 4, (time_low[session] >>> 4) - SLOT));
-    if (now_value > deadline(session))
+    if (now_value > deadline(session) && !overdue[session])
       fail($sformatf("session %0d granted at %0d, later than its bound %0d (E = %0d, linked at %0d)",
            session, now_value, deadline(session), time_high[session] >>> 4, now_of(link_accept[session])));
     decided_low = (now_value - 4) * 16;
@@ -576,6 +578,7 @@ module slice_tb_core #(
       grants_mark[s] = 0;
       fifo_free[s] = 0;
       order_free[s] = 0;
+      overdue[s] = 0;
       loose[s] = 0;
       link_epoch[s] = 0;
       last_grant[s] = NEVER;
@@ -721,11 +724,10 @@ module slice_tb_core #(
       for (int i = linked_count - 1; i >= 0; i--) begin
         int s;
         s = linked_list[i];
-        if (now_of(cycle) > deadline(s) + 1) begin
+        if (!overdue[s] && now_of(cycle) > deadline(s) + 1) begin
           fail($sformatf("session %0d not granted by its bound %0d (E = %0d, linked at %0d)",
                s, deadline(s), time_high[s] >>> 4, now_of(link_accept[s])));
-          session_state[s] = GRANTED;
-          unlink_session(s);
+          overdue[s] = 1;
         end
       end
 
