@@ -1,7 +1,7 @@
 // Register port bridge between ctl_clk and core_clk. A request is held in ctl
-// registers and crosses by a four-phase level handshake (request and
-// acknowledge idle at 0, each through a bit_sync); address, write data and the
-// response cross as held data qualified by those levels. Each side's reset
+// registers and crosses by a four-phase level handshake, with request and
+// acknowledge idle at 0 and each passing a bit_sync. Address, write data and
+// the response cross as held data qualified by those levels. Each side's reset
 // state is synchronized into the other, and every request gets exactly one
 // answer: the access result, or a refusal with reg_err.
 //
@@ -138,7 +138,7 @@ module ctl_bridge (
           end
         end
 
-        // wait out the core_down path; the held data settles meanwhile
+        // wait out the core_down path while the held data settles
         CTL_SETTLE: begin
           settle_count <= settle_count + 2'd1;
           if (core_down_ctl) begin

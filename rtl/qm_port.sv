@@ -1,6 +1,6 @@
 // Queue manager port of one slice. Events pass a port skid stage at the notch
-// and a transport skid stage beside the slice; grants and credits pass a
-// transport register and a port register, with no flow control because
+// and a transport skid stage beside the slice. Grants and credits pass a
+// transport register and a port register with no flow control, because
 // grants flow on credit. Accepted events and sent grants are counted.
 module qm_port (
   input  logic        clk,
@@ -79,7 +79,7 @@ module qm_port (
     qm_gr_data        <= transport_gr_data;
   end
 
-  // counters; the accept is registered first to keep the pin off the carry chain
+  // Counters. The accept is registered first to keep the pin off the carry chain.
   always_ff @(posedge clk) begin
     if (rst) begin
       event_taken <= 1'b0;

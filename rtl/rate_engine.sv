@@ -3,7 +3,7 @@
 // 100), ceiling) with a bit-serial multiply (8 cycles) and a one-bit-per-cycle
 // restoring divider (40 cycles), then divides K * 4096 by eff on the same
 // divider and normalizes the quotient into {exp, man}. One update is in flight
-// at a time; an update takes about 130 cycles.
+// at a time, and it takes at most 125 cycles.
 module rate_engine (
   input  logic        clk,
   input  logic        rst,
@@ -202,7 +202,7 @@ module rate_engine (
         exponent         <= 5'd29;
       end
 
-      // shift the leading one up to bit 38; exp = 29 - shifts
+      // leading one shifted up to bit 38, exp = 29 - shifts
       NORMALIZE: begin
         if (dividend[38:9] == 30'd0) begin
           result_inverse <= {5'd0, 9'd1};

@@ -111,7 +111,7 @@ module update_dispatch (
     end
   end
 
-  // message registers; header is {kind, session, profile, reserved}
+  // message registers, header {kind, session, profile, reserved}
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin

@@ -163,6 +163,26 @@ module top_smoke_tb;
     end
   end
 
+  // rate engine occupancy per update, from the command to the hand-over
+  int engine_cycles = 0;
+  int engine_shortest = 1000;
+  int engine_longest = 0;
+
+  always @(posedge core_clk) begin
+    if (dut.u_rate_engine.command_valid && dut.u_rate_engine.command_ready) begin
+      engine_cycles = 1;
+    end else if (engine_cycles > 0) begin
+      engine_cycles++;
+      if (dut.u_rate_engine.result_valid && dut.u_rate_engine.result_ready) begin
+        engine_shortest = engine_cycles < engine_shortest ? engine_cycles : engine_shortest;
+        engine_longest  = engine_cycles > engine_longest ? engine_cycles : engine_longest;
+        engine_cycles = 0;
+      end else if (dut.u_rate_engine.no_policy) begin
+        engine_cycles = 0;
+      end
+    end
+  end
+
   task automatic check(input bit condition, input string what);
     checks++;
     if (!condition) begin
@@ -558,6 +578,7 @@ module top_smoke_tb;
       rate_write_under_ctl_reset(step * 3100, 13'h1005);
     end
 
+    $display("rate engine: %0d to %0d cycles per update", engine_shortest, engine_longest);
     $display("core reset sweep: %0d served, %0d refused", served_count, refused_count);
     check(served_count > 0 && refused_count > 0, "core reset sweep missed a case");
     $display("ctl reset sweep: %0d abandoned", abandoned_count);
