@@ -19,8 +19,8 @@ module finish_time (
   // stage 1 word and operands for the length scaler
   input  logic [63:0] read_word,
   output logic [3:0]  profile_index,
-  output logic [13:0] stage1_length,
-  output logic [13:0] stage1_rate,
+  output logic [13:0] scaler_length,
+  output logic [13:0] scaler_rate,
   input  logic [31:0] scaled,
   // rate update written this cycle
   input  logic        update_valid,
@@ -55,44 +55,44 @@ module finish_time (
   localparam logic [1:0] GRANTED = 2'd2;
 
   // stage 1
-  logic        s1_valid;
-  logic [2:0]  s1_type;
-  logic        s1_scrub;
-  logic        s1_read;
-  logic [10:0] s1_session;
-  logic [13:0] s1_length;
+  logic        stage1_valid;
+  logic [2:0]  stage1_type;
+  logic        stage1_scrub;
+  logic        stage1_read;
+  logic [10:0] stage1_session;
+  logic [13:0] stage1_length;
 
   // stage 2
-  logic        s2_valid;
-  logic [2:0]  s2_type;
-  logic        s2_scrub;
-  logic        s2_match;
-  logic        s2_read;
-  logic [10:0] s2_session;
-  logic [63:0] s2_word;
+  logic        stage2_valid;
+  logic [2:0]  stage2_type;
+  logic        stage2_scrub;
+  logic        stage2_match;
+  logic        stage2_read;
+  logic [10:0] stage2_session;
+  logic [63:0] stage2_word;
 
   // stage 3
-  logic        s3_valid;
-  logic [2:0]  s3_type;
-  logic        s3_scrub;
-  logic        s3_match;
-  logic        s3_read;
-  logic [10:0] s3_session;
-  logic [63:0] s3_word;
-  logic [32:0] s3_base;
-  logic [32:0] s3_ahead;
-  logic        s3_arrive_eligible;
-  logic        s3_scrub_old;
-  logic        s3_depend;
+  logic        stage3_valid;
+  logic [2:0]  stage3_type;
+  logic        stage3_scrub;
+  logic        stage3_match;
+  logic        stage3_read;
+  logic [10:0] stage3_session;
+  logic [63:0] stage3_word;
+  logic [32:0] stage3_base;
+  logic [32:0] stage3_ahead;
+  logic        stage3_arrive_eligible;
+  logic        stage3_scrub_old;
+  logic        stage3_depend;
 
   // stage 4
-  logic        s4_match;
-  logic        s4_read;
-  logic [10:0] s4_session;
-  logic [63:0] s4_word;
-  logic        s4_write;
-  logic        s4_link;
-  logic        s4_link_reserved;
+  logic        stage4_match;
+  logic        stage4_read;
+  logic [10:0] stage4_session;
+  logic [63:0] stage4_word;
+  logic        stage4_write;
+  logic        stage4_link;
+  logic        stage4_link_reserved;
 
   logic [32:0] now16;
   logic [32:0] now16_next;
@@ -107,113 +107,113 @@ module finish_time (
   // stage 1 registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
+      stage1_valid <= 1'b0;
     end else begin
-      s1_valid <= issue_valid;
+      stage1_valid <= issue_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_type <= issue_type;
-    s1_scrub <= issue_scrub;
-    s1_read <= issue_valid && issue_read;
-    s1_session <= issue_session;
-    s1_length <= issue_length;
+    stage1_type <= issue_type;
+    stage1_scrub <= issue_scrub;
+    stage1_read <= issue_valid && issue_read;
+    stage1_session <= issue_session;
+    stage1_length <= issue_length;
   end
 
   // stage 1: word view and scaler operands
-  logic        s1_from_s4;
-  logic        s1_cancel;
-  logic [63:0] s1_view;
+  logic        stage1_from_s4;
+  logic        stage1_cancel;
+  logic [63:0] stage1_view;
 
-  assign s1_from_s4 = s4_match && (s4_session == s1_session);
-  assign s1_cancel = s1_scrub && ((s2_match && (s2_session == s1_session))
-                                  || (s3_match && (s3_session == s1_session)) || s1_from_s4);
+  assign stage1_from_s4 = stage4_match && (stage4_session == stage1_session);
+  assign stage1_cancel = stage1_scrub && ((stage2_match && (stage2_session == stage1_session))
+                                  || (stage3_match && (stage3_session == stage1_session)) || stage1_from_s4);
 
   always_comb begin
-    s1_view = read_word;
-    if (s1_from_s4) begin
-      s1_view[63:31] = s4_word[63:31];
-      s1_view[1:0] = s4_word[1:0];
+    stage1_view = read_word;
+    if (stage1_from_s4) begin
+      stage1_view[63:31] = stage4_word[63:31];
+      stage1_view[1:0] = stage4_word[1:0];
     end
-    if (update_valid && (update_session == s1_session)) begin
-      s1_view[30:13] = update_fields;
+    if (update_valid && (update_session == stage1_session)) begin
+      stage1_view[30:13] = update_fields;
     end
   end
 
   assign profile_index = read_word[16:13];
-  assign stage1_rate = read_word[30:17];
-  assign stage1_length = s1_length;
+  assign scaler_rate = read_word[30:17];
+  assign scaler_length = stage1_length;
 
   // stage 2 registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      s2_valid <= 1'b0;
+      stage2_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      stage2_valid <= stage1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_type <= s1_type;
-    s2_scrub <= s1_scrub;
-    s2_match <= s1_valid && s1_read && !s1_cancel;
-    s2_read <= s1_valid && s1_read;
-    s2_session <= s1_session;
-    s2_word <= s1_view;
+    stage2_type <= stage1_type;
+    stage2_scrub <= stage1_scrub;
+    stage2_match <= stage1_valid && stage1_read && !stage1_cancel;
+    stage2_read <= stage1_valid && stage1_read;
+    stage2_session <= stage1_session;
+    stage2_word <= stage1_view;
   end
 
   // stage 2: E - now against the charge cycle's now
-  logic        s2_from_s4;
-  logic [32:0] s2_time;
-  logic [1:0]  s2_state;
-  logic [32:0] s2_delta;
+  logic        stage2_from_s4;
+  logic [32:0] stage2_time;
+  logic [1:0]  stage2_state;
+  logic [32:0] stage2_delta;
   // only the top two bits of the age are needed for the scrub window
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] s2_age;
+  logic [32:0] stage2_age;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        s2_depart;
-  logic        s2_time_ahead;
-  logic [63:0] s2_view;
+  logic        stage2_depart;
+  logic        stage2_time_ahead;
+  logic [63:0] stage2_view;
 
-  assign s2_from_s4 = s4_match && (s4_session == s2_session);
-  assign s2_time = s2_from_s4 ? s4_word[63:31] : s2_word[63:31];
-  assign s2_state = s2_from_s4 ? s4_word[1:0] : s2_word[1:0];
-  assign s2_delta = s2_time - now16_next;
-  assign s2_age = now16_next - s2_time;
-  assign s2_depart = (s2_type == DEPART_MORE) || (s2_type == DEPART_EMPTY);
-  assign s2_time_ahead = !s2_delta[32];
+  assign stage2_from_s4 = stage4_match && (stage4_session == stage2_session);
+  assign stage2_time = stage2_from_s4 ? stage4_word[63:31] : stage2_word[63:31];
+  assign stage2_state = stage2_from_s4 ? stage4_word[1:0] : stage2_word[1:0];
+  assign stage2_delta = stage2_time - now16_next;
+  assign stage2_age = now16_next - stage2_time;
+  assign stage2_depart = (stage2_type == DEPART_MORE) || (stage2_type == DEPART_EMPTY);
+  assign stage2_time_ahead = !stage2_delta[32];
 
   always_comb begin
-    s2_view = s2_word;
-    s2_view[63:31] = s2_time;
-    s2_view[1:0] = s2_state;
-    if (update_valid && (update_session == s2_session)) begin
-      s2_view[30:13] = update_fields;
+    stage2_view = stage2_word;
+    stage2_view[63:31] = stage2_time;
+    stage2_view[1:0] = stage2_state;
+    if (update_valid && (update_session == stage2_session)) begin
+      stage2_view[30:13] = update_fields;
     end
   end
 
   // stage 3 registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      s3_valid <= 1'b0;
+      stage3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      stage3_valid <= stage2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_type <= s2_type;
-    s3_scrub <= s2_scrub;
-    s3_match <= s2_match;
-    s3_read <= s2_read;
-    s3_session <= s2_session;
-    s3_word <= s2_view;
-    s3_base <= (s2_depart || s2_time_ahead) ? s2_time : now16_next;
-    s3_ahead <= (s2_depart || s2_time_ahead) ? s2_delta : 33'd0;
-    s3_arrive_eligible <= s2_delta[32] || (s2_delta == 33'd0);
-    s3_scrub_old <= (s2_age[32:31] == 2'b01);
-    s3_depend <= s2_match && s3_match && (s3_session == s2_session);
+    stage3_type <= stage2_type;
+    stage3_scrub <= stage2_scrub;
+    stage3_match <= stage2_match;
+    stage3_read <= stage2_read;
+    stage3_session <= stage2_session;
+    stage3_word <= stage2_view;
+    stage3_base <= (stage2_depart || stage2_time_ahead) ? stage2_time : now16_next;
+    stage3_ahead <= (stage2_depart || stage2_time_ahead) ? stage2_delta : 33'd0;
+    stage3_arrive_eligible <= stage2_delta[32] || (stage2_delta == 33'd0);
+    stage3_scrub_old <= (stage2_age[32:31] == 2'b01);
+    stage3_depend <= stage2_match && stage3_match && (stage3_session == stage2_session);
   end
 
   // stage 3: charge
@@ -236,18 +236,18 @@ module finish_time (
   logic [32:0] vft_limited;
   logic [32:0] eligible_time;
   logic        charge_eligible;
-  logic        s3_depart;
+  logic        stage3_depart;
   logic [1:0]  state;
   logic [32:0] view_time;
   logic [32:0] arrive_time;
   logic        arrive_eligible;
 
   assign scaled33 = {1'b0, scaled};
-  assign s3_depart = (s3_type == DEPART_MORE) || (s3_type == DEPART_EMPTY);
+  assign stage3_depart = (stage3_type == DEPART_MORE) || (stage3_type == DEPART_EMPTY);
 
   // leader one cycle ahead, held at stage 4
-  assign leader_time = s4_word[63:31];
-  assign leader_state = s4_word[1:0];
+  assign leader_time = stage4_word[63:31];
+  assign leader_state = stage4_word[1:0];
   assign leader_delta = leader_time - now16;
   assign leader_ahead = !leader_delta[32];
   assign leader_sum = leader_time + scaled33;
@@ -260,14 +260,14 @@ module finish_time (
   assign leader_excess = carry_sum + carry_bits;
 
   // operands prepared in stage 2
-  assign plain_vft = s3_base + scaled33;
-  assign plain_excess = s3_ahead + scaled33;
+  assign plain_vft = stage3_base + scaled33;
+  assign plain_excess = stage3_ahead + scaled33;
 
   always_comb begin
-    if (!s3_depend) begin
+    if (!stage3_depend) begin
       vft = plain_vft;
       excess = plain_excess;
-    end else if (s3_depart || leader_ahead) begin
+    end else if (stage3_depart || leader_ahead) begin
       vft = leader_sum;
       excess = leader_excess;
     end else begin
@@ -283,10 +283,10 @@ module finish_time (
   assign eligible_time = (saturate || later) ? vft_limited : now16;
   assign charge_eligible = !saturate && !later;
 
-  assign state = s3_depend ? leader_state : s3_word[1:0];
-  assign view_time = s3_depend ? leader_time : s3_word[63:31];
-  assign arrive_time = s3_depend ? (leader_ahead ? leader_time : now16) : s3_base;
-  assign arrive_eligible = s3_depend ? (leader_delta[32] || (leader_delta == 33'd0)) : s3_arrive_eligible;
+  assign state = stage3_depend ? leader_state : stage3_word[1:0];
+  assign view_time = stage3_depend ? leader_time : stage3_word[63:31];
+  assign arrive_time = stage3_depend ? (leader_ahead ? leader_time : now16) : stage3_base;
+  assign arrive_eligible = stage3_depend ? (leader_delta[32] || (leader_delta == 33'd0)) : stage3_arrive_eligible;
 
   // outcome
   logic        legal;
@@ -299,8 +299,8 @@ module finish_time (
   logic        type_valid;
   logic [63:0] word_next;
 
-  assign type_valid = (s3_type == ARRIVE) || (s3_type == DEPART_MORE) || (s3_type == DEPART_EMPTY)
-                    || (s3_type == CHARGE);
+  assign type_valid = (stage3_type == ARRIVE) || (stage3_type == DEPART_MORE) || (stage3_type == DEPART_EMPTY)
+                    || (stage3_type == CHARGE);
 
   always_comb begin
     legal = 1'b0;
@@ -309,13 +309,13 @@ module finish_time (
     writes = 1'b0;
     time_next = view_time;
     state_next = state;
-    if (s3_scrub) begin
-      if (s3_match && (state == IDLE) && s3_scrub_old) begin
+    if (stage3_scrub) begin
+      if (stage3_match && (state == IDLE) && stage3_scrub_old) begin
         writes = 1'b1;
         time_next = now16_scrub;
       end
     end else begin
-      case (s3_type)
+      case (stage3_type)
         ARRIVE: begin
           legal = (state == IDLE);
           links = legal;
@@ -346,62 +346,62 @@ module finish_time (
   end
 
   // a direct grant only when nothing else is eligible, including a link at stage 4
-  assign grant_now = s3_valid && links && eligible && wheel_idle && !s4_link && credit_ok;
+  assign grant_now = stage3_valid && links && eligible && wheel_idle && !stage4_link && credit_ok;
 
   always_comb begin
-    word_next = s3_word;
+    word_next = stage3_word;
     word_next[63:31] = time_next;
     word_next[1:0] = links ? (grant_now ? GRANTED : LINKED) : state_next;
-    if (update_valid && (update_session == s3_session)) begin
+    if (update_valid && (update_session == stage3_session)) begin
       word_next[30:13] = update_fields;
     end
   end
 
   assign direct_grant = grant_now;
-  assign direct_session = s3_session;
+  assign direct_session = stage3_session;
 
   // flags
   always_comb begin
     flag_set = 8'd0;
-    if (s3_valid && !s3_scrub) begin
-      flag_set[0] = (s3_type == ARRIVE) && !legal;
-      flag_set[1] = s3_depart && !legal;
-      flag_set[2] = (s3_type == CHARGE) && !legal;
+    if (stage3_valid && !stage3_scrub) begin
+      flag_set[0] = (stage3_type == ARRIVE) && !legal;
+      flag_set[1] = stage3_depart && !legal;
+      flag_set[2] = (stage3_type == CHARGE) && !legal;
       flag_set[3] = !type_valid;
-      flag_set[7] = legal && (s3_type != ARRIVE) && saturate;
+      flag_set[7] = legal && (stage3_type != ARRIVE) && saturate;
     end
   end
 
   // stage 4 registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      s4_match <= 1'b0;
-      s4_read <= 1'b0;
-      s4_write <= 1'b0;
-      s4_link <= 1'b0;
-      s4_link_reserved <= 1'b0;
+      stage4_match <= 1'b0;
+      stage4_read <= 1'b0;
+      stage4_write <= 1'b0;
+      stage4_link <= 1'b0;
+      stage4_link_reserved <= 1'b0;
     end else begin
-      s4_match <= s3_valid && s3_match;
-      s4_read <= s3_valid && s3_read;
-      s4_write <= s3_valid && s3_match && writes;
-      s4_link <= s3_valid && links && !grant_now;
-      s4_link_reserved <= s3_valid && !s3_scrub && ((s3_type == ARRIVE) || (s3_type == DEPART_MORE));
+      stage4_match <= stage3_valid && stage3_match;
+      stage4_read <= stage3_valid && stage3_read;
+      stage4_write <= stage3_valid && stage3_match && writes;
+      stage4_link <= stage3_valid && links && !grant_now;
+      stage4_link_reserved <= stage3_valid && !stage3_scrub && ((stage3_type == ARRIVE) || (stage3_type == DEPART_MORE));
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_session <= s3_session;
-    s4_word <= word_next;
+    stage4_session <= stage3_session;
+    stage4_word <= word_next;
   end
 
-  assign write_valid = s4_write;
-  assign write_session = s4_session;
-  assign write_word = s4_word;
-  assign release_valid = s4_read;
-  assign release_bank = s4_session[2:0];
-  assign link_valid = s4_link;
-  assign link_session = s4_session;
-  assign link_time = s4_word[63:31];
-  assign link_release = s4_link_reserved;
+  assign write_valid = stage4_write;
+  assign write_session = stage4_session;
+  assign write_word = stage4_word;
+  assign release_valid = stage4_read;
+  assign release_bank = stage4_session[2:0];
+  assign link_valid = stage4_link;
+  assign link_session = stage4_session;
+  assign link_time = stage4_word[63:31];
+  assign link_release = stage4_link_reserved;
 
 endmodule

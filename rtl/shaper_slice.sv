@@ -94,8 +94,8 @@ module shaper_slice #(
   logic [3:0]  profile_index;
   logic [8:0]  overhead;
   logic        atm;
-  logic [13:0] stage1_length;
-  logic [13:0] stage1_rate;
+  logic [13:0] scaler_length;
+  logic [13:0] scaler_rate;
   logic [31:0] scaled;
 
   logic        pipe_read;
@@ -246,10 +246,10 @@ module shaper_slice #(
 
   length_scaler scaler (
     .clk      (clk),
-    .length   (stage1_length),
+    .length   (scaler_length),
     .overhead (overhead),
     .atm      (atm),
-    .rate     (stage1_rate),
+    .rate     (scaler_rate),
     .scaled   (scaled)
   );
 
@@ -265,8 +265,8 @@ module shaper_slice #(
     .issue_length   (head_data[24:11]),
     .read_word      (pipe_word),
     .profile_index  (profile_index),
-    .stage1_length  (stage1_length),
-    .stage1_rate    (stage1_rate),
+    .scaler_length  (scaler_length),
+    .scaler_rate    (scaler_rate),
     .scaled         (scaled),
     .update_valid   (update_write),
     .update_session (rate_session),

@@ -107,19 +107,19 @@ module wheel #(
   // list in service
   logic          head_reg;
   logic          head_flight;
-  logic [10:0]   svc_head;
-  logic [10:0]   svc_tail;
+  logic [10:0]   service_head;
+  logic [10:0]   service_tail;
   logic          loading;
   logic [1:0]    load_phase;
 
   // pops
-  logic          pb_valid;
-  logic [10:0]   pb_session;
-  logic          pc_valid;
-  logic [10:0]   pc_session;
+  logic          pop_return_valid;
+  logic [10:0]   pop_return_session;
+  logic          pop_decide_valid;
+  logic [10:0]   pop_decide_session;
   // the state bits of the popped word are replaced
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0]   pc_word;
+  logic [63:0]   pop_decide_word;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // link queue and link path
@@ -129,16 +129,16 @@ module wheel #(
   logic [3:0]    queue_write;
   logic [3:0]    queue_count;
   logic [3:0]    link_reserved;
-  logic          l1_valid;
-  logic [10:0]   l1_session;
-  logic [SB-1:0] l1_offset;
-  logic [SB-1:0] l1_service_at;
-  logic          l2_valid;
-  logic [10:0]   l2_session;
-  logic [SB-1:0] l2_target;
-  logic          l2_service;
-  logic          l2_read_wait;
-  logic          l2_fill;
+  logic          link1_valid;
+  logic [10:0]   link1_session;
+  logic [SB-1:0] link1_offset;
+  logic [SB-1:0] link1_service_at;
+  logic          link2_valid;
+  logic [10:0]   link2_session;
+  logic [SB-1:0] link2_target;
+  logic          link2_service;
+  logic          link2_read_wait;
+  logic          link2_fill;
 
   // slot word cache
   logic [CE-1:0] cache_valid;
@@ -182,21 +182,21 @@ module wheel #(
   assign overrun = active && (frame == 2'd2) && r_due && r_block;
 
   // service pointer S steps one slot at a time up to R
-  logic          svc_empty;
+  logic          service_empty;
   logic          step;
   logic [SB-1:0] s_plus;
   logic          step_load;
   logic [SB-1:0] lookup_slot;
   logic          lookup_bit;
 
-  assign svc_empty = !head_reg && !head_flight;
+  assign service_empty = !head_reg && !head_flight;
 
   // The step and the link apply never share a cycle (a step waits for an empty
   // link stage 2), so one bitmap lookup and one bitmap write port serve both.
-  assign lookup_slot = l2_valid ? l2_target : s_plus;
+  assign lookup_slot = link2_valid ? link2_target : s_plus;
   assign lookup_bit = bitmap[lookup_slot];
   assign s_plus = add_mod(s_slot, SB'(1));
-  assign step = active && svc_empty && !loading && !l2_valid && ((s_slot != r_slot) || r_advance);
+  assign step = active && service_empty && !loading && !link2_valid && ((s_slot != r_slot) || r_advance);
   assign step_load = step && lookup_bit;
 
   always_ff @(posedge clk) begin
@@ -267,9 +267,9 @@ module wheel #(
   logic [3:0]    link_total;
 
   assign candidate_valid = head_flight || head_reg;
-  assign candidate = head_flight ? pop_word[12:2] : svc_head;
-  assign candidate_tail = (candidate == svc_tail);
-  assign pops_pending = {1'b0, pb_valid} + {1'b0, pc_valid};
+  assign candidate = head_flight ? pop_word[12:2] : service_head;
+  assign candidate_tail = (candidate == service_tail);
+  assign pops_pending = {1'b0, pop_return_valid} + {1'b0, pop_decide_valid};
   assign link_total = queue_count + link_reserved;
   assign link_ok = (link_total <= 4'(LD - 2));
   assign pop_issue = active && candidate_valid && (credits > {3'd0, pops_pending})
@@ -280,101 +280,101 @@ module wheel #(
   assign pop_session = candidate;
 
   // link path stage 0: slot offset from S for time E
-  logic [10:0]   l0_session;
-  logic [32:0]   l0_time;
+  logic [10:0]   link0_session;
+  logic [32:0]   link0_time;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]   l0_wait;
-  logic [32:0]   l0_distance;
+  logic [32:0]   link0_wait;
+  logic [32:0]   link0_distance;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [22:0]   l0_slots;
-  logic [SB:0]   l0_sum;
-  logic [SB-1:0] l0_offset;
-  logic          l0_take;
-  logic          l1_move;
-  logic          l2_done;
+  logic [22:0]   link0_slots;
+  logic [SB:0]   link0_sum;
+  logic [SB-1:0] link0_offset;
+  logic          link0_take;
+  logic          link1_move;
+  logic          link2_done;
 
-  assign l0_session = queue_session[queue_read];
-  assign l0_time = queue_time[queue_read];
-  assign l0_wait = now16 - l0_time;
-  assign l0_distance = l0_time - {r_start, 4'd0};
-  assign l0_slots = l0_distance[32:10];
-  assign l0_sum = {1'b0, lag} + {1'b0, l0_slots[SB-1:0]};
+  assign link0_session = queue_session[queue_read];
+  assign link0_time = queue_time[queue_read];
+  assign link0_wait = now16 - link0_time;
+  assign link0_distance = link0_time - {r_start, 4'd0};
+  assign link0_slots = link0_distance[32:10];
+  assign link0_sum = {1'b0, lag} + {1'b0, link0_slots[SB-1:0]};
 
   always_comb begin
-    if (!l0_wait[32] || l0_distance[32]) begin
-      l0_offset = lag;
-    end else if ((l0_slots >= 23'(W - 1)) || (l0_sum >= (SB + 1)'(W - 1))) begin
-      l0_offset = LAST;
+    if (!link0_wait[32] || link0_distance[32]) begin
+      link0_offset = lag;
+    end else if ((link0_slots >= 23'(W - 1)) || (link0_sum >= (SB + 1)'(W - 1))) begin
+      link0_offset = LAST;
     end else begin
-      l0_offset = l0_sum[SB-1:0];
+      link0_offset = link0_sum[SB-1:0];
     end
   end
 
-  assign l1_move = l1_valid && !step && (!l2_valid || l2_done);
-  assign l0_take = (queue_count != 4'd0) && (!l1_valid || l1_move);
+  assign link1_move = link1_valid && !step && (!link2_valid || link2_done);
+  assign link0_take = (queue_count != 4'd0) && (!link1_valid || link1_move);
 
   // link path stage 1: a target that S has passed goes to the slot in service
-  logic [SB-1:0] l1_passed;
-  logic [SB-1:0] l1_remaining;
+  logic [SB-1:0] link1_passed;
+  logic [SB-1:0] link1_remaining;
 
-  assign l1_passed = sub_mod(s_slot, l1_service_at);
-  assign l1_remaining = (l1_offset < l1_passed) ? '0 : (l1_offset - l1_passed);
+  assign link1_passed = sub_mod(s_slot, link1_service_at);
+  assign link1_remaining = (link1_offset < link1_passed) ? '0 : (link1_offset - link1_passed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l1_valid <= 1'b0;
-      l2_valid <= 1'b0;
+      link1_valid <= 1'b0;
+      link2_valid <= 1'b0;
     end else begin
-      if (l0_take) begin
-        l1_valid <= 1'b1;
-      end else if (l1_move) begin
-        l1_valid <= 1'b0;
+      if (link0_take) begin
+        link1_valid <= 1'b1;
+      end else if (link1_move) begin
+        link1_valid <= 1'b0;
       end
-      if (l1_move) begin
-        l2_valid <= 1'b1;
-      end else if (l2_done) begin
-        l2_valid <= 1'b0;
+      if (link1_move) begin
+        link2_valid <= 1'b1;
+      end else if (link2_done) begin
+        link2_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (l0_take) begin
-      l1_session <= l0_session;
-      l1_offset <= l0_offset;
-      l1_service_at <= s_slot;
+    if (link0_take) begin
+      link1_session <= link0_session;
+      link1_offset <= link0_offset;
+      link1_service_at <= s_slot;
     end
-    if (l1_move) begin
-      l2_session <= l1_session;
-      l2_target <= add_mod(s_slot, l1_remaining);
-      l2_service <= (l1_remaining == '0);
+    if (link1_move) begin
+      link2_session <= link1_session;
+      link2_target <= add_mod(s_slot, link1_remaining);
+      link2_service <= (link1_remaining == '0);
     end
   end
 
   // link path stage 2: apply
-  logic          l2_bit;
-  logic          l2_hit;
-  logic [1:0]    l2_index;
+  logic          link2_bit;
+  logic          link2_hit;
+  logic [1:0]    link2_index;
   logic          slot_port_busy;
   logic          need_tail;
   logic          append;
-  logic          l2_set;
-  logic          l2_slot_write;
-  logic          l2_slot_read;
+  logic          link2_set;
+  logic          link2_slot_write;
+  logic          link2_slot_read;
   logic          cache_write;
   logic [SB-1:0] cache_write_slot;
   logic [10:0]   cache_write_head;
   logic [10:0]   cache_write_tail;
 
-  assign l2_bit = lookup_bit;
+  assign link2_bit = lookup_bit;
 
   always_comb begin
-    l2_hit = 1'b0;
-    l2_index = 2'd0;
+    link2_hit = 1'b0;
+    link2_index = 2'd0;
     for (int e = 0; e < CE; e++) begin
-      if (cache_valid[e] && (cache_slot[e] == l2_target)) begin
-        l2_hit = 1'b1;
-        l2_index = 2'(e);
+      if (cache_valid[e] && (cache_slot[e] == link2_target)) begin
+        link2_hit = 1'b1;
+        link2_index = 2'(e);
       end
     end
   end
@@ -386,62 +386,62 @@ module wheel #(
 
   always_comb begin
     append = 1'b0;
-    l2_done = 1'b0;
-    l2_set = 1'b0;
-    l2_slot_write = 1'b0;
-    l2_slot_read = 1'b0;
+    link2_done = 1'b0;
+    link2_set = 1'b0;
+    link2_slot_write = 1'b0;
+    link2_slot_read = 1'b0;
     tail_valid = 1'b0;
-    tail_session = svc_tail;
+    tail_session = service_tail;
     cache_write = 1'b0;
-    cache_write_slot = l2_target;
-    cache_write_head = l2_session;
-    cache_write_tail = l2_session;
-    if (l2_valid) begin
-      if (l2_service) begin
+    cache_write_slot = link2_target;
+    cache_write_head = link2_session;
+    cache_write_tail = link2_session;
+    if (link2_valid) begin
+      if (link2_service) begin
         if (!loading) begin
           tail_valid = need_tail;
           if (!need_tail || tail_accept) begin
             append = 1'b1;
-            l2_done = 1'b1;
+            link2_done = 1'b1;
           end
         end
-      end else if (l2_read_wait) begin
+      end else if (link2_read_wait) begin
         cache_write = 1'b0;
-      end else if (l2_fill) begin
+      end else if (link2_fill) begin
         cache_write = 1'b1;
         cache_write_head = slot_rdata[10:0];
         cache_write_tail = slot_rdata[21:11];
       end else if (!slot_port_busy) begin
-        if (!l2_bit) begin
-          l2_slot_write = 1'b1;
-          l2_set = 1'b1;
-          l2_done = 1'b1;
+        if (!link2_bit) begin
+          link2_slot_write = 1'b1;
+          link2_set = 1'b1;
+          link2_done = 1'b1;
           cache_write = 1'b1;
-        end else if (l2_hit) begin
+        end else if (link2_hit) begin
           tail_valid = 1'b1;
-          tail_session = cache_tail[l2_index];
+          tail_session = cache_tail[link2_index];
           if (tail_accept) begin
-            l2_slot_write = 1'b1;
-            l2_done = 1'b1;
+            link2_slot_write = 1'b1;
+            link2_done = 1'b1;
             cache_write = 1'b1;
-            cache_write_head = cache_head[l2_index];
+            cache_write_head = cache_head[link2_index];
           end
         end else begin
-          l2_slot_read = 1'b1;
+          link2_slot_read = 1'b1;
         end
       end
     end
   end
 
-  assign tail_next = l2_session;
+  assign tail_next = link2_session;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l2_read_wait <= 1'b0;
-      l2_fill <= 1'b0;
+      link2_read_wait <= 1'b0;
+      link2_fill <= 1'b0;
     end else begin
-      l2_read_wait <= l2_slot_read;
-      l2_fill <= l2_read_wait;
+      link2_read_wait <= link2_slot_read;
+      link2_fill <= link2_read_wait;
     end
   end
 
@@ -450,8 +450,8 @@ module wheel #(
     if (rst) begin
       bitmap <= '0;
     end else begin
-      if (step_load || l2_set) begin
-        bitmap[lookup_slot] <= l2_set;
+      if (step_load || link2_set) begin
+        bitmap[lookup_slot] <= link2_set;
       end
     end
   end
@@ -487,7 +487,7 @@ module wheel #(
     end
   end
 
-  assign prefetch_request = active && !l2_valid && !loading && !svc_empty && (s_slot != r_slot)
+  assign prefetch_request = active && !link2_valid && !loading && !service_empty && (s_slot != r_slot)
                           && lookup_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
                           && !sweep_valid;
   assign fill_write = prefetch_fill && !cache_write && !prefetch_present && !loading
@@ -586,69 +586,69 @@ module wheel #(
 
   always_ff @(posedge clk) begin
     if (load_done) begin
-      svc_head <= load_head;
-      svc_tail <= load_tail;
+      service_head <= load_head;
+      service_tail <= load_tail;
     end else if (append) begin
-      svc_tail <= l2_session;
+      service_tail <= link2_session;
       if (!candidate_valid || (pop_issue && candidate_tail)) begin
-        svc_head <= l2_session;
+        service_head <= link2_session;
       end else if (!pop_issue) begin
-        svc_head <= candidate;
+        service_head <= candidate;
       end
     end else if (!pop_issue && head_flight) begin
-      svc_head <= candidate;
+      service_head <= candidate;
     end
   end
 
   // pop stages
   always_ff @(posedge clk) begin
     if (rst) begin
-      pb_valid <= 1'b0;
-      pc_valid <= 1'b0;
+      pop_return_valid <= 1'b0;
+      pop_decide_valid <= 1'b0;
     end else begin
-      pb_valid <= pop_issue;
-      pc_valid <= pb_valid;
+      pop_return_valid <= pop_issue;
+      pop_decide_valid <= pop_return_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop_issue) begin
-      pb_session <= candidate;
+      pop_return_session <= candidate;
     end
-    pc_session <= pb_session;
-    pc_word <= pop_word;
-    if (update_valid && (update_session == pb_session)) begin
-      pc_word[30:13] <= update_fields;
+    pop_decide_session <= pop_return_session;
+    pop_decide_word <= pop_word;
+    if (update_valid && (update_session == pop_return_session)) begin
+      pop_decide_word[30:13] <= update_fields;
     end
   end
 
   // pop outcome: grant, or relink when E lies beyond the real-time slot
-  logic [32:0] pc_time;
+  logic [32:0] pop_decide_time;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] pc_beyond;
+  logic [32:0] pop_decide_beyond;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [32:0] pc_age;
-  logic        pc_due;
+  logic [32:0] pop_decide_age;
+  logic        pop_decide_due;
 
-  assign pc_time = pc_word[63:31];
-  assign pc_beyond = pc_time - ({r_start, 4'd0} + 33'd1024);
-  assign pc_age = now16 - pc_time;
-  assign pc_due = pc_beyond[32];
+  assign pop_decide_time = pop_decide_word[63:31];
+  assign pop_decide_beyond = pop_decide_time - ({r_start, 4'd0} + 33'd1024);
+  assign pop_decide_age = now16 - pop_decide_time;
+  assign pop_decide_due = pop_decide_beyond[32];
 
-  assign grant_valid = pc_valid && pc_due;
-  assign grant_session = pc_session;
-  assign grant_late = !pc_age[32] && (pc_age > 33'd1024);
-  assign pop_write = pc_valid && pc_due;
-  assign pop_write_session = pc_session;
-  assign pop_write_word = {pc_word[63:2], GRANTED};
-  assign pop_release = pc_valid;
-  assign pop_release_bank = pc_session[2:0];
+  assign grant_valid = pop_decide_valid && pop_decide_due;
+  assign grant_session = pop_decide_session;
+  assign grant_late = !pop_decide_age[32] && (pop_decide_age > 33'd1024);
+  assign pop_write = pop_decide_valid && pop_decide_due;
+  assign pop_write_session = pop_decide_session;
+  assign pop_write_word = {pop_decide_word[63:2], GRANTED};
+  assign pop_release = pop_decide_valid;
+  assign pop_release_bank = pop_decide_session[2:0];
 
   // link queue: the event pipeline and the relink of a parked session
   logic relink;
   logic [1:0] pushes;
 
-  assign relink = pc_valid && !pc_due;
+  assign relink = pop_decide_valid && !pop_decide_due;
   assign pushes = {1'b0, event_link_valid} + {1'b0, relink};
 
   always_ff @(posedge clk) begin
@@ -659,12 +659,12 @@ module wheel #(
       link_reserved <= 4'd0;
     end else begin
       queue_write <= queue_index(queue_write, pushes);
-      if (l0_take) begin
+      if (link0_take) begin
         queue_read <= queue_index(queue_read, 2'd1);
       end
-      queue_count <= queue_count + {2'd0, pushes} - {3'd0, l0_take};
+      queue_count <= queue_count + {2'd0, pushes} - {3'd0, link0_take};
       link_reserved <= link_reserved + {3'd0, link_reserve} + {3'd0, pop_issue}
-                     - {3'd0, link_release} - {3'd0, pc_valid};
+                     - {3'd0, link_release} - {3'd0, pop_decide_valid};
     end
   end
 
@@ -674,8 +674,8 @@ module wheel #(
       queue_time[queue_write] <= event_link_time;
     end
     if (relink) begin
-      queue_session[queue_index(queue_write, {1'b0, event_link_valid})] <= pc_session;
-      queue_time[queue_index(queue_write, {1'b0, event_link_valid})] <= pc_time;
+      queue_session[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_session;
+      queue_time[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_time;
     end
   end
 
@@ -685,8 +685,8 @@ module wheel #(
   always_comb begin
     slot_ce = '0;
     slot_we = 1'b0;
-    slot_addr = slot_row(l2_target);
-    slot_wdata = {10'd0, l2_session, (l2_bit ? cache_head[l2_index] : l2_session)};
+    slot_addr = slot_row(link2_target);
+    slot_wdata = {10'd0, link2_session, (link2_bit ? cache_head[link2_index] : link2_session)};
     if (sweep_valid) begin
       slot_ce = '1;
       slot_we = 1'b1;
@@ -695,9 +695,9 @@ module wheel #(
     end else if (load_port) begin
       slot_ce[slot_bank(s_slot)] = 1'b1;
       slot_addr = slot_row(s_slot);
-    end else if (l2_slot_write || l2_slot_read) begin
-      slot_ce[slot_bank(l2_target)] = 1'b1;
-      slot_we = l2_slot_write;
+    end else if (link2_slot_write || link2_slot_read) begin
+      slot_ce[slot_bank(link2_target)] = 1'b1;
+      slot_we = link2_slot_write;
     end else if (prefetch_request) begin
       slot_ce[slot_bank(s_plus)] = 1'b1;
       slot_addr = slot_row(s_plus);
@@ -719,8 +719,8 @@ module wheel #(
     slot_wdata_q <= slot_wdata;
     if (load_port) begin
       slot_request_bank <= slot_bank(s_slot);
-    end else if (l2_slot_read) begin
-      slot_request_bank <= slot_bank(l2_target);
+    end else if (link2_slot_read) begin
+      slot_request_bank <= slot_bank(link2_target);
     end else if (prefetch_request) begin
       slot_request_bank <= slot_bank(s_plus);
     end
@@ -741,14 +741,14 @@ module wheel #(
   end
 
   // nothing on the wheel is due or on its way
-  assign idle = (s_slot == r_slot) && svc_empty && !loading && !pb_valid && !pc_valid
-              && (queue_count == 4'd0) && !l1_valid && !l2_valid;
+  assign idle = (s_slot == r_slot) && service_empty && !loading && !pop_return_valid && !pop_decide_valid
+              && (queue_count == 4'd0) && !link1_valid && !link2_valid;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (queue_count + {2'd0, pushes} <= 4'(LD)) else $error("link queue overflow");
-      assert (!(load_port && (l2_slot_write || l2_slot_read))) else $error("slot port conflict");
+      assert (!(load_port && (link2_slot_write || link2_slot_read))) else $error("slot port conflict");
       assert (!bitmap[s_slot]) else $error("bitmap bit of the slot in service is set");
       assert (!(step && append)) else $error("S moved while appending to the list in service");
     end

@@ -132,7 +132,7 @@ module slice_smoke_tb;
 
   // model update at the charge stage, seen through the pipeline's stage 3
   always @(posedge clk) begin
-    if (rst_n && dut.pipeline.s3_valid && !dut.pipeline.s3_scrub) begin
+    if (rst_n && dut.pipeline.stage3_valid && !dut.pipeline.stage3_scrub) begin
       event_t e;
       longint now16;
       longint vft;
@@ -146,7 +146,7 @@ module slice_smoke_tb;
         model_rate[s] = issued_rate.pop_front();
         model_profile[s] = issued_profile.pop_front();
         now16 = longint'(dut.now) * 16;
-        if (e.session != dut.pipeline.s3_session || e.kind != dut.pipeline.s3_type) begin
+        if (e.session != dut.pipeline.stage3_session || e.kind != dut.pipeline.stage3_type) begin
           $display("ERROR cycle %0d: stage 3 order, expected session %0d type %0d", cycle, e.session, e.kind);
           errors++;
         end
@@ -339,7 +339,7 @@ module slice_smoke_tb;
   longint stall_bank = 0;
   longint stall_room = 0;
   longint stall_link = 0;
-  longint svc_empty_cycles = 0;
+  longint list_empty_cycles = 0;
   longint pops = 0;
   longint load_hits = 0;
   longint load_misses = 0;
@@ -359,7 +359,7 @@ module slice_smoke_tb;
     if (watch_ready && !ev_ready) ready_drops++;
     if (watch_ready) begin
       if (dut.timing_wheel.pop_issue) pops++;
-      if (!dut.timing_wheel.candidate_valid) svc_empty_cycles++;
+      if (!dut.timing_wheel.candidate_valid) list_empty_cycles++;
       else if (!dut.timing_wheel.pop_issue) begin
         if (!(dut.credits > {3'd0, dut.timing_wheel.pops_pending})) stall_credit++;
         else if (!dut.timing_wheel.link_ok) stall_link++;
@@ -700,7 +700,7 @@ module slice_smoke_tb;
                phase, total_events - start_events, total_grants - start_grants, cycle - start_cycle,
                ready_drops, late_grants);
       $display("case 8.%0d: pops %0d, list empty %0d, stalls credit %0d link %0d room %0d bank %0d",
-               phase, pops, svc_empty_cycles, stall_credit, stall_link, stall_room, stall_bank);
+               phase, pops, list_empty_cycles, stall_credit, stall_link, stall_room, stall_bank);
       $display("case 8.%0d: event issue held by room %0d link %0d update %0d, largest lateness %0d cycles",
                phase, block_room, block_link, block_update, max_lateness);
       $display("case 8.%0d: slot loads from the cache %0d, from the slot bank %0d", phase, load_hits, load_misses);
@@ -722,7 +722,7 @@ module slice_smoke_tb;
         errors++;
       end
       pops = 0;
-      svc_empty_cycles = 0;
+      list_empty_cycles = 0;
       stall_credit = 0;
       stall_link = 0;
       stall_room = 0;
