@@ -1561,15 +1561,17 @@ module slice_tb_core #(
     session = random_sessions[0];
     drive_during_reset = 1;
     #(period_ns / 4.0);
-    apply_reset_only(length);
+    apply_reset_only(length - 3);
     // offered through the reset and taken in the first ready cycle
     send_event(ARRIVE, 0, 77);
     push_update(KIND_RATE, 78, 0, 32'(inverse_code(12, 0)), 0);
     extra_credits = 3;
+    repeat (3) @(posedge core_clk);
+    #(period_ns / 4.0);
+    extra_credits = 0;
     release_reset();
     wait_ready(SWEEP_CYCLES + 100);
     drive_during_reset = 0;
-    extra_credits = 0;
     if (accept_time.exists(event_id_next - 1) && accept_time[event_id_next - 1] != time_zero)
       fail($sformatf("event offered through reset taken %0d cycles after ev_ready rose", accept_time[event_id_next - 1] - time_zero));
     wait_state(77, GRANTED, 100);
