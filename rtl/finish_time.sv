@@ -5,6 +5,8 @@
 // wheel. An event whose session matches an operation ahead of it takes time
 // and state from the newest such operation at stage 4, so a follower one cycle
 // behind its leader charges from the leader's fresh result (the one-cycle loop).
+// Only an operation that writes its word can lead: one that changed nothing
+// may hold a state that a pop has rewritten since its read.
 module finish_time (
   input  logic        clk,
   input  logic        rst,
@@ -122,17 +124,18 @@ module finish_time (
   end
 
   // stage 1: word view and scaler operands
-  logic        stage1_from_s4;
+  logic        stage1_from_leader;
   logic        stage1_cancel;
   logic [63:0] stage1_view;
 
-  assign stage1_from_s4 = stage4_match && (stage4_session == stage1_session);
+  assign stage1_from_leader = stage4_write && (stage4_session == stage1_session);
   assign stage1_cancel = stage1_scrub && ((stage2_match && (stage2_session == stage1_session))
-                                  || (stage3_match && (stage3_session == stage1_session)) || stage1_from_s4);
+                                          || (stage3_match && (stage3_session == stage1_session))
+                                          || (stage4_match && (stage4_session == stage1_session)));
 
   always_comb begin
     stage1_view = read_word;
-    if (stage1_from_s4) begin
+    if (stage1_from_leader) begin
       stage1_view[63:31] = stage4_word[63:31];
       stage1_view[1:0] = stage4_word[1:0];
     end
@@ -164,7 +167,7 @@ module finish_time (
   end
 
   // stage 2: E - now against the charge cycle's now
-  logic        stage2_from_s4;
+  logic        stage2_from_leader;
   logic [32:0] stage2_time;
   logic [1:0]  stage2_state;
   logic [32:0] stage2_delta;
@@ -176,9 +179,9 @@ module finish_time (
   logic        stage2_time_ahead;
   logic [63:0] stage2_view;
 
-  assign stage2_from_s4 = stage4_match && (stage4_session == stage2_session);
-  assign stage2_time = stage2_from_s4 ? stage4_word[63:31] : stage2_word[63:31];
-  assign stage2_state = stage2_from_s4 ? stage4_word[1:0] : stage2_word[1:0];
+  assign stage2_from_leader = stage4_write && (stage4_session == stage2_session);
+  assign stage2_time = stage2_from_leader ? stage4_word[63:31] : stage2_word[63:31];
+  assign stage2_state = stage2_from_leader ? stage4_word[1:0] : stage2_word[1:0];
   assign stage2_delta = stage2_time - now16_next;
   assign stage2_age = now16_next - stage2_time;
   assign stage2_depart = (stage2_type == DEPART_MORE) || (stage2_type == DEPART_EMPTY);
@@ -217,6 +220,9 @@ module finish_time (
   end
 
   // stage 3: charge
+  logic        leader;
+
+  assign leader = stage3_depend && stage4_write;
   logic [32:0] scaled33;
   logic [32:0] leader_time;
   logic [1:0]  leader_state;
@@ -264,7 +270,7 @@ module finish_time (
   assign plain_excess = stage3_ahead + scaled33;
 
   always_comb begin
-    if (!stage3_depend) begin
+    if (!leader) begin
       vft = plain_vft;
       excess = plain_excess;
     end else if (stage3_depart || leader_ahead) begin
@@ -283,10 +289,10 @@ module finish_time (
   assign eligible_time = (saturate || later) ? vft_limited : now16;
   assign charge_eligible = !saturate && !later;
 
-  assign state = stage3_depend ? leader_state : stage3_word[1:0];
-  assign view_time = stage3_depend ? leader_time : stage3_word[63:31];
-  assign arrive_time = stage3_depend ? (leader_ahead ? leader_time : now16) : stage3_base;
-  assign arrive_eligible = stage3_depend ? (leader_delta[32] || (leader_delta == 33'd0)) : stage3_arrive_eligible;
+  assign state = leader ? leader_state : stage3_word[1:0];
+  assign view_time = leader ? leader_time : stage3_word[63:31];
+  assign arrive_time = leader ? (leader_ahead ? leader_time : now16) : stage3_base;
+  assign arrive_eligible = leader ? (leader_delta[32] || (leader_delta == 33'd0)) : stage3_arrive_eligible;
 
   // outcome
   logic        legal;

@@ -143,6 +143,7 @@ module slice_smoke_tb;
       end else begin
         e = accepted.pop_front();
         s = e.session;
+        pending[s]--;
         model_rate[s] = issued_rate.pop_front();
         model_profile[s] = issued_profile.pop_front();
         now16 = longint'(dut.now) * 16;
@@ -150,6 +151,10 @@ module slice_smoke_tb;
           $display("ERROR cycle %0d: stage 3 order, expected session %0d type %0d", cycle, e.session, e.kind);
           errors++;
         end
+        if (e.kind == ARRIVE && model_state[s] != IDLE) model_flags[0] = 1'b1;
+        if ((e.kind == DEPART_MORE || e.kind == DEPART_EMPTY) && model_state[s] != GRANTED) model_flags[1] = 1'b1;
+        if (e.kind == CHARGE && model_state[s] != IDLE) model_flags[2] = 1'b1;
+        if (e.kind == 0 || e.kind > 4) model_flags[3] = 1'b1;
         case (e.kind)
           ARRIVE: begin
             if (model_state[s] == IDLE) begin
@@ -213,8 +218,12 @@ module slice_smoke_tb;
     ev_data = (to_send.size() != 0) ? 28'(to_send[0]) : 28'd0;
   end
 
+  int pending [2048];
+  logic [7:0] model_flags = 8'd0;
+
   task automatic send_event(logic [2:0] kind, int session, int length);
     event_t e;
+    pending[session]++;
     e.kind = kind;
     e.length = 14'(length);
     e.session = 11'(session);
@@ -223,19 +232,25 @@ module slice_smoke_tb;
 
   // grant checker and queue manager behaviour
   int  backlog [2048];
+  bit  random_mode = 1'b0;
   int  backlog_length = 64;
   int  credit_delay = 10;
   bit  credit_return = 1'b1;
-  bit  credit_pipe [64];
+  longint credit_due [$];
 
+  // each grant returns its credit credit_delay cycles later, one per cycle
   always @(posedge clk) begin
-    for (int i = 63; i > 0; i--) credit_pipe[i] <= credit_pipe[i - 1];
-    credit_pipe[0] <= gr_valid && credit_return;
+    if (gr_valid && credit_return) credit_due.push_back(cycle + credit_delay);
+    if (random_mode && $urandom_range(0, 99) == 0) credit_delay <= $urandom_range(2, 40);
   end
 
   int manual_credits = 0;
   always @(negedge clk) begin
-    gr_credit = credit_pipe[credit_delay - 1];
+    gr_credit = 1'b0;
+    if (credit_due.size() != 0 && credit_due[0] <= cycle) begin
+      gr_credit = 1'b1;
+      void'(credit_due.pop_front());
+    end
     if (!gr_credit && manual_credits > 0) begin
       gr_credit = 1'b1;
       manual_credits--;
@@ -263,7 +278,10 @@ module slice_smoke_tb;
         max_lateness = (now16 - model_time[s]) / 16;
       end
       model_state[s] = GRANTED;
-      if (backlog[s] > 0) begin
+      if (random_mode && backlog[s] == -3) begin
+        if ($urandom_range(0, 9) < 8) send_event(DEPART_MORE, s, $urandom_range(0, 1600));
+        else send_event(DEPART_EMPTY, s, $urandom_range(0, 1600));
+      end else if (backlog[s] > 0) begin
         backlog[s]--;
         send_event(DEPART_MORE, s, backlog_length);
       end else if (backlog[s] == 0) begin
@@ -379,6 +397,7 @@ module slice_smoke_tb;
     for (int s = 0; s < 2048; s++) begin
       rate_now[s] = 0;
       profile_now[s] = 0;
+      pending[s] = 0;
       model_time[s] = 0;
       model_state[s] = IDLE;
       model_rate[s] = 0;
@@ -662,6 +681,76 @@ module slice_smoke_tb;
       model_time[1011] = fresh_time;
       model_time[1019] = old_time;
       model_state[1019] = GRANTED;
+    end
+
+    // case 14: random traffic over 64 sessions with random rates, profiles,
+    // lengths, rate updates, stray events in the wrong state, charges and
+    // credit delays; every grant is checked against the model, and after the
+    // traffic stops every session must drain to idle
+    set_profile(3, 20, 0, 1'b1);
+    clear_flags(8'hff);
+    model_flags = 8'd0;
+    wait_cycles(10);
+    random_mode = 1'b1;
+    begin
+      int rates [5];
+      int set [64];
+      rates[0] = 0;
+      rates[1] = inverse_rate(1000000);
+      rates[2] = inverse_rate(5000000);
+      rates[3] = inverse_rate(300000);
+      rates[4] = inverse_rate(40000000);
+      for (int i = 0; i < 64; i++) begin
+        set[i] = 1100 + i * 13;
+        set_rate(set[i], rates[$urandom_range(0, 4)], $urandom_range(0, 3));
+        backlog[set[i]] = -3;
+      end
+      for (int t = 0; t < 150000; t++) begin
+        @(negedge clk);
+        if ($urandom_range(0, 5) == 0) begin
+          int k;
+          k = set[$urandom_range(0, 63)];
+          if (pending[k] == 0) begin
+            case (model_state[k])
+              IDLE: begin
+                if ($urandom_range(0, 9) == 0) send_event(CHARGE, k, $urandom_range(0, 3000));
+                else send_event(ARRIVE, k, 0);
+              end
+              LINKED: if ($urandom_range(0, 49) == 0) send_event(ARRIVE, k, 0);
+              default: ;
+            endcase
+          end
+        end
+        if ($urandom_range(0, 999) == 0) send_event(3'd7, set[$urandom_range(0, 63)], 0);
+        if ($urandom_range(0, 1999) == 0) begin
+          fork
+            set_rate(set[$urandom_range(0, 63)], rates[$urandom_range(0, 4)], $urandom_range(0, 3));
+          join_none
+        end
+      end
+      random_mode = 1'b0;
+      for (int i = 0; i < 64; i++) backlog[set[i]] = 0;
+      credit_delay = 10;
+      wait_cycles(100000);
+      for (int i = 0; i < 64; i++) begin
+        if (model_state[set[i]] == LINKED) begin
+          $display("ERROR case 14: session %0d still linked, E %0d now16 %0d", set[i], model_time[set[i]],
+                   longint'(dut.now) * 16);
+          errors++;
+        end
+        backlog[set[i]] = -1;
+      end
+      $display("case 14: %0d grants, flags %b, model flags %b", total_grants, st_flags, model_flags);
+      if (st_flags != model_flags) begin
+        $display("ERROR case 14: flags");
+        errors++;
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (model_state[set[i]] == GRANTED) send_event(DEPART_EMPTY, set[i], 0);
+      end
+      wait_quiet(1000);
+      clear_flags(8'hff);
+      wait_cycles(10);
     end
 
     max_lateness = 0;
