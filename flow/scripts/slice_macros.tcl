@@ -52,26 +52,29 @@ set gap 3.0
 set pin_keepout 8.0
 
 # session banks
-# Facing pairs in an L from the south-west corner: east along the south
-# edge, then north along the west edge. The pins edges stay free.
+# Facing pairs in an L from the south-west corner: half of them east along
+# the south edge, the rest north along the west edge, so that the banks stay
+# within reach of the event logic and the pin edges stay free.
 set session [pairs_of [macros_of fakeram_256x64]]
 set bank [lindex [macros_of fakeram_256x64] 0]
 set bank_w [expr {[[$bank getMaster] getWidth] / double($dbu)}]
 set bank_h [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 set pair_w [expr {2 * $bank_w + $channel}]
-set south_room [expr {int(($core_ux - $core_lx - $pin_keepout + $gap) / ($pair_w + $gap))}]
-set west_room [expr {int(($core_uy - $core_ly - $pin_keepout + $gap) / ($bank_h + $gap))}]
+set south [expr {([llength $session] + 1) / 2}]
+set west [expr {[llength $session] - $south + 1}]
 set places {}
-for {set i 0} {$i < $south_room} {incr i} {
+for {set i 0} {$i < $south} {incr i} {
   lappend places [list [expr {$core_lx + $i * ($pair_w + $gap)}] $core_ly]
 }
-for {set i 1} {$i < $west_room} {incr i} {
+for {set i 1} {$i < $west} {incr i} {
   lappend places [list $core_lx [expr {$core_ly + $i * ($bank_h + $gap)}]]
 }
-if {[llength $places] < [llength $session]} {
-  utl::error FLW 910 "Slice outline holds [llength $places] session bank pairs, needs [llength $session]"
+set south_end [expr {$core_lx + $south * ($pair_w + $gap)}]
+set west_end [expr {$core_ly + $west * ($bank_h + $gap)}]
+if {$south_end > $core_ux - $pin_keepout || $west_end > $core_uy - $pin_keepout} {
+  utl::error FLW 910 "Slice outline too small for [llength $session] session bank pairs"
 }
-foreach pair $session place [lrange $places 0 [llength $session]-1] {
+foreach pair $session place $places {
   place_pair $pair {*}$place $channel
 }
 

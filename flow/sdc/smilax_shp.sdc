@@ -74,8 +74,10 @@ set_output_delay {*}$outside -min 0 $reg_outputs
 # scan ports
 # Chain 0 of the top is stitched through the ctl_clk registers and the other
 # chains through core_clk registers, so each chain's ports take its own clock.
-# scan_en and scan_mode reach both domains. They get the queue manager budget.
-set core_scan_inputs [get_ports {scan_en scan_mode}]
+# The chain ends get the queue manager budget. scan_en and scan_mode fan out
+# over the whole die into every slice, and are set long before a shift
+# starts, so they are timed against core_clk alone with a 100 ps budget.
+set core_scan_inputs {}
 set core_scan_outputs {}
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
   set name [get_full_name $port]
@@ -87,6 +89,8 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   }
 }
 set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 100 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -max 450 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
 set_output_delay {*}$outside -max 450 $core_scan_outputs
@@ -94,8 +98,6 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 set outside [at_mean_arrival ctl_clk]
 set_input_delay {*}$outside -max 450 [get_ports {scan_in[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
-set_input_delay {*}$outside -max 450 -add_delay [get_ports {scan_en scan_mode}]
-set_input_delay {*}$outside -min 0 -add_delay [get_ports {scan_en scan_mode}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
 
