@@ -185,24 +185,39 @@ module wheel #(
   logic          service_empty;
   logic          step;
   logic [SB-1:0] s_plus;
+  logic          step_check;
   logic          step_load;
+  logic          plus_known;
+  logic          plus_bit;
   logic [SB-1:0] lookup_slot;
   logic          lookup_bit;
+  logic          bitmap_write;
+  logic [SB-1:0] bitmap_write_slot;
+  logic          bitmap_write_value;
 
   assign service_empty = !head_reg && !head_flight;
 
-  // The step and the link apply never share a cycle (a step waits for an empty
-  // link stage 2), so one bitmap lookup and one bitmap write port serve both.
-  assign lookup_slot = link2_valid ? link2_target : s_plus;
-  assign lookup_bit = bitmap[lookup_slot];
-  assign s_plus = add_mod(s_slot, SB'(1));
-  assign step = active && service_empty && !loading && !link2_valid && ((s_slot != r_slot) || r_advance);
-  assign step_load = step && lookup_bit;
+  // The bitmap has one lookup and one write port. The lookup serves link stage
+  // 2, the check of the slot that S has just stepped to, and otherwise the
+  // prefetch of slot S + 1; a step waits for an empty link stage 2 and blocks
+  // it for a cycle, so these never meet. Bitmap writes are registered and
+  // bypassed to the lookup, so the lookup result drives few loads. The bit of
+  // slot S + 1 is kept from the last prefetch lookup and from links to it, so
+  // a step usually needs no check cycle.
+  assign lookup_slot = link2_valid ? link2_target : (step_check ? s_slot : s_plus);
+  assign lookup_bit = (bitmap_write && (bitmap_write_slot == lookup_slot)) ? bitmap_write_value
+                                                                           : bitmap[lookup_slot];
+  assign step = active && service_empty && !loading && !link2_valid && !step_check
+              && ((s_slot != r_slot) || r_advance);
+  assign step_load = (step_check && lookup_bit) || (step && plus_known && plus_bit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       r_slot <= '0;
       s_slot <= '0;
+      s_plus <= SB'(1);
+      step_check <= 1'b0;
+      plus_known <= 1'b0;
       r_start <= 29'd0;
     end else begin
       if (r_advance) begin
@@ -211,6 +226,13 @@ module wheel #(
       end
       if (step) begin
         s_slot <= s_plus;
+        s_plus <= add_mod(s_plus, SB'(1));
+      end
+      step_check <= step && !plus_known;
+      if (step) begin
+        plus_known <= 1'b0;
+      end else if (!link2_valid && !step_check) begin
+        plus_known <= 1'b1;
       end
     end
   end
@@ -445,14 +467,34 @@ module wheel #(
     end
   end
 
+  // bit of slot S + 1
+  always_ff @(posedge clk) begin
+    if (!link2_valid && !step_check) begin
+      plus_bit <= lookup_bit;
+    end else if (link2_set && (link2_target == s_plus)) begin
+      plus_bit <= 1'b1;
+    end
+  end
+
   // bitmap
   always_ff @(posedge clk) begin
     if (rst) begin
-      bitmap <= '0;
+      bitmap_write <= 1'b0;
     end else begin
-      if (step_load || link2_set) begin
-        bitmap[lookup_slot] <= link2_set;
-      end
+      bitmap_write <= step_load || link2_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bitmap_write_slot <= lookup_slot;
+    bitmap_write_value <= link2_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bitmap <= '0;
+    end else if (bitmap_write) begin
+      bitmap[bitmap_write_slot] <= bitmap_write_value;
     end
   end
 
@@ -487,7 +529,8 @@ module wheel #(
     end
   end
 
-  assign prefetch_request = active && !link2_valid && !loading && !service_empty && (s_slot != r_slot)
+  assign prefetch_request = active && !link2_valid && !step_check && !loading && !service_empty
+                          && (s_slot != r_slot)
                           && lookup_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
                           && !sweep_valid;
   assign fill_write = prefetch_fill && !cache_write && !prefetch_present && !loading
@@ -741,7 +784,8 @@ module wheel #(
   end
 
   // nothing on the wheel is due or on its way
-  assign idle = (s_slot == r_slot) && service_empty && !loading && !pop_return_valid && !pop_decide_valid
+  assign idle = (s_slot == r_slot) && service_empty && !step_check && !loading && !pop_return_valid
+              && !pop_decide_valid
               && (queue_count == 4'd0) && !link1_valid && !link2_valid;
 
 `ifndef SYNTHESIS
@@ -749,7 +793,8 @@ module wheel #(
     if (!rst) begin
       assert (queue_count + {2'd0, pushes} <= 4'(LD)) else $error("link queue overflow");
       assert (!(load_port && (link2_slot_write || link2_slot_read))) else $error("slot port conflict");
-      assert (!bitmap[s_slot]) else $error("bitmap bit of the slot in service is set");
+      assert (step_check || !(bitmap[s_slot] && !(bitmap_write && (bitmap_write_slot == s_slot))))
+        else $error("bitmap bit of the slot in service is set");
       assert (!(step && append)) else $error("S moved while appending to the list in service");
     end
   end
