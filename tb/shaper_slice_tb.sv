@@ -50,11 +50,18 @@ module slice_tb_core #(
   // timing allowances, in cycles
   // CHARGE_EARLY and CHARGE_LATE bound `now` at the charge stage around the
   // accept edge; LINK_LATE adds the link stages; PIPE covers search, slot
-  // read, pop and the grant register.
+  // read, pop and the grant register. An event can wait in the input skid
+  // buffer, which the pins do not show, so after ev_ready was low the late
+  // bound grows by SKID_PER_LOW cycles per low edge among the last 12.
   localparam int SLOT = 64;
   localparam int SLACK = 3;
   localparam int CHARGE_EARLY = 1;
   localparam int CHARGE_LATE = 6;
+  // The slice's now may lead the bench's time base (the first cycle with
+  // ev_ready high) by up to NOW_LEAD cycles, which moves slot edges.
+  localparam int NOW_LEAD = 4;
+  localparam int SKID_PER_LOW = 2;
+  localparam int SKID_MAX = 18;
   localparam int LINK_LATE = 8;
   localparam int PIPE = 20;
   localparam int ORDER_MARGIN = 16;
@@ -88,6 +95,7 @@ module slice_tb_core #(
   int     profile_old [SESSIONS];
   longint code_cycle [SESSIONS];
   longint link_accept [SESSIONS];
+  int     link_wait [SESSIONS];
   longint link_order [SESSIONS];
   longint slot_low [SESSIONS];
   longint slot_high [SESSIONS];
@@ -119,6 +127,8 @@ module slice_tb_core #(
   longint links_total;
   int     linked_count;
   int     blocked_history;
+  int     ready_history;
+  int     skid_wait;
   int     epoch;
   bit     loose_mode;
   bit     hold_mode;
@@ -266,7 +276,7 @@ module slice_tb_core #(
       codes[0] = code_new[session];
       profiles[0] = profile_new[session];
       versions = 1;
-    end else if (at + 2 < code_cycle[session]) begin
+    end else if (at + 2 + skid_wait < code_cycle[session]) begin
       codes[0] = code_old[session];
       profiles[0] = profile_old[session];
       versions = 1;
@@ -281,8 +291,8 @@ module slice_tb_core #(
       int index;
       longint value;
       index = profiles[v];
-      if (table_cycle[index] == NEVER || at > table_cycle[index] + 4 || at + 4 < table_cycle[index]) begin
-        value = scaled_length(wire_length(length, (table_cycle[index] != NEVER && at + 4 < table_cycle[index]) ? table_old[index] : table_new[index]), codes[v]);
+      if (table_cycle[index] == NEVER || at > table_cycle[index] + 4 || at + 4 + skid_wait < table_cycle[index]) begin
+        value = scaled_length(wire_length(length, (table_cycle[index] != NEVER && at + 4 + skid_wait < table_cycle[index]) ? table_old[index] : table_new[index]), codes[v]);
         low = min2(low, value);
         high = max2(high, value);
       end else begin
@@ -329,7 +339,7 @@ module slice_tb_core #(
     longint eligible_low;
     longint eligible_high;
     now_low = now_of(at) + CHARGE_EARLY;
-    now_high = now_of(at) + CHARGE_LATE + LINK_LATE;
+    now_high = now_of(at) + CHARGE_LATE + skid_wait + LINK_LATE;
     eligible_low = max2(time_low[session] >>> 4, now_low);
     eligible_high = max2((time_high[session] + 15) >>> 4, now_high);
     if (traced(session))
@@ -337,13 +347,14 @@ module slice_tb_core #(
                time_low[session] >>> 4, eligible_high);
     session_state[session] = LINKED;
     link_accept[session] = at;
+    link_wait[session] = skid_wait;
     link_order[session] = links_total;
     links_total++;
     linked_list[linked_count] = session;
     linked_position[session] = linked_count;
     linked_count++;
     slot_low[session] = floor_div(eligible_low - SLACK, SLOT);
-    slot_high[session] = floor_div(eligible_high, SLOT);
+    slot_high[session] = floor_div(eligible_high + NOW_LEAD, SLOT);
     due_base[session] = eligible_high + SLOT + PIPE;
     blocked_mark[session] = blocked_total;
     grants_mark[session] = grants_total;
@@ -392,7 +403,7 @@ module slice_tb_core #(
       $display("trace %0d: event %0d length %0d accepted at now %0d, state %0d, T %0d..%0d", session, kind, length,
                now_of(at), session_state[session], time_low[session], time_high[session]);
     now_low = (now_of(at) + CHARGE_EARLY) * 16;
-    now_high = (now_of(at) + CHARGE_LATE) * 16;
+    now_high = (now_of(at) + CHARGE_LATE + skid_wait) * 16;
     limit_low = now_low + LIMIT16;
     limit_high = now_high + LIMIT16;
     case (kind)
@@ -535,7 +546,7 @@ module slice_tb_core #(
       if (link_epoch[other] != link_epoch[session])
         continue;
       if (slot_high[other] < slot_low[session] &&
-          now_of(link_accept[other]) + ORDER_MARGIN < slot_low[session] * SLOT) begin
+          now_of(link_accept[other]) + link_wait[other] + ORDER_MARGIN < slot_low[session] * SLOT) begin
         fail($sformatf("session %0d granted from slot %0d while session %0d waits in earlier slot %0d (E = %0d, linked at %0d)",
              session, slot_low[session], other, slot_high[other], time_high[other] >>> 4, now_of(link_accept[other])));
         return;
@@ -570,6 +581,7 @@ module slice_tb_core #(
       profile_old[s] = 0;
       code_cycle[s] = NEVER;
       link_accept[s] = 0;
+      link_wait[s] = 0;
       link_order[s] = 0;
       slot_low[s] = 0;
       slot_high[s] = 0;
@@ -602,6 +614,8 @@ module slice_tb_core #(
     outstanding = 0;
     linked_count = 0;
     blocked_history = 0;
+    ready_history = 0;
+    skid_wait = 0;
     // queued events die with the reset
     events_accepted = event_id_next;
     event_queue.delete();
@@ -665,6 +679,12 @@ module slice_tb_core #(
         return;
       end
     end
+
+    // input skid wait after ev_ready was low
+    ready_history = ((ready_history << 1) | (ev_ready ? 0 : 1)) & 12'hfff;
+    skid_wait = SKID_PER_LOW * $countones(ready_history);
+    if (skid_wait > SKID_MAX)
+      skid_wait = SKID_MAX;
 
     // credits blocked in this edge or the last three
     blocked_history = ((blocked_history << 1) | (outstanding >= CREDITS ? 1 : 0)) & 15;
