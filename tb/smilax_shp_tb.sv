@@ -290,6 +290,7 @@ module smilax_shp_tb;
   longint      link_cycle [4][0:2047];
   longint      grant_cycle [4][0:2047];
   int          grant_count [4][0:2047];
+  bit          grant_late [4][0:2047];
   int          linked_count [4];
 
   // grant order for sessions eligible at once
@@ -450,6 +451,7 @@ module smilax_shp_tb;
       fail($sformatf("stream %0d: grant for session %0d, which is not linked (state %0d)", stream, session, session_state[stream][session]));
     session_state[stream][session] = GRANTED;
     grant_cycle[stream][session] = core_cycle;
+    grant_late[stream][session] = data[11];
     grant_count[stream][session]++;
     linked_count[stream]--;
     if (order_check[stream]) begin
@@ -608,6 +610,11 @@ module smilax_shp_tb;
   logic [31:0] sampled_rdata = 32'h0;
   logic        sampled_ctl_rst_n = 1'b0;
 
+  function automatic string access_name(input bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
   // one transfer; the caller owns the port
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit err, output int status);
@@ -659,10 +666,10 @@ module smilax_shp_tb;
                        core_rst_n ? $sformatf("rose %0.1f ns before the ack", $realtime - core_rise_time) : "still low"));
       if (core_ended_long_ago && core_rst_n && ($realtime - core_fall_time > ($realtime - request_start_time) + 2.0)
           && err != address_error(address, write))
-        fail($sformatf("request %s 0x%04h: reg_err %0d, expected %0d", write ? "write" : "read", address, err,
+        fail($sformatf("request %s 0x%04h: reg_err %0d, expected %0d", access_name(write), address, err,
                        address_error(address, write)));
       if ((write || err) && rdata != 32'h0)
-        fail($sformatf("reg_rdata 0x%08h with the ack of a %s, expected 0", rdata, err ? "refused request" : "write"));
+        fail($sformatf("reg_rdata 0x%08h with the ack of a %s, expected 0", rdata, err ? string'("refused request") : string'("write")));
     end
   endtask
 
@@ -680,7 +687,7 @@ module smilax_shp_tb;
                reg_wdata, reg_ack, reg_err, reg_rdata);
     if (checks_armed) begin
       if (reg_ack && ack_last) fail("reg_ack high for more than one ctl_clk cycle");
-      if (reg_ack && ctl_quiet) fail("reg_ack while ctl_rst_n is asserted");
+      if (reg_ack && !ctl_rst_n) fail("reg_ack while ctl_rst_n is asserted");
       if (reg_ack && !reg_req && !ack_last) begin
         if (request_abandoned && ctl_low_edges >= 1 && ctl_low_edges <= RESET_GRACE) begin
           grace_ack_seen = 1'b1;
@@ -722,7 +729,7 @@ module smilax_shp_tb;
     int status;
     reg_access(write, address, wdata, rdata, err, status);
     if (status != ACKED) fail($sformatf("access to 0x%04h abandoned", address));
-    if (!err) fail($sformatf("%s at 0x%04h acknowledged without reg_err, expected a refusal", write ? "write" : "read", address));
+    if (!err) fail($sformatf("%s at 0x%04h acknowledged without reg_err, expected a refusal", access_name(write), address));
     if (rdata != 32'h0) fail($sformatf("refused access at 0x%04h returned 0x%08h, expected 0", address, rdata));
   endtask
 
@@ -1391,7 +1398,8 @@ module smilax_shp_tb;
 
     $display("FIGURE grant_latency_cycles %0d", worst_latency);
 
-    // credits held back: grants stop at 16 outstanding, then resume
+    // Credits held back: grants stop at 16 outstanding and the rest wait more
+    // than a slot past their E, so they resume with the late bit set.
     for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
     for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, 600, 24);
     wait_core(200);
@@ -1400,6 +1408,12 @@ module smilax_shp_tb;
         fail($sformatf("slice %0d: %0d grants outstanding with credits held back, expected %0d", stream, credits_held[stream], CREDITS));
     for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
     wait_all_drained(200, "credit release");
+    for (int stream = 0; stream < 4; stream++)
+      for (int session = 600; session < 624; session++)
+        if (grant_late[stream][session] != (session >= 600 + CREDITS))
+          fail($sformatf("slice %0d: session %0d granted %0d cycles after its ARRIVE with late %0d, expected %0d", stream, session,
+                         grant_cycle[stream][session] - link_cycle[stream][session], grant_late[stream][session],
+                         session >= 600 + CREDITS));
     counters_expect("after the latency test");
     flags_expect("after the latency test");
   endtask
@@ -1700,7 +1714,6 @@ module smilax_shp_tb;
     int status;
     int length;
     int refusals;
-    int standing;
     int dropped;
     int acked;
     int parity;
@@ -1712,7 +1725,6 @@ module smilax_shp_tb;
     policy_write(SWEEP_INDEX, current);
     length = last_transfer_cycles;
     $display("POLICY_CMD write takes %0d ctl_clk cycles", length);
-    standing = 0;
     dropped = 0;
     acked = 0;
 
@@ -1746,24 +1758,24 @@ module smilax_shp_tb;
         reg_read_retry(A_POLICY_INDEX, rdata, refusals);
         if (rdata != 0) fail($sformatf("offset %0d: POLICY_INDEX reads %0d after the core reset, expected 0", offset, rdata));
 
-        // An acknowledged write stands. A refused one may stand only if it had
-        // written the table before the reset, as the interface specification allows.
+        // an acknowledged write stands, a refused one has no effect
         policy_read(SWEEP_INDEX, word);
         if (!err) begin
           acked++;
           if (word != written)
             fail($sformatf("offset %0d parity %0d: acknowledged POLICY_CMD write lost, entry 0x%010h, written 0x%010h", offset,
                            parity, word, written));
-        end else if (word == written) standing++;
-        else if (word == current) dropped++;
-        else fail($sformatf("offset %0d parity %0d: refused POLICY_CMD write left 0x%010h, expected 0x%010h or 0x%010h", offset,
-                            parity, word, current, written));
+        end else begin
+          dropped++;
+          if (word != current)
+            fail($sformatf("offset %0d parity %0d: refused POLICY_CMD write took effect, entry 0x%010h, expected 0x%010h", offset,
+                           parity, word, current));
+        end
         current = word;
         if (offset == length / 2 || offset == length + 1) policy_expect(0, CANARY, "entry 0, untouched by the sweep");
       end
     end
-    $display("core reset sweep over %0d cycles at two phases: %0d acknowledged, %0d refused and dropped, %0d refused but standing", length + 4,
-             acked, dropped, standing);
+    $display("core reset sweep over %0d cycles at two phases: %0d acknowledged, %0d refused", length + 4, acked, dropped);
     if (acked == 0 || dropped == 0) fail("the core reset sweep never hit both outcomes");
   endtask
 
