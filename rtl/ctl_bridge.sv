@@ -15,18 +15,18 @@
 // are not reset, so an access committed just before the reset completes
 // normally and is never refused.
 //
-// Ctl reset: it acts two edges after the pin, through the synchronizer, and an
-// acknowledge launched before that belongs to a committed access. Then the
-// request and the ctl state clear, and ctl_rst crosses into the
-// core domain beside the request level. The core abandons an access it has
-// not committed and clears its acknowledge, so a write is done at most once.
-// The ctl side takes a new request only after reg_req has been seen low, so a
-// request held across the reset is not replayed, and only with the
-// acknowledge back at 0.
+// Ctl reset: the pin holds reg_ack at 0 at once, and the synchronized reset
+// follows two edges later. Then the request and the ctl state clear, and
+// ctl_rst crosses into the core domain beside the request level. The core
+// abandons an access it has not committed and clears its acknowledge, so a
+// write is done at most once. The ctl side takes a new request only after
+// reg_req has been seen low, so a request held across the reset is not
+// replayed, and only with the acknowledge back at 0.
 module ctl_bridge (
   // ctl domain
   input  logic        ctl_clk,
   input  logic        ctl_rst,
+  input  logic        ctl_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -169,8 +169,11 @@ module ctl_bridge (
     end
   end
 
-  assign reg_ack = ack_pulse;
-  assign reg_err = err_flag;
+  // The synchronized reset acts two edges after the pin, so the pin itself
+  // holds the acknowledge at 0 from the moment it is asserted. This is the
+  // only use of the raw pin outside the reset synchronizer.
+  assign reg_ack = ack_pulse && ctl_rst_n;
+  assign reg_err = err_flag && ctl_rst_n;
 
   // core side
 

@@ -127,10 +127,8 @@ module top_smoke_tb;
     end
   end
 
-  // No acknowledge once the ctl reset is in effect (three edges after the
-  // pin), and none without a request except in those three edges, where a
-  // requester reset with the bridge has already dropped reg_req. reg_req is
-  // taken at the rising edge, as the bridge sees it.
+  // No acknowledge while the ctl reset pin is low, and none without a
+  // request. reg_req is taken at the rising edge, as the bridge sees it.
   logic request_seen = 1'b0;
   int   ctl_low_edges = 0;
 
@@ -141,11 +139,11 @@ module top_smoke_tb;
 
   always @(negedge ctl_clk) begin
     #1;
-    if (reg_ack && ctl_low_edges > 3) begin
+    if (reg_ack && (!ctl_rst_n || ctl_low_edges > 0)) begin
       $display("ERROR: reg_ack during ctl reset at %0t", $time);
       errors++;
     end
-    if (reg_ack && !request_seen && !(ctl_low_edges >= 1 && ctl_low_edges <= 3)) begin
+    if (reg_ack && !request_seen) begin
       $display("ERROR: reg_ack without a request at %0t", $time);
       errors++;
     end
