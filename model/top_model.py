@@ -206,6 +206,9 @@ def selftest():
             failures.append(f"{name}: got {got}, expected {expected}")
 
     # the documents' examples
+    check("K from the clock", RATE_K, 16 * 8 * 892_800_000 // 1000)
+    check("q at 12,000 kb/s", RATE_NUMERATOR // 12_000, 39_007_027)
+    check("q at 10 Mb/s", RATE_NUMERATOR // 10_000, 46_808_432)
     check("12,000 kb/s", inverse_code(effective_rate(24_000, 50, 20_000)), (16 << 9) | 83)
     check("10 Mb/s", inverse_code(10_000), (16 << 9) | 202)
     check("one cycle per byte", inverse_code(7_142_400), 7 << 9)
