@@ -181,11 +181,9 @@ module smilax_shp_tb;
   bit  ctl_quiet = 1'b0;
   real core_rise_time = -1000.0;
   real core_fall_time = -1000.0;
-  real ctl_rise_time = -1000.0;
 
   always @(negedge core_rst_n) core_fall_time = $realtime;
   always @(posedge core_rst_n) core_rise_time = $realtime;
-  always @(posedge ctl_rst_n) ctl_rise_time = $realtime;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -567,9 +565,6 @@ module smilax_shp_tb;
   localparam int ACKED = 0;
   localparam int ABANDONED = 1;
 
-  bit     request_abandoned = 1'b0;
-  bit     grace_ack_seen = 1'b0;
-  bit     grace_ack_err = 1'b0;
   bit     ack_last = 1'b0;
   int     transfers_done = 0;
   int     transfers_at_core_reset = 0;
@@ -627,8 +622,6 @@ module smilax_shp_tb;
     reg_we <= write;
     reg_addr <= address;
     reg_wdata <= wdata;
-    request_abandoned = 1'b0;
-    grace_ack_seen = 1'b0;
     request_start_time = $realtime;
     start_quiet = core_quiet && !core_rst_n;
     core_ended_long_ago = core_rst_n && ($realtime - core_rise_time > 5.0 * ctl_period)
@@ -647,7 +640,6 @@ module smilax_shp_tb;
       end
       if (!sampled_ctl_rst_n) begin
         status = ABANDONED;
-        request_abandoned = 1'b1;
         break;
       end
       if (waited > REG_TIMEOUT)
@@ -688,12 +680,7 @@ module smilax_shp_tb;
     if (checks_armed) begin
       if (reg_ack && ack_last) fail("reg_ack high for more than one ctl_clk cycle");
       if (reg_ack && !ctl_rst_n) fail("reg_ack while ctl_rst_n is asserted");
-      if (reg_ack && !reg_req && !ack_last) begin
-        if (request_abandoned && ctl_low_edges >= 1 && ctl_low_edges <= RESET_GRACE) begin
-          grace_ack_seen = 1'b1;
-          grace_ack_err = reg_err;
-        end else fail("reg_ack without a request");
-      end
+      if (reg_ack && !reg_req && !ack_last) fail("reg_ack without a request");
     end
     ack_last = reg_ack;
     -> ctl_tick;
@@ -1586,7 +1573,6 @@ module smilax_shp_tb;
     if (status != ACKED || err) fail("first request after a control reset not served normally");
     if (rdata != known && rdata != pending)
       fail($sformatf("POLICY_LO reads 0x%08h after a control reset, expected 0x%08h or the abandoned 0x%08h", rdata, known, pending));
-    if (grace_ack_seen && !grace_ack_err && rdata != pending) fail("a write acknowledged as the control reset asserted did not land");
     wait_ctl(12);
     reg_expect(A_POLICY_LO, rdata, "POLICY_LO later, nothing replayed");
     policy_expect(5000, policy_word(1234, 56, 7, 1'b1), "policy entry after a control reset");
@@ -1790,7 +1776,6 @@ module smilax_shp_tb;
     int abandoned;
     int landed;
     int swept_status;
-    bit swept_grace_ack;
     int parity;
     real phase;
 
@@ -1819,7 +1804,6 @@ module smilax_shp_tb;
           end
         join
         swept_status = status;
-        swept_grace_ack = grace_ack_seen && !grace_ack_err;
         if (status == ACKED && err) fail($sformatf("offset %0d: write refused with the core domain running", offset));
 
         // raised in the first cycle after the reset, served normally
@@ -1829,7 +1813,7 @@ module smilax_shp_tb;
                          status, err));
         if (status == ACKED && !err && rdata != written && rdata != current)
           fail($sformatf("offset %0d: POLICY_LO reads 0x%08h, expected 0x%08h or 0x%08h", offset, rdata, current, written));
-        if ((swept_status == ACKED || swept_grace_ack) && rdata != written)
+        if (swept_status == ACKED && rdata != written)
           fail($sformatf("offset %0d: acknowledged write of 0x%08h lost, POLICY_LO reads 0x%08h", offset, written, rdata));
         if (swept_status == ABANDONED) abandoned++;
         if (rdata == written) landed++;
