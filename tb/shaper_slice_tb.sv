@@ -1656,7 +1656,8 @@ module slice_tb_core #(
     if (now_of(cycle) > target - 2 * SLOT)
       fail("setup of the one-slot run took too long");
     for (int s = 0; s < SESSIONS; s++)
-      if (session_state[s] != LINKED || slot_high[s] != floor_div(target, SLOT))
+      if (session_state[s] != LINKED || (time_low[s] >>> 4) < floor_div(target, SLOT) * SLOT + 3 ||
+          (time_high[s] >>> 4) > floor_div(target, SLOT) * SLOT + SLOT - 1)
         fail($sformatf("session %0d not linked into slot %0d as planned (state %0d, slots %0d to %0d, E %0d to %0d, accepted at %0d)",
              s, floor_div(target, SLOT), session_state[s], slot_low[s], slot_high[s], time_low[s] >>> 4, time_high[s] >>> 4, now_of(link_accept[s])));
 
