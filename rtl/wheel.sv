@@ -132,11 +132,14 @@ module wheel #(
   logic          link1_valid;
   logic [10:0]   link1_session;
   logic [SB-1:0] link1_offset;
+  logic [SB-1:0] link1_target;
   logic [SB-1:0] link1_service_at;
   logic          link2_valid;
   logic [10:0]   link2_session;
   logic [SB-1:0] link2_target;
   logic          link2_service;
+  logic          link2_bit;
+  logic          link2_set;
   logic          link2_read_wait;
   logic          link2_fill;
 
@@ -197,14 +200,13 @@ module wheel #(
 
   assign service_empty = !head_reg && !head_flight;
 
-  // The bitmap has one lookup and one write port. The lookup serves link stage
-  // 2, the check of the slot that S has just stepped to, and otherwise the
-  // prefetch of slot S + 1; a step waits for an empty link stage 2 and blocks
-  // it for a cycle, so these never meet. Bitmap writes are registered and
-  // bypassed to the lookup, so the lookup result drives few loads. The bit of
-  // slot S + 1 is kept from the last prefetch lookup and from links to it, so
-  // a step usually needs no check cycle.
-  assign lookup_slot = link2_valid ? link2_target : (step_check ? s_slot : s_plus);
+  // The bitmap has one lookup and one write port. The lookup serves the check
+  // of the slot that S has just stepped to, then link stage 1, and otherwise
+  // slot S + 1. Its result only goes into registers: bitmap writes are
+  // registered and bypassed to the lookup. The bit of slot S + 1 is kept from
+  // the last lookup of it and from links to it, so a step usually decides the
+  // load at once and needs no check cycle.
+  assign lookup_slot = step_check ? s_slot : (link1_valid ? link1_target : s_plus);
   assign lookup_bit = (bitmap_write && (bitmap_write_slot == lookup_slot)) ? bitmap_write_value
                                                                            : bitmap[lookup_slot];
   assign step = active && service_empty && !loading && !link2_valid && !step_check
@@ -231,7 +233,7 @@ module wheel #(
       step_check <= step && !plus_known;
       if (step) begin
         plus_known <= 1'b0;
-      end else if (!link2_valid && !step_check) begin
+      end else if (!link1_valid && !step_check) begin
         plus_known <= 1'b1;
       end
     end
@@ -311,6 +313,7 @@ module wheel #(
   logic [22:0]   link0_slots;
   logic [SB:0]   link0_sum;
   logic [SB-1:0] link0_offset;
+  logic [SB-1:0] link0_target;
   logic          link0_take;
   logic          link1_move;
   logic          link2_done;
@@ -322,25 +325,30 @@ module wheel #(
   assign link0_slots = link0_distance[32:10];
   assign link0_sum = {1'b0, lag} + {1'b0, link0_slots[SB-1:0]};
 
+  // the offset from S decides parking, the slot itself comes from R in parallel
   always_comb begin
     if (!link0_wait[32] || link0_distance[32]) begin
       link0_offset = lag;
+      link0_target = r_slot;
     end else if ((link0_slots >= 23'(W - 1)) || (link0_sum >= (SB + 1)'(W - 1))) begin
       link0_offset = LAST;
+      link0_target = sub_mod(s_slot, SB'(1));
     end else begin
       link0_offset = link0_sum[SB-1:0];
+      link0_target = add_mod(r_slot, link0_slots[SB-1:0]);
     end
   end
 
-  assign link1_move = link1_valid && !step && (!link2_valid || link2_done);
+  assign link1_move = link1_valid && !step && !step_check && (!link2_valid || link2_done);
   assign link0_take = (queue_count != 4'd0) && (!link1_valid || link1_move);
 
-  // link path stage 1: a target that S has passed goes to the slot in service
+  // link path stage 1: a target that S has passed goes to the slot in service;
+  // the bitmap bit of the target is looked up here
   logic [SB-1:0] link1_passed;
-  logic [SB-1:0] link1_remaining;
+  logic          link1_behind;
 
   assign link1_passed = sub_mod(s_slot, link1_service_at);
-  assign link1_remaining = (link1_offset < link1_passed) ? '0 : (link1_offset - link1_passed);
+  assign link1_behind = (link1_offset < link1_passed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -364,23 +372,23 @@ module wheel #(
     if (link0_take) begin
       link1_session <= link0_session;
       link1_offset <= link0_offset;
+      link1_target <= link0_target;
       link1_service_at <= s_slot;
     end
     if (link1_move) begin
       link2_session <= link1_session;
-      link2_target <= add_mod(s_slot, link1_remaining);
-      link2_service <= (link1_remaining == '0);
+      link2_target <= link1_behind ? s_slot : link1_target;
+      link2_service <= link1_behind || (link1_target == s_slot);
+      link2_bit <= lookup_bit || (link2_set && (link2_target == link1_target));
     end
   end
 
   // link path stage 2: apply
-  logic          link2_bit;
   logic          link2_hit;
   logic [1:0]    link2_index;
   logic          slot_port_busy;
   logic          need_tail;
   logic          append;
-  logic          link2_set;
   logic          link2_slot_write;
   logic          link2_slot_read;
   logic          cache_write;
@@ -388,7 +396,6 @@ module wheel #(
   logic [10:0]   cache_write_head;
   logic [10:0]   cache_write_tail;
 
-  assign link2_bit = lookup_bit;
 
   always_comb begin
     link2_hit = 1'b0;
@@ -469,8 +476,8 @@ module wheel #(
 
   // bit of slot S + 1
   always_ff @(posedge clk) begin
-    if (!link2_valid && !step_check) begin
-      plus_bit <= lookup_bit;
+    if (!link1_valid && !step_check) begin
+      plus_bit <= lookup_bit || (link2_set && (link2_target == s_plus));
     end else if (link2_set && (link2_target == s_plus)) begin
       plus_bit <= 1'b1;
     end
@@ -486,7 +493,13 @@ module wheel #(
   end
 
   always_ff @(posedge clk) begin
-    bitmap_write_slot <= lookup_slot;
+    if (step_check) begin
+      bitmap_write_slot <= s_slot;
+    end else if (step) begin
+      bitmap_write_slot <= s_plus;
+    end else begin
+      bitmap_write_slot <= link2_target;
+    end
     bitmap_write_value <= link2_set;
   end
 
@@ -531,7 +544,7 @@ module wheel #(
 
   assign prefetch_request = active && !link2_valid && !step_check && !loading && !service_empty
                           && (s_slot != r_slot)
-                          && lookup_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
+                          && plus_known && plus_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
                           && !sweep_valid;
   assign fill_write = prefetch_fill && !cache_write && !prefetch_present && !loading
                     && (prefetch_slot != s_slot);
