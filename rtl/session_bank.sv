@@ -1,7 +1,8 @@
 // One session bank: SRAM, field-merging write queue and port arbitration.
 // Writes to one row merge into one queue entry, each writer changing only its
 // own fields, so writers never undo one another. A full-word write whose row
-// has no entry goes straight to the SRAM when the port is free. A partial
+// has no entry goes straight to the SRAM when the port is free; a tail
+// write whose whole word is known does the same. A partial
 // entry drains by a read of its row and, in the next free cycle, a write of
 // the merged word. Reads take the port first, and the word read is returned
 // merged with the queue entry of its row.
@@ -20,6 +21,8 @@ module session_bank #(
   input  logic [3:0][7:0]  write_row,
   input  logic [3:0][3:0]  write_mask,
   input  logic [3:0][63:0] write_word,
+  input  logic             tail_full,
+  input  logic [63:0]      tail_word,
   output logic [63:0]      read_word,
   output logic [2:0]       used
 );
@@ -86,6 +89,7 @@ module session_bank #(
   logic merge_write;
   logic direct_event;
   logic direct_pop;
+  logic direct_tail;
   logic drain_write;
   logic drain_read;
 
@@ -93,8 +97,11 @@ module session_bank #(
   assign merge_write = !read_busy && merge_valid && entry_read[merge_index];
   assign direct_event = !read_busy && !merge_write && write_valid[0] && !hit_any[0];
   assign direct_pop = !read_busy && !merge_write && !direct_event && write_valid[1] && !hit_any[1];
-  assign drain_write = !read_busy && !merge_write && !direct_event && !direct_pop && full_any;
-  assign drain_read = !read_busy && !merge_write && !direct_event && !direct_pop && !full_any && part_any;
+  assign direct_tail = !read_busy && !merge_write && !direct_event && !direct_pop
+                     && write_valid[2] && tail_full && !hit_any[2];
+  assign drain_write = !read_busy && !merge_write && !direct_event && !direct_pop && !direct_tail && full_any;
+  assign drain_read = !read_busy && !merge_write && !direct_event && !direct_pop && !direct_tail && !full_any
+                    && part_any;
 
   always_comb begin
     ram_ce = 1'b1;
@@ -119,6 +126,9 @@ module session_bank #(
     end else if (direct_pop) begin
       ram_addr = write_row[1];
       ram_wdata = write_word[1];
+    end else if (direct_tail) begin
+      ram_addr = write_row[2];
+      ram_wdata = tail_word;
     end else if (drain_read) begin
       ram_we = 1'b0;
       ram_addr = entry_row[part_index];
@@ -188,7 +198,7 @@ module session_bank #(
   logic [DEPTH-1:0]      allocated;
   logic [DEPTH-1:0]      free;
 
-  assign enqueue = write_valid & ~{2'b00, direct_pop, direct_event};
+  assign enqueue = write_valid & ~{1'b0, direct_tail, direct_pop, direct_event};
 
   always_comb begin
     logic [DEPTH-1:0] open_entries;
