@@ -52,15 +52,17 @@ set gap 3.0
 set pin_keepout 8.0
 
 # session banks
-# Facing pairs in an L from the south-west corner: half of them east along
-# the south edge, the rest north along the west edge, so that the banks stay
-# within reach of the event logic and the pin edges stay free.
+# Facing pairs in an L from the south-west corner: half of them (more if
+# the west edge is short) east along the south edge, the rest north along
+# the west edge, so that the banks stay within reach of the event logic and
+# the pin edges stay free.
 set session [pairs_of [macros_of fakeram_256x64]]
 set bank [lindex [macros_of fakeram_256x64] 0]
 set bank_w [expr {[[$bank getMaster] getWidth] / double($dbu)}]
 set bank_h [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 set pair_w [expr {2 * $bank_w + $channel}]
-set south [expr {([llength $session] + 1) / 2}]
+set west_room [expr {int(($core_uy - $core_ly - $pin_keepout + $gap) / ($bank_h + $gap))}]
+set south [expr {max(([llength $session] + 1) / 2, [llength $session] + 1 - $west_room)}]
 set west [expr {[llength $session] - $south + 1}]
 set places {}
 for {set i 0} {$i < $south} {incr i} {

@@ -44,6 +44,11 @@ set data_inputs [get_ports {ev_valid ev_data[*] gr_credit up_valid up_data[*] sc
 set data_outputs [get_ports {ev_ready gr_valid gr_data[*] up_ready st_flags[*] scan_out[*]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_rst_n]
+# The slice's timing views are written without the clock driver, which
+# write_timing_model would otherwise add into every arc of the view.
+if {![info exists ::env(ABSTRACT_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 set_load 4 $data_outputs
 
 # Port budget. Every slice port faces a top flop beside the slice (qm_port

@@ -60,7 +60,7 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = ctl_clk:1 core_clk:3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export TNS_END_PERCENT = 100
+export TNS_END_PERCENT = 5
 export HOLD_SLACK_MARGIN = 20
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
