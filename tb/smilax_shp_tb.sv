@@ -808,7 +808,7 @@ module smilax_shp_tb;
   task automatic bring_up();
     core_rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    wait_core(24);
+    wait_ctl(10);
     checks_armed = 1'b1;
     ctl_reset_release();
     core_reset_release();
