@@ -222,8 +222,6 @@ module finish_time (
 
   // stage 3: charge
   logic        leader;
-
-  assign leader = stage3_depend && stage4_write;
   logic [32:0] scaled33;
   logic [32:0] leader_time;
   logic [1:0]  leader_state;
@@ -249,6 +247,7 @@ module finish_time (
   logic [32:0] arrive_time;
   logic        arrive_eligible;
 
+  assign leader = stage3_depend && stage4_write;
   assign scaled33 = {1'b0, scaled};
   assign stage3_depart = (stage3_type == DEPART_MORE) || (stage3_type == DEPART_EMPTY);
 
