@@ -1387,6 +1387,9 @@ module smilax_shp_tb;
 
     // Credits held back: grants stop at 16 outstanding and the rest wait more
     // than a slot past their E, so they resume with the late bit set.
+    wait_core(20);
+    for (int stream = 0; stream < 4; stream++)
+      if (credits_held[stream] != 0) fail($sformatf("slice %0d: credits still owed before the held-credit case", stream));
     for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
     for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, 600, 24);
     wait_core(200);
