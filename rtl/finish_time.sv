@@ -172,6 +172,8 @@ module finish_time (
   logic [32:0] stage2_time;
   logic [1:0]  stage2_state;
   logic [32:0] stage2_delta;
+  logic [32:0] stage2_word_delta;
+  logic [32:0] stage2_leader_delta;
   // only the top two bits of the age are needed for the scrub window
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] stage2_age;
@@ -183,8 +185,13 @@ module finish_time (
   assign stage2_from_leader = stage4_write && (stage4_session == stage2_session);
   assign stage2_time = stage2_from_leader ? stage4_word[63:31] : stage2_word[63:31];
   assign stage2_state = stage2_from_leader ? stage4_word[1:0] : stage2_word[1:0];
-  assign stage2_delta = stage2_time - now16_next;
-  assign stage2_age = now16_next - stage2_time;
+  // Both differences are formed before the leader match selects one, so the
+  // session compare stays off the carry chain. A scrub never has a leader (it
+  // is cancelled instead), so its age comes from the word alone.
+  assign stage2_word_delta = stage2_word[63:31] - now16_next;
+  assign stage2_leader_delta = stage4_word[63:31] - now16_next;
+  assign stage2_delta = stage2_from_leader ? stage2_leader_delta : stage2_word_delta;
+  assign stage2_age = now16_next - stage2_word[63:31];
   assign stage2_depart = (stage2_type == DEPART_MORE) || (stage2_type == DEPART_EMPTY);
   assign stage2_time_ahead = !stage2_delta[32];
 

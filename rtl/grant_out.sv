@@ -8,6 +8,7 @@ module grant_out (
   input  logic        pop_valid,
   input  logic [10:0] pop_session,
   input  logic        pop_late,
+  input  logic        pop_stage,
   input  logic        gr_credit,
   output logic        gr_valid,
   output logic [11:0] gr_data,
@@ -34,10 +35,12 @@ module grant_out (
       gr_data <= 12'd0;
     end else begin
       gr_valid <= grant;
-      if (direct_valid) begin
-        gr_data <= {1'b0, direct_session};
-      end else if (pop_valid) begin
+      // A direct grant never meets a pop in its last stage, so the data is
+      // chosen from that stage's valid bit and not from the late charge result.
+      if (pop_stage) begin
         gr_data <= {pop_late, pop_session};
+      end else begin
+        gr_data <= {1'b0, direct_session};
       end
     end
   end
@@ -66,6 +69,7 @@ module grant_out (
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(direct_valid && pop_valid)) else $error("direct grant and pop grant in one cycle");
+      assert (!(direct_valid && pop_stage)) else $error("direct grant beside a pop in its last stage");
       assert (!(grant && credits == 5'd0)) else $error("grant without a credit");
     end
   end

@@ -52,8 +52,8 @@ module session_store #(
 
   logic [7:0]        pipe_select;
   logic [7:0]        pop_select;
-  logic [2:0]        pipe_bank_last;
-  logic [2:0]        pop_bank_last;
+  logic [7:0]        pipe_bank_last;
+  logic [7:0]        pop_bank_last;
   logic [63:0]       bank_word [8];
   logic [2:0]        bank_used [8];
   logic [2:0]        reserved [8];
@@ -114,15 +114,22 @@ module session_store #(
   // read return
   always_ff @(posedge clk) begin
     if (pipe_read) begin
-      pipe_bank_last <= pipe_session[2:0];
+      pipe_bank_last <= pipe_select;
     end
     if (pop_read) begin
-      pop_bank_last <= pop_session[2:0];
+      pop_bank_last <= pop_select;
     end
   end
 
-  assign pipe_word = bank_word[pipe_bank_last];
-  assign pop_word = bank_word[pop_bank_last];
+  // one-hot bank selects, so no select bit drives all eight words
+  always_comb begin
+    pipe_word = 64'd0;
+    pop_word = 64'd0;
+    for (int b = 0; b < 8; b++) begin
+      pipe_word = pipe_word | (bank_word[b] & {64{pipe_bank_last[b]}});
+      pop_word = pop_word | (bank_word[b] & {64{pop_bank_last[b]}});
+    end
+  end
 
   // banks
   for (genvar b = 0; b < 8; b++) begin : bank

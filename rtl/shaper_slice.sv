@@ -136,6 +136,7 @@ module shaper_slice #(
   logic        pop_grant;
   logic [10:0] pop_grant_session;
   logic        pop_grant_late;
+  logic        pop_grant_stage;
   logic        overrun;
   logic [4:0]  credits;
 
@@ -334,6 +335,7 @@ module shaper_slice #(
     .grant_valid        (pop_grant),
     .grant_session      (pop_grant_session),
     .grant_late         (pop_grant_late),
+    .grant_stage        (pop_grant_stage),
     .idle               (wheel_idle),
     .overrun            (overrun)
   );
@@ -347,6 +349,7 @@ module shaper_slice #(
     .pop_valid      (pop_grant),
     .pop_session    (pop_grant_session),
     .pop_late       (pop_grant_late),
+    .pop_stage      (pop_grant_stage),
     .gr_credit      (gr_credit),
     .gr_valid       (gr_valid),
     .gr_data        (gr_data),

@@ -49,6 +49,7 @@ module wheel #(
   output logic        grant_valid,
   output logic [10:0] grant_session,
   output logic        grant_late,
+  output logic        grant_stage,
   output logic        idle,
   output logic        overrun
 );
@@ -759,6 +760,7 @@ module wheel #(
 
   assign grant_valid = pop_decide_valid && pop_decide_due;
   assign grant_session = pop_decide_session;
+  assign grant_stage = pop_decide_valid;
   assign grant_late = !pop_decide_age[32] && (pop_decide_age > 33'd1024);
   assign pop_write = pop_decide_valid && pop_decide_due;
   assign pop_write_session = pop_decide_session;
