@@ -7,27 +7,53 @@ module profile_table (
   input  logic [16:0] write_entry,
   input  logic [3:0]  read_index,
   output logic [8:0]  read_overhead,
+  output logic [3:0]  read_cells,
+  output logic [5:0]  read_rest,
   output logic        read_atm
 );
 
-  // The entry keeps vlan + pppoe as one sum so that the wire-length stage
-  // after the bank read has one adder less.
+  // The entry keeps vlan + pppoe as one sum, and that sum also split into
+  // whole 48-byte cells and the rest, so the wire-length stage after the bank
+  // read has no division by 48 on its path.
   logic [8:0] overhead [16];
+  logic [3:0] cells [16];
+  logic [5:0] rest [16];
   logic       atm [16];
+
+  logic [8:0]  write_overhead;
+  // the low product bits fall away in the division, and the rest is below 48
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] write_product;
+  logic [8:0]  write_rest;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]  write_cells;
+
+  assign write_overhead = {1'b0, write_entry[15:8]} + {1'b0, write_entry[7:0]};
+
+  // overhead / 48 as (overhead / 16) * 683 / 2048
+  assign write_product = {10'd0, write_overhead[8:4]} * 15'd683;
+  assign write_cells = write_product[14:11];
+  assign write_rest = write_overhead - ({5'd0, write_cells} * 9'd48);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 16; i++) begin
         overhead[i] <= '0;
+        cells[i] <= '0;
+        rest[i] <= '0;
         atm[i] <= 1'b0;
       end
     end else if (write_valid) begin
-      overhead[write_index] <= {1'b0, write_entry[15:8]} + {1'b0, write_entry[7:0]};
+      overhead[write_index] <= write_overhead;
+      cells[write_index] <= write_cells;
+      rest[write_index] <= write_rest[5:0];
       atm[write_index] <= write_entry[16];
     end
   end
 
   assign read_overhead = overhead[read_index];
+  assign read_cells = cells[read_index];
+  assign read_rest = rest[read_index];
   assign read_atm = atm[read_index];
 
 endmodule

@@ -93,6 +93,8 @@ module shaper_slice #(
 
   logic [3:0]  profile_index;
   logic [8:0]  overhead;
+  logic [3:0]  overhead_cells;
+  logic [5:0]  overhead_rest;
   logic        atm;
   logic [13:0] scaler_length;
   logic [13:0] scaler_rate;
@@ -187,6 +189,8 @@ module shaper_slice #(
     .write_entry   (profile_entry),
     .read_index    (profile_index),
     .read_overhead (overhead),
+    .read_cells    (overhead_cells),
+    .read_rest     (overhead_rest),
     .read_atm      (atm)
   );
 
@@ -251,12 +255,14 @@ module shaper_slice #(
   );
 
   length_scaler scaler (
-    .clk      (clk),
-    .length   (scaler_length),
-    .overhead (overhead),
-    .atm      (atm),
-    .rate     (scaler_rate),
-    .scaled   (scaled)
+    .clk            (clk),
+    .length         (scaler_length),
+    .overhead       (overhead),
+    .overhead_cells (overhead_cells),
+    .overhead_rest  (overhead_rest),
+    .atm            (atm),
+    .rate           (scaler_rate),
+    .scaled         (scaled)
   );
 
   finish_time pipeline (
