@@ -60,8 +60,6 @@ module session_store #(
   logic [3:0]        room [8];
   logic [2:0]        tail_bank;
   logic [2:0]        update_bank;
-  logic [1:0]        tail_claim;
-  logic [1:0]        update_claim;
   logic              update_meets_write;
 
   // The update waits a cycle rather than meet another write of its session,
@@ -81,16 +79,12 @@ module session_store #(
     end
   end
 
-  // the tail and update writes take room left after this cycle's reservations
+  // The tail and update writes keep room for this cycle's read reservations
+  // (at most one per bank) and for each other without looking at them, so
+  // neither the event pins nor the pointer chase reach the queue allocation.
   always_comb begin
-    tail_claim = {1'b0, pipe_read && (pipe_session[2:0] == tail_bank)}
-               + {1'b0, pop_read && (pop_session[2:0] == tail_bank)};
-    tail_accept = tail_valid && !room[tail_bank][3] && (room[tail_bank] > {2'b00, tail_claim});
-    update_claim = {1'b0, pipe_read && (pipe_session[2:0] == update_bank)}
-                 + {1'b0, pop_read && (pop_session[2:0] == update_bank)};
-    update_accept = update_valid && !room[update_bank][3]
-                  && (room[update_bank] > ({2'b00, update_claim}
-                                           + {3'b000, tail_accept && (tail_bank == update_bank)}))
+    tail_accept = tail_valid && !room[tail_bank][3] && (room[tail_bank] >= 4'd2);
+    update_accept = update_valid && !room[update_bank][3] && (room[update_bank] >= 4'd3)
                   && !update_meets_write;
   end
 
