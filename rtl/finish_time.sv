@@ -11,6 +11,7 @@ module finish_time (
   input  logic        clk,
   input  logic        rst,
   input  logic [28:0] now,
+  input  logic [28:0] now_next,
   // issue
   input  logic        issue_valid,
   input  logic [2:0]  issue_type,
@@ -103,7 +104,7 @@ module finish_time (
   logic [32:0] now16_scrub;
 
   assign now16 = {now, 4'd0};
-  assign now16_next = {now + 29'd1, 4'd0};
+  assign now16_next = {now_next, 4'd0};
   assign now16_limit = {now[28:27] + 2'd1, now[26:0], 4'd0};
   assign now16_scrub = {now[28:27] - 2'd1, now[26:0], 4'd0};
 

@@ -51,26 +51,31 @@ module shaper_slice #(
   logic        sweep_valid;
   logic        active;
   logic [28:0] now;
+  logic [28:0] now_next;
 
-  assign sweep_valid = !rst && !sweep_count[8];
-
+  // The sweep flag is a register because every bank port decision uses it.
   always_ff @(posedge clk) begin
     if (rst) begin
       sweep_count <= 9'd0;
+      sweep_valid <= 1'b0;
       active <= 1'b0;
     end else begin
       if (sweep_valid) begin
         sweep_count <= sweep_count + 9'd1;
       end
-      active <= sweep_count[8] || (sweep_count == 9'd255);
+      sweep_valid <= !active && !(sweep_valid && (sweep_count == 9'd255));
+      active <= active || (sweep_valid && (sweep_count == 9'd255));
     end
   end
 
+  // now and now + 1, both from flops
   always_ff @(posedge clk) begin
     if (rst || !active) begin
       now <= 29'd0;
+      now_next <= 29'd1;
     end else begin
-      now <= now + 29'd1;
+      now <= now_next;
+      now_next <= now_next + 29'd1;
     end
   end
 
@@ -269,6 +274,7 @@ module shaper_slice #(
     .clk            (clk),
     .rst            (rst),
     .now            (now),
+    .now_next       (now_next),
     .issue_valid    (issue_valid),
     .issue_type     (issue_scrub ? 3'd0 : head_type),
     .issue_scrub    (issue_scrub),
