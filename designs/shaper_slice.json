@@ -42,7 +42,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=hazards",
+      "+test=horizon",
+      "+test=errors",
+      "+test=resets",
+      "+test=equal_rate",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -66,7 +66,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=regs"
+      "+test=regs",
+      "+test=rate",
+      "+test=profile",
+      "+test=flags",
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_mid +seed=1",
+      "+test=reset_mid +seed=2",
+      "+test=reset_min +seed=3",
+      "+test=reset_min +seed=4",
+      "+test=sweep_core +seed=5",
+      "+test=sweep_ctl +seed=6"
     ]
   },
   "spec": "doc/plan.rst",
