@@ -2,7 +2,6 @@
   "top": "shaper_slice",
   "files": [
     "rtl/reset_sync.sv",
-    "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x32.sv",
     "rtl/event_in.sv",
