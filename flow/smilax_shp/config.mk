@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                         $(SLICE_ABSTRACT)/shaper_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
@@ -48,6 +49,11 @@ export MACRO_ROWS_HALO_Y = 1.5
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export TNS_END_PERCENT = 5
+# Synthesis buffers are removed rather than repaired at floorplan: on the
+# slice that repair took 6.5 minutes of the CI run for a gain that the
+# placement repair makes anyway.
+export REMOVE_ABC_BUFFERS = 1
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -60,12 +66,10 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = ctl_clk:1 core_clk:3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export TNS_END_PERCENT = 5
-export HOLD_SLACK_MARGIN = 20
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
