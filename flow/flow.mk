@@ -36,14 +36,14 @@ slice_place:
 # Abstract for the top, from the placed slice: one LEF and one Liberty view
 # a corner, each corner written in its own session.
 SLICE_VIEWS = $(SLICE_ABSTRACT)/shaper_slice.lef $(SLICE_ABSTRACT)/shaper_slice_slow.lib \
-  $(SLICE_ABSTRACT)/shaper_slice_fast.lib
+  $(SLICE_ABSTRACT)/shaper_slice_fast.lib $(SLICE_ABSTRACT)/shaper_slice_typical.lib
 
 slice_abstract: slice_place
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SLICE_VIEWS)
 
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl
 	mkdir -p $(SLICE_ABSTRACT)
-	for view in lef slow fast; do \
+	for view in lef slow fast typical; do \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_$$view ABSTRACT_VIEW=$$view ABSTRACT_DIR=$(SLICE_ABSTRACT) || exit 1; \
 	done

@@ -67,6 +67,16 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 280 $data_outputs
 set_output_delay {*}$outside -min -30 $data_outputs
 
+# scan ports in functional mode
+if {$mode eq "func"} {
+  # Scan data and the scan controls move only in shift, which times them at
+  # 10 ns. In functional operation they are static, so only their setup is
+  # dropped here and hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+  # The chain ends are static in functional operation too, see above.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # reset
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 # core_rst_n is asynchronous and feeds only the first stage of the reset

@@ -100,6 +100,14 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_in[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
+if {$mode eq "func"} {
+  # Scan data and the scan controls move only in shift, which times them at
+  # 10 ns. In functional operation they are static, so only their setup is
+  # dropped here and hold stays checked.
+  set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+  # The chain ends are static in functional operation too, see above.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # resets
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
@@ -115,6 +123,10 @@ set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
 set_max_delay -ignore_clock_latency 1120 -from [get_ports ctl_rst_n]
 # An asynchronous reset has no hold relation to ctl_clk.
 set_false_path -hold -from [get_ports ctl_rst_n]
+# ctl_rst_n also forces reg_ack and reg_err low at once, through logic only.
+# That path must settle within the ctl_clk period less the 2000 ps output
+# budget, so it is bounded to the period and the output delay counts on top.
+set_max_delay -ignore_clock_latency 4000 -from [get_ports ctl_rst_n] -to [get_ports {reg_ack reg_err}]
 
 # clock domain crossings
 # core_clk and ctl_clk are asynchronous. Every crossing in ctl_bridge is a

@@ -18,6 +18,8 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+# typical view for the abstract only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # synthesis
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
