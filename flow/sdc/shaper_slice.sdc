@@ -69,18 +69,21 @@ set_output_delay {*}$outside -min -30 $data_outputs
 
 # scan ports in functional mode
 if {$mode eq "func"} {
-  # Scan data and the scan controls move only in shift, which times them at
-  # 10 ns. In functional operation they are static, so only their setup is
-  # dropped here and hold stays checked.
-  set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+  # Scan data moves only in shift, which times it at 10 ns. In functional
+  # operation the chain ends are static, so only their setup is dropped here
+  # and hold stays checked. scan_en and scan_mode stay timed, since sign-off
+  # holds them constant in shift.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
   # The chain ends are static in functional operation too, see above.
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # reset
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-# core_rst_n is asynchronous and feeds only the first stage of the reset
-# synchronizer, so its wire is bounded to one core_clk period, not timed.
+# core_rst_n is asynchronous and feeds only the asynchronous clear of both
+# reset synchronizer flops. Its wire and their recovery check are bounded to
+# one core_clk period.
 set_max_delay -ignore_clock_latency 1120 -from [get_ports core_rst_n]
-# An asynchronous reset has no hold relation to core_clk.
+# The release may fall anywhere in the core_clk cycle and the second flop
+# absorbs a late one, so there is no hold or removal relation to check.
 set_false_path -hold -from [get_ports core_rst_n]
