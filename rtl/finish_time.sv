@@ -19,6 +19,8 @@ module finish_time (
   input  logic        issue_read,
   input  logic [10:0] issue_session,
   input  logic [13:0] issue_length,
+  input  logic        issue_fresh,
+  input  logic [17:0] fresh_fields,
   // stage 1 word and operands for the length scaler
   input  logic [63:0] read_word,
   output logic [3:0]  profile_index,
@@ -65,6 +67,7 @@ module finish_time (
   logic        stage1_read;
   logic [10:0] stage1_session;
   logic [13:0] stage1_length;
+  logic        stage1_fresh;
 
   // stage 2
   logic        stage2_valid;
@@ -123,6 +126,7 @@ module finish_time (
     stage1_read <= issue_valid && issue_read;
     stage1_session <= issue_session;
     stage1_length <= issue_length;
+    stage1_fresh <= issue_fresh;
   end
 
   // stage 1: word view and scaler operands
@@ -135,8 +139,13 @@ module finish_time (
                                           || (stage3_match && (stage3_session == stage1_session))
                                           || (stage4_match && (stage4_session == stage1_session)));
 
+  // An update whose payload beat came before this read but which is not yet
+  // in the bank queue is forwarded here, so events need not wait for it.
   always_comb begin
     stage1_view = read_word;
+    if (stage1_fresh) begin
+      stage1_view[30:13] = fresh_fields;
+    end
     if (stage1_from_leader) begin
       stage1_view[63:31] = stage4_word[63:31];
       stage1_view[1:0] = stage4_word[1:0];
@@ -146,8 +155,8 @@ module finish_time (
     end
   end
 
-  assign profile_index = read_word[16:13];
-  assign scaler_rate = read_word[30:17];
+  assign profile_index = stage1_fresh ? fresh_fields[3:0] : read_word[16:13];
+  assign scaler_rate = stage1_fresh ? fresh_fields[17:4] : read_word[30:17];
   assign scaler_length = stage1_length;
 
   // stage 2 registers

@@ -4,7 +4,7 @@
 // count of reserved queue entries per bank so that the event pipeline and the
 // pops, which cannot wait once issued, always find room for their write-back.
 module session_store #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst,

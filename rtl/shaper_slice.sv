@@ -210,7 +210,7 @@ module shaper_slice #(
   assign head_type = head_data[27:25];
   assign head_session = head_data[10:0];
   assign head_type_valid = (head_type >= 3'd1) && (head_type <= 3'd4);
-  assign issue_event = active && (frame != 2'd2) && head_valid && !rate_pending && link_ok
+  assign issue_event = active && (frame != 2'd2) && head_valid && link_ok
                      && (!head_type_valid || bank_room[head_session[2:0]]);
   assign issue_scrub = active && (frame == 2'd2) && bank_room[scrub_session[2:0]];
   assign issue_valid = issue_event || issue_scrub;
@@ -281,6 +281,8 @@ module shaper_slice #(
     .issue_read     (pipe_read),
     .issue_session  (pipe_session),
     .issue_length   (head_data[24:11]),
+    .issue_fresh    (rate_pending && (rate_session == pipe_session)),
+    .fresh_fields   (update_fields),
     .read_word      (pipe_word),
     .profile_index  (profile_index),
     .scaler_length  (scaler_length),

@@ -1,7 +1,8 @@
 // Update link input.
 // Beats are taken in frame cycle 2 only, header first and payload second.
 // A RATE payload is held until the session store has room for its field
-// merge; up_ready stays low and events are held back while it waits.
+// merge, and up_ready stays low while it waits. Events go on meanwhile and
+// take the waiting fields by forwarding.
 module update_in (
   input  logic        clk,
   input  logic        rst,
