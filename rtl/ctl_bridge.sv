@@ -15,8 +15,8 @@
 // are not reset, so an access committed just before the reset completes
 // normally and is never refused.
 //
-// Ctl reset: the pin holds reg_ack at 0 at once, and the synchronized reset
-// follows two edges later. Then the request and the ctl state clear, and
+// Ctl reset: the synchronized reset asserts with the pin, so it holds reg_ack
+// at 0 at once, and the request and the ctl state clear at the next edge.
 // ctl_rst crosses into the core domain beside the request level. The core
 // abandons an access it has not committed and clears its acknowledge, so a
 // write is done at most once. The ctl side takes a new request only after
@@ -26,7 +26,6 @@ module ctl_bridge (
   // ctl domain
   input  logic        ctl_clk,
   input  logic        ctl_rst,
-  input  logic        ctl_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [15:0] reg_addr,
@@ -169,11 +168,10 @@ module ctl_bridge (
     end
   end
 
-  // The synchronized reset acts two edges after the pin, so the pin itself
-  // holds the acknowledge at 0 from the moment it is asserted. This is the
-  // only use of the raw pin outside the reset synchronizer.
-  assign reg_ack = ack_pulse && ctl_rst_n;
-  assign reg_err = err_flag && ctl_rst_n;
+  // ctl_rst asserts asynchronously, so it drops the acknowledge the moment
+  // ctl_rst_n is asserted, before any edge clears ack_pulse.
+  assign reg_ack = ack_pulse && !ctl_rst;
+  assign reg_err = err_flag && !ctl_rst;
 
   // core side
 

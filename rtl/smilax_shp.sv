@@ -150,7 +150,6 @@ module smilax_shp (
   ctl_bridge u_ctl_bridge (
     .ctl_clk        (ctl_clk),
     .ctl_rst        (ctl_rst),
-    .ctl_rst_n      (ctl_rst_n),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),
