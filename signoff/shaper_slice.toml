@@ -36,3 +36,12 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset is asynchronous and enters only the two-flop reset synchronizer"
+
+# slice port budget: every port faces a top flop beside the slice, the
+# derivation is in the slice SDC
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.28]
+output_ns = [-0.03, 0.28]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

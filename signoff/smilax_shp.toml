@@ -47,3 +47,11 @@ scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous and enter only their two-flop reset synchronizers"
+
+# ports that the specification does not budget: scan, resets and clocks
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
