@@ -4,7 +4,9 @@
 // in WHEEL_SLOTS/256 banks behind a small write-through cache, so a link costs
 // one slot-bank write and never appends behind a stale tail. The list of slot S
 // is held in flops and popped by a one-cycle pointer chase through the session
-// banks; a popped session is granted, or relinked when it was parked.
+// banks; a popped session is granted, or relinked when it was parked. When
+// S lags R, a pipelined two-level search over the bitmap finds the first
+// occupied slot after S, up to R, and S jumps straight to it.
 module wheel #(
   parameter int WHEEL_SLOTS = 1024
 ) (
@@ -60,6 +62,8 @@ module wheel #(
   localparam int LD = 12;
   localparam int CE = 4;
   localparam int BB = $clog2(NB);
+  localparam int NW = W / 32;
+  localparam int WB = $clog2(NW);
   localparam logic [SB-1:0] LAST = SB'(W - 1);
   localparam logic [1:0] GRANTED = 2'd2;
 
@@ -200,7 +204,8 @@ module wheel #(
   assign r_advance = active && (frame == 2'd2) && r_due && !r_block;
   assign overrun = active && (frame == 2'd2) && r_due && r_block;
 
-  // service pointer S steps one slot at a time up to R
+  // S steps one slot when the next one is R (or R is about to move on), and
+  // otherwise jumps to the slot found by the search below
   logic          service_empty;
   logic          step;
   logic [SB-1:0] s_plus;
@@ -213,6 +218,12 @@ module wheel #(
   logic          bitmap_write;
   logic [SB-1:0] bitmap_write_slot;
   logic          bitmap_write_value;
+  logic          jump;
+  logic          jump_wait;
+  logic          jump_load;
+  logic          result_valid;
+  logic          result_load;
+  logic [SB-1:0] result_slot;
 
   assign service_empty = !head_reg && !head_flight;
 
@@ -226,8 +237,8 @@ module wheel #(
   assign lookup_bit = (bitmap_write && (bitmap_write_slot == lookup_slot)) ? bitmap_write_value
                                                                            : bitmap[lookup_slot];
   assign step = active && service_empty && !loading && !link2_valid && !step_check
-              && ((s_slot != r_slot) || r_advance);
-  assign step_load = (step_check && lookup_bit) || (step && plus_known && plus_bit);
+              && ((s_plus == r_slot) || ((s_slot == r_slot) && r_advance));
+  assign step_load = (step_check && lookup_bit) || (step && plus_known && plus_bit) || jump_load;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -245,15 +256,194 @@ module wheel #(
       if (step) begin
         s_slot <= s_plus;
         s_plus <= add_mod(s_plus, SB'(1));
+      end else if (jump) begin
+        s_slot <= result_slot;
+        s_plus <= add_mod(result_slot, SB'(1));
       end
       step_check <= step && !plus_known;
-      if (step) begin
+      if (step || jump) begin
         plus_known <= 1'b0;
       end else if (!link1_valid && !step_check) begin
         plus_known <= 1'b1;
       end
     end
   end
+
+  // First occupied slot in (S, R]. Stage 1 takes the word of S + 1, masked
+  // below S + 1, and from the word summary the next non-empty word after it
+  // and the first non-empty word of all (for a range that wraps). Stage 2
+  // fetches the word it needs, and stage 3 finds the bit and its offset from
+  // S. S is fixed while a search runs, because only a jump moves it when it
+  // lags R.
+  //
+  // Links set bits behind the search's back, so every set seen on the
+  // bitmap write port from the first stage on is merged into the result,
+  // which keeps the nearest slot. Without a hit the result is R as it was at
+  // the start, with no load. The jump waits for link stage 2 to drain and for
+  // its set to be merged, and link stage 1 redirects a target that S passed.
+  logic [NW-1:0] summary;
+  logic [31:0]   bitmap_word [NW];
+  logic          search_start;
+  logic          search1_valid;
+  logic          search2_valid;
+  logic          search3_valid;
+  logic [WB-1:0] start_word;
+  logic [31:0]   start_bits;
+  logic          next_found;
+  logic [WB-1:0] next_word;
+  logic          first_found;
+  logic [WB-1:0] first_word;
+  logic [31:0]   search1_start_bits;
+  logic [WB-1:0] search1_start_word;
+  logic          search1_next_found;
+  logic [WB-1:0] search1_next_word;
+  logic          search1_first_found;
+  logic [WB-1:0] search1_first_word;
+  logic [WB-1:0] fetch_word;
+  logic          start_hit;
+  logic [31:0]   search2_bits;
+  logic [WB-1:0] search2_word;
+  logic [4:0]    found_bit;
+  logic          found_valid;
+  logic [SB:0]   found_offset;
+  logic [SB-1:0] found_slot;
+  logic [SB:0]   result_offset;
+  logic [SB:0]   set_offset;
+  logic          set_seen;
+  logic [SB:0]   merge_offset;
+  logic [SB-1:0] merge_slot;
+  logic          merge_load;
+
+  for (genvar k = 0; k < NW; k++) begin : bitmap_words
+    assign bitmap_word[k] = bitmap[32 * k +: 32];
+    assign summary[k] = |bitmap_word[k];
+  end
+
+  assign search_start = active && (s_slot != r_slot) && (s_plus != r_slot) && !search1_valid && !search2_valid
+                      && !search3_valid && !result_valid && !jump && !step;
+
+  // stage 1
+  assign start_word = s_plus[SB-1:5];
+  assign start_bits = bitmap_word[start_word] & ({32{1'b1}} << s_plus[4:0]);
+
+  always_comb begin
+    next_found = 1'b0;
+    next_word = '0;
+    first_found = 1'b0;
+    first_word = '0;
+    for (int k = NW - 1; k >= 0; k--) begin
+      if (summary[k] && (WB'(k) > start_word)) begin
+        next_found = 1'b1;
+        next_word = WB'(k);
+      end
+      if (summary[k]) begin
+        first_found = 1'b1;
+        first_word = WB'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (search_start) begin
+      search1_start_bits <= start_bits;
+      search1_start_word <= start_word;
+      search1_next_found <= next_found;
+      search1_next_word <= next_word;
+      search1_first_found <= first_found;
+      search1_first_word <= first_word;
+    end
+  end
+
+  // stage 2
+  assign start_hit = (search1_start_bits != 32'd0);
+  assign fetch_word = search1_next_found ? search1_next_word : search1_first_word;
+
+  always_ff @(posedge clk) begin
+    if (search1_valid) begin
+      if (start_hit) begin
+        search2_bits <= search1_start_bits;
+        search2_word <= search1_start_word;
+      end else if (search1_next_found || search1_first_found) begin
+        search2_bits <= bitmap_word[fetch_word];
+        search2_word <= fetch_word;
+      end else begin
+        search2_bits <= 32'd0;
+        search2_word <= fetch_word;
+      end
+    end
+  end
+
+  // stage 3
+  always_comb begin
+    found_bit = 5'd0;
+    for (int b = 31; b >= 0; b--) begin
+      if (search2_bits[b]) begin
+        found_bit = 5'(b);
+      end
+    end
+  end
+
+  assign found_valid = search3_valid && (search2_bits != 32'd0);
+  assign found_slot = SB'({search2_word, found_bit});
+  assign found_offset = (found_slot > s_slot) ? ({1'b0, found_slot} - {1'b0, s_slot})
+                                             : ({1'b0, found_slot} + (SB + 1)'(W) - {1'b0, s_slot});
+
+  // nearest of the result so far, the stage 3 hit and a link's set
+  assign set_seen = bitmap_write && bitmap_write_value;
+  assign set_offset = {1'b0, sub_mod(bitmap_write_slot, s_slot)};
+
+  always_comb begin
+    if (search_start) begin
+      merge_offset = {1'b0, lag};
+      merge_slot = r_slot;
+      merge_load = 1'b0;
+    end else begin
+      merge_offset = result_offset;
+      merge_slot = result_slot;
+      merge_load = result_load;
+    end
+    if (found_valid && (found_offset < merge_offset)) begin
+      merge_offset = found_offset;
+      merge_slot = found_slot;
+      merge_load = 1'b1;
+    end else if (found_valid && (found_offset == merge_offset)) begin
+      merge_load = 1'b1;
+    end
+    if (set_seen && (set_offset < merge_offset)) begin
+      merge_offset = set_offset;
+      merge_slot = bitmap_write_slot;
+      merge_load = 1'b1;
+    end else if (set_seen && (set_offset == merge_offset)) begin
+      merge_load = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || step || jump) begin
+      search1_valid <= 1'b0;
+      search2_valid <= 1'b0;
+      search3_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      search1_valid <= search_start;
+      search2_valid <= search1_valid;
+      search3_valid <= search2_valid;
+      if (search3_valid) begin
+        result_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_offset <= merge_offset;
+    result_slot <= merge_slot;
+    result_load <= merge_load;
+  end
+
+  // jump once the list in service is done
+  assign jump_wait = result_valid && service_empty && !loading;
+  assign jump = active && jump_wait && !link2_valid && !set_seen && !step_check;
+  assign jump_load = jump && result_load;
 
   // load of the new slot in service, from the cache or the slot bank
   logic          load_hit;
@@ -355,7 +545,8 @@ module wheel #(
     end
   end
 
-  assign link1_move = link1_valid && !step && !step_check && (!link2_valid || link2_done);
+  // link stage 1 holds while a jump waits, so stage 2 drains and S can move
+  assign link1_move = link1_valid && !step && !step_check && !jump_wait && (!link2_valid || link2_done);
   assign link0_take = (queue_count != 4'd0) && (!link1_valid || link1_move);
 
   // link path stage 1: a target that S has passed goes to the slot in service;
@@ -524,6 +715,8 @@ module wheel #(
       bitmap_write_slot <= s_slot;
     end else if (step) begin
       bitmap_write_slot <= s_plus;
+    end else if (jump) begin
+      bitmap_write_slot <= result_slot;
     end else begin
       bitmap_write_slot <= link2_target;
     end
@@ -539,15 +732,18 @@ module wheel #(
   end
 
   // cache: a hit is updated in place, a miss replaces round robin
-  // Prefetch: while slot S is popped, the word of slot S + 1 is read into the
-  // cache, so the load after the step hits. A link to that slot meanwhile
-  // writes the cache first, and the fill then finds the entry and is dropped.
+  // Prefetch: while slot S is popped, the word of the next slot to load (the
+  // search result, or R when it is S + 1) is read into the cache, so the load
+  // after the jump or step hits. A link to that slot meanwhile writes the
+  // cache first, and the fill then finds the entry and is dropped.
   logic          prefetch_request;
   logic          prefetch_wait;
   logic          prefetch_fill;
   logic [SB-1:0] prefetch_slot;
   logic          prefetch_present;
   logic          prefetch_cached;
+  logic          prefetch_want;
+  logic [SB-1:0] prefetch_target;
   logic          fill_write;
   logic          cache_update;
   logic [SB-1:0] cache_update_slot;
@@ -563,15 +759,16 @@ module wheel #(
       if (cache_valid[e] && (cache_slot[e] == prefetch_slot)) begin
         prefetch_present = 1'b1;
       end
-      if (cache_valid[e] && (cache_slot[e] == s_plus)) begin
+      if (cache_valid[e] && (cache_slot[e] == prefetch_target)) begin
         prefetch_cached = 1'b1;
       end
     end
   end
 
+  assign prefetch_target = result_valid ? result_slot : s_plus;
+  assign prefetch_want = result_valid ? result_load : ((s_plus == r_slot) && plus_known && plus_bit);
   assign prefetch_request = active && !link2_valid && !step_check && !loading && !service_empty
-                          && (s_slot != r_slot)
-                          && plus_known && plus_bit && !prefetch_cached && !prefetch_wait && !prefetch_fill
+                          && prefetch_want && !prefetch_cached && !prefetch_wait && !prefetch_fill
                           && !sweep_valid;
   assign fill_write = prefetch_fill && !cache_write && !prefetch_present && !loading
                     && (prefetch_slot != s_slot);
@@ -592,7 +789,7 @@ module wheel #(
 
   always_ff @(posedge clk) begin
     if (prefetch_request) begin
-      prefetch_slot <= s_plus;
+      prefetch_slot <= prefetch_target;
     end
   end
 
@@ -824,8 +1021,8 @@ module wheel #(
       slot_ce[slot_bank(link2_target)] = 1'b1;
       slot_we = link2_slot_write;
     end else if (prefetch_request) begin
-      slot_ce[slot_bank(s_plus)] = 1'b1;
-      slot_addr = slot_row(s_plus);
+      slot_ce[slot_bank(prefetch_target)] = 1'b1;
+      slot_addr = slot_row(prefetch_target);
     end
   end
 
@@ -847,7 +1044,7 @@ module wheel #(
     end else if (link2_slot_read) begin
       slot_request_bank <= slot_bank(link2_target);
     end else if (prefetch_request) begin
-      slot_request_bank <= slot_bank(s_plus);
+      slot_request_bank <= slot_bank(prefetch_target);
     end
     slot_read_bank <= slot_request_bank;
   end
@@ -877,7 +1074,8 @@ module wheel #(
       assert (!(load_port && (link2_slot_write || link2_slot_read))) else $error("slot port conflict");
       assert (step_check || !(bitmap[s_slot] && !(bitmap_write && (bitmap_write_slot == s_slot))))
         else $error("bitmap bit of the slot in service is set");
-      assert (!(step && append)) else $error("S moved while appending to the list in service");
+      assert (!((step || jump) && append)) else $error("S moved while appending to the list in service");
+      assert (!(jump && link2_valid)) else $error("S jumped with a link in stage 2");
     end
   end
 `endif
