@@ -20,8 +20,8 @@ model:
 	$(PYTHON) model/top_model.py --selftest
 
 units:
-	tests/time_window/run
-	tests/wheel_sizes/run
+	MODEL_ONLY=1 tests/time_window/run.sh
+	tests/wheel_sizes/run.sh
 
 xcheck:
 	tests/xcheck/run
