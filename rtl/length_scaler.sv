@@ -1,16 +1,14 @@
 // Wire length and scaled length.
-// The first stage adds the profile overhead, or counts ATM cells, and picks the
-// two multiplier operands: for ATM the cell count and 53 times the mantissa, so
-// the 53-byte cell size goes into the operand and not after the division. The
-// length is split into whole cells and a rest while the session word is read,
-// and the profile holds its overhead split the same way, so only two small
-// adds follow the profile lookup. The second stage multiplies, applies the
-// exponent and saturates at 2^31.
+// The first stage adds the profile overhead, or for ATM adds up 53 bytes per
+// cell: the cells of the length and its rest are formed while the session
+// word is read, and the profile holds its overhead already as cell bytes, so
+// only a compare and a three-input add follow the profile lookup. The second
+// stage multiplies by the mantissa, applies the exponent and saturates at 2^31.
 module length_scaler (
   input  logic        clk,
   input  logic [13:0] length,
   input  logic [8:0]  overhead,
-  input  logic [3:0]  overhead_cells,
+  input  logic [9:0]  overhead_cell_bytes,
   input  logic [5:0]  overhead_rest,
   input  logic        atm,
   input  logic [13:0] rate,
@@ -25,13 +23,12 @@ module length_scaler (
   logic [14:0] cell_rest;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  length_cells;
+  logic [14:0] length_cell_bytes;
   logic [6:0]  rest_sum;
-  logic [8:0]  cells;
-  logic [9:0]  mantissa;
-  logic [15:0] mantissa_atm;
+  logic [14:0] atm_length;
 
   logic [14:0] operand_length;
-  logic [15:0] operand_rate;
+  logic [9:0]  operand_rate;
   logic [4:0]  exponent;
   logic        zero_rate;
 
@@ -44,42 +41,46 @@ module length_scaler (
   // wire length
   assign wire_length = {1'b0, length} + {6'd0, overhead};
 
-  // ATM cells: ceil((length + overhead + 8) / 48) = floor((length + 55) / 48)
-  // + overhead cells + a carry from the two rests; the division by 3 is a
-  // multiply by 683 / 2048, exact for quotients below 2,047
+  // ATM: 53 * ceil((length + overhead + 8) / 48) as 53 * floor((length + 55) / 48)
+  // plus the overhead cell bytes plus 53 for a carry from the two rests; the
+  // division by 3 is a multiply by 683 / 2048, exact for quotients below 2,047
   assign cell_bytes = {1'b0, length} + 15'd55;
   assign cell_product = {11'd0, cell_bytes[14:4]} * 22'd683;
   assign length_cells = cell_product[19:11];
   assign cell_rest = cell_bytes - ({6'd0, length_cells} * 15'd48);
+  assign length_cell_bytes = {6'd0, length_cells} * 15'd53;
   assign rest_sum = {1'b0, cell_rest[5:0]} + {1'b0, overhead_rest};
-  assign cells = length_cells + {5'd0, overhead_cells} + {8'd0, rest_sum >= 7'd48};
-
-  // mantissa
-  assign mantissa = {1'b1, rate[8:0]};
-  assign mantissa_atm = {6'd0, mantissa} * 16'd53;
+  assign atm_length = length_cell_bytes + {5'd0, overhead_cell_bytes} + ((rest_sum >= 7'd48) ? 15'd53 : 15'd0);
 
   always_ff @(posedge clk) begin
-    operand_length <= atm ? {6'd0, cells} : wire_length;
-    operand_rate <= atm ? mantissa_atm : {6'd0, mantissa};
+    operand_length <= atm ? atm_length : wire_length;
+    operand_rate <= {1'b1, rate[8:0]};
     exponent <= rate[13:9];
     zero_rate <= (rate == 14'd0);
   end
 
-  // scaled length, 12 fraction bits dropped after the exponent shift
-  // the product stays below 2^25 for every legal operand pair
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [30:0] full_product;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // scaled length, 12 fraction bits dropped after the exponent shift; the
+  // product stays below 2^25 for every legal operand pair
+  logic [24:0] saturate_bits;
+  logic        saturate;
 
-  assign full_product = {16'd0, operand_length} * {15'd0, operand_rate};
-  assign product = full_product[24:0];
-
+  assign product = {10'd0, operand_length} * {15'd0, operand_rate};
   assign shifted = {31'd0, product} << exponent;
+
+  // The charge saturates when the product has a bit at or above 43 - exponent.
+  // That is a mask from the exponent alone, so the test runs beside the shift.
+  always_comb begin
+    for (int i = 0; i < 25; i++) begin
+      saturate_bits[i] = (6'(i) + {1'b0, exponent}) >= 6'd43;
+    end
+  end
+
+  assign saturate = (product & saturate_bits) != 25'd0;
 
   always_ff @(posedge clk) begin
     if (zero_rate) begin
       scaled <= 32'd0;
-    end else if (shifted[55:43] != 13'd0) begin
+    end else if (saturate) begin
       scaled <= 32'h8000_0000;
     end else begin
       scaled <= {1'b0, shifted[42:12]};

@@ -7,16 +7,16 @@ module profile_table (
   input  logic [16:0] write_entry,
   input  logic [3:0]  read_index,
   output logic [8:0]  read_overhead,
-  output logic [3:0]  read_cells,
+  output logic [9:0]  read_cell_bytes,
   output logic [5:0]  read_rest,
   output logic        read_atm
 );
 
   // The entry keeps vlan + pppoe as one sum, and that sum also split into
-  // whole 48-byte cells and the rest, so the wire-length stage after the bank
-  // read has no division by 48 on its path.
+  // whole 48-byte cells, counted as 53 bytes each, and the rest, so the
+  // wire-length stage after the bank read has no division or multiply.
   logic [8:0] overhead [16];
-  logic [3:0] cells [16];
+  logic [9:0] cell_bytes [16];
   logic [5:0] rest [16];
   logic       atm [16];
 
@@ -39,20 +39,20 @@ module profile_table (
     if (rst) begin
       for (int i = 0; i < 16; i++) begin
         overhead[i] <= '0;
-        cells[i] <= '0;
+        cell_bytes[i] <= '0;
         rest[i] <= '0;
         atm[i] <= 1'b0;
       end
     end else if (write_valid) begin
       overhead[write_index] <= write_overhead;
-      cells[write_index] <= write_cells;
+      cell_bytes[write_index] <= {6'd0, write_cells} * 10'd53;
       rest[write_index] <= write_rest[5:0];
       atm[write_index] <= write_entry[16];
     end
   end
 
   assign read_overhead = overhead[read_index];
-  assign read_cells = cells[read_index];
+  assign read_cell_bytes = cell_bytes[read_index];
   assign read_rest = rest[read_index];
   assign read_atm = atm[read_index];
 

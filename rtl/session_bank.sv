@@ -103,40 +103,47 @@ module session_bank #(
   assign drain_read = !read_busy && !merge_write && !direct_event && !direct_pop && !direct_tail && !full_any
                     && part_any;
 
+  // The pipeline read comes from the event pins, so it picks the address in
+  // the last mux and every other port user is decided beside it.
+  logic       other_ce;
+  logic       other_we;
+  logic [7:0] other_addr;
+
   always_comb begin
-    ram_ce = 1'b1;
-    ram_we = 1'b1;
-    ram_addr = entry_row[full_index];
+    other_ce = 1'b1;
+    other_we = 1'b1;
+    other_addr = entry_row[full_index];
     ram_wdata = entry_word[full_index];
     if (sweep_valid) begin
-      ram_addr = sweep_row;
+      other_addr = sweep_row;
       ram_wdata = 64'd0;
-    end else if (pipe_read) begin
-      ram_we = 1'b0;
-      ram_addr = pipe_row;
     end else if (pop_read) begin
-      ram_we = 1'b0;
-      ram_addr = pop_row;
-    end else if (merge_write) begin
-      ram_addr = entry_row[merge_index];
+      other_we = 1'b0;
+      other_addr = pop_row;
+    end else if (merge_valid && entry_read[merge_index]) begin
+      other_addr = entry_row[merge_index];
       ram_wdata = read_word;
-    end else if (direct_event) begin
-      ram_addr = write_row[0];
+    end else if (write_valid[0] && !hit_any[0]) begin
+      other_addr = write_row[0];
       ram_wdata = write_word[0];
-    end else if (direct_pop) begin
-      ram_addr = write_row[1];
+    end else if (write_valid[1] && !hit_any[1]) begin
+      other_addr = write_row[1];
       ram_wdata = write_word[1];
-    end else if (direct_tail) begin
-      ram_addr = write_row[2];
+    end else if (write_valid[2] && tail_full && !hit_any[2]) begin
+      other_addr = write_row[2];
       ram_wdata = tail_word;
-    end else if (drain_read) begin
-      ram_we = 1'b0;
-      ram_addr = entry_row[part_index];
-    end else if (!drain_write) begin
-      ram_ce = 1'b0;
-      ram_we = 1'b0;
+    end else if (!full_any && part_any) begin
+      other_we = 1'b0;
+      other_addr = entry_row[part_index];
+    end else if (!full_any) begin
+      other_ce = 1'b0;
+      other_we = 1'b0;
     end
   end
+
+  assign ram_ce = pipe_read || other_ce;
+  assign ram_we = !pipe_read && other_we;
+  assign ram_addr = pipe_read ? pipe_row : other_addr;
 
   sram_256x64 ram (
     .clk   (clk),

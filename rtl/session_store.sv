@@ -11,8 +11,8 @@ module session_store #(
   input  logic        sweep_valid,
   input  logic [7:0]  sweep_row,
   // pipeline read, reserves a queue entry
-  input  logic        pipe_read,
-  input  logic [10:0] pipe_session,
+  input  logic [7:0]  pipe_banks,
+  input  logic [7:0]  pipe_row,
   output logic [63:0] pipe_word,
   // pop read, reserves a queue entry
   input  logic        pop_read,
@@ -50,7 +50,6 @@ module session_store #(
   localparam logic [3:0] MASK_RATE = 4'h4;
   localparam logic [3:0] MASK_NEXT = 4'h2;
 
-  logic [7:0]        pipe_select;
   logic [7:0]        pop_select;
   logic [7:0]        pipe_bank_last;
   logic [7:0]        pop_bank_last;
@@ -97,7 +96,7 @@ module session_store #(
     end else begin
       for (int b = 0; b < 8; b++) begin
         reserved[b] <= reserved[b]
-                     + {2'b00, pipe_read && (pipe_session[2:0] == 3'(b))}
+                     + {2'b00, pipe_banks[b]}
                      + {2'b00, pop_read && (pop_session[2:0] == 3'(b))}
                      - {2'b00, event_release && (event_release_bank == 3'(b))}
                      - {2'b00, pop_release && (pop_release_bank == 3'(b))};
@@ -107,8 +106,8 @@ module session_store #(
 
   // read return
   always_ff @(posedge clk) begin
-    if (pipe_read) begin
-      pipe_bank_last <= pipe_select;
+    if (pipe_banks != 8'd0) begin
+      pipe_bank_last <= pipe_banks;
     end
     if (pop_read) begin
       pop_bank_last <= pop_select;
@@ -132,7 +131,6 @@ module session_store #(
     logic [3:0][3:0]  write_mask;
     logic [3:0][63:0] write_word;
 
-    assign pipe_select[b] = pipe_read && (pipe_session[2:0] == 3'(b));
     assign pop_select[b] = pop_read && (pop_session[2:0] == 3'(b));
 
     assign write_valid[0] = event_write && (event_session[2:0] == 3'(b));
@@ -162,8 +160,8 @@ module session_store #(
       .rst         (rst),
       .sweep_valid (sweep_valid),
       .sweep_row   (sweep_row),
-      .pipe_read   (pipe_select[b]),
-      .pipe_row    (pipe_session[10:3]),
+      .pipe_read   (pipe_banks[b]),
+      .pipe_row    (pipe_row),
       .pop_read    (pop_select[b]),
       .pop_row     (pop_session[10:3]),
       .write_valid (write_valid),

@@ -98,7 +98,7 @@ module shaper_slice #(
 
   logic [3:0]  profile_index;
   logic [8:0]  overhead;
-  logic [3:0]  overhead_cells;
+  logic [9:0]  overhead_cell_bytes;
   logic [5:0]  overhead_rest;
   logic        atm;
   logic [13:0] scaler_length;
@@ -187,16 +187,16 @@ module shaper_slice #(
   );
 
   profile_table profiles (
-    .clk           (clk),
-    .rst           (rst),
-    .write_valid   (profile_write),
-    .write_index   (profile_write_index),
-    .write_entry   (profile_entry),
-    .read_index    (profile_index),
-    .read_overhead (overhead),
-    .read_cells    (overhead_cells),
-    .read_rest     (overhead_rest),
-    .read_atm      (atm)
+    .clk             (clk),
+    .rst             (rst),
+    .write_valid     (profile_write),
+    .write_index     (profile_write_index),
+    .write_entry     (profile_entry),
+    .read_index      (profile_index),
+    .read_overhead   (overhead),
+    .read_cell_bytes (overhead_cell_bytes),
+    .read_rest       (overhead_rest),
+    .read_atm        (atm)
   );
 
   // issue: an event in frame cycles 0 and 1, the scrub in cycle 2
@@ -210,12 +210,26 @@ module shaper_slice #(
   assign head_type = head_data[27:25];
   assign head_session = head_data[10:0];
   assign head_type_valid = (head_type >= 3'd1) && (head_type <= 3'd4);
+  logic        event_claim;
+  logic [7:0]  pipe_banks;
+
   assign issue_event = active && (frame != 2'd2) && head_valid && link_ok
                      && (!head_type_valid || bank_room[head_session[2:0]]);
   assign issue_scrub = active && (frame == 2'd2) && bank_room[scrub_session[2:0]];
   assign issue_valid = issue_event || issue_scrub;
-  assign pipe_read = (issue_event && head_type_valid) || issue_scrub;
+  assign pipe_read = |pipe_banks;
   assign pipe_session = issue_scrub ? scrub_session : head_session;
+
+  // The bank selects take the event's bank bits against each bank's own room
+  // flag, so the pins reach the bank address through one decode and no mux.
+  assign event_claim = active && (frame != 2'd2) && head_valid && head_type_valid;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      pipe_banks[b] = (event_claim && link_ok && bank_room[b] && (head_session[2:0] == 3'(b)))
+                    || (issue_scrub && (scrub_session[2:0] == 3'(b)));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -230,8 +244,8 @@ module shaper_slice #(
     .rst                (rst),
     .sweep_valid        (sweep_valid),
     .sweep_row          (sweep_count[7:0]),
-    .pipe_read          (pipe_read),
-    .pipe_session       (pipe_session),
+    .pipe_banks         (pipe_banks),
+    .pipe_row           (pipe_session[10:3]),
     .pipe_word          (pipe_word),
     .pop_read           (pop_read),
     .pop_session        (pop_session),
@@ -260,14 +274,14 @@ module shaper_slice #(
   );
 
   length_scaler scaler (
-    .clk            (clk),
-    .length         (scaler_length),
-    .overhead       (overhead),
-    .overhead_cells (overhead_cells),
-    .overhead_rest  (overhead_rest),
-    .atm            (atm),
-    .rate           (scaler_rate),
-    .scaled         (scaled)
+    .clk                 (clk),
+    .length              (scaler_length),
+    .overhead            (overhead),
+    .overhead_cell_bytes (overhead_cell_bytes),
+    .overhead_rest       (overhead_rest),
+    .atm                 (atm),
+    .rate                (scaler_rate),
+    .scaled              (scaled)
   );
 
   finish_time pipeline (
@@ -308,6 +322,8 @@ module shaper_slice #(
     .flag_set       (pipe_flags)
   );
 
+  // The pop keeps off the bank the pipe may take. A claim that does not issue
+  // failed a room or link check that the pop makes too, so no pop is lost.
   wheel #(
     .WHEEL_SLOTS (WHEEL_SLOTS)
   ) timing_wheel (
@@ -326,7 +342,7 @@ module shaper_slice #(
     .link_release       (link_release),
     .link_ok            (link_ok),
     .bank_room          (bank_room),
-    .pipe_read          (pipe_read),
+    .pipe_read          (event_claim || issue_scrub),
     .pipe_bank          (pipe_session[2:0]),
     .pop_read           (pop_read),
     .pop_session        (pop_session),
