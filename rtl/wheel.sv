@@ -300,6 +300,8 @@ module wheel #(
   logic          search1_first_found;
   logic [WB-1:0] search1_first_word;
   logic [WB-1:0] fetch_word;
+  logic [31:0]   start_word_bits;
+  logic [31:0]   fetch_word_bits;
   logic          start_hit;
   logic [31:0]   search2_bits;
   logic [WB-1:0] search2_word;
@@ -324,7 +326,18 @@ module wheel #(
 
   // stage 1
   assign start_word = s_plus[SB-1:5];
-  assign start_bits = bitmap_word[start_word] & ({32{1'b1}} << s_plus[4:0]);
+  assign start_bits = start_word_bits & ({32{1'b1}} << s_plus[4:0]);
+
+  // Both word selects are written as a decoded AND-OR, so synthesis does not
+  // build a shifter across the whole bitmap.
+  always_comb begin
+    start_word_bits = 32'd0;
+    fetch_word_bits = 32'd0;
+    for (int k = 0; k < NW; k++) begin
+      start_word_bits = start_word_bits | (bitmap_word[k] & {32{start_word == WB'(k)}});
+      fetch_word_bits = fetch_word_bits | (bitmap_word[k] & {32{fetch_word == WB'(k)}});
+    end
+  end
 
   always_comb begin
     next_found = 1'b0;
@@ -364,7 +377,7 @@ module wheel #(
         search2_bits <= search1_start_bits;
         search2_word <= search1_start_word;
       end else if (search1_next_found || search1_first_found) begin
-        search2_bits <= bitmap_word[fetch_word];
+        search2_bits <= fetch_word_bits;
         search2_word <= fetch_word;
       end else begin
         search2_bits <= 32'd0;
