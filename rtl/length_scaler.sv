@@ -1,21 +1,20 @@
 // Wire length and scaled length.
-// The first stage adds the profile overhead, or for ATM adds up 53 bytes per
-// cell: the cells of the length and its rest are formed while the session
-// word is read, and the profile holds its overhead already as cell bytes, so
-// only a compare and a three-input add follow the profile lookup. The second
-// stage multiplies by the mantissa, applies the exponent and saturates at 2^31.
+// The first stage adds the profile overhead to the length, or for ATM adds up
+// 53 bytes per cell: the cells of the length and its rest are formed while
+// the session word is read, and an ATM profile holds its overhead already as
+// cell bytes, so one compare and one three-input add follow the profile
+// lookup. The second stage multiplies by the mantissa, applies the exponent
+// and saturates at 2^31.
 module length_scaler (
   input  logic        clk,
   input  logic [13:0] length,
-  input  logic [8:0]  overhead,
-  input  logic [9:0]  overhead_cell_bytes,
+  input  logic [9:0]  overhead,
   input  logic [5:0]  overhead_rest,
   input  logic        atm,
   input  logic [13:0] rate,
   output logic [31:0] scaled
 );
 
-  logic [14:0] wire_length;
   // the low bits fall away in the divisions
   /* verilator lint_off UNUSEDSIGNAL */
   logic [14:0] cell_bytes;
@@ -25,7 +24,7 @@ module length_scaler (
   logic [8:0]  length_cells;
   logic [14:0] length_cell_bytes;
   logic [6:0]  rest_sum;
-  logic [14:0] atm_length;
+  logic [14:0] base_length;
 
   logic [14:0] operand_length;
   logic [9:0]  operand_rate;
@@ -38,9 +37,6 @@ module length_scaler (
   logic [55:0] shifted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // wire length
-  assign wire_length = {1'b0, length} + {6'd0, overhead};
-
   // ATM: 53 * ceil((length + overhead + 8) / 48) as 53 * floor((length + 55) / 48)
   // plus the overhead cell bytes plus 53 for a carry from the two rests; the
   // division by 3 is a multiply by 683 / 2048, exact for quotients below 2,047
@@ -50,10 +46,10 @@ module length_scaler (
   assign cell_rest = cell_bytes - ({6'd0, length_cells} * 15'd48);
   assign length_cell_bytes = {6'd0, length_cells} * 15'd53;
   assign rest_sum = {1'b0, cell_rest[5:0]} + {1'b0, overhead_rest};
-  assign atm_length = length_cell_bytes + {5'd0, overhead_cell_bytes} + ((rest_sum >= 7'd48) ? 15'd53 : 15'd0);
+  assign base_length = atm ? length_cell_bytes : {1'b0, length};
 
   always_ff @(posedge clk) begin
-    operand_length <= atm ? atm_length : wire_length;
+    operand_length <= base_length + {5'd0, overhead} + ((rest_sum >= 7'd48) ? 15'd53 : 15'd0);
     operand_rate <= {1'b1, rate[8:0]};
     exponent <= rate[13:9];
     zero_rate <= (rate == 14'd0);

@@ -6,17 +6,16 @@ module profile_table (
   input  logic [3:0]  write_index,
   input  logic [16:0] write_entry,
   input  logic [3:0]  read_index,
-  output logic [8:0]  read_overhead,
-  output logic [9:0]  read_cell_bytes,
+  output logic [9:0]  read_bytes,
   output logic [5:0]  read_rest,
   output logic        read_atm
 );
 
-  // The entry keeps vlan + pppoe as one sum, and that sum also split into
-  // whole 48-byte cells, counted as 53 bytes each, and the rest, so the
-  // wire-length stage after the bank read has no division or multiply.
-  logic [8:0] overhead [16];
-  logic [9:0] cell_bytes [16];
+  // A plain entry keeps vlan + pppoe as one sum. An ATM entry keeps that sum
+  // split into whole 48-byte cells, counted as 53 bytes each, and the rest,
+  // so the wire-length stage after the bank read has no division or
+  // multiply. A plain entry's rest is 0, which never carries a cell.
+  logic [9:0] bytes [16];
   logic [5:0] rest [16];
   logic       atm [16];
 
@@ -38,21 +37,23 @@ module profile_table (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int i = 0; i < 16; i++) begin
-        overhead[i] <= '0;
-        cell_bytes[i] <= '0;
+        bytes[i] <= '0;
         rest[i] <= '0;
         atm[i] <= 1'b0;
       end
     end else if (write_valid) begin
-      overhead[write_index] <= write_overhead;
-      cell_bytes[write_index] <= {6'd0, write_cells} * 10'd53;
-      rest[write_index] <= write_rest[5:0];
+      if (write_entry[16]) begin
+        bytes[write_index] <= {6'd0, write_cells} * 10'd53;
+        rest[write_index] <= write_rest[5:0];
+      end else begin
+        bytes[write_index] <= {1'b0, write_overhead};
+        rest[write_index] <= 6'd0;
+      end
       atm[write_index] <= write_entry[16];
     end
   end
 
-  assign read_overhead = overhead[read_index];
-  assign read_cell_bytes = cell_bytes[read_index];
+  assign read_bytes = bytes[read_index];
   assign read_rest = rest[read_index];
   assign read_atm = atm[read_index];
 

@@ -97,8 +97,7 @@ module shaper_slice #(
   logic        update_accept;
 
   logic [3:0]  profile_index;
-  logic [8:0]  overhead;
-  logic [9:0]  overhead_cell_bytes;
+  logic [9:0]  overhead;
   logic [5:0]  overhead_rest;
   logic        atm;
   logic [13:0] scaler_length;
@@ -187,16 +186,15 @@ module shaper_slice #(
   );
 
   profile_table profiles (
-    .clk             (clk),
-    .rst             (rst),
-    .write_valid     (profile_write),
-    .write_index     (profile_write_index),
-    .write_entry     (profile_entry),
-    .read_index      (profile_index),
-    .read_overhead   (overhead),
-    .read_cell_bytes (overhead_cell_bytes),
-    .read_rest       (overhead_rest),
-    .read_atm        (atm)
+    .clk         (clk),
+    .rst         (rst),
+    .write_valid (profile_write),
+    .write_index (profile_write_index),
+    .write_entry (profile_entry),
+    .read_index  (profile_index),
+    .read_bytes  (overhead),
+    .read_rest   (overhead_rest),
+    .read_atm    (atm)
   );
 
   // issue: an event in frame cycles 0 and 1, the scrub in cycle 2
@@ -274,14 +272,13 @@ module shaper_slice #(
   );
 
   length_scaler scaler (
-    .clk                 (clk),
-    .length              (scaler_length),
-    .overhead            (overhead),
-    .overhead_cell_bytes (overhead_cell_bytes),
-    .overhead_rest       (overhead_rest),
-    .atm                 (atm),
-    .rate                (scaler_rate),
-    .scaled              (scaled)
+    .clk           (clk),
+    .length        (scaler_length),
+    .overhead      (overhead),
+    .overhead_rest (overhead_rest),
+    .atm           (atm),
+    .rate          (scaler_rate),
+    .scaled        (scaled)
   );
 
   finish_time pipeline (
