@@ -1,6 +1,37 @@
 # Top power grid: rails and local straps for the top's cells, an M8/M9
 # mesh, and M7 straps that drop it onto the slices' M6 supply pins
 
+# notch rows
+# The tap step lays its rows again after macro placement, so the rows and the
+# tap and edge cells that reach into the notch are removed here, ahead of the
+# grid, which has no straps there.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set notch_x [expr {int(0.6 * [$die dx])} + [$die xMin]]
+set notch_y [expr {int(0.5 * [$die dy])} + [$die yMin]]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+    continue
+  }
+  set site [$row getSite]
+  set site_w [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set sites [expr {($notch_x - $row_x) / $site_w}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $sites $site_w
+  }
+}
+
 # global connections
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
