@@ -183,8 +183,9 @@ Reset
 
 ``core_rst_n`` must stay low for at least the length given in the plan
 (section Resets), with ``core_clk`` running. The slice is in reset while its
-synchronized reset is asserted, which follows ``core_rst_n`` by two
-``core_clk`` edges at each end. In reset,
+synchronized reset is asserted. It asserts together with ``core_rst_n`` and
+releases two ``core_clk`` edges after ``core_rst_n`` rises. The flops take
+the reset at the first edge after it asserts. In reset,
 ``ev_ready``, ``up_ready``, ``gr_valid`` and ``st_flags`` are 0, and
 ``gr_credit`` is ignored. In the first cycle after reset the slice starts the
 256-cycle sweep of its memories. ``frame`` is 0 in that cycle, and the

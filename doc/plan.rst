@@ -488,10 +488,13 @@ Resets
 
 ``core_rst_n`` (both levels) and ``ctl_rst_n`` (top) are asynchronous and
 active low. Each domain has one two-flop reset synchronizer (``reset_sync``)
-that both asserts and releases synchronously. The raw reset only feeds the
-first flop's data input, because ASAP7's scan flops have no asynchronous
-reset. All other logic takes a synchronous, active-high reset from the
-synchronizer output. Both clocks must run during reset.
+that asserts at once and releases on the second clock edge. The raw reset
+reaches only the asynchronous clear of its two flops. All other logic takes a
+synchronous, active-high reset from the synchronizer output, because ASAP7's
+scan flops have no asynchronous reset. Outputs that must be quiet for the
+whole reset (``reg_ack`` and ``reg_err``) are gated with the synchronizer
+output, which follows the pin without a clock edge. Both clocks must run
+during reset.
 
 ================ ============================== ===========
 Reset            Minimum length                 Time
@@ -502,7 +505,7 @@ Reset            Minimum length                 Time
 
 The lengths follow from what each reset must clear.
 
-* The synchronizer needs two edges to assert the internal reset, and one more
+* The synchronizer asserts the internal reset with the pin, and the next
   edge with it asserted clears the control flops. The pipeline valid bits are
   all reset, and the pipelines are empty after that one edge.
 * The other domain must see the reset state through its own two-flop
