@@ -76,7 +76,7 @@ set die_ux [$die xMax]
 set die_uy [$die yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
     continue
   }
   set site [$row getSite]

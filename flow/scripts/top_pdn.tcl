@@ -11,13 +11,13 @@ set notch_x [expr {int(0.6 * [$die dx])} + [$die xMin]]
 set notch_y [expr {int(0.5 * [$die dy])} + [$die yMin]]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y && [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+  if {[$box xMax] > $notch_x && [$box yMax] >= $notch_y && [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
     odb::dbInst_destroy $inst
   }
 }
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $notch_y || [$box xMax] <= $notch_x} {
+  if {[$box yMax] < $notch_y || [$box xMax] <= $notch_x} {
     continue
   }
   set site [$row getSite]
