@@ -82,6 +82,12 @@ on the slice's placed database and on the top's netlist, and
 `scripts/check_floorplan.py` on the slice. It takes about 24 minutes at
 8 threads.
 
+The project's own checks were each seen to fail on a bad input: the
+four-state check with `tests/xcheck/run +skip_core_reset` (1,629 unknown
+control outputs), `scripts/check_floorplan.py` on a database with one bank
+turned R180 and `gr_valid` moved to the west edge, and the benches against
+stand-ins with planted faults, each caught by a named check.
+
 Other targets: `make slice_abstract` (slice through detailed placement and its
 abstract), `make top_place` (the top through detailed placement), `make
 mutants`, `make coverage`, and `make signoff` (every check of the sign-off
