@@ -2,14 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
-# mode: func (default) or shift, from MODE as a Tcl or environment variable
+# mode: func (default), shift, or flow, from MODE as a Tcl or environment
+# variable. flow is func with the scan controls free, for implementation only.
 set mode func
 if {[info exists ::MODE]} {
   set mode $::MODE
 } elseif {[info exists ::env(MODE)] && $::env(MODE) ne ""} {
   set mode $::env(MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "shaper_slice.sdc: unknown mode $mode"
 }
 
@@ -23,12 +24,15 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 34 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shift
+# scan controls
+if {$mode eq "func"} {
+  # scan_en is low in functional operation. Its own paths are timed in shift.
+  set_case_analysis 0 [get_ports scan_en]
+}
 if {$mode eq "shift"} {
-  # Shift holds both scan controls high, so only the chains through SI are timed here.
+  # scan_mode is high for the whole test. scan_en stays free, so shift and
+  # capture are both timed at the test clock.
   set_case_analysis 1 [get_ports scan_mode]
-  # See scan_mode above.
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # OCV
@@ -67,15 +71,17 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 280 $data_outputs
 set_output_delay {*}$outside -min -30 $data_outputs
 
-# scan ports in functional mode
-if {$mode eq "func"} {
-  # Scan data moves only in shift, which times it at 10 ns. In functional
-  # operation the chain ends are static, so only their setup is dropped here
-  # and hold stays checked. scan_en and scan_mode stay timed, since sign-off
-  # holds them constant in shift.
-  set_false_path -setup -from [get_ports {scan_in[*]}]
-  # The chain ends are static in functional operation too, see above.
-  set_false_path -setup -to [get_ports {scan_out[*]}]
+# scan ports in implementation
+if {$mode eq "flow"} {
+  # The flow leaves scan_en free so that the chains' short Q to SI paths get
+  # hold repair. Its setup at the functional period is no requirement, since
+  # scan_en and the chain ends change only at the test clock. Hold stays
+  # checked. The abstract keeps these arcs for the top's shift mode.
+  if {![info exists ::env(ABSTRACT_VIEW)]} {
+    set_false_path -setup -from [get_ports {scan_en scan_mode scan_in[*]}]
+    # The chain ends change only at the test clock too, see above.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+  }
 }
 
 # reset

@@ -26,6 +26,8 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/shaper_slice.sdc
 export SDC_SOURCE = $(SDC_FILE)
+# The flow times the functional mode with the scan controls free (see the SDC).
+export MODE = flow
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

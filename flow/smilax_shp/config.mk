@@ -31,6 +31,8 @@ export SYNTH_BLACKBOXES = shaper_slice
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_blackbox.tcl
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/smilax_shp.sdc
 export SDC_SOURCE = $(SDC_FILE)
+# The flow times the functional mode with the scan controls free (see the SDC).
+export MODE = flow
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
