@@ -306,4 +306,5 @@ def main():
     print(f"PASS {level}: floorplan and scan targets")
 
 
-main()
+if __name__ == "__main__":
+    main()
