@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module slice_tb_core #(
-  parameter int WHEEL = 1024
+  parameter int WHEEL
 ) (
   output logic        core_clk,
   output logic        core_rst_n,
@@ -54,6 +54,7 @@ module slice_tb_core #(
   // buffer, which the pins do not show, so after ev_ready was low the late
   // bound grows by SKID_PER_LOW cycles per low edge among the last 12.
   localparam int SLOT = 64;
+  localparam int HORIZON = WHEEL - 1;
   localparam int SLACK = 3;
   localparam int CHARGE_EARLY = 1;
   localparam int CHARGE_LATE = 6;
@@ -361,7 +362,7 @@ module slice_tb_core #(
     loose[session] = loose_mode;
     // A link near or past the horizon may be parked and relinked later, so
     // its place within a slot is not known.
-    fifo_free[session] = eligible_high - now_low >= (WHEEL - 3) * SLOT || hold_mode;
+    fifo_free[session] = eligible_high - now_low >= (HORIZON - 2) * SLOT || hold_mode;
     order_free[session] = hold_mode;
     link_epoch[session] = epoch;
     overdue[session] = 0;
@@ -1020,9 +1021,9 @@ module slice_tb_core #(
     int index_used [16];
     int parked_length;
 
-    // 10 Mb/s is 714 cycles per byte, so 92 and 96 bytes land just past the
-    // horizon of 1,024 slots
-    parked_length = ((WHEEL - 1) * SLOT + 713) / 714 + 1;
+    // 10 Mb/s is 714 cycles per byte, so these lengths land just past the
+    // horizon
+    parked_length = (HORIZON * SLOT + 713) / 714 + 1;
     slow_code = inverse_code(16, 202);
     old_code = inverse_code(9, 0);
     new_code = inverse_code(7, 0);
@@ -1121,7 +1122,7 @@ module slice_tb_core #(
     // a due session joins the slot that holds the parked 10 Mb/s session
     wait_grants(10, 1, 400);
     wait_state(10, LINKED, 400);
-    park_slot = floor_div(now_of(link_accept[10]), SLOT) + WHEEL - 1;
+    park_slot = floor_div(now_of(link_accept[10]), SLOT) + HORIZON;
     set_rate(31, inverse_code(12, 0), 0);
     update_wait();
     send_wait(CHARGE, int'((park_slot * SLOT + 30 - now_of(cycle) - 4) / 32), 31, at);
@@ -1409,14 +1410,14 @@ module slice_tb_core #(
     wait_cycles(40);
   endtask
 
-  // R3: credits held back for 300 and for WHEEL + 76 (1,100) slot times
+  // R3: credits held back for 300 and for WHEEL + 76 slot times
   task automatic probe_horizon(longint stuck, ref int next_session, input bit after_overrun);
     longint real_slot;
     longint critical;
     longint at;
     int offsets [6];
     real_slot = floor_div(now_of(cycle), SLOT);
-    critical = WHEEL - 1 - (real_slot - stuck);
+    critical = HORIZON - (real_slot - stuck);
     offsets = after_overrun ? '{1, 10, 100, 300, 2, 5} : '{-2, -1, 0, 1, 2, 200};
     for (int j = 0; j < 6; j++) begin
       longint distance;
@@ -1899,7 +1900,10 @@ module shaper_slice_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
-  slice_tb_core bench (.*);
+  // the RTL default, which the bench does not override
+  localparam int WHEEL_SLOTS = 1024;
+
+  slice_tb_core #(.WHEEL(WHEEL_SLOTS)) bench (.*);
 
   shaper_slice dut (
     .core_clk   (core_clk),
