@@ -55,3 +55,32 @@ input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.45]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# unused state codes: every state register is written only with its named codes
+[[coverage.exclude]]
+module = "csr_block"
+text = ["default: begin"]
+reason = "the two-bit state holds three named codes and no input leads to the fourth"
+
+[[coverage.exclude]]
+module = "ctl_bridge"
+text = ["default: begin"]
+reason = "the two-bit ctl_state holds three named codes and no input leads to the fourth"
+
+[[coverage.exclude]]
+module = "update_dispatch"
+text = ["default: begin"]
+reason = "the two-bit state holds three named codes and no input leads to the fourth"
+
+[[coverage.exclude]]
+module = "rate_engine"
+text = ["default: begin"]
+reason = "the four-bit state holds nine named codes and no input leads to the other seven"
+
+# The fastest code {0, 1} is for q < 512, that is eff above 914 Gb/s. The
+# ceiling field is 26 bits, so eff is at most 67,108,863 kb/s and q at least
+# 6,975.
+[[coverage.exclude]]
+module = "rate_engine"
+text = ["if (dividend[38:9] == 30'd0) begin"]
+reason = "eff never exceeds the 26-bit ceiling (67,108,863 kb/s), so q is at least 6,975 and never below 512"

@@ -995,6 +995,8 @@ module smilax_shp_tb;
   // Rate engine vectors
   // ---------------------------------------------------------------------
 
+  localparam int COLLIDE_SESSION = 700;
+
   task automatic test_rate();
     int file;
     int count;
@@ -1044,6 +1046,22 @@ module smilax_shp_tb;
       fail($sformatf("LAST_SESSION is %0d after two back-to-back updates, expected 300 or 2349", rdata));
     last_update_expect(2048 + 301, 500_000, inverse_code(500_000), "second of two back-to-back updates");
     $display("rate vectors checked: %0d", count);
+
+    // A rate result and a profile broadcast meet on the update links. The
+    // broadcast is moved one ctl_clk cycle later each time, across the whole
+    // of the rate engine's run, so one of them waits for the other.
+    // Two sessions take turns, so that LAST_SESSION shows each update leave.
+    policy_write(COLLIDE_SESSION, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    policy_write(COLLIDE_SESSION + 1, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    for (int delay = 0; delay < 40; delay++) begin
+      session = COLLIDE_SESSION + delay % 2;
+      net = 100_000 + 1_000 * delay;
+      rate_update(session, int'(net));
+      wait_ctl(delay);
+      reg_write(A_PROFILE_WRITE, {4'h0, 4'd9, 7'h0, 1'b0, 8'(delay), 8'd0});
+      last_update_expect(session, int'(net), inverse_code(net), $sformatf("rate update against a broadcast %0d cycles later", delay));
+    end
+    reg_expect(A_STATUS, 0, "STATUS after the collisions");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1150,8 +1168,56 @@ module smilax_shp_tb;
     shaped_push(DEPART_EMPTY, 0);
     for (int stream = 0; stream < 4; stream++) push_event(stream, DEPART_EMPTY, 0, PROBE + 1);
     wait_all_drained(200, "profile test");
+    charge_stream();
     flags_expect("after the profile test");
     counters_expect("after the profile test");
+  endtask
+
+  // Back-to-back events of one session (the plan review, R4 and R5 at the
+  // pins). Unshaped charges of length 0 leave T at now, so the ARRIVE behind
+  // them is granted at once. A shaped stream of 1-byte charges has its rate
+  // halved by an update while it runs, so its ARRIVE must wait between 16 and
+  // 32 cycles per charge.
+  localparam int STREAM_CHARGES = 240;
+  localparam int STREAM_SESSION = PROBE + 2;
+  localparam int UNSHAPED_SESSION = PROBE + 3;
+
+  task automatic charge_stream();
+    longint start;
+    longint cycle;
+    longint low;
+    longint high;
+
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int index = 0; index < 6; index++) push_event(stream, CHARGE, 0, UNSHAPED_SESSION);
+      push_event(stream, ARRIVE, 0, UNSHAPED_SESSION);
+    end
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, UNSHAPED_SESSION, 0, 100, cycle);
+      if (cycle - link_cycle[stream][UNSHAPED_SESSION] > 12)
+        fail($sformatf("slice %0d: ARRIVE behind unshaped charges granted %0d cycles after it was taken", stream,
+                       cycle - link_cycle[stream][UNSHAPED_SESSION]));
+      push_event(stream, DEPART_EMPTY, 0, UNSHAPED_SESSION);
+    end
+
+    policy_write(STREAM_SESSION, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    rate_update(STREAM_SESSION, SLOW_KBPS);
+    last_update_expect(STREAM_SESSION, SLOW_KBPS, 11 << 9, "stream session at 16 cycles per byte");
+    wait_all_drained(200, "unshaped charges");
+    start = core_cycle;
+    for (int index = 0; index < STREAM_CHARGES; index++) push_event(0, CHARGE, 1, STREAM_SESSION);
+    push_event(0, ARRIVE, 0, STREAM_SESSION);
+    rate_update(STREAM_SESSION, SLOW_KBPS / 2);
+    wait_grant(0, STREAM_SESSION, start, STREAM_CHARGES * 2 * CYCLES_PER_BYTE + 600, cycle);
+    low = start + STREAM_CHARGES * CYCLES_PER_BYTE;
+    high = start + 20 + STREAM_CHARGES * 2 * CYCLES_PER_BYTE;
+    $display("charge stream: granted %0d cycles after the first charge, %0d to %0d allowed", cycle - start, low - start, high - start);
+    if (cycle < low - 68 || cycle > high + 24)
+      fail($sformatf("ARRIVE behind %0d charges granted %0d cycles after the first, expected %0d to %0d", STREAM_CHARGES,
+                     cycle - start, low - start, high - start));
+    push_event(0, DEPART_EMPTY, 0, STREAM_SESSION);
+    last_update_expect(STREAM_SESSION, SLOW_KBPS / 2, 12 << 9, "stream session at 32 cycles per byte");
+    wait_all_drained(200, "charge stream");
   endtask
 
   // ---------------------------------------------------------------------
@@ -1827,10 +1893,46 @@ module smilax_shp_tb;
     end
     $display("control reset sweep over %0d cycles at two phases: %0d abandoned, %0d landed", length + 2, abandoned, landed);
     if (abandoned == 0) fail("the control reset sweep never hit a transfer in progress");
+    read_command_sweep();
     stop_workload();
     wait_all_drained(400, "control reset sweep");
     counters_expect("after the control reset sweep");
     flags_expect("after the control reset sweep");
+  endtask
+
+  // A control reset moved in 0.4 ns steps across a POLICY_CMD read, so that
+  // the core side also sees it while the policy macro read is in flight. An
+  // abandoned read may fill POLICY_LO and POLICY_HI, but only both together.
+  task automatic read_command_sweep();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int filled;
+
+    policy_write(SWEEP_INDEX, CANARY);
+    filled = 0;
+    for (int step = 0; step < 40; step++) begin
+      reg_write(A_POLICY_LO, 32'h0);
+      reg_write(A_POLICY_HI, 32'h0);
+      fork
+        reg_access(1'b1, A_POLICY_CMD, 32'd2, rdata, err, status);
+        begin
+          @(ctl_tick);
+          #(10.0 + 0.4 * real'(step));
+          ctl_pulse_now(8);
+        end
+      join
+      reg_access(1'b0, A_POLICY_LO, 32'h0, low, err, status);
+      if (status != ACKED || err) fail($sformatf("step %0d: POLICY_LO read after the control reset not served", step));
+      reg_read(A_POLICY_HI, high);
+      if (low == CANARY[31:0] && high == {25'h0, CANARY[38:32]}) filled++;
+      else if (low != 0 || high != 0)
+        fail($sformatf("step %0d: POLICY_LO 0x%08h and POLICY_HI 0x%08h after a read command cut by a control reset", step, low, high));
+    end
+    $display("read command cut by a control reset: %0d of 40 filled the window", filled);
+    if (filled == 40) fail("no read command was cut by the control reset");
   endtask
 
   // ---------------------------------------------------------------------
