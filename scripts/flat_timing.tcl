@@ -1,0 +1,179 @@
+# Flat timing of smilax_shp with every shaper_slice placement, one mode and corner a session
+
+foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SLICE_NETLIST FLAT_TOP_NETLIST
+              FLAT_SPEF FLAT_CLOCKS FLAT_SDC FLAT_CSV} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FLAT ERROR: $name is not set"
+    exit 1
+  }
+}
+foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SPEF FLAT_SDC} {
+  if {![file readable $::env($name)]} {
+    puts "FLAT ERROR: cannot read $::env($name) ($name)"
+    exit 1
+  }
+}
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+suppress_msg 1212
+
+# libraries and netlists
+define_corners $corner
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty -corner $corner $lib
+}
+read_verilog $::env(FLAT_SLICE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design smilax_shp]} {
+  puts "FLAT ERROR: smilax_shp does not link"
+  exit 1
+}
+
+# The slice netlist must stand in for every placement, or the run would time
+# the top against black boxes.
+set slices [get_cells -filter "ref_name == shaper_slice" *]
+if {[llength $slices] != 4} {
+  puts "FLAT ERROR: [llength $slices] shaper_slice instances, expected 4"
+  exit 1
+}
+foreach inst $slices {
+  if {![get_property [get_cells $inst] is_hierarchical]} {
+    puts "FLAT ERROR: [get_full_name $inst] is a leaf cell, not the slice netlist"
+    exit 1
+  }
+}
+
+# parasitics
+# The driver merges the top's SPEF and one copy of the slice's for each
+# instance into one file. In this OpenSTA (3.1) each read_spef -path replaces
+# what the one before it annotated, and a named read is never used for timing.
+read_spef -corner $corner $::env(FLAT_SPEF)
+report_parasitic_annotation
+
+# constraints
+set ::MODE $mode
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+# whole design
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+puts "FLAT SUMMARY mode $mode corner $corner setup [sta::format_time $setup_wns 2] hold [sta::format_time $hold_wns 2]"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -fields {slew cap input_pins} -digits 1
+report_checks -path_delay min -digits 1
+
+# Port figures are read at the slice-side cell next to each pin: an input's
+# loads inside the slice, an output's driver. Times count from the mean
+# clock arrival, as the budget does.
+proc pin_number {pin property} {
+  set value [get_property $pin $property]
+  if {[string match *INF* $value] || $value eq ""} {
+    return ""
+  }
+  return $value
+}
+
+proc worst {values kind} {
+  set numbers [lsearch -all -inline -not -exact $values ""]
+  if {![llength $numbers]} {
+    return ""
+  }
+  return [tcl::mathfunc::$kind {*}$numbers]
+}
+
+set period [get_property [get_clocks core_clk] period]
+set uncertainty 34
+set mean [mean_clock_arrival core_clk]
+set csv [open $::env(FLAT_CSV) w]
+puts $csv "mode,corner,instance,port,direction,setup_slack_ps,hold_slack_ps,late_arrival_ps,early_arrival_ps,outside_ps"
+
+foreach inst $slices {
+  set prefix "[get_full_name $inst]/"
+  foreach pin [get_pins -of_objects $inst] {
+    set port [string range [get_full_name $pin] [string length $prefix] end]
+    if {$port in {core_clk core_rst_n}} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    set inner [get_nets "[string map {[ \\[ ] \\]} [get_full_name $inst]]/$port"]
+    set near {}
+    foreach leaf [get_pins -of_objects $inner] {
+      if {[get_property $leaf is_hierarchical]} {
+        continue
+      }
+      set leaf_direction [get_property $leaf direction]
+      if {($direction eq "input" && $leaf_direction eq "input")
+          || ($direction eq "output" && $leaf_direction eq "output")} {
+        lappend near $leaf
+      }
+    }
+    if {![llength $near]} {
+      puts "FLAT NOTE: $prefix$port reaches no cell inside the slice"
+      puts $csv [join [list $mode $corner [get_full_name $inst] $port $direction {} {} {} {} {}] ,]
+      continue
+    }
+
+    set setup {}
+    set hold {}
+    set late {}
+    set early {}
+    foreach leaf $near {
+      lappend setup [pin_number $leaf slack_max]
+      lappend hold [pin_number $leaf slack_min]
+      lappend late [pin_number $leaf arrival_max_rise] [pin_number $leaf arrival_max_fall]
+      lappend early [pin_number $leaf arrival_min_rise] [pin_number $leaf arrival_min_fall]
+    }
+    # An output's worst paths are judged at the top's own loads, whose slack
+    # includes the wire and logic outside the slice.
+    if {$direction eq "output"} {
+      set setup {}
+      set hold {}
+      foreach leaf [get_pins -of_objects [get_nets -of_objects $pin]] {
+        if {[get_property $leaf is_hierarchical]} {
+          continue
+        }
+        if {[get_property $leaf direction] eq "input"} {
+          lappend setup [pin_number $leaf slack_max]
+          lappend hold [pin_number $leaf slack_min]
+        }
+      }
+      foreach port_object [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
+        lappend setup [pin_number $port_object slack_max]
+        lappend hold [pin_number $port_object slack_min]
+      }
+    }
+
+    set setup [worst $setup min]
+    set hold [worst $hold min]
+    set late [worst $late max]
+    set early [worst $early min]
+    if {$late ne ""} {
+      set late [expr {$late - $mean}]
+      set early [expr {$early - $mean}]
+    }
+    # The outside's share of the cycle: what the top spends before an input
+    # pin, and after an output pin up to its capture flop's setup.
+    set outside ""
+    if {$late ne "" && $setup ne ""} {
+      if {$direction eq "input"} {
+        set outside $late
+      } else {
+        set outside [expr {$period - $uncertainty - $setup - $late}]
+      }
+    }
+    set row [list $mode $corner [get_full_name $inst] $port $direction]
+    foreach value [list $setup $hold $late $early $outside] {
+      lappend row [expr {$value eq "" ? "" : [format %.1f $value]}]
+    }
+    puts $csv [join $row ,]
+  }
+}
+close $csv
+puts "FLAT DONE mode $mode corner $corner"
