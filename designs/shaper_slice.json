@@ -50,6 +50,7 @@
       "+test=equal_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=4",
       "+test=resets +seed=2"
     ]
   },

@@ -1001,6 +1001,12 @@ module slice_tb_core #(
     $display("FIGURE max_lateness_cycles %0d", max_lateness);
     if (window_events * 3 < window_cycles * 2)
       fail($sformatf("%0d events taken in %0d cycles, below two every three cycles", window_events, window_cycles));
+
+    // R5 and R14 under load: every rate rewritten unchanged at full traffic,
+    // so the updates meet event reads, pops and tail writes in every bank
+    for (int s = 0; s < sessions; s++)
+      set_rate(s, code, s % 2);
+    update_wait();
     filler_on = 0;
     drain(8000);
   endtask
@@ -1045,6 +1051,21 @@ module slice_tb_core #(
       qm_length[background[i]] = lengths[i];
     end
     update_wait();
+
+    // R1 and R3: links exactly WHEEL slots past R, taken while S steps on.
+    // They park at S - 1 and must not be granted before E, whatever S passes
+    // while they are in flight.
+    for (int delta = -12; delta <= 4; delta++)
+      set_rate(1700 + delta + 12, inverse_code(12, 0), 0);
+    update_wait();
+    for (int delta = -12; delta <= 4; delta++) begin
+      longint boundary;
+      boundary = (floor_div(now_of(cycle), SLOT) + 2) * SLOT;
+      wait_now(boundary + delta - 12);
+      send_event(CHARGE, 2 * WHEEL, 1700 + delta + 12);
+      send_event(ARRIVE, 0, 1700 + delta + 12);
+    end
+
     send_event(ARRIVE, 0, 10);
     send_event(ARRIVE, 0, 21);
     for (int i = 0; i < 8; i++)
@@ -1138,6 +1159,9 @@ module slice_tb_core #(
     for (int k = 0; k < 17; k++)
       if (grant_count[200 + 8 * k + (k % 8)] != 5)
         fail($sformatf("session %0d had %0d grants, expected 5", 200 + 8 * k + (k % 8), grant_count[200 + 8 * k + (k % 8)]));
+    for (int j = 0; j < 17; j++)
+      if (grant_count[1700 + j] != 1)
+        fail($sformatf("session %0d, linked a whole wheel ahead, had %0d grants", 1700 + j, grant_count[1700 + j]));
     if (grant_count[10] != 3 || grant_count[21] != 2)
       fail($sformatf("10 Mb/s sessions had %0d and %0d grants, expected 3 and 2", grant_count[10], grant_count[21]));
     for (int j = 0; j < picked; j++)
@@ -1303,6 +1327,26 @@ module slice_tb_core #(
       wait_state(ahead, GRANTED, 300);
       wait_state(waiting, GRANTED, 300);
     end
+
+    // R11: two sessions in each of four neighbouring slots, linked back to
+    // back in a different slot order each round, so that the slots in service
+    // are loaded from every entry of the recent-link cache
+    for (int round = 0; round < 4; round++) begin
+      for (int j = 0; j < 8; j++)
+        set_rate(1500 + 8 * round + j, inverse_code(8, 0), 0);
+      update_wait();
+      boundary = (floor_div(now_of(cycle), SLOT) + 3) * SLOT;
+      for (int j = 0; j < 8; j++) begin
+        int neighbour;
+        neighbour = (j / 2 + round) % 4;
+        if (round % 2 == 1)
+          neighbour = 3 - neighbour;
+        send_wait(CHARGE, int'((boundary + neighbour * SLOT + 20 - now_of(cycle) - 4) / 2), 1500 + 8 * round + j, at);
+        send_event(ARRIVE, 0, 1500 + 8 * round + j);
+      end
+      for (int j = 0; j < 8; j++)
+        wait_state(1500 + 8 * round + j, GRANTED, 600);
+    end
     drain(4000);
   endtask
 
@@ -1462,6 +1506,11 @@ module slice_tb_core #(
     for (int s = 0; s < 12; s++)
       send_event(ARRIVE, 0, 1920 + s);
     extra_credits = CREDITS;
+
+    // Links just past the horizon while S jumps 300 slots on to R. A link
+    // parked at S - 1 must stay parked, whatever S passes while it is in flight.
+    for (int k = 0; k < 3; k++)
+      probe_horizon(stuck, next_session, 0);
     while (outstanding < CREDITS || extra_credits > 0)
       @(posedge core_clk);
     wait_cycles(8);
