@@ -41,9 +41,14 @@ utl::info FLW 971 "[llength $::sram_clock_pins] SRAM clock pins joined to regist
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 estimate_parasitics -placement
-repair_timing_helper
+
+# Setup repair is bounded like the placement repair, since the netlist is
+# still far from closure. Hold is repaired in full: the SRAM inputs and the
+# scan shift paths need it at every corner.
+repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
+repair_timing_helper -hold
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
+source $::env(FLOW_SCRIPTS)/stage_report.tcl

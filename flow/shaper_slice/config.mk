@@ -15,7 +15,7 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 # file, the top's SRAM wrapper too.
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS = slow fast
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # typical view for the abstract only
@@ -52,6 +52,10 @@ export TNS_END_PERCENT = 5
 # slice that repair took 6.5 minutes of the CI run for a gain that the
 # placement repair makes anyway.
 export REMOVE_ABC_BUFFERS = 1
+# The stock stage reports took over ten minutes a stage on the slice's
+# propagated tree (report_clock_skew). stage_report.tcl prints the figures
+# that the run table needs instead.
+export SKIP_REPORT_METRICS = 1
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/slice_pins.tcl
@@ -71,3 +75,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_SETUP_ITERATIONS = 800
+
+# global route
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_SETUP_ITERATIONS = 800
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_report.tcl

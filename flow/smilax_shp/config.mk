@@ -10,13 +10,15 @@ export SLICE_ABSTRACT ?= $(PROJECT_ROOT)/build/shaper_slice/abstract
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
                          $(SLICE_ABSTRACT)/shaper_slice.lef
+export SLICE_GDS ?= $(PROJECT_ROOT)/build/shaper_slice/results/asap7/shaper_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 # Synthesis reads only the SRAM views: the front end parses every RTL file,
 # the slice's SRAM wrappers too. The slice's own views join at floorplan.
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
-export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                         $(SLICE_ABSTRACT)/shaper_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
@@ -56,6 +58,10 @@ export TNS_END_PERCENT = 5
 # slice that repair took 6.5 minutes of the CI run for a gain that the
 # placement repair makes anyway.
 export REMOVE_ABC_BUFFERS = 1
+# The stock stage reports took over ten minutes a stage on the slice's
+# propagated tree (report_clock_skew). stage_report.tcl prints the figures
+# that the run table needs instead.
+export SKIP_REPORT_METRICS = 1
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
@@ -75,3 +81,13 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_SETUP_ITERATIONS = 800
+
+# global route
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_SETUP_ITERATIONS = 800
+
+# final
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_report.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl
