@@ -20,6 +20,7 @@ foreach net [$block getNets] {
   }
 }
 
+set buffers 0
 foreach pin $::sram_clock_pins {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -33,9 +34,50 @@ foreach pin $::sram_clock_pins {
       set best_distance [expr {$dx + $dy}]
     }
   }
-  $pin connect $best
+
+  # Each SRAM gets its own copy of the leaf buffer, fed from the leaf's
+  # input net and placed by the SRAM pin. Hung on the leaf net itself, the
+  # pin and its wire made that leaf's flops up to 40 ps later than their
+  # neighbours on the top.
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set feed ""
+  if {$driver ne ""} {
+    set inputs [lmap iterm [$driver getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set iterm
+    }]
+    if {[llength $inputs] == 1} {
+      set feed [[lindex $inputs 0] getNet]
+    }
+  }
+  if {$feed eq ""} {
+    $pin connect $best
+    continue
+  }
+  set name sram_clkbuf_$buffers
+  incr buffers
+  set master [$driver getMaster]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $pin connect $net
 }
-utl::info FLW 971 "[llength $::sram_clock_pins] SRAM clock pins joined to register leaves"
+global_connect
+utl::info FLW 971 "[llength $::sram_clock_pins] SRAM clock pins on register leaves, $buffers of them on their own leaf buffers"
 
 # Port budgets count from the mean clock arrival, known only now.
 set ::clock_tree_built 1
@@ -46,7 +88,7 @@ estimate_parasitics -placement
 # still far from closure. Hold is repaired in full: the SRAM inputs and the
 # scan shift paths need it at every corner.
 repair_timing_helper -setup -max_iterations $::env(CTS_SETUP_ITERATIONS)
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 
 detailed_placement
 check_placement -verbose

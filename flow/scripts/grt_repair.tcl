@@ -11,7 +11,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup -max_iterations $::env(GRT_SETUP_ITERATIONS)
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -16,6 +16,12 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
+# Clock reconvergence pessimism removal is off in the slice's flow. With the
+# 5% OCV derates and a propagated tree it kept one arrival per launching
+# clock leaf, and a setup repair iteration took 15 s instead of 0.2 s. The
+# flow's slack is then pessimistic by the derated common clock path (about
+# 10 ps), and sign-off, which keeps it on, reads better.
+export FLOW_CRPR = 0
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 # typical view for the abstract only
@@ -74,6 +80,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+export HOLD_BUFFER_PERCENT = 20
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_SETUP_ITERATIONS = 800
 

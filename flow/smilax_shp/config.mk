@@ -19,6 +19,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
+# The top keeps pessimism removal on. Its tree has a 450 ps common trunk, so
+# without it hold reads about 30 ps too pessimistic, and its 12,000 cells
+# time fast enough either way.
+export FLOW_CRPR = 1
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
                         $(SLICE_ABSTRACT)/shaper_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
@@ -80,6 +84,10 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 20
+# The top's tree spreads its register arrivals over about 200 ps (west strip
+# late, port registers early), and hold repair stopped at the default 20%
+# (RSZ-0060) with 5,179 buffers in.
+export HOLD_BUFFER_PERCENT = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_SETUP_ITERATIONS = 800
 
