@@ -157,8 +157,8 @@ class Targets(Check):
                 self.expect("south" in self.edges(box), f"scan pin {name} not on the south edge")
             elif name.startswith("qm"):
                 counts["qm notch"] += 1
-                west_edge = box.xMax() == notch_x and box.yMin() >= notch_y
-                south_edge = box.yMax() == notch_y and box.xMin() >= notch_x
+                west_edge = abs(box.xMax() - notch_x) < self.dbu and box.yMin() >= notch_y
+                south_edge = abs(box.yMax() - notch_y) < self.dbu and box.xMin() >= notch_x
                 self.expect(west_edge or south_edge, f"queue manager pin {name} not on the notch's inner edges")
         self.record("pins", ", ".join(f"{count} {what}" for what, count in sorted(counts.items())))
 
@@ -219,7 +219,7 @@ class Targets(Check):
 
     # scan
 
-    def driver_source(self, net, seen=None):
+    def driver_source(self, net):
         """The input port a net comes from, through single-input cells."""
         for _ in range(64):
             if net is None:

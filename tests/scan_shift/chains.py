@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import sys
 
 try:
@@ -58,8 +59,7 @@ def main():
         slices = {}
         for inst in check.macros():
             if inst.getMaster().getName() == "shaper_slice":
-                number = int(inst.getName().split("[")[1].split("\\")[0].split("]")[0])
-                slices[number] = inst
+                slices[int(re.search(r"\[(\d+)\\?\]", inst.getName()).group(1))] = inst
         for i, inst in sorted(slices.items()):
             for j in range(SLICE_CHAINS):
                 port = TOP_CHAINS + SLICE_CHAINS * i + j
