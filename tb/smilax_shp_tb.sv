@@ -1092,7 +1092,7 @@ module smilax_shp_tb;
     longint cycle;
     longint eligible;
     for (int stream = 0; stream < 4; stream++) begin
-      wait_grant(stream, PROBE, probe_granted[stream], 2000, cycle);
+      wait_grant(stream, PROBE, probe_granted[stream], charge_cycles[stream] + 2000, cycle);
       eligible = probe_eligible[stream] + charge_cycles[stream];
       if (eligible < link_cycle[stream][PROBE] + 5) eligible = link_cycle[stream][PROBE] + 5;
       if (cycle < eligible - 68 || cycle > eligible + 24)
@@ -1157,6 +1157,19 @@ module smilax_shp_tb;
     shaped_push(DEPART_MORE, 20);
     shaped_expect(charge, "20-byte packet");
 
+    // ATM in every slice, with a whole overhead cell in the odd ones, and a
+    // packet of several cells
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b1, 8'd8, 8'd4});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b1, 8'd60, 8'd0});
+    wait_core(40);
+    for (int stream = 0; stream < 4; stream++) begin
+      vlan = stream % 2 == 0 ? 4 : 0;
+      pppoe = stream % 2 == 0 ? 8 : 60;
+      charge[stream] = CYCLES_PER_BYTE * wire_bytes(300, vlan, pppoe, 1'b1);
+    end
+    shaped_push(DEPART_MORE, 300);
+    shaped_expect(charge, "300 bytes over ATM");
+
     // both entries rewritten to no overhead and no ATM, seen by every slice
     reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b0, 8'd0, 8'd0});
     reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b0, 8'd0, 8'd0});
@@ -1175,11 +1188,11 @@ module smilax_shp_tb;
 
   // Back-to-back events of one session (the plan review, R4 and R5 at the
   // pins). Unshaped charges of length 0 leave T at now, so the ARRIVE behind
-  // them is granted at once. A shaped stream of 1-byte charges has its rate
-  // halved by an update while it runs, so its ARRIVE must wait between 16 and
-  // 32 cycles per charge.
-  localparam int STREAM_CHARGES = 240;
-  localparam int STREAM_SESSION = PROBE + 2;
+  // them is granted at once. A shaped stream of 1-byte charges in every slice
+  // has its rate doubled by an update while it runs, so its ARRIVE must wait
+  // between 8 and 16 cycles per charge.
+  localparam int STREAM_CHARGES = 480;
+  localparam int STREAM_SESSION = PROBE + 1;
   localparam int UNSHAPED_SESSION = PROBE + 3;
 
   task automatic charge_stream();
@@ -1201,28 +1214,39 @@ module smilax_shp_tb;
     end
 
     policy_write(STREAM_SESSION, policy_word(CEILING_MAX, 100, 0, 1'b1));
-    rate_update(STREAM_SESSION, SLOW_KBPS);
-    last_update_expect(STREAM_SESSION, SLOW_KBPS, 11 << 9, "stream session at 16 cycles per byte");
+    for (int stream = 0; stream < 4; stream++) begin
+      reg_write(A_POLICY_INDEX, 2048 * stream + STREAM_SESSION);
+      reg_write(A_POLICY_CMD, 1);
+      rate_update(2048 * stream + STREAM_SESSION, SLOW_KBPS);
+    end
+    last_update_expect(2048 * 3 + STREAM_SESSION, SLOW_KBPS, 11 << 9, "stream sessions at 16 cycles per byte");
     wait_all_drained(200, "unshaped charges");
     start = core_cycle;
-    for (int index = 0; index < STREAM_CHARGES; index++) push_event(0, CHARGE, 1, STREAM_SESSION);
-    push_event(0, ARRIVE, 0, STREAM_SESSION);
-    rate_update(STREAM_SESSION, SLOW_KBPS / 2);
-    wait_grant(0, STREAM_SESSION, start, STREAM_CHARGES * 2 * CYCLES_PER_BYTE + 600, cycle);
-    low = start + STREAM_CHARGES * CYCLES_PER_BYTE;
-    high = start + 20 + STREAM_CHARGES * 2 * CYCLES_PER_BYTE;
-    $display("charge stream: granted %0d cycles after the first charge, %0d to %0d allowed", cycle - start, low - start, high - start);
-    if (cycle < low - 68 || cycle > high + 24)
-      fail($sformatf("ARRIVE behind %0d charges granted %0d cycles after the first, expected %0d to %0d", STREAM_CHARGES,
-                     cycle - start, low - start, high - start));
-    push_event(0, DEPART_EMPTY, 0, STREAM_SESSION);
-    last_update_expect(STREAM_SESSION, SLOW_KBPS / 2, 12 << 9, "stream session at 32 cycles per byte");
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int index = 0; index < STREAM_CHARGES; index++) push_event(stream, CHARGE, 1, STREAM_SESSION);
+      push_event(stream, ARRIVE, 0, STREAM_SESSION);
+    end
+    for (int stream = 0; stream < 4; stream++) rate_update(2048 * stream + STREAM_SESSION, 2 * SLOW_KBPS);
+    low = start + STREAM_CHARGES * CYCLES_PER_BYTE / 2;
+    high = start + 20 + STREAM_CHARGES * CYCLES_PER_BYTE;
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, STREAM_SESSION, start, STREAM_CHARGES * CYCLES_PER_BYTE + 600, cycle);
+      $display("charge stream in slice %0d: granted %0d cycles after the first charge, %0d to %0d allowed", stream,
+               cycle - start, low - start, high - start);
+      if (cycle < low - 68 || cycle > high + 24)
+        fail($sformatf("slice %0d: ARRIVE behind %0d charges granted %0d cycles after the first, expected %0d to %0d", stream,
+                       STREAM_CHARGES, cycle - start, low - start, high - start));
+      push_event(stream, DEPART_EMPTY, 0, STREAM_SESSION);
+    end
+    last_update_expect(2048 * 3 + STREAM_SESSION, 2 * SLOW_KBPS, 10 << 9, "stream sessions at 8 cycles per byte");
     wait_all_drained(200, "charge stream");
   endtask
 
   // ---------------------------------------------------------------------
   // Slice errors, FLAGS_i, FLAG_CLEAR and the counters
   // ---------------------------------------------------------------------
+
+  localparam int SHAPED_KBPS = 1_785_600;
 
   task automatic test_flags();
     bring_up();
@@ -1295,11 +1319,22 @@ module smilax_shp_tb;
     wait_core(20);
     flags_expect("after a new error in slice 0");
 
-    // normal traffic sets nothing and the counters follow it
+    // Normal traffic sets nothing and the counters follow it. A third of the
+    // sessions are shaped at 4 cycles per byte, so their lists fill future
+    // slots in every slot bank of every slice.
+    reg_write(A_POLICY_LO, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1)));
+    reg_write(A_POLICY_HI, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1) >> 32));
+    for (int stream = 0; stream < 4; stream++)
+      for (int index = 0; index < 14; index++) begin
+        reg_write(A_POLICY_INDEX, 2048 * stream + 200 + 3 * index);
+        reg_write(A_POLICY_CMD, 1);
+        rate_update(2048 * stream + 200 + 3 * index, SHAPED_KBPS);
+      end
+    last_update_expect(2048 * 3 + 200 + 3 * 13, SHAPED_KBPS, 9 << 9, "shaped traffic rate");
     for (int stream = 0; stream < 4; stream++) start_workload(stream, 200, 40, 0, 1'b1);
-    wait_core(600);
+    wait_core(3000);
     stop_workload();
-    wait_all_drained(400, "traffic after the error events");
+    wait_all_drained(8000, "traffic after the error events");
     counters_expect("after traffic");
     flags_expect("after traffic");
   endtask
