@@ -1186,8 +1186,8 @@ module smilax_shp_tb;
     counters_expect("after the profile test");
   endtask
 
-  // Back-to-back events of one session (the plan review, R4 and R5 at the
-  // pins). Unshaped charges of length 0 leave T at now, so the ARRIVE behind
+  // R4 and R5 at the pins, with back-to-back events of one session.
+  // Unshaped charges of length 0 leave T at now, so the ARRIVE behind
   // them is granted at once. A shaped stream of 1-byte charges in every slice
   // has its rate doubled by an update while it runs, so its ARRIVE must wait
   // between 8 and 16 cycles per charge.
