@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=list(MODES))
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
+    parser.add_argument("--clocks", choices=("ideal", "propagated"),
+                        help="default: propagated on final data, ideal on placed data, which has no tree")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "flow", "sdc", "smilax_shp.sdc"))
     arguments = parser.parse_args()
 
@@ -182,7 +184,7 @@ def main():
     start = time.time()
     views = placed_views(arguments, out) if arguments.placed else signed_views(arguments)
     instances = slice_instances(views["smilax_shp"][0])
-    clocks = "ideal" if arguments.placed else "propagated"
+    clocks = arguments.clocks or ("ideal" if arguments.placed else "propagated")
 
     # One merged SPEF a corner; placed runs share one estimate.
     merged = {}
@@ -249,8 +251,8 @@ def main():
         print(f"FLAT TIMING FAIL: {'; '.join(failures)}")
         sys.exit(1)
     partial = set(arguments.modes) != set(MODES) or set(arguments.corners) != set(CORNERS)
-    if partial or sdc != os.path.join(ROOT, "flow", "sdc", "smilax_shp.sdc"):
-        print("FLAT TIMING PARTIAL: paths met in the modes and corners run, but not every one was run with the committed SDC")
+    if partial or clocks == "ideal" or sdc != os.path.join(ROOT, "flow", "sdc", "smilax_shp.sdc"):
+        print("FLAT TIMING PARTIAL: paths met in the modes and corners run, but not every one was run with the committed SDC and propagated clocks")
         sys.exit(3)
     if arguments.placed:
         print("FLAT TIMING DEVELOPMENT RUN: every path met, but placed data never count as a pass")

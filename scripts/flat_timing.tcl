@@ -55,7 +55,25 @@ set ::MODE $mode
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# The SDC takes each port budget from the register nearest the mean clock
+# arrival. The top's own sign-off sees the slices as macros, so only top
+# registers are candidates there. Flat, the search would walk every slice
+# register too (over 10 GB and unfinished after 5 minutes), so all_registers
+# lists only the top's own while the SDC is read.
+rename sta::all_registers flat_all_registers
+proc sta::all_registers {args} {
+  set found {}
+  foreach object [flat_all_registers {*}$args] {
+    if {[string first / [get_full_name $object]] == [string last / [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 read_sdc $::env(FLAT_SDC)
+rename sta::all_registers {}
+rename flat_all_registers sta::all_registers
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -96,7 +96,8 @@ expect flat_missing 1 'FLAT TIMING ERROR: no shaper_slice final netlist' \
 expect flat_tight 1 'FLAT TIMING FAIL: setup' \
   python3 scripts/flat_timing.py --placed --modes func --corners slow --sdc "$cases/flat_tight.sdc" --out "$out/flat_tight"
 # Final-run folders whose slice parasitics hold a single net of another
-# design, so that the slices stay unannotated.
+# design, so that the slices stay unannotated. Ideal clocks, since the
+# placed netlists have no clock tree.
 for level in shaper_slice smilax_shp; do
   mkdir -p "$out/run_$level/layout" "$out/run_$level/parasitics"
   ln -sf "$out/flat_tight/views/$level.v" "$out/run_$level/layout/final.v"
@@ -107,7 +108,7 @@ for corner in SS FF; do
 done
 expect flat_unannotated 1 'drivers without parasitics' \
   python3 scripts/flat_timing.py --slice-run "$out/run_shaper_slice" --top-run "$out/run_smilax_shp" \
-  --modes func --corners slow --out "$out/flat_unannotated"
+  --modes func --corners slow --clocks ideal --out "$out/flat_unannotated"
 
 # scan shift: scan_en does not reach one flop, which the trace cannot see
 expect scan_missing 1 'SCAN FAIL: cannot read' env SLICE_DB="$out/none.odb" tests/scan_shift/run.sh --placed
