@@ -6,6 +6,8 @@ export RTL_DIR ?= $(PROJECT_ROOT)/rtl
 BUILD_DIR ?= $(PROJECT_ROOT)/build
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+FLOW_DIR = $(PROJECT_ROOT)/flow
+SCRIPTS = $(FLOW_DIR)/scripts
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin and must not be mapped.
@@ -13,60 +15,155 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp
 
+# Content stamps. A stamped stage hashes its inputs (RTL, configuration,
+# scripts, SDC and the previous stage's result) and runs only when the hash
+# differs from the stamp left beside its results, so file dates never matter.
+# $(1) stamp file, $(2) input files, $(3) command
+define staged
+@mkdir -p $(dir $(1))
+@cat $(2) > /dev/null || exit 1; \
+hash=$$(cat $(2) | sha1sum | cut -d' ' -f1); \
+if [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ]; then \
+  echo "$(notdir $(1)): inputs unchanged, kept"; \
+else \
+  rm -f $(1); \
+  $(strip $(3)) && echo $$hash > $(1); \
+fi
+endef
+
 # shaper_slice
 SLICE_WORK = $(BUILD_DIR)/shaper_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/shaper_slice/base
+SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_ABSTRACT = $(SLICE_WORK)/abstract
-SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/shaper_slice/config.mk \
+SLICE_CONFIG = $(FLOW_DIR)/shaper_slice/config.mk $(FLOW_DIR)/flow.mk
+SLICE_SDC = $(FLOW_DIR)/sdc/shaper_slice.sdc
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/shaper_slice/config.mk \
   WORK_HOME=$(SLICE_WORK)
 
-.PHONY: slice_synth slice_floorplan slice_global_place slice_place slice_abstract
-slice_synth:
-	$(SLICE_ORFS) synth
-
-slice_floorplan:
-	$(SLICE_ORFS) floorplan
-
+# CI path, from an empty folder
+.PHONY: slice_global_place
 slice_global_place:
 	$(SLICE_ORFS) 3_3_place_gp
 
-slice_place:
-	$(SLICE_ORFS) place
+# stamped stages
+.PHONY: slice_synth slice_floorplan slice_place slice_cts slice_route slice_final
+slice_synth:
+	$(call staged,$(SLICE_STAMPS)/synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(SLICE_SDC) $(SLICE_CONFIG), \
+	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
-# Abstract for the top, from the placed slice: one LEF and one Liberty view
-# a corner, each corner written in its own session.
-SLICE_VIEWS = $(SLICE_ABSTRACT)/shaper_slice.lef $(SLICE_ABSTRACT)/shaper_slice_slow.lib \
-  $(SLICE_ABSTRACT)/shaper_slice_fast.lib $(SLICE_ABSTRACT)/shaper_slice_typical.lib
+slice_floorplan: slice_synth
+	$(call staged,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc $(SLICE_CONFIG) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl slice_outline.tcl scan_swap.tcl netlist.tcl slice_macros.tcl slice_pdn.tcl), \
+	  $(SLICE_ORFS) do-floorplan)
 
-slice_abstract: slice_place
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(SLICE_VIEWS)
+slice_place: slice_floorplan
+	$(call staged,$(SLICE_STAMPS)/place,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_CONFIG) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl slice_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl place_repair.tcl), \
+	  $(SLICE_ORFS) do-place)
 
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/3_place.odb $(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl
+slice_cts: slice_place
+	$(call staged,$(SLICE_STAMPS)/cts,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_CONFIG) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl), \
+	  $(SLICE_ORFS) do-cts)
+
+slice_route: slice_cts
+	$(call staged,$(SLICE_STAMPS)/route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
+	  $(SLICE_ORFS) do-route)
+
+slice_final: slice_route
+	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
+	  $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds)
+
+# Abstract for the top, from the routed slice: the LEF, then one Liberty view
+# and one SPEF a corner, each corner in a session of its own.
+SLICE_CORNERS = slow fast typical
+.PHONY: slice_abstract
+slice_abstract: slice_final
+	$(call staged,$(SLICE_STAMPS)/abstract,$(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(SLICE_CONFIG) $(SCRIPTS)/slice_abstract.tcl, \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice_views ABSTRACT_SOURCE=6_final)
+
+# Views from the placed slice, for the early top runs of CI.
+.PHONY: slice_abstract_placed
+slice_abstract_placed: slice_place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice_views ABSTRACT_SOURCE=3_place
+
+.PHONY: slice_views
+slice_views:
 	mkdir -p $(SLICE_ABSTRACT)
-	for view in lef slow fast typical; do \
-	  $(SLICE_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/scripts/slice_abstract.tcl \
-	    RUN_LOG_NAME_STEM=abstract_$$view ABSTRACT_VIEW=$$view ABSTRACT_DIR=$(SLICE_ABSTRACT) || exit 1; \
+	for view in lef $(SLICE_CORNERS); do \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(SCRIPTS)/slice_abstract.tcl RUN_LOG_NAME_STEM=abstract_$$view \
+	    ABSTRACT_VIEW=$$view ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(SLICE_ABSTRACT) || exit 1; \
 	done
+	test -s $(SLICE_ABSTRACT)/shaper_slice.lef
+	for corner in $(SLICE_CORNERS); do test -s $(SLICE_ABSTRACT)/shaper_slice_$$corner.lib || exit 1; done
 
 # smilax_shp
 TOP_WORK = $(BUILD_DIR)/smilax_shp
 TOP_RESULTS = $(TOP_WORK)/results/asap7/smilax_shp/base
-TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(PROJECT_ROOT)/flow/smilax_shp/config.mk \
-  WORK_HOME=$(TOP_WORK) SLICE_ABSTRACT=$(SLICE_ABSTRACT)
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_CONFIG = $(FLOW_DIR)/smilax_shp/config.mk $(FLOW_DIR)/flow.mk
+TOP_SDC = $(FLOW_DIR)/sdc/smilax_shp.sdc
+SLICE_VIEWS = $(SLICE_ABSTRACT)/shaper_slice.lef $(foreach corner,slow fast,$(SLICE_ABSTRACT)/shaper_slice_$(corner).lib)
+TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/smilax_shp/config.mk \
+  WORK_HOME=$(TOP_WORK) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 
-.PHONY: top_synth_only top_synth top_floorplan top_place
 # The netlist alone needs no slice views, since the slice is a black box.
+.PHONY: top_synth_only
 top_synth_only:
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_final
 top_synth: slice_abstract
-	$(TOP_ORFS) synth
+	$(call staged,$(TOP_STAMPS)/synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(TOP_SDC) $(TOP_CONFIG) $(SCRIPTS)/synth_blackbox.tcl, \
+	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 top_floorplan: top_synth
-	$(TOP_ORFS) floorplan
+	$(call staged,$(TOP_STAMPS)/floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) $(SLICE_VIEWS) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_outline.tcl scan_swap.tcl netlist.tcl top_macros.tcl top_pdn.tcl), \
+	  $(TOP_ORFS) do-floorplan)
 
 top_place: top_floorplan
-	$(TOP_ORFS) place
+	$(call staged,$(TOP_STAMPS)/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(SLICE_VIEWS) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl place_repair.tcl), \
+	  $(TOP_ORFS) do-place)
+
+top_cts: top_place
+	$(call staged,$(TOP_STAMPS)/cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl), \
+	  $(TOP_ORFS) do-cts)
+
+top_route: top_cts
+	$(call staged,$(TOP_STAMPS)/route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(SLICE_VIEWS) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
+	  $(TOP_ORFS) do-route)
+
+top_final: top_route
+	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl final_rc.tcl), \
+	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)
+
+# Parasitics of the routed top, one SPEF a corner.
+.PHONY: top_spef
+top_spef: top_final
+	$(call staged,$(TOP_STAMPS)/spef,$(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(SCRIPTS)/top_spef.tcl, \
+	  for corner in slow fast typical; do \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(SCRIPTS)/top_spef.tcl RUN_LOG_NAME_STEM=spef_$$corner SPEF_CORNER=$$corner || exit 1; \
+	  done)
+
+# hand-off views of both levels
+HANDOFF = $(BUILD_DIR)/handoff
+.PHONY: handoff
+handoff: slice_abstract top_spef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/shaper_slice $(HANDOFF)/smilax_shp
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(HANDOFF)/shaper_slice/
+	cp $(SLICE_ABSTRACT)/shaper_slice.lef $(SLICE_ABSTRACT)/shaper_slice_*.lib $(SLICE_ABSTRACT)/shaper_slice_*.spef $(HANDOFF)/shaper_slice/
+	cp $(SLICE_SDC) $(HANDOFF)/shaper_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/smilax_shp_*.spef $(HANDOFF)/smilax_shp/
+	cp $(TOP_SDC) $(HANDOFF)/smilax_shp/
+	cd $(HANDOFF) && sha1sum */* > MANIFEST
 
 # floorplan and scan targets on the placed databases
 .PHONY: check_floorplan
@@ -76,4 +173,4 @@ check_floorplan:
 
 .PHONY: clean_flow
 clean_flow:
-	rm -rf $(SLICE_WORK) $(TOP_WORK)
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(HANDOFF)
