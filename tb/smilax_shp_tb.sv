@@ -1487,12 +1487,28 @@ module smilax_shp_tb;
     $display("FIGURE grant_latency_cycles %0d", worst_latency);
 
     // Credits held back: grants stop at 16 outstanding and the rest wait more
-    // than a slot past their E, so they resume with the late bit set.
+    // than a slot past their E, so they resume with the late bit set. Shaped
+    // sessions in the next few slots wait behind them, and the search must
+    // find each of those slots once S moves again.
+    reg_write(A_POLICY_LO, 32'(policy_word(SLOW_KBPS, 100, 0, 1'b1)));
+    reg_write(A_POLICY_HI, 32'(policy_word(SLOW_KBPS, 100, 0, 1'b1) >> 32));
+    for (int stream = 0; stream < 4; stream++)
+      for (int index = 0; index < 3; index++) begin
+        reg_write(A_POLICY_INDEX, 2048 * stream + 640 + index);
+        reg_write(A_POLICY_CMD, 1);
+        rate_update(2048 * stream + 640 + index, SLOW_KBPS);
+      end
+    last_update_expect(2048 * 3 + 642, SLOW_KBPS, 11 << 9, "rate of the sessions behind the held credits");
     wait_core(20);
     for (int stream = 0; stream < 4; stream++)
       if (credits_held[stream] != 0) fail($sformatf("slice %0d: credits still owed before the held-credit case", stream));
     for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
     for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, 600, 24);
+    for (int stream = 0; stream < 4; stream++)
+      for (int index = 0; index < 3; index++) begin
+        push_event(stream, CHARGE, 5 + 4 * index, 640 + index);
+        push_event(stream, ARRIVE, 0, 640 + index);
+      end
     wait_core(200);
     for (int stream = 0; stream < 4; stream++)
       if (credits_held[stream] != CREDITS)
