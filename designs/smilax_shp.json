@@ -68,7 +68,7 @@
       "+test=regs",
       "+test=rate",
       "+test=profile",
-      "+test=flags",
+      "+test=flags +seed=10",
       "+test=workload",
       "+test=latency",
       "+test=reset_mid +seed=1",
