@@ -107,7 +107,7 @@ Slice ports
      - in
      - 1
      - core_clk
-     - Scan shift enable
+     - Scan shift enable, held at 0 in functional operation
    * - ``scan_mode``
      - in
      - 1
@@ -299,7 +299,7 @@ Top ports
      - in
      - 1
      - both
-     - Scan shift enable
+     - Scan shift enable, held at 0 in functional operation
    * - ``scan_mode``
      - in
      - 1
@@ -316,7 +316,9 @@ Top ports
      - 36
      - both
      - As ``scan_in``. Bits [3:0] are 0 in RTL, and the slice bits are wired
-       through.
+       through. The chain ends carry data only in shift, so in functional
+       operation ``scan_in`` is don't-care and ``scan_out`` must not be
+       sampled.
 
 Queue manager ports
 -------------------

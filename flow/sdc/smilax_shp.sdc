@@ -104,6 +104,15 @@ set_input_delay {*}$outside -max 450 [get_ports {scan_in[0]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$outside -max 450 [get_ports {scan_out[0]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0]}]
+if {$mode eq "func"} {
+  # The slices' chain ends run across the die to the south edge. A chain end
+  # carries data only in shift, where it is timed at 10 ns, and the interface
+  # defines scan_out as undefined outside shift, so its functional setup is
+  # dropped. Hold stays checked.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+  # scan_in is likewise read only in shift, see scan_out above.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}
 if {$mode eq "flow"} {
   # The flow leaves scan_en free so that the chains' short Q to SI paths get
   # hold repair. Its setup at the functional period is no requirement, since
