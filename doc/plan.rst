@@ -355,7 +355,9 @@ cycles later. The slice resolves these cases in hardware.
 * Several writers of one session word. The event, the tail append, the pop,
   the rate update and the scrub each write the word. Writes go through one
   ordered write-back queue per bank, and each merges the fields of the writes
-  ahead of it. None of them undoes another.
+  ahead of it. None of them undoes another. A read finds the queue entry of
+  its row in the cycle of the read, so the word it returns is merged with
+  that entry from flops.
 * Equal-rate sessions. Sessions at one rate link into the same future slot.
   A small cache of recently linked slot words forwards head and tail and
   merges writes. A link then costs at most one slot-bank write and cannot
@@ -363,7 +365,9 @@ cycles later. The slice resolves these cases in hardware.
 * Pop rate. The next pointer read from a bank addresses the next bank read in
   the same cycle, pops run in all three frame cycles and the next list's head
   and tail are prefetched. The wheel then keeps up with two grants every three
-  cycles from one slot.
+  cycles from one slot. Each bank decides its port as if no pop came, and a
+  pop read overrides that decision last, so the pointer chase stays short.
+  The grant decision of a pop is formed from the returned word a cycle ahead.
 
 For each packet the session banks see the event's read and write, the old
 tail's read and write and the pop's read and write. With the update merge and

@@ -18,13 +18,11 @@ module finish_time (
   input  logic        issue_scrub,
   input  logic        issue_read,
   input  logic [10:0] issue_session,
-  input  logic [13:0] issue_length,
   input  logic        issue_fresh,
   input  logic [17:0] fresh_fields,
   // stage 1 word and operands for the length scaler
   input  logic [63:0] read_word,
   output logic [3:0]  profile_index,
-  output logic [13:0] scaler_length,
   output logic [13:0] scaler_rate,
   input  logic [31:0] scaled,
   // rate update written this cycle
@@ -66,7 +64,6 @@ module finish_time (
   logic        stage1_scrub;
   logic        stage1_read;
   logic [10:0] stage1_session;
-  logic [13:0] stage1_length;
   logic        stage1_fresh;
 
   // stage 2
@@ -74,6 +71,7 @@ module finish_time (
   logic [2:0]  stage2_type;
   logic        stage2_scrub;
   logic        stage2_match;
+  logic        stage2_leader_session;
   logic        stage2_read;
   logic [10:0] stage2_session;
   logic [63:0] stage2_word;
@@ -125,7 +123,6 @@ module finish_time (
     stage1_scrub <= issue_scrub;
     stage1_read <= issue_valid && issue_read;
     stage1_session <= issue_session;
-    stage1_length <= issue_length;
     stage1_fresh <= issue_fresh;
   end
 
@@ -157,7 +154,6 @@ module finish_time (
 
   assign profile_index = stage1_fresh ? fresh_fields[3:0] : read_word[16:13];
   assign scaler_rate = stage1_fresh ? fresh_fields[17:4] : read_word[30:17];
-  assign scaler_length = stage1_length;
 
   // stage 2 registers
   always_ff @(posedge clk) begin
@@ -168,7 +164,9 @@ module finish_time (
     end
   end
 
+  // stage 2 and stage 4 move together, so their session match is registered
   always_ff @(posedge clk) begin
+    stage2_leader_session <= (stage3_session == stage1_session);
     stage2_type <= stage1_type;
     stage2_scrub <= stage1_scrub;
     stage2_match <= stage1_valid && stage1_read && !stage1_cancel;
@@ -192,7 +190,7 @@ module finish_time (
   logic        stage2_time_ahead;
   logic [63:0] stage2_view;
 
-  assign stage2_from_leader = stage4_write && (stage4_session == stage2_session);
+  assign stage2_from_leader = stage4_write && stage2_leader_session;
   assign stage2_time = stage2_from_leader ? stage4_word[63:31] : stage2_word[63:31];
   assign stage2_state = stage2_from_leader ? stage4_word[1:0] : stage2_word[1:0];
   // Both differences are formed before the leader match selects one, so the

@@ -1,11 +1,11 @@
 // One session bank: SRAM, field-merging write queue and port arbitration.
 // Writes to one row merge into one queue entry, each writer changing only its
-// own fields, so writers never undo one another. A full-word write whose row
-// has no entry goes straight to the SRAM when the port is free; a tail
-// write whose whole word is known does the same. A partial
-// entry drains by a read of its row and, in the next free cycle, a write of
-// the merged word. Reads take the port first, and the word read is returned
-// merged with the queue entry of its row.
+// own fields, so writers never undo one another. An event or pop write whose
+// row has no entry goes straight to the SRAM when the port is free, and every
+// other write is queued. A partial entry drains by a read of its row and, in
+// the next free cycle, a write of the merged word. Reads take the port first,
+// and the word read is returned merged with the queue entry of its row, which
+// is matched in the cycle of the read.
 module session_bank #(
   parameter int DEPTH = 4
 ) (
@@ -84,27 +84,39 @@ module session_bank #(
     end
   end
 
-  // port, in priority order
+  // Port, in priority order. The pop read comes from the one-cycle pointer
+  // chase, so every decision below is made as if no pop read this bank, and
+  // the pop only overrides them at the end: a pop read takes the port, frees
+  // nothing and queues every write.
   logic read_busy;
   logic merge_write;
   logic direct_event;
   logic direct_pop;
-  logic direct_tail;
   logic drain_write;
   logic drain_read;
+  logic base_merge_write;
+  logic base_direct_event;
+  logic base_direct_pop;
+  logic base_drain_write;
+  logic base_drain_read;
 
-  assign read_busy = sweep_valid || pipe_read || pop_read;
-  assign merge_write = !read_busy && merge_valid && entry_read[merge_index];
-  assign direct_event = !read_busy && !merge_write && write_valid[0] && !hit_any[0];
-  assign direct_pop = !read_busy && !merge_write && !direct_event && write_valid[1] && !hit_any[1];
-  assign direct_tail = !read_busy && !merge_write && !direct_event && !direct_pop
-                     && write_valid[2] && tail_full && !hit_any[2];
-  assign drain_write = !read_busy && !merge_write && !direct_event && !direct_pop && !direct_tail && full_any;
-  assign drain_read = !read_busy && !merge_write && !direct_event && !direct_pop && !direct_tail && !full_any
-                    && part_any;
+  assign read_busy = sweep_valid || pipe_read;
+  assign base_merge_write = !read_busy && merge_valid && entry_read[merge_index];
+  assign base_direct_event = !read_busy && !base_merge_write && write_valid[0] && !hit_any[0];
+  assign base_direct_pop = !read_busy && !base_merge_write && !base_direct_event && write_valid[1] && !hit_any[1];
+  assign base_drain_write = !read_busy && !base_merge_write && !base_direct_event && !base_direct_pop && full_any;
+  assign base_drain_read = !read_busy && !base_merge_write && !base_direct_event && !base_direct_pop && !full_any
+                         && part_any;
 
-  // The pipeline read comes from the event pins, so it picks the address in
-  // the last mux and every other port user is decided beside it.
+  assign merge_write = !pop_read && base_merge_write;
+  assign direct_event = !pop_read && base_direct_event;
+  assign direct_pop = !pop_read && base_direct_pop;
+  assign drain_write = !pop_read && base_drain_write;
+  assign drain_read = !pop_read && base_drain_read;
+
+  // The pipeline read comes from the event pins and the pop read from the
+  // pointer chase, so they pick the address in the last muxes and every
+  // other port user is decided beside them.
   logic       other_ce;
   logic       other_we;
   logic [7:0] other_addr;
@@ -117,9 +129,6 @@ module session_bank #(
     if (sweep_valid) begin
       other_addr = sweep_row;
       ram_wdata = 64'd0;
-    end else if (pop_read) begin
-      other_we = 1'b0;
-      other_addr = pop_row;
     end else if (merge_valid && entry_read[merge_index]) begin
       other_addr = entry_row[merge_index];
       ram_wdata = read_word;
@@ -129,9 +138,6 @@ module session_bank #(
     end else if (write_valid[1] && !hit_any[1]) begin
       other_addr = write_row[1];
       ram_wdata = write_word[1];
-    end else if (write_valid[2] && tail_full && !hit_any[2]) begin
-      other_addr = write_row[2];
-      ram_wdata = tail_word;
     end else if (!full_any && part_any) begin
       other_we = 1'b0;
       other_addr = entry_row[part_index];
@@ -141,9 +147,9 @@ module session_bank #(
     end
   end
 
-  assign ram_ce = pipe_read || other_ce;
-  assign ram_we = !pipe_read && other_we;
-  assign ram_addr = pipe_read ? pipe_row : other_addr;
+  assign ram_ce = pipe_read || pop_read || other_ce;
+  assign ram_we = !pipe_read && !pop_read && other_we;
+  assign ram_addr = pipe_read ? pipe_row : (pop_read ? pop_row : other_addr);
 
   sram_256x64 ram (
     .clk   (clk),
@@ -155,8 +161,6 @@ module session_bank #(
   );
 
   // read tracking
-  logic [7:0] read_row;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       merge_valid <= 1'b0;
@@ -166,62 +170,109 @@ module session_bank #(
   end
 
   always_ff @(posedge clk) begin
-    if (ram_ce && !ram_we) begin
-      read_row <= ram_addr;
-    end
     if (drain_read) begin
       merge_index <= part_index;
     end
   end
 
-  // Forward the queue entry of the row read last cycle. After the read of a
-  // partial entry this is also the merged word that completes it.
-  logic          forward_hit;
-  logic [IW-1:0] forward_index;
+  // The entry that the read word merges with is found in the cycle of the
+  // read, against the entries as they will stand after it, so the returned
+  // word waits for no row compare. A read cycle frees no entry and queues
+  // every write, so the allocation is the plain one over the valid writers.
+  logic                  read_now;
+  logic [3:0][DEPTH-1:0] read_allocate;
+  logic [3:0]            read_row_hit;
+  logic [DEPTH-1:0]      forward_next;
+  logic [DEPTH-1:0]      forward;
+
+  assign read_now = ram_ce && !ram_we;
 
   always_comb begin
-    forward_hit = 1'b0;
-    forward_index = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (entry_valid[e] && (entry_row[e] == read_row)) begin
-        forward_hit = 1'b1;
-        forward_index = IW'(e);
+    logic [DEPTH-1:0] open_entries;
+    open_entries = ~entry_valid;
+    for (int s = 0; s < 4; s++) begin
+      read_allocate[s] = '0;
+      if (write_valid[s] && !hit_any[s]) begin
+        for (int e = DEPTH - 1; e >= 0; e--) begin
+          if (open_entries[e]) begin
+            read_allocate[s] = '0;
+            read_allocate[s][e] = 1'b1;
+          end
+        end
       end
+      open_entries = open_entries & ~read_allocate[s];
+      read_row_hit[s] = (write_row[s] == ram_addr);
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      forward_next[e] = read_now && ((entry_valid[e] && (entry_row[e] == ram_addr))
+                                     || (read_allocate[0][e] && read_row_hit[0])
+                                     || (read_allocate[1][e] && read_row_hit[1])
+                                     || (read_allocate[2][e] && read_row_hit[2])
+                                     || (read_allocate[3][e] && read_row_hit[3]));
     end
   end
 
-  assign read_word = forward_hit
-                   ? ((ram_rdata & ~field_bits(entry_mask[forward_index]))
-                      | (entry_word[forward_index] & field_bits(entry_mask[forward_index])))
-                   : ram_rdata;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      forward <= '0;
+    end else begin
+      forward <= forward_next;
+    end
+  end
+
+  // After the read of a partial entry this is also the merged word that
+  // completes it.
+  logic [63:0] forward_word;
+  logic [63:0] forward_bits;
+
+  always_comb begin
+    forward_word = 64'd0;
+    forward_bits = 64'd0;
+    for (int e = 0; e < DEPTH; e++) begin
+      forward_word = forward_word | (entry_word[e] & {64{forward[e]}});
+      forward_bits = forward_bits | (field_bits(entry_mask[e]) & {64{forward[e]}});
+    end
+  end
+
+  assign read_word = (ram_rdata & ~forward_bits) | (forward_word & forward_bits);
 
   // Queue update. Writers are matched against the registered rows only: two
   // writers never meet on one row in one cycle (the update is held back when
-  // it would), so a row has at most one entry.
-  logic [3:0]            enqueue;
+  // it would), so a row has at most one entry. Under a pop read the
+  // allocation is the one the forward match made.
+  logic [3:0]            base_enqueue;
+  logic [3:0][DEPTH-1:0] base_allocate;
   logic [3:0][DEPTH-1:0] allocate;
   logic [3:0][DEPTH-1:0] take;
   logic [DEPTH-1:0]      written;
   logic [DEPTH-1:0]      allocated;
   logic [DEPTH-1:0]      free;
 
-  assign enqueue = write_valid & ~{1'b0, direct_tail, direct_pop, direct_event};
+  assign base_enqueue = write_valid & ~{2'b00, base_direct_pop, base_direct_event};
 
   always_comb begin
     logic [DEPTH-1:0] open_entries;
     open_entries = ~entry_valid;
     for (int s = 0; s < 4; s++) begin
-      allocate[s] = '0;
-      if (enqueue[s] && !hit_any[s]) begin
+      base_allocate[s] = '0;
+      if (base_enqueue[s] && !hit_any[s]) begin
         for (int e = DEPTH - 1; e >= 0; e--) begin
           if (open_entries[e]) begin
-            allocate[s] = '0;
-            allocate[s][e] = 1'b1;
+            base_allocate[s] = '0;
+            base_allocate[s][e] = 1'b1;
           end
         end
       end
-      open_entries = open_entries & ~allocate[s];
-      take[s] = enqueue[s] ? (hit[s] | allocate[s]) : '0;
+      open_entries = open_entries & ~base_allocate[s];
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (pop_read) begin
+        allocate[s] = read_allocate[s];
+        take[s] = write_valid[s] ? (hit[s] | read_allocate[s]) : '0;
+      end else begin
+        allocate[s] = base_allocate[s];
+        take[s] = base_enqueue[s] ? (hit[s] | base_allocate[s]) : '0;
+      end
     end
     written = take[0] | take[1] | take[2] | take[3];
     allocated = allocate[0] | allocate[1] | allocate[2] | allocate[3];
@@ -257,6 +308,8 @@ module session_bank #(
         entry_word[e] <= write_word[0];
       end else if (take[1][e]) begin
         entry_word[e] <= write_word[1];
+      end else if (allocate[2][e] && tail_full) begin
+        entry_word[e] <= tail_word;
       end else begin
         // next pointer and rate fields from the partial writers
         if (take[2][e]) begin
@@ -268,7 +321,8 @@ module session_bank #(
       end
       entry_mask[e] <= (allocated[e] ? 4'h0 : entry_mask[e])
                      | (take[0][e] ? write_mask[0] : 4'h0) | (take[1][e] ? write_mask[1] : 4'h0)
-                     | (take[2][e] ? write_mask[2] : 4'h0) | (take[3][e] ? write_mask[3] : 4'h0);
+                     | (take[2][e] ? write_mask[2] : 4'h0) | (take[3][e] ? write_mask[3] : 4'h0)
+                     | ((allocate[2][e] && tail_full) ? 4'hf : 4'h0);
       for (int s = 0; s < 4; s++) begin
         if (allocate[s][e]) begin
           entry_row[e] <= write_row[s];
@@ -289,7 +343,8 @@ module session_bank #(
     if (!rst) begin
       assert (!(pipe_read && pop_read)) else $error("two reads in one bank cycle");
       for (int s = 0; s < 4; s++) begin
-        assert (!(enqueue[s] && !hit_any[s] && (allocate[s] == '0))) else $error("write queue full");
+        assert (!(take[s] == '0 && write_valid[s] && !(s == 0 && direct_event) && !(s == 1 && direct_pop)))
+          else $error("write queue full");
       end
     end
   end

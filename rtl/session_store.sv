@@ -15,7 +15,7 @@ module session_store #(
   input  logic [7:0]  pipe_row,
   output logic [63:0] pipe_word,
   // pop read, reserves a queue entry
-  input  logic        pop_read,
+  input  logic [7:0]  pop_banks,
   input  logic [10:0] pop_session,
   output logic [63:0] pop_word,
   // pipeline write-back and release
@@ -50,7 +50,6 @@ module session_store #(
   localparam logic [3:0] MASK_RATE = 4'h4;
   localparam logic [3:0] MASK_NEXT = 4'h2;
 
-  logic [7:0]        pop_select;
   logic [7:0]        pipe_bank_last;
   logic [7:0]        pop_bank_last;
   logic [63:0]       bank_word [8];
@@ -97,7 +96,7 @@ module session_store #(
       for (int b = 0; b < 8; b++) begin
         reserved[b] <= reserved[b]
                      + {2'b00, pipe_banks[b]}
-                     + {2'b00, pop_read && (pop_session[2:0] == 3'(b))}
+                     + {2'b00, pop_banks[b]}
                      - {2'b00, event_release && (event_release_bank == 3'(b))}
                      - {2'b00, pop_release && (pop_release_bank == 3'(b))};
       end
@@ -109,8 +108,8 @@ module session_store #(
     if (pipe_banks != 8'd0) begin
       pipe_bank_last <= pipe_banks;
     end
-    if (pop_read) begin
-      pop_bank_last <= pop_select;
+    if (pop_banks != 8'd0) begin
+      pop_bank_last <= pop_banks;
     end
   end
 
@@ -130,8 +129,6 @@ module session_store #(
     logic [3:0][7:0]  write_row;
     logic [3:0][3:0]  write_mask;
     logic [3:0][63:0] write_word;
-
-    assign pop_select[b] = pop_read && (pop_session[2:0] == 3'(b));
 
     assign write_valid[0] = event_write && (event_session[2:0] == 3'(b));
     assign write_row[0] = event_session[10:3];
@@ -162,7 +159,7 @@ module session_store #(
       .sweep_row   (sweep_row),
       .pipe_read   (pipe_banks[b]),
       .pipe_row    (pipe_row),
-      .pop_read    (pop_select[b]),
+      .pop_read    (pop_banks[b]),
       .pop_row     (pop_session[10:3]),
       .write_valid (write_valid),
       .write_row   (write_row),

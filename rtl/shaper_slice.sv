@@ -98,9 +98,8 @@ module shaper_slice #(
 
   logic [3:0]  profile_index;
   logic [9:0]  overhead;
-  logic [5:0]  overhead_rest;
+  logic [5:0]  rest_room;
   logic        atm;
-  logic [13:0] scaler_length;
   logic [13:0] scaler_rate;
   logic [31:0] scaled;
 
@@ -108,7 +107,8 @@ module shaper_slice #(
   logic [10:0] pipe_session;
   logic [63:0] pipe_word;
   logic [7:0]  bank_room;
-  logic        pop_read;
+  logic [7:0]  pop_banks;
+  logic [7:0]  pipe_claims;
   logic [10:0] pop_session;
   logic [63:0] pop_word;
   logic        tail_valid;
@@ -193,7 +193,7 @@ module shaper_slice #(
     .write_entry (profile_entry),
     .read_index  (profile_index),
     .read_bytes  (overhead),
-    .read_rest   (overhead_rest),
+    .rest_room   (rest_room),
     .read_atm    (atm)
   );
 
@@ -222,10 +222,14 @@ module shaper_slice #(
   // flag, so the pins reach the bank address through one decode and no mux.
   assign event_claim = active && (frame != 2'd2) && head_valid && head_type_valid;
 
+  // A bank claimed by an event, even one that does not issue, is kept from
+  // the pop in the same cycle.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       pipe_banks[b] = (event_claim && link_ok && bank_room[b] && (head_session[2:0] == 3'(b)))
                     || (issue_scrub && (scrub_session[2:0] == 3'(b)));
+      pipe_claims[b] = (event_claim && (head_session[2:0] == 3'(b)))
+                     || (issue_scrub && (scrub_session[2:0] == 3'(b)));
     end
   end
 
@@ -245,7 +249,7 @@ module shaper_slice #(
     .pipe_banks         (pipe_banks),
     .pipe_row           (pipe_session[10:3]),
     .pipe_word          (pipe_word),
-    .pop_read           (pop_read),
+    .pop_banks          (pop_banks),
     .pop_session        (pop_session),
     .pop_word           (pop_word),
     .event_write        (write_valid),
@@ -273,9 +277,9 @@ module shaper_slice #(
 
   length_scaler scaler (
     .clk           (clk),
-    .length        (scaler_length),
+    .issue_length  (head_data[24:11]),
     .overhead      (overhead),
-    .overhead_rest (overhead_rest),
+    .rest_room     (rest_room),
     .atm           (atm),
     .rate          (scaler_rate),
     .scaled        (scaled)
@@ -291,12 +295,10 @@ module shaper_slice #(
     .issue_scrub    (issue_scrub),
     .issue_read     (pipe_read),
     .issue_session  (pipe_session),
-    .issue_length   (head_data[24:11]),
     .issue_fresh    (rate_pending && (rate_session == pipe_session)),
     .fresh_fields   (update_fields),
     .read_word      (pipe_word),
     .profile_index  (profile_index),
-    .scaler_length  (scaler_length),
     .scaler_rate    (scaler_rate),
     .scaled         (scaled),
     .update_valid   (update_write),
@@ -339,9 +341,8 @@ module shaper_slice #(
     .link_release       (link_release),
     .link_ok            (link_ok),
     .bank_room          (bank_room),
-    .pipe_read          (event_claim || issue_scrub),
-    .pipe_bank          (pipe_session[2:0]),
-    .pop_read           (pop_read),
+    .pipe_claims        (pipe_claims),
+    .pop_banks          (pop_banks),
     .pop_session        (pop_session),
     .pop_word           (pop_word),
     .tail_valid         (tail_valid),

@@ -27,9 +27,8 @@ module wheel #(
   output logic        link_ok,
   // session store
   input  logic [7:0]  bank_room,
-  input  logic        pipe_read,
-  input  logic [2:0]  pipe_bank,
-  output logic        pop_read,
+  input  logic [7:0]  pipe_claims,
+  output logic [7:0]  pop_banks,
   output logic [10:0] pop_session,
   input  logic [63:0] pop_word,
   output logic        tail_valid,
@@ -109,7 +108,8 @@ module wheel #(
   // wheel state
   logic [SB-1:0] r_slot;
   logic [SB-1:0] s_slot;
-  logic [28:0]   r_start;
+  // start of R in whole slots (now / 64); R always starts on a slot boundary
+  logic [22:0]   r_start;
   logic [W-1:0]  bitmap;
 
   // list in service
@@ -188,19 +188,18 @@ module wheel #(
   logic [BB-1:0] slot_read_bank;
 
   // real-time slot R
-  // only the high bits or the sign of these differences are used
-  /* verilator lint_off UNUSEDSIGNAL */
+  // The age of R (now - r_start) is kept as its own counter, so the advance
+  // decision needs no subtraction.
   logic [28:0]   r_age;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic          r_due;
   logic [SB-1:0] lag;
   logic          r_block;
+  logic [SB-1:0] r_plus;
   logic          r_advance;
 
-  assign r_age = now - r_start;
   assign r_due = (r_age[28:6] != 23'd0);
   assign lag = sub_mod(r_slot, s_slot);
-  assign r_block = (lag == LAST);
+  assign r_block = (r_plus == s_slot);
   assign r_advance = active && (frame == 2'd2) && r_due && !r_block;
   assign overrun = active && (frame == 2'd2) && r_due && r_block;
 
@@ -243,15 +242,25 @@ module wheel #(
   always_ff @(posedge clk) begin
     if (rst) begin
       r_slot <= '0;
+      r_plus <= SB'(1);
       s_slot <= '0;
       s_plus <= SB'(1);
       step_check <= 1'b0;
       plus_known <= 1'b0;
-      r_start <= 29'd0;
+      r_start <= 23'd0;
+      r_age <= 29'd0;
     end else begin
       if (r_advance) begin
-        r_slot <= add_mod(r_slot, SB'(1));
-        r_start <= r_start + 29'd64;
+        r_slot <= r_plus;
+        r_plus <= add_mod(r_plus, SB'(1));
+        r_start <= r_start + 23'd1;
+      end
+      if (!active) begin
+        r_age <= 29'd0;
+      end else if (r_advance) begin
+        r_age <= r_age - 29'd63;
+      end else begin
+        r_age <= r_age + 29'd1;
       end
       if (step) begin
         s_slot <= s_plus;
@@ -515,11 +524,19 @@ module wheel #(
   assign pops_pending = {1'b0, pop_return_valid} + {1'b0, pop_decide_valid};
   assign link_total = queue_count + link_reserved;
   assign link_ok = (link_total <= 4'(LD - 2));
-  assign pop_issue = active && candidate_valid && (credits > {3'd0, pops_pending})
-                   && bank_room[candidate[2:0]] && link_ok
-                   && !(pipe_read && (pipe_bank == candidate[2:0]));
+  // The candidate comes straight from a bank read when the list is chased, so
+  // it only decodes its bank against each bank's own conditions.
+  logic          pop_allowed;
 
-  assign pop_read = pop_issue;
+  assign pop_allowed = active && candidate_valid && (credits > {3'd0, pops_pending}) && link_ok;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      pop_banks[b] = pop_allowed && (candidate[2:0] == 3'(b)) && bank_room[b] && !pipe_claims[b];
+    end
+  end
+
+  assign pop_issue = |pop_banks;
   assign pop_session = candidate;
 
   // link path stage 0: slot offset from S for time E
@@ -527,7 +544,7 @@ module wheel #(
   logic [32:0]   link0_time;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0]   link0_wait;
-  logic [32:0]   link0_distance;
+  logic [22:0]   link0_distance;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [22:0]   link0_slots;
   logic [SB:0]   link0_sum;
@@ -540,13 +557,13 @@ module wheel #(
   assign link0_session = queue_session[queue_read];
   assign link0_time = queue_time[queue_read];
   assign link0_wait = now16 - link0_time;
-  assign link0_distance = link0_time - {r_start, 4'd0};
-  assign link0_slots = link0_distance[32:10];
+  assign link0_distance = link0_time[32:10] - r_start;
+  assign link0_slots = link0_distance;
   assign link0_sum = {1'b0, lag} + {1'b0, link0_slots[SB-1:0]};
 
   // the offset from S decides parking, the slot itself comes from R in parallel
   always_comb begin
-    if (!link0_wait[32] || link0_distance[32]) begin
+    if (!link0_wait[32] || link0_distance[22]) begin
       link0_offset = lag;
       link0_target = r_slot;
     end else if ((link0_slots >= 23'(W - 1)) || (link0_sum >= (SB + 1)'(W - 1))) begin
@@ -566,9 +583,11 @@ module wheel #(
   // the bitmap bit of the target is looked up here
   logic [SB-1:0] link1_passed;
   logic          link1_behind;
+  logic [SB-1:0] link2_target_in;
 
   assign link1_passed = sub_mod(s_slot, link1_service_at);
   assign link1_behind = (link1_offset < link1_passed);
+  assign link2_target_in = link1_behind ? s_slot : link1_target;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -601,7 +620,7 @@ module wheel #(
       link2_session <= link1_session;
       link2_time <= link1_time;
       link2_fields <= link1_fields;
-      link2_target <= link1_behind ? s_slot : link1_target;
+      link2_target <= link2_target_in;
       link2_service <= link1_behind || (link1_target == s_slot);
       link2_bit <= lookup_bit || (link2_set && (link2_target == link1_target));
     end
@@ -621,21 +640,13 @@ module wheel #(
   logic [10:0]   cache_write_tail;
 
 
-  always_comb begin
-    link2_hit = 1'b0;
-    link2_index = 2'd0;
-    for (int e = 0; e < CE; e++) begin
-      if (cache_valid[e] && (cache_slot[e] == link2_target)) begin
-        link2_hit = 1'b1;
-        link2_index = 2'(e);
-      end
-    end
-  end
 
   assign slot_port_busy = load_port || sweep_valid;
 
-  // an append behind a tail that is being popped now starts a new list
-  assign need_tail = candidate_valid && !(pop_issue && candidate_tail);
+  // An append writes the old tail's next pointer even when that tail is being
+  // popped in the same cycle, so the pop's outcome stays off the append path.
+  // The popped session's next pointer is never read again.
+  assign need_tail = candidate_valid;
 
   always_comb begin
     append = 1'b0;
@@ -806,13 +817,26 @@ module wheel #(
     end
   end
 
+  // A fill only writes a slot that is not cached, so an update hits only
+  // when it is a link's, at the entry that link stage 2 holds.
+  assign cache_hit = cache_write && link2_hit;
+  assign cache_hit_index = link2_index;
+
+  logic [CE-1:0] cache_valid_next;
+  logic [CE-1:0] cache_replace;
+
   always_comb begin
-    cache_hit = 1'b0;
-    cache_hit_index = 2'd0;
-    for (int e = 0; e < CE; e++) begin
-      if (cache_valid[e] && (cache_slot[e] == cache_update_slot)) begin
-        cache_hit = 1'b1;
-        cache_hit_index = 2'(e);
+    cache_valid_next = cache_valid;
+    cache_replace = '0;
+    if (load_done && load_hit) begin
+      cache_valid_next[load_index] = 1'b0;
+    end
+    if (cache_update) begin
+      if (cache_hit) begin
+        cache_valid_next[cache_hit_index] = 1'b1;
+      end else begin
+        cache_valid_next[cache_victim] = 1'b1;
+        cache_replace[cache_victim] = 1'b1;
       end
     end
   end
@@ -822,17 +846,51 @@ module wheel #(
       cache_valid <= '0;
       cache_victim <= 2'd0;
     end else begin
-      if (load_done && load_hit) begin
-        cache_valid[load_index] <= 1'b0;
+      cache_valid <= cache_valid_next;
+      if (cache_update && !cache_hit) begin
+        cache_victim <= cache_victim + 2'd1;
       end
-      if (cache_update) begin
-        if (cache_hit) begin
-          cache_valid[cache_hit_index] <= 1'b1;
-        end else begin
-          cache_valid[cache_victim] <= 1'b1;
-          cache_victim <= cache_victim + 2'd1;
-        end
+    end
+  end
+
+  // The cache entry of link stage 2's slot is looked up a cycle early, on the
+  // slot that enters the stage or stays in it and on the cache as it will be
+  // after this cycle's update, so the tail append starts from flops. Both
+  // slots are compared with both the old entry and the new one, and the late
+  // move and update decisions only choose among the results.
+  logic          in_new;
+  logic          stay_new;
+  logic [CE-1:0] link2_match_next;
+  logic          link2_hit_next;
+  logic [1:0]    link2_index_next;
+
+  assign in_new = cache_write ? (link2_target == link2_target_in) : (prefetch_slot == link2_target_in);
+  assign stay_new = cache_write || (prefetch_slot == link2_target);
+
+  always_comb begin
+    link2_hit_next = 1'b0;
+    link2_index_next = 2'd0;
+    for (int e = 0; e < CE; e++) begin
+      if (cache_replace[e]) begin
+        link2_match_next[e] = link1_move ? in_new : stay_new;
+      end else begin
+        link2_match_next[e] = link1_move ? (cache_slot[e] == link2_target_in) : (cache_slot[e] == link2_target);
       end
+      link2_match_next[e] = link2_match_next[e] && cache_valid_next[e];
+      if (link2_match_next[e]) begin
+        link2_hit_next = 1'b1;
+        link2_index_next = 2'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link2_hit <= 1'b0;
+      link2_index <= 2'd0;
+    end else begin
+      link2_hit <= link2_hit_next;
+      link2_index <= link2_index_next;
     end
   end
 
@@ -944,6 +1002,22 @@ module wheel #(
     end
   end
 
+  // The grant decision is formed from the returned word, against R and now
+  // as they will be in the decide cycle, so the grant register and the
+  // write-back start from flops.
+  logic [32:0] pop_return_time;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [22:0] pop_return_beyond;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [32:0] pop_return_age;
+  logic [32:0] pop_decide_time;
+  logic        pop_decide_due;
+  logic        pop_decide_late;
+
+  assign pop_return_time = pop_word[63:31];
+  assign pop_return_beyond = pop_return_time[32:10] - r_start - (r_advance ? 23'd2 : 23'd1);
+  assign pop_return_age = now16 + 33'd16 - pop_return_time;
+
   always_ff @(posedge clk) begin
     if (pop_issue) begin
       pop_return_session <= candidate;
@@ -953,25 +1027,17 @@ module wheel #(
     if (update_valid && (update_session == pop_return_session)) begin
       pop_decide_word[30:13] <= update_fields;
     end
+    pop_decide_due <= pop_return_beyond[22];
+    pop_decide_late <= !pop_return_age[32] && (pop_return_age > 33'd1024);
   end
 
   // pop outcome: grant, or relink when E lies beyond the real-time slot
-  logic [32:0] pop_decide_time;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0] pop_decide_beyond;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [32:0] pop_decide_age;
-  logic        pop_decide_due;
-
   assign pop_decide_time = pop_decide_word[63:31];
-  assign pop_decide_beyond = pop_decide_time - ({r_start, 4'd0} + 33'd1024);
-  assign pop_decide_age = now16 - pop_decide_time;
-  assign pop_decide_due = pop_decide_beyond[32];
 
   assign grant_valid = pop_decide_valid && pop_decide_due;
   assign grant_session = pop_decide_session;
   assign grant_stage = pop_decide_valid;
-  assign grant_late = !pop_decide_age[32] && (pop_decide_age > 33'd1024);
+  assign grant_late = pop_decide_late;
   assign pop_write = pop_decide_valid && pop_decide_due;
   assign pop_write_session = pop_decide_session;
   assign pop_write_word = {pop_decide_word[63:2], GRANTED};
