@@ -44,7 +44,6 @@ module finish_time (
   output logic        link_valid,
   output logic [10:0] link_session,
   output logic [32:0] link_time,
-  output logic [17:0] link_fields,
   output logic        link_release,
   // st_flags bits 0 to 3 and 7
   output logic [7:0]  flag_set
@@ -423,7 +422,6 @@ module finish_time (
   assign link_valid = stage4_link;
   assign link_session = stage4_session;
   assign link_time = stage4_word[63:31];
-  assign link_fields = stage4_word[30:13];
   assign link_release = stage4_link_reserved;
 
 endmodule

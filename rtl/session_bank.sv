@@ -21,8 +21,6 @@ module session_bank #(
   input  logic [3:0][7:0]  write_row,
   input  logic [3:0][3:0]  write_mask,
   input  logic [3:0][63:0] write_word,
-  input  logic             tail_full,
-  input  logic [63:0]      tail_word,
   output logic [63:0]      read_word,
   output logic [2:0]       used
 );
@@ -223,16 +221,19 @@ module session_bank #(
   // After the read of a partial entry this is also the merged word that
   // completes it.
   logic [63:0] forward_word;
+  logic [3:0]  forward_mask;
   logic [63:0] forward_bits;
 
   always_comb begin
     forward_word = 64'd0;
-    forward_bits = 64'd0;
+    forward_mask = 4'd0;
     for (int e = 0; e < DEPTH; e++) begin
       forward_word = forward_word | (entry_word[e] & {64{forward[e]}});
-      forward_bits = forward_bits | (field_bits(entry_mask[e]) & {64{forward[e]}});
+      forward_mask = forward_mask | (entry_mask[e] & {4{forward[e]}});
     end
   end
+
+  assign forward_bits = field_bits(forward_mask);
 
   assign read_word = (ram_rdata & ~forward_bits) | (forward_word & forward_bits);
 
@@ -308,8 +309,6 @@ module session_bank #(
         entry_word[e] <= write_word[0];
       end else if (take[1][e]) begin
         entry_word[e] <= write_word[1];
-      end else if (allocate[2][e] && tail_full) begin
-        entry_word[e] <= tail_word;
       end else begin
         // next pointer and rate fields from the partial writers
         if (take[2][e]) begin
@@ -321,8 +320,7 @@ module session_bank #(
       end
       entry_mask[e] <= (allocated[e] ? 4'h0 : entry_mask[e])
                      | (take[0][e] ? write_mask[0] : 4'h0) | (take[1][e] ? write_mask[1] : 4'h0)
-                     | (take[2][e] ? write_mask[2] : 4'h0) | (take[3][e] ? write_mask[3] : 4'h0)
-                     | ((allocate[2][e] && tail_full) ? 4'hf : 4'h0);
+                     | (take[2][e] ? write_mask[2] : 4'h0) | (take[3][e] ? write_mask[3] : 4'h0);
       for (int s = 0; s < 4; s++) begin
         if (allocate[s][e]) begin
           entry_row[e] <= write_row[s];

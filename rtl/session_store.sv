@@ -34,8 +34,6 @@ module session_store #(
   input  logic        tail_valid,
   input  logic [10:0] tail_session,
   input  logic [10:0] tail_next,
-  input  logic        tail_full,
-  input  logic [63:0] tail_word,
   output logic        tail_accept,
   // rate and profile update
   input  logic        update_valid,
@@ -165,8 +163,6 @@ module session_store #(
       .write_row   (write_row),
       .write_mask  (write_mask),
       .write_word  (write_word),
-      .tail_full   (tail_full),
-      .tail_word   (tail_word),
       .read_word   (bank_word[b]),
       .used        (bank_used[b])
     );

@@ -114,8 +114,6 @@ module shaper_slice #(
   logic        tail_valid;
   logic [10:0] tail_session;
   logic [10:0] tail_next;
-  logic        tail_full;
-  logic [63:0] tail_word;
   logic        tail_accept;
   logic        pop_write;
   logic [10:0] pop_write_session;
@@ -131,7 +129,6 @@ module shaper_slice #(
   logic        link_valid;
   logic [10:0] link_session;
   logic [32:0] link_time;
-  logic [17:0] link_fields;
   logic        link_release;
   logic        link_ok;
   logic        direct_grant;
@@ -265,8 +262,6 @@ module shaper_slice #(
     .tail_valid         (tail_valid),
     .tail_session       (tail_session),
     .tail_next          (tail_next),
-    .tail_full          (tail_full),
-    .tail_word          (tail_word),
     .tail_accept        (tail_accept),
     .update_valid       (rate_pending),
     .update_session     (rate_session),
@@ -316,7 +311,6 @@ module shaper_slice #(
     .link_valid     (link_valid),
     .link_session   (link_session),
     .link_time      (link_time),
-    .link_fields    (link_fields),
     .link_release   (link_release),
     .flag_set       (pipe_flags)
   );
@@ -336,7 +330,6 @@ module shaper_slice #(
     .event_link_valid   (link_valid),
     .event_link_session (link_session),
     .event_link_time    (link_time),
-    .event_link_fields  (link_fields),
     .link_reserve       (issue_event && ((head_type == 3'd1) || (head_type == 3'd2))),
     .link_release       (link_release),
     .link_ok            (link_ok),
@@ -348,8 +341,6 @@ module shaper_slice #(
     .tail_valid         (tail_valid),
     .tail_session       (tail_session),
     .tail_next          (tail_next),
-    .tail_full          (tail_full),
-    .tail_word          (tail_word),
     .tail_accept        (tail_accept),
     .pop_write          (pop_write),
     .pop_write_session  (pop_write_session),

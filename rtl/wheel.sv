@@ -21,7 +21,6 @@ module wheel #(
   input  logic        event_link_valid,
   input  logic [10:0] event_link_session,
   input  logic [32:0] event_link_time,
-  input  logic [17:0] event_link_fields,
   input  logic        link_reserve,
   input  logic        link_release,
   output logic        link_ok,
@@ -34,8 +33,6 @@ module wheel #(
   output logic        tail_valid,
   output logic [10:0] tail_session,
   output logic [10:0] tail_next,
-  output logic        tail_full,
-  output logic [63:0] tail_word,
   input  logic        tail_accept,
   output logic        pop_write,
   output logic [10:0] pop_write_session,
@@ -117,9 +114,6 @@ module wheel #(
   logic          head_flight;
   logic [10:0]   service_head;
   logic [10:0]   service_tail;
-  logic [32:0]   service_tail_time;
-  logic [17:0]   service_tail_fields;
-  logic          service_tail_fresh;
   logic          loading;
   logic [1:0]    load_phase;
 
@@ -136,8 +130,6 @@ module wheel #(
   // link queue and link path
   logic [10:0]   queue_session [LD];
   logic [32:0]   queue_time [LD];
-  logic [17:0]   queue_fields [LD];
-  logic [LD-1:0] queue_fresh;
   logic          relink;
   logic [3:0]    queue_read;
   logic [3:0]    queue_write;
@@ -145,17 +137,11 @@ module wheel #(
   logic [3:0]    link_reserved;
   logic          link1_valid;
   logic [10:0]   link1_session;
-  logic [32:0]   link1_time;
-  logic [17:0]   link1_fields;
-  logic          link1_fresh;
   logic [SB-1:0] link1_offset;
   logic [SB-1:0] link1_target;
   logic [SB-1:0] link1_service_at;
   logic          link2_valid;
   logic [10:0]   link2_session;
-  logic [32:0]   link2_time;
-  logic [17:0]   link2_fields;
-  logic          link2_fresh;
   logic [SB-1:0] link2_target;
   logic          link2_service;
   logic          link2_bit;
@@ -337,16 +323,23 @@ module wheel #(
   assign start_word = s_plus[SB-1:5];
   assign start_bits = start_word_bits & ({32{1'b1}} << s_plus[4:0]);
 
-  // Both word selects are written as a decoded AND-OR, so synthesis does not
-  // build a shifter across the whole bitmap.
+  // Stage 1 and stage 2 never run in one cycle, so they share one word
+  // select, written as a decoded AND-OR so that synthesis does not build a
+  // shifter across the whole bitmap.
+  logic [WB-1:0] select_word;
+  logic [31:0]   select_bits;
+
+  assign select_word = search1_valid ? fetch_word : start_word;
+
   always_comb begin
-    start_word_bits = 32'd0;
-    fetch_word_bits = 32'd0;
+    select_bits = 32'd0;
     for (int k = 0; k < NW; k++) begin
-      start_word_bits = start_word_bits | (bitmap_word[k] & {32{start_word == WB'(k)}});
-      fetch_word_bits = fetch_word_bits | (bitmap_word[k] & {32{fetch_word == WB'(k)}});
+      select_bits = select_bits | (bitmap_word[k] & {32{select_word == WB'(k)}});
     end
   end
+
+  assign start_word_bits = select_bits;
+  assign fetch_word_bits = select_bits;
 
   always_comb begin
     next_found = 1'b0;
@@ -610,16 +603,12 @@ module wheel #(
   always_ff @(posedge clk) begin
     if (link0_take) begin
       link1_session <= link0_session;
-      link1_time <= link0_time;
-      link1_fields <= queue_fields[queue_read];
       link1_offset <= link0_offset;
       link1_target <= link0_target;
       link1_service_at <= s_slot;
     end
     if (link1_move) begin
       link2_session <= link1_session;
-      link2_time <= link1_time;
-      link2_fields <= link1_fields;
       link2_target <= link2_target_in;
       link2_service <= link1_behind || (link1_target == s_slot);
       link2_bit <= lookup_bit || (link2_set && (link2_target == link1_target));
@@ -698,13 +687,6 @@ module wheel #(
   end
 
   assign tail_next = link2_session;
-
-  // An append to the list in service writes the whole word of the old tail
-  // when it is known (carried with that session's link and not touched by an
-  // update since), so the bank can write it at once instead of reading the
-  // row first.
-  assign tail_full = link2_service && service_tail_fresh;
-  assign tail_word = {service_tail_time, service_tail_fields, link2_session, 2'b01};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -941,8 +923,6 @@ module wheel #(
       service_tail <= load_tail;
     end else if (append) begin
       service_tail <= link2_session;
-      service_tail_time <= link2_time;
-      service_tail_fields <= link2_fields;
       if (!candidate_valid || (pop_issue && candidate_tail)) begin
         service_head <= link2_session;
       end else if (!pop_issue) begin
@@ -950,44 +930,6 @@ module wheel #(
       end
     end else if (!pop_issue && head_flight) begin
       service_head <= candidate;
-    end
-  end
-
-  // Link words are fresh until any rate update is written; an update is rare,
-  // so all of them are marked at once.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      link1_fresh <= 1'b0;
-      link2_fresh <= 1'b0;
-      service_tail_fresh <= 1'b0;
-      queue_fresh <= '0;
-    end else begin
-      if (link0_take) begin
-        link1_fresh <= queue_fresh[queue_read] && !update_valid;
-      end else if (update_valid) begin
-        link1_fresh <= 1'b0;
-      end
-      if (link1_move) begin
-        link2_fresh <= link1_fresh && !update_valid;
-      end else if (update_valid) begin
-        link2_fresh <= 1'b0;
-      end
-      if (load_done) begin
-        service_tail_fresh <= 1'b0;
-      end else if (append) begin
-        service_tail_fresh <= link2_fresh && !update_valid;
-      end else if (update_valid) begin
-        service_tail_fresh <= 1'b0;
-      end
-      for (int i = 0; i < LD; i++) begin
-        if (event_link_valid && (queue_write == 4'(i))) begin
-          queue_fresh[i] <= !update_valid;
-        end else if (relink && (queue_index(queue_write, {1'b0, event_link_valid}) == 4'(i))) begin
-          queue_fresh[i] <= !update_valid;
-        end else if (update_valid) begin
-          queue_fresh[i] <= 1'b0;
-        end
-      end
     end
   end
 
@@ -1071,12 +1013,10 @@ module wheel #(
     if (event_link_valid) begin
       queue_session[queue_write] <= event_link_session;
       queue_time[queue_write] <= event_link_time;
-      queue_fields[queue_write] <= event_link_fields;
     end
     if (relink) begin
       queue_session[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_session;
       queue_time[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_time;
-      queue_fields[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_word[30:13];
     end
   end
 
