@@ -7,13 +7,17 @@ SIGNOFF_CORES ?= 8
 LEVELS = shaper_slice smilax_shp
 
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all ci model units xcheck bench mutants coverage early signoff handoff clean
+.PHONY: all ci model units xcheck bench mutants coverage early early_slice early_top signoff handoff clean
 
 all: signoff
 
-# checks that run at every landing
-ci: model units xcheck bench slice_global_place early check_floorplan_ci
+# checks that run at every landing, four at a time: the flow on 6 threads,
+# each sign-off run on 4, the simulations on one
+CI_CHECKS = model units xcheck bench early check_floorplan_ci
+ci:
+	$(MAKE) --no-print-directory -j4 --output-sync=target NUM_CORES=6 SIGNOFF_CORES=4 $(CI_CHECKS)
 
 model:
 	$(PYTHON) model/slice_model.py --selftest
@@ -47,20 +51,34 @@ coverage:
 
 # constraints and taps before routing: the slice on its placed database, the
 # top on its synthesized netlist
-early: slice_global_place
+early: early_slice early_top
+
+early_slice: slice_global_place
 	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES) \
 	  --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_shaper_slice
-	$(MAKE) --no-print-directory top_synth_only
+
+early_top: top_synth_only
 	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) \
 	  --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/early_smilax_shp
 
 check_floorplan_ci: slice_global_place
 	$(PYTHON) scripts/check_floorplan.py shaper_slice $(SLICE_RESULTS)/3_3_place_gp.odb
 
-# whole sign-off of both levels, slice first
+# Every level from its sources to GDS, then sign-off of both levels, flat
+# timing, the scan shift simulation and the own target checks. Every step
+# runs, and the target fails unless each passes and both verdicts are
+# SIGNOFF PASS.
 signoff:
-	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory slice_abstract top_final
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee build/signoff_$$level.log; \
+	  tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; \
+	$(MAKE) --no-print-directory flat_timing || status=1; \
+	$(MAKE) --no-print-directory scan_shift || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
 
 clean: clean_flow
 	rm -rf build/signoff build/tests
