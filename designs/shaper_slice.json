@@ -51,7 +51,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=4",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=random +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -63,6 +63,12 @@ module slice_tb_core #(
   localparam int NOW_LEAD = 4;
   localparam int SKID_PER_LOW = 2;
   localparam int SKID_MAX = 18;
+  // The skid queue holds four events, so an accepted event has at most three
+  // ahead of it, and the frame issues two in three cycles.
+  localparam int QUEUE_AHEAD = 3;
+  localparam int QUEUE_SPAN = 5;
+  localparam int TABLE_EARLY = 4;
+  localparam int TABLE_LATE = 1;
   localparam int LINK_LATE = 8;
   localparam int PIPE = 20;
   localparam int ORDER_MARGIN = 16;
@@ -129,12 +135,38 @@ module slice_tb_core #(
   int     linked_count;
   int     blocked_history;
   int     ready_history;
+  longint ready_log;
+  longint accept_log;
   int     skid_wait;
   int     epoch;
   bit     loose_mode;
   bit     hold_mode;
   int     late_grants;
   longint max_lateness;
+
+  // Charges whose bank read may still lie ahead. An update accepted before
+  // that read may have reached the event, so it widens the charge.
+  typedef struct {
+    int     session;
+    int     kind;
+    int     length;
+    longint at;
+    longint read_late;
+    int     versions;
+    int     codes [4];
+    int     profiles [4];
+    longint scaled_low;
+    longint scaled_high;
+    longint base_low;
+    longint base_high;
+    longint limit_low;
+    longint limit_high;
+    longint finish_low;
+    longint finish_high;
+  } charge_entry_t;
+
+  charge_entry_t recent_charges [$];
+  longint        read_mark;
 
   // queue manager model
   bit     qm_on [SESSIONS];
@@ -265,44 +297,145 @@ module slice_tb_core #(
     return a >= 0 ? a / b : -((-a + b - 1) / b);
   endfunction
 
-  // Range of scaled lengths for an event accepted at `at`. Near an update
-  // either word version is allowed, but never a mix of the two.
-  function automatic void charge_range(int session, int length, longint at, output longint low, output longint high);
-    int codes [2];
-    int profiles [2];
-    int versions;
-    low = 64'h7fff_ffff_ffff;
-    high = -1;
-    if (code_cycle[session] == NEVER || at > code_cycle[session]) begin
-      codes[0] = code_new[session];
-      profiles[0] = profile_new[session];
-      versions = 1;
-    end else if (at + 2 + skid_wait < code_cycle[session]) begin
-      codes[0] = code_old[session];
-      profiles[0] = profile_old[session];
-      versions = 1;
-    end else begin
-      codes[0] = code_new[session];
-      profiles[0] = profile_new[session];
-      codes[1] = code_old[session];
-      profiles[1] = profile_old[session];
-      versions = 2;
+  // Scaled length at one word version. Near a PROFILE write the table
+  // entry may be the old or the new one.
+  function automatic void version_range(int length, longint at, int code, int index, inout longint low, inout longint high);
+    longint value;
+    value = scaled_length(wire_length(length, table_new[index]), code);
+    low = min2(low, value);
+    high = max2(high, value);
+    if (table_cycle[index] != NEVER && at <= table_cycle[index] + TABLE_EARLY) begin
+      value = scaled_length(wire_length(length, table_old[index]), code);
+      low = min2(low, value);
+      high = max2(high, value);
     end
-    for (int v = 0; v < versions; v++) begin
-      int index;
-      longint value;
-      index = profiles[v];
-      if (table_cycle[index] == NEVER || at > table_cycle[index] + 4 || at + 4 + skid_wait < table_cycle[index]) begin
-        value = scaled_length(wire_length(length, (table_cycle[index] != NEVER && at + 4 + skid_wait < table_cycle[index]) ? table_old[index] : table_new[index]), codes[v]);
-        low = min2(low, value);
-        high = max2(high, value);
-      end else begin
-        value = scaled_length(wire_length(length, table_new[index]), codes[v]);
-        low = min2(low, value);
-        high = max2(high, value);
-        value = scaled_length(wire_length(length, table_old[index]), codes[v]);
-        low = min2(low, value);
-        high = max2(high, value);
+  endfunction
+
+  // Latest bank read of an event accepted at `at`, from the events that may
+  // still be ahead of it. Stalls are added later from ev_ready.
+  function automatic longint latest_read(longint at);
+    int issues;
+    issues = 1 + $countones(accept_log[QUEUE_SPAN:1]);
+    if (issues > QUEUE_AHEAD + 1)
+      issues = QUEUE_AHEAD + 1;
+    return at + issues + (issues + 1) / 2 - 1;
+  endfunction
+
+  function automatic int stall_wait(longint at, longint later);
+    longint span;
+    int lows;
+    span = later - at + 12;
+    lows = span >= 64 ? $countones(ready_log) : $countones(ready_log & ((64'd1 << span) - 1));
+    return SKID_PER_LOW * lows > SKID_MAX ? SKID_MAX : SKID_PER_LOW * lows;
+  endfunction
+
+  // Word versions known at the accept edge. A RATE payload taken at the
+  // same edge may or may not reach the event. Later ones are added by
+  // widen_charge as they come.
+  function automatic charge_entry_t open_charge(int session, int kind, int length, longint at);
+    charge_entry_t entry;
+    entry.session = session;
+    entry.kind = kind;
+    entry.length = length;
+    entry.at = at;
+    entry.read_late = latest_read(at);
+    entry.codes[0] = code_new[session];
+    entry.profiles[0] = profile_new[session];
+    entry.versions = 1;
+    if (code_cycle[session] == at) begin
+      entry.codes[1] = code_old[session];
+      entry.profiles[1] = profile_old[session];
+      entry.versions = 2;
+    end
+    entry.scaled_low = 64'h7fff_ffff_ffff;
+    entry.scaled_high = -1;
+    for (int v = 0; v < entry.versions; v++)
+      version_range(length, at, entry.codes[v], entry.profiles[v], entry.scaled_low, entry.scaled_high);
+    return entry;
+  endfunction
+
+  // When the event may have read another version, we widen its charge and
+  // move the session's time and link bounds by the same amount. Every later
+  // step on T is monotonic and moves by at most what its input moved, so the
+  // shift keeps the range sound.
+  function automatic void widen_charge(int position, int code, int index);
+    charge_entry_t entry;
+    longint low;
+    longint high;
+    longint finish_low;
+    longint finish_high;
+    longint shift_low;
+    longint shift_high;
+    int session;
+    bit known;
+    entry = recent_charges[position];
+    session = entry.session;
+    known = 0;
+    for (int v = 0; v < entry.versions; v++)
+      if (entry.codes[v] == code && entry.profiles[v] == index)
+        known = 1;
+    if (!known && entry.versions < 4) begin
+      entry.codes[entry.versions] = code;
+      entry.profiles[entry.versions] = index;
+      entry.versions++;
+    end
+    low = entry.scaled_low;
+    high = entry.scaled_high;
+    version_range(entry.length, entry.at, code, index, low, high);
+    if (low == entry.scaled_low && high == entry.scaled_high) begin
+      recent_charges[position] = entry;
+      return;
+    end
+    finish_low = min2(entry.base_low + low, entry.limit_low);
+    finish_high = min2(entry.base_high + high, entry.limit_high);
+    if (entry.base_high + high > entry.limit_low)
+      flag_maybe(FLAG_SATURATED);
+    shift_low = finish_low - entry.finish_low;
+    shift_high = finish_high - entry.finish_high;
+    if (traced(session))
+      $display("trace %0d: charge accepted at now %0d widened to %0d..%0d by code %04x profile %0d", session,
+               now_of(entry.at), low, high, code, index);
+    entry.scaled_low = low;
+    entry.scaled_high = high;
+    entry.finish_low = finish_low;
+    entry.finish_high = finish_high;
+    recent_charges[position] = entry;
+    time_low[session] += shift_low;
+    time_high[session] += shift_high;
+    for (int i = position + 1; i < recent_charges.size(); i++) begin
+      if (recent_charges[i].session == session) begin
+        recent_charges[i].base_low += shift_low;
+        recent_charges[i].base_high += shift_high;
+        recent_charges[i].finish_low += shift_low;
+        recent_charges[i].finish_high += shift_high;
+      end
+    end
+    if (session_state[session] == LINKED && link_accept[session] >= entry.at)
+      link_bounds(session);
+  endfunction
+
+  function automatic void trim_charges(longint at);
+    while (recent_charges.size() > 0 && recent_charges[0].at + QUEUE_SPAN + SKID_MAX + TABLE_LATE < at)
+      void'(recent_charges.pop_front());
+  endfunction
+
+  // Offer an update to the charges that may not have been read yet. A grant
+  // proves that every event accepted up to its own link was read.
+  function automatic void update_recent(int kind, int session, int index, int code, longint at);
+    trim_charges(at);
+    for (int i = 0; i < recent_charges.size(); i++) begin
+      charge_entry_t entry;
+      int versions;
+      entry = recent_charges[i];
+      if (entry.at >= at || entry.at <= read_mark)
+        continue;
+      if (kind == KIND_RATE && entry.session == session && at <= entry.read_late + stall_wait(entry.at, at))
+        widen_charge(i, code, index);
+      if (kind == KIND_PROFILE && at <= entry.read_late + stall_wait(entry.at, at) + TABLE_LATE) begin
+        versions = entry.versions;
+        for (int v = 0; v < versions; v++)
+          if (entry.profiles[v] == index)
+            widen_charge(i, entry.codes[v], index);
       end
     end
   endfunction
@@ -335,17 +468,8 @@ module slice_tb_core #(
 
   // session links
   function automatic void link_session(int session, longint at);
-    longint now_low;
-    longint now_high;
-    longint eligible_low;
-    longint eligible_high;
-    now_low = now_of(at) + CHARGE_EARLY;
-    now_high = now_of(at) + CHARGE_LATE + skid_wait + LINK_LATE;
-    eligible_low = max2(time_low[session] >>> 4, now_low);
-    eligible_high = max2((time_high[session] + 15) >>> 4, now_high);
     if (traced(session))
-      $display("trace %0d: linked, E %0d..%0d (cycles %0d..%0d)", session, time_low[session], time_high[session],
-               time_low[session] >>> 4, eligible_high);
+      $display("trace %0d: linked, E %0d..%0d", session, time_low[session], time_high[session]);
     session_state[session] = LINKED;
     link_accept[session] = at;
     link_wait[session] = skid_wait;
@@ -354,18 +478,33 @@ module slice_tb_core #(
     linked_list[linked_count] = session;
     linked_position[session] = linked_count;
     linked_count++;
-    slot_low[session] = floor_div(eligible_low - SLACK, SLOT);
-    slot_high[session] = floor_div(eligible_high + NOW_LEAD, SLOT);
-    due_base[session] = eligible_high + SLOT + PIPE;
+    fifo_free[session] = hold_mode;
+    link_bounds(session);
     blocked_mark[session] = blocked_total;
     grants_mark[session] = grants_total;
     loose[session] = loose_mode;
-    // A link near or past the horizon may be parked and relinked later, so
-    // its place within a slot is not known.
-    fifo_free[session] = eligible_high - now_low >= (HORIZON - 2) * SLOT || hold_mode;
     order_free[session] = hold_mode;
     link_epoch[session] = epoch;
     overdue[session] = 0;
+  endfunction
+
+  // slot and deadline of a link, again after its charge was widened
+  function automatic void link_bounds(int session);
+    longint now_low;
+    longint now_high;
+    longint eligible_low;
+    longint eligible_high;
+    now_low = now_of(link_accept[session]) + CHARGE_EARLY;
+    now_high = now_of(link_accept[session]) + CHARGE_LATE + link_wait[session] + LINK_LATE;
+    eligible_low = max2(time_low[session] >>> 4, now_low);
+    eligible_high = max2((time_high[session] + 15) >>> 4, now_high);
+    slot_low[session] = floor_div(eligible_low - SLACK, SLOT);
+    slot_high[session] = floor_div(eligible_high + NOW_LEAD, SLOT);
+    due_base[session] = eligible_high + SLOT + PIPE;
+    // A link near or past the horizon may be parked and relinked later, so
+    // its place within a slot is not known.
+    if (eligible_high - now_low >= (HORIZON - 2) * SLOT)
+      fifo_free[session] = 1;
   endfunction
 
   function automatic void unlink_session(int session);
@@ -391,12 +530,11 @@ module slice_tb_core #(
     int session;
     longint now_low;
     longint now_high;
-    longint scaled_low;
-    longint scaled_high;
     longint finish_low;
     longint finish_high;
     longint limit_low;
     longint limit_high;
+    charge_entry_t charge;
     kind = data[27:25];
     length = data[24:11];
     session = data[10:0];
@@ -421,15 +559,23 @@ module slice_tb_core #(
         if (session_state[session] != GRANTED) begin
           flag_set(FLAG_DEPART);
         end else begin
-          charge_range(session, length, at, scaled_low, scaled_high);
-          finish_low = time_low[session] + scaled_low;
-          finish_high = time_high[session] + scaled_high;
+          charge = open_charge(session, kind, length, at);
+          finish_low = time_low[session] + charge.scaled_low;
+          finish_high = time_high[session] + charge.scaled_high;
           if (finish_low > limit_high)
             flag_set(FLAG_SATURATED);
           else if (finish_high > limit_low)
             flag_maybe(FLAG_SATURATED);
           finish_low = min2(finish_low, limit_low);
           finish_high = min2(finish_high, limit_high);
+          charge.base_low = time_low[session];
+          charge.base_high = time_high[session];
+          charge.limit_low = limit_low;
+          charge.limit_high = limit_high;
+          charge.finish_low = finish_low;
+          charge.finish_high = finish_high;
+          trim_charges(at);
+          recent_charges.push_back(charge);
           if (kind == DEPART_EMPTY) begin
             time_low[session] = finish_low;
             time_high[session] = finish_high;
@@ -445,16 +591,24 @@ module slice_tb_core #(
         if (session_state[session] != IDLE) begin
           flag_set(FLAG_CHARGE);
         end else begin
-          charge_range(session, length, at, scaled_low, scaled_high);
-          finish_low = max2(time_low[session], now_low) + scaled_low;
-          finish_high = max2(time_high[session], now_high) + scaled_high;
+          charge = open_charge(session, kind, length, at);
+          charge.base_low = max2(time_low[session], now_low);
+          charge.base_high = max2(time_high[session], now_high);
+          finish_low = charge.base_low + charge.scaled_low;
+          finish_high = charge.base_high + charge.scaled_high;
           // the limit moves with now, so compare each end at its own now
-          if (max2(time_low[session] - now_high, 0) + scaled_low > LIMIT16)
+          if (max2(time_low[session] - now_high, 0) + charge.scaled_low > LIMIT16)
             flag_set(FLAG_SATURATED);
-          else if (max2(time_high[session] - now_low, 0) + scaled_high > LIMIT16)
+          else if (max2(time_high[session] - now_low, 0) + charge.scaled_high > LIMIT16)
             flag_maybe(FLAG_SATURATED);
           time_low[session] = min2(finish_low, limit_low);
           time_high[session] = min2(finish_high, limit_high);
+          charge.limit_low = limit_low;
+          charge.limit_high = limit_high;
+          charge.finish_low = time_low[session];
+          charge.finish_high = time_high[session];
+          trim_charges(at);
+          recent_charges.push_back(charge);
         end
       end
       default: flag_set(FLAG_TYPE);
@@ -478,11 +632,13 @@ module slice_tb_core #(
         code_new[session] = payload[13:0];
         profile_new[session] = index;
         code_cycle[session] = at;
+        update_recent(KIND_RATE, session, index, payload[13:0], at);
       end
       KIND_PROFILE: begin
         table_old[index] = table_new[index];
         table_new[index] = payload[16:0];
         table_cycle[index] = at;
+        update_recent(KIND_PROFILE, 0, index, 0, at);
       end
       KIND_CLEAR: flag_clear(payload[7:0]);
       default: flag_set(FLAG_UPDATE);
@@ -527,6 +683,7 @@ module slice_tb_core #(
       late_grants++;
     max_lateness = max2(max_lateness, now_value - (time_high[session] >>> 4));
     check_order(session, now_value);
+    read_mark = max2(read_mark, link_accept[session]);
     session_state[session] = GRANTED;
     unlink_session(session);
     last_grant[session] = at;
@@ -616,7 +773,11 @@ module slice_tb_core #(
     linked_count = 0;
     blocked_history = 0;
     ready_history = 0;
+    ready_log = 0;
+    accept_log = 0;
     skid_wait = 0;
+    recent_charges.delete();
+    read_mark = NEVER;
     // queued events die with the reset
     events_accepted = event_id_next;
     event_queue.delete();
@@ -686,6 +847,8 @@ module slice_tb_core #(
     skid_wait = SKID_PER_LOW * $countones(ready_history);
     if (skid_wait > SKID_MAX)
       skid_wait = SKID_MAX;
+    ready_log = (ready_log << 1) | (ev_ready ? 0 : 1);
+    accept_log = accept_log << 1;
 
     // credits blocked in this edge or the last three
     blocked_history = ((blocked_history << 1) | (outstanding >= CREDITS ? 1 : 0)) & 15;
@@ -717,6 +880,7 @@ module slice_tb_core #(
 
     if (ev_valid && ev_ready) begin
       model_event(ev_data, cycle);
+      accept_log[0] = 1;
       accepted_total++;
       if (window_open)
         window_events++;
