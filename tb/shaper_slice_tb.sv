@@ -1331,6 +1331,30 @@ module slice_tb_core #(
     for (int j = 0; j < picked; j++)
       if (grant_count[600 + j] != 1)
         fail($sformatf("vector session %0d had %0d grants", 600 + j, grant_count[600 + j]));
+    atm_cells();
+  endtask
+
+  // ATM entries with whole overhead cells in all 16 indices, each unlike the
+  // one eight away. Length 35 carries a cell from the two rests and 100 does
+  // not. At 8 cycles a byte a wrong cell moves E by over six slots.
+  task automatic atm_cells();
+    for (int i = 0; i < 16; i++) begin
+      int overhead;
+      overhead = 48 * (1 + i / 2) + 12;
+      set_profile(i, profile_entry(overhead > 255 ? 255 : overhead, overhead > 255 ? overhead - 255 : 0, 1));
+      set_rate(1000 + 2 * i, inverse_code(10, 0), i);
+      set_rate(1001 + 2 * i, inverse_code(10, 0), i);
+    end
+    update_wait();
+    for (int i = 0; i < 16; i++) begin
+      send_event(CHARGE, 35, 1000 + 2 * i);
+      send_event(ARRIVE, 0, 1000 + 2 * i);
+      send_event(CHARGE, 100, 1001 + 2 * i);
+      send_event(ARRIVE, 0, 1001 + 2 * i);
+    end
+    for (int s = 1000; s < 1032; s++)
+      wait_grants(s, 1, 8000);
+    drain(8000);
   endtask
 
   // R4, R11, R14 and the link in flight across a slot boundary
@@ -1784,7 +1808,7 @@ module slice_tb_core #(
 
   task automatic test_random();
     random_setup(48);
-    random_traffic(30000);
+    random_traffic(70000);
     drain(200000);
   endtask
 
