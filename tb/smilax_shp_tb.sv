@@ -1062,6 +1062,17 @@ module smilax_shp_tb;
       last_update_expect(session, int'(net), inverse_code(net), $sformatf("rate update against a broadcast %0d cycles later", delay));
     end
     reg_expect(A_STATUS, 0, "STATUS after the collisions");
+
+    // The message registers keep the last rate message through a core
+    // reset, so a broadcast after it must still leave LAST_* at 0.
+    core_reset_pulse(16);
+    core_reset_flush();
+    wait_core(SWEEP_CYCLES + 24);
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd9, 7'h0, 1'b0, 8'd1, 8'd0});
+    wait_core(40);
+    reg_expect(A_LAST_SESSION, 0, "LAST_SESSION after a broadcast behind a core reset");
+    reg_expect(A_LAST_RATE, 0, "LAST_RATE after a broadcast behind a core reset");
+    reg_expect(A_LAST_INVERSE, 0, "LAST_INVERSE after a broadcast behind a core reset");
   endtask
 
   // ---------------------------------------------------------------------
