@@ -58,6 +58,35 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
   }
 }
 
+# signal pins on the routing grid
+# A pin whose centre lies off every track of its layer is never reached by
+# the detailed router, which only says so at its very end.
+set tech [ord::get_db_tech]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set tracks [$block findTrackGrid $layer]
+      if {$tracks eq "NULL"} {
+        continue
+      }
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set grid_lines [$tracks getGridY]
+      } else {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set grid_lines [$tracks getGridX]
+      }
+      if {[lsearch -exact -integer $grid_lines $centre] < 0} {
+        lappend failures "pin [$bterm getName] on [$layer getName] lies off the routing tracks"
+      }
+    }
+  }
+}
+
 # supplies
 # Cells added by buffering and repair get their supply pins here, as after
 # every step that adds cells. Unlegalized cells are off the rails, so the grid
@@ -92,4 +121,4 @@ if {[llength $failures] > 0} {
   }
   utl::error FLW 930 "[llength $failures] flow checks failed after global placement"
 }
-utl::info FLW 931 "Flow checks passed: constraints, [llength $macros] macros, supplies"
+utl::info FLW 931 "Flow checks passed: constraints, [llength $macros] macros, pins on tracks, supplies"

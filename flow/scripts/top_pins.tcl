@@ -24,16 +24,39 @@ proc ports_with {prefix} {
 
 # Pins of one queue manager port spread along a stretch of a notch edge,
 # just outside the notch's keep-out. Pins stand 0.3 um deep, on M4 on the
-# west edge and on M5 on the south edge.
+# west edge and on M5 on the south edge. Each pin's centre is moved onto the
+# nearest track of its layer, since the router reaches no pin off the grid
+# (DRT-0421, then DRT-0206 at the end of detailed routing).
+proc on_track {layer_name position} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$layer_name eq "M4"} {
+    set tracks [$grid getGridY]
+  } else {
+    set tracks [$grid getGridX]
+  }
+  set target [expr {round($position * $dbu)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($dbu)}]
+}
+
 proc place_along {names edge from to} {
   upvar notch_x notch_x notch_y notch_y
   set step [expr {($to - $from) / [llength $names]}]
   set position [expr {$from + $step / 2}]
   foreach name $names {
     if {$edge eq "west"} {
-      place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.15}] $position] -pin_size {0.3 0.024}
+      set y [on_track M4 $position]
+      place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - 0.15}] $y] -pin_size {0.3 0.024}
     } else {
-      place_pin -pin_name $name -layer M5 -location [list $position [expr {$notch_y - 0.15}]] -pin_size {0.024 0.3}
+      set x [on_track M5 $position]
+      place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - 0.15}]] -pin_size {0.024 0.3}
     }
     set position [expr {$position + $step}]
   }
