@@ -84,6 +84,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 estimate_parasitics -placement
 
+if {[info exists ::env(PORT_SKEW_BUFFER)]} {
+  source $::env(FLOW_SCRIPTS)/top_port_skew.tcl
+  estimate_parasitics -placement
+}
+
 # Setup repair is bounded like the placement repair, since the netlist is
 # still far from closure. Hold is repaired in full: the SRAM inputs and the
 # scan shift paths need it at every corner.

@@ -90,11 +90,23 @@ export HOLD_SLACK_MARGIN = 20
 export HOLD_BUFFER_PERCENT = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_SETUP_ITERATIONS = 800
+# Each slice and the top registers beside it come off different branches of
+# the tree. top_port_skew.tcl delays the early side with these buffers until
+# the two lie within the tolerance (ps).
+export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_SKEW_TOLERANCE = 10
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GRT_SETUP_ITERATIONS = 800
+
+# post-route ECO
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_ITERATIONS = 400
+export ECO_HOLD_BUFFER_PERCENT = 5
+export ECO_ROUTE_ITERATIONS = 10
 
 # final
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_report.tcl

@@ -1,0 +1,207 @@
+# Top registers beside each slice onto the slice's own clock arrival
+
+# The tree builder balances a slice clock pin against the insertion delay
+# that the view gives, but the top's tree reaches each slice and its port
+# registers by different branches. The slice's port budgets count from the
+# mean arrival at its own registers, so we pull the top registers on its
+# port paths to that arrival by delaying leaf nets (or the slice pin) here,
+# after the tree and ahead of timing repair.
+
+set skew_buffer $::env(PORT_SKEW_BUFFER)
+set skew_tolerance $::env(PORT_SKEW_TOLERANCE)
+set skew_rounds 8
+
+# The view's clock tree arcs give the earliest and latest register of the
+# slice. Their middle stands for the mean register arrival.
+proc view_insertion {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern {timing_type : TYPE;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+    if {![regexp [string map [list TYPE $type] $pattern] $text -> value]} {
+      utl::error FLW 980 "no $type arc in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# Arrivals at both corners: the late arrival is the slow one and the early
+# arrival the fast one, since both corners are loaded.
+proc corner_arrivals {pin} {
+  return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+
+# top registers on the signal pins of one slice, by clock leaf net
+proc port_register_groups {index} {
+  set slice [get_cells g_slice\[$index\].u_slice]
+  set registers {}
+  foreach pin [get_pins -of_objects $slice] {
+    set name [get_property $pin lib_pin_name]
+    if {[string match core_* $name] || [string match scan_* $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set cells [get_fanin -to $pin -flat -startpoints_only -only_cells]
+    } else {
+      set cells [get_fanout -from $pin -flat -endpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set cell_name [get_full_name $cell]
+      if {[string match "g_slice\\\[$index\\\].u_*" $cell_name]} {
+        lappend registers $cell_name
+      }
+    }
+  }
+  set groups [dict create]
+  foreach register [lsort -unique $registers] {
+    set clock_pin [get_pins -quiet $register/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+  return $groups
+}
+
+proc mean_arrivals {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [corner_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+  }
+  set count [llength $pins]
+  return [list [expr {$slow / $count}] [expr {$fast / $count}]]
+}
+
+# How much later the slice registers behind the given clock pins are
+# clocked than the given register pins, as the middle of the slow and the
+# fast figure. The slice's tree slows down less than the top's from the fast
+# to the slow corner, so the two figures differ by 40 to 80 ps and only their
+# middle can be brought to zero.
+proc slice_lead {slice_clocks pins} {
+  set slice_slow 0.0
+  set slice_fast 0.0
+  foreach slice_clock $slice_clocks {
+    lassign [corner_arrivals $slice_clock] clock_slow clock_fast
+    set slice_slow [expr {$slice_slow + $clock_slow + $::port_skew_insertion(slow)}]
+    set slice_fast [expr {$slice_fast + $clock_fast + $::port_skew_insertion(fast)}]
+  }
+  set count [llength $slice_clocks]
+  lassign [mean_arrivals $pins] pins_slow pins_fast
+  set slow [expr {$slice_slow / $count - $pins_slow}]
+  set fast [expr {$slice_fast / $count - $pins_fast}]
+  return [list [expr {($slow + $fast) / 2.0}] $slow $fast]
+}
+
+# A new buffer between the leaf net and the given clock pins, placed at
+# their centre. Its net stays a clock net for routing and repair.
+proc delay_pins {pins name} {
+  set block [ord::get_db_block]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set count [llength $pins]
+  set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
+  insert_buffer -buffer_cell $::env(PORT_SKEW_BUFFER) -load_pins $pins -location $location \
+    -buffer_name ${name} -net_name ${name}_net
+  foreach net [$block getNets] {
+    if {[string match ${name}_net* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+}
+
+foreach corner {slow fast} {
+  set ::port_skew_insertion($corner) [view_insertion $::env(SLICE_ABSTRACT)/shaper_slice_$corner.lib]
+}
+set inserted 0
+
+# Delays every early leaf group by one buffer a round until it lies within
+# the tolerance of the slices' arrival.
+proc align_groups {slice_clocks groups prefix} {
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    set group_index 0
+    dict for {net pins} $groups {
+      if {[lindex [slice_lead $slice_clocks $pins] 0] >= $::env(PORT_SKEW_TOLERANCE)} {
+        delay_pins $pins ${prefix}_${group_index}_$round
+        incr changed
+      }
+      incr group_index
+    }
+    if {$changed == 0} {
+      break
+    }
+    incr inserted $changed
+    estimate_parasitics -placement
+  }
+  return $inserted
+}
+
+set slice_clocks {}
+for {set index 0} {$index < 4} {incr index} {
+  set slice_clock [get_pins g_slice\[$index\].u_slice/core_clk]
+  lappend slice_clocks $slice_clock
+  set groups [port_register_groups $index]
+  set all_pins [concat {*}[dict values $groups]]
+  lassign [slice_lead $slice_clock $all_pins] lead slow fast
+  utl::info FLW 981 [format "slice %d before: %d top registers beside it, slice later by %.1f ps (slow %.1f, fast %.1f)" \
+    $index [llength $all_pins] $lead $slow $fast]
+
+  # slice pin first, when the slice is early
+  for {set round 0} {$round < $skew_rounds} {incr round} {
+    if {[lindex [slice_lead $slice_clock $all_pins] 0] > -$skew_tolerance} {
+      break
+    }
+    delay_pins [list $slice_clock] port_skew_slice${index}_$round
+    incr inserted
+    estimate_parasitics -placement
+  }
+
+  incr inserted [align_groups $slice_clock $groups port_skew_$index]
+  lassign [slice_lead $slice_clock $all_pins] lead slow fast
+  utl::info FLW 982 [format "slice %d after: slice later by %.1f ps (slow %.1f, fast %.1f)" \
+    $index $lead $slow $fast]
+}
+
+# Registers on the top's own core_clk port paths. The flat sign-off holds
+# them to the mean arrival of all registers, which the slices' registers
+# make up for the most part.
+set registers {}
+foreach port [get_ports qm*] {
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -flat -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -flat -startpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    lappend registers [get_full_name $cell]
+  }
+}
+set groups [dict create]
+foreach register [lsort -unique $registers] {
+  set clock_pin [get_pins -quiet $register/CLK]
+  if {$clock_pin ne ""} {
+    dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+  }
+}
+set all_pins [concat {*}[dict values $groups]]
+lassign [slice_lead $slice_clocks $all_pins] lead slow fast
+utl::info FLW 984 [format "top ports before: %d registers, slices later by %.1f ps (slow %.1f, fast %.1f)" \
+  [llength $all_pins] $lead $slow $fast]
+incr inserted [align_groups $slice_clocks $groups port_skew_top]
+lassign [slice_lead $slice_clocks $all_pins] lead slow fast
+utl::info FLW 985 [format "top ports after: slices later by %.1f ps (slow %.1f, fast %.1f)" $lead $slow $fast]
+
+utl::info FLW 983 "$inserted clock buffers ($skew_buffer) placed for the port skew"
