@@ -31,6 +31,25 @@ else \
 fi
 endef
 
+# Post-route ECO between route and final. The routed database stays in
+# 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
+# 5_4_eco.odb. SKIP_ECO=1 puts the plain routed database back instead.
+SKIP_ECO ?= 0
+
+# $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call
+ifeq ($(SKIP_ECO),1)
+define eco_stage
+rm -f $(2)
+cp $(1)/5_3_fillcell.odb $(1)/5_route.odb
+endef
+else
+define eco_stage
+$(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
+  $(4) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+@cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb
+endef
+endif
+
 # shaper_slice
 SLICE_WORK = $(BUILD_DIR)/shaper_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/shaper_slice/base
@@ -47,7 +66,7 @@ slice_global_place:
 	$(SLICE_ORFS) 3_3_place_gp
 
 # stamped stages
-.PHONY: slice_synth slice_floorplan slice_place slice_cts slice_route slice_final
+.PHONY: slice_synth slice_floorplan slice_place slice_cts slice_route slice_eco slice_final
 slice_synth:
 	$(call staged,$(SLICE_STAMPS)/synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(SLICE_SDC) $(SLICE_CONFIG), \
 	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -72,7 +91,11 @@ slice_route: slice_cts
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
 	  $(SLICE_ORFS) do-route)
 
-slice_final: slice_route
+slice_eco: slice_route
+	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS))
+
+slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
 	  $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds)
 
@@ -114,7 +137,7 @@ TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/smilax_shp/config.mk \
 top_synth_only:
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
-.PHONY: top_synth top_floorplan top_place top_cts top_route top_final
+.PHONY: top_synth top_floorplan top_place top_cts top_route top_eco top_final
 top_synth: slice_abstract
 	$(call staged,$(TOP_STAMPS)/synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(TOP_SDC) $(TOP_CONFIG) $(SCRIPTS)/synth_blackbox.tcl, \
 	  $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
@@ -131,7 +154,7 @@ top_place: top_floorplan
 
 top_cts: top_place
 	$(call staged,$(TOP_STAMPS)/cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl), \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl top_port_skew.tcl), \
 	  $(TOP_ORFS) do-cts)
 
 top_route: top_cts
@@ -139,7 +162,11 @@ top_route: top_cts
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
 	  $(TOP_ORFS) do-route)
 
-top_final: top_route
+top_eco: top_route
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS))
+
+top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl final_rc.tcl), \
 	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)

@@ -89,5 +89,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export GRT_SETUP_ITERATIONS = 800
 
+# post-route ECO
+# The hold margin covers the 4 to 6 ps that hold inside a block loses in
+# flat timing.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
+export ECO_SETUP_ITERATIONS = 400
+export ECO_HOLD_BUFFER_PERCENT = 5
+export ECO_ROUTE_ITERATIONS = 10
+
 # final
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_report.tcl

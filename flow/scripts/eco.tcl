@@ -1,0 +1,144 @@
+# Post-route ECO: setup and hold on extracted parasitics, then an incremental route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set eco_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+
+# ASAP7 has one set of extraction rules, so one extraction serves both
+# corners. Each corner still reads it with -corner, since a plain read_spef
+# annotates only the first corner.
+proc read_extraction {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report {label} {
+  puts "ECO $label"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
+
+define_process_corner -ext_model_index 0 eco
+read_extraction $eco_spef
+
+# Port budgets count from the mean arrival on the routed tree. The SDC sets
+# port loads, so the parasitics are read again after it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SOURCE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $eco_spef
+}
+eco_report before
+
+# cells and nets as routed
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set net_pins [$net getName] [lsort $pins]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+
+# Nets that repair_timing changes are estimated from the global route. The
+# rest keep their extracted parasitics.
+est::set_parasitics_src global_routing
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+
+# legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
+    continue
+  }
+  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+utl::info FLW 990 "[llength $locked] cells held in place around legalization"
+
+# Wires of every net whose pins changed, moved or were resized come off,
+# so the router connects them afresh.
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $locations $name] ne [$inst getLocation]} {
+    dict set changed_insts $name 1
+  }
+}
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, wires of $destroyed nets removed"
+
+# reroute
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+set violations 0
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
+  set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+}
+utl::info FLW 992 "$violations routing violations left after the ECO"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# figures on the new wires
+read_extraction $eco_spef
+eco_report after
