@@ -1,11 +1,14 @@
-# Top registers beside each slice onto the slice's own clock arrival
+# Slice clock pins and the top registers on port paths onto one arrival
 
-# The tree builder balances a slice clock pin against the insertion delay
-# that the view gives, but the top's tree reaches each slice and its port
-# registers by different branches. The slice's port budgets count from the
-# mean arrival at its own registers, so we pull the top registers on its
-# port paths to that arrival by delaying leaf nets (or the slice pin) here,
-# after the tree and ahead of timing repair.
+# The tree builder balances each slice pin against the view's insertion
+# delay, but the slices, the registers beside them and the qm port registers
+# hang on different branches, and came out 40 to 90 ps apart. The slice's
+# port budgets count from the mean arrival at its own registers, and the flat
+# sign-off holds port registers to the mean of all registers, which the
+# slices make up for the most part. We therefore delay the early side here,
+# after the tree and ahead of timing repair: first the slice pins onto the
+# latest slice, then the registers beside each slice, then the registers on
+# the qm ports.
 
 set skew_buffer $::env(PORT_SKEW_BUFFER)
 set skew_tolerance $::env(PORT_SKEW_TOLERANCE)
@@ -114,11 +117,7 @@ proc delay_pins {pins name} {
   set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
   insert_buffer -buffer_cell $::env(PORT_SKEW_BUFFER) -load_pins $pins -location $location \
     -buffer_name ${name} -net_name ${name}_net
-  foreach net [$block getNets] {
-    if {[string match ${name}_net* [$net getName]]} {
-      $net setSigType CLOCK
-    }
-  }
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
 }
 
 foreach corner {slow fast} {
@@ -149,14 +148,52 @@ proc align_groups {slice_clocks groups prefix} {
   return $inserted
 }
 
+# slices onto the latest of them
+proc slice_arrival {slice_clock} {
+  lassign [corner_arrivals $slice_clock] clock_slow clock_fast
+  return [expr {($clock_slow + $::port_skew_insertion(slow) + $clock_fast + $::port_skew_insertion(fast)) / 2.0}]
+}
+
 set slice_clocks {}
 for {set index 0} {$index < 4} {incr index} {
-  set slice_clock [get_pins g_slice\[$index\].u_slice/core_clk]
-  lappend slice_clocks $slice_clock
+  lappend slice_clocks [get_pins g_slice\[$index\].u_slice/core_clk]
+}
+
+# Each slice pin gets a buffer of its own first. The pins' load is large,
+# and two slices on one tree net slowed each other by about 50 ps.
+foreach slice_clock $slice_clocks index {0 1 2 3} {
+  delay_pins [list $slice_clock] port_skew_slice${index}_own
+  incr inserted
+}
+estimate_parasitics -placement
+utl::info FLW 987 "slice registers at [lmap slice_clock $slice_clocks {format %.1f [slice_arrival $slice_clock]}] ps before alignment"
+
+# The target stays fixed. Recomputed each round, it crept up by about 40 ps,
+# since a buffer before a slice pin adds more than the tolerance.
+set latest [tcl::mathfunc::max {*}[lmap slice_clock $slice_clocks {slice_arrival $slice_clock}]]
+for {set round 0} {$round < $skew_rounds} {incr round} {
+  set arrivals [lmap slice_clock $slice_clocks {slice_arrival $slice_clock}]
+  set changed 0
+  foreach slice_clock $slice_clocks arrival $arrivals index {0 1 2 3} {
+    if {$latest - $arrival >= $skew_tolerance} {
+      delay_pins [list $slice_clock] port_skew_slice${index}_align_$round
+      incr changed
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+  incr inserted $changed
+  estimate_parasitics -placement
+}
+utl::info FLW 986 "slice registers at [lmap slice_clock $slice_clocks {format %.1f [slice_arrival $slice_clock]}] ps after alignment"
+
+for {set index 0} {$index < 4} {incr index} {
+  set slice_clock [lindex $slice_clocks $index]
   set groups [port_register_groups $index]
   set all_pins [concat {*}[dict values $groups]]
   lassign [slice_lead $slice_clock $all_pins] lead slow fast
-  utl::info FLW 981 [format "slice %d before: %d top registers beside it, slice later by %.1f ps (slow %.1f, fast %.1f)" \
+  utl::info FLW 981 [format "slice %d: %d top registers beside it, slice later by %.1f ps (slow %.1f, fast %.1f)" \
     $index [llength $all_pins] $lead $slow $fast]
 
   # slice pin first, when the slice is early
@@ -171,7 +208,7 @@ for {set index 0} {$index < 4} {incr index} {
 
   incr inserted [align_groups $slice_clock $groups port_skew_$index]
   lassign [slice_lead $slice_clock $all_pins] lead slow fast
-  utl::info FLW 982 [format "slice %d after: slice later by %.1f ps (slow %.1f, fast %.1f)" \
+  utl::info FLW 982 [format "slice %d, registers aligned: slice later by %.1f ps (slow %.1f, fast %.1f)" \
     $index $lead $slow $fast]
 }
 

@@ -90,9 +90,10 @@ export HOLD_SLACK_MARGIN = 20
 export HOLD_BUFFER_PERCENT = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_SETUP_ITERATIONS = 800
-# Each slice and the top registers beside it come off different branches of
-# the tree. top_port_skew.tcl delays the early side with these buffers until
-# the two lie within the tolerance (ps).
+# The slices, the registers beside them and the qm port registers come off
+# different branches of the tree. top_port_skew.tcl delays the early ones
+# with these buffers until they lie within the tolerance (ps) of the latest
+# slice.
 export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_SKEW_TOLERANCE = 10
 
