@@ -56,9 +56,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# Nets that repair_timing changes are estimated from the global route. The
-# rest keep their extracted parasitics.
-est::set_parasitics_src global_routing
+# Nets that repair_timing changes are estimated from placement, and the rest
+# keep their extracted parasitics. With the global route as the source, a
+# fresh session holds no routes for them, and repair saw a -17 ps path as
+# +127 ps.
+est::set_parasitics_src placement
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
