@@ -9,15 +9,15 @@ LEVELS = shaper_slice smilax_shp
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model units xcheck bench mutants coverage early early_slice early_top signoff handoff clean
+.PHONY: all ci model units xcheck bench mutants mutants_slice mutants_top coverage early early_slice early_top signoff handoff clean
 
 all: signoff
 
-# checks that run at every landing, four at a time: the flow on 6 threads,
-# each sign-off run on 4, the simulations on one
-CI_CHECKS = model units xcheck bench early check_floorplan_ci
+# checks that run at every landing, five at a time: the flow on 6 threads,
+# each sign-off run on 3, the simulations on one
+CI_CHECKS = model units xcheck bench mutants_slice mutants_top early check_floorplan_ci
 ci:
-	$(MAKE) --no-print-directory -j4 --output-sync=target NUM_CORES=6 SIGNOFF_CORES=4 $(CI_CHECKS)
+	$(MAKE) --no-print-directory -j5 --output-sync=target NUM_CORES=6 SIGNOFF_CORES=3 $(CI_CHECKS)
 
 model:
 	$(PYTHON) model/slice_model.py --selftest
@@ -37,11 +37,15 @@ bench:
 	    --out build/signoff/bench_$$level || exit 1; \
 	done
 
-mutants:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only mutants \
-	    --out build/signoff/mutants_$$level || exit 1; \
-	done
+mutants: mutants_slice mutants_top
+
+mutants_slice:
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES) --only mutants \
+	  --out build/signoff/mutants_shaper_slice
+
+mutants_top:
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) --only mutants \
+	  --out build/signoff/mutants_smilax_shp
 
 coverage:
 	for level in $(LEVELS); do \

@@ -27,3 +27,24 @@ eight session banks with their write queues take about 3,500 to 4,000 cells
 each. The slice still builds at the planned 1,024 slots, so that the macro
 count stays at the specification's 52 while the size question is settled in
 the session store. This choice is open (signoff/pending, row wheel_slots).
+
+Counts at the third placement's RTL
+-----------------------------------
+
+The flow's own synthesis (``make slice_synth``, LVT, RVT and SLVT, with
+buffering) at commit bc67d89 gave these counts.
+
+============ ============ ============
+WHEEL_SLOTS  Slot banks   Cells
+============ ============ ============
+768          3            64,211
+1,024        4            66,171
+1,536        6            72,105
+============ ============ ============
+
+768 slots save 1,960 cells (3.0%), so no setting comes near 24,000. At 768
+the slot bank and row become the slot modulo and divided by three, which
+puts a constant divider on the path from the search to the slot bank, the
+wheel's longest path. That path meets timing at 1,024 slots after placement
+(slice_place_third.rst), and 768 has not been placed. The slice stays at
+1,024 slots, and the choice remains open.
