@@ -45,3 +45,18 @@ input_ns = [0.0, 0.28]
 output_ns = [-0.03, 0.28]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# In shift the synchronizer flops are scan flops, shifted through their scan
+# muxes, and the tester holds the resets inactive for the whole test.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the resets are held inactive during shift, and the synchronizer flops shift through their scan muxes like every other scan flop"
+
+# scan_mode is a slice pin for the top's test control and has no load inside
+# the slice, since the slice has no clock gate or reset bypass.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no clock gate or reset bypass for scan_mode to control; the pin keeps the partition's ports equal to the plan's"

@@ -84,3 +84,11 @@ reason = "the four-bit state holds nine named codes and no input leads to the ot
 module = "rate_engine"
 text = ["if (dividend[38:9] == 30'd0) begin"]
 reason = "eff never exceeds the 26-bit ceiling (67,108,863 kb/s), so q is at least 6,975 and never below 512"
+
+# In shift the synchronizer flops are scan flops, shifted through their scan
+# muxes, and the tester holds the resets inactive for the whole test.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "the resets are held inactive during shift, and the synchronizer flops shift through their scan muxes like every other scan flop"
