@@ -9,13 +9,13 @@ LEVELS = shaper_slice smilax_shp
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all ci model units xcheck bench mutants mutants_slice mutants_top coverage early early_slice early_top signoff handoff clean
+.PHONY: all ci model units xcheck bench mutants mutants_slice mutants_top coverage coverage_slice coverage_top early early_slice early_top signoff handoff clean
 
 all: signoff
 
 # checks that run at every landing, five at a time: the flow on 6 threads,
 # each sign-off run on 3, the simulations on one
-CI_CHECKS = model units xcheck bench mutants_slice mutants_top early check_floorplan_ci
+CI_CHECKS = model units xcheck bench coverage_slice coverage_top mutants_slice mutants_top early check_floorplan_ci
 ci:
 	$(MAKE) --no-print-directory -j5 --output-sync=target NUM_CORES=6 SIGNOFF_CORES=3 $(CI_CHECKS)
 
@@ -47,11 +47,15 @@ mutants_top:
 	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) --only mutants \
 	  --out build/signoff/mutants_smilax_shp
 
-coverage:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --only coverage \
-	    --out build/signoff/coverage_$$level || exit 1; \
-	done
+coverage: coverage_slice coverage_top
+
+coverage_slice:
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES) --only coverage \
+	  --out build/signoff/coverage_shaper_slice
+
+coverage_top:
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) --only coverage \
+	  --out build/signoff/coverage_smilax_shp
 
 # constraints and taps before routing: the slice on its placed database, the
 # top on its synthesized netlist

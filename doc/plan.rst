@@ -764,3 +764,14 @@ its sustained workload, and the top testbench reports ``FIGURE mpps`` and
 Two short simulations complete the checks. A scan shift simulation passes a
 pattern through each chain of both levels, and a four-state simulation
 checks that no control output is unknown after reset.
+
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit d32d5a5, the RTL that the first
+routed slice and the first full sign-off runs were built from. Coverage then
+stood at 99.7% of lines and 99.5% of branches at the slice and 97.9% and
+97.6% at the top, over the sign-off runs of each bench. From here on an RTL
+change names its reason in its commit message: a report, a review finding
+or a failing test.

@@ -1,12 +1,14 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at the slow corner after
-detailed placement with ideal clocks, scan flops, 5% OCV and the
-specification's uncertainty. Hold is at the fast corner, before the clock
-tree. No run has reached global routing yet, so overflow and DRC counts are
-not available. The SRAMs have a typical-corner model only, so slack through
-them is an estimate.
+One row a run that decided something. Timing is at the slow corner with scan
+flops, 5% OCV and the specification's uncertainty, and hold at the fast
+corner. Up to detailed routing the figures are the flow's own (ideal clocks
+until the tree, estimated wires until routing). A sign-off row gives the
+sign-off command's figures on the routed layout. The SRAMs have a
+typical-corner model only, so slack through them is an estimate.
+runs/signoff.csv holds the figures of the last full sign-off run, written by
+``signoff run signoff/NAME.toml --record``.
 
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 Level Run                      Commit   Stage reached         WNS (ps)   TNS (ns)   Hold (ps) Overflow   DRC   Die (um)            Record
@@ -16,6 +18,10 @@ top   scratch, earlier RTL     af23cba  detailed placement    -968       -6.5   
 top   grid check, twice        3d35588  global placement      stopped    stopped    n/a       n/a        n/a   711.720 x 355.860   top_place.rst
 slice second placement         86c776e  detailed placement    -226.3     -766.0     -12.1     n/a        n/a   197.802 x 158.220   slice_place_second.rst
 top   first full placement     86c776e  detailed placement    -229.2     -0.60      -0.6      n/a        n/a   735.480 x 367.740   top_place.rst
+slice third placement          d32d5a5  detailed placement    -21.6      -0.074     n/a       n/a        n/a   194.400 x 155.520   slice_place_third.rst
+slice first pass, old RTL      86c776e  global route          -250.4     -965.4     +19.9     0          n/a   197.802 x 158.220   slice_route_first.rst
+slice first routed run         d32d5a5  GDS                   -124.9     -3.37      +4.2      0          0     194.400 x 155.520   slice_route_second.rst
+slice first full sign-off      d32d5a5  sign-off              -107.5     -1.23      +13.5     0          0     194.400 x 155.520   signoff_first.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
