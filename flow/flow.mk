@@ -10,9 +10,11 @@ FLOW_DIR = $(PROJECT_ROOT)/flow
 SCRIPTS = $(FLOW_DIR)/scripts
 
 # The platform assigns DONT_USE_CELLS itself, so the list goes on the command
-# line. DFFHQx4 has no scan twin and must not be mapped.
+# line. DFFHQx4 has no scan twin and must not be mapped. The flow's own make
+# runs serially (-j1): under a parallel caller it looks for a stage's .sdc
+# before the step that writes it has run.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp
 
 # Content stamps. A stamped stage hashes its inputs (RTL, configuration,
