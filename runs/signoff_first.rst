@@ -56,8 +56,9 @@ Power               95.2 mW, 72.6 mW of it in the SRAMs
 DRC, LVS            0 violations, LVS clean (no device extraction)
 =================== ============================
 
-Note that the clock latency that sign-off reads at SS, 293.7 ps, is far
-above the 162.6 ps of the slice's routed timing views, which the flow made
-from OpenROAD's own extraction. The top's tree is balanced against the
-views, so flat timing has to show how far the slices' clocks really are from
-the top's registers.
+Note that the clock latency that sign-off reads at SS, 293.7 ps, is well
+above the 162.6 ps mean arrival that the session writing the slice's routed
+timing views printed. Part of the gap is the BUFx2 driver on ``core_clk``,
+which the slice's own SDC sets and the views leave out on purpose. The rest
+is not explained yet, and flat timing has to show how far the slices'
+clocks really are from the top's registers.

@@ -37,10 +37,12 @@ slice runs from a session bank's forward flag into the late-bit compare::
 
   setup/func/SS: -0.10746 ns (at least 0), store.bank[2].unit.forward[0]$_SDFF_PN0_/QN to timing_wheel.grant_late$_DFF_P_/D; 153 of 15079 endpoints miss, by 1.227 ns in all
 
-The routed views give a mean clock arrival at
+The sessions that wrote the routed views printed a mean clock arrival at
 the slice's registers of 162.6 ps at SS and 97.5 ps at FF, against 269.6 and
 167.6 ps in the views made from the tree stage, whose wires were only
-estimated. The top's tree must therefore be built on the routed views.
+estimated, so the top's tree was built again on the routed views. Both
+sets are taken without a driver on ``core_clk``. Sign-off, with the SDC's
+driver, reads 293.7 ps at SS (signoff_first.rst).
 
 Not run: the ECO stage (``slice_eco``), which needs the whole machine for its
 detailed route and was left for the next run.
