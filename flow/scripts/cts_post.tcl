@@ -20,12 +20,48 @@ foreach net [$block getNets] {
   }
 }
 
+# clock port at the root of a tree net, through the tree's buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+set leaf_roots [lmap net $leaves {clock_root $net}]
+
+# A pin goes onto the nearest leaf of its own clock. Taken from any clock, a
+# policy SRAM in the west strip landed on a ctl_clk leaf.
 set buffers 0
-foreach pin $::sram_clock_pins {
+foreach pin $::sram_clock_pins port $::sram_clock_ports {
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach net $leaves {
+  foreach net $leaves root $leaf_roots {
+    if {$root ne $port} {
+      continue
+    }
     set box [$net getTermBBox]
     set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
     set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
@@ -33,6 +69,10 @@ foreach pin $::sram_clock_pins {
       set best $net
       set best_distance [expr {$dx + $dy}]
     }
+  }
+
+  if {$best eq ""} {
+    utl::error FLW 973 "no $port leaf for SRAM clock [[$pin getInst] getName]/clk"
   }
 
   # Each SRAM gets its own copy of the leaf buffer, fed from the leaf's
