@@ -61,10 +61,10 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # registers are candidates there. Flat, the search would walk every slice
 # register too (over 10 GB and unfinished after 5 minutes), so all_registers
 # lists only the top's own while the SDC is read.
-rename sta::all_registers flat_all_registers
+rename sta::all_registers sta::flat_all_registers
 proc sta::all_registers {args} {
   set found {}
-  foreach object [flat_all_registers {*}$args] {
+  foreach object [sta::flat_all_registers {*}$args] {
     if {[string first / [get_full_name $object]] == [string last / [get_full_name $object]]} {
       lappend found $object
     }
@@ -73,7 +73,7 @@ proc sta::all_registers {args} {
 }
 read_sdc $::env(FLAT_SDC)
 rename sta::all_registers {}
-rename flat_all_registers sta::all_registers
+rename sta::flat_all_registers sta::all_registers
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
