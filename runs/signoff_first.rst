@@ -5,7 +5,8 @@ Slice
 -----
 
 Run: ``signoff run signoff/shaper_slice.toml -j 6 --record`` on the routed
-slice of slice_route_second.rst (RTL d32d5a5), 38 minutes. The verdict was
+slice of slice_route_second.rst (RTL d32d5a5) with the configuration of
+commit 92fea58, 38 minutes. The verdict was
 SIGNOFF FAIL. Most of the failed checks failed only because the open-items
 list still held their rows from before routing ("nothing fails under the
 pending row"), so they passed on the layout: gatesim, size, equiv,
@@ -62,3 +63,94 @@ timing views printed. Part of the gap is the BUFx2 driver on ``core_clk``,
 which the slice's own SDC sets and the views leave out on purpose. The rest
 is not explained yet, and flat timing has to show how far the slices'
 clocks really are from the top's registers.
+
+Top
+---
+
+Run: ``signoff run signoff/smilax_shp.toml -j 8 --record`` on the routed top
+of top_route_first.rst with the routed slice's views, at commit e1f9180's
+configuration. As at the slice, many checks failed only on their old
+open-item rows and passed on the layout: antenna, structure, placement,
+parasitics, grid, constrained, sdc, corners and power. The checks that
+failed on the design are these.
+
+============ =================================================================
+Check        Tool's line, shortened
+============ =================================================================
+gatesim      every run, from every random start: "Assertion failed in
+             ...u_slice.timing_wheel: bitmap bit of the slot in service is
+             set" (wheel.sv:1095)
+equiv, rtl   u_policy_table.g_macro[0].u_sram.u_macro/clk differs; rtl also
+             leaves u_rate_engine.dividend[38] undecided
+slack        setup/func/SS -34.1 ps (link_valid to link_data, 3 endpoints);
+             hold/func/FF -3.5 ps (5 endpoints); setup/shift/SS -885 ps
+             (scan_en to u_ctl_bridge.reg_rdata[16]/SE, 92 endpoints)
+clocks       port_skew/func/SS 89.3 ps (at most 56), 4 of 296 port registers;
+             clock slew 87.4 ps at TT on one ctl_clk synchronizer (at most 60)
+electrical   60 pins over the 320 ps slew limit at SS, worst 648 ps
+exceptions   set_max_delay at flow/sdc/smilax_shp.sdc:144 matches no path
+crossings    209 crossings with no [[crossing]] entry in func, 177 in shift;
+             core_rst_n reaches the slices' pins, which are no flip-flops
+macros       12 differences from the LEF that the layout was made with
+routing, lvs 7 shorts between VDD or VSS and queue manager pins on M5 at
+             y = 181.0 um; two signal shorts in the core_clk tree
+ir           drop/VDD 4.46%, drop/VSS 4.31% (at most 2), inside slices 2, 3
+============ =================================================================
+
+The gatesim failure is the slice's own RTL assertion. At the top the slices
+are simulated as RTL, from random starts, and the assertion is checked
+whenever the synchronized reset is low, which a random start can give
+before reset has acted. The equiv failure was a flow bug: the tree script
+hung each SRAM clock pin on the nearest register leaf of any clock, and
+policy SRAM 0 landed on a ctl_clk leaf. Commit fbca4de restricts it to the
+pin's own clock, and the layout has not been rebuilt. The shift setup miss
+comes from the 1.12 ns bound between the two clocks, which the SDC also
+applies in shift, where ``scan_en`` reaches the ctl_clk scan flops. The
+macros difference comes from the top's floorplan, which was made with the
+LEF of the slice's tree stage. The supply shorts lie where the notch's south
+edge pins meet the grid's M5 straps.
+
+Flat timing
+-----------
+
+Run: ``scripts/flat_timing.py`` on both levels' sign-off netlists and
+parasitics (func and shift at SS and FF, propagated clocks), 19 minutes. It
+failed its own completeness check: merging the four slice SPEFs into the
+top's left 2,802 drivers without parasitics, so its figures are indicative
+only and are not the basis for the rebudget.
+
+====== ====== ============ ============
+Mode   Corner Setup (ps)   Hold (ps)
+====== ====== ============ ============
+func   SS     -107.46      -117.3
+func   FF     +223.98      -92.24
+shift  SS     -885.62      -117.3
+shift  FF     -260.67      -92.24
+====== ====== ============ ============
+
+The worst slice ports against the 280 ps budget, with slack in ps (setup /
+hold) for slices 0 to 3:
+
+========== ===== ============= ============= ============= =============
+Port       Dir   Slice 0       Slice 1       Slice 2       Slice 3
+========== ===== ============= ============= ============= =============
+ev_data    in    246 / -21     270 / -11     276 / -16     173 / -4
+up_data    in    778 / -8      741 / -25     620 / 36      788 / -34
+up_valid   in    516 / 18      527 / 3       529 / -3      516 / -2
+scan_in    in    9308 / -76    9283 / -111   9276 / -94    9277 / -117
+up_ready   out   509 / 57      538 / 116     360 / 172     109 / 138
+========== ===== ============= ============= ============= =============
+
+Setup holds at every data port, with the least margin at slice 3's
+``up_ready`` (109 ps) and ``ev_data`` (173 ps). Hold misses at the slices'
+inputs by up to 34 ps on the data ports and 117 ps on the chain inputs,
+which the top's tree, balanced against the views, does not cover. 113 slice
+port paths fail in all.
+
+Scan shift simulation
+---------------------
+
+``tests/scan_shift/run.sh`` on both levels' final databases passed: the
+slice's 8 chains of 893 to 898 flops, and the top's 36 chains (92 to 898
+flops, the slices' 32 through the top's ports), 64 bits compared a chain,
+no mismatch.

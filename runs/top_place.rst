@@ -64,3 +64,10 @@ reaches all of the slice's scan flops. The fix is in the slice: register
 ``scan_en`` at the slice's pin edge and fan it out from there (one cycle of
 latency on a static control), and budget the pin like the others. Slice 2 is
 the farthest from the south-edge scan pins, so it fails first.
+
+The fix taken in the end was in the constraints instead (commit c25a860).
+Functional operation holds ``scan_en`` at 0 by case analysis, and shift
+leaves it free, so it is timed at the test clock. The flow runs a mode of its
+own with ``scan_en`` free and its setup dropped, so the chains still get hold
+repair. The top's next placement (top_route_first.rst) met timing at
++0.4 ps.

@@ -10,14 +10,21 @@ and takes two packet events every three cycles. The specification is
 [doc/interface.rst](doc/interface.rst), and the plan review is in
 [doc/design_review.rst](doc/design_review.rst).
 
-![Placed top, four slices and the notch](doc/images/smilax_shp_placed.png)
+![Routed top, four slices and the notch](doc/images/smilax_shp_routed.png)
 
-The picture is the placed top at commit 86c776e, drawn by
-`scripts/layout_picture.py`.
+The picture is the routed top of runs/top_route_first.rst (its fill cells
+cover most of the area), drawn by `scripts/layout_picture.py`.
 
-**Status: not signed off.** Both levels stop at detailed placement, and
-neither meets its placed timing target yet. The figures below come from
-commit 86c776e. Every open item stands in [signoff/pending](signoff/pending).
+**Status: not signed off.** Both levels have been taken to GDS and judged by
+a full run of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
+is frozen at commit d32d5a5. The layout figures below come from that RTL,
+the slice built with the flow of commit d32d5a5 and the top with the flow of
+commit 92fea58 (runs/slice_route_second.rst, runs/top_route_first.rst), and
+were judged by the sign-off command with the configurations of commits 92fea58 (slice) and e1f9180
+(top) (runs/signoff_first.rst). The function figures come from the benches
+of commit 76dec7d.
+Every open item stands in [signoff/pending](signoff/pending), and every run
+in [runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
@@ -26,47 +33,68 @@ commit 86c776e. Every open item stands in [signoff/pending](signoff/pending).
 | Slice throughput | at least 595.2 Mpps | 595.2 Mpps | slice bench `+test=workload` |
 | Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps | top bench `+test=workload` |
 | Grant latency, uncontended | at most 8 cycles | 8 cycles | top bench `+test=latency` |
-| Slice cells | about 24,000, at most 48,000 | 72,356 at synthesis | runs/slice_place_second.rst |
-| Top cells (own logic) | about 14,000, at most 28,000 | 9,928 at synthesis | runs/top_place.rst |
+| Slice cells | about 24,000, at most 48,000 | 66,171 at synthesis (66,159 as sign-off counts), 83,096 placed | slice_place_third.rst, signoff_first.rst |
+| Top cells (own logic) | about 14,000, at most 28,000 | 9,928 at synthesis | top_place.rst |
 | SRAM macros | 52 | 52 (12 a slice, 4 at the top) | synthesis |
-| Slice outline | 1.25:1, 53% starting utilization | 197.802 x 158.220 um, 52.9% at floorplan | runs/slice_place_second.rst |
-| Top outline | 2:1 with the north-east notch | 735.480 x 367.740 um, notch x > 441.3, y > 183.9 um | runs/top_place.rst |
-| Channels between slices | at most 12 um | 11.96 um between the south-row slices, 11.99 um above slice 0 | runs/top_place.rst |
-| SLVT share | at most 28% a level | slice 15.9%, top 3.4% | check_floorplan.py |
-| Slice placed WNS at SS | no worse than -56 ps (5% of the period) | -226.3 ps | runs/slice_place_second.rst |
-| Top placed WNS at SS | no worse than -56 ps | -229.2 ps | runs/top_place.rst |
-| Scan chains | 8 a slice, 4 at the top | 8 a slice (916 to 921 flops), 4 at the top (92 to 613 flops) | check_floorplan.py |
-| Setup and hold at SS and FF, IR drop, DRC, LVS | sign-off | not run: no routed database | |
-| Flat timing in four contexts, rebudget | one rebudget, then met | not run | |
+| Slice outline | 1.25:1, 53% starting utilization | 194.400 x 155.520 um, 1.250:1, 52.9% at the start; die_area_um2 30,233 | signoff_first.rst |
+| Top outline | 2:1 with the north-east notch | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um | top_route_first.rst |
+| Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
+| SLVT share | at most 28% a level | slice 14.6%, top 3.3% | check_targets.py |
+| Slice setup at SS / hold at FF | slack at least 0 | -107.5 ps (153 endpoints, TNS -1.23 ns) / +13.5 ps | signoff_first.rst |
+| Top setup at SS / hold at FF, func | slack at least 0 | -34.1 ps (3 endpoints) / -3.5 ps | signoff_first.rst |
+| Shift mode, both levels | slack at least 0 | slice met (+1,113 ps setup); top -885 ps setup on `scan_en` | signoff_first.rst |
+| Placed WNS at SS | no worse than -56 ps | slice -21.6 ps, top +0.4 ps | slice_place_third.rst, top_route_first.rst |
+| Static IR drop | slice at most 1.0%, top at most 2.0% | slice 0.63%, top 4.46% (VDD) | signoff_first.rst |
+| DRC, LVS | clean | slice clean; top LVS 4 shorts, top DRC still running when these records were written (199 of 541 windows judged) | signoff_first.rst |
+| Scan chains | 8 a slice, 4 at the top | 8 a slice (893 to 898 flops), 4 at the top (92 to 613), all 36 flushed in the shift simulation | tests/scan_shift |
+| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 97.9% / 97.6% | function_checks.rst |
+| Mutants | 26 of 30, and 14 of 20 in control | slice 22 / 16, top 26 / 11 | function_checks.rst |
+| Flat timing in four contexts, rebudget | one rebudget, then met | ran, incomplete (2,802 drivers without parasitics); indicative port slack: setup at least +109 ps, hold down to -34 ps on data inputs; no rebudget yet | signoff_first.rst |
 
-Throughput, latency and cell figures that rest on the SRAMs use the kit's
-fakeram views, which have a typical corner only, so they are estimates.
+
+Figures that rest on the SRAMs use the kit's fakeram views, which have a
+typical corner only, so they are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and the review table; the reference
-models of both levels; the RTL of both levels at full size; both sign-off
-benches, which pass every run on the RTL; the four-state reset check; the
-constraints of both levels by mode; the flow of both levels through detailed
-placement, with floorplan, macro, pin, power-grid and scan scripts of the
-project's own.
+Closed: the specification, the interface and the review table; the
+reference models; the RTL of both levels at full size, frozen at d32d5a5;
+both sign-off benches with coverage above 97% at both levels; the four-state
+reset check; the constraints of both levels by mode; the flow of both levels
+from the sources to GDS with the project's own floorplan, macro, pin, power,
+scan, clock-tree, repair and ECO scripts, staged on the content of its
+inputs; placed timing at both levels; the scan shift simulation of both
+levels on the routed databases; the own target checks; the hand-off target.
+The slice passes every sign-off check on its layout except slack, slew,
+the RTL match and mutants, and two configuration items that are fixed but
+not yet run again; drc, lvs, ir, clocks, power and gatesim pass.
 
-Open, each in [signoff/pending](signoff/pending):
+Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Placed timing at both levels. The slice's worst paths run from the session
-  banks' read rows through the pop's pointer chase and the write-queue
-  forwarding (runs/slice_place_second.rst). At the top, 11 endpoints fail,
-  all on `scan_en`, which is timed in functional mode and fans out to every
-  scan flop of the slice (runs/top_place.rst).
-- Slice size: 72,356 cells against the planned 24,000, mostly the session
-  banks' write queues. 768 wheel slots come nearest the plan but save only
-  2.6% (runs/wheel_slots.rst).
-- Clock trees, routing, GDS and every layout, timing and deck check of the
-  sign-off command; mutants and coverage; the scan shift simulation; flat
-  timing and the single rebudget.
-- The slice bench with `+test=random +seed=7` fails (a DEPART charged at the
-  rate of a RATE update taken one cycle later); it is not among the
-  sign-off runs.
+- Slice setup at SS (-107.5 ps, worst into the late-bit compare) and
+  12 pins over the slew limit. The ECO stage exists but has not been run on
+  the slice, whose routes need the whole machine.
+- The slice's rtl check reports 941 registers that it cannot match to the
+  RTL, while equiv and gatesim pass on the same netlist. The cause is not
+  found yet.
+- The top: gatesim fails on a slice RTL assertion that fires before reset
+  has acted; a policy SRAM was hung on the ctl_clk tree (the tree script is
+  fixed, the layout not rebuilt); setup -34.1 ps and hold -3.5 ps in func;
+  `scan_en` into the ctl_clk scan flops in shift; port skew on 4 registers;
+  60 slew misses; IR drop of 4.46% against 2.0%; 7 shorts between supply
+  straps and queue manager pins on the notch's south edge; the control
+  bridge's crossings not yet listed; a top placed on the slice's tree-stage
+  LEF.
+- Mutants at both levels, and the slice's size (66,171 cells against the
+  planned 24,000, mostly the session banks' write queues). 768 wheel slots
+  would save only 3.0% (runs/wheel_slots.rst).
+- Flat timing ran on the sign-off parasitics but is not complete: merging
+  the four slice SPEFs into the top's left 2,802 drivers unannotated, so its
+  port slack is indicative only and no rebudget has been made.
+- The top's full sign-off run had not finished its drc and mutants checks
+  when these records were written; the figures above are from its other
+  checks, as the run printed them.
+
 
 ## Building and testing
 
@@ -74,33 +102,42 @@ The test command, which the landing checks run:
 
     make ci
 
-It runs the reference models' self-tests, the time-window model checks and
-the bench at 768 and 1,536 wheel slots, the four-state reset check (the RTL as
-Yosys elaborates it, in Icarus), `signoff run --only lock,design,bench` at
-both levels, the slice flow through global placement, `signoff run --early`
-on the slice's placed database and on the top's netlist, and
-`scripts/check_floorplan.py` on the slice. It takes about 24 minutes at
-8 threads.
+It runs, five at a time, the reference models' self-tests, the time-window
+model checks and the bench at 768 and 1,536 wheel slots, the four-state reset
+check (the RTL as Yosys elaborates it, in Icarus), `signoff run --only
+lock,design,bench`, `--only coverage` and `--only mutants` at both levels,
+the slice flow through global placement, `signoff run --early` on the
+slice's placed database and on the top's netlist, and
+`scripts/check_floorplan.py` on the slice. It took 1,511 s (25 minutes) on a clean clone of commit 398a1ae on this machine.
+
+`make signoff` builds both levels from the sources to GDS, runs the sign-off
+command at both levels, flat timing (`scripts/flat_timing.py`), the scan
+shift simulation (`tests/scan_shift/run.sh`) and the own target checks
+(`scripts/check_targets.py`, `scripts/check_ir_split.py`), and fails unless
+every one passes. `make handoff` collects the hand-off views of both levels
+(GDS, LEF, Liberty and SPEF per corner, netlists, SDC) in build/handoff/.
+Each flow stage reruns only when the content of its inputs changes, so
+`build/` may be a link to a cache folder, and every result can be rebuilt
+from committed files.
 
 The project's own checks were each seen to fail on a bad input: the
-four-state check with `tests/xcheck/run +skip_core_reset` (1,629 unknown
-control outputs), `scripts/check_floorplan.py` on a database with one bank
-turned R180 and `gr_valid` moved to the west edge, and the benches against
-stand-ins with planted faults, each caught by a named check.
-
-Other targets: `make slice_abstract` (slice through detailed placement and its
-abstract), `make top_place` (the top through detailed placement), `make
-mutants`, `make coverage`, and `make signoff` (every check of the sign-off
-command at both levels). `build/` may be a link to a cache folder; every
-result is rebuilt from committed files.
+four-state check with `tests/xcheck/run +skip_core_reset`,
+`scripts/check_floorplan.py` on a database with one bank turned R180 and
+`gr_valid` moved to the west edge, the flow's pin-on-track check on the top
+placement before its pins were snapped (175 pins off the tracks), and every
+check in `scripts/check_targets.py`, `scripts/check_ir_split.py`,
+`scripts/flat_timing.py` and `tests/scan_shift/run.sh` on the planted inputs
+of `tests/own_checks/run.sh` (`make own_checks_selftest`). The benches were
+each seen to fail on stand-ins with planted faults.
 
 ## Tools
 
 - `signoff` (the project's sign-off command, version 1.6d), which judges both
   levels. Only its SIGNOFF PASS counts as signed off.
 - OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`, default
-  /opt/orfs/flow), OpenROAD, Yosys with read_slang, Verilator 5, Icarus
-  Verilog 13, KLayout's Python module (`PYTHON_EXE`), Python 3.11 and GNU make.
+  /opt/orfs/flow), OpenROAD and OpenSTA, Yosys with read_slang, Verilator 5,
+  Icarus Verilog 13, KLayout's Python module (`PYTHON_EXE`), Python 3.11 and
+  GNU make.
 
 ## Layout of the repository
 
@@ -109,9 +146,9 @@ result is rebuilt from committed files.
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | sign-off benches and SRAM simulation models |
 | model/ | reference models of the slice and the top |
-| tests/ | unit runs and test inputs (tests/cases/) |
+| tests/ | unit runs, own-check tests and test inputs (tests/cases/) |
 | flow/ | flow settings, constraints (flow/sdc/) and scripts |
 | designs/, signoff/ | sign-off configurations, locked limits, open items |
-| scripts/ | the project's own checks and the layout picture |
-| runs/ | run table and run records |
+| scripts/ | the project's own checks, flat timing and the layout picture |
+| runs/ | run table, run records and the last sign-off figures |
 | doc/ | specification, interface, review |
