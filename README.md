@@ -16,14 +16,15 @@ The picture is the routed top of runs/top_route_first.rst (its fill cells
 cover most of the area), drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** Both levels have been taken to GDS and judged by
-a full run of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
+a full run of the sign-off command. The slice's run ended SIGNOFF FAIL, and
+the top's, which was still in its drc check when these records were
+written, had already failed several checks. The RTL
 is frozen at commit d32d5a5. The layout figures below come from that RTL,
 the slice built with the flow of commit d32d5a5 and the top with the flow of
 commit 92fea58 (runs/slice_route_second.rst, runs/top_route_first.rst), and
-were judged by the sign-off command with the configurations of commits 92fea58 (slice) and e1f9180
-(top) (runs/signoff_first.rst). The function figures come from the benches
-of commit 76dec7d.
-Every open item stands in [signoff/pending](signoff/pending), and every run
+were judged by the sign-off command with the configurations of commits
+92fea58 (slice) and e1f9180 (top) (runs/signoff_first.rst). The function
+figures come from the benches of commit 76dec7d. Every open item stands in [signoff/pending](signoff/pending), and every run
 in [runs/index.rst](runs/index.rst).
 
 ## Targets and results
@@ -64,7 +65,9 @@ reset check; the constraints of both levels by mode; the flow of both levels
 from the sources to GDS with the project's own floorplan, macro, pin, power,
 scan, clock-tree, repair and ECO scripts, staged on the content of its
 inputs; placed timing at both levels; the scan shift simulation of both
-levels on the routed databases; the own target checks; the hand-off target.
+levels on the routed databases; the own target checks of
+`scripts/check_targets.py`, which pass on both final databases; the
+hand-off target.
 The slice passes every sign-off check on its layout except slack, slew,
 the RTL match and mutants, and two configuration items that are fixed but
 not yet run again; drc, lvs, ir, clocks, power and gatesim pass.
@@ -72,8 +75,9 @@ not yet run again; drc, lvs, ir, clocks, power and gatesim pass.
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - Slice setup at SS (-107.5 ps, worst into the late-bit compare) and
-  12 pins over the slew limit. The ECO stage exists but has not been run on
-  the slice, whose routes need the whole machine.
+  12 pins over the slew limit. The scripted ECO stage has been tried only
+  up to its reroute, on a copy of the top, and not on the slice, whose
+  routes need the whole machine.
 - The slice's rtl check reports 941 registers that it cannot match to the
   RTL, while equiv and gatesim pass on the same netlist. The cause is not
   found yet.
