@@ -23,10 +23,9 @@ slice first pass, old RTL      86c776e  global route          -250.4     -965.4 
 slice first routed run         d32d5a5  GDS                   -124.9     -3.37      +4.2      0          0     194.400 x 155.520   slice_route_second.rst
 slice first full sign-off      d32d5a5  sign-off              -107.5     -1.23      +13.5     0          0     194.400 x 155.520   signoff_first.rst
 top   first routed run         92fea58  GDS                   -34.1      -0.05      -0.9      0          0     725.220 x 362.610   top_route_first.rst
-top   first full sign-off      e1f9180  sign-off              -34.1      -0.05      -3.5      0          n/a   725.220 x 362.610   signoff_first.rst
+top   first full sign-off      e1f9180  sign-off              -34.1      -0.05      -3.5      0          16    725.220 x 362.610   signoff_first.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
 is kept for its diagnosis only. The slice size study is in wheel_slots.rst,
-and coverage and mutants are in function_checks.rst. The top's full sign-off
-run had not finished its drc check when this table was written.
+and coverage and mutants are in function_checks.rst.

@@ -69,7 +69,8 @@ Top
 
 Run: ``signoff run signoff/smilax_shp.toml -j 8 --record`` on the routed top
 of top_route_first.rst with the routed slice's views, at commit e1f9180's
-configuration. As at the slice, many checks failed only on their old
+configuration, 63 minutes, most of it in drc. The verdict was SIGNOFF FAIL.
+As at the slice, many checks failed only on their old
 open-item rows and passed on the layout: antenna, structure, placement,
 parasitics, grid, constrained, sdc, corners and power. The checks that
 failed on the design are these.
@@ -95,6 +96,11 @@ macros       12 differences from the LEF that the layout was made with
 routing, lvs 7 shorts between VDD or VSS and queue manager pins on M5 at
              y = 181.0 um; two signal shorts in the core_clk tree
 ir           drop/VDD 4.46%, drop/VSS 4.31% (at most 2), inside slices 2, 3
+drc          16 violations: 'M5 may not bend' at (650.62, 181.19) and 4
+             more, one M6 bend at (156.71, 170.19), 10 of 'Min. vertical
+             spacing between M6 : 32nm' from (179.60, 170.18)
+mutants      control: 11 of 20 caught (at least 14)
+levels       the slice's own run is no PASS
 ============ =================================================================
 
 The gatesim failure is the slice's own RTL assertion. At the top the slices
@@ -107,8 +113,24 @@ pin's own clock, and the layout has not been rebuilt. The shift setup miss
 comes from the 1.12 ns bound between the two clocks, which the SDC also
 applies in shift, where ``scan_en`` reaches the ctl_clk scan flops. The
 macros difference comes from the top's floorplan, which was made with the
-LEF of the slice's tree stage. The supply shorts lie where the notch's south
-edge pins meet the grid's M5 straps.
+LEF of the slice's tree stage. The supply shorts and the M5 bends lie where the
+notch's south edge pins meet the grid's M5 straps.
+
+=================== ============================
+Figure              Value
+=================== ============================
+die_area_um2        262,972 (725.220 x 362.610 um)
+Utilisation         53.1% of the core
+Setup slack, SS     -34.1 ps (func), -885 ps (shift)
+Hold slack, FF      -3.5 ps
+Clock skew          198 ps, port skew 106 ps
+IR drop             4.46% (VDD), 4.31% (VSS)
+Power               420.3 mW (four slices by their own runs)
+DRC                 16 violations
+=================== ============================
+
+``scripts/check_ir_split.py`` on both runs' reports fails: VDD drops
+0.63% in the slice and 4.46% at the top, 5.09% in all against 3%.
 
 Flat timing
 -----------

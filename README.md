@@ -16,9 +16,7 @@ The picture is the routed top of runs/top_route_first.rst (its fill cells
 cover most of the area), drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** Both levels have been taken to GDS and judged by
-a full run of the sign-off command. The slice's run ended SIGNOFF FAIL, and
-the top's, which was still in its drc check when these records were
-written, had already failed several checks. The RTL
+a full run of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
 is frozen at commit d32d5a5. The layout figures below come from that RTL,
 the slice built with the flow of commit d32d5a5 and the top with the flow of
 commit 92fea58 (runs/slice_route_second.rst, runs/top_route_first.rst), and
@@ -46,7 +44,7 @@ in [runs/index.rst](runs/index.rst).
 | Shift mode, both levels | slack at least 0 | slice met (+1,113 ps setup); top -885 ps setup on `scan_en` | signoff_first.rst |
 | Placed WNS at SS | no worse than -56 ps | slice -21.6 ps, top +0.4 ps | slice_place_third.rst, top_route_first.rst |
 | Static IR drop | slice at most 1.0%, top at most 2.0% | slice 0.63%, top 4.46% (VDD) | signoff_first.rst |
-| DRC, LVS | clean | slice clean; top LVS 4 shorts, top DRC still running when these records were written (199 of 541 windows judged) | signoff_first.rst |
+| DRC, LVS | clean | slice clean; top 16 DRC violations (M5 and M6 bends and M6 spacing at the notch pins and above slice 0) and 4 LVS shorts | signoff_first.rst |
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (893 to 898 flops), 4 at the top (92 to 613), all 36 flushed in the shift simulation | tests/scan_shift |
 | Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 97.9% / 97.6% | function_checks.rst |
 | Mutants | 26 of 30, and 14 of 20 in control | slice 22 / 16, top 26 / 11 | function_checks.rst |
@@ -66,8 +64,8 @@ from the sources to GDS with the project's own floorplan, macro, pin, power,
 scan, clock-tree, repair and ECO scripts, staged on the content of its
 inputs; placed timing at both levels; the scan shift simulation of both
 levels on the routed databases; the own target checks of
-`scripts/check_targets.py`, which pass on both final databases; the
-hand-off target.
+`scripts/check_targets.py`, which pass on both final databases (the IR
+split check fails on the top's 4.46%); the hand-off target.
 The slice passes every sign-off check on its layout except slack, slew,
 the RTL match and mutants, and two configuration items that are fixed but
 not yet run again; drc, lvs, ir, clocks, power and gatesim pass.
@@ -95,9 +93,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 - Flat timing ran on the sign-off parasitics but is not complete: merging
   the four slice SPEFs into the top's left 2,802 drivers unannotated, so its
   port slack is indicative only and no rebudget has been made.
-- The top's full sign-off run had not finished its drc and mutants checks
-  when these records were written; the figures above are from its other
-  checks, as the run printed them.
+- The top's 16 DRC violations: M5 and M6 bends and M6 spacing, at the
+  notch's south pins and along the channel above slice 0.
 
 
 ## Building and testing
