@@ -66,8 +66,18 @@ module grant_out (
   end
 
 `ifndef SYNTHESIS
+  // The checks start after the first reset. From a random start state the
+  // flops need not meet them until the synchronized reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(direct_valid && pop_valid)) else $error("direct grant and pop grant in one cycle");
       assert (!(direct_valid && pop_stage)) else $error("direct grant beside a pop in its last stage");
       assert (!(grant && credits == 5'd0)) else $error("grant without a credit");

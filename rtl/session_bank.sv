@@ -337,8 +337,18 @@ module session_bank #(
   end
 
 `ifndef SYNTHESIS
+  // The checks start after the first reset. From a random start state the
+  // flops need not meet them until the synchronized reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (!(pipe_read && pop_read)) else $error("two reads in one bank cycle");
       for (int s = 0; s < 4; s++) begin
         assert (!(take[s] == '0 && write_valid[s] && !(s == 0 && direct_event) && !(s == 1 && direct_pop)))

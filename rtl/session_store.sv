@@ -169,8 +169,18 @@ module session_store #(
   end
 
 `ifndef SYNTHESIS
+  // The checks start after the first reset. From a random start state the
+  // flops need not meet them until the synchronized reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       for (int b = 0; b < 8; b++) begin
         assert (!room[b][3]) else $error("session bank %0d write queue over-committed", b);
       end

@@ -1087,8 +1087,18 @@ module wheel #(
               && (queue_count == 4'd0) && !link1_valid && !link2_valid;
 
 `ifndef SYNTHESIS
+  // The checks start after the first reset. From a random start state the
+  // flops need not meet them until the synchronized reset has acted.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && reset_seen) begin
       assert (queue_count + {2'd0, pushes} <= 4'(LD)) else $error("link queue overflow");
       assert (!(load_port && (link2_slot_write || link2_slot_read))) else $error("slot port conflict");
       assert (step_check || !(bitmap[s_slot] && !(bitmap_write && (bitmap_write_slot == s_slot))))
