@@ -13,11 +13,11 @@ include scripts/checks.mk
 
 all: signoff
 
-# checks that run at every landing, five at a time: the flow on 6 threads,
-# each sign-off run on 3, the simulations on one
+# checks that run at every landing, five at a time: the flow on its pinned
+# thread count, each sign-off run on 3, the simulations on one
 CI_CHECKS = model units xcheck bench coverage_slice coverage_top mutants_slice mutants_top early check_floorplan_ci
 ci:
-	$(MAKE) --no-print-directory -j5 --output-sync=target NUM_CORES=6 SIGNOFF_CORES=3 $(CI_CHECKS)
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 $(CI_CHECKS)
 
 model:
 	$(PYTHON) model/slice_model.py --selftest

@@ -4,7 +4,6 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export PROJECT_ROOT
 export RTL_DIR ?= $(PROJECT_ROOT)/rtl
 BUILD_DIR ?= $(PROJECT_ROOT)/build
-NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_DIR = $(PROJECT_ROOT)/flow
 SCRIPTS = $(FLOW_DIR)/scripts
@@ -14,17 +13,24 @@ SCRIPTS = $(FLOW_DIR)/scripts
 # runs serially (-j1): under a parallel caller it looks for a stage's .sdc
 # before the step that writes it has run.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' TMPDIR=/tmp
 
+# Thread counts per level. Placement and routing results depend on them, so
+# they are fixed and stamped with each stage.
+SLICE_CORES ?= 5
+TOP_CORES ?= 8
+
 # Content stamps. A stamped stage hashes its inputs (RTL, configuration,
-# scripts, SDC and the previous stage's result) and runs only when the hash
-# differs from the stamp left beside its results, so file dates never matter.
-# $(1) stamp file, $(2) input files, $(3) command
+# scripts, SDC, the previous stage's result and the settings given on the
+# flow's command line) and runs only when the hash differs from the stamp
+# left beside its results, so file dates never matter. This file itself is
+# not hashed, so that a new rule does not rebuild finished stages.
+# $(1) stamp file, $(2) input files, $(3) command, $(4) settings
 define staged
 @mkdir -p $(dir $(1))
 @cat $(2) > /dev/null || exit 1; \
-hash=$$(cat $(2) | sha1sum | cut -d' ' -f1); \
+hash=$$( { cat $(2); echo '$(FLOW_DONT_USE) $(strip $(4))'; } | sha1sum | cut -d' ' -f1); \
 if [ "$$(cat $(1) 2>/dev/null)" = "$$hash" ]; then \
   echo "$(notdir $(1)): inputs unchanged, kept"; \
 else \
@@ -35,32 +41,30 @@ endef
 
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
-# 5_4_eco.odb. SKIP_ECO=1 puts the plain routed database back instead.
-SKIP_ECO ?= 0
+# 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
+# goes back instead. The slice has no ECO yet: its misses at route need a
+# change ahead of routing, not a patch.
+SLICE_SKIP_ECO ?= 1
+TOP_SKIP_ECO ?= 0
 
-# $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call
-ifeq ($(SKIP_ECO),1)
+# $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
+# $(5) settings, $(6) skip
 define eco_stage
-rm -f $(2)
-cp $(1)/5_3_fillcell.odb $(1)/5_route.odb
-endef
-else
-define eco_stage
+$(if $(filter 1,$(6)),rm -f $(2); cp $(1)/5_3_fillcell.odb $(1)/5_route.odb,
 $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
-  $(4) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
-@cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb
+  $(4) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(5))
+@cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb)
 endef
-endif
 
 # shaper_slice
 SLICE_WORK = $(BUILD_DIR)/shaper_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/shaper_slice/base
 SLICE_STAMPS = $(SLICE_WORK)/stamps
 SLICE_ABSTRACT = $(SLICE_WORK)/abstract
-SLICE_CONFIG = $(FLOW_DIR)/shaper_slice/config.mk $(FLOW_DIR)/flow.mk
+SLICE_CONFIG = $(FLOW_DIR)/shaper_slice/config.mk
 SLICE_SDC = $(FLOW_DIR)/sdc/shaper_slice.sdc
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/shaper_slice/config.mk \
-  WORK_HOME=$(SLICE_WORK)
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES)
 
 # CI path, from an empty folder
 .PHONY: slice_global_place
@@ -76,30 +80,30 @@ slice_synth:
 slice_floorplan: slice_synth
 	$(call staged,$(SLICE_STAMPS)/floorplan,$(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc $(SLICE_CONFIG) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl slice_outline.tcl scan_swap.tcl netlist.tcl slice_macros.tcl slice_pdn.tcl), \
-	  $(SLICE_ORFS) do-floorplan)
+	  $(SLICE_ORFS) do-floorplan,$(SLICE_CORES))
 
 slice_place: slice_floorplan
 	$(call staged,$(SLICE_STAMPS)/place,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_CONFIG) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl slice_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl place_repair.tcl), \
-	  $(SLICE_ORFS) do-place)
+	  $(SLICE_ORFS) do-place,$(SLICE_CORES))
 
 slice_cts: slice_place
 	$(call staged,$(SLICE_STAMPS)/cts,$(SLICE_RESULTS)/3_place.odb $(SLICE_SDC) $(SLICE_CONFIG) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl), \
-	  $(SLICE_ORFS) do-cts)
+	  $(SLICE_ORFS) do-cts,$(SLICE_CORES))
 
 slice_route: slice_cts
 	$(call staged,$(SLICE_STAMPS)/route,$(SLICE_RESULTS)/4_cts.odb $(SLICE_CONFIG) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
-	  $(SLICE_ORFS) do-route)
+	  $(SLICE_ORFS) do-route,$(SLICE_CORES))
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO))
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
-	  $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds)
+	  $(SLICE_ORFS) do-finish && $(SLICE_ORFS) do-gds,$(SLICE_CORES))
 
 # Abstract for the top, from the routed slice: the LEF, then one Liberty view
 # and one SPEF a corner, each corner in a session of its own.
@@ -107,7 +111,7 @@ SLICE_CORNERS = slow fast typical
 .PHONY: slice_abstract
 slice_abstract: slice_final
 	$(call staged,$(SLICE_STAMPS)/abstract,$(SLICE_RESULTS)/6_final.odb $(SLICE_SDC) $(SLICE_CONFIG) $(SCRIPTS)/slice_abstract.tcl, \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice_views ABSTRACT_SOURCE=6_final)
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) slice_views ABSTRACT_SOURCE=6_final,$(SLICE_CORES))
 
 # Views from the placed slice, for the early top runs of CI.
 .PHONY: slice_abstract_placed
@@ -128,11 +132,11 @@ slice_views:
 TOP_WORK = $(BUILD_DIR)/smilax_shp
 TOP_RESULTS = $(TOP_WORK)/results/asap7/smilax_shp/base
 TOP_STAMPS = $(TOP_WORK)/stamps
-TOP_CONFIG = $(FLOW_DIR)/smilax_shp/config.mk $(FLOW_DIR)/flow.mk
+TOP_CONFIG = $(FLOW_DIR)/smilax_shp/config.mk
 TOP_SDC = $(FLOW_DIR)/sdc/smilax_shp.sdc
 SLICE_VIEWS = $(SLICE_ABSTRACT)/shaper_slice.lef $(foreach corner,slow fast,$(SLICE_ABSTRACT)/shaper_slice_$(corner).lib)
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/smilax_shp/config.mk \
-  WORK_HOME=$(TOP_WORK) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
+  WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) SLICE_ABSTRACT=$(SLICE_ABSTRACT) SLICE_GDS=$(SLICE_RESULTS)/6_final.gds
 
 # The netlist alone needs no slice views, since the slice is a black box.
 .PHONY: top_synth_only
@@ -147,31 +151,31 @@ top_synth: slice_abstract
 top_floorplan: top_synth
 	$(call staged,$(TOP_STAMPS)/floorplan,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_CONFIG) $(SLICE_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_outline.tcl scan_swap.tcl netlist.tcl top_macros.tcl top_pdn.tcl), \
-	  $(TOP_ORFS) do-floorplan)
+	  $(TOP_ORFS) do-floorplan,$(TOP_CORES))
 
 top_place: top_floorplan
 	$(call staged,$(TOP_STAMPS)/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(SLICE_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl place_repair.tcl), \
-	  $(TOP_ORFS) do-place)
+	  $(TOP_ORFS) do-place,$(TOP_CORES))
 
 top_cts: top_place
 	$(call staged,$(TOP_STAMPS)/cts,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl cts_pre.tcl cts_post.tcl top_port_skew.tcl), \
-	  $(TOP_ORFS) do-cts)
+	  $(TOP_ORFS) do-cts,$(TOP_CORES))
 
 top_route: top_cts
 	$(call staged,$(TOP_STAMPS)/route,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG) $(SLICE_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl grt_repair.tcl), \
-	  $(TOP_ORFS) do-route)
+	  $(TOP_ORFS) do-route,$(TOP_CORES))
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO))
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl final_rc.tcl), \
-	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds)
+	  $(TOP_ORFS) do-finish && $(TOP_ORFS) do-gds,$(TOP_CORES))
 
 # Parasitics of the routed top, one SPEF a corner.
 .PHONY: top_spef
@@ -179,7 +183,7 @@ top_spef: top_final
 	$(call staged,$(TOP_STAMPS)/spef,$(TOP_RESULTS)/6_final.odb $(TOP_CONFIG) $(SCRIPTS)/top_spef.tcl, \
 	  for corner in slow fast typical; do \
 	    $(TOP_ORFS) run RUN_SCRIPT=$(SCRIPTS)/top_spef.tcl RUN_LOG_NAME_STEM=spef_$$corner SPEF_CORNER=$$corner || exit 1; \
-	  done)
+	  done,$(TOP_CORES))
 
 # hand-off views of both levels
 HANDOFF = $(BUILD_DIR)/handoff
