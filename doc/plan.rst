@@ -576,7 +576,7 @@ Scan
 ====
 
 Each slice has eight scan chains and the top four. A chain holds flops of one
-clock only. At the top, the ``ctl_clk`` flops form chain 3 and the
+clock only. At the top, the ``ctl_clk`` flops form chain 0 and the
 ``core_clk`` flops the other three. Chains are stitched by location after
 placement, so in RTL the ``scan_out`` bits of the slice and of the top's own
 chains are 0.
@@ -584,8 +584,11 @@ No chain ends on the first stage of a synchronizer.
 
 The top's 36-bit ``scan_in`` and ``scan_out`` carry bits [3:0] for the top
 chains and bit 4 + 8i + j for chain j of slice i (chain 5 of slice 2 is bit
-25). In mode ``shift`` both clocks run at 100 MHz, with ``scan_mode`` and
-``scan_en`` held at 1.
+25). In mode ``shift`` both clock ports take the tester's 100 MHz clock in
+phase, with ``scan_mode`` held at 1 and ``scan_en`` free, so that shift and
+capture are both timed. A crossing between the clocks then gets the
+single-cycle setup check of the test clock. The test captures no data across
+the clocks, so hold between them is not checked in this mode either.
 
 
 Macros and sizes

@@ -138,20 +138,23 @@ set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
 set_max_delay -ignore_clock_latency 1120 -from [get_ports ctl_rst_n]
 # See the core_rst_n hold exception above.
 set_false_path -hold -from [get_ports ctl_rst_n]
-# ctl_rst_n also forces reg_ack and reg_err low at once, through logic only.
-# That path must settle within the ctl_clk period less the 2000 ps output
-# budget, so it is bounded to the period and the output delay counts on top.
-set_max_delay -ignore_clock_latency 4000 -from [get_ports ctl_rst_n] -to [get_ports {reg_ack reg_err}]
 
 # clock domain crossings
 # core_clk and ctl_clk are asynchronous. Every crossing in ctl_bridge is a
 # two-flop synchronizer input or held data qualified by a synchronized
 # handshake, so it is bounded to one core_clk period, below the two-stage
-# synchronizer latency, instead of a single-cycle check.
-set_max_delay -ignore_clock_latency 1120 -from [get_clocks ctl_clk] -to [get_clocks core_clk]
-# The same bound for the acknowledge, read data and reset state going back.
-set_max_delay -ignore_clock_latency 1120 -from [get_clocks core_clk] -to [get_clocks ctl_clk]
-# Hold between asynchronous clocks has no fixed edge relation to check.
+# synchronizer latency, instead of a single-cycle check. In shift both clock
+# ports take the tester's 10 ns clock in phase, so the crossings keep the
+# default single-cycle setup check there, and scan_en reaches the ctl_clk
+# scan flops within it.
+if {$mode ne "shift"} {
+  set_max_delay -ignore_clock_latency 1120 -from [get_clocks ctl_clk] -to [get_clocks core_clk]
+  # The same bound for the acknowledge, read data and reset state going back.
+  set_max_delay -ignore_clock_latency 1120 -from [get_clocks core_clk] -to [get_clocks ctl_clk]
+}
+# Hold between asynchronous clocks has no fixed edge relation to check. In
+# shift no chain crosses between the clocks, and capture across them is not
+# used by the test.
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks core_clk]
 # See the ctl_clk to core_clk hold exception above.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctl_clk]
