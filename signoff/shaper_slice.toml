@@ -31,11 +31,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
 
+# Synthesis widens the reservation counters' memory by four, so the netlist
+# holds store.reserved[0] and [1] as 12-bit words. Its store.reserved[1][2:0]
+# is bank 4's count and would be paired by name with the RTL's bank 1.
+[[retimed]]
+registers = ["store.reserved*"]
+reason = "synthesis packs the eight 3-bit counters into two 12-bit words, four banks a word, so the flops' names no longer match the RTL's words"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset is asynchronous and enters only the two-flop reset synchronizer"
+to = ["core_reset.sync"]
+reason = "core_rst_n is asynchronous and reaches only the asynchronous clear of the two reset_sync flops, which release on the second core_clk edge"
 
 # slice port budget: every port faces a top flop beside the slice, the
 # derivation is in the slice SDC
@@ -45,14 +52,6 @@ input_ns = [0.0, 0.28]
 output_ns = [-0.03, 0.28]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
-
-# In shift the synchronizer flops are scan flops, shifted through their scan
-# muxes, and the tester holds the resets inactive for the whole test.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "the resets are held inactive during shift, and the synchronizer flops shift through their scan muxes like every other scan flop"
 
 # scan_mode is a slice pin for the top's test control and has no load inside
 # the slice, since the slice has no clock gate or reset bypass.
