@@ -42,11 +42,66 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched by location after it"
 
+# resets
+# At this level the slices are abstracts, so the check ends at their pins.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_slice[*].u_slice.core_rst_n"]
+reason = "each slice takes the raw core_rst_n into its own reset_sync, whose chain the slice's own crossings check verifies, and nothing else in the slice reads the pin"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
+to = ["u_core_reset.sync", "u_ctl_reset.sync"]
+reason = "both resets are asynchronous and reach only the asynchronous clear of their own two reset_sync flops, which release on the second edge of their clock"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_bridge.request"]
+to = ["u_ctl_bridge.u_request_sync.stages"]
+reason = "the request level of the four-phase handshake is a ctl_clk flop and enters the core domain only through the two-flop bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_bridge.acknowledge"]
+to = ["u_ctl_bridge.u_acknowledge_sync.stages"]
+reason = "the acknowledge level is a core_clk flop and enters the ctl domain only through the two-flop bit_sync"
+
+# reset state of each side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_bridge.core_down"]
+to = ["u_ctl_bridge.u_core_down_sync.stages"]
+reason = "core_down is a core_clk flop that stays high through the core reset and four cycles after it, at least 20 core cycles (22.4 ns, more than five ctl_clk periods), and enters the ctl domain only through the two-flop bit_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctl_reset.sync[1]"]
+to = ["u_ctl_bridge.u_ctl_down_sync.stages"]
+reason = "the synchronized ctl_rst comes straight from the second reset_sync flop, lasts at least 8 ctl_clk cycles (about 28 core cycles), and enters the core domain only through the two-flop bit_sync"
+
+# held request and response
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_bridge.hold_write", "u_ctl_bridge.hold_address", "u_ctl_bridge.hold_wdata"]
+to = ["u_ctl_bridge.access_write", "u_ctl_bridge.access_address", "u_ctl_bridge.access_wdata"]
+reason = "the hold registers load three ctl_clk cycles (12 ns) before the request level rises and, with no reset on them, stay put until the ctl side has seen the acknowledge return to 0, so the core side takes them on start, which needs the synchronized request, while they are stable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctl_bridge.response_rdata", "u_ctl_bridge.response_error"]
+to = ["u_ctl_bridge.reg_rdata", "u_ctl_bridge.err_flag"]
+reason = "the response registers load at the core edge that raises the acknowledge and stay put while it is high, so the ctl side takes them on the synchronized acknowledge, at least two ctl_clk cycles (8 ns) later"
+
+# scan chain inputs of the slices
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
 modes = ["func"]
-reason = "both resets are asynchronous and enter only their two-flop reset synchronizers"
+reason = "inside each slice a scan_in bit reaches only the scan input of its chain's first flop, and scan_en, held at 0 in func, keeps that flop on its functional input. The slice is an abstract here, so the check cannot see the scan mux"
 
 # ports that the specification does not budget: scan, resets and clocks
 [[timing.port]]
@@ -84,11 +139,3 @@ reason = "the four-bit state holds nine named codes and no input leads to the ot
 module = "rate_engine"
 text = ["if (dividend[38:9] == 30'd0) begin"]
 reason = "eff never exceeds the 26-bit ceiling (67,108,863 kb/s), so q is at least 6,975 and never below 512"
-
-# In shift the synchronizer flops are scan flops, shifted through their scan
-# muxes, and the tester holds the resets inactive for the whole test.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ctl_rst_n"]
-modes = ["shift"]
-reason = "the resets are held inactive during shift, and the synchronizer flops shift through their scan muxes like every other scan flop"
