@@ -1667,6 +1667,7 @@ module slice_tb_core #(
     int code;
     int next_session;
     longint stuck;
+    longint wrap_slot;
     code = inverse_code(12, 0);
     loose_mode = 1;
     for (int s = 1000; s < 1100; s++)
@@ -1732,6 +1733,33 @@ module slice_tb_core #(
     clear_flags(1 << FLAG_OVERRUN);
     update_wait();
     drain(400 * SLOT);
+
+    // hold 3: S is held in the last bitmap word while R passes the end of the
+    // wheel, and the sessions due behind it sit in the second word. The
+    // search that wraps must find them past an empty first word.
+    wrap_slot = (floor_div(now_of(cycle), SLOT) / WHEEL + 1) * WHEEL;
+    if (wrap_slot - floor_div(now_of(cycle), SLOT) < 24)
+      wrap_slot += WHEEL;
+    wait_now((wrap_slot - 20) * SLOT + 10);
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS; s++)
+      send_event(ARRIVE, 0, 1940 + s);
+    while (outstanding < CREDITS)
+      @(posedge core_clk);
+    hold_mode = 1;
+    send_event(ARRIVE, 0, 1960);
+    wait_now((wrap_slot + 40) * SLOT + 30);
+    send_event(ARRIVE, 0, 1961);
+    wait_now((wrap_slot + 50) * SLOT + 30);
+    send_event(ARRIVE, 0, 1962);
+    wait_now((wrap_slot + 70) * SLOT);
+    hold_mode = 0;
+    epoch++;
+    credit_auto = 1;
+    extra_credits = CREDITS;
+    while (extra_credits > 0)
+      @(posedge core_clk);
+    drain(4000);
   endtask
 
   // random legal traffic from the queue manager model
