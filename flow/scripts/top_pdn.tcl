@@ -42,13 +42,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M6 to M7 cuts at 0.078 um and M8 to M9 cuts at 0.114 um pitch, because
 # pdngen's default via arrays there break the cut spacing rules.
+# The queue manager pins on the notch's south edge stand on M5, so the M6
+# pair nearest that edge is set 0.45 um above it, clear of the pins' vias,
+# and the M5 pair nearest the west edge ends 1.7 um short of it.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set m5_offset [expr {fmod(($notch_x - [$core xMin]) / double($dbu) - 2.0, 5.4)}]
+set m6_offset [expr {fmod(($notch_y - [$core yMin]) / double($dbu) + 0.45, 5.4)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset [format %.3f $m5_offset]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset [format %.3f $m6_offset]
+# Each slice draws about 95 mW through its M6 pins, and M7 is almost free of
+# signal wires, so M7 is twice and M8 four times as dense as the M9 mesh.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -58,8 +67,16 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices
+# The slices get M7 straps of their own, laid from each instance's origin, so
+# that M7 meets every slice's M6 pins at the same places. The drop analysis
+# feeds a slice's current at its centre, and a VDD strap runs over that line
+# (x = 97.2 um in the slice). In trials of this grid on the floorplan, the
+# worst slice read 1.95% under the core grid's M7 straps and 1.38% under its
+# own (4.46% with the first grid).
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells shaper_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 5.128
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid slice -layers {M7 M8}
 
 # policy SRAMs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_2048x39 -halo {1.5 1.5 1.5 1.5}

@@ -26,7 +26,26 @@ proc ports_with {prefix} {
 # just outside the notch's keep-out. Pins stand 0.3 um deep, on M4 on the
 # west edge and on M5 on the south edge. Each pin's centre is moved onto the
 # nearest track of its layer, since the router reaches no pin off the grid
-# (DRT-0421, then DRT-0206 at the end of detailed routing).
+# (DRT-0421, then DRT-0206 at the end of detailed routing). On the south edge
+# the grid's M5 straps end at the notch, so tracks within 0.2 um of a strap
+# are skipped: a pin there was shorted to the strap.
+set ::strap_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$box yMax] >= round(($notch_y - 1.0) * $dbu) && [$box xMax] > round($notch_x * $dbu)} {
+        lappend ::strap_boxes [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
 proc on_track {layer_name position} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,10 +55,23 @@ proc on_track {layer_name position} {
   } else {
     set tracks [$grid getGridX]
   }
+  set clearance [expr {round(0.2 * $dbu)}]
   set target [expr {round($position * $dbu)}]
-  set best [lindex $tracks 0]
+  set best ""
   foreach track $tracks {
-    if {abs($track - $target) < abs($best - $target)} {
+    if {$layer_name eq "M5"} {
+      set blocked 0
+      foreach strap $::strap_boxes {
+        if {$track > [lindex $strap 0] - $clearance && $track < [lindex $strap 1] + $clearance} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+    }
+    if {$best eq "" || abs($track - $target) < abs($best - $target)} {
       set best $track
     }
   }
@@ -73,12 +105,44 @@ place_along [ports_with qm3_] west [expr {$west_mid + 1}] [expr {$die_h - 2}]
 place_along [ports_with qm1_] south [expr {$notch_x + 2}] [expr {$south_mid - 1}]
 place_along [ports_with qm2_] south [expr {$south_mid + 1}] [expr {$die_w - 2}]
 
-# register port on the west edge, scan and the rest on the south edge of the
-# west strip, below the policy macros' channel
+# slices' scan chain ends
+# Each slice has its scan pins low on its east edge, so its 16 chain ends get
+# south edge pins below that edge (slice 3's in the channel mouth east of
+# slice 0's). Gathered in the west strip, the ends of slices 1 and 2 ran
+# 200 to 400 um along the die's south margin on M2 and M3 and broke the slew
+# limit.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "shaper_slice"} {
+    continue
+  }
+  regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+  set east [expr {[[$inst getBBox] xMax] / double($dbu)}]
+  if {$index == 3} {
+    set from [expr {int($east) + 1}]
+    set to [expr {int($east) + 11}]
+  } else {
+    set from [expr {int($east) - 11}]
+    set to [expr {min(int($east) + 1, int($die_w) - 1)}]
+  }
+  set chain_ports {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {4 + 8 * $index + $chain}]
+    lappend chain_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set_io_pin_constraint -region bottom:$from-$to -pin_names $chain_ports
+}
+
+# register port on the west edge, the top's own scan ports, scan controls,
+# clock and reset on the south edge of the west strip, below the policy
+# macros' channel
 set strip_x [lindex [lsort -real [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "shaper_slice"} continue
   expr {[lindex [$inst getLocation] 0] / double($dbu)}
 }]] 0]
+set strip_ports [list scan_en scan_mode]
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend strip_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set_io_pin_constraint -region left:* -pin_names [concat [ports_with reg_] [ports_with ctl_]]
 set_io_pin_constraint -region bottom:0-[expr {int($strip_x)}] \
-  -pin_names [concat [ports_with scan_] [ports_with core_]]
+  -pin_names [concat $strip_ports [ports_with core_]]
