@@ -62,6 +62,10 @@ global_route -start_incremental
 # +127 ps.
 est::set_parasitics_src placement
 
+# Slew and capacitance first, then timing. Nets that detours in routing
+# left over the slew limit are rebuffered here.
+repair_design -verbose
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
