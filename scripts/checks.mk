@@ -16,7 +16,7 @@ own_checks:
 
 flat_timing:
 	$(PYTHON) scripts/flat_timing.py --slice-run $(SIGNOFF_RUNS)/shaper_slice \
-	  --top-run $(SIGNOFF_RUNS)/smilax_shp
+	  --top-run $(SIGNOFF_RUNS)/smilax_shp --out $(SIGNOFF_RUNS)/flat --jobs 2
 
 scan_shift:
 	tests/scan_shift/run.sh

@@ -1,13 +1,13 @@
 # Flat timing of smilax_shp with every shaper_slice placement, one mode and corner a session
 
 foreach name {FLAT_MODE FLAT_CORNER FLAT_LIBS FLAT_SLICE_NETLIST FLAT_TOP_NETLIST
-              FLAT_SPEF FLAT_CLOCKS FLAT_SDC FLAT_CSV} {
+              FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_BOUNDARY FLAT_CLOCKS FLAT_SDC FLAT_CSV} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FLAT ERROR: $name is not set"
     exit 1
   }
 }
-foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SPEF FLAT_SDC} {
+foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_BOUNDARY FLAT_SDC} {
   if {![file readable $::env($name)]} {
     puts "FLAT ERROR: cannot read $::env($name) ($name)"
     exit 1
@@ -15,6 +15,10 @@ foreach name {FLAT_SLICE_NETLIST FLAT_TOP_NETLIST FLAT_SPEF FLAT_SDC} {
 }
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set without {}
+if {[info exists ::env(FLAT_WITHOUT_SPEF)]} {
+  set without $::env(FLAT_WITHOUT_SPEF)
+}
 suppress_msg 1212
 
 # libraries and netlists
@@ -44,11 +48,120 @@ foreach inst $slices {
 }
 
 # parasitics
-# The driver merges the top's SPEF and one copy of the slice's for each
-# instance into one file. In this OpenSTA (3.1) each read_spef -path replaces
-# what the one before it annotated, and a named read is never used for timing.
-read_spef -corner $corner $::env(FLAT_SPEF)
-report_parasitic_annotation
+# The top is read first, then each slice by -path, which joins the two parts
+# of a slice port net at the port node. A top read after a slice read would
+# drop the slice's part again. The reads go without -corner, because in this
+# OpenSTA each -corner read replaces the set before it, while plain reads add
+# up in the set that the only corner uses. No timing query may come between
+# the reads, since a driver reduced before its slice part arrived keeps the
+# top part alone.
+# A file that cannot be read leaves its nets to the annotation check below,
+# which then names what is missing.
+set start [clock seconds]
+if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
+  puts "FLAT ERROR: cannot read $::env(FLAT_TOP_SPEF): $message"
+}
+foreach inst $slices {
+  set name [get_full_name $inst]
+  if {$name in $without} {
+    puts "FLAT NOTE: $name read without parasitics, as asked"
+    continue
+  }
+  if {[catch {read_spef -path $name $::env(FLAT_SLICE_SPEF)} message]} {
+    puts "FLAT ERROR: cannot read $::env(FLAT_SLICE_SPEF) for $name: $message"
+  }
+}
+puts "FLAT NOTE: parasitics read in [expr {[clock seconds] - $start}] s"
+
+# annotation
+# Every driver must have its wire. The only exceptions are drivers that
+# reach no load at all, such as the tree's dummy clock loads and unused SRAM
+# outputs, which have no wire to extract.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set unannotated {}
+set partial {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+  } elseif {$section eq "unannotated" && [regexp {^ (\S.*)$} $line -> name]} {
+    lappend unannotated $name
+  } elseif {$section eq "partial" && [regexp {^ (\S.*)$} $line -> name]} {
+    lappend partial $name
+  }
+}
+set wireless 0
+set missing {}
+foreach name $unannotated {
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  set loads 0
+  if {$net ni {"" NULL}} {
+    set iterator [$net connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_load] && ![$other is_hierarchical]} {
+        incr loads
+      }
+    }
+    $iterator finish
+  }
+  if {$pin ne "" && $loads == 0} {
+    incr wireless
+  } else {
+    lappend missing $name
+  }
+}
+puts "FLAT ANNOTATION unannotated [llength $unannotated] without_load $wireless missing [llength $missing] partial [llength $partial]"
+if {[llength $missing]} {
+  puts "FLAT ERROR: [llength $missing] drivers without parasitics, first [lrange $missing 0 4]"
+}
+if {[llength $partial]} {
+  puts "FLAT ERROR: [llength $partial] drivers partially without parasitics, first [lrange $partial 0 4]"
+}
+
+# boundary
+# Each slice port net must carry both parts. Its wire capacitance in the
+# timer is compared with the totals of its parts in the SPEF files, which
+# the driver script lists in FLAT_BOUNDARY.
+set scene [sta::cmd_scene]
+set stream [open $::env(FLAT_BOUNDARY)]
+gets $stream
+set crossing 0
+set short {}
+set worst_ratio 1.0
+while {[gets $stream line] >= 0} {
+  lassign [split $line ,] name port top_part slice_part
+  set expected [expr {$top_part + $slice_part}]
+  set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $name]/$port"]
+  if {$pin eq ""} {
+    lappend short "$name/$port (no pin)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set seen [expr {$net in {"" NULL} ? 0.0 : [$net wire_capacitance $scene max] * 1e15}]
+  if {$expected <= 0} {
+    continue
+  }
+  incr crossing
+  set ratio [expr {$seen / $expected}]
+  if {abs($ratio - 1.0) > abs($worst_ratio - 1.0)} {
+    set worst_ratio $ratio
+  }
+  if {abs($seen - $expected) > 0.01 + 0.01 * $expected} {
+    lappend short [format "%s/%s (%.3f fF of %.3f)" $name $port $seen $expected]
+    puts [format "FLAT SHORT %s/%s %.3f fF of %.3f" $name $port $seen $expected]
+  }
+}
+close $stream
+puts [format "FLAT BOUNDARY nets %d short %d worst_ratio %.4f" $crossing [llength $short] $worst_ratio]
+if {[llength $short]} {
+  puts "FLAT ERROR: [llength $short] slice port nets lack a part of their wire, first [lrange $short 0 4]"
+}
 
 # constraints
 set ::MODE $mode
@@ -79,9 +192,12 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 }
 
 # whole design
+set start [clock seconds]
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns [sta::worst_slack_cmd min]
 puts "FLAT SUMMARY mode $mode corner $corner setup [sta::format_time $setup_wns 2] hold [sta::format_time $hold_wns 2]"
+puts "FLAT NOTE: timing updated in [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -fields {slew cap input_pins} -digits 1
@@ -194,4 +310,5 @@ foreach inst $slices {
   }
 }
 close $csv
+puts "FLAT NOTE: reports and port figures in [expr {[clock seconds] - $start}] s"
 puts "FLAT DONE mode $mode corner $corner"
