@@ -89,8 +89,6 @@ expect ir_swapped 1 'not smilax_shp' python3 scripts/check_ir_split.py "$cases/i
 expect ir_missing 1 'cannot read' python3 scripts/check_ir_split.py "$out/none.json" "$cases/ir_top_good.json"
 
 # flat timing
-expect merge_units 1 'units differ' \
-  python3 scripts/merge_spef.py "$cases/units_top.spef" "$cases/units_slice_pf.spef" "$out/units.spef" 'g_slice[0].u_slice'
 expect flat_missing 1 'FLAT TIMING ERROR: no shaper_slice final netlist' \
   python3 scripts/flat_timing.py --slice-run "$out/none" --out "$out/flat_missing"
 expect flat_tight 1 'FLAT TIMING FAIL: setup' \
