@@ -83,7 +83,42 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+
+# Repair puts new buffers along the net, also over the slices, where there
+# are no rows: one was left unplaced (DPL-0036). Each such cell first moves
+# to the nearest edge outside the block, and the search reaches a little
+# further than the default, since its neighbours are locked.
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach box $blocks {
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $width}] [expr {[$box xMin] - $width}] $y] \
+      [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+      [list [expr {$y - [$box yMin] + $height}] $x [expr {[$box yMin] - $height}]] \
+      [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+    $inst setLocation $new_x $new_y
+    incr moved
+    break
+  }
+}
+utl::info FLW 993 "$moved new cells moved off the blocks ahead of legalization"
+detailed_placement -max_displacement {60 60}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -128,9 +163,8 @@ utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, wires
 
 # reroute
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
