@@ -1123,13 +1123,13 @@ module smilax_shp_tb;
 
     bring_up();
 
-    // profile 3 plain with 12 bytes, profile 5 ATM with 8 PPPoE bytes
+    // profile 3 plain with 12 bytes, profile 7 ATM with 8 PPPoE bytes
     reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b0, 8'd8, 8'd4});
-    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b1, 8'd8, 8'd0});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd7, 7'h0, 1'b1, 8'd8, 8'd0});
 
     // one session per slice at 16 cycles per byte, even slices on profile 3
     for (int stream = 0; stream < 4; stream++) begin
-      policy_write(2048 * stream + PROBE, policy_word(SLOW_KBPS, 100, stream % 2 == 0 ? 3 : 5, 1'b1));
+      policy_write(2048 * stream + PROBE, policy_word(SLOW_KBPS, 100, stream % 2 == 0 ? 3 : 7, 1'b1));
       rate_update(2048 * stream + PROBE, SLOW_KBPS);
       last_update_expect(2048 * stream + PROBE, SLOW_KBPS, 11 << 9, $sformatf("rate of slice %0d", stream));
     end
@@ -1171,7 +1171,7 @@ module smilax_shp_tb;
     // ATM in every slice, with a whole overhead cell in the odd ones, and a
     // packet of several cells
     reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b1, 8'd8, 8'd4});
-    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b1, 8'd60, 8'd0});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd7, 7'h0, 1'b1, 8'd60, 8'd0});
     wait_core(40);
     for (int stream = 0; stream < 4; stream++) begin
       vlan = stream % 2 == 0 ? 4 : 0;
@@ -1183,11 +1183,17 @@ module smilax_shp_tb;
 
     // both entries rewritten to no overhead and no ATM, seen by every slice
     reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b0, 8'd0, 8'd0});
-    reg_write(A_PROFILE_WRITE, {4'h0, 4'd5, 7'h0, 1'b0, 8'd0, 8'd0});
+    reg_write(A_PROFILE_WRITE, {4'h0, 4'd7, 7'h0, 1'b0, 8'd0, 8'd0});
     wait_core(40);
     for (int stream = 0; stream < 4; stream++) charge[stream] = CYCLES_PER_BYTE * 20;
     shaped_push(DEPART_MORE, 20);
     shaped_expect(charge, "20 bytes after the profile write");
+
+    // 40 bytes and the 8-byte trailer fill one ATM cell exactly, the edge of
+    // the cell count, which a plain entry must not see
+    for (int stream = 0; stream < 4; stream++) charge[stream] = CYCLES_PER_BYTE * 40;
+    shaped_push(DEPART_MORE, 40);
+    shaped_expect(charge, "40 bytes after the profile write");
 
     shaped_push(DEPART_EMPTY, 0);
     for (int stream = 0; stream < 4; stream++) push_event(stream, DEPART_EMPTY, 0, PROBE + 1);
