@@ -1540,6 +1540,61 @@ module smilax_shp_tb;
                          session >= 600 + CREDITS));
     counters_expect("after the latency test");
     flags_expect("after the latency test");
+
+    // S held while sessions due at once are linked at R every third slot for
+    // 72 slots. After the hold S jumps from slot to slot across bitmap words,
+    // and each session must be granted in this turn of the wheel.
+    hold_credits(700);
+    for (int index = 0; index < 24; index++) begin
+      for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, 720 + index);
+      wait_core(3 * 64);
+    end
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
+    wait_all_drained(1000, "sessions linked every third slot behind held credits");
+
+    // the same slot linked through the link cache before and after a core reset
+    slot_after_reset(1'b1);
+    slot_after_reset(1'b0);
+    counters_expect("after the slot linked across a core reset");
+    flags_expect("after the slot linked across a core reset");
+  endtask
+
+  // 16 grants outstanding in every slice, from sessions first to first + 15
+  task automatic hold_credits(input int first);
+    int waited;
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
+    for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, first, CREDITS);
+    waited = 0;
+    while (credits_held[0] != CREDITS || credits_held[1] != CREDITS || credits_held[2] != CREDITS
+           || credits_held[3] != CREDITS) begin
+      @(posedge core_clk);
+      if (++waited > 400) fail($sformatf("credits not all taken within 400 cycles from session %0d on", first));
+    end
+  endtask
+
+  // A core reset empties the wheel. After each reset a session is held on S
+  // and later ones are linked at R into slots that S has not reached, which
+  // puts their slot words into the link cache. Both rounds run at the same
+  // times from the end of their reset, so the session linked after the
+  // second reset meets the slot that held a session before it, and it must
+  // be the only one granted from that slot.
+  task automatic slot_after_reset(input bit first_round);
+    longint reset_end;
+    core_reset_pulse(16);
+    reset_end = core_cycle;
+    wait_core(300);
+    hold_credits(760);
+    while (core_cycle < reset_end + 500) @(posedge core_clk);
+    for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, 780);
+    if (first_round) begin
+      while (core_cycle < reset_end + 700) @(posedge core_clk);
+      for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, 781);
+    end
+    while (core_cycle < reset_end + 900) @(posedge core_clk);
+    for (int stream = 0; stream < 4; stream++) push_event(stream, ARRIVE, 0, first_round ? 782 : 783);
+    while (core_cycle < reset_end + 1100) @(posedge core_clk);
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
+    wait_all_drained(600, first_round ? "slots linked after a core reset" : "the same slot linked after a second core reset");
   endtask
 
   // ---------------------------------------------------------------------
