@@ -1354,6 +1354,35 @@ module smilax_shp_tb;
     wait_all_drained(8000, "traffic after the error events");
     counters_expect("after traffic");
     flags_expect("after traffic");
+    one_bank_bursts();
+    counters_expect("after the one-bank bursts");
+    flags_expect("after the one-bank bursts");
+  endtask
+
+  // Events back to back in one session bank, bank by bank in every slice.
+  // Each waits for the bank, and the outcome is as if they had come apart:
+  // every ARRIVE is granted once and every DEPART_EMPTY leaves its session
+  // idle for the next ARRIVE.
+  localparam int BURST_SESSION = 1200;
+  localparam int BURST_LENGTH = 24;
+
+  task automatic one_bank_bursts();
+    for (int stream = 0; stream < 4; stream++) begin
+      reg_write(A_FLAG_CLEAR, {22'h0, stream[1:0], 8'hFF});
+      expected_flags[stream] = 8'h00;
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int round = 0; round < 2; round++) begin
+        for (int stream = 0; stream < 4; stream++)
+          for (int index = 0; index < BURST_LENGTH; index++)
+            push_event(stream, ARRIVE, 0, BURST_SESSION + 8 * index + bank);
+        wait_all_drained(400, $sformatf("ARRIVE burst in bank %0d", bank));
+        for (int stream = 0; stream < 4; stream++)
+          for (int index = 0; index < BURST_LENGTH; index++)
+            push_event(stream, DEPART_EMPTY, 64, BURST_SESSION + 8 * index + bank);
+        wait_all_drained(400, $sformatf("DEPART_EMPTY burst in bank %0d", bank));
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------
