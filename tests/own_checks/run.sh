@@ -3,7 +3,7 @@
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cases=$root/tests/cases/own_checks
-out=${SELFTEST_OUT:-$root/build/h4/own_checks}
+out=${SELFTEST_OUT:-$root/build/tests/own_checks}
 slice=$root/build/shaper_slice/results/asap7/shaper_slice/base
 top=$root/build/smilax_shp/results/asap7/smilax_shp/base
 mkdir -p "$out"

@@ -9,7 +9,7 @@ if [[ ${1:-} == --placed ]]; then
 fi
 slice_db=${SLICE_DB:-$root/build/shaper_slice/results/asap7/shaper_slice/base/$stage.odb}
 top_db=${TOP_DB:-$root/build/smilax_shp/results/asap7/smilax_shp/base/$stage.odb}
-out=${SCAN_OUT:-$root/build/h4/scan_shift}
+out=${SCAN_OUT:-$root/build/tests/scan_shift}
 jobs=${SCAN_JOBS:-2}
 levels=${SCAN_LEVELS:-shaper_slice smilax_shp}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
