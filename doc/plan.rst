@@ -690,7 +690,13 @@ Power
 -----
 
 The top's grid is an M8 and M9 mesh that drops through M7 onto the slices'
-M6 supply pins, with rails and local straps in the top's cell regions.
+M6 supply pins, with rails and local straps in the top's cell regions. M9
+straps stand 21.6 um apart, M8 and M7 straps 5.4 um. Over each slice the M7
+straps are laid from the slice's own origin, so that they meet the M6 pins
+at the same places in all four instances, with a VDD strap over the slice's
+centre line. The first top, with M7 at 10.8 um and M8 at 21.6 um, dropped
+4.46% at the slices, since each slice draws about 95 mW through its pins
+(runs/top_route_second.rst).
 The static IR drop limit of 3% per rail is split between the levels, because
 their drops add. The slice is allowed 1.0% and the top 2.0%. The analysis
 uses 4.0 mW per ``fakeram_256x64``, 2.5 mW per ``fakeram7_256x32`` and 6.0 mW

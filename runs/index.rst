@@ -24,8 +24,14 @@ slice first routed run         d32d5a5  GDS                   -124.9     -3.37  
 slice first full sign-off      d32d5a5  sign-off              -107.5     -1.23      +13.5     0          0     194.400 x 155.520   signoff_first.rst
 top   first routed run         92fea58  GDS                   -34.1      -0.05      -0.9      0          0     725.220 x 362.610   top_route_first.rst
 top   first full sign-off      e1f9180  sign-off              -34.1      -0.05      -3.5      0          16    725.220 x 362.610   signoff_first.rst
+top   second routed run        c834fdb  GDS                   -14.7      -0.023     -14.5     0          0     725.220 x 362.610   top_route_second.rst
+slice second full sign-off     e468d7d  sign-off              -107.5     -1.23      +13.5     0          0     194.400 x 155.520   signoff_second.rst
+top   second full sign-off     c834fdb  sign-off              -14.7      -0.065     -17.4     0          0     725.220 x 362.610   signoff_second.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
 is kept for its diagnosis only. The slice size study is in wheel_slots.rst,
-and coverage and mutants are in function_checks.rst.
+coverage and mutants are in function_checks.rst and signoff_second.rst, the
+slice's rtl check is in slice_rtl_check.rst, and the flat timing runs are in
+flat_timing_second.rst (on the first sign-off data) and signoff_second.rst
+(on the second).

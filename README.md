@@ -12,18 +12,20 @@ and takes two packet events every three cycles. The specification is
 
 ![Routed top, four slices and the notch](doc/images/smilax_shp_routed.png)
 
-The picture is the routed top of runs/top_route_first.rst (its fill cells
+The picture is the routed top of runs/top_route_second.rst (its fill cells
 cover most of the area), drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** Both levels have been taken to GDS and judged by
-a full run of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
-is frozen at commit d32d5a5. The layout figures below come from that RTL,
-the slice built with the flow of commit d32d5a5 and the top with the flow of
-commit 92fea58 (runs/slice_route_second.rst, runs/top_route_first.rst), and
-were judged by the sign-off command with the configurations of commits
-92fea58 (slice) and e1f9180 (top) (runs/signoff_first.rst). The function
-figures come from the benches of commit 76dec7d. Every open item stands in [signoff/pending](signoff/pending), and every run
-in [runs/index.rst](runs/index.rst).
+full runs of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
+is frozen at commit d32d5a5; commit b6c408d since then guards the simulation
+checks with a reset flag and leaves the netlist unchanged. The slice layout
+is the one of runs/slice_route_second.rst, whose stages repeat byte for byte
+at the current flow. The top layout comes from the flow of commit c834fdb
+(runs/top_route_second.rst). The sign-off figures come from the runs of
+runs/signoff_second.rst (slice at commit e468d7d, top at c834fdb), the
+function figures from the benches of commit 69fc534. Every open item stands
+in [signoff/pending](signoff/pending), and every run in
+[runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
@@ -32,23 +34,23 @@ in [runs/index.rst](runs/index.rst).
 | Slice throughput | at least 595.2 Mpps | 595.2 Mpps | slice bench `+test=workload` |
 | Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps | top bench `+test=workload` |
 | Grant latency, uncontended | at most 8 cycles | 8 cycles | top bench `+test=latency` |
-| Slice cells | about 24,000, at most 48,000 | 66,171 at synthesis (66,159 as sign-off counts), 83,096 placed | slice_place_third.rst, signoff_first.rst |
+| Slice cells | about 24,000, at most 48,000 | 66,171 at synthesis (66,159 as sign-off counts), 83,096 placed | slice_place_third.rst, signoff_second.rst |
 | Top cells (own logic) | about 14,000, at most 28,000 | 9,928 at synthesis | top_place.rst |
 | SRAM macros | 52 | 52 (12 a slice, 4 at the top) | synthesis |
-| Slice outline | 1.25:1, 53% starting utilization | 194.400 x 155.520 um, 1.250:1, 52.9% at the start; die_area_um2 30,233 | signoff_first.rst |
-| Top outline | 2:1 with the north-east notch | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um | top_route_first.rst |
+| Slice outline | 1.25:1, 53% starting utilization | 194.400 x 155.520 um, 1.250:1, 52.9% at the start; die_area_um2 30,233 | signoff_second.rst |
+| Top outline | 2:1 with the north-east notch | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um; die_area_um2 262,972 | signoff_second.rst |
 | Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
-| SLVT share | at most 28% a level | slice 14.6%, top 3.3% | check_targets.py |
-| Slice setup at SS / hold at FF | slack at least 0 | -107.5 ps (153 endpoints, TNS -1.23 ns) / +13.5 ps | signoff_first.rst |
-| Top setup at SS / hold at FF, func | slack at least 0 | -34.1 ps (3 endpoints) / -3.5 ps | signoff_first.rst |
-| Shift mode, both levels | slack at least 0 | slice met (+1,113 ps setup); top -885 ps setup on `scan_en` | signoff_first.rst |
-| Placed WNS at SS | no worse than -56 ps | slice -21.6 ps, top +0.4 ps | slice_place_third.rst, top_route_first.rst |
-| Static IR drop | slice at most 1.0%, top at most 2.0% | slice 0.63%, top 4.46% (VDD) | signoff_first.rst |
-| DRC, LVS | clean | slice clean; top 16 DRC violations (M5 and M6 bends and M6 spacing at the notch pins and above slice 0) and 4 LVS shorts | signoff_first.rst |
-| Scan chains | 8 a slice, 4 at the top | 8 a slice (893 to 898 flops), 4 at the top (92 to 613), all 36 flushed in the shift simulation | tests/scan_shift |
-| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 97.9% / 97.6% | function_checks.rst |
-| Mutants | 26 of 30, and 14 of 20 in control | slice 22 / 16, top 26 / 11 | function_checks.rst |
-| Flat timing in four contexts, rebudget | one rebudget, then met | ran, incomplete (2,802 drivers without parasitics); indicative port slack: setup at least +109 ps, hold down to -34 ps on data inputs; no rebudget yet | signoff_first.rst |
+| SLVT share | at most 28% a level | slice 14.6%, top 3.5% | check_targets.py |
+| Slice setup at SS / hold at FF | slack at least 0 | -107.5 ps (153 endpoints, TNS -1.23 ns) / +13.5 ps | signoff_second.rst |
+| Top setup at SS / hold at FF, func | slack at least 0 | -14.7 ps (6 endpoints) / -17.4 ps (27 endpoints) | signoff_second.rst |
+| Shift mode, both levels | slack at least 0 | setup met at both levels; hold as in func | signoff_second.rst |
+| Placed WNS at SS | no worse than -56 ps | slice -21.6 ps, top +1.5 ps | slice_place_third.rst, top_route_second.rst |
+| Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.63%, top 1.38% (VDD), sum 2.01% | signoff_second.rst |
+| DRC, LVS | clean | slice clean; top 0 DRC violations, LVS clean | signoff_second.rst |
+| Scan chains | 8 a slice, 4 at the top | 8 a slice (893 to 898 flops), 4 at the top (92 to 613), all 36 flushed in the shift simulation | signoff_second.rst |
+| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top above 97% | function_checks.rst, signoff_second.rst |
+| Mutants | 85% of 30, and 70% of 20 in control | slice 23 of 30 / 16 of 20, top 27 of 30 / 14 of 20 | signoff_second.rst |
+| Flat timing in four contexts, rebudget | one rebudget, then met | complete run: setup -107.5 ps (inside the slice), hold -45.1 ps at slice inputs; port setup at least +28 ps; no rebudget yet | signoff_second.rst |
 
 
 Figures that rest on the SRAMs use the kit's fakeram views, which have a
@@ -61,41 +63,34 @@ reference models; the RTL of both levels at full size, frozen at d32d5a5;
 both sign-off benches with coverage above 97% at both levels; the four-state
 reset check; the constraints of both levels by mode; the flow of both levels
 from the sources to GDS with the project's own floorplan, macro, pin, power,
-scan, clock-tree, repair and ECO scripts, staged on the content of its
-inputs; placed timing at both levels; the scan shift simulation of both
-levels on the routed databases; the own target checks of
-`scripts/check_targets.py`, which pass on both final databases (the IR
-split check fails on the top's 4.46%); the hand-off target.
-The slice passes every sign-off check on its layout except slack, slew,
-the RTL match and mutants, and two configuration items that are fixed but
-not yet run again; drc, lvs, ir, clocks, power and gatesim pass.
+scan, clock-tree and repair scripts, staged on the content of its inputs;
+placed timing at both levels; the scan shift simulation of both levels on
+the routed databases; flat timing across both levels with every slice's
+parasitics read in place; the own target checks of
+`scripts/check_targets.py` and `scripts/check_ir_split.py`, which pass on
+both final databases; the hand-off target.
+The slice passes every sign-off check except slack, slew and mutants. The
+top passes equiv, rtl, gatesim, crossings, exceptions, macros, routing,
+lvs, ir, mutants and the rest, except the items below.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Slice setup at SS (-107.5 ps, worst into the late-bit compare) and
-  12 pins over the slew limit. The scripted ECO stage has been tried only
-  up to its reroute, on a copy of the top, and not on the slice, whose
-  routes need the whole machine.
-- The slice's rtl check reports 941 registers that it cannot match to the
-  RTL, while equiv and gatesim pass on the same netlist. The cause is not
-  found yet.
-- The top: gatesim fails on a slice RTL assertion that fires before reset
-  has acted; a policy SRAM was hung on the ctl_clk tree (the tree script is
-  fixed, the layout not rebuilt); setup -34.1 ps and hold -3.5 ps in func;
-  `scan_en` into the ctl_clk scan flops in shift; port skew on 4 registers;
-  60 slew misses; IR drop of 4.46% against 2.0%; 7 shorts between supply
-  straps and queue manager pins on the notch's south edge; the control
-  bridge's crossings not yet listed; a top placed on the slice's tree-stage
-  LEF.
-- Mutants at both levels, and the slice's size (66,171 cells against the
-  planned 24,000, mostly the session banks' write queues). 768 wheel slots
-  would save only 3.0% (runs/wheel_slots.rst).
-- Flat timing ran on the sign-off parasitics but is not complete: merging
-  the four slice SPEFs into the top's left 2,802 drivers unannotated, so its
-  port slack is indicative only and no rebudget has been made.
-- The top's 16 DRC violations: M5 and M6 bends and M6 spacing, at the
-  notch's south pins and along the channel above slice 0.
-
+- Slice setup at SS (-107.5 ps, 153 endpoints): the late-bit compare of the
+  wheel's pop takes about 30 gates after the bank read and needs a pipeline
+  change, which the frozen RTL takes only with the sign-off report as its
+  reason. 12 pins over the slew limit.
+- The top: setup -14.7 ps and hold -17.4 ps in func, port skew on 3
+  registers and one clock pin's slew at TT, and 39 slew misses on two scan
+  nets. The scripted ECO stage finds and repairs these on the routed
+  database, but its incremental detailed route reroutes every net, so it is
+  skipped at both levels until that is fixed.
+- Slice mutants (23 of 30); the survivors that remain are listed with their
+  reasons in runs/signoff_second.rst and the bench's records.
+- Flat timing fails on the slice's own setup miss and on hold at the slice
+  inputs (worst -45.1 ps on `ev_data` of slice 2); the single rebudget from
+  that run has not been made.
+- The slice's size (66,171 cells against the planned 24,000). 768 wheel
+  slots would save only 3.0% (runs/wheel_slots.rst).
 
 ## Building and testing
 
@@ -109,7 +104,7 @@ check (the RTL as Yosys elaborates it, in Icarus), `signoff run --only
 lock,design,bench`, `--only coverage` and `--only mutants` at both levels,
 the slice flow through global placement, `signoff run --early` on the
 slice's placed database and on the top's netlist, and
-`scripts/check_floorplan.py` on the slice. It took 1,511 s (25 minutes) on a clean clone of commit 398a1ae on this machine.
+`scripts/check_floorplan.py` on the slice. It took 1,354 s (23 minutes) on a clean clone of commit 96fa425 on this machine.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command at both levels, flat timing (`scripts/flat_timing.py`), the scan
