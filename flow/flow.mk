@@ -42,12 +42,10 @@ endef
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
-# goes back instead. Both levels skip it for now. The slice's misses at route
-# need a change ahead of routing, not a patch. On the top, the incremental
-# detailed route rerouted every net against the old wires (381,659
-# violations in its first pass), so the round does not serve yet.
+# goes back instead. The slice skips it: its misses at route need a change
+# ahead of routing, not a patch.
 SLICE_SKIP_ECO ?= 1
-TOP_SKIP_ECO ?= 1
+TOP_SKIP_ECO ?= 0
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
 # $(5) settings, $(6) skip

@@ -125,8 +125,11 @@ foreach inst $locked {
 check_placement -verbose
 utl::info FLW 990 "[llength $locked] cells held in place around legalization"
 
-# Wires of every net whose pins changed, moved or were resized come off,
-# so the router connects them afresh.
+# Nets whose pins changed, moved or were resized are counted. The router
+# takes guides for every net from the incremental global route, and against
+# the old wires of the untouched nets its first pass reported 381,659
+# violations on the top. So every signal net's wires come off, and all nets
+# are routed again on their guides.
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -135,7 +138,7 @@ foreach inst [$block getInsts] {
     dict set changed_insts $name 1
   }
 }
-set destroyed 0
+set touched_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -154,12 +157,14 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {$touched} {
+    incr touched_nets
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
-    incr destroyed
   }
 }
-utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, wires of $destroyed nets removed"
+utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, $touched_nets nets touched"
 
 # reroute
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
