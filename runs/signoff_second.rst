@@ -86,6 +86,12 @@ electrical   slew/func/SS: 39 pins over; worst place5982/A 0.5811 ns,
 levels       the slice's own run is no PASS
 ============ =================================================================
 
+A second run of the same layout with ``--record`` (``--out
+build/signoff_s7/smilax_shp_rec``, 59 minutes) wrote the figures to
+runs/signoff.csv and ended::
+
+  SIGNOFF OPEN smilax_shp (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
 Against the first top run, the rebuild removed the supply shorts, the two
 clock tree shorts and the 16 DRC violations, the policy SRAM on the ctl_clk tree, the
 shift-mode miss of -885 ps and 21 of the 60 slew misses, and brought the IR
