@@ -8,7 +8,10 @@ from the routed slice one corner a session, and 8 threads. The first routed
 top (top_route_first.rst) had been placed on the views of the slice's tree
 stage, had a policy SRAM on the ctl_clk tree, 16 DRC violations and 7
 supply shorts at the notch, 60 slew misses and 4.46% of IR drop. This run
-rebuilds it with the fixes for those.
+rebuilds it with the fixes for those. It skipped the ECO stage, which was
+then run on a copy of the routed database with the flow of commit 0f6517c
+(ECO round, below). The table's last row is the final database without the
+ECO.
 
 =================== ========== ========== ========= ========= ======= ==========
 Stage               WNS (ps)   TNS (ns)   Hold (ps) Overflow  DRC     Runtime
@@ -67,19 +70,37 @@ slice's scan pins are. Before, they ran from slices 1 and 2 along the die's
 2.16 um south margin to the west strip, 200 to 400 um on M2 and M3, and made
 most of the 60 slew misses.
 
-ECO round, stopped
-------------------
+ECO round
+---------
 
 The ECO stage was run on this routed database. On its own extraction it
 found -14.7 ps of setup and -17.4 ps of hold, and repaired them with 33 slew
 buffers, 4 Vt swaps and 61 hold buffers. Its first legalization failed on a
 buffer placed over a slice (``DPL-0036``), which the script now moves to the
-nearest edge outside the block first. Its incremental detailed route then
-rerouted every net against the old wires::
+nearest edge outside the block first. The incremental detailed route of the
+first attempt, with only the touched nets' wires removed, took guides for
+every net and met the old wires::
 
   Completing 70% with 381659 violations.
 
-and was stopped after 7 minutes. The stage is skipped at both levels until
-that is understood, so the final database is the routed one.
+and was stopped after 7 minutes. The second attempt (commit 0f6517c, in a
+copy of the build, 38 minutes) removes every signal wire and routes all nets
+again on their guides. It converged in four passes (3,629, 230, 1 and 0
+violations)::
 
-Not run in this record: sign-off (signoff_second.rst).
+  [INFO FLW-0991] 98 cells new, resized or moved, 202 nets touched
+  [INFO FLW-0992] 0 routing violations left after the ECO
+
+==================== ========== ========== ========= =======
+Database             WNS (ps)   TNS (ns)   Hold (ps) DRC
+==================== ========== ========== ========= =======
+Routed, before ECO   -14.7      -0.051     -17.4     0
+After ECO            -19.8      -0.087     0.0       0
+Final (flow report)  -19.8      -0.087     -3.5      0
+==================== ========== ========== ========= =======
+
+The hold misses are gone at the ECO's own extraction, and 3.5 ps remain in
+the final report. Setup lost 5 ps in the full reroute, which the setup
+repair, run ahead of the reroute with a 5 ps margin, cannot see.
+
+Sign-off of both databases is in signoff_second.rst.
