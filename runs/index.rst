@@ -27,6 +27,8 @@ top   first full sign-off      e1f9180  sign-off              -34.1      -0.05  
 top   second routed run        c834fdb  GDS                   -14.7      -0.023     -14.5     0          0     725.220 x 362.610   top_route_second.rst
 slice second full sign-off     e468d7d  sign-off              -107.5     -1.23      +13.5     0          0     194.400 x 155.520   signoff_second.rst
 top   second full sign-off     c834fdb  sign-off              -14.7      -0.065     -17.4     0          0     725.220 x 362.610   signoff_second.rst
+top   ECO round on the second  0f6517c  GDS                   -19.8      -0.087     -3.5      0          0     725.220 x 362.610   top_route_second.rst
+top   sign-off after the ECO   0f6517c  sign-off              -19.8      -0.087     +0.0      0          0     725.220 x 362.610   signoff_second.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and

@@ -22,16 +22,16 @@ smilax_shp,bench_grant_latency_cycles,8
 smilax_shp,bench_mpps,2381
 smilax_shp,bench_window_end_ns,4165.8
 smilax_shp,bench_window_start_ns,805.8
-smilax_shp,cell_area_um2,2157.87
+smilax_shp,cell_area_um2,2169.14
 smilax_shp,core_area_um2,258291
 smilax_shp,die_area_um2,262972
 smilax_shp,excepted_endpoints,454
 smilax_shp,exceptions,12
-smilax_shp,hold_slack_ns,-0.017365
+smilax_shp,hold_slack_ns,4e-06
 smilax_shp,max_delays_ns,1.12
 smilax_shp,period_ns,1.12
-smilax_shp,power_mw,422.34
-smilax_shp,setup_slack_ns,-0.014688
+smilax_shp,power_mw,422.334
+smilax_shp,setup_slack_ns,-0.019828
 smilax_shp,synth_cells,9920
 smilax_shp,timed_endpoints,10830
-smilax_shp,wire_length_um,189668
+smilax_shp,wire_length_um,189751

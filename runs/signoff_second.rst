@@ -116,6 +116,36 @@ SLVT share          3.5% (check_targets.py)
 DRC, LVS            0 violations (the deck on 541 of 2,701 windows), LVS clean (traced, no device extraction)
 =================== ============================
 
+Top after the ECO round
+-----------------------
+
+Run: ``signoff run signoff/smilax_shp.toml -j 8 --record --out
+build/signoff_s7/smilax_shp_eco`` at commit 0f6517c on the top after its ECO
+round (top_route_second.rst), 64 minutes. It ends::
+
+  SIGNOFF OPEN smilax_shp (not signed off): 25 passed; open: slack, clocks, electrical, levels
+
+============ =================================================================
+Check        Tool's line, shortened
+============ =================================================================
+slack        setup/func/SS: -0.019828 ns, u_update_dispatch.link_valid[2] to
+             u_update_dispatch.link_data[3], 13 of 4318 endpoints miss, by
+             0.08732 ns in all; hold met at every corner and mode
+clocks       port_skew/func/SS/core_clk: 0.074984 ns (at most 0.056), 3 of 296
+             port registers; slew/func/TT 67.377 ps (at most 60), one pin
+electrical   slew/func/SS: 19 pins over; worst wire9997/A 0.533 ns,
+             wire9985/A 0.4937 ns; 12 at TT and at FF
+levels       the slice's own run is no PASS
+============ =================================================================
+
+The round cleared the hold misses and 20 of the 39 slew misses. The worst
+slew misses left are slice 2's scan ports ``scan_in[21]`` and
+``scan_out[26]``. The slice's scan pins face the die's east margin, where
+there are no rows, so the port buffers stand 160 um up the channel above
+the slice. Hold at FF is +0.0 ps in both modes, shift setup at SS +510.8
+ps, the IR drop 1.38%, utilisation 53.1%, DRC 0 violations and LVS clean,
+as before the round. This run wrote the figures file runs/signoff.csv.
+
 Flat timing
 -----------
 
@@ -154,8 +184,16 @@ up_ready   +428 / +135      +436 / +181      +224 / +231      +98 / +210
 
 The top spends up to 280 ps before ``ev_data`` of slice 3 and 752 ps after
 ``up_ready`` of slice 3, against 280 ps. The per-port figures for every bit
-are in build/signoff_s7/flat/flat_ports.csv. This is the run the single
-rebudget is to come from. It has not been made.
+are in build/signoff_s7/flat/flat_ports.csv. The same run on the top after
+its ECO round (``--top-run build/signoff_s7/smilax_shp_eco --out
+build/signoff_s7/flat_eco``, 17 minutes) gives setup -107.5 ps and hold
+-45.2 ps, again with 99 port paths under their budget. The full reroute
+moved single ports by up to 152 ps (setup of ``up_ready`` of slice 0, +428
+to +276 ps), so the rebudget must come from the top as it is finally
+routed. The top's own sign-off meets hold at these inputs
+on the slice's timing view, so the view reads the slice's input hold
+requirement about 45 ps too low. This run is the one the single rebudget is
+to come from. It has not been made.
 
 Mutants
 -------

@@ -16,13 +16,16 @@ The picture is the routed top of runs/top_route_second.rst (its fill cells
 cover most of the area), drawn by `scripts/layout_picture.py`.
 
 **Status: not signed off.** Both levels have been taken to GDS and judged by
-full runs of the sign-off command, and both runs end SIGNOFF FAIL. The RTL
-is frozen at commit d32d5a5; commit b6c408d since then guards the simulation
-checks with a reset flag and leaves the netlist unchanged. The slice layout
-is the one of runs/slice_route_second.rst, whose stages repeat byte for byte
-at the current flow. The top layout comes from the flow of commit c834fdb
+full runs of the sign-off command. The slice's run ends SIGNOFF FAIL, on
+slack, slew and mutants (its one failed item was an open-item row, removed
+since), and the top's SIGNOFF OPEN, on slack, clocks, slew and the slice's
+verdict. The RTL is frozen at commit d32d5a5. Commit b6c408d since then
+guards the simulation checks with a reset flag and leaves the netlist
+unchanged. The slice layout is the one of runs/slice_route_second.rst, whose
+stages repeat byte for byte at the current flow. The top layout comes from
+the flow of commit 0f6517c, its ECO round included
 (runs/top_route_second.rst). The sign-off figures come from the runs of
-runs/signoff_second.rst (slice at commit e468d7d, top at c834fdb), the
+runs/signoff_second.rst (slice at commit e468d7d, top at 0f6517c), the
 function figures from the benches of commit 69fc534. Every open item stands
 in [signoff/pending](signoff/pending), and every run in
 [runs/index.rst](runs/index.rst).
@@ -42,7 +45,7 @@ in [signoff/pending](signoff/pending), and every run in
 | Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
 | SLVT share | at most 28% a level | slice 14.6%, top 3.5% | check_targets.py |
 | Slice setup at SS / hold at FF | slack at least 0 | -107.5 ps (153 endpoints, TNS -1.23 ns) / +13.5 ps | signoff_second.rst |
-| Top setup at SS / hold at FF, func | slack at least 0 | -14.7 ps (6 endpoints) / -17.4 ps (27 endpoints) | signoff_second.rst |
+| Top setup at SS / hold at FF, func | slack at least 0 | -19.8 ps (13 endpoints, TNS -0.087 ns) / +0.0 ps | signoff_second.rst |
 | Shift mode, both levels | slack at least 0 | setup met at both levels; hold as in func | signoff_second.rst |
 | Placed WNS at SS | no worse than -56 ps | slice -21.6 ps, top +1.5 ps | slice_place_third.rst, top_route_second.rst |
 | Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.63%, top 1.38% (VDD), sum 2.01% | signoff_second.rst |
@@ -50,7 +53,7 @@ in [signoff/pending](signoff/pending), and every run in
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (893 to 898 flops), 4 at the top (92 to 613), all 36 flushed in the shift simulation | signoff_second.rst |
 | Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top above 97% | function_checks.rst, signoff_second.rst |
 | Mutants | 85% of 30, and 70% of 20 in control | slice 23 of 30 / 16 of 20, top 27 of 30 / 14 of 20 | signoff_second.rst |
-| Flat timing in four contexts, rebudget | one rebudget, then met | complete run: setup -107.5 ps (inside the slice), hold -45.1 ps at slice inputs; port setup at least +28 ps; no rebudget yet | signoff_second.rst |
+| Flat timing in four contexts, rebudget | one rebudget, then met | complete run: setup -107.5 ps (inside the slice), hold -45.2 ps at slice inputs; no rebudget yet | signoff_second.rst |
 
 
 Figures that rest on the SRAMs use the kit's fakeram views, which have a
@@ -79,16 +82,18 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
   wheel's pop takes about 30 gates after the bank read and needs a pipeline
   change, which the frozen RTL takes only with the sign-off report as its
   reason. 12 pins over the slew limit.
-- The top: setup -14.7 ps and hold -17.4 ps in func, port skew on 3
-  registers and one clock pin's slew at TT, and 39 slew misses on two scan
-  nets. The scripted ECO stage finds and repairs these on the routed
-  database, but its incremental detailed route reroutes every net, so it is
-  skipped at both levels until that is fixed.
+- The top: setup -19.8 ps in func on 13 endpoints, port skew on 3
+  registers and one clock pin's slew at TT, and 19 slew misses, the worst
+  on slice 2's scan ports, whose port buffers found no row beside the
+  slice's east edge. The ECO stage repaired hold and most slew misses, but
+  its full reroute cost 5 ps of setup that its repair, run ahead of the
+  reroute, cannot see.
 - Slice mutants (23 of 30); the survivors that remain are listed with their
   reasons in runs/signoff_second.rst and the bench's records.
 - Flat timing fails on the slice's own setup miss and on hold at the slice
-  inputs (worst -45.1 ps on `ev_data` of slice 2); the single rebudget from
-  that run has not been made.
+  inputs (worst -45.2 ps on `ev_data` of slice 2), which the top's
+  sign-off on the slice's timing view does not see. The single rebudget
+  from that run has not been made.
 - The slice's size (66,171 cells against the planned 24,000). 768 wheel
   slots would save only 3.0% (runs/wheel_slots.rst).
 
