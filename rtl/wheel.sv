@@ -951,14 +951,12 @@ module wheel #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [22:0] pop_return_beyond;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [32:0] pop_return_age;
   logic [32:0] pop_decide_time;
+  logic [32:0] pop_decide_age;
   logic        pop_decide_due;
-  logic        pop_decide_late;
 
   assign pop_return_time = pop_word[63:31];
   assign pop_return_beyond = pop_return_time[32:10] - r_start - (r_advance ? 23'd2 : 23'd1);
-  assign pop_return_age = now16 + 33'd16 - pop_return_time;
 
   always_ff @(posedge clk) begin
     if (pop_issue) begin
@@ -970,16 +968,20 @@ module wheel #(
       pop_decide_word[30:13] <= update_fields;
     end
     pop_decide_due <= pop_return_beyond[22];
-    pop_decide_late <= !pop_return_age[32] && (pop_return_age > 33'd1024);
   end
 
   // pop outcome: grant, or relink when E lies beyond the real-time slot
   assign pop_decide_time = pop_decide_word[63:31];
 
+  // The late flag is decided from the held word rather than from the bank
+  // read, because the age subtract behind the read mux did not fit the cycle.
+  // now has moved on by exactly one step since the return cycle.
+  assign pop_decide_age = now16 - pop_decide_time;
+
   assign grant_valid = pop_decide_valid && pop_decide_due;
   assign grant_session = pop_decide_session;
   assign grant_stage = pop_decide_valid;
-  assign grant_late = pop_decide_late;
+  assign grant_late = !pop_decide_age[32] && (pop_decide_age > 33'd1024);
   assign pop_write = pop_decide_valid && pop_decide_due;
   assign pop_write_session = pop_decide_session;
   assign pop_write_word = {pop_decide_word[63:2], GRANTED};
