@@ -26,6 +26,7 @@ model:
 units:
 	MODEL_ONLY=1 tests/time_window/run.sh
 	tests/wheel_sizes/run.sh
+	tests/link/run.sh good 4 4 +seed=1
 
 xcheck:
 	tests/xcheck/run

@@ -23,6 +23,7 @@
     "rtl/rate_engine.sv",
     "rtl/update_dispatch.sv",
     "rtl/qm_port.sv",
+    "rtl/link_send.sv",
     "rtl/link_port.sv",
     "rtl/smilax_shp.sv"
   ],

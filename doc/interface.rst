@@ -159,6 +159,14 @@ every six cycles. A header with an unknown kind (0 or 4 to 15) sets
 discards it. The top sends reserved header bits as 0, and the slice ignores
 them.
 
+In the top each link crosses the die between two stages. ``link_send``
+beside the dispatch sends a beat only while it holds a credit, and
+``link_port`` beside the slice takes the beat into flops, queues it and
+drives ``up_valid`` and ``up_data`` from a head register. Every beat the
+slice takes returns one credit. There are four credits and four entries, so
+the queue never overflows and a slice that holds ``up_ready`` low stops only
+its own link. Every wire between the two stages runs from a flop to a flop.
+
 Status flags
 ------------
 
@@ -500,7 +508,8 @@ and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. Otherwise the
 engine computes the effective rate and its inverse code (plan, section The
 charge) and sends a RATE message to slice ``session[12:11]`` with the local
 session ``session[10:0]`` and the profile from the policy word. LAST_SESSION,
-LAST_RATE and LAST_INVERSE are written when the payload beat is sent.
+LAST_RATE and LAST_INVERSE are written when the dispatch hands the payload
+beat to the link, a few cycles before it reaches the slice.
 
 For example, a policy word with a ceiling of 20,000 kb/s and 50% turns a net
 rate of 24,000 kb/s into an effective rate of min(12,000, 20,000) =

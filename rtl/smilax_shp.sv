@@ -2,7 +2,8 @@
 // the register block, the policy table, the rate engine and the update
 // dispatch. Every slice port is driven or taken by a top register beside the
 // slice (qm_port for the queue manager streams, link_port for the update link
-// and status flags).
+// and status flags). The update link also has a stage beside the dispatch
+// (link_send).
 module smilax_shp (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -124,6 +125,12 @@ module smilax_shp (
   logic [3:0]        slice_gr_valid;
   logic [3:0][11:0]  slice_gr_data;
   logic [3:0]        slice_gr_credit;
+  // Credits of each update link, one per entry of link_port's queue
+  localparam int LINK_DEPTH = 4;
+
+  logic [3:0]        send_valid;
+  logic [3:0][31:0]  send_data;
+  logic [3:0]        send_credit;
   logic [3:0]        slice_up_valid;
   logic [3:0]        slice_up_ready;
   logic [3:0][31:0]  slice_up_data;
@@ -308,12 +315,25 @@ module smilax_shp (
       .grant_count     (grant_count[i])
     );
 
-    link_port u_link_port (
+    // The update link crosses the die between a stage beside the dispatch
+    // and the queue beside the slice, from flop to flop in both directions.
+    link_send #(.DEPTH(LINK_DEPTH)) u_link_send (
+      .clk       (core_clk),
+      .rst       (core_rst),
+      .in_valid  (link_valid[i]),
+      .in_ready  (link_ready[i]),
+      .in_data   (link_data),
+      .out_valid (send_valid[i]),
+      .out_data  (send_data[i]),
+      .credit    (send_credit[i])
+    );
+
+    link_port #(.DEPTH(LINK_DEPTH)) u_link_port (
       .clk      (core_clk),
       .rst      (core_rst),
-      .in_valid (link_valid[i]),
-      .in_ready (link_ready[i]),
-      .in_data  (link_data),
+      .in_valid (send_valid[i]),
+      .in_data  (send_data[i]),
+      .credit   (send_credit[i]),
       .up_valid (slice_up_valid[i]),
       .up_ready (slice_up_ready[i]),
       .up_data  (slice_up_data[i]),
