@@ -43,9 +43,9 @@
     "plusargs": [
       "+test=workload",
       "+test=rates",
-      "+test=hazards",
+      "+test=hazards,update_pace,deep_queue,parking",
       "+test=horizon",
-      "+test=errors",
+      "+test=errors,late_edge,pop_update,pop_reset",
       "+test=resets",
       "+test=equal_rate",
       "+test=random +seed=1",

@@ -73,7 +73,7 @@
       "+test=workload",
       "+test=latency",
       "+test=reset_mid +seed=1",
-      "+test=reset_mid +seed=2",
+      "+test=reset_mid,sweep_update,charge_idle +seed=2",
       "+test=reset_min +seed=3",
       "+test=reset_min +seed=4",
       "+test=sweep_core +seed=5",

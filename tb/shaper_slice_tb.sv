@@ -75,6 +75,17 @@ module slice_tb_core #(
   localparam int FLAG_SETTLE = 12;
   localparam int SWEEP_LATE = 12;
 
+  // Exact times for the directed late tests. The slice's now is 1 in the
+  // first cycle of ev_ready high, so a grant seen at an edge was decided at
+  // now_of() of that edge. A CHARGE taken with the skid queue empty reads
+  // now CHARGE_NOW cycles after its edge, a cycle more in frame cycle 2.
+  // A credit seen at an edge lets a waiting pop out as a grant CREDIT_GRANT
+  // edges on, and a RATE payload is written UPDATE_WRITE edges after its own.
+  localparam int CHARGE_NOW = 4;
+  localparam int CREDIT_GRANT = 4;
+  localparam int UPDATE_WRITE = 1;
+  localparam longint LATE_AGE = 1024;
+
   // run control
   string  test_name;
   int     seed;
@@ -119,6 +130,8 @@ module slice_tb_core #(
   bit     overdue [SESSIONS];
   int     linked_list [SESSIONS];
   int     linked_position [SESSIONS];
+  longint exact_time [SESSIONS];
+  longint exact_age [SESSIONS];
 
   // scoreboard: profile table, flags, credits
   int     table_new [16];
@@ -209,6 +222,8 @@ module slice_tb_core #(
   logic [31:0]  update_header;
   longint       update_payload_cycle;
   bit           drive_during_reset;
+  bit           pace_check;
+  longint       last_beat;
 
   // workload window
   bit     window_open;
@@ -679,6 +694,12 @@ module slice_tb_core #(
       fail($sformatf("session %0d granted at %0d with late set, E = %0d", session, now_value, time_low[session] >>> 4));
     if (!late && decided_low - time_high[session] > 16 * SLOT)
       fail($sformatf("session %0d granted at %0d without late, E = %0d", session, now_value, time_high[session] >>> 4));
+    if (exact_time[session] != NEVER) begin
+      exact_age[session] = 16 * now_value - exact_time[session];
+      if (late != (exact_age[session] > LATE_AGE))
+        fail($sformatf("session %0d decided at age %0d sixteenths with late %0d", session, exact_age[session], late));
+      exact_time[session] = NEVER;
+    end
     if (late)
       late_grants++;
     max_lateness = max2(max_lateness, now_value - (time_high[session] >>> 4));
@@ -754,6 +775,8 @@ module slice_tb_core #(
       last_grant[s] = NEVER;
       grant_count[s] = 0;
       pending[s] = 0;
+      exact_time[s] = NEVER;
+      exact_age[s] = NEVER;
       qm_on[s] = 0;
       qm_backlog[s] = 0;
       qm_length[s] = 64;
@@ -866,6 +889,9 @@ module slice_tb_core #(
 
     // an update and an event at one edge: the event may see either word
     if (up_valid && up_ready) begin
+      if (pace_check && last_beat != NEVER && cycle - last_beat != 3)
+        fail($sformatf("update beat taken %0d cycles after the last one, expected 3", cycle - last_beat));
+      last_beat = cycle;
       if (!update_header_seen) begin
         update_header = up_data;
         update_header_seen = 1;
@@ -2030,8 +2056,310 @@ module slice_tb_core #(
     drain(100000);
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // Update beats offered back to back are taken one per frame. Each RATE
+  // payload rewrites the rate of a session in a future slot while a second
+  // session links behind it there, so the payload can meet the next pointer
+  // write of its session and the store takes it a cycle late. One or two
+  // links to a far slot go first to shift the append by a cycle or two. The
+  // bank queues are nearly empty, so no payload holds the link.
+  task automatic test_update_pace();
+    int code;
+    longint first;
+    longint boundary;
+    code = inverse_code(12, 0);
+    for (int k = 0; k < 36; k++) begin
+      set_rate(300 + k, code, 0);
+      set_rate(400 + k, code, 0);
+      set_rate(500 + k, code, 0);
+      set_rate(600 + k, code, 0);
+    end
+    update_wait();
+
+    // pair k ends in slot 20 + k from here at 2 bytes a slot, the others
+    // in slot 100
+    boundary = (floor_div(now_of(cycle), SLOT) + 1) * SLOT;
+    wait_now(boundary + 8);
+    for (int k = 0; k < 36; k++) begin
+      send_event(CHARGE, 40 + 2 * k, 300 + k);
+      send_event(CHARGE, 40 + 2 * k, 400 + k);
+      send_event(ARRIVE, 0, 300 + k);
+      send_event(CHARGE, 200, 500 + k);
+      send_event(CHARGE, 200, 600 + k);
+    end
+    wait_events_done(1000);
+
+    // two messages ahead give the events time to be queued
+    set_rate(398, code, 0);
+    set_rate(399, code, 0);
+    for (int k = 0; k < 36; k++)
+      set_rate(300 + k, code, 0);
+    pace_check = 1;
+    last_beat = NEVER;
+    while (last_beat == NEVER)
+      @(posedge core_clk);
+    first = last_beat;
+    for (int k = 0; k < 36; k++) begin
+      if (k % 3 > 0)
+        send_event(ARRIVE, 0, 500 + k, first + 6 * k + 4 - k % 6);
+      if (k % 3 > 1)
+        send_event(ARRIVE, 0, 600 + k, first + 6 * k + 4 - k % 6);
+      send_event(ARRIVE, 0, 400 + k, first + 6 * k + 4 - k % 6);
+    end
+    update_wait();
+    pace_check = 0;
+    for (int k = 0; k < 36; k++) begin
+      wait_grants(300 + k, 1, 4000);
+      wait_grants(400 + k, 1, 4000);
+    end
+    drain(8000);
+  endtask
+
+  // Rate rewrites into a deep write queue. Sixteen backlogged sessions of
+  // bank 6 ask for about one packet every 8 cycles, near what one bank can
+  // take, so their event, pop and next pointer writes fill that bank's queue
+  // while every rate is rewritten unchanged eight times. The traffic then
+  // goes on, so a rate field that a merge damaged shows in the grant times.
+  task automatic test_deep_queue();
+    int code;
+    code = inverse_code(8, 0);
+    loose_mode = 1;
+    credit_delay = 2;
+    qm_delay = 2;
+    for (int j = 0; j < 16; j++) begin
+      set_rate(8 * j + 6, code, 0);
+      qm_on[8 * j + 6] = 1;
+      qm_backlog[8 * j + 6] = 1000000;
+      qm_length[8 * j + 6] = 64;
+    end
+    update_wait();
+    for (int j = 0; j < 16; j++)
+      send_event(ARRIVE, 0, 8 * j + 6);
+    wait_cycles(200);
+
+    for (int round = 0; round < 8; round++)
+      for (int j = 0; j < 16; j++)
+        set_rate(8 * j + 6, code, 0);
+    update_wait();
+    wait_cycles(1000);
+    drain(4000);
+  endtask
+
+  // A link beyond the horizon is parked at S - 1 and leaves the wheel idle,
+  // so direct grants go on while it waits. A session linked a whole wheel
+  // and 4 slots ahead must not come round early in slot R + 4.
+  task automatic test_parking();
+    int parked;
+    int direct;
+    int worst;
+    longint at;
+    parked = 40;
+    direct = 41;
+    set_rate(parked, inverse_code(12, 0), 0);
+    update_wait();
+
+    // 2 bytes a slot, so 2,056 bytes end 1,028 slots on
+    send_wait(CHARGE, 2 * (WHEEL + 4), parked, at);
+    send_event(ARRIVE, 0, parked);
+    send_wait(ARRIVE, 0, direct, at);
+    worst = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      int latency;
+      wait_grants(direct, trial + 1, 100);
+      wait_cycles(10 + trial % 3);
+      send_wait(DEPART_MORE, 64, direct, at);
+      while (grant_count[direct] < trial + 2 && cycle - at < 100)
+        @(posedge core_clk);
+      latency = int'(last_grant[direct] - at);
+      worst = latency > worst ? latency : worst;
+    end
+    if (worst > 5)
+      fail($sformatf("direct grant %0d edges after the event with a parked session on the wheel, expected at most 5", worst));
+    send_event(DEPART_EMPTY, 0, direct);
+    wait_grants(parked, 1, (WHEEL + 8) * SLOT);
+    send_event(DEPART_EMPTY, 0, parked);
+    drain(400);
+  endtask
+
+  // Credits all taken by direct grants, so that pops wait on the wheel
+  task automatic hold_credits(int first);
+    credit_auto = 0;
+    for (int s = 0; s < CREDITS; s++)
+      send_event(ARRIVE, 0, first + s);
+    while (outstanding < CREDITS)
+      @(posedge core_clk);
+  endtask
+
+  task automatic return_credits();
+    credit_auto = 1;
+    for (int s = 0; s < outstanding; s++)
+      credit_queue.push_back(cycle + s);
+  endtask
+
+  // CHARGE and ARRIVE of an idle session whose T is past, taken with the
+  // skid queue empty, so the bench knows E to the sixteenth
+  task automatic exact_link(int session, int length);
+    longint at;
+    longint charge_now;
+    wait_events_done(200);
+    wait_cycles(4);
+    if (session_state[session] != IDLE || time_high[session] >= 16 * now_of(cycle))
+      fail($sformatf("session %0d is not idle with T in the past for an exact link", session));
+    send_wait(CHARGE, length, session, at);
+    charge_now = now_of(at) + CHARGE_NOW + (now_of(at) % 3 == 2 ? 1 : 0);
+    send_wait(ARRIVE, 0, session, at);
+    exact_time[session] = 16 * charge_now + scaled_length(wire_length(length, table_new[profile_new[session]]),
+                                                          code_new[session]);
+  endtask
+
+  // Between the given edge and the next falling one, once the monitor has
+  // counted the edge. A task woken by the edge may run before the monitor.
+  task automatic after_edge(longint at);
+    #(period_ns / 8.0);
+    while (cycle < at) begin
+      @(posedge core_clk);
+      #(period_ns / 4.0);
+    end
+  endtask
+
+  // One credit, so that the pop at the head of the wheel is granted at
+  // now_of() = grant_now and decided at 16 x grant_now - E sixteenths
+  task automatic release_pop(int session, longint age);
+    longint grant_now;
+    int count;
+    grant_now = (exact_time[session] + age) / 16;
+    count = grant_count[session];
+    if ((exact_time[session] + age) % 16 != 0 || now_of(cycle) >= grant_now - CREDIT_GRANT - 1)
+      fail($sformatf("session %0d cannot be decided at age %0d", session, age));
+    after_edge(time_zero + grant_now - CREDIT_GRANT - 1);
+    extra_credits = 1;
+    wait_grants(session, count + 1, 40);
+  endtask
+
+  // A pop whose issue cycle meets the scrub of its bank leaves a cycle late,
+  // so a session that missed its age is let go idle and linked again.
+  task automatic late_edge(int session, int length, longint age);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      wait_cycles(attempt);
+      exact_link(session, length);
+      release_pop(session, age);
+      if (exact_age[session] == age)
+        return;
+      send_event(DEPART_EMPTY, 0, session);
+      wait_state(session, IDLE, 40);
+    end
+    fail($sformatf("session %0d never decided at age %0d sixteenths", session, age));
+  endtask
+
+  // Lengths 14 to 17 at 513 sixteenths a byte leave 14, 15, 0 and 1
+  // sixteenths in E, for ages 1,026 and 1,025 (late) and 1,024 and 1,023.
+  task automatic test_late_edge();
+    hold_credits(1900);
+    for (int k = 0; k < 4; k++)
+      set_rate(1400 + k, inverse_code(12, 1), 0);
+    update_wait();
+    for (int k = 0; k < 4; k++)
+      late_edge(1400 + k, 14 + k, LATE_AGE + 2 - k);
+    return_credits();
+    drain(2000);
+  endtask
+
+  // Reset in the pop pipeline with 40 sessions due and credits coming back.
+  // Each round asserts core_rst_n a cycle later after the first credit edge,
+  // so the first pop meets it in issue, return, decide and the grant
+  // register. After the sweep nothing may be granted until new events come,
+  // every credit is back and every session is idle.
+  task automatic test_pop_reset();
+    for (int offset = 0; offset < 4; offset++) begin
+      hold_credits(1900);
+      for (int s = 0; s < 40; s++)
+        send_event(ARRIVE, 0, 1200 + s);
+      wait_events_done(400);
+      wait_cycles(40);
+      after_edge(cycle + 1);
+      extra_credits = CREDITS;
+      after_edge(cycle + 1 + offset);
+      apply_reset(16);
+      wait_ready(SWEEP_CYCLES + 100);
+      credit_auto = 1;
+      wait_cycles(300);
+      for (int s = 0; s < 40; s++)
+        send_event(ARRIVE, 0, 1200 + s);
+      for (int s = 0; s < 40; s++)
+        wait_grants(1200 + s, 1, 400);
+      credit_auto = 0;
+      for (int s = 0; s < CREDITS + 3; s++)
+        send_event(ARRIVE, 0, 1700 + s);
+      wait_cycles(200);
+      if (outstanding != CREDITS)
+        fail($sformatf("%0d grants with no credit returned after a reset in the pop, expected %0d", outstanding, CREDITS));
+      return_credits();
+      extra_credits = 3;
+      drain(1000);
+      restart_slice();
+    end
+  endtask
+
+  // A RATE update written in the return cycle of its session's pop is merged
+  // into the held word. The pop is decided just past age 1,024, so late is
+  // set, and a session linked behind it must still follow it. The DEPART_MORE
+  // after the grant must be charged at the new rate, 4 cycles a byte instead
+  // of 32, so E moves by 400 cycles and not by 3,200. Beats are taken only in
+  // frame cycle 2, so the pop is moved to the update instead, from 3 cycles
+  // before the return cycle to 3 after.
+  task automatic test_pop_update();
+    longint at;
+    longint header;
+    longint credit_at;
+    int session;
+    int behind;
+    for (int shift = -3; shift <= 3; shift++) begin
+      session = 1500 + 2 * (shift + 3);
+      behind = session + 1;
+      hold_credits(1800 + 16 * (shift + 3));
+      set_rate(session, inverse_code(12, 1), 0);
+      set_rate(behind, inverse_code(12, 1), 0);
+      update_wait();
+      exact_link(session, 15);
+      exact_link(behind, 15);
+      header = time_zero + (exact_time[session] + LATE_AGE) / 16 + 1 - 6 - shift;
+      while (now_of(header) % 3 != 2)
+        header++;
+      after_edge(header - 2);
+      push_update(KIND_RATE, session, 0, 32'(inverse_code(9, 0)), header - 1);
+      credit_at = header + 3 + UPDATE_WRITE - 2 + shift;
+      after_edge(credit_at - 1);
+      extra_credits = 1;
+      wait_grants(session, 1, 40);
+      if (update_payload_cycle != header + 3)
+        fail($sformatf("RATE payload taken at now %0d, expected %0d", now_of(update_payload_cycle), now_of(header + 3)));
+      extra_credits = 1;
+      wait_grants(behind, 1, 40);
+      if (last_grant[behind] <= last_grant[session])
+        fail($sformatf("session %0d granted ahead of session %0d after the update", behind, session));
+      return_credits();
+      send_wait(DEPART_MORE, 100, session, at);
+      wait_grants(session, 2, 4000);
+      send_event(DEPART_EMPTY, 0, session);
+      drain(4000);
+    end
+  endtask
+
+  // Chained tests each start from a reset
+  task automatic restart_slice();
+    loose_mode = 0;
+    hold_mode = 0;
+    filler_on = 0;
+    credit_auto = 1;
+    credit_hold = 0;
+    credit_delay = 8;
+    qm_delay = 4;
+    qm_random_length = 0;
+    apply_reset(20);
+    wait_ready(SWEEP_CYCLES + 100);
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "rates": test_rates();
       "hazards": test_hazards();
@@ -2041,8 +2369,30 @@ module slice_tb_core #(
       "resets": test_resets();
       "equal_rate": test_equal_rate();
       "window": test_window();
-      default: fail($sformatf("unknown test %s", test_name));
+      "update_pace": test_update_pace();
+      "parking": test_parking();
+      "deep_queue": test_deep_queue();
+      "late_edge": test_late_edge();
+      "pop_reset": test_pop_reset();
+      "pop_update": test_pop_update();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test= takes one name or several separated by commas
+  task automatic run_test();
+    string name;
+    int from;
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        name = test_name.substr(from, i - 1);
+        if (from > 0)
+          restart_slice();
+        run_one(name);
+        from = i + 1;
+      end
+    end
   endtask
 
   // vectors self check against the model's file
@@ -2103,6 +2453,8 @@ module slice_tb_core #(
     release_cycle = 0;
     time_zero = 0;
     update_payload_cycle = NEVER;
+    pace_check = 0;
+    last_beat = NEVER;
     core_rst_n = 0;
     ev_valid = 0;
     ev_data = 0;

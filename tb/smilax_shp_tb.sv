@@ -286,6 +286,7 @@ module smilax_shp_tb;
   // session states as the queue manager sees them
   int          session_state [4][0:2047];
   longint      link_cycle [4][0:2047];
+  longint      charge_cycle [4][0:2047];
   longint      grant_cycle [4][0:2047];
   int          grant_count [4][0:2047];
   bit          grant_late [4][0:2047];
@@ -434,6 +435,7 @@ module smilax_shp_tb;
       end
       CHARGE: begin
         if (session_state[stream][session] != IDLE) expected_flags[stream][2] = 1'b1;
+        else charge_cycle[stream][session] = core_cycle;
       end
       default: expected_flags[stream][3] = 1'b1;
     endcase
@@ -2088,6 +2090,183 @@ module smilax_shp_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Rate updates against a core reset and the sweep
+  // ---------------------------------------------------------------------
+
+  // Session 2047 of slice 0 sits in the last row that the sweep writes.
+  localparam int LAST_ROW_SESSION = 2047;
+  localparam int SPARE_SESSION = 2046;
+  localparam int SPACING_LENGTH = 20;
+
+  // retried after a core reset until the bridge serves it
+  task automatic reg_write_retry(input logic [15:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int refusals;
+    refusals = 0;
+    forever begin
+      reg_access(1'b1, address, wdata, rdata, err, status);
+      if (status == ACKED && !err) break;
+      refusals++;
+      if (refusals > 20) fail($sformatf("write to 0x%04h refused %0d times after the core reset ended", address, refusals));
+    end
+  endtask
+
+  // One DEPART_MORE after a grant that came at once, so E was about 3 cycles
+  // before it, and the next grant must come a whole charge at 16 cycles per
+  // byte after that E.
+  task automatic spacing_expect(input int stream, input int session, input string what);
+    longint granted;
+    longint cycle;
+    longint eligible;
+    granted = grant_cycle[stream][session];
+    push_event(stream, DEPART_MORE, SPACING_LENGTH, session);
+    wait_grant(stream, session, granted, CYCLES_PER_BYTE * SPACING_LENGTH + 400, cycle);
+    eligible = granted - 3 + CYCLES_PER_BYTE * SPACING_LENGTH;
+    if (eligible < link_cycle[stream][session] + 5) eligible = link_cycle[stream][session] + 5;
+    if (cycle < eligible - 68 || cycle > eligible + 24)
+      fail($sformatf("slice %0d, %s: session %0d granted at cycle %0d, expected about %0d (window -68..+24)", stream, what,
+                     session, cycle, eligible));
+    push_event(stream, DEPART_EMPTY, 0, session);
+  endtask
+
+  task automatic test_sweep_update();
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int length;
+    int acked;
+    int refused;
+    longint release_cycle;
+    longint cycle;
+
+    bring_up();
+    policy_write(LAST_ROW_SESSION, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    policy_write(SPARE_SESSION, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    reg_write(A_RATE_SESSION, SPARE_SESSION);
+    reg_write(A_RATE_NET, 2 * SLOW_KBPS);
+    length = last_transfer_cycles;
+    $display("RATE_NET write takes %0d ctl_clk cycles", length);
+    acked = 0;
+    refused = 0;
+
+    // core reset alone in each ctl_clk cycle of a RATE_NET write
+    for (int offset = -2; offset <= length + 1; offset++) begin
+      reg_write(A_RATE_SESSION, SPARE_SESSION);
+      fork
+        begin
+          if (offset < 0) repeat (-offset) @(ctl_tick);
+          reg_access(1'b1, A_RATE_NET, 2 * SLOW_KBPS, rdata, err, status);
+        end
+        begin
+          if (offset >= 0) begin
+            @(ctl_tick);
+            repeat (offset) @(ctl_tick);
+          end
+          #(1.3);
+          core_pulse_now(16);
+          first_cycle_events();
+        end
+      join
+      if (status != ACKED) fail($sformatf("offset %0d: RATE_NET write abandoned with no control reset", offset));
+      if (err) refused++;
+      else acked++;
+      first_access_after_core_reset($sformatf("offset %0d, first request after the core reset", offset));
+      first_cycle_events_expect($sformatf("offset %0d", offset));
+
+      // the update was either done before the reset or not at all
+      reg_expect(A_LAST_SESSION, 0, $sformatf("offset %0d, LAST_SESSION after the core reset", offset));
+      for (int stream = 0; stream < 4; stream++) push_event(stream, DEPART_EMPTY, 0, FIRST_SESSION);
+      wait_all_drained(200, $sformatf("offset %0d", offset));
+    end
+    $display("core reset over %0d cycles of a RATE_NET write: %0d acknowledged, %0d refused", length + 4, acked, refused);
+    if (acked == 0 || refused == 0) fail("the core reset never hit both outcomes of a RATE_NET write");
+    counters_expect("after the RATE_NET resets");
+    flags_expect("after the RATE_NET resets");
+
+    // An update written during the sweep waits at the slice pins for the first
+    // up_ready, and an ARRIVE waits for the first ev_ready beside it.
+    core_reset_pulse(16);
+    release_cycle = core_cycle;
+    push_event(0, ARRIVE, 0, LAST_ROW_SESSION);
+    reg_write_retry(A_RATE_SESSION, LAST_ROW_SESSION);
+    reg_write_retry(A_RATE_NET, SLOW_KBPS);
+    $display("RATE_NET for session %0d acknowledged %0d cycles into the sweep", LAST_ROW_SESSION, core_cycle - release_cycle);
+    if (core_cycle - release_cycle > SWEEP_CYCLES - 140)
+      fail($sformatf("RATE_NET acknowledged %0d cycles after the core reset, too late to meet the end of the sweep",
+                     core_cycle - release_cycle));
+    wait_grant(0, LAST_ROW_SESSION, release_cycle, SWEEP_CYCLES + 80, cycle);
+    if (cycle < release_cycle + SWEEP_CYCLES)
+      fail($sformatf("session %0d granted %0d cycles after the reset ended, inside the sweep", LAST_ROW_SESSION, cycle - release_cycle));
+    spacing_expect(0, LAST_ROW_SESSION, "rate update taken at the end of the sweep");
+    last_update_expect(LAST_ROW_SESSION, SLOW_KBPS, 11 << 9, "rate update during the sweep");
+    wait_all_drained(200, "rate update during the sweep");
+    counters_expect("after the rate update during the sweep");
+    flags_expect("after the rate update during the sweep");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // CHARGE after a long idle time
+  // ---------------------------------------------------------------------
+
+  // The idle time matters only through max(T, now), so any idle time longer
+  // than the old T's lead plus the charge shows a CHARGE that skips the max.
+  // +idle_cycles=8928000 gives the 10 ms case.
+  localparam int IDLE_SESSION = 1500;
+  localparam int IDLE_CHARGE_LENGTH = 200;
+  localparam int IDLE_LAST_LENGTH = 100;
+
+  task automatic test_charge_idle();
+    longint idle_cycles;
+    longint idle_start;
+    longint cycle;
+    longint eligible;
+    int charge;
+
+    bring_up();
+    if (!$value$plusargs("idle_cycles=%d", idle_cycles)) idle_cycles = 8000;
+    for (int stream = 0; stream < 4; stream++) begin
+      policy_write(2048 * stream + IDLE_SESSION, policy_word(SLOW_KBPS, 100, 0, 1'b1));
+      rate_update(2048 * stream + IDLE_SESSION, SLOW_KBPS);
+    end
+    last_update_expect(2048 * 3 + IDLE_SESSION, SLOW_KBPS, 11 << 9, "idle sessions at 16 cycles per byte");
+
+    // slices 0 and 1 leave T a packet ahead of their last grant, slices 2
+    // and 3 keep T from the sweep
+    for (int stream = 0; stream < 2; stream++) push_event(stream, ARRIVE, 0, IDLE_SESSION);
+    for (int stream = 0; stream < 2; stream++) begin
+      wait_grant(stream, IDLE_SESSION, 0, 200, cycle);
+      push_event(stream, DEPART_EMPTY, IDLE_LAST_LENGTH, IDLE_SESSION);
+    end
+    wait_all_drained(200, "last packet before the idle time");
+    idle_start = core_cycle;
+    while (core_cycle < idle_start + idle_cycles) @(posedge core_clk);
+
+    // ARRIVE right behind the CHARGE in slices 0 and 2, 50 cycles later in 1 and 3
+    for (int stream = 0; stream < 4; stream++) begin
+      push_event(stream, CHARGE, IDLE_CHARGE_LENGTH, IDLE_SESSION);
+      if (stream % 2 == 0) push_event(stream, ARRIVE, 0, IDLE_SESSION);
+    end
+    wait_core(50);
+    for (int stream = 1; stream < 4; stream += 2) push_event(stream, ARRIVE, 0, IDLE_SESSION);
+    charge = CYCLES_PER_BYTE * IDLE_CHARGE_LENGTH;
+    for (int stream = 0; stream < 4; stream++) begin
+      wait_grant(stream, IDLE_SESSION, idle_start, charge + 400, cycle);
+      eligible = charge_cycle[stream][IDLE_SESSION] + 5 + charge;
+      $display("slice %0d: ARRIVE granted %0d cycles after the CHARGE, charged time %0d cycles, idle %0d cycles", stream,
+               cycle - charge_cycle[stream][IDLE_SESSION], charge, charge_cycle[stream][IDLE_SESSION] - idle_start);
+      if (cycle < eligible - 68 || cycle > eligible + 24)
+        fail($sformatf("slice %0d: ARRIVE after a CHARGE on a session idle for %0d cycles granted at %0d, expected about %0d",
+                       stream, charge_cycle[stream][IDLE_SESSION] - idle_start, cycle, eligible));
+      push_event(stream, DEPART_EMPTY, 0, IDLE_SESSION);
+    end
+    wait_all_drained(200, "charge after the idle time");
+    counters_expect("after the charge after the idle time");
+    flags_expect("after the charge after the idle time");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top
   // ---------------------------------------------------------------------
 
@@ -2105,20 +2284,33 @@ module smilax_shp_tb;
     #0.01;
     $display("test %s, seed %0d, core_clk %0.3f ns, ctl_clk %0.3f ns at phase %0.3f ns", test_name, seed, core_period,
              ctl_period, ctl_phase);
-    case (test_name)
-      "regs": test_regs();
-      "rate": test_rate();
-      "profile": test_profile();
-      "flags": test_flags();
-      "workload": test_workload();
-      "latency": test_latency();
-      "reset_mid": test_reset_mid();
-      "reset_min": test_reset_min();
-      "sweep_core": test_sweep_core();
-      "sweep_ctl": test_sweep_ctl();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_core(20);
+    // a comma-separated list runs its tests one after another
+    begin
+      string name;
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index < test_name.len() && test_name[index] != ",") continue;
+        name = test_name.substr(first, index - 1);
+        first = index + 1;
+        case (name)
+          "regs": test_regs();
+          "rate": test_rate();
+          "profile": test_profile();
+          "flags": test_flags();
+          "workload": test_workload();
+          "latency": test_latency();
+          "reset_mid": test_reset_mid();
+          "reset_min": test_reset_min();
+          "sweep_core": test_sweep_core();
+          "sweep_ctl": test_sweep_ctl();
+          "sweep_update": test_sweep_update();
+          "charge_idle": test_charge_idle();
+          default: fail($sformatf("unknown test %s", name));
+        endcase
+        wait_core(20);
+      end
+    end
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
