@@ -7,9 +7,9 @@ the requirements and the plan. They worked concrete cases through it across
 both levels, in ordinary operation, at the limits, on errors and mode changes,
 and against the budgets. Each finding came with a failing case, and the plan
 was fixed before any RTL was written. The fixes are part of the plan and the
-interface specification. R15 came from a second reading of the fixed plan and
-was handled the same way. A run is named by its testbench (slice or top) and
-its ``+test`` argument, or by its unit run under ``tests/``.
+interface specification. R15 to R19 came from a second reading of the fixed
+plan and were handled the same way. A run is named by its testbench (slice or
+top) and its ``+test`` argument, or by its unit run under ``tests/``.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +175,189 @@ its ``+test`` argument, or by its unit run under ``tests/``.
      - The search counts the target slots of links in flight as occupied, so
        S never passes one.
      - Slice ``+test=hazards``
+   * - R16
+     - A core reset alone, 16 cycles long, meets a RATE_NET write that the
+       rate engine has taken and events held in the port stages. The reset
+       clears the core side of the bridge, so without an answer from it the
+       request hangs. An engine that ran on through the reset would send its
+       RATE message after it, into a slice that had just swept the session,
+       and LAST_SESSION would show an update that the reset had undone.
+     - Serious
+     - A request that meets a core reset before the core domain has carried
+       it out is refused with ``reg_err``, and one already carried out is
+       acknowledged. The rate engine, the dispatch, the link stages and the
+       port stages are all cleared. Events offered from the first cycle after
+       the reset reach the slice when ``ev_ready`` rises, and each slice
+       starts again with 16 credits.
+     - Top ``+test=reset_mid`` (in traffic, with register requests in
+       flight), ``+test=reset_min`` (minimum length, credits returned during
+       it, all sessions idle and 16 credits after it), ``+test=sweep_core``
+       and ``+test=sweep_update`` (a core reset in each cycle of a POLICY_CMD
+       or RATE_NET write, LAST_SESSION at 0 after each one)
+   * - R17
+     - A RATE_NET write for session 2047 of slice 0 is acknowledged 83 cycles
+       after a core reset, while the slice sweeps. The session sits in bank 7,
+       row 255, the last row the sweep writes. Had ``up_ready`` taken both
+       beats during the sweep and the merge been written at once, the sweep
+       would write the zero word over it, and the session would stay unshaped
+       with LAST_SESSION showing the update as sent.
+     - Serious
+     - ``up_ready`` rises only in the first cycle after the sweep, so the
+       message waits at the slice pins in ``link_port``. A RATE merge also
+       waits in the write-back queue, which does not drain while the sweep
+       holds the bank port.
+     - Top ``+test=sweep_update``: the header is taken at the first
+       ``up_ready`` and an ARRIVE at the first ``ev_ready``, and a 20-byte
+       DEPART_MORE after the grant spaces the next grant 320 cycles on
+   * - R18
+     - Credits held back at one port for more than 2^28 cycles. R stops at
+       S + 1,023 and start(R) stays there. From about 2^27 cycles into the
+       stall, a saturated CHARGE and an ARRIVE give an E more than 2^28
+       cycles after start(R). The distance wraps, so the session is linked at
+       R and granted as soon as credits return, up to 150 ms early. A session
+       linked when the stall began reads as not late once its wait passes
+       2^28 cycles. A DEPART_EMPTY reported that long after its grant leaves a
+       T that the compare and the scrub both take for a time ahead, and the
+       next ARRIVE waits up to another 300 ms.
+     - Moderate
+     - The queue manager must report each departure within 2^27 cycles of
+       its grant and must not hold back all credits for that long. The two
+       limits add up to the 2^28 cycles over which the compare is right, so
+       no E or T leaves the window and R never lags ``now`` by more than
+       2^27 cycles. Beyond them the outcome is not specified.
+     - Unit run ``tests/time_window``, in the reference model only. Its
+       window checks hold every credit for 2^27 - 65,536 cycles. The session
+       linked at the start must be granted late, and a session charged to
+       the limit and linked at the end must not be granted early. With the
+       hold at 2^28 + 65,536 cycles that session is granted at once and the
+       check fails. The model's late flag does not wrap as the RTL's does, so
+       only the early grant shows there. The RTL is not simulated with
+       credits held that long, and its slice run holds them for 250 cycles
+       across the wrap.
+   * - R19
+     - A session idle for 10 ms (8,928,000 cycles) has T that far behind
+       ``now``. A CHARGE of 200 bytes at 16 cycles per byte must set T to
+       ``now`` + 3,200 cycles. A charge that added the scaled length to the
+       old T, without max(T, now), would leave T millions of cycles in the
+       past, and the next ARRIVE would be granted at once. An ARRIVE right
+       behind the CHARGE, which takes T from the add, fails the same way.
+     - Serious
+     - CHARGE sets T = max(T, now) + scaled length, saturated at
+       ``now`` + 2^27 cycles, and ARRIVE sets E = max(T, now), whether T
+       comes from the bank or from the add.
+     - Top ``+test=charge_idle``, CHARGE and ARRIVE adjacent or 50 cycles
+       apart, with T from a departure or from the sweep. The sign-off run
+       idles 8,000 cycles, longer than the old T's lead and the charge
+       together, which is all that max(T, now) can see. The 10 ms idle time
+       is the same test with ``+idle_cycles=8928000`` and
+       ``+watchdog=9500000``, which passes in about 4 minutes and is run by
+       hand
+
+Reviews of RTL changes after the freeze
+=======================================
+
+Two RTL changes came after the freeze, the late flag of the wheel's pop and
+the update link. Before its RTL landed, each was read by an engineer who had
+no part in it and was given only the proposed change and the plan and
+interface sections it touches. The reviewer worked concrete cases through
+the change cycle by cycle. Each finding is a row below, with the run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - C1
+     - The wheel's late flag moves from a flop loaded in the pop's return
+       cycle to logic in the decide cycle, on the held word and ``now``. The
+       flag is the same in every decide cycle because ``now`` advances by
+       exactly one in between, and ages of 1,024 (not late) and 1,025
+       (late), a negative age, a chase through three sessions, back-to-back
+       pops and a pop beside a direct grant all work as before.
+     - None
+     - None
+     - Slice ``+test=late_edge`` (ages 1,023 to 1,026 at the port), the
+       bench's exact late check on every grant with a known E
+   * - C2
+     - The slice bench could not see a one-cycle shift of the late
+       boundary. Its late check allowed a window of four cycles, an age of
+       1,025 never occurred and 1,024 once.
+     - Moderate
+     - An exact late check for every grant whose E the bench knows, and a
+       directed test at the boundary
+     - Slice ``+test=late_edge``, which fails on a copy with the compare
+       16 sixteenths early or late
+   * - C3
+     - A reset while a pop is in its return or decide stage, and a rate
+       update merged into a session in its pop's decide cycle, had no test.
+     - Moderate
+     - Directed tests
+     - Slice ``+test=pop_reset`` (reset 0 to 3 cycles after the first
+       credit) and ``+test=pop_update`` (update swept -3 to +3 cycles around
+       the decide)
+   * - C4
+     - The wrap of ``now`` at 2^29 cycles is not simulated. The flag rests on
+       ``now16 = {now, 4'b0}`` advancing by 16 modulo 2^33, which holds
+       across the wrap.
+     - Minor
+     - None. Reaching the wrap from the pins takes 2^29 cycles, about
+       50 minutes of simulation.
+     - Not covered by a run
+   * - C5
+     - The new late path ends at the ``gr_data`` port register, and the
+       pop's due test still has a 23-bit subtract behind the bank read.
+     - Moderate
+     - Judged by the slice's sign-off timing
+     - Slice sign-off, slack
+   * - C6
+     - The update link with a second valid/ready stage beside the dispatch
+       kept logic at the far end of both cross-die wires (an accept gate and
+       64 enables, or a ready gate and 64 enables), so the change did not
+       meet the plan.
+     - Serious
+     - The link became a credit link. ``link_send`` sends only with a
+       credit, ``link_port`` takes each beat into flops and returns a credit
+       per beat the slice takes, so every cross-die wire runs flop to flop.
+     - ``tests/link`` (dispatch, both stages, modelled slices with random
+       stalls and resets)
+   * - C7
+     - ``link_send`` was missing from the top's file list, so the four-state
+       reset check could not build the top.
+     - Serious
+     - File list fixed
+     - ``tests/xcheck``
+   * - C8
+     - ``up_valid`` and ``up_data`` came from the queue through a read mux,
+       while the slice's input budget assumes a flop, and clock to
+       ``up_data`` rose from 129 to 339 ps on a trial placement.
+     - Serious
+     - A head register drives the slice pins, and a beat goes to it
+       directly when the queue is empty.
+     - ``tests/link``, top bench, flat timing of the rebuilt top
+   * - C9
+     - The queue indices wrap only at a power of two, and nothing checked
+       the credit sum (credits, beats, queued entries and credits in flight
+       equal to four). With a depth of 3 the slices read zeros.
+     - Moderate
+     - An assertion on the depth in ``link_port``, and the credit sum
+       checked every cycle in the unit bench
+     - ``tests/link``, which fails on an extra credit, a dropped credit and
+       a queue of two entries
+   * - C10
+     - A PROFILE to all four slices while one holds ``up_ready`` low, and a
+       core reset with beats and credits in flight, had no top test.
+     - Moderate
+     - Covered in the unit bench: the stalled link stops alone, the others
+       take their beats, and 207 random resets leave every link clean
+     - ``tests/link``
+   * - C11
+     - The fix of the 752 ps path after ``up_ready`` depends on placing
+       ``link_port`` beside its slice, which no flow script forces.
+     - Moderate
+     - Judged on the rebuilt top
+     - Top sign-off and flat timing of the rebuilt top

@@ -30,6 +30,12 @@ grant in the same cycle leave the count unchanged. A return that would take
 the count above 16 is ignored and sets ``credit_error``. The queue manager
 must return each credit once it can take another grant.
 
+The queue manager must also report each departure (DEPART_MORE or
+DEPART_EMPTY) within 2^27 cycles (150.3 ms) of its grant, and must not hold
+back all credits for that long. These limits keep the slice's times inside
+the range over which its compare is right (the plan, section Time and its
+range), and beyond them the outcome is not specified.
+
 
 Slice ports
 ===========

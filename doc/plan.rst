@@ -64,9 +64,13 @@ way to and from the slices.
      - A port register stage at the notch and a transport register stage
        beside the slice, in both directions, and the event and grant
        counters of that port.
+   * - ``link_send`` (x4)
+     - The update link's stage beside the dispatch. It sends a beat only
+       while it holds a credit, four after reset.
    * - ``link_port`` (x4)
-     - A valid/ready register stage beside each slice for the update link
-       and a register for the slice's status flags.
+     - The update link's four-entry queue beside each slice, with a head
+       register that drives the slice pins and returns a credit for each
+       beat the slice takes, and a register for the slice's status flags.
 
 Inside the slice, an event from the queue manager passes the skid buffer
 (``event_in``), reads its session word (``session_store``), gets its wire
@@ -367,7 +371,9 @@ cycles later. The slice resolves these cases in hardware.
   and tail are prefetched. The wheel then keeps up with two grants every three
   cycles from one slot. Each bank decides its port as if no pop came, and a
   pop read overrides that decision last, so the pointer chase stays short.
-  The grant decision of a pop is formed from the returned word a cycle ahead.
+  The due test of a pop is formed from the returned word a cycle ahead. Its
+  late bit is decided in the decide cycle from the held word, because its
+  33-bit age compare does not fit behind the bank read.
 
 For each packet the session banks see the event's read and write, the old
 tail's read and write and the pop's read and write. With the update merge and
@@ -612,9 +618,49 @@ address. The kit's own behavioral model ORs a write into the old word, so
 simulation uses a correct model of the same ports. The macros come with a typical-corner timing model
 only, and the timing and power figures that rest on them are estimates.
 
-``WHEEL_SLOTS`` sets the slice's wheel size: 1,024 planned, 768 to 1,536
-accepted, in multiples of 256. Throughput does not change with it, but the
-horizon and the slot banks do.
+The slice synthesizes to about 66,000 cells and the subsystem to about
+275,000 (four slices and the top's own 9,920 cells), with 52 macros. More
+than half of the slice is the eight session banks. Each bank holds the
+ordered write-back queue of the section Pipeline hazards, with its field
+merge and forwarding, and that queue is about 3,500 to 4,000 of the bank's
+cells. The hazard rules need all of it, so no function is taken out to save
+area. The specification's cells setting stays at 48,000, twice the first
+estimate of 24,000 cells, and its sign-off bar of 1.5 times the setting,
+72,000 cells, holds the slice.
+
+The table gives the slice's cells by unit for the frozen RTL, from the
+flow's synthesis of the first routed slice (netlist ``1_2_yosys.v``, 66,171
+cells in its ``synth_stat.txt``, macros included). That netlist is flat.
+Flops and macros keep their instance names and are counted by name prefix.
+The combinational cells have generated names, so scripts/unit_cells.py counts each one with the
+flop, macro or output port nearest downstream of it in logic levels. Of the
+58,982 combinational cells, 1,406 are as near to one unit as to another and
+were given to one of them, so a unit's count is good to about 2%.
+
+=========================== ============== ======== ======= =======
+Instance                    Module         Cells    Flops   Macros
+=========================== ============== ======== ======= =======
+``store.bank[0..7]``        session_bank   38,694   3,824   8
+``store``, outside banks    session_store  307      40      0
+``timing_wheel``            wheel          16,552   2,162   4
+``pipeline``                finish_time    3,605    328     0
+``scaler``                  length_scaler  3,255    87      0
+``profiles``                profile_table  1,718    432     0
+``grants``                  grant_out      842      26      0
+``events``                  event_in       523      118     0
+``updates``                 update_in      281      82      0
+Slice registers             shaper_slice   363      82      0
+Output port buffers         shaper_slice   31       0       0
+Total                                      66,171   7,181   12
+=========================== ============== ======== ======= =======
+
+A bank is 4,604 to 5,368 cells. The slice registers are the time counters
+``now`` and ``now_next``, the scrub and sweep state and the core reset
+synchronizer.
+
+``WHEEL_SLOTS`` sets the slice's wheel size in multiples of 256, from 768 to
+1,536. Throughput does not change with it, but the horizon and the slot banks
+do.
 
 ============ ============= ============== ============ ================
 WHEEL_SLOTS  Horizon       Horizon time   Slot banks   Macros in all
@@ -629,6 +675,12 @@ WHEEL_SLOTS  Horizon       Horizon time   Slot banks   Macros in all
 Macros in all count four slices of 8 session banks and their slot banks, and
 the 4 policy macros (derived). At 1,024 slots that is 4 x 12 + 4 = 52.
 
+The slice is built at 1,024 slots, which gives exactly the 52 macros of the
+specification. At 768 slots the flow's synthesis gives 64,211 cells against
+66,171, only 3.0% fewer, and the slot bank becomes the slot modulo 3, which
+puts a divider on the search-to-slot-bank path, the wheel's longest path
+(run record "Slice size against WHEEL_SLOTS").
+
 
 Floorplan
 =========
@@ -636,13 +688,17 @@ Floorplan
 Slice
 -----
 
-The slice is a 1.25:1 landscape rectangle at 53% starting utilization, with
-the macros counted in. The first estimate of 24,000 cells is about
-2,900 um2 of standard cells. The macros add 8 x 702.2 + 4 x 351.1 =
-7,022.4 um2, for a total of 9,922.4 um2 and the core at 53% is 18,722 um2.
-At 1.25:1 that is 1.25 h^2 = 18,722, or about 153 x 122 um (all derived).
-The first synthesis sets the real cell area, and the run record of that run
-gives the outline taken from it.
+The slice outline is fixed at 194.400 x 155.520 um, a 1.25:1 landscape
+rectangle of 576 rows by 3,600 sites and 30,233 um2 of die. The core is the
+die less 1.08 um on every side, 192.24 x 153.36 um or 29,481.9 um2. The flow
+takes the outline as a setting and reports the netlist's starting
+utilization, macros counted in, against the 53% target. For the frozen RTL
+that is 8,582.2 um2 of cells and 8 x 702.2 + 4 x 351.1 = 7,022.4 um2 of
+macros, or 52.9% of the core (run record "Slice, first routed run"). An RTL
+change moves the utilization and not the outline, so the slice abstract and
+the top stay as they are. After placement the floorplan check holds the
+utilization between 52% and 58%. The specification's limits carry the
+outline as a goal of at most 30,240 um2 of die area.
 
 The macros have their pins on one long edge (M4). They stand in facing pairs,
 one of each pair mirrored, with a pin channel between them. The session
@@ -657,22 +713,35 @@ abstract.
 Top
 ---
 
-The top is a rectangle twice as wide as tall, with its north-east corner,
-40% of the width by half the height, notched out for the queue manager's
-descriptor memory. Its size comes from the slices. The west strip is 110 um
-wide, and three slices with two 12 um channels add 3 x 153 + 2 x 12 = 483 um,
-so the width is about 600 um. Two slices high with a channel take
-2 x 122 + 12 = 256 um, and the 2:1 outline makes the height 300 um. That
-leaves a corridor of 28 um between the south row and the notch (y from 122
-to 150 um). The notch spans x > 360 um and y > 150 um (derived).
+The top is a rectangle twice as wide as tall, 725.220 x 362.610 um, with its
+north-east corner, 40% of the width by half the height, notched out for the
+queue manager's descriptor memory. The notch spans x > 435.1 um and
+y > 181.3 um. Like the slice's, the outline is fixed. The flow derives the
+size that the slices need and stops when it does not fit inside the outline.
+The specification's limits carry the outline as a goal of at most
+263,000 um2 of die area, counted as the whole rectangle (262,972 um2).
+
+The derivation goes as follows. The west strip holds two facing pairs of
+policy macros, each 20.33 um wide, with an 8 um pin channel in each pair,
+4 um between the pairs and a 12 um channel to slice 0, which is
+2 x (2 x 20.33 + 8) + 4 + 12 = 113.3 um. With three slices, two 12 um
+channels and a 2.16 um margin on each side the width is
+2 x 2.16 + 113.3 + 3 x 194.4 + 2 x 12 = 724.8 um. The height is the largest
+of three needs: half the width (362.4 um), a 20 um corridor for the
+``qm_port`` registers between the south row and the notch
+(2 x (2.16 + 155.52 + 20) = 355.4 um) and two slices with a channel
+(327.4 um). The 2:1 shape sets it, and the fixed outline rounds it up to
+1,343 rows. The strip then takes the width left over, 113.7 um, and the
+corridor is 23.6 um high, from y = 157.7 to 181.3 um (all derived).
 
 ==================================== =====================================================
 Region                               Contents
 ==================================== =====================================================
-West strip, x < 110 um               Register port pins, ``ctl_bridge``, the four policy
+West strip, x < 116 um               Register port pins, ``ctl_bridge``, the four policy
                                      macros upright, ``csr_block``, ``rate_engine``
 South row                            Slices 0, 1 and 2 from west to east, 12 um apart.
-                                     Slice 2 lies under the notch.
+                                     Slice 2 and the east part of slice 1 lie under
+                                     the notch.
 North-west                           Slice 3 above slice 0, 12 um apart
 East of slice 3, west of the notch   ``qm_port`` registers of slices 0 and 3, by the
                                      notch's west edge
@@ -722,6 +791,30 @@ per instance. The budget is revised once from that run, recorded per port and
 instance with the figures before and after, and then used unchanged for the
 final flat timing of all instances.
 
+The revision takes every port bit on its own and covers the worst of the four
+instances (``scripts/rebudget.py``). For setup, the flat run gives the time
+the top spends outside the pin (before an input, after an output up to the
+top flop's setup) and the path's slack. The new delay is the worst outside
+time plus half the worst slack, so the top and the slice keep equal shares of
+what is left, and the top keeps at least 25 ps. The ECO round of the top
+moved single port figures by up to 153 ps, but 95% of them by less than
+17.5 ps (runs/signoff_second.rst, flat runs before and after the round), and
+25 ps covers that spread with some room. A port with less than 50 ps of flat
+slack then asks the slice for the difference.
+
+For hold, an input's new minimum delay is its earliest arrival in flat timing
+less 15 ps, and never above 0. The 15 ps covers the spread of early arrivals
+between the two top layouts (95% within 7.9 ps) and the 4 to 6 ps by which
+hold inside the slice reads worse in flat timing than alone. An output's new
+minimum delay asks the slice to hold the output until the top's capture has
+its hold time, again with 15 ps added, and never less than the first
+budget's 30 ps. Scan ports keep the common budget, since their paths run at
+the test clock and have microseconds to spare. A pin that reaches no cell
+inside the slice keeps it too. The generated budget file
+``flow/sdc/shaper_slice_budget.tcl`` holds one line per port bit and the
+slice SDC sources it, and ``runs/budget_record.csv`` holds each bit's flat
+slack per instance and its budget before and after.
+
 
 Verification
 ============
@@ -731,6 +824,14 @@ model. Each run checks grant order, one grant per linked event and the grant
 spacing of each session. The slice testbench reports ``FIGURE mpps`` from
 its sustained workload, and the top testbench reports ``FIGURE mpps`` and
 ``FIGURE grant_latency_cycles``.
+
+The sign-off command takes at most twelve runs per bench, so a run can
+chain several tests as a comma list in ``+test``, and the bench resets the
+design before each test after the first. The slice bench chains
+``hazards,update_pace,deep_queue,parking`` and
+``errors,late_edge,pop_update,pop_reset``, and the top bench chains
+``reset_mid,sweep_update,charge_idle`` with ``+seed=2``. The table names
+each test on its own.
 
 .. list-table::
    :header-rows: 1
@@ -762,13 +863,50 @@ its sustained workload, and the top testbench reports ``FIGURE mpps`` and
    * - Grant latency in every frame phase
      - Top ``+test=latency``
    * - Register map, policy window, rate engine, profiles, flags, counters
-     - Top ``+test=registers``
+     - Top ``+test=regs``, ``+test=rate``, ``+test=profile`` and
+       ``+test=flags``
    * - Each reset alone and both together at their minimum lengths, in each
        cycle of a register transfer, and a request in the first cycle after
        each reset
-     - Top ``+test=resets``
+     - Top ``+test=reset_mid``, ``+test=reset_min``, ``+test=sweep_core``
+       and ``+test=sweep_ctl``
    * - ``WHEEL_SLOTS`` at 768 and 1,536
      - Unit run ``tests/wheel_sizes``
+   * - Update beats taken one per frame when offered back to back, with RATE
+       payloads meeting the next pointer write of their session in a future
+       slot
+     - Slice ``+test=update_pace``
+   * - Every rate rewritten eight times into a bank whose write-back queue
+       is kept nearly full by 16 backlogged sessions, so that a rate damaged
+       by a merge shows in the grant times that follow
+     - Slice ``+test=deep_queue``
+   * - Direct grants within 5 edges while a session is parked at S - 1, and
+       a link a whole wheel and 4 slots ahead not granted a turn early
+     - Slice ``+test=parking``
+   * - The late bit of a pop at ages 1,023 to 1,026 sixteenths, on both
+       sides of the 1,024 boundary
+     - Slice ``+test=late_edge``
+   * - A RATE update merged in its session's pop, swept from 3 cycles before
+       the return cycle to 3 after, with the session behind it kept in order
+       and the next charge at the new rate
+     - Slice ``+test=pop_update``
+   * - A core reset 0 to 3 cycles after the first credit with 40 sessions
+       due, so that the pop meets it in issue, return, decide and the grant
+       register. Nothing is granted after it until new events come, and all
+       16 credits are back.
+     - Slice ``+test=pop_reset``
+   * - A core reset in each cycle of a RATE_NET write, with LAST_SESSION at
+       0 after it, and a rate update acknowledged during the sweep that
+       waits at the slice pins for the first ``up_ready``
+     - Top ``+test=sweep_update``
+   * - A CHARGE after a long idle time sets T from max(T, now), with T from
+       a departure or from the sweep and the ARRIVE right behind the CHARGE
+       or 50 cycles later
+     - Top ``+test=charge_idle``
+   * - The update link's credit sum in every cycle, one slice stalled while
+       the others take their beats, one beat per frame back to back, and
+       random resets with beats and credits in flight
+     - Unit run ``tests/link``
 
 Two short simulations complete the checks. A scan shift simulation passes a
 pattern through each chain of both levels, and a four-state simulation

@@ -457,7 +457,41 @@ def window_checks(passed=None):
         rules.sessions[6].profile = 1
         rules.event(CHARGE, 1500, 6, edge)
         check('64 kb/s ATM frame saturates at %d' % edge, rules.sessions[6].time == ahead)
+
+    # credits held back just under 2^27 cycles (R18)
+    granted = credit_stall((1 << 27) - 65536)
+    check('stall just under 2^27 cycles: first session granted late', granted.get(1, False))
+    check('stall just under 2^27 cycles: charged session not granted early', 5 not in granted)
     return failures
+
+
+def credit_stall(hold):
+    """Every credit held from cycle 0 to hold. Returns {session: late} for the grants
+    that follow, of session 1 linked at the start and session 5 charged ahead at the end."""
+    wheel = Wheel()
+    rules = SliceRules()
+    rules.sessions[5].code = rate_inverse(2000)
+    for number in range(CREDITS):
+        kind, eligible = rules.event(ARRIVE, 0, 100 + number, 0)
+        wheel.link(100 + number, eligible, now16(0))
+    wheel.serve(0)
+    kind, first = rules.event(ARRIVE, 0, 1, 0)
+    wheel.link(1, first, now16(0))
+
+    # R stops at S + 1,023, after which a step changes nothing
+    step = 0
+    while step < hold and not wheel.overrun:
+        step += SLOT_CYCLES
+        wheel.advance(step)
+        wheel.serve(step)
+
+    rules.event(CHARGE, 16383, 5, hold)
+    kind, ahead = rules.event(ARRIVE, 0, 5, hold)
+    wheel.link(5, ahead, now16(hold))
+    for _ in range(CREDITS):
+        wheel.credit()
+    wheel.serve(hold)
+    return {number: late for at, number, late in wheel.grants[CREDITS:]}
 
 
 # self test

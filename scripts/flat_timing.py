@@ -196,6 +196,10 @@ def slice_budgets(sdc):
     from each set_input_delay or set_output_delay with -max or -min."""
     with open(sdc) as stream:
         text = stream.read()
+    # The per-port budget file that the SDC sources overrides the common one.
+    for name in re.findall(r"^\s*source\s+.*?(\w+_budget\.tcl)", text, re.M):
+        with open(readable(os.path.join(os.path.dirname(sdc), name), "port budget file")) as stream:
+            text += "\n" + stream.read()
     groups = {name: patterns.split() for name, patterns in
               re.findall(r"^\s*set\s+(\w+)\s+\[get_ports\s+\{([^}]*)\}\]", text, re.M)}
     budgets = {}

@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling: twice the planned 24,000 cells
+# twice the first estimate of 24,000 cells. The corrected estimate is about
+# 66,000 (the plan, Macros and sizes), which the sign-off bar of 1.5 times
+# this setting still holds.
 cells = 48000
 
 [limits]
@@ -33,3 +35,8 @@ macro_mw.fakeram7_256x32 = 2.5
 [[goal]]
 figure = "bench_mpps"
 min = 595.2
+
+# outline at RTL freeze: 194.400 x 155.520 um, 1.25:1 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 30240

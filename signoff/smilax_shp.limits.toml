@@ -61,3 +61,9 @@ min = 2380.8
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 725.220 x 362.610 um, twice as wide as tall, with the
+# north-east notch
+[[goal]]
+figure = "die_area_um2"
+max = 263000
