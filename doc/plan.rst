@@ -750,7 +750,13 @@ Corridor under the notch             ``qm_port`` registers of slices 1 and 2, by
 ==================================== =====================================================
 
 The queue manager streams cross the notch's two inner edges, the register
-port enters on the west edge and scan comes in on the south. Channels between
+port enters on the west edge and scan comes in on the south. The chain ends
+of slices 0 and 3 share the mouth of the channel east of slice 0, and those of
+slice 1 use the mouth east of it. Slice 2 has no channel there, so its chain
+ends sit on the east edge beside it (``scan_out``) and just above it
+(``scan_in``). ``scan_en`` and ``scan_mode`` run up the channel west of slice
+0 and along the corridors to each channel, never along a slice's south edge,
+where the only rows are in the channel mouths. Channels between
 slices are at most 12 um wide. Top signals use M2 to M7 and cross a slice only
 on M7, which runs north-south. East-west wires use the channel between slices
 0 and 3 and the corridor under the notch.

@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 
 # Thread counts per level. Placement and routing results depend on them, so
 # they are fixed and stamped with each stage.
-SLICE_CORES ?= 5
+SLICE_CORES ?= 8
 TOP_CORES ?= 8
 
 # Content stamps. A stamped stage hashes its inputs (RTL, configuration,

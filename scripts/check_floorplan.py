@@ -8,6 +8,8 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLVT_LIMIT = 0.28
 ASPECT_TOLERANCE = 0.01
+# scan pins lie within this distance (um) of the slice's south-east corner
+SCAN_PIN_SPAN = 15
 
 try:
     import odb
@@ -164,6 +166,10 @@ def check_slice(check, settings):
     target_aspect = float(settings["SLICE_ASPECT"])
     check.expect(abs(aspect / target_aspect - 1) < ASPECT_TOLERANCE,
                  f"outline {aspect:.3f}:1, target {target_aspect}:1 landscape")
+    frozen = [float(value) for value in settings["SLICE_DIE"].split()]
+    check.expect([check.um(die.dx()), check.um(die.dy())] == frozen,
+                 f"die {check.um(die.dx()):.3f} x {check.um(die.dy()):.3f} um, frozen at "
+                 f"{frozen[0]:.3f} x {frozen[1]:.3f}")
     target = float(settings["SLICE_UTILIZATION"]) / 100
     utilization = check.utilization()
     check.expect(target - 0.01 <= utilization <= target + 0.05,
@@ -175,7 +181,11 @@ def check_slice(check, settings):
         for box in check.pin_boxes(bterm):
             north = box.yMax() == die.yMax()
             east = box.xMax() == die.xMax()
-            check.expect(north or east, f"pin {bterm.getName()} not on the north or east edge")
+            if bterm.getName().startswith("scan_"):
+                check.expect(east and box.yMax() <= die.yMin() + SCAN_PIN_SPAN * check.dbu,
+                             f"scan pin {bterm.getName()} not at the south end of the east edge")
+            else:
+                check.expect(north or east, f"pin {bterm.getName()} not on the north or east edge")
 
     sessions = [m for m in check.macros() if m.getMaster().getName() == "fakeram_256x64"]
     slots = [m for m in check.macros() if m.getMaster().getName() == "fakeram7_256x32"]
@@ -247,13 +257,40 @@ def check_top(check, settings):
         if layer.getType() == "ROUTING":
             check.expect(layer.getName() in blocked, f"notch open on {layer.getName()}")
 
+    # Chain ends of a slice sit in the channel mouth east of it on the south
+    # edge. The slice at the die's east margin has no channel there: its
+    # scan_out ports lie on the east edge within span_um above its south edge
+    # and its scan_in ports within span_um above its north edge.
+    span_um = 12
+    span = span_um * check.dbu
+    core = block.getCoreArea()
     for bterm in block.getBTerms():
         name = bterm.getName()
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
+        chain = re.fullmatch(r"scan_(in|out)\[(\d+)\]", name)
+        bit = int(chain.group(2)) if chain else None
         for box in check.pin_boxes(bterm):
             if name.startswith("reg_"):
                 check.expect(box.xMin() == die.xMin(), f"pin {name} not on the west edge")
+            elif chain and bit >= 4 and len(slices) == 4:
+                index = (bit - 4) // 8
+                slice_box = slices[index].getBBox()
+                if slice_box.xMax() + channel > core.xMax():
+                    edge, base = (("south", slice_box.yMin()) if chain.group(1) == "out"
+                                  else ("north", slice_box.yMax()))
+                    check.expect(box.xMax() == die.xMax() and base <= box.yMin() <= base + span,
+                                 f"pin {name} of slice {index} not on the east edge within "
+                                 f"{span_um} um above its {edge} edge")
+                else:
+                    check.expect(box.yMin() == die.yMin() and slice_box.xMax() <= box.xMin()
+                                 and box.xMax() <= slice_box.xMax() + channel,
+                                 f"pin {name} of slice {index} not in the channel mouth east of it")
+            elif name in ("scan_en", "scan_mode") and slices:
+                west = slices[0].getBBox().xMin()
+                check.expect(box.yMin() == die.yMin() and west - channel <= box.xMin()
+                             and box.xMax() <= west,
+                             f"pin {name} not in the channel mouth west of slice 0")
             elif name.startswith("scan_"):
                 check.expect(box.yMin() == die.yMin(), f"pin {name} not on the south edge")
             elif name.startswith(("qm0_", "qm3_")):

@@ -119,6 +119,9 @@ foreach pin $::sram_clock_pins port $::sram_clock_ports {
 global_connect
 utl::info FLW 971 "[llength $::sram_clock_pins] SRAM clock pins on register leaves, $buffers of them on their own leaf buffers"
 
+# An SRAM clock latency set before the tree would override the built one.
+unset_clock_latency [get_pins -of_objects [get_cells -filter {ref_name =~ fakeram*}] -filter {lib_pin_name == clk}]
+
 # Port budgets count from the mean clock arrival, known only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)

@@ -36,23 +36,135 @@ foreach corner $::env(CORNERS) {
 }
 eco_report before
 
-# cells and nets as routed
-set masters [dict create]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
+# Cell masters and locations and each net's pins, to find what a round
+# changed.
+proc snapshot {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    dict set net_pins [$net getName] [net_pins $net]
+  }
+  return [list $masters $locations $net_pins]
 }
-set net_pins [dict create]
-foreach net [$block getNets] {
+
+proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  dict set net_pins [$net getName] [lsort $pins]
+  return [lsort $pins]
 }
 
-# repair
+# Legalizes new and resized cells only, every other placed cell locked.
+# Repair puts new buffers along the net, also over the slices, where there
+# are no rows: one was left unplaced (DPL-0036). Each such cell first moves
+# to the nearest edge outside the block, and the search reaches a little
+# further than the default, since its neighbours are locked.
+proc legalize_changed {masters} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
+      continue
+    }
+    if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $blocks {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $width}] [expr {[$box xMin] - $width}] $y] \
+        [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
+        [list [expr {$y - [$box yMin] + $height}] $x [expr {[$box yMin] - $height}]] \
+        [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 993 "$moved new cells moved off the blocks ahead of legalization"
+  detailed_placement -max_displacement {60 60}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  utl::info FLW 990 "[llength $locked] cells held in place around legalization"
+}
+
+# Signal nets whose pins changed, or whose cells are new, resized or moved.
+proc touched_nets {masters locations net_pins} {
+  set block [ord::get_db_block]
+  set changed_insts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $locations $name] ne [$inst getLocation]} {
+      dict set changed_insts $name 1
+    }
+  }
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_pins $net]} {
+      lappend touched $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        lappend touched $net
+        break
+      }
+    }
+  }
+  utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, [llength $touched] nets touched"
+  return $touched
+}
+
+proc reroute {drc_report} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set drc_file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+  }
+  utl::info FLW 992 "$violations routing violations left after the ECO route"
+}
+
+# first round: repair on the routed wires
+lassign [snapshot] masters locations net_pins
 remove_fillers
 global_route -start_incremental
 
@@ -70,120 +182,56 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+legalize_changed $masters
 
-# legalize new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} {
-    continue
-  }
-  if {[dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Repair puts new buffers along the net, also over the slices, where there
-# are no rows: one was left unplaced (DPL-0036). Each such cell first moves
-# to the nearest edge outside the block, and the search reaches a little
-# further than the default, since its neighbours are locked.
-set blocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend blocks [$inst getBBox]
-  }
-}
-set moved 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] || [[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  foreach box $blocks {
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set moves [list \
-      [list [expr {$x - [$box xMin] + $width}] [expr {[$box xMin] - $width}] $y] \
-      [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
-      [list [expr {$y - [$box yMin] + $height}] $x [expr {[$box yMin] - $height}]] \
-      [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
-    $inst setLocation $new_x $new_y
-    incr moved
-    break
-  }
-}
-utl::info FLW 993 "$moved new cells moved off the blocks ahead of legalization"
-detailed_placement -max_displacement {60 60}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-utl::info FLW 990 "[llength $locked] cells held in place around legalization"
-
-# Nets whose pins changed, moved or were resized are counted. The router
-# takes guides for every net from the incremental global route, and against
-# the old wires of the untouched nets its first pass reported 381,659
-# violations on the top. So every signal net's wires come off, and all nets
-# are routed again on their guides.
-set changed_insts [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $locations $name] ne [$inst getLocation]} {
-    dict set changed_insts $name 1
-  }
-}
-set touched_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [lsort $pins]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    incr touched_nets
-  }
-  if {[$net getWire] ne "NULL"} {
+# The router takes guides for every net from the incremental global route,
+# and against the old wires of the untouched nets its first pass reported
+# 381,659 violations on the top. So every signal net's wires come off here,
+# and all nets are routed again on their guides.
+touched_nets $masters $locations $net_pins
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, $touched_nets nets touched"
+reroute $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+read_extraction $eco_spef
+eco_report "after the reroute"
 
-# reroute
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-set violations 0
-if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
-  set drc_file [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-  close $drc_file
+# second round
+# The full reroute cost the top 5 ps of setup that the first repair could
+# not see. This round sizes cells on the new wires, bounded and without new
+# buffers, so that few nets change, and then repairs hold as before. Only
+# the touched nets are rerouted: the global route now holds the routes that
+# the router has just followed, so the other nets' wires match their guides.
+lassign [snapshot] masters locations net_pins
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_RESIZE_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+legalize_changed $masters
+set touched [touched_nets $masters $locations $net_pins]
+# The router's first pass covers the whole die however few nets changed, so
+# a round that changed nothing is not routed again.
+if {[llength $touched] == 0} {
+  global_route -end_incremental
+  utl::info FLW 994 "ECO second round: no cell or net changed, no reroute"
+} else {
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  reroute $::env(REPORTS_DIR)/5_4_eco_2_drc.rpt
 }
-utl::info FLW 992 "$violations routing violations left after the ECO"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
-# figures on the new wires
+# figures on the final wires
 read_extraction $eco_spef
 eco_report after

@@ -23,11 +23,17 @@ proc ports_with {prefixes} {
 set north [ports_with {ev_ up_ core_}]
 set_io_pin_constraint -region top:* -pin_names $north
 
-# east: grants, status and scan (M4)
-set east [ports_with {gr_ st_ scan_}]
-set_io_pin_constraint -region right:* -pin_names $east
+# east: grants and status (M4)
+set east [ports_with {gr_ st_}]
+set_io_pin_constraint -region right:20-* -pin_names $east
 
-set placed [expr {[llength $north] + [llength $east]}]
+# Scan pins sit at the south end of the east edge. Every placement then has
+# them beside a channel mouth or the die's south-east corner, where the top's
+# scan ports are, so each top port is a short wire from its slice pin.
+set scan [ports_with {scan_}]
+set_io_pin_constraint -region right:0-15 -pin_names $scan
+
+set placed [expr {[llength $north] + [llength $east] + [llength $scan]}]
 set signals [llength [ports_with {""}]]
 if {$placed != $signals} {
   utl::error FLW 920 "Slice pins: $placed of $signals ports have an edge"

@@ -1,4 +1,4 @@
-# Top outline from the slice abstract, sets DIE_AREA and CORE_AREA
+# Top outline, fixed and checked against the slice abstract; sets DIE_AREA and CORE_AREA
 
 
 proc master_size {name} {
@@ -29,9 +29,14 @@ set corridor 20.0
 set width [expr {2 * $margin + $strip + 3 * $slice_w + 2 * $channel}]
 set height [expr {max($width / 2.0, 2 * ($margin + $slice_h + $corridor), 2 * $margin + 2 * $slice_h + $channel)}]
 
-set row 0.27
-set height [expr {ceil($height / $row) * $row}]
-set width [expr {2 * $height}]
+# The outline is frozen. The derivation above only has to fit inside it.
+set needed_w $width
+set needed_h $height
+lassign $::env(TOP_DIE) width height
+if {$needed_w > $width || $needed_h > $height} {
+  utl::error FLW 951 [format "Top outline: %.3f x %.3f um needed, frozen at %.3f x %.3f" \
+    $needed_w $needed_h $width $height]
+}
 set strip [expr {$width - 2 * $margin - 3 * $slice_w - 2 * $channel}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]

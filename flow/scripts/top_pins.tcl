@@ -106,43 +106,178 @@ place_along [ports_with qm1_] south [expr {$notch_x + 2}] [expr {$south_mid - 1}
 place_along [ports_with qm2_] south [expr {$south_mid + 1}] [expr {$die_w - 2}]
 
 # slices' scan chain ends
-# Each slice has its scan pins low on its east edge, so its 16 chain ends get
-# south edge pins below that edge (slice 3's in the channel mouth east of
-# slice 0's). Gathered in the west strip, the ends of slices 1 and 2 ran
-# 200 to 400 um along the die's south margin on M2 and M3 and broke the slew
-# limit.
+# Each slice has its scan pins at the south end of its east edge. Slices 0
+# and 3 put their chain ends into the mouth of the channel east of slice 0,
+# slice 0 in its west half, and slice 1 into the mouth east of it, so the
+# port buffers sit in the channel's rows beside the slice pin. Slice 2 ends
+# at the die's east margin, where there are no rows: its scan_out ports go
+# beside its pins on the east edge and carry no buffer at all, and its
+# scan_in ports go on the east edge just above it, where the input and hold
+# buffers have rows. With all of them at the corner, the buffers stood
+# 160 um away above the slice and the port wires broke the slew limit.
+set slice_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "shaper_slice"} {
     continue
   }
   regexp {g_slice\\?\[([0-9]+)\\?\]} [$inst getName] -> index
-  set east [expr {[[$inst getBBox] xMax] / double($dbu)}]
-  if {$index == 3} {
-    set from [expr {int($east) + 1}]
-    set to [expr {int($east) + 11}]
-  } else {
-    set from [expr {int($east) - 11}]
-    set to [expr {min(int($east) + 1, int($die_w) - 1)}]
-  }
-  set chain_ports {}
+  set box [$inst getBBox]
+  dict set slice_boxes $index [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    expr {$value / double($dbu)}
+  }]
+}
+set channel $::env(TOP_CHANNEL)
+
+proc chain_ports {index direction} {
+  set ports {}
   for {set chain 0} {$chain < 8} {incr chain} {
-    set bit [expr {4 + 8 * $index + $chain}]
-    lappend chain_ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+    lappend ports "scan_$direction\[[expr {4 + 8 * $index + $chain}]\]"
   }
-  set_io_pin_constraint -region bottom:$from-$to -pin_names $chain_ports
+  return $ports
 }
 
-# register port on the west edge, the top's own scan ports, scan controls,
-# clock and reset on the south edge of the west strip, below the policy
-# macros' channel
-set strip_x [lindex [lsort -real [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "shaper_slice"} continue
-  expr {[lindex [$inst getLocation] 0] / double($dbu)}
-}]] 0]
-set strip_ports [list scan_en scan_mode]
+foreach index {0 1 3} {
+  set east [lindex [dict get $slice_boxes $index] 2]
+  set ports [concat [chain_ports $index in] [chain_ports $index out]]
+  switch $index {
+    0 {set from [expr {$east + 0.5}]; set to [expr {$east + $channel / 2.0}]}
+    1 {set from [expr {$east + 0.5}]; set to [expr {$east + $channel - 0.5}]}
+    3 {set from [expr {$east + $channel / 2.0}]; set to [expr {$east + $channel - 0.5}]}
+  }
+  set_io_pin_constraint -region bottom:$from-$to -pin_names $ports
+}
+
+lassign [dict get $slice_boxes 2] slice_x slice_y slice_ux slice_uy
+set_io_pin_constraint -region right:[expr {$slice_y + 0.5}]-[expr {$slice_y + 12}] \
+  -pin_names [chain_ports 2 out]
+set_io_pin_constraint -region right:[expr {$slice_uy + 1}]-[expr {$slice_uy + 12}] \
+  -pin_names [chain_ports 2 in]
+foreach port [chain_ports 2 out] {
+  [[$block findBTerm $port] getNet] setDoNotTouch 1
+}
+
+# register port on the west edge, the top's own scan ports, clock and reset
+# on the south edge of the west strip, below the policy macros' channel, and
+# the scan controls in the mouth of the channel west of slice 0
+set strip_x [lindex [dict get $slice_boxes 0] 0]
+set strip_ports {}
 for {set chain 0} {$chain < 4} {incr chain} {
   lappend strip_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set_io_pin_constraint -region left:* -pin_names [concat [ports_with reg_] [ports_with ctl_]]
-set_io_pin_constraint -region bottom:0-[expr {int($strip_x)}] \
+set_io_pin_constraint -region bottom:0-[expr {int($strip_x - $channel)}] \
   -pin_names [concat $strip_ports [ports_with core_]]
+set_io_pin_constraint -region bottom:[expr {$strip_x - $channel + 1}]-[expr {$strip_x - 1}] \
+  -pin_names {scan_en scan_mode}
+
+# scan control buffers
+# scan_en and scan_mode reach the slices through the channels and the
+# corridors: up the channel west of slice 0, east between slices 0 and 3 and
+# above slices 1 and 2, and down each channel to the slice pin. Left to
+# repair, the nets ran along the slices' south edges, where the only rows
+# are 200 um apart in the channel mouths. The buffers are fixed in place.
+# Marked dont_touch, they stopped repair with RSZ-3006 on their nets.
+set ::scan_buffer BUFx6f_ASAP7_75t_L
+
+# Puts a cell on a free site of the row under the point, moving east past
+# fixed cells.
+proc place_on_row {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set site_x [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+    while {$site_x + $width <= [$box xMax]} {
+      set free 1
+      foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] in {PLACED NONE UNPLACED} || $other eq $inst} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $site_x + $width && [$other_box xMax] > $site_x
+            && [$other_box yMin] < [$box yMin] + $height && [$other_box yMax] > [$box yMin]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $site_x [$box yMin]
+        $inst setPlacementStatus FIRM
+        return
+      }
+      incr site_x $site
+    }
+  }
+  utl::error FLW 931 "no free row site for [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+}
+
+# A buffer at the point that drives the given pins from the given net;
+# returns its output net.
+proc scan_buffer {name net x y pins} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_buffer] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  foreach pin $pins {
+    $pin connect $output
+  }
+  place_on_row $buffer $x $y
+  return $output
+}
+
+set corridor_y [expr {[lindex [dict get $slice_boxes 0] 3] + $channel / 2.0}]
+set west_x [expr {$strip_x - $channel / 2.0}]
+set channel_0_x [expr {[lindex [dict get $slice_boxes 0] 2] + $channel / 2.0}]
+set channel_1_x [expr {[lindex [dict get $slice_boxes 1] 2] + $channel / 2.0}]
+set east_x [expr {$slice_ux - 4.0}]
+
+# A buffer halfway along each 200 um leg of the corridor, since a BUFx6f
+# driving a whole leg read 285 ps of slew at placement.
+foreach port {scan_en scan_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set slice_pins [dict create]
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[regexp {g_slice\\?\[([0-9]+)\\?\]\.u_slice$} $name -> index]} {
+      dict set slice_pins $index $iterm
+    }
+  }
+  if {[dict size $slice_pins] != 4} {
+    utl::error FLW 932 "$port reaches [dict size $slice_pins] slices, expected 4"
+  }
+  set leg [scan_buffer ${port}_west $net $west_x $corridor_y {}]
+  set leg [scan_buffer ${port}_leg0 $leg [expr {($west_x + $channel_0_x) / 2}] $corridor_y {}]
+  set leg [scan_buffer ${port}_channel0 $leg $channel_0_x $corridor_y \
+    [list [dict get $slice_pins 0] [dict get $slice_pins 3]]]
+  set leg [scan_buffer ${port}_leg1 $leg [expr {($channel_0_x + $channel_1_x) / 2}] $corridor_y {}]
+  set leg [scan_buffer ${port}_channel1 $leg $channel_1_x $corridor_y [list [dict get $slice_pins 1]]]
+  set leg [scan_buffer ${port}_leg2 $leg [expr {($channel_1_x + $east_x) / 2}] $corridor_y {}]
+  scan_buffer ${port}_east $leg $east_x $corridor_y [list [dict get $slice_pins 2]]
+}
+
+# Slice 2's scan_in pins are 156 um below their ports. Each gets a fixed
+# buffer of its own above the slice, since the port's BUFx2 left 256 ps of
+# slew at the slice pin.
+set slice_2 [$block findInst "g_slice\\\[2\\\].u_slice"]
+set bit 0
+foreach port [chain_ports 2 in] {
+  set pin [$slice_2 findITerm "scan_in\[$bit\]"]
+  scan_buffer scan_in_slice2_$bit [[$block findBTerm $port] getNet] \
+    [expr {$slice_ux - 24.0 + 3.0 * $bit}] [expr {$slice_uy + 3.0}] [list $pin]
+  incr bit
+}

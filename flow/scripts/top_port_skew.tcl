@@ -13,6 +13,10 @@
 set skew_buffer $::env(PORT_SKEW_BUFFER)
 set skew_tolerance $::env(PORT_SKEW_TOLERANCE)
 set skew_rounds 8
+set ::port_skew_span 20.0
+set ::port_skew_late 30.0
+set ::port_skew_step 35.0
+set ::port_skew_window 20.0
 
 # The view's clock tree arcs give the earliest and latest register of the
 # slice. Their middle stands for the mean register arrival.
@@ -125,19 +129,129 @@ foreach corner {slow fast} {
 }
 set inserted 0
 
-# Delays every early leaf group by one buffer a round until it lies within
-# the tolerance of the slices' arrival.
+# Pins of one leaf net in clusters of at most the given span (um), so that
+# each skew buffer drives a compact group. Grouped by leaf alone, one BUFx4
+# stood among six registers and drove an 80 um wire to a seventh, which read
+# 67 ps of slew at its clock pin.
+proc spatial_clusters {pins span} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set items {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend items [list [expr {$x / double($units)}] [expr {$y / double($units)}] $pin]
+  }
+  set clusters {}
+  foreach item [lsort -real -index 0 $items] {
+    lassign $item x y pin
+    set placed 0
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      lassign [lindex $clusters $index] lx ly ux uy members
+      if {max($ux, $x) - min($lx, $x) <= $span && max($uy, $y) - min($ly, $y) <= $span} {
+        lset clusters $index [list [expr {min($lx, $x)}] [expr {min($ly, $y)}] \
+          [expr {max($ux, $x)}] [expr {max($uy, $y)}] [concat $members [list $pin]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y $x $y [list $pin]]
+    }
+  }
+  return [lmap cluster $clusters {lindex $cluster 4}]
+}
+
+# Moves late pins onto the nearest core_clk tree net that arrives about one
+# skew buffer ahead of the slices, through a new buffer of their own.
+# Returns 0 when no tree net lies in that window. Going two buffers up their
+# own tree gained nothing on the top: the late leaves hung behind a 147 um
+# wire of the tree, and so did the buffers above them.
+proc advance_pins {pins name slice_clocks} {
+  set block [ord::get_db_block]
+  set lead [lindex [slice_lead $slice_clocks $pins] 0]
+  lassign [mean_arrivals $pins] pins_slow pins_fast
+  set want [expr {($pins_slow + $pins_fast) / 2.0 + $lead - $::port_skew_step}]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+  }
+  set best ""
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [clock_root $net] ne "core_clk"} {
+      continue
+    }
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    if {$block_load} {
+      continue
+    }
+    lassign [corner_arrivals [get_pins [$inst getName]/Y]] slow fast
+    if {abs(($slow + $fast) / 2.0 - $want) > $::port_skew_window} {
+      continue
+    }
+    set box [$net getTermBBox]
+    set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  foreach pin $pins {
+    [sta::sta_to_db_pin $pin] connect $best
+  }
+  # insert_buffer stops with EST-0104 on a net changed outside the resizer
+  # until the parasitics are estimated again.
+  estimate_parasitics -placement
+  delay_pins $pins $name
+  return 1
+}
+
+# Delays every early cluster by one buffer a round until it lies within the
+# tolerance of the slices' arrival. A cluster later than the slices by more
+# than the late limit is first moved to an earlier tree net. Three port registers
+# of the top sat in the west strip on leaves behind two long wire buffers,
+# 75 ps after the mean arrival, and no delay on the others brings them back.
 proc align_groups {slice_clocks groups prefix} {
   set inserted 0
+  set clusters {}
+  dict for {net pins} $groups {
+    lappend clusters {*}[spatial_clusters $pins $::port_skew_span]
+  }
+  set advanced 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set pins [lindex $clusters $index]
+    if {[lindex [slice_lead $slice_clocks $pins] 0] <= -$::port_skew_late} {
+      if {[advance_pins $pins ${prefix}_${index}_early $slice_clocks]} {
+        incr advanced
+      }
+    }
+  }
+  if {$advanced > 0} {
+    incr inserted $advanced
+    estimate_parasitics -placement
+    utl::info FLW 988 "$prefix: $advanced late register clusters moved to earlier tree nets"
+  }
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
-    set group_index 0
-    dict for {net pins} $groups {
+    for {set index 0} {$index < [llength $clusters]} {incr index} {
+      set pins [lindex $clusters $index]
       if {[lindex [slice_lead $slice_clocks $pins] 0] >= $::env(PORT_SKEW_TOLERANCE)} {
-        delay_pins $pins ${prefix}_${group_index}_$round
+        delay_pins $pins ${prefix}_${index}_$round
         incr changed
       }
-      incr group_index
     }
     if {$changed == 0} {
       break
@@ -153,6 +267,46 @@ proc slice_arrival {slice_clock} {
   lassign [corner_arrivals $slice_clock] clock_slow clock_fast
   return [expr {($clock_slow + $::port_skew_insertion(slow) + $clock_fast + $::port_skew_insertion(fast)) / 2.0}]
 }
+
+# registers on branch nets
+# The tree builder now and then hangs a register on a branch net beside the
+# next level's buffers. One such register sat 90 um from its branch buffer
+# and read 245 ps of clock slew. Each cluster of them gets a leaf buffer of
+# its own here, ahead of the alignment, which then treats it like any leaf.
+set branch_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![dict exists $branch_nets $net]} {
+    set branch 0
+    foreach load [$net getITerms] {
+      set output [[$load getInst] findITerm Y]
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]
+          && $output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+        set branch 1
+        break
+      }
+    }
+    dict set branch_nets $net [list $branch {}]
+  }
+  lassign [dict get $branch_nets $net] branch pins
+  if {$branch} {
+    dict set branch_nets $net [list 1 [concat $pins [list $pin]]]
+  }
+}
+set branch_leaves 0
+dict for {net entry} $branch_nets {
+  foreach pins [spatial_clusters [lindex $entry 1] $::port_skew_span] {
+    delay_pins $pins port_skew_branch_$branch_leaves
+    incr branch_leaves
+  }
+}
+incr inserted $branch_leaves
+utl::info FLW 989 "$branch_leaves leaf buffers for registers on branch nets"
 
 set slice_clocks {}
 for {set index 0} {$index < 4} {incr index} {

@@ -24,6 +24,18 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 34 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# tree estimate in implementation
+if {$mode eq "flow" && !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  # Until the tree is built, setup carries what the tree costs at sign-off.
+  # On the routed slice that was about 20 ps on a register path (the derated
+  # branches below the shared part) and 30 ps more where an SRAM launches,
+  # since each SRAM clock pin (25 fF) has a leaf buffer of its own. Only the
+  # late latency is set, so SRAM writes get no credit from it. cts_post.tcl
+  # takes the SRAM latency off again.
+  set_clock_uncertainty -setup 54 [get_clocks core_clk]
+  set_clock_latency -max 30 [get_pins -hierarchical {store.bank*.unit.ram.macro/clk}]
+}
+
 # scan controls
 if {$mode eq "func"} {
   # scan_en is low in functional operation. Its own paths are timed in shift.
@@ -46,12 +58,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 # boundary electrical
 set data_inputs [get_ports {ev_valid ev_data[*] gr_credit up_valid up_data[*] scan_en scan_mode scan_in[*]}]
 set data_outputs [get_ports {ev_ready gr_valid gr_data[*] up_ready st_flags[*] scan_out[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_rst_n]
-# The slice's timing views are written without the clock driver, which
-# write_timing_model would otherwise add into every arc of the view.
+# The slice's timing views are written without input drivers.
+# write_timing_model counts a driving cell's delay into every arc of its port,
+# while the top times its own driver into the same pin load, so that delay
+# was counted twice (27 ps on up_data[13] at FF).
 if {![info exists ::env(ABSTRACT_VIEW)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {core_rst_n core_clk}]
 }
 set_load 4 $data_outputs
 

@@ -16,6 +16,12 @@ export SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
+# Signal wires are estimated at 1.2 times the platform's capacitance
+# (0.173 fF/um) until global route. Extraction of the routed slice read 1.15
+# times the estimate over its 82,000 signal nets, and up to 3 times on nets
+# detoured around the SRAM pins. At 1.2 the routed netlist reads -90 ps on
+# the estimate and -88 ps extracted (ideal clock).
+export SIGNAL_WIRE_RC = 3.23151E-02 2.08E-01
 # Clock reconvergence pessimism removal is off in the slice's flow. With the
 # 5% OCV derates and a propagated tree it kept one arrival per launching
 # clock leaf, and a setup repair iteration took 15 s instead of 0.2 s. The
@@ -40,6 +46,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1120
 
 # floorplan
+export SLICE_DIE = 194.400 155.520
 export SLICE_UTILIZATION = 53
 export SLICE_ASPECT = 1.25
 export SLICE_MARGIN = 1.08
@@ -58,6 +65,10 @@ export TNS_END_PERCENT = 5
 # slice that repair took 6.5 minutes of the CI run for a gain that the
 # placement repair makes anyway.
 export REMOVE_ABC_BUFFERS = 1
+# Sign-off read 12 pins up to 10 ps over the 320 ps slew limit on its own
+# extraction. The last slew repair runs at global route, where those pins read
+# 279 to 302 ps, and extraction adds up to 15% on long or detoured nets.
+export SLEW_MARGIN = 15
 # The stock stage reports took over ten minutes a stage on the slice's
 # propagated tree (report_clock_skew). stage_report.tcl prints the figures
 # that the run table needs instead.

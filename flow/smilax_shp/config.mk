@@ -45,6 +45,7 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 1120
 
 # floorplan
+export TOP_DIE = 725.220 362.610
 export TOP_CHANNEL = 12
 export TOP_MARGIN = 2.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
@@ -106,6 +107,8 @@ export GRT_SETUP_ITERATIONS = 800
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_ITERATIONS = 400
+# The second round, after the reroute, only sizes cells.
+export ECO_RESIZE_ITERATIONS = 200
 export ECO_HOLD_BUFFER_PERCENT = 5
 export ECO_ROUTE_ITERATIONS = 10
 
