@@ -14,10 +14,20 @@ include scripts/checks.mk
 all: signoff
 
 # checks that run at every landing, five at a time: the flow on its pinned
-# thread count, each sign-off run on 3, the simulations on one
-CI_CHECKS = model units xcheck bench coverage_slice coverage_top mutants_slice mutants_top early check_floorplan_ci
+# thread count, each sign-off run on 3, the simulations on one. Each level's
+# bench, coverage and mutants share one sign-off run, so nothing runs twice.
+CI_CHECKS = model units xcheck function_slice function_top early check_floorplan_ci
 ci:
 	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 $(CI_CHECKS)
+
+.PHONY: function_slice function_top
+function_slice:
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function_shaper_slice
+
+function_top:
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/function_smilax_shp
 
 model:
 	$(PYTHON) model/slice_model.py --selftest
