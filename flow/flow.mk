@@ -187,16 +187,36 @@ top_spef: top_final
 
 # hand-off views of both levels
 HANDOFF = $(BUILD_DIR)/handoff
-.PHONY: handoff
+HANDOFF_WORK = $(BUILD_DIR)/handoff_work
+HANDOFF_CORES ?= 2
+SLICE_BUDGET ?= $(FLOW_DIR)/sdc/shaper_slice_budget.tcl
+BUDGET_RECORD ?= $(PROJECT_ROOT)/runs/budget_record.csv
+HANDOFF_SCRIPT = python3 $(PROJECT_ROOT)/scripts/handoff.py --build-dir $(BUILD_DIR) \
+  --slice-work $(SLICE_WORK) --top-work $(TOP_WORK) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
+  --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
+
+.PHONY: handoff handoff_collect
 handoff: slice_abstract top_spef
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/shaper_slice $(HANDOFF)/smilax_shp
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(HANDOFF)/shaper_slice/
-	cp $(SLICE_ABSTRACT)/shaper_slice.lef $(SLICE_ABSTRACT)/shaper_slice_*.lib $(SLICE_ABSTRACT)/shaper_slice_*.spef $(HANDOFF)/shaper_slice/
-	cp $(SLICE_SDC) $(HANDOFF)/shaper_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/smilax_shp_*.spef $(HANDOFF)/smilax_shp/
-	cp $(TOP_SDC) $(HANDOFF)/smilax_shp/
-	cd $(HANDOFF) && sha1sum */* > MANIFEST
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff_collect
+
+# Collects from finished results only, so it can run on its own against a
+# build folder of links. The constraint sessions run in HANDOFF_WORK, which
+# keeps their logs out of the level folders.
+handoff_collect:
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	$(HANDOFF_SCRIPT) --inputs-only
+	for mode in func shift; do \
+	  $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(HANDOFF_WORK)/shaper_slice NUM_CORES=$(HANDOFF_CORES) \
+	    run RUN_SCRIPT=$(SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode HANDOFF_MODE=$$mode \
+	    HANDOFF_DB=$(SLICE_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(SLICE_ABSTRACT) HANDOFF_SDC=$(SLICE_SDC) \
+	    HANDOFF_REQUIRED=$(SLICE_BUDGET) HANDOFF_SDC_DIR=$(HANDOFF_WORK)/sdc || exit 1; \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(HANDOFF_WORK)/smilax_shp NUM_CORES=$(HANDOFF_CORES) \
+	    SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
+	    run RUN_SCRIPT=$(SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode HANDOFF_MODE=$$mode \
+	    HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(TOP_RESULTS) HANDOFF_SDC=$(TOP_SDC) \
+	    HANDOFF_REQUIRED= HANDOFF_SDC_DIR=$(HANDOFF_WORK)/sdc || exit 1; \
+	done
+	$(HANDOFF_SCRIPT)
 
 # floorplan and scan targets on the placed databases
 .PHONY: check_floorplan
@@ -206,4 +226,4 @@ check_floorplan:
 
 .PHONY: clean_flow
 clean_flow:
-	rm -rf $(SLICE_WORK) $(TOP_WORK) $(HANDOFF)
+	rm -rf $(SLICE_WORK) $(TOP_WORK) $(HANDOFF) $(HANDOFF_WORK)

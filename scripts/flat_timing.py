@@ -458,4 +458,5 @@ def main():
     print("FLAT TIMING PASS: setup and hold met in func and shift at slow and fast, all four placements")
 
 
-main()
+if __name__ == "__main__":
+    main()
