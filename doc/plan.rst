@@ -821,6 +821,34 @@ inside the slice keeps it too. The generated budget file
 slice SDC sources it, and ``runs/budget_record.csv`` holds each bit's flat
 slack per instance and its budget before and after.
 
+The rebudget was made once, from the flat timing of the third routed slice
+and top (runs/signoff_third.rst). The table gives, for each port group, the
+worst flat slack in each placement and the budget before and after, in ps.
+
+========== ====== ==== ========================= ========================= ============ ============
+Group      Dir    Bits Setup SS, slices 0 to 3   Hold FF, slices 0 to 3    Max before,  Min before,
+                                                                           after        after
+========== ====== ==== ========================= ========================= ============ ============
+ev_data    input  28   +128, +138, +68, +103     +34, +43, +14, +38        280, 250-415 0, -30 to 0
+ev_valid   input  1    +165, +210, +208, +146    +60, +55, +28, +71        280, 265     0, -25
+gr_credit  input  1    +575, +601, +550, +623    +127, +111, +124, +49     280, 575     0, 0
+up_data    input  32   +577, +608, +585, +560    +39, +41, +54, +87        280, 280-645 0, -15 to 0
+up_valid   input  1    +328, +292, +275, +284    +148, +170, +197, +176    280, 460     0, 0
+ev_ready   output 1    +481, +519, +489, +488    +39, +41, +110, +55       280, 660     -30, -30
+gr_data    output 12   +756, +728, +564, +790    +12, +28, +78, +28        280, 465-550 -30, -55 to -30
+gr_valid   output 1    +765, +627, +417, +796    +63, +124, +267, +70      280, 645     -30, -30
+st_flags   output 8    +673, +686, +489, +654    +29, +56, +167, +44       280, 555-600 -30, -30
+up_ready   output 1    +273, +264, +164, +196    +123, +123, +216, +224    280, 720     -30, -30
+========== ====== ==== ========================= ========================= ============ ============
+
+Every port met its first budget in flat timing, so the rebudget moves slack
+between the levels rather than rescuing a port. The largest changes give
+the top more room after ``up_ready`` (720 ps, where the new update link
+stage spends up to 634 ps) and before ``up_data`` and ``gr_credit``, and
+take 30 ps from the slice's ``ev_data`` paths into the session banks, whose
+earliest top arrival at FF is now counted. Two bits of ``up_data`` reach no
+cell inside the slice and keep the common budget.
+
 
 Verification
 ============

@@ -44,11 +44,13 @@ from = ["core_rst_n"]
 to = ["core_reset.sync"]
 reason = "core_rst_n is asynchronous and reaches only the asynchronous clear of the two reset_sync flops, which release on the second core_clk edge"
 
-# slice port budget: every port faces a top flop beside the slice, the
-# derivation is in the slice SDC
+# slice port budget: every port faces a top flop beside the slice. The
+# common budget is derived in the slice SDC, and the rebudget from flat
+# timing sets each data bit in flow/sdc/shaper_slice_budget.tcl; the
+# shortest input budget there is 250 ps.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.28]
+input_ns = [0.0, 0.25]
 output_ns = [-0.03, 0.28]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4

@@ -84,6 +84,10 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max 280 $data_outputs
 set_output_delay {*}$outside -min -30 $data_outputs
 
+# The single rebudget from flat timing of all four placements sets each data
+# port bit on its own (the plan, Budgets). Scan ports keep the common budget.
+source [file join [file dirname [file normalize [info script]]] shaper_slice_budget.tcl]
+
 # scan ports in implementation
 if {$mode eq "flow"} {
   # The flow leaves scan_en free so that the chains' short Q to SI paths get
