@@ -845,8 +845,9 @@ Every port met its first budget in flat timing, so the rebudget moves slack
 between the levels rather than rescuing a port. The largest changes give
 the top more room after ``up_ready`` (720 ps, where the new update link
 stage spends up to 634 ps) and before ``up_data`` and ``gr_credit``, and
-take 30 ps from the slice's ``ev_data`` paths into the session banks, whose
-earliest top arrival at FF is now counted. Two bits of ``up_data`` reach no
+set each ``ev_data`` bit between 250 and 415 ps, so that the slice and the
+top keep equal shares of that bit's slack. The slice must now also hold
+``ev_data`` arriving up to 30 ps ahead of its mean clock at FF. Two bits of ``up_data`` reach no
 cell inside the slice and keep the common budget.
 
 

@@ -86,7 +86,13 @@ set_output_delay {*}$outside -min -30 $data_outputs
 
 # The single rebudget from flat timing of all four placements sets each data
 # port bit on its own (the plan, Budgets). Scan ports keep the common budget.
-source [file join [file dirname [file normalize [info script]]] shaper_slice_budget.tcl]
+# The flow reads a copy of this file in its results folder, so the budget is
+# found beside the committed SDC through PROJECT_ROOT there.
+set budget_dir [file dirname [file normalize [info script]]]
+if {![file exists [file join $budget_dir shaper_slice_budget.tcl]] && [info exists ::env(PROJECT_ROOT)]} {
+  set budget_dir [file join $::env(PROJECT_ROOT) flow sdc]
+}
+source [file join $budget_dir shaper_slice_budget.tcl]
 
 # scan ports in implementation
 if {$mode eq "flow"} {
