@@ -29,11 +29,19 @@ slice second full sign-off     e468d7d  sign-off              -107.5     -1.23  
 top   second full sign-off     c834fdb  sign-off              -14.7      -0.065     -17.4     0          0     725.220 x 362.610   signoff_second.rst
 top   ECO round on the second  0f6517c  GDS                   -19.8      -0.087     -3.5      0          0     725.220 x 362.610   top_route_second.rst
 top   sign-off after the ECO   0f6517c  sign-off              -19.8      -0.087     +0.0      0          0     725.220 x 362.610   signoff_second.rst
+slice third run, first try     d7437d3  global route          -168.5     -145.6     n/a       0          n/a   194.400 x 155.520   slice_route_third.rst
+slice third routed run         c524f57  GDS                   -46.5      -0.34      +1.7      0          0     194.400 x 155.520   slice_route_third.rst
+slice third full sign-off      c524f57  sign-off              -33.5      -0.17      -1.3      0          0     194.400 x 155.520   signoff_third.rst
+top   third routed run         c524f57  GDS                   +65.2      0.00       +5.4      0          0     725.220 x 362.610   top_route_third.rst
+top   third full sign-off      c524f57  sign-off              +73.2      0.00       +8.3      0          0     725.220 x 362.610   signoff_third.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
 is kept for its diagnosis only. The slice size study is in wheel_slots.rst,
 coverage and mutants are in function_checks.rst and signoff_second.rst, the
 slice's rtl check is in slice_rtl_check.rst, and the flat timing runs are in
-flat_timing_second.rst (on the first sign-off data) and signoff_second.rst
-(on the second).
+flat_timing_second.rst (on the first sign-off data), signoff_second.rst
+(on the second) and signoff_third.rst (on the third, the run of the single
+rebudget). The placement-to-sign-off gap of the slice is in
+slice_stage_gap.rst, the timing views' input hold in slice_view_hold.rst
+and the top's scan ports, port skew and ECO rounds in top_items.rst.
