@@ -149,9 +149,9 @@ top's grid a 1 um halo.
 The west and south edges have no pins. The scan pins sit at the foot of the
 east edge, so in every placement they face a channel mouth or the die's
 south-east corner, where the top's scan ports are. Slice 2 has no channel
-east of it, and its scan port buffers stand about 160 um up the channel
-above it (run record "Second full sign-off runs", section Top after the ECO
-round).
+east of it. Its scan ports are on the die's south edge under its east end,
+and their port and hold buffers stand on the one row that the top keeps in
+its south margin there.
 
 
 Power
@@ -339,9 +339,6 @@ input delay. The chain ends have 450 ps, each against its chain's clock.
 In ``func`` ``scan_en`` is held at 0, ``scan_in`` is don't-care and
 ``scan_out`` must not be sampled. Shift setup was met with +510.8 ps at the
 top and +1,113 ps in the slice, and hold reads as in ``func``.
-
-Slice 2's scan ports carry the worst slew misses at the top
-(``scan_in[21]``, ``scan_out[26]``), which is open.
 
 
 Clock-domain crossings

@@ -577,6 +577,16 @@ top's registers, balanced against the insertion delay in the slice's timing
 view. Each slice builds a tree of its own, with the SRAM clock pins on the
 same tree as the registers. ``ctl_clk`` has a small tree in the west strip.
 
+One register of the slice is clocked late on purpose. The length scaler's
+operand register (``scaler.operand_length``, 15 flops) takes a session bank's
+SRAM read through the profile lookup and the overhead add, which left it
+33.5 ps short at sign-off, while its own paths into the multiply kept 68 ps.
+After the tree is built, its clock pins move behind two ``BUFx4`` on each of
+their leaves, which makes them about 48 ps later at SS than the other flops of
+those leaves. The multiply then keeps about 20 ps, and the paths into the
+register gain the same. The tree builder does not honour a latency set on
+pins, so the buffers are placed by the clock tree hook of the flow.
+
 
 Scan
 ====
@@ -701,10 +711,15 @@ utilization between 52% and 58%. The specification's limits carry the
 outline as a goal of at most 30,240 um2 of die area.
 
 The macros have their pins on one long edge (M4). They stand in facing pairs,
-one of each pair mirrored, with a pin channel between them. The session
-banks run along the south and west edges. The slot banks and the bitmap sit
-in the north-east, where grants leave, which keeps the search, the slot
-address and the slot read short.
+one of each pair mirrored, with an 8 um pin channel between them. The
+session banks form an L from the south-west corner, one pair beside the
+corner pair on the south edge and two above it on the west edge, and the
+three pairs on the west edge stand 8 um apart. Their shared pin channel is closed
+to the west by the die edge, so the read data of the middle pair must leave
+it through those gaps. With 3 um gaps the global route took half of that
+pair's read nets round the whole stack, up to 2.7 times their length. The
+slot banks and the bitmap sit in the north-east, where grants leave, which
+keeps the search, the slot address and the slot read short.
 
 Pins are on the north and east edges on M4 and M5, and the supply pins on M6.
 The slice routes M1 to M6. All four instances are placed R0 from one
@@ -747,16 +762,22 @@ East of slice 3, west of the notch   ``qm_port`` registers of slices 0 and 3, by
                                      notch's west edge
 Corridor under the notch             ``qm_port`` registers of slices 1 and 2, by the
                                      notch's south edge
+Over each slice's ``up_*`` pins      That slice's ``link_port``, in the rows next to the
+                                     pins (about 36 x 8 um)
+South margin under slice 2's east    Port and hold buffers of slice 2's chain ends, on
+end                                  one row
 ==================================== =====================================================
 
 The queue manager streams cross the notch's two inner edges, the register
 port enters on the west edge and scan comes in on the south. The chain ends
 of slices 0 and 3 share the mouth of the channel east of slice 0, and those of
 slice 1 use the mouth east of it. Slice 2 has no channel there, so its chain
-ends sit on the east edge beside it (``scan_out``) and just above it
-(``scan_in``). ``scan_en`` and ``scan_mode`` run up the channel west of slice
-0 and along the corridors to each channel, never along a slice's south edge,
-where the only rows are in the channel mouths. Channels between
+ends sit on the south edge within 12 um of its east end. The core reaches
+down to one row above the die's south edge, and that row is kept only in the
+24 um under slice 2's east end, where the port and hold buffers of its chain
+ends stand a few microns from the slice pins. ``scan_en`` and ``scan_mode``
+run up the channel west of slice 0 and along the corridors to each channel,
+never along a slice's south edge, where the margin has no other rows. Channels between
 slices are at most 12 um wide. Top signals use M2 to M7 and cross a slice only
 on M7, which runs north-south. East-west wires use the channel between slices
 0 and 3 and the corridor under the notch.

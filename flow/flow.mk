@@ -42,10 +42,12 @@ endef
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
-# goes back instead. The slice skips it: its misses at route need a change
-# ahead of routing, not a patch.
-SLICE_SKIP_ECO ?= 1
+# goes back instead. The ECO settings given here rebuild only the ECO stage
+# when they change.
+SLICE_SKIP_ECO ?= 0
 TOP_SKIP_ECO ?= 0
+SLICE_ECO = ECO_INCREMENTAL=0 ECO_SECOND_ROUND=0 ECO_SETUP_BUFFERING=0
+TOP_ECO = ECO_INCREMENTAL=1 ECO_SECOND_ROUND=1 ECO_SETUP_BUFFERING=1
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
 # $(5) settings, $(6) skip
@@ -99,7 +101,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS) $(SLICE_ECO),$(SLICE_CORES) $(SLICE_ECO),$(SLICE_SKIP_ECO))
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
@@ -155,7 +157,7 @@ top_floorplan: top_synth
 
 top_place: top_floorplan
 	$(call staged,$(TOP_STAMPS)/place,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl place_repair.tcl), \
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl top_link_cells.tcl top_link_hold.tcl top_pins.tcl scan_stitch.tcl netlist.tcl flow_checks.tcl top_link_release.tcl place_repair.tcl), \
 	  $(TOP_ORFS) do-place,$(TOP_CORES))
 
 top_cts: top_place
@@ -170,7 +172,7 @@ top_route: top_cts
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS) $(TOP_ECO),$(TOP_CORES) $(TOP_ECO),$(TOP_SKIP_ECO))
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \

@@ -258,9 +258,8 @@ def check_top(check, settings):
             check.expect(layer.getName() in blocked, f"notch open on {layer.getName()}")
 
     # Chain ends of a slice sit in the channel mouth east of it on the south
-    # edge. The slice at the die's east margin has no channel there: its
-    # scan_out ports lie on the east edge within span_um above its south edge
-    # and its scan_in ports within span_um above its north edge.
+    # edge. The slice at the die's east margin has no channel there, and its
+    # chain ends lie on the south edge within span_um west of its east edge.
     span_um = 12
     span = span_um * check.dbu
     core = block.getCoreArea()
@@ -277,11 +276,10 @@ def check_top(check, settings):
                 index = (bit - 4) // 8
                 slice_box = slices[index].getBBox()
                 if slice_box.xMax() + channel > core.xMax():
-                    edge, base = (("south", slice_box.yMin()) if chain.group(1) == "out"
-                                  else ("north", slice_box.yMax()))
-                    check.expect(box.xMax() == die.xMax() and base <= box.yMin() <= base + span,
-                                 f"pin {name} of slice {index} not on the east edge within "
-                                 f"{span_um} um above its {edge} edge")
+                    check.expect(box.yMin() == die.yMin() and slice_box.xMax() - span <= box.xMin()
+                                 and box.xMax() <= slice_box.xMax(),
+                                 f"pin {name} of slice {index} not on the south edge within "
+                                 f"{span_um} um west of its east edge")
                 else:
                     check.expect(box.yMin() == die.yMin() and slice_box.xMax() <= box.xMin()
                                  and box.xMax() <= slice_box.xMax() + channel,

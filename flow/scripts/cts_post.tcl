@@ -132,6 +132,38 @@ if {[info exists ::env(PORT_SKEW_BUFFER)]} {
   estimate_parasitics -placement
 }
 
+# late clock for the length scaler's operand register
+# A session bank's read reaches scaler.operand_length through the profile
+# lookup and the overhead add, while the register's own paths into the
+# multiply kept about 70 ps at sign-off. Its clock pins move behind two
+# buffers on each of their leaves. The tree builder ignores clock latency
+# set on pins, so the buffers go in here.
+if {$::env(DESIGN_NAME) eq "shaper_slice"} {
+  set late_pins [get_pins -quiet {scaler.operand_length*/CLK}]
+  if {[llength $late_pins] != 15} {
+    utl::error FLW 975 "[llength $late_pins] scaler.operand_length clock pins, 15 expected"
+  }
+  set late_leaves [dict create]
+  foreach pin $late_pins {
+    dict lappend late_leaves [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set late_buffers 0
+  dict for {leaf pins} $late_leaves {
+    foreach stage {0 1} {
+      set name late_clkbuf_$late_buffers
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name $name -net_name ${name}_net
+      incr late_buffers
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match late_clkbuf_* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  utl::info FLW 976 "[llength $late_pins] operand register clock pins behind $late_buffers buffers on [dict size $late_leaves] leaves"
+  estimate_parasitics -placement
+}
+
 # Setup repair is bounded like the placement repair, since the netlist is
 # still far from closure. Hold is repaired in full: the SRAM inputs and the
 # scan shift paths need it at every corner.

@@ -51,6 +51,12 @@ set channel 8.0
 set gap 3.0
 set pin_keepout 8.0
 
+# The pairs stacked on the west edge share one pin channel. With 3 um
+# between them, half the read data of the middle pair went round the stack
+# at global route (up to 2.7 times its length). The stack gets 8 um rows
+# between its pairs, through which those nets leave eastwards.
+set stack_gap 8.0
+
 # session banks
 # Facing pairs in an L from the south-west corner: half of them (more if
 # the west edge is short) east along the south edge, the rest north along
@@ -61,7 +67,7 @@ set bank [lindex [macros_of fakeram_256x64] 0]
 set bank_w [expr {[[$bank getMaster] getWidth] / double($dbu)}]
 set bank_h [expr {[[$bank getMaster] getHeight] / double($dbu)}]
 set pair_w [expr {2 * $bank_w + $channel}]
-set west_room [expr {int(($core_uy - $core_ly - $pin_keepout + $gap) / ($bank_h + $gap))}]
+set west_room [expr {int(($core_uy - $core_ly - $pin_keepout + $stack_gap) / ($bank_h + $stack_gap))}]
 set south [expr {max(([llength $session] + 1) / 2, [llength $session] + 1 - $west_room)}]
 set west [expr {[llength $session] - $south + 1}]
 set places {}
@@ -69,10 +75,10 @@ for {set i 0} {$i < $south} {incr i} {
   lappend places [list [expr {$core_lx + $i * ($pair_w + $gap)}] $core_ly]
 }
 for {set i 1} {$i < $west} {incr i} {
-  lappend places [list $core_lx [expr {$core_ly + $i * ($bank_h + $gap)}]]
+  lappend places [list $core_lx [expr {$core_ly + $i * ($bank_h + $stack_gap)}]]
 }
 set south_end [expr {$core_lx + $south * ($pair_w + $gap)}]
-set west_end [expr {$core_ly + $west * ($bank_h + $gap)}]
+set west_end [expr {$core_ly + $west * ($bank_h + $stack_gap) - $stack_gap}]
 if {$south_end > $core_ux - $pin_keepout || $west_end > $core_uy - $pin_keepout} {
   utl::error FLW 910 "Slice outline too small for [llength $session] session bank pairs"
 }

@@ -7,9 +7,9 @@ set core [$block getCoreArea]
 set die_w [expr {[$die xMax] / double($dbu)}]
 set die_h [expr {[$die yMax] / double($dbu)}]
 set core_lx [expr {[$core xMin] / double($dbu)}]
-set core_ly [expr {[$core yMin] / double($dbu)}]
 set core_ux [expr {[$core xMax] / double($dbu)}]
 set channel $::env(TOP_CHANNEL)
+set margin $::env(TOP_MARGIN)
 
 # Instances of one master, in name order, so that slice i is qm port i.
 proc macros_of {master_name} {
@@ -33,7 +33,8 @@ proc place_fixed {inst x y orientation} {
 
 # slices
 # Slices 0, 1 and 2 along the south from west to east, slice 3 above slice
-# 0, all R0 from one abstract, one channel apart.
+# 0, all R0 from one abstract, one channel apart. Macros stand on the margin,
+# since the core reaches into it.
 set slices [macros_of shaper_slice]
 if {[llength $slices] != 4} {
   utl::error FLW 960 "Top: [llength $slices] slices, expected 4"
@@ -44,7 +45,7 @@ set slice_h [expr {[[$slice getMaster] getHeight] / double($dbu)}]
 set slice_x [expr {$core_ux - 3 * $slice_w - 2 * $channel}]
 set x $slice_x
 foreach inst [lrange $slices 0 2] {
-  place_fixed $inst $x $core_ly R0
+  place_fixed $inst $x $margin R0
   set x [expr {[[$inst getBBox] xMax] / double($dbu) + $channel}]
 }
 set slice_0 [lindex $slices 0]
@@ -59,10 +60,10 @@ set policy [macros_of fakeram7_2048x39]
 set policy_w [expr {[[[lindex $policy 0] getMaster] getWidth] / double($dbu)}]
 set x $core_lx
 foreach {west east} $policy {
-  place_fixed $west $x $core_ly MY
+  place_fixed $west $x $margin MY
   set x [expr {$x + $policy_w + 8.0}]
   if {$east ne ""} {
-    place_fixed $east $x $core_ly R0
+    place_fixed $east $x $margin R0
     set x [expr {$x + $policy_w + 4.0}]
   }
 }

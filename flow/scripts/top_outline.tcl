@@ -39,8 +39,25 @@ if {$needed_w > $width || $needed_h > $height} {
 }
 set strip [expr {$width - 2 * $margin - 3 * $slice_w - 2 * $channel}]
 
+# core
+# The core reaches down to one row above the die's south edge, so that the
+# margin below the slices holds one row. top_pdn.tcl keeps only its corner
+# under slice 2's chain-end pins. The core stops a row short of the edge
+# because the rail at the foot of a row on the edge would stand half outside
+# the die.
+set row_height ""
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site ne "NULL"} {
+    set row_height [expr {[$site getHeight] / double([$lib getDbUnitsPerMicron])}]
+  }
+}
+if {$row_height eq "" || abs($margin / $row_height - round($margin / $row_height)) > 1e-6} {
+  utl::error FLW 952 "Top outline: margin $margin um is not a whole number of rows"
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $row_height \
   [expr {$width - $margin}] [expr {$height - $margin}]]
 if {[info exists ::env(CORE_UTILIZATION)]} {
   unset ::env(CORE_UTILIZATION)

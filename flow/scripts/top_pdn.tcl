@@ -32,6 +32,46 @@ foreach row [$block getRows] {
   }
 }
 
+# margin rows
+# The core reaches into the south margin so that the corner under slice 2's
+# chain-end pins has a row for their port and hold buffers, 16 and about 40
+# at global route, which fill 70% of the 24 um kept there. The margin's
+# other rows go, with their tap and edge cells, since nothing else may stand
+# along a slice's south edge. Rows left there
+# behind a placement blockage did not serve: repair put buffers on them and
+# the detailed placer found no site within reach.
+set dbu [$block getDbUnitsPerMicron]
+set margin_y [expr {round($::env(TOP_MARGIN) * $dbu)}]
+set corner_x 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "shaper_slice"} {
+    set corner_x [expr {max($corner_x, [[$inst getBBox] xMax] - round(24.0 * $dbu))}]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] <= $margin_y && [$box xMin] < $corner_x && [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $margin_y || [$box xMin] >= $corner_x} {
+    continue
+  }
+  set site [$row getSite]
+  set site_w [$site getWidth]
+  lassign [$row getOrigin] row_x row_y
+  set skip [expr {($corner_x - $row_x + $site_w - 1) / $site_w}]
+  set sites [expr {[$row getSiteCount] - $skip}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site [expr {$row_x + $skip * $site_w}] $row_y $orient HORIZONTAL $sites $site_w
+  }
+}
+
 # global connections
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -57,7 +97,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # Each slice draws about 95 mW through its M6 pins, and M7 is almost free of
 # signal wires, so M7 is twice and M8 four times as dense as the M9 mesh.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 4.0
+# M8 is laid from the margin rather than from the core's edge, which lies a
+# row above the die's, so that the mesh over the slices stays where it was.
+set m8_offset [expr {$::env(TOP_MARGIN) - [$core yMin] / double($dbu) + 4.0}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset [format %.3f $m8_offset]
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -110,11 +110,9 @@ place_along [ports_with qm2_] south [expr {$south_mid + 1}] [expr {$die_w - 2}]
 # and 3 put their chain ends into the mouth of the channel east of slice 0,
 # slice 0 in its west half, and slice 1 into the mouth east of it, so the
 # port buffers sit in the channel's rows beside the slice pin. Slice 2 ends
-# at the die's east margin, where there are no rows: its scan_out ports go
-# beside its pins on the east edge and carry no buffer at all, and its
-# scan_in ports go on the east edge just above it, where the input and hold
-# buffers have rows. With all of them at the corner, the buffers stood
-# 160 um away above the slice and the port wires broke the slew limit.
+# at the die's east margin and has no channel there. Its chain ends go on
+# the south edge under its east end, where the margin keeps a row for
+# their port and hold buffers (top_pdn.tcl).
 set slice_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "shaper_slice"} {
@@ -147,14 +145,9 @@ foreach index {0 1 3} {
   set_io_pin_constraint -region bottom:$from-$to -pin_names $ports
 }
 
-lassign [dict get $slice_boxes 2] slice_x slice_y slice_ux slice_uy
-set_io_pin_constraint -region right:[expr {$slice_y + 0.5}]-[expr {$slice_y + 12}] \
-  -pin_names [chain_ports 2 out]
-set_io_pin_constraint -region right:[expr {$slice_uy + 1}]-[expr {$slice_uy + 12}] \
-  -pin_names [chain_ports 2 in]
-foreach port [chain_ports 2 out] {
-  [[$block findBTerm $port] getNet] setDoNotTouch 1
-}
+set slice_ux [lindex [dict get $slice_boxes 2] 2]
+set_io_pin_constraint -region bottom:[expr {$slice_ux - 12}]-$slice_ux \
+  -pin_names [concat [chain_ports 2 in] [chain_ports 2 out]]
 
 # register port on the west edge, the top's own scan ports, clock and reset
 # on the south edge of the west strip, below the policy macros' channel, and
@@ -268,16 +261,4 @@ foreach port {scan_en scan_mode} {
   set leg [scan_buffer ${port}_channel1 $leg $channel_1_x $corridor_y [list [dict get $slice_pins 1]]]
   set leg [scan_buffer ${port}_leg2 $leg [expr {($channel_1_x + $east_x) / 2}] $corridor_y {}]
   scan_buffer ${port}_east $leg $east_x $corridor_y [list [dict get $slice_pins 2]]
-}
-
-# Slice 2's scan_in pins are 156 um below their ports. Each gets a fixed
-# buffer of its own above the slice, since the port's BUFx2 left 256 ps of
-# slew at the slice pin.
-set slice_2 [$block findInst "g_slice\\\[2\\\].u_slice"]
-set bit 0
-foreach port [chain_ports 2 in] {
-  set pin [$slice_2 findITerm "scan_in\[$bit\]"]
-  scan_buffer scan_in_slice2_$bit [[$block findBTerm $port] getNet] \
-    [expr {$slice_ux - 24.0 + 3.0 * $bit}] [expr {$slice_uy + 3.0}] [list $pin]
-  incr bit
 }

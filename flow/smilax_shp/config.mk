@@ -69,6 +69,7 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPORT_METRICS = 1
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_link_hold.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -78,6 +79,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = ctl_clk:1 core_clk:3
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_link_release.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # clock tree
