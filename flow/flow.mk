@@ -42,19 +42,17 @@ endef
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
-# goes back instead. The ECO settings given here rebuild only the ECO stage
-# when they change.
+# goes back instead. The top repairs and reroutes (eco.tcl); the slice only
+# swaps threshold flavours in place (eco_in_place.tcl).
 SLICE_SKIP_ECO ?= 0
 TOP_SKIP_ECO ?= 0
-SLICE_ECO = ECO_INCREMENTAL=0 ECO_SECOND_ROUND=0 ECO_SETUP_BUFFERING=0
-TOP_ECO = ECO_INCREMENTAL=1 ECO_SECOND_ROUND=1 ECO_SETUP_BUFFERING=1
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
-# $(5) settings, $(6) skip
+# $(5) settings, $(6) skip, $(7) script
 define eco_stage
 $(if $(filter 1,$(6)),rm -f $(2); cp $(1)/5_3_fillcell.odb $(1)/5_route.odb,
 $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
-  $(4) run RUN_SCRIPT=$(SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(5))
+  $(4) run RUN_SCRIPT=$(SCRIPTS)/$(7) RUN_LOG_NAME_STEM=5_4_eco,$(5))
 @cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb)
 endef
 
@@ -101,7 +99,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(SLICE_ORFS) $(SLICE_ECO),$(SLICE_CORES) $(SLICE_ECO),$(SLICE_SKIP_ECO))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_in_place.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_in_place.tcl)
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
@@ -172,7 +170,7 @@ top_route: top_cts
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS) $(TOP_ECO),$(TOP_CORES) $(TOP_ECO),$(TOP_SKIP_ECO))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),eco.tcl)
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \

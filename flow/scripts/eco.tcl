@@ -150,15 +150,8 @@ proc touched_nets {masters locations net_pins} {
   return $touched
 }
 
-proc reroute {drc_report incremental} {
-  if {$incremental} {
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  } else {
-    foreach net [[ord::get_db_block] getNets] {
-      $net clearGuides
-    }
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  }
+proc reroute {drc_report} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
   set violations 0
@@ -171,22 +164,9 @@ proc reroute {drc_report incremental} {
 }
 
 # first round: repair on the routed wires
-# With an incremental global route open on the routed slice, setup repair
-# stopped at a net whose route it could not rebuild (RSZ-0074, 1 of 15 pins
-# reached), and stopped there again on every retry. The slice's first round
-# therefore repairs without it (ECO_INCREMENTAL 0) and routes every net
-# globally afresh afterwards, its second round is left out, and its setup
-# repair sizes cells only (ECO_SETUP_BUFFERING 0).
 lassign [snapshot] masters locations net_pins
 remove_fillers
-# Without it, the global router still follows every resized cell from the
-# stored guides, which it loads only when asked whether it has routes; the
-# first resize crashed it until then.
-if {$::env(ECO_INCREMENTAL)} {
-  global_route -start_incremental
-} elseif {![grt::have_routes]} {
-  utl::error FLW 996 "ECO: the routed database holds no global route"
-}
+global_route -start_incremental
 
 # Nets that repair_timing changes are estimated from placement, and the rest
 # keep their extracted parasitics. With the global route as the source, a
@@ -198,11 +178,7 @@ est::set_parasitics_src placement
 # left over the slew limit are rebuffered here.
 repair_design -verbose
 
-set setup_moves {}
-if {!$::env(ECO_SETUP_BUFFERING)} {
-  set setup_moves {-skip_buffering -skip_gate_cloning}
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_moves \
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
@@ -218,7 +194,7 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-reroute $::env(REPORTS_DIR)/5_4_eco_drc.rpt $::env(ECO_INCREMENTAL)
+reroute $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 read_extraction $eco_spef
 eco_report "after the reroute"
 
@@ -228,29 +204,27 @@ eco_report "after the reroute"
 # buffers, so that few nets change, and then repairs hold as before. Only
 # the touched nets are rerouted: the global route now holds the routes that
 # the router has just followed, so the other nets' wires match their guides.
-if {$::env(ECO_SECOND_ROUND)} {
-  lassign [snapshot] masters locations net_pins
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_RESIZE_ITERATIONS) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
-  legalize_changed $masters
-  set touched [touched_nets $masters $locations $net_pins]
-  # The router's first pass covers the whole die however few nets changed, so
-  # a round that changed nothing is not routed again.
-  if {[llength $touched] == 0} {
-    global_route -end_incremental
-    utl::info FLW 994 "ECO second round: no cell or net changed, no reroute"
-  } else {
-    foreach net $touched {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+lassign [snapshot] masters locations net_pins
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_RESIZE_ITERATIONS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
+legalize_changed $masters
+set touched [touched_nets $masters $locations $net_pins]
+# The router's first pass covers the whole die however few nets changed, so
+# a round that changed nothing is not routed again.
+if {[llength $touched] == 0} {
+  global_route -end_incremental
+  utl::info FLW 994 "ECO second round: no cell or net changed, no reroute"
+} else {
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    reroute $::env(REPORTS_DIR)/5_4_eco_2_drc.rpt 1
   }
+  reroute $::env(REPORTS_DIR)/5_4_eco_2_drc.rpt
 }
 
 filler_placement $::env(FILL_CELLS)
