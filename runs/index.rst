@@ -34,6 +34,10 @@ slice third routed run         c524f57  GDS                   -46.5      -0.34  
 slice third full sign-off      c524f57  sign-off              -33.5      -0.17      -1.3      0          0     194.400 x 155.520   signoff_third.rst
 top   third routed run         c524f57  GDS                   +65.2      0.00       +5.4      0          0     725.220 x 362.610   top_route_third.rst
 top   third full sign-off      c524f57  sign-off              +73.2      0.00       +8.3      0          0     725.220 x 362.610   signoff_third.rst
+slice fourth, first try        c518dd1  global route          -89.1      -34.2      +17.1     0          n/a   194.400 x 155.520   slice_route_fourth.rst
+slice fourth, 8 um bank gaps   c518dd1  detailed route        -59.3      -1.16      +6.5      0          0     194.400 x 155.520   slice_route_fourth.rst
+slice ECO with full reroute    c518dd1  sign-off              -8.0       -0.03      n/a       0          20349 194.400 x 155.520   slice_route_fourth.rst
+slice ECO, swaps in place      4396f9b  ECO                   -14.6      -0.015     +6.4      0          n/a   194.400 x 155.520   slice_route_fourth.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and

@@ -17,25 +17,25 @@ and tap cells (the four slices with their twelve macros, the four policy
 macros of the west strip, the channels, the notch and the pin edges), drawn
 by `scripts/layout_picture.py`.
 
-**Status: not signed off.** Both levels were rebuilt and judged by full
-runs of the sign-off command (runs/signoff_third.rst). The slice ends
-SIGNOFF OPEN on slack alone: setup -33.5 ps on 7 endpoints from a session
-bank's SRAM read into the length scaler, and hold -1.3 ps on one scan input.
-The top ends SIGNOFF FAIL only on two open-item rows that it read at its
-start and that were removed once its slack and clocks checks passed, and is
-open on electrical (slice 2's link and scan wiring) and on the slice's
-verdict. Flat timing across both levels meets hold
-everywhere and every slice port path in all four placements, and fails only
-on the slice's own SRAM read path (-22.6 ps). The single rebudget of the
-slice ports has been made from that flat run (runs/budget_record.csv); the
-slice is not yet closed against it. After the RTL freeze at d32d5a5, two
+**Status: not signed off.** The figures below come from the third full
+sign-off runs (runs/signoff_third.rst): the slice ended SIGNOFF OPEN on
+slack alone (-33.5 ps on 7 endpoints, hold -1.3 ps on one scan input), the
+top SIGNOFF FAIL on two stale open-item rows with open electrical and
+levels, and flat timing failed only on the slice's own SRAM read path
+(-22.6 ps). The single rebudget of the slice ports is made
+(runs/budget_record.csv). Since then the slice has been rebuilt against the
+rebudgeted set with a late clock on the length scaler's operand register,
+8 um gaps between the session bank pairs on the west edge and an ECO stage
+that swaps threshold flavours in place (commits c518dd1 and 4396f9b,
+runs/slice_route_fourth.rst): the flow's pessimistic timing reads -14.6 ps
+on one endpoint after the ECO, against -46.5 ps on the third layout. The
+top now holds each `link_port` beside its slice and puts slice 2's chain
+ends on the south edge with port buffers (commit c518dd1). The sign-off runs
+of these layouts are not yet recorded. After the RTL freeze at d32d5a5, two
 changes landed with their sign-off reports as reasons and a plan review
 each: the wheel's late flag is decided a cycle later (09b27ff), and the
-update link became a credit link with a stage at each end (d7437d3). The
-layouts and sign-off figures come from the flow of commit c524f57 (the slice
-on the RTL of d7437d3, whose slice netlist is byte-identical), and the
-rebudget is commit b7f2b1d. Every open item stands in
-[signoff/pending](signoff/pending), and every run in
+update link became a credit link with a stage at each end (d7437d3). Every
+open item stands in [signoff/pending](signoff/pending), and every run in
 [runs/index.rst](runs/index.rst).
 
 ## Targets and results
