@@ -17,25 +17,26 @@ and tap cells (the four slices with their twelve macros, the four policy
 macros of the west strip, the channels, the notch and the pin edges), drawn
 by `scripts/layout_picture.py`.
 
-**Status: not signed off.** The figures below come from the third full
-sign-off runs (runs/signoff_third.rst): the slice ended SIGNOFF OPEN on
-slack alone (-33.5 ps on 7 endpoints, hold -1.3 ps on one scan input), the
-top SIGNOFF FAIL on two stale open-item rows with open electrical and
-levels, and flat timing failed only on the slice's own SRAM read path
-(-22.6 ps). The single rebudget of the slice ports is made
-(runs/budget_record.csv). Since then the slice has been rebuilt against the
-rebudgeted set with a late clock on the length scaler's operand register,
+**Status: not signed off.** The latest full sign-off runs are those of the
+fourth layouts (runs/signoff_fourth.rst). The slice, rebuilt against the
+rebudgeted ports with a late clock on the length scaler's operand register,
 8 um gaps between the session bank pairs on the west edge and an ECO stage
-that swaps threshold flavours in place (commits c518dd1 and 4396f9b,
-runs/slice_route_fourth.rst): the flow's pessimistic timing reads -14.6 ps
-on one endpoint after the ECO, against -46.5 ps on the third layout. The
-top now holds each `link_port` beside its slice and puts slice 2's chain
-ends on the south edge with port buffers (commit c518dd1). The sign-off runs
-of these layouts are not yet recorded. After the RTL freeze at d32d5a5, two
-changes landed with their sign-off reports as reasons and a plan review
-each: the wheel's late flag is decided a cycle later (09b27ff), and the
-update link became a credit link with a stage at each end (d7437d3). Every
-open item stands in [signoff/pending](signoff/pending), and every run in
+that swaps threshold flavours in place (flow of commits c518dd1 and
+4396f9b), meets setup and hold in both modes, but its layout has 545 open
+nets after the ECO, so it fails LVS and parasitics and its slack does not
+stand. The top, built with the flow of c518dd1 on views of the slice taken
+before that ECO, passes slack (+51.3 ps setup, +10.1 ps hold), clocks,
+LVS, routing and IR, and is down to one pin 1 ps over the slew limit; its
+DRC fails only inside the slice placements, from the slice GDS of an
+earlier ECO that rerouted every net. Slice 2's chain ends now stand on the
+south edge with port buffers, and each `link_port` beside its slice.
+Flat timing was last complete on the third runs (runs/signoff_third.rst).
+The single rebudget of the slice ports is made (runs/budget_record.csv).
+After the RTL freeze at d32d5a5, two changes landed with their sign-off
+reports as reasons and a plan review each: the wheel's late flag is decided
+a cycle later (09b27ff), and the update link became a credit link with a
+stage at each end (d7437d3). Every open item stands in
+[signoff/pending](signoff/pending), and every run in
 [runs/index.rst](runs/index.rst).
 
 ## Targets and results
@@ -52,13 +53,13 @@ open item stands in [signoff/pending](signoff/pending), and every run in
 | Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um (fixed), notch x > 435.1, y > 181.3 um; 262,972 um2 | top_route_third.rst |
 | Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
 | SLVT share | at most 28% a level | slice 16.0%, top 3.4% | check_targets.py |
-| Slice setup at SS / hold at FF | slack at least 0 | -33.5 ps (7 endpoints, TNS -0.17 ns) / -1.3 ps (1 endpoint) | signoff_third.rst |
-| Top setup at SS / hold at FF | slack at least 0 | +73.2 ps / +8.3 ps, both modes | signoff_third.rst |
+| Slice setup at SS / hold at FF | slack at least 0 | met / met on the fourth layout, which has 545 open nets; -33.5 ps / -1.3 ps on the third | signoff_fourth.rst, signoff_third.rst |
+| Top setup at SS / hold at FF | slack at least 0 | +51.3 ps / +10.1 ps, both modes (fourth top, on the slice's views before its ECO) | signoff_fourth.rst |
 | Shift mode, both levels | slack at least 0 | setup met at both levels; hold as in func | signoff_third.rst |
 | Placed WNS at SS | no worse than -56 ps | slice -71.0 ps on the pessimistic estimate (-47.3 at global route), top +158.6 ps | slice_route_third.rst, top_route_third.rst |
 | Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.63%, top 1.38% (VDD) / 1.16% (VSS), sum 2.01% | signoff_third.rst |
 | Power, workload activity | reported | slice 95.2 mW (SRAMs 72.6 mW), top 423.3 mW with the four slices (8.5 mW of its own logic) | signoff_third.rst |
-| DRC, LVS | clean | slice clean; top 0 DRC violations, LVS clean | signoff_third.rst |
+| DRC, LVS | clean | slice: LVS 545 open nets after the ECO; top: LVS clean, 51,083 DRC markers inside the merged slice GDS, 0 router violations of its own | signoff_fourth.rst |
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation | signoff_third.rst |
 | Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top above 97% | signoff_third.rst |
 | Mutants | 85% of 30, and 70% of 20 in control | slice 26 of 30 / 16 of 20, top 27 of 30 / 15 of 20 | signoff_third.rst |
@@ -78,31 +79,34 @@ reset check and the update link's unit run; the constraints of both levels
 by mode, with the slice's port budget rebudgeted once from flat timing; the
 flow of both levels from the sources to GDS, with fixed outlines, a
 placement estimate that the slice's sign-off bears out, timing views that
-agree with flat timing at the slice ports, and an ECO stage with a second
-round after its reroute; flat timing across both levels; the scan shift
-simulation; the hand-off target and the integration notes. The slice passes
-every sign-off check except slack. The top passes slack, clocks, ir, lvs,
-mutants and the rest, except the items below.
+agree with flat timing at the slice ports, an ECO stage with a second
+round after its reroute at the top and threshold swaps in place in the
+slice; flat timing across both levels; the scan shift simulation; the
+hand-off target and the integration notes. On the fourth layouts the slice
+meets setup and hold against the rebudgeted ports, the top passes slack,
+clocks, lvs, routing, ir and mutants, its `link_port`s stand beside their
+slices, and slice 2's chain ends are on the south edge with port buffers
+(`scripts/check_targets.py` passes on the top).
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- Slice setup at SS, -33.5 ps on 7 endpoints: a session bank's SRAM read
-  through the bank read mux into the length scaler's operand adder. The
-  SRAM's write data has no slack to give for an earlier SRAM clock, so this
-  needs logic work on the read side or the ECO stage on the slice, which
-  stays off until the slice is closed against the new budget. One scan
-  input misses hold by 1.3 ps at FF.
-- The top's electrical check: 10 `up_data` pins of slice 2 over the slew
-  limit (worst 357 ps), because nothing holds `link_port` beside its slice,
-  and the 8 `scan_out` ports of slice 2, which have no port buffer. The
-  16 chain ends of slice 2 stand on the east edge, where the specification
-  wants scan on the south, so `scripts/check_targets.py` fails on the top.
-- Flat timing fails only on the slice's SRAM read path. The slice has not
-  yet been closed against the rebudgeted set, the top not rebuilt on its
-  views, and the final flat run with the set unchanged not made.
+- The slice's layout after its in-place ECO has 545 open nets and 11 M2
+  shapes missing from the GDS, so LVS and parasitics fail and the slice's
+  timing does not stand. Whether the routed database before the ECO already
+  had the opens is not yet known. Every ECO that rerouted the slice failed
+  (runs/slice_route_fourth.rst), the last of them on routing rules (no
+  end-cap patches).
+- The top's DRC fails only inside the slice placements, on the merged slice
+  GDS of that full-reroute ECO; the top was built on the slice's views from
+  before its ECO. One top pin is 1 ps over the slew limit (`wire374`, on
+  the `scan_en` and `scan_mode` path down the east margin to slice 2).
+- Flat timing has not been run on one consistent pair of layouts since the
+  third runs, so the final flat run with the rebudgeted set unchanged is
+  not made.
 - A comment in the wheel still says that the grant register's inputs all
   come from flops, which the late flag no longer does; it is corrected with
   the next RTL change.
+- Release 1.0 has not been made.
 
 ## Building and testing
 
