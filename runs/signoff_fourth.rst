@@ -36,9 +36,11 @@ close the slice against the rebudgeted ports. But 545 nets are open in the
 layout, and the slack of those nets rests on no parasitics, so the timing
 figure does not stand. The ECO swapped 172 cells and restored 23; the pin
 shapes of the three flavours are identical in the LEF (checked on ten
-masters), and 545 is about the number of nets on the swapped cells, but it
-has not been checked whether the routed database before the ECO already had
-these opens. The earlier run on the full-reroute ECO had 10 M2 shapes
+masters), and 545 is about the number of nets on the swapped cells. But on
+the first open net listed (``_007149_``, ``place26044/A`` to ``_065190_/A``)
+neither cell has another master after the ECO, so the opens may come from
+the routed database itself or from the 23 cells that repair sized up and the
+ECO restored. Which of the two has not been checked. The earlier run on the full-reroute ECO had 10 M2 shapes
 missing from the GDS at the same places, and no opens.
 
 Top

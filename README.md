@@ -92,8 +92,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 
 - The slice's layout after its in-place ECO has 545 open nets and 11 M2
   shapes missing from the GDS, so LVS and parasitics fail and the slice's
-  timing does not stand. Whether the routed database before the ECO already
-  had the opens is not yet known. Every ECO that rerouted the slice failed
+  timing does not stand. The first open net listed joins two cells whose
+  masters the ECO left as they were, so the opens may predate it. Every ECO that rerouted the slice failed
   (runs/slice_route_fourth.rst), the last of them on routing rules (no
   end-cap patches).
 - The top's DRC fails only inside the slice placements, on the merged slice
