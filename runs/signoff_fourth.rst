@@ -29,6 +29,9 @@ Slice
         fail SS: 545 of 84170 loaded nets have no or partial parasitics (unrouted or open?)
     FAIL  slack        42 of 43 items passed
         fail pending/*: nothing fails under the pending row shaper_slice:slack: remove the row
+    FAIL  routing      4 of 21 items passed
+        fail opens: 545 of 84211 signal nets open: _007149_ (place26044/A on M1 at 124.767 54.945 um does not reach _065190_/A), ...
+        fail rules/Corner_Spacing/M3: 7996 in .../routing/violations.txt: _000001_ and net22462 at 139.131 77.895 um, ...
 
 Setup and hold now pass in both modes at every corner: the late operand
 clock, the gaps in the west bank stack and the in-place threshold swaps
@@ -40,7 +43,13 @@ masters), and 545 is about the number of nets on the swapped cells. But on
 the first open net listed (``_007149_``, ``place26044/A`` to ``_065190_/A``)
 neither cell has another master after the ECO, so the opens may come from
 the routed database itself or from the 23 cells that repair sized up and the
-ECO restored. Which of the two has not been checked. The earlier run on the full-reroute ECO had 10 M2 shapes
+ECO restored. The routing check points the same way: it fails on this
+layout too, whose wires the ECO did not touch, with the same 545 opens and
+about 11,300 corner spacing misses on M2 to M4 (1,178, 7,996 and 2,159),
+close to the counts of the full-reroute ECO. So the route stage of the
+fourth slice already left them, although its router counted 0 violations;
+the third slice, routed by the same stage, passed the routing check. The
+cause has not been found. The earlier run on the full-reroute ECO had 10 M2 shapes
 missing from the GDS at the same places, and no opens.
 
 Top

@@ -90,10 +90,11 @@ slices, and slice 2's chain ends are on the south edge with port buffers
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- The slice's layout after its in-place ECO has 545 open nets and 11 M2
-  shapes missing from the GDS, so LVS and parasitics fail and the slice's
-  timing does not stand. The first open net listed joins two cells whose
-  masters the ECO left as they were, so the opens may predate it. Every ECO that rerouted the slice failed
+- The slice's fourth layout has 545 open nets, about 11,300 corner spacing
+  misses and 11 M2 shapes missing from the GDS, so routing, LVS and
+  parasitics fail and the slice's timing does not stand. The wires come
+  from the route stage unchanged (the ECO swaps cells in place), although
+  the router counted 0 violations; the cause is not found. Every ECO that rerouted the slice failed
   (runs/slice_route_fourth.rst), the last of them on routing rules (no
   end-cap patches).
 - The top's DRC fails only inside the slice placements, on the merged slice
