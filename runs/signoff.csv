@@ -22,16 +22,16 @@ smilax_shp,bench_grant_latency_cycles,8
 smilax_shp,bench_mpps,2381
 smilax_shp,bench_window_end_ns,4165.8
 smilax_shp,bench_window_start_ns,805.8
-smilax_shp,cell_area_um2,2348.21
-smilax_shp,core_area_um2,258291
+smilax_shp,cell_area_um2,2368.81
+smilax_shp,core_area_um2,259654
 smilax_shp,die_area_um2,262972
 smilax_shp,excepted_endpoints,454
 smilax_shp,exceptions,12
-smilax_shp,hold_slack_ns,0.008264
+smilax_shp,hold_slack_ns,0.010054
 smilax_shp,max_delays_ns,1.12
 smilax_shp,period_ns,1.12
-smilax_shp,power_mw,423.259
-smilax_shp,setup_slack_ns,0.073156
+smilax_shp,power_mw,423.851
+smilax_shp,setup_slack_ns,0.051296
 smilax_shp,synth_cells,12655
 smilax_shp,timed_endpoints,14110
-smilax_shp,wire_length_um,177335
+smilax_shp,wire_length_um,185586

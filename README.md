@@ -23,8 +23,8 @@ rebudgeted ports with a late clock on the length scaler's operand register,
 8 um gaps between the session bank pairs on the west edge and an ECO stage
 that swaps threshold flavours in place (flow of commits c518dd1 and
 4396f9b), meets setup and hold in both modes, but its layout has 545 open
-nets after the ECO, so it fails LVS and parasitics and its slack does not
-stand. The top, built with the flow of c518dd1 on views of the slice taken
+nets and about 11,300 corner spacing misses from its route stage, so it
+fails routing, LVS and parasitics and its slack does not stand. The top, built with the flow of c518dd1 on views of the slice taken
 before that ECO, passes slack (+51.3 ps setup, +10.1 ps hold), clocks,
 LVS, routing and IR, and is down to one pin 1 ps over the slew limit; its
 DRC fails only inside the slice placements, from the slice GDS of an
@@ -53,13 +53,13 @@ stage at each end (d7437d3). Every open item stands in
 | Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um (fixed), notch x > 435.1, y > 181.3 um; 262,972 um2 | top_route_third.rst |
 | Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
 | SLVT share | at most 28% a level | slice 16.0%, top 3.4% | check_targets.py |
-| Slice setup at SS / hold at FF | slack at least 0 | met / met on the fourth layout, which has 545 open nets; -33.5 ps / -1.3 ps on the third | signoff_fourth.rst, signoff_third.rst |
+| Slice setup at SS / hold at FF | slack at least 0 | met / met on the fourth layout, which has 545 open nets from its route stage; -33.5 ps / -1.3 ps on the third | signoff_fourth.rst, signoff_third.rst |
 | Top setup at SS / hold at FF | slack at least 0 | +51.3 ps / +10.1 ps, both modes (fourth top, on the slice's views before its ECO) | signoff_fourth.rst |
 | Shift mode, both levels | slack at least 0 | setup met at both levels; hold as in func | signoff_third.rst |
 | Placed WNS at SS | no worse than -56 ps | slice -71.0 ps on the pessimistic estimate (-47.3 at global route), top +158.6 ps | slice_route_third.rst, top_route_third.rst |
 | Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.63%, top 1.38% (VDD) / 1.16% (VSS), sum 2.01% | signoff_third.rst |
 | Power, workload activity | reported | slice 95.2 mW (SRAMs 72.6 mW), top 423.3 mW with the four slices (8.5 mW of its own logic) | signoff_third.rst |
-| DRC, LVS | clean | slice: LVS 545 open nets after the ECO; top: LVS clean, 51,083 DRC markers inside the merged slice GDS, 0 router violations of its own | signoff_fourth.rst |
+| DRC, LVS | clean | slice: routing and LVS fail on 545 open nets and corner spacing from its route stage; top: LVS clean, 51,083 DRC markers inside the merged slice GDS, 0 router violations of its own | signoff_fourth.rst |
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation | signoff_third.rst |
 | Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top above 97% | signoff_third.rst |
 | Mutants | 85% of 30, and 70% of 20 in control | slice 26 of 30 / 16 of 20, top 27 of 30 / 15 of 20 | signoff_third.rst |
