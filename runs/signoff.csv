@@ -4,19 +4,19 @@ shaper_slice,bench_max_lateness_cycles,59
 shaper_slice,bench_mpps,595.2
 shaper_slice,bench_one_slot_grants_per_1500_cycles,1000
 shaper_slice,bench_slice_grant_latency_cycles,5
-shaper_slice,cell_area_um2,10181.2
+shaper_slice,cell_area_um2,10271.3
 shaper_slice,core_area_um2,29481.9
 shaper_slice,die_area_um2,30233.1
 shaper_slice,excepted_endpoints,8
 shaper_slice,exceptions,4
-shaper_slice,hold_slack_ns,-0.001285
+shaper_slice,hold_slack_ns,0.008632
 shaper_slice,max_delays_ns,1.12
 shaper_slice,period_ns,1.12
-shaper_slice,power_mw,95.1617
-shaper_slice,setup_slack_ns,-0.033492
+shaper_slice,power_mw,95.2969
+shaper_slice,setup_slack_ns,0.006462
 shaper_slice,synth_cells,66126
 shaper_slice,timed_endpoints,37398
-shaper_slice,wire_length_um,569525
+shaper_slice,wire_length_um,581078
 smilax_shp,bench_cycles,5660
 smilax_shp,bench_grant_latency_cycles,8
 smilax_shp,bench_mpps,2381

@@ -48,8 +48,15 @@ layout too, whose wires the ECO did not touch, with the same 545 opens and
 about 11,300 corner spacing misses on M2 to M4 (1,178, 7,996 and 2,159),
 close to the counts of the full-reroute ECO. So the route stage of the
 fourth slice already left them, although its router counted 0 violations;
-the third slice, routed by the same stage, passed the routing check. The
-cause has not been found. The earlier run on the full-reroute ECO had 10 M2 shapes
+the third slice, routed by the same stage, passed the routing check. Its
+DEF (``6_final.def``) holds no end-cap patch at all, where the third
+slice's held 142,741 (``RECT`` items in the nets), and the DRC misses are
+those of missing patches (20,129 V1 enclosures by M2, 2,270 M3 and 432 M2
+corner spacings). Why the router wrote none this time has not been found.
+
+::
+
+    SIGNOFF FAIL shaper_slice (not signed off): 23 passed; failed: routing, drc, lvs, parasitics, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record The earlier run on the full-reroute ECO had 10 M2 shapes
 missing from the GDS at the same places, and no opens.
 
 Top
