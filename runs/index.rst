@@ -38,7 +38,7 @@ slice fourth, first try        c518dd1  global route          -89.1      -34.2  
 slice fourth, 8 um bank gaps   c518dd1  detailed route        -59.3      -1.16      +6.5      0          0     194.400 x 155.520   slice_route_fourth.rst
 slice ECO with full reroute    c518dd1  sign-off              -8.0       -0.03      n/a       0          20349 194.400 x 155.520   slice_route_fourth.rst
 slice ECO, swaps in place      4396f9b  ECO                   -14.6      -0.015     +6.4      0          n/a   194.400 x 155.520   slice_route_fourth.rst
-slice fourth full sign-off     4396f9b  sign-off              met        0.00       met       0          n/a   194.400 x 155.520   signoff_fourth.rst
+slice fourth full sign-off     4396f9b  sign-off              met        0.00       met       0          20129 194.400 x 155.520   signoff_fourth.rst
 top   fourth routed run        c518dd1  GDS                   +51.3      0.00       +6.2      0          0     725.220 x 362.610   signoff_fourth.rst
 top   fourth full sign-off     c518dd1  sign-off              +51.3      0.00       +10.1     0          51083 725.220 x 362.610   signoff_fourth.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
