@@ -43,16 +43,17 @@ endef
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
 # goes back instead. The top repairs and reroutes (eco.tcl); the slice only
-# swaps threshold flavours in place (eco_in_place.tcl).
+# swaps threshold flavours in place: eco_in_place.tcl chooses the swaps and
+# eco_apply.tcl makes them on a fresh load of the routed database.
 SLICE_SKIP_ECO ?= 0
 TOP_SKIP_ECO ?= 0
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
-# $(5) settings, $(6) skip, $(7) script
+# $(5) settings, $(6) skip, $(7) scripts, run in turn
 define eco_stage
 $(if $(filter 1,$(6)),rm -f $(2); cp $(1)/5_3_fillcell.odb $(1)/5_route.odb,
 $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
-  $(4) run RUN_SCRIPT=$(SCRIPTS)/$(7) RUN_LOG_NAME_STEM=5_4_eco,$(5))
+  $(foreach s,$(7),$(4) run RUN_SCRIPT=$(SCRIPTS)/$(s) RUN_LOG_NAME_STEM=5_4_$(basename $(s)) &&) true,$(5))
 @cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb)
 endef
 
@@ -99,7 +100,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_in_place.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_in_place.tcl)
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_in_place.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_in_place.tcl eco_apply.tcl)
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
