@@ -175,8 +175,8 @@ global_route -start_incremental
 est::set_parasitics_src placement
 
 # Slew and capacitance first, then timing. Nets that detours in routing
-# left over the slew limit are rebuffered here.
-repair_design -verbose
+# left over the slew limit are rebuffered here, with the flow's slew margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
   -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose

@@ -59,6 +59,9 @@ export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TNS_END_PERCENT = 5
+# Slew repair aims 10% under the limit: on the fourth layout one pin that
+# the flow's own extraction passed read 321 ps at sign-off against 320.
+export SLEW_MARGIN = 10
 # Synthesis buffers are removed rather than repaired at floorplan: on the
 # slice that repair took 6.5 minutes of the CI run for a gain that the
 # placement repair makes anyway.
