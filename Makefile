@@ -84,16 +84,23 @@ check_floorplan_ci: slice_global_place
 	$(PYTHON) scripts/check_floorplan.py shaper_slice $(SLICE_RESULTS)/3_3_place_gp.odb
 
 # Every level from its sources to GDS, then sign-off of both levels, flat
-# timing, the scan shift simulation and the own target checks. Every step
-# runs, and the target fails unless each passes and both verdicts are
+# timing, the scan shift simulation and the own target checks. The slice's
+# sign-off runs beside the top's flow, which needs only the slice's views;
+# the top's sign-off waits for it, since it reads the slice's verdict. Every
+# step runs, and the target fails unless each passes and both verdicts are
 # SIGNOFF PASS.
+SIGNOFF_SLICE_CORES ?= 6
 signoff:
-	$(MAKE) --no-print-directory slice_abstract top_final
+	$(MAKE) --no-print-directory slice_abstract
 	status=0; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) | tee build/signoff_$$level.log; \
-	  tail -n 1 build/signoff_$$level.log | grep -q '^SIGNOFF PASS' || status=1; \
-	done; \
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_SLICE_CORES) > build/signoff_shaper_slice.log 2>&1 & \
+	slice=$$!; \
+	$(MAKE) --no-print-directory top_final || status=1; \
+	wait $$slice; \
+	cat build/signoff_shaper_slice.log; \
+	tail -n 1 build/signoff_shaper_slice.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) | tee build/signoff_smilax_shp.log; \
+	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory flat_timing || status=1; \
 	$(MAKE) --no-print-directory scan_shift || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
