@@ -42,9 +42,10 @@ endef
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
-# goes back instead. The top repairs and reroutes (eco.tcl); the slice only
-# swaps threshold flavours in place: eco_in_place.tcl chooses the swaps and
-# eco_apply.tcl makes them on a fresh load of the routed database.
+# goes back instead. The top repairs and reroutes (eco.tcl). The slice's
+# eco_choose.tcl chooses threshold swaps and new sizes, and eco_apply.tcl
+# makes them on a fresh load of the routed database, rerouting only the
+# nets of resized cells.
 SLICE_SKIP_ECO ?= 0
 TOP_SKIP_ECO ?= 0
 
@@ -100,7 +101,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_in_place.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_in_place.tcl eco_apply.tcl)
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_choose.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_choose.tcl eco_apply.tcl)
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \

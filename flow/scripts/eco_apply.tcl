@@ -1,10 +1,13 @@
-# Post-route ECO, second session: make the threshold swaps that
-# eco_in_place.tcl chose on a fresh load of the routed database.
+# Post-route ECO, second session: make the changes that eco_choose.tcl
+# chose, on a fresh load of the routed database.
 #
-# swapMaster between flavours of one layout keeps every pin, so no wire
-# changes. Two guards stop the stage: a swap to a master of another size,
-# and any change in the routed wires (the number of wire entries of each
-# net, patches included, before and after).
+# A swap between flavours of one layout keeps every pin, so its wires stay.
+# A cell that takes a new size is legalized with every other cell locked,
+# and only its own nets are routed again, incrementally on the stored
+# global route. Guards stop the stage on an unparsed change, a cell that
+# moved or changed without being on the list, a net off the list whose
+# wires changed (the number of wire entries, end-cap patches included), and
+# routing violations left by the reroute.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -20,16 +23,32 @@ proc wire_entries {block} {
   return $entries
 }
 
+# every cell but the fill, which is placed again
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+      continue
+    }
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
 set wires_before [wire_entries $block]
-set swap_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
-set f [open $swap_file]
-set swapped 0
+set cells_before [cell_places $block]
+
+# read the list
+set change_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set f [open $change_file]
+set swaps {}
+set resizes {}
 while {[gets $f line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
-    utl::error FLW 990 "ECO: unparsed line in $swap_file: $line"
+  if {[catch {llength $line} n] || $n != 2} {
+    utl::error FLW 990 "ECO: unparsed line in $change_file: $line"
   }
   lassign $line name master_name
   set inst [$block findInst $name]
@@ -38,18 +57,92 @@ while {[gets $f line] >= 0} {
     utl::error FLW 991 "ECO: no instance or master for: $line"
   }
   set old [$inst getMaster]
-  if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
-    utl::error FLW 992 "ECO: $name [$old getName] -> $master_name changes the cell's size"
+  if {[$old getWidth] == [$master getWidth] && [$old getHeight] == [$master getHeight]} {
+    lappend swaps $inst $master
+  } else {
+    lappend resizes $inst $master
   }
-  $inst swapMaster $master
-  incr swapped
 }
 close $f
 
+foreach {inst master} $swaps {
+  $inst swapMaster $master
+}
+
+# new sizes: legalize them alone, then reroute their nets
+set touched [dict create]
+if {[llength $resizes] > 0} {
+  if {![grt::have_routes]} {
+    utl::error FLW 996 "ECO: the routed database holds no global route"
+  }
+  global_route -start_incremental
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach {inst master} $resizes {
+    $inst swapMaster $master
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach {inst master} $resizes {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  file delete $drc_report
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+  set violations 0
+  if {[file exists $drc_report]} {
+    set drc_file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+    close $drc_file
+  }
+  if {$violations > 0} {
+    utl::error FLW 995 "ECO: $violations routing violations left after the reroute"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# guards
+set listed [dict create]
+foreach {inst master} [concat $swaps $resizes] {
+  dict set listed [$inst getName] 1
+}
+set cells_after [cell_places $block]
+if {[dict size $cells_after] != [dict size $cells_before]} {
+  utl::error FLW 997 "ECO: [dict size $cells_before] cells before, [dict size $cells_after] after"
+}
+dict for {name old} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    utl::error FLW 997 "ECO: cell $name is gone"
+  }
+  if {$old ne [dict get $cells_after $name] && ![dict exists $listed $name]} {
+    utl::error FLW 998 "ECO: cell $name changed without being listed: $old -> [dict get $cells_after $name]"
+  }
+}
 set wires_after [wire_entries $block]
 set changed 0
 dict for {name count} $wires_before {
-  if {[dict get $wires_after $name] != $count} {
+  if {![dict exists $touched $name] && [dict get $wires_after $name] != $count} {
     if {$changed < 10} {
       puts "ECO: wire of $name changed: $count -> [dict get $wires_after $name] entries"
     }
@@ -57,18 +150,15 @@ dict for {name count} $wires_before {
   }
 }
 if {$changed > 0} {
-  utl::error FLW 993 "ECO: $changed routed nets changed their wires"
+  utl::error FLW 993 "ECO: $changed nets off the list changed their wires"
 }
-utl::info FLW 994 "ECO: $swapped swaps made on the routed database, every wire kept"
+utl::info FLW 994 "ECO: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again, every other wire kept"
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # slack on this database's own extraction
 define_process_corner -ext_model_index 0 eco
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_extracted.spef
-}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 foreach corner $::env(CORNERS) {
