@@ -90,16 +90,19 @@ check_floorplan_ci: slice_global_place
 # step runs, and the target fails unless each passes and both verdicts are
 # SIGNOFF PASS.
 SIGNOFF_SLICE_CORES ?= 6
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures,
+# after a change that moves them; a release run compares against the file.
+SIGNOFF_RECORD ?=
 signoff:
 	$(MAKE) --no-print-directory slice_abstract
 	status=0; \
-	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_SLICE_CORES) > build/signoff_shaper_slice.log 2>&1 & \
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_SLICE_CORES) $(SIGNOFF_RECORD) > build/signoff_shaper_slice.log 2>&1 & \
 	slice=$$!; \
 	$(MAKE) --no-print-directory top_final || status=1; \
 	wait $$slice; \
 	cat build/signoff_shaper_slice.log; \
 	tail -n 1 build/signoff_shaper_slice.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) | tee build/signoff_smilax_shp.log; \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
 	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory flat_timing || status=1; \
 	$(MAKE) --no-print-directory scan_shift || status=1; \
