@@ -164,6 +164,8 @@ read_sdc $::env(SDC_SOURCE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_extracted.spef
 }
+# as sign-off times it, with clock reconvergence pessimism removed
+set ::sta_crpr_enabled 1
 puts "ECO applied"
 report_worst_slack -max
 report_tns -max

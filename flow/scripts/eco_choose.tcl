@@ -37,6 +37,8 @@ read_sdc $::env(SDC_SOURCE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $eco_spef
 }
+# timed as sign-off does (see the repair below)
+set ::sta_crpr_enabled 1
 eco_report before
 
 # A resize makes the global router follow the cell through the stored
@@ -62,10 +64,14 @@ proc cell_state {} {
 }
 
 set before [cell_state]
-# Every violating endpoint is worked, not the flow's 5%: a change here
-# costs no routing, and on the fourth layout 17 endpoints that the 5% left
-# alone still failed at sign-off by up to 3.9 ps.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_pin_swap \
+# Repair works every violating endpoint, not the flow's 5%, and times them
+# as sign-off does, with clock reconvergence pessimism removed (the flow
+# keeps it off for speed). With the pessimism kept and flavour swaps alone,
+# the fourth layout's ECO worked 300 endpoints that sign-off passes and
+# left 17 that it fails, among them input paths that were SLVT from end to
+# end (ev_data to the bank's write word, -2.9 ps): those need a larger
+# cell, so sizing up is allowed too.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap,sizeup -skip_pin_swap \
   -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 
 # The swap sequence also sizes cells up. Each cell must keep its place,
