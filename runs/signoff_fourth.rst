@@ -17,6 +17,12 @@ layouts:
 Neither is a sign-off of one commit: the top's views and merged slice GDS
 are not those of the slice run above.
 
+Correction (runs/signoff_fifth.rst): the route stage did write its
+patches. The routed database (``5_2_route.odb``, ``5_3_fillcell.odb``) holds
+145,517 of them; the ECO's session lost them all, since inside
+``repair_timing`` the wires of the whole block were written again as plain
+paths. The reading below that the route stage left the opens is wrong.
+
 Slice
 -----
 

@@ -125,3 +125,12 @@ Hold at final              +1.7                       +6.4
 
 The global route figure of the second attempt is after setup repair and after
 hold repair. TNS and the sign-off column are in runs/signoff_fourth.rst.
+
+Correction (runs/signoff_fifth.rst): the 545 opens and the missing end-cap
+patches of the in-place ECO came from the ECO's own session: inside
+``repair_timing`` the wires of the whole block were written again as plain
+paths, without patches. The routed database itself holds all 145,517
+patches. The rerouting ECOs, whose wires also lacked patches, ran
+``repair_timing`` in the same session as their detailed route; that they
+lost them the same way is likely but was not shown. The ECO now chooses its changes in one session
+and makes them on a fresh load of the routed database.

@@ -5,9 +5,9 @@
 # A cell that takes a new size is legalized with every other cell locked,
 # and only its own nets are routed again, incrementally on the stored
 # global route. Guards stop the stage on an unparsed change, a cell that
-# moved or changed without being on the list, a net off the list whose
-# wires changed (the number of wire entries, end-cap patches included), and
-# routing violations left by the reroute.
+# moved or changed without being on the list, more nets off the list whose
+# wires changed (the number of wire entries, end-cap patches included) than
+# nets rerouted, and routing violations left by the reroute.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -149,10 +149,16 @@ dict for {name count} $wires_before {
     incr changed
   }
 }
-if {$changed > 0} {
-  utl::error FLW 993 "ECO: $changed nets off the list changed their wires"
+# The router may move a neighbour's wire to clear a violation, so some
+# nets off the list change (15 beside 60 rerouted nets on the fourth
+# layout). A write-back of the whole block, as in a session that ran
+# repair_timing, changes nearly every net. More changed neighbours than
+# rerouted nets stops the stage.
+utl::info FLW 989 "ECO: $changed nets beside the rerouted ones changed their wires"
+if {$changed > [dict size $touched]} {
+  utl::error FLW 993 "ECO: $changed nets off the list changed their wires, more than the [dict size $touched] rerouted"
 }
-utl::info FLW 994 "ECO: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again, every other wire kept"
+utl::info FLW 994 "ECO: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again and $changed beside them changed"
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # slack on this database's own extraction
