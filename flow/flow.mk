@@ -45,16 +45,19 @@ endef
 # goes back instead. The top repairs and reroutes (eco.tcl). The slice's
 # eco_choose.tcl chooses threshold swaps and new sizes, and eco_apply.tcl
 # makes them on a fresh load of the routed database, rerouting only the
-# nets of resized cells.
+# nets of resized cells; a second round swaps flavours alone on the first
+# round's extracted wires (eco_round.tcl).
 SLICE_SKIP_ECO ?= 0
+SLICE_ECO_RUNS = eco_choose.tcl:1 eco_apply.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2
 TOP_SKIP_ECO ?= 0
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
-# $(5) settings, $(6) skip, $(7) scripts, run in turn
+# $(5) settings, $(6) skip, $(7) script:round pairs, run in turn
 define eco_stage
 $(if $(filter 1,$(6)),rm -f $(2); cp $(1)/5_3_fillcell.odb $(1)/5_route.odb,
 $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
-  $(foreach s,$(7),$(4) run RUN_SCRIPT=$(SCRIPTS)/$(s) RUN_LOG_NAME_STEM=5_4_$(basename $(s)) &&) true,$(5))
+  $(foreach s,$(7),$(4) run RUN_SCRIPT=$(SCRIPTS)/$(firstword $(subst :, ,$(s))) \
+    ECO_ROUND=$(lastword $(subst :, ,$(s))) RUN_LOG_NAME_STEM=5_4_$(subst .tcl:,_,$(s)) &&) true,$(5))
 @cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb)
 endef
 
@@ -101,7 +104,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_choose.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),eco_choose.tcl eco_apply.tcl)
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),$(SLICE_ECO_RUNS))
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
@@ -172,7 +175,7 @@ top_route: top_cts
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),eco.tcl)
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),eco.tcl:1)
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \

@@ -10,7 +10,8 @@
 # nets rerouted, and routing violations left by the reroute.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(FLOW_SCRIPTS)/eco_round.tcl
+load_design $::eco_input 5_route.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -39,7 +40,7 @@ set wires_before [wire_entries $block]
 set cells_before [cell_places $block]
 
 # read the list
-set change_file $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+set change_file $::eco_changes
 set f [open $change_file]
 set swaps {}
 set resizes {}
@@ -105,7 +106,7 @@ if {[llength $resizes] > 0} {
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$::eco_round.rpt
   file delete $drc_report
   detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
   set violations 0
@@ -158,8 +159,8 @@ utl::info FLW 989 "ECO: $changed nets beside the rerouted ones changed their wir
 if {$changed > [dict size $touched]} {
   utl::error FLW 993 "ECO: $changed nets off the list changed their wires, more than the [dict size $touched] rerouted"
 }
-utl::info FLW 994 "ECO: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again and $changed beside them changed"
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+utl::info FLW 994 "ECO round $::eco_round: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again and $changed beside them changed"
+write_db $::env(RESULTS_DIR)/$::eco_output
 
 # slack on this database's own extraction
 define_process_corner -ext_model_index 0 eco
@@ -172,7 +173,7 @@ foreach corner $::env(CORNERS) {
 }
 # as sign-off times it, with clock reconvergence pessimism removed
 set ::sta_crpr_enabled 1
-puts "ECO applied"
+puts "ECO round $::eco_round applied"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
