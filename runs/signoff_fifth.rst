@@ -102,6 +102,16 @@ wire destroyed on a net off the list (FLW-0993), a cell moved off the list
 global route, given as the routed one (FLW-0996), and a round that does not
 exist (FLW-0988). The first real run with new sizes tripped FLW-0993 as
 described above. The guard on routing violations left after the reroute
-(FLW-0995) has not been seen to fail: its planted run needs a second
-detailed route of the slice (about 26 GB) beside the closure run, and was
-not made.
+(FLW-0995) cannot be planted on the slice cheaply, since its reroute needs
+about 26 GB. ``make eco_guard_selftest`` (``tests/eco_guard/run.sh``) plants
+it on the flow's own ``gcd`` example instead: 30 neighbouring cells around
+the densest spot of the routed ``gcd`` get the next wider master, and
+``eco_apply.tcl`` reroutes their 64 nets with one optimization iteration.
+It stops as it should (166 s from an empty folder, 4 threads)::
+
+    [INFO DRT-0199]   Number of violations = 41.
+    [INFO DRT-0199]   Number of violations = 10.
+    [ERROR FLW-0995] ECO: 10 routing violations left after the reroute
+
+With the slice's ten iterations the same list routes clean (41, 10, 7, 0
+violations) and the guard lets it pass.

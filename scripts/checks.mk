@@ -6,7 +6,7 @@ SLICE_RESULTS ?= $(PROJECT_ROOT)/build/shaper_slice/results/asap7/shaper_slice/b
 TOP_RESULTS ?= $(PROJECT_ROOT)/build/smilax_shp/results/asap7/smilax_shp/base
 SIGNOFF_RUNS ?= $(PROJECT_ROOT)/build/signoff
 
-.PHONY: own_checks flat_timing scan_shift own_checks_selftest
+.PHONY: own_checks flat_timing scan_shift own_checks_selftest eco_guard_selftest
 
 own_checks:
 	$(PYTHON) scripts/check_targets.py shaper_slice $(SLICE_RESULTS)/6_final.odb
@@ -23,3 +23,7 @@ scan_shift:
 
 own_checks_selftest:
 	tests/own_checks/run.sh
+
+# the slice ECO's reroute guard, on the flow's own gcd example
+eco_guard_selftest:
+	tests/eco_guard/run.sh
