@@ -10,10 +10,9 @@ all from one abstract. The chip places four tops, so sixteen slices in all.
 Ports and registers are specified in the
 interface specification and the floorplan in the plan.
 
-Figures come from the runs of the run record "Second full sign-off runs"
-unless a row says otherwise. The slice and the top are being rebuilt, so
-these figures are the last recorded ones and will be updated by the release
-run. Times are in ps and capacitances in fF, as in the constraints.
+Figures come from the release 1.0 run, run record "Release 1.0", unless a
+row says otherwise. Times are in ps and capacitances in fF, as in the
+constraints.
 
 
 What is handed over
@@ -168,19 +167,15 @@ slice's centre line (x = 97.2 um). The top's pins are on M9.
 The static IR drop limit of 3% per rail is split, since the drops of the
 two levels add: 1.0% in the slice and 2.0% at the top.
 
-=========== ========= ================ ================================================
+=========== ========= ================ ========================
 Level       Limit     Reached          Run
-=========== ========= ================ ================================================
-Slice       1.0%      0.63% VDD        "Second full sign-off runs", Slice
-                      (4.4 mV),
-                      0.54% VSS
-Top         2.0%      1.38% VDD,       "Second full sign-off runs", Top after the ECO
-                      1.16% VSS        round
-Sum         3.0%      2.01% VDD
-=========== ========= ================ ================================================
+=========== ========= ================ ========================
+Slice       1.0%      0.58% (4.1 mV)   "Release 1.0", slice
+Top         2.0%      1.38% (9.7 mV)   "Release 1.0", top
+Sum         3.0%      1.96%
+=========== ========= ================ ========================
 
-The top's worst point lies over slice 0. Each slice draws about 95 mW
-through its pins.
+Each slice draws about 95 mW through its pins.
 
 
 The clock
@@ -195,14 +190,12 @@ without a driver on ``core_clk``, so the arrival starts at the pin.
 ======== ============== ====================== ======================
 Corner   Mean arrival   Earliest register      Latest register
 ======== ============== ====================== ======================
-SS       268.1          248.6                  313.8
-TT       202.4          187.5                  239.7
-FF       164.9          152.3                  197.4
+SS       265.1          247.2                  321.8
+TT       200.2          186.9                  242.3
+FF       163.3          152.2                  196.6
 ======== ============== ====================== ======================
 
-These are the views of the slice run now in progress, which has no run
-record yet. The earliest and latest figures are the view's rising clock
-tree arcs.
+The earliest and latest figures are the view's rising clock tree arcs.
 
 The top builds one ``core_clk`` tree for the four slice pins and its own
 registers and balances each slice pin against the view's insertion delay.
@@ -210,13 +203,12 @@ The slices, the registers beside them and the queue manager port registers
 hang on different branches, so after the tree ``top_port_skew.tcl`` delays
 the early side with ``BUFx4_ASAP7_75t_L`` buffers: first the slice pins onto
 the latest slice, then the registers beside each slice, then the port
-registers, until they lie within 10 ps. It takes the middle of the view's
-two arcs as the slice's mean arrival. At the top the mean ``core_clk``
-arrival was 695.2 ps at SS, and port skew read 75.0 ps against the
-specification's 56 ps on 3 of 296 port registers (run record "Second full
-sign-off runs", section Top after the ECO round). That miss is open.
+registers, until they lie within 10 ps. It takes the middle of the view's two arcs as the slice's mean arrival.
+In the release run the top's mean ``core_clk`` arrival at its port
+registers was 789.6 ps at SS, and port skew read 38.4 ps at SS on 296 port
+registers against the specification's 56 ps.
 
-``ctl_clk`` has a small tree in the west strip (mean arrival 118.2 ps at SS
+``ctl_clk`` has a small tree in the west strip (mean arrival 102.1 ps at SS
 in the same run).
 
 
@@ -238,17 +230,33 @@ Slice outputs   280               -30               top flop's setup and hold
 Scan ports      280               0 / -30           timed at the test clock
 =============== ================= ================= ==========================
 
-The plan (section Budgets) revises the budget once from the flat timing of
-all four placements. Each port bit then gets its own figures, which
-``scripts/rebudget.py`` writes to ``flow/sdc/shaper_slice_budget.tcl`` and
-records with the flat slack per instance in ``runs/budget_record.csv``. Both
-are in budget/ of the hand-off. The rebudget has not been made yet, so
-``make handoff`` fails until both files exist and the slice SDC sources the
-budget file. The flat run it is to come from read setup met at every port
-and hold down to -45.2 ps at the slice inputs (``ev_data`` of slice 2), which
-the slice's timing view does not show (run record "Second full sign-off
-runs", section Flat timing). Hold at the slice inputs must therefore be
-judged in flat timing.
+The plan (section Budgets) revised the budget once, from the flat timing of
+all four placements of the third layouts. Each port bit then got its own
+figures, which ``scripts/rebudget.py`` wrote to
+``flow/sdc/shaper_slice_budget.tcl`` and recorded with the flat slack per
+instance in ``runs/budget_record.csv``. Both are in budget/ of the
+hand-off, and one slice SDC with that file serves all four instances. The
+largest changes give the top more time after ``up_ready`` (720 ps) and
+before ``up_data`` (up to 645 ps) and ``gr_credit`` (575 ps), and set each
+``ev_data`` bit between 250 and 415 ps. The slice must hold ``ev_data``
+arriving up to 30 ps ahead of its mean clock at FF.
+
+The final flat run of the release, on both levels' sign-off netlists and
+parasitics with that budget unchanged, gave these worst figures at the
+slice ports (``scripts/flat_timing.py``, run record "Release 1.0").
+
+============== ======================== ======================
+Instance       Setup at SS, worst port  Hold at FF, worst port
+============== ======================== ======================
+``g_slice[0]`` +66.5 (``ev_data[27]``)  +19.8 (``ev_ready``)
+``g_slice[1]`` +74.5 (``ev_data[27]``)  +25.3 (``gr_data[2]``)
+``g_slice[2]`` +93.1 (``ev_data[20]``)  +26.2 (``up_data[22]``)
+``g_slice[3]`` +77.5 (``ev_data[25]``)  +36.9 (``gr_data[8]``)
+============== ======================== ======================
+
+No slice port path fails. Over every path of the subsystem, those inside
+the slices included, the flat run reads +5.4 ps of setup at SS and
++13.2 ps of hold at FF in ``func``, and the shift mode is met.
 
 At the top, the queue manager streams have 450 ps of input and output delay
 against ``core_clk`` and the register port 2.0 ns against ``ctl_clk``.
@@ -322,14 +330,12 @@ Port           Width Use
 ``scan_out``   36    As ``scan_in``
 ============== ===== ================================================
 
-========= ======= ================= ==================================
+========= ======= ================= ========================
 Level     Chains  Flops a chain     Run
-========= ======= ================= ==================================
-Slice     8       893 to 898        "Second full sign-off runs", Scan
-                                    shift
-Top       4       92 to 613         "Second full sign-off runs", Scan
-                                    shift
-========= ======= ================= ==================================
+========= ======= ================= ========================
+Slice     8       892 to 898        "Release 1.0", scan shift
+Top       4       92 to 832         "Release 1.0", scan shift
+========= ======= ================= ========================
 
 In ``shift`` both clock ports take the tester's 100 MHz clock in phase, with
 ``scan_mode`` held at 1 and ``scan_en`` free, so shift and capture are both
@@ -337,8 +343,9 @@ timed at 10 ns. ``scan_en`` and ``scan_mode`` fan out over the whole die
 into every slice, so the top times them against ``core_clk`` with 100 ps of
 input delay. The chain ends have 450 ps, each against its chain's clock.
 In ``func`` ``scan_en`` is held at 0, ``scan_in`` is don't-care and
-``scan_out`` must not be sampled. Shift setup was met with +510.8 ps at the
-top and +1,113 ps in the slice, and hold reads as in ``func``.
+``scan_out`` must not be sampled. Shift setup was met with +895 ps at the
+top and +1,097 ps in the slice in the release run, and hold reads as in
+``func``.
 
 
 Clock-domain crossings
@@ -399,18 +406,17 @@ The power figures come from the sign-off run's workload activity
 (``test=workload``, mode ``func``, TT corner). The activity comes from a
 simulation without cell delays, so glitch power is left out.
 
-============================ =========== ===============================================
+============================ =========== ========================
 Part                         Power (mW)  Run
-============================ =========== ===============================================
-Slice, total                 95.2        "Second full sign-off runs", Slice
-Slice, of which SRAMs        72.6        "Second full sign-off runs", Slice
-Top, total                   422.3       "Second full sign-off runs", Top after the ECO
-                                         round
-Top, of which macros         414.9       same run
-Four slices in that figure   380.8       same run, 95.2 mW a slice
-Policy SRAMs (derived)       34.1        414.9 - 380.8
-Top's own logic (derived)    7.4         422.3 - 414.9
-============================ =========== ===============================================
+============================ =========== ========================
+Slice, total                 95.4        "Release 1.0", slice
+Slice, of which SRAMs        72.6        "Release 1.0", slice
+Top, total                   423.8       "Release 1.0", top
+Top, of which macros         415.7       same run
+Four slices in that figure   381.5       same run, 95.4 mW a slice
+Policy SRAMs (derived)       34.1        415.7 - 381.5
+Top's own logic (derived)    8.2         423.8 - 415.7
+============================ =========== ========================
 
 
 Estimates
@@ -427,8 +433,15 @@ share of the power. Their layout is not in the GDS either.
 Open items at hand-off
 ======================
 
-The block is not signed off. The items that concern integration are the
-slice's setup at SS (-107.5 ps on 153 endpoints, a pipeline change inside
-the slice), the top's setup at SS (-19.8 ps on 13 endpoints), the port skew
-and slew misses above, and the rebudget, which has not been made. Each
-stands with its figure on the project's list of open items.
+Release 1.0 is not signed off. Three items stand open, each on the
+project's list of open items with its figure and cause.
+
+* The slice fails the slew limit at TT and FF (worst 350 ps against 320) on
+  the 102 loads of one net across the wheel's bitmap select. Timing is met
+  at every corner. The planned fix, a buffer that splits the net, lies
+  inside the slice and away from its ports.
+* The top's own wiring lacks its end-cap patches after the ECO stage, so
+  the top's routing and DRC checks fail outside the slice cell. The fix
+  writes the ECO's database from a session that has not extracted; it
+  does not move cells.
+* The top's levels check stays open while the slice fails.

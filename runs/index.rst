@@ -41,6 +41,11 @@ slice ECO, swaps in place      4396f9b  ECO                   -14.6      -0.015 
 slice fourth full sign-off     4396f9b  sign-off              met        0.00       met       0          20129 194.400 x 155.520   signoff_fourth.rst
 top   fourth routed run        c518dd1  GDS                   +51.3      0.00       +6.2      0          0     725.220 x 362.610   signoff_fourth.rst
 top   fourth full sign-off     c518dd1  sign-off              +51.3      0.00       +10.1     0          51083 725.220 x 362.610   signoff_fourth.rst
+slice release, ECO round 1     200e124  ECO                   -9.0       -0.019     +8.5      0          n/a   194.400 x 155.520   release_1_0.rst
+slice release, ECO round 2     200e124  ECO                   +3.8       0.00       +8.5      0          n/a   194.400 x 155.520   release_1_0.rst
+slice release sign-off         74d7888  sign-off              +4.5       0.00       +8.1      0          0     194.400 x 155.520   release_1_0.rst
+top   release routed run       200e124  GDS                   +38.0      0.00       +10.0     0          n/a   725.220 x 362.610   release_1_0.rst
+top   release sign-off         c09537a  sign-off              +25.3      0.00       +13.2     0          14917 725.220 x 362.610   release_1_0.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -54,4 +59,6 @@ slice_stage_gap.rst, the timing views' input hold in slice_view_hold.rst
 and the top's scan ports, port skew and ECO rounds in top_items.rst. The
 fourth layouts and their sign-off runs are in slice_route_fourth.rst and
 signoff_fourth.rst; the slice's fourth sign-off has 545 open nets, so its
-slack stands for nothing yet.
+slack stands for nothing. Where those were lost, and the two-session slice
+ECO, are in signoff_fifth.rst, and the release 1.0 run in
+release_1_0.rst.

@@ -28,6 +28,13 @@ SLVT flavour with ``swapMaster`` keeps all 145,517, so the write-back
 happens inside ``repair_timing``. The reading of runs/signoff_fourth.rst,
 that the route stage left the opens, was wrong.
 
+Correction (runs/release_1_0.rst): the ECO session that lost the patches
+had also run ``extract_parasitics`` before it wrote its database, and the
+sign-off command's routing check notes that the extraction drops them. The
+fresh session above did not extract, so the loss may come from the
+extraction rather than from ``repair_timing``. The fix below holds either
+way, since the apply session writes its database before it extracts.
+
 Fix (commit 79f7615): the ECO runs in two sessions. ``eco_in_place.tcl``
 (now ``eco_choose.tcl``) chooses the changes and writes them to
 ``5_4_eco_swaps.txt``, and saves no database; ``eco_apply.tcl`` loads the
@@ -115,3 +122,8 @@ It stops as it should (166 s from an empty folder, 4 threads)::
 
 With the slice's ten iterations the same list routes clean (41, 10, 7, 0
 violations) and the guard lets it pass.
+
+The two rounds ran in full in the release 1.0 run (runs/release_1_0.rst):
+57 swaps and 23 new sizes in round 1 and 107 swaps in round 2, with setup
+at +4.5 ps and hold at +8.1 ps in the slice's sign-off, and routing, DRC,
+LVS and parasitics passing.

@@ -12,59 +12,65 @@ and takes two packet events every three cycles. The specification is
 
 ![Routed top, four slices and the notch](doc/images/smilax_shp_routed.png)
 
-The picture is the routed top of runs/top_route_third.rst without its fill
-and tap cells (the four slices with their twelve macros, the four policy
-macros of the west strip, the channels, the notch and the pin edges), drawn
-by `scripts/layout_picture.py`.
+The picture is the routed top of the release 1.0 run without its fill and
+tap cells (the four slices with their twelve macros, the four policy macros
+of the west strip, the channels, the notch and the pin edges), drawn by
+`scripts/layout_picture.py`.
 
-**Status: not signed off.** The latest full sign-off runs are those of the
-fourth layouts (runs/signoff_fourth.rst). The slice, rebuilt against the
-rebudgeted ports with a late clock on the length scaler's operand register,
-8 um gaps between the session bank pairs on the west edge and an ECO stage
-that swaps threshold flavours in place (flow of commits c518dd1 and
-4396f9b), meets setup and hold in both modes, but its layout has 545 open
-nets and about 11,300 corner spacing misses from its route stage, so it
-fails routing, LVS and parasitics and its slack does not stand. The top, built with the flow of c518dd1 on views of the slice taken
-before that ECO, passes slack (+51.3 ps setup, +10.1 ps hold), clocks,
-LVS, routing and IR, and is down to one pin 1 ps over the slew limit; its
-DRC fails only inside the slice placements, from the slice GDS of an
-earlier ECO that rerouted every net. Slice 2's chain ends now stand on the
-south edge with port buffers, and each `link_port` beside its slice.
-Flat timing was last complete on the third runs (runs/signoff_third.rst).
-The single rebudget of the slice ports is made (runs/budget_record.csv).
-After the RTL freeze at d32d5a5, two changes landed with their sign-off
-reports as reasons and a plan review each: the wheel's late flag is decided
-a cycle later (09b27ff), and the update link became a credit link with a
-stage at each end (d7437d3). Every open item stands in
+**Release 1.0 is commit 53f4541, and it is not signed off.** Its figures
+come from one `make signoff` run on a clean clone with an empty build
+folder, and `signoff run --release` at both levels
+([runs/release_1_0.rst](runs/release_1_0.rst)). The slice meets setup and
+hold in both modes at every corner (+4.5 ps setup at SS, +8.1 ps hold at FF)
+and passes routing, DRC, LVS, parasitics, IR, power, mutants and the rest,
+but fails one check: 30 pins over the slew limit at FF and 16 at TT (worst
+350 ps against 320), all loads of one 102-load net across the wheel's bitmap
+whose routed wire the flow's repair did not split. The top passes slack
+(+25.3 ps setup, +13.2 ps hold), clocks, electrical, LVS, IR and mutants,
+but its ECO stage lost the end-cap patches of its own wiring, so routing and
+DRC fail outside the slice cell, and its levels check stays open while the
+slice fails. Flat timing of both levels in all four placements, with the
+single rebudget's port set unchanged, passes (+5.4 ps setup, +13.2 ps hold
+over all paths), as do the scan shift simulation of all 36 chains and the
+own target checks. After the RTL freeze at d32d5a5, two changes landed with
+their sign-off reports as reasons and a plan review each: the wheel's late
+flag is decided a cycle later (09b27ff), and the update link became a credit
+link with a stage at each end (d7437d3). Every open item stands in
 [signoff/pending](signoff/pending), and every run in
 [runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Slice throughput | at least 595.2 Mpps | 595.2 Mpps | slice bench `+test=workload` |
-| Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps | top bench `+test=workload` |
-| Grant latency, uncontended | at most 8 cycles | 8 cycles | top bench `+test=latency` |
-| Slice cells | first estimate about 24,000; cells setting 48,000 with a sign-off bar of 72,000; corrected plan about 66,000 | 66,126 at synthesis, 83,073 placed | slice_route_third.rst, signoff_third.rst |
-| Top cells (own logic) | about 14,000, at most 28,000 | 9,928 at synthesis | top_place.rst |
-| SRAM macros | 52 | 52 (12 a slice, 4 at the top) | synthesis |
-| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um (fixed), 52.9% at the start; 30,233 um2 | slice_route_third.rst |
-| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um (fixed), notch x > 435.1, y > 181.3 um; 262,972 um2 | top_route_third.rst |
-| Channels between slices | at most 12 um | 12.00 um | check_targets.py on the routed top |
-| SLVT share | at most 28% a level | slice 16.0%, top 3.4% | check_targets.py |
-| Slice setup at SS / hold at FF | slack at least 0 | met / met on the fourth layout, which has 545 open nets from its route stage; -33.5 ps / -1.3 ps on the third | signoff_fourth.rst, signoff_third.rst |
-| Top setup at SS / hold at FF | slack at least 0 | +51.3 ps / +10.1 ps, both modes (fourth top, on the slice's views before its ECO) | signoff_fourth.rst |
-| Shift mode, both levels | slack at least 0 | setup met at both levels; hold as in func | signoff_third.rst |
-| Placed WNS at SS | no worse than -56 ps | slice -71.0 ps on the pessimistic estimate (-47.3 at global route), top +158.6 ps | slice_route_third.rst, top_route_third.rst |
-| Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.63%, top 1.38% (VDD) / 1.16% (VSS), sum 2.01% | signoff_third.rst |
-| Power, workload activity | reported | slice 95.2 mW (SRAMs 72.6 mW), top 423.3 mW with the four slices (8.5 mW of its own logic) | signoff_third.rst |
-| DRC, LVS | clean | slice: routing and LVS fail on 545 open nets and corner spacing from its route stage; top: LVS clean, 51,083 DRC markers inside the merged slice GDS, 0 router violations of its own | signoff_fourth.rst |
-| Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation | signoff_third.rst |
-| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top above 97% | signoff_third.rst |
-| Mutants | 85% of 30, and 70% of 20 in control | slice 26 of 30 / 16 of 20, top 27 of 30 / 15 of 20 | signoff_third.rst |
-| Flat timing in four contexts, rebudget | one rebudget, then met | setup -22.6 ps in each placement (inside the slice), hold +8.3 ps, 0 port paths failing; rebudget made, final flat run not yet | signoff_third.rst |
+| Target | Specification | Measured in release 1.0 |
+|---|---|---|
+| Slice throughput | at least 595.2 Mpps | 595.2 Mpps (slice bench `+test=workload`) |
+| Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps (top bench `+test=workload`) |
+| Grant latency, uncontended | at most 8 cycles | 8 cycles (top bench `+test=latency`) |
+| Slice cells | corrected plan about 66,000; sign-off bar 72,000 | 66,126 at synthesis, 84,091 placed |
+| Top cells (own logic) | about 14,000, at most 28,000 | 12,655 at synthesis, 18,209 placed |
+| SRAM macros | 52 | 52 (12 a slice, 4 at the top) |
+| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um, 30,233 um2, 59.1% utilization when routed |
+| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um, 262,972 um2, 52.9% |
+| Channels between slices | at most 12 um | 12.00 um, 12.00 um, 12.00 um (`scripts/check_targets.py`) |
+| SLVT share | at most 28% a level | slice 17.3%, top 3.2% |
+| Placed WNS at SS | no worse than -56 ps | slice -54.6 ps, top +6.7 ps (flow, after placement repair) |
+| Slice setup at SS / hold at FF | slack at least 0 | +4.5 ps / +8.1 ps in `func`; `shift` setup +1,097 ps |
+| Top setup at SS / hold at FF | slack at least 0 | +25.3 ps / +13.2 ps in `func`; `shift` setup +895 ps |
+| Flat timing, four placements, rebudgeted set unchanged | met | FLAT TIMING PASS: +5.4 ps setup at SS and +13.2 ps hold at FF over all paths; worst slice port per instance +66.5 to +93.1 ps setup, +19.8 to +36.9 ps hold |
+| Slew, slice / top | at most 320 ps | slice fails: 30 pins at FF up to 350 ps, 16 at TT, on one net; top passes |
+| Port skew at the top | at most 56 ps | 38.4 ps at SS |
+| Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.58%, top 1.38%, sum 1.96% |
+| Power, workload activity | reported | slice 95.4 mW (SRAMs 72.6 mW), top 423.8 mW with the four slices (8.2 mW of its own logic) |
+| DRC, LVS, routing | clean | slice clean; top LVS clean, routing and DRC fail in its own wiring (end-cap patches lost in its ECO stage) |
+| Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation, 0 mismatches |
+| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 98.1% / 97.9% |
+| Mutants | 85% of 30, and 70% of 20 in control | slice 86.7% / 80%, top 90% / 75% |
+| Verdicts | SIGNOFF PASS | slice SIGNOFF FAIL (electrical), top SIGNOFF FAIL (routing, drc, with levels open); `--release` FAIL at both levels |
 
+Every figure in the table comes from the release 1.0 run of
+[runs/release_1_0.rst](runs/release_1_0.rst): the flow's logs for the
+placed figures, the sign-off runs of `make signoff` for the rest, flat
+timing, the scan shift simulation and `scripts/check_targets.py`.
 
 Figures that rest on the SRAMs use the kit's fakeram views, which have a
 typical corner only, so they are estimates.
@@ -74,40 +80,58 @@ typical corner only, so they are estimates.
 Closed: the specification, the interface and the review table, with the
 second review's cases and the reviews of both RTL changes after the freeze;
 the reference models; the RTL of both levels; both sign-off benches with
-coverage above 97% and the mutant bar met at both levels; the four-state
+coverage above 97% and the mutant bars met at both levels; the four-state
 reset check and the update link's unit run; the constraints of both levels
-by mode, with the slice's port budget rebudgeted once from flat timing; the
-flow of both levels from the sources to GDS, with fixed outlines, a
-placement estimate that the slice's sign-off bears out, timing views that
-agree with flat timing at the slice ports, an ECO stage with a second
-round after its reroute at the top and threshold swaps in place in the
-slice; flat timing across both levels; the scan shift simulation; the
-hand-off target and the integration notes. On the fourth layouts the slice
-meets setup and hold against the rebudgeted ports, the top passes slack,
-clocks, lvs, routing, ir and mutants, its `link_port`s stand beside their
-slices, and slice 2's chain ends are on the south edge with port buffers
-(`scripts/check_targets.py` passes on the top).
+by mode, with the slice's port budget rebudgeted once from flat timing and
+met unchanged in the final flat run of all four placements; the flow of
+both levels from the sources to GDS in one command, with fixed outlines, a
+placement estimate that the slice's sign-off bears out, timing views
+written one corner a session, and ECO stages; the scan shift simulation;
+the hand-off target and the integration notes. In release 1.0 both levels
+meet setup and hold in both modes at every corner, the slice's layout
+passes routing, DRC and LVS, the top passes clocks, electrical, LVS and
+IR, and flat timing passes.
 
 Open, each in [signoff/pending](signoff/pending) with its figure:
 
-- The slice's fourth layout has 545 open nets, about 11,300 corner spacing
-  misses and 11 M2 shapes missing from the GDS, so routing, LVS and
-  parasitics fail and the slice's timing does not stand. The wires come
-  from the route stage unchanged (the ECO swaps cells in place), although
-  the router counted 0 violations; the cause is not found. Every ECO that rerouted the slice failed
-  (runs/slice_route_fourth.rst), the last of them on routing rules (no
-  end-cap patches).
-- The top's DRC fails only inside the slice placements, on the merged slice
-  GDS of that full-reroute ECO; the top was built on the slice's views from
-  before its ECO. One top pin is 1 ps over the slew limit (`wire374`, on
-  the `scan_en` and `scan_mode` path down the east margin to slice 2).
-- Flat timing has not been run on one consistent pair of layouts since the
-  third runs, so the final flat run with the rebudgeted set unchanged is
-  not made.
+- The slice's slew at TT and FF: 30 loads of one 102-load net
+  (`net22834`, driven by a `BUFx24` placement buffer across the wheel's
+  bitmap) see up to 350 ps at FF against 320. The slew comes from the
+  routed wire, which the route stage's repair judged on estimated wires.
+  The fix is an ECO buffer that splits the net; the slice's ECO stage makes
+  only swaps and new sizes so far.
+- The top's routing and DRC in its own wiring (17,590 minimum area and
+  1,842 corner spacing misses; 13,666 V1 enclosures in DRC), because its
+  ECO stage extracts parasitics in the session that writes its database
+  and the end-cap patches are lost. The slice's ECO already writes its
+  database before it extracts; the top's is to do the same.
+- The top's levels check, while the slice fails.
 - A comment in the wheel still says that the grant register's inputs all
   come from flops, which the late flag no longer does; it is corrected with
   the next RTL change.
-- Release 1.0 has not been made.
+- Release 1.0 is therefore not signed off.
+
+## Hand-off views
+
+`make handoff` builds both levels up to their final stages, if they are not
+built yet, and collects these views with their SHA-1 sums in
+build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
+and how the slice is placed, powered, clocked and reset, is in
+[doc/integration.rst](doc/integration.rst).
+
+| View | Files | Made by |
+|---|---|---|
+| Slice layout | `shaper_slice/shaper_slice.gds` | `make slice_final` |
+| Slice abstract | `shaper_slice/shaper_slice.lef` | `make slice_abstract` |
+| Slice timing views, SS, TT and FF | `shaper_slice/shaper_slice_{slow,typical,fast}.lib` | `make slice_abstract`, one corner a session |
+| Slice parasitics per corner | `shaper_slice/shaper_slice_{slow,typical,fast}.spef` | `make slice_abstract` |
+| Slice gate netlist | `shaper_slice/shaper_slice.v` | `make slice_final` |
+| Slice constraints by mode | `shaper_slice/shaper_slice.{func,shift}.sdc` | `make handoff_collect` |
+| Top layout, four slices merged | `smilax_shp/smilax_shp.gds` | `make top_final` |
+| Flat gate netlist of the subsystem | `smilax_shp/smilax_shp_flat.v` | `make handoff_collect` |
+| Top parasitics per corner | `smilax_shp/smilax_shp_{slow,typical,fast}.spef` | `make top_spef` |
+| Top constraints by mode | `smilax_shp/smilax_shp.{func,shift}.sdc` | `make handoff_collect` |
+| Slice port budget and its record | `budget/shaper_slice_budget.tcl`, `budget/budget_record.csv` | `scripts/rebudget.py` (committed) |
 
 ## Building and testing
 
@@ -121,20 +145,16 @@ unit run (`tests/link`), the four-state reset check (the RTL as Yosys
 elaborates it, in Icarus), one `signoff run --only
 lock,design,bench,coverage,mutants` a level, the slice flow through global
 placement, `signoff run --early` on the slice's placed database and on the
-top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,283 s (21 minutes) on a clean
-clone of commit 4a9608c on this machine, with a sign-off run of the top
-beside it for part of the time. The top's mutant run is its longest part
+top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,427 s (24 minutes) on a clean
+clone of commit 200e124 on this machine, with the slice flow of the release
+run beside it on 8 threads. The top's mutant run is its longest part
 (1,282 s), since every mutant reruns the twelve top bench runs.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command at both levels, flat timing (`scripts/flat_timing.py`), the scan
 shift simulation (`tests/scan_shift/run.sh`) and the own target checks
 (`scripts/check_targets.py`, `scripts/check_ir_split.py`), and fails unless
-every one passes. `make handoff` collects the hand-off views of both levels
-(GDS, LEF, Liberty and SPEF per corner, netlists, the SDC of each mode and
-the port budget) with their SHA-1 sums in build/handoff/, and fails if any
-is missing. What each file is, and how the slice is placed, powered, clocked
-and reset, is in [doc/integration.rst](doc/integration.rst).
+every one passes. `make handoff` collects the hand-off views listed above.
 Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
 from committed files.
@@ -146,7 +166,9 @@ four-state check with `tests/xcheck/run +skip_core_reset`,
 placement before its pins were snapped (175 pins off the tracks), and every
 check in `scripts/check_targets.py`, `scripts/check_ir_split.py`,
 `scripts/flat_timing.py` and `tests/scan_shift/run.sh` on the planted inputs
-of `tests/own_checks/run.sh` (`make own_checks_selftest`). The benches were
+of `tests/own_checks/run.sh` (`make own_checks_selftest`), and the slice
+ECO's reroute guard on the flow's `gcd` example with 30 cells made wider
+and one routing iteration (`make eco_guard_selftest`). The benches were
 each seen to fail on stand-ins with planted faults, each new bench test on a
 planted fault in a scratch copy of the RTL, `tests/link` on an extra credit,
 a dropped credit and a two-entry queue, the floorplan check's new scan pin
