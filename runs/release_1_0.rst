@@ -204,6 +204,19 @@ to runs/signoff.csv and found them within 2%.
 
 @@TOPRELEASE@@
 
+Hand-off
+--------
+
+``make handoff`` on the same build kept every stage by its stamps, wrote
+the top's SPEF per corner and collected the views (5 minutes)::
+
+    HANDOFF INPUTS PASS: 15 views present
+    HANDOFF LINK PASS: smilax_shp links with 4 slice netlists and 354625 leaf cells
+    HANDOFF PASS: 20 files in /work/rel/build/handoff, sums in MANIFEST
+
+The hand-off of release 1.0 therefore comes from the release run's
+databases, with the open items above.
+
 What failed or went unchecked
 -----------------------------
 

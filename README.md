@@ -117,7 +117,8 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 built yet, and collects these views with their SHA-1 sums in
 build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
 and how the slice is placed, powered, clocked and reset, is in
-[doc/integration.rst](doc/integration.rst).
+[doc/integration.rst](doc/integration.rst). The views of release 1.0 were
+collected from the release run's databases (20 files, `HANDOFF PASS`).
 
 | View | Files | Made by |
 |---|---|---|
