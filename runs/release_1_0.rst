@@ -4,13 +4,13 @@ Release 1.0
 Release 1.0 is the ``make signoff SIGNOFF_RECORD=--record`` run on a clean
 clone of main with an empty build folder (a new link under the cache), on 8
 flow threads a level and 6 sign-off threads for the slice beside the top's
-flow. It started at commit 200e124. The clone was moved on twice while the
-flow ran, to 74d7888 before the slice's sign-off and to c09537a before the
-top's; those commits change only the open-item list, records and an own test
-of the ECO guard. No flow stage's inputs changed, so the layouts stand for
-53f4541, the last of them, which release 1.0 names. ``signoff run
-signoff/NAME.toml --release`` then ran at both levels on the same build,
-each with its own ``--out``.
+flow. It started at commit 200e124. The clone was moved on three times while
+the run went on: to 74d7888 before the slice's sign-off, to c09537a before
+the top's and to 53f4541 before the top's release run. Those commits change
+only the open-item list, records and an own test of the ECO guard. No flow
+stage's inputs changed, so the layouts stand for 53f4541, which release 1.0
+names. ``signoff run signoff/NAME.toml --release`` then ran at both levels
+on the same build, each with its own ``--out``.
 
 Durations
 ---------
