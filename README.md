@@ -146,8 +146,8 @@ unit run (`tests/link`), the four-state reset check (the RTL as Yosys
 elaborates it, in Icarus), one `signoff run --only
 lock,design,bench,coverage,mutants` a level, the slice flow through global
 placement, `signoff run --early` on the slice's placed database and on the
-top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,427 s (24 minutes) on a clean
-clone of commit 200e124 on this machine, with the slice flow of the release
+top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,392 s (23 minutes) on a clean
+clone of commit 06d923d on this machine, with the top's release sign-off
 run beside it on 8 threads. The top's mutant run is its longest part
 (1,282 s), since every mutant reruns the twelve top bench runs.
 
