@@ -200,7 +200,19 @@ the top's flow) ends::
 The record check compared the run's figures with the ones this run wrote
 to runs/signoff.csv and found them within 2%.
 
-@@TOPRELEASE@@
+``signoff run signoff/smilax_shp.toml --release`` (51 minutes, beside flat
+timing, the scan shift simulation, the hand-off and a landing check run)
+ends::
+
+    FAIL  routing      5 of 14 items passed, 1220 s
+    FAIL  drc          3 of 7 items passed, 3100 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL smilax_shp (not signed off): 27 passed; failed: routing, drc, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Electrical passes here, with no open-item row, and routing and DRC fail
+with the same counts as in the ``make signoff`` run. Release 1.0 is
+therefore not signed off at either level.
 
 Hand-off
 --------
