@@ -42,14 +42,17 @@ endef
 # Post-route ECO between route and final. The routed database stays in
 # 5_3_fillcell.odb, and 5_route.odb, which final reads, takes the ECO's
 # 5_4_eco.odb. With the level's skip setting at 1 the plain routed database
-# goes back instead. The top repairs and reroutes (eco.tcl). The slice's
-# eco_choose.tcl chooses threshold swaps and new sizes, and eco_apply.tcl
-# makes them on a fresh load of the routed database, rerouting only the
-# nets of resized cells; a second round swaps flavours alone on the first
-# round's extracted wires (eco_round.tcl).
+# goes back instead. A choose session (eco_choose.tcl) picks changes on
+# extracted parasitics, and an apply session (eco_apply.tcl) makes them on
+# a fresh load of the database, rerouting only the nets of new and resized
+# cells. The slice splits nets over the slew limit, then sizes cells and
+# swaps flavours, then swaps flavours alone on the extracted wires. The top
+# repairs with buffers and routes every net again (eco.tcl), then sizes
+# cells and swaps flavours (eco_round.tcl).
 SLICE_SKIP_ECO ?= 0
-SLICE_ECO_RUNS = eco_choose.tcl:1 eco_apply.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2
+SLICE_ECO_RUNS = eco_choose.tcl:1 eco_apply.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_apply.tcl:3
 TOP_SKIP_ECO ?= 0
+TOP_ECO_RUNS = eco.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
 # $(5) settings, $(6) skip, $(7) script:round pairs, run in turn
@@ -104,7 +107,7 @@ slice_route: slice_cts
 
 slice_eco: slice_route
 	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),$(SLICE_ECO_RUNS))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),$(SLICE_ECO_RUNS))
 
 slice_final: slice_eco
 	$(call staged,$(SLICE_STAMPS)/final,$(SLICE_RESULTS)/5_route.odb $(SLICE_CONFIG) $(SCRIPTS)/stage_timing.tcl, \
@@ -175,7 +178,7 @@ top_route: top_cts
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),eco.tcl:1)
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),$(TOP_ECO_RUNS))
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \

@@ -1,8 +1,18 @@
-# Post-route ECO: setup and hold on extracted parasitics, then an incremental route
+# Post-route ECO of the top, round 1: repair setup and hold on extracted
+# parasitics, with buffers, then route every signal net again
+#
+# Extraction drops the routed wires' end-cap patches in memory
+# (eco_patches.tcl). This session extracts before its repair, but then
+# takes every signal wire off and routes again, and writes its database
+# straight after that route, before the next extraction. Round 2 sizes
+# cells on this round's extracted wires in sessions of its own
+# (eco_choose.tcl, eco_apply.tcl; eco_round.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_patches.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
+set patches_before [wire_patches $block]
 set eco_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
 
 # ASAP7 has one set of extraction rules, so one extraction serves both
@@ -109,13 +119,13 @@ proc legalize_changed {masters} {
       break
     }
   }
-  utl::info FLW 993 "$moved new cells moved off the blocks ahead of legalization"
+  utl::info FLW 1003 "$moved new cells moved off the blocks ahead of legalization"
   detailed_placement -max_displacement {60 60}
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  utl::info FLW 990 "[llength $locked] cells held in place around legalization"
+  utl::info FLW 1000 "[llength $locked] cells held in place around legalization"
 }
 
 # Signal nets whose pins changed, or whose cells are new, resized or moved.
@@ -146,7 +156,7 @@ proc touched_nets {masters locations net_pins} {
       }
     }
   }
-  utl::info FLW 991 "[dict size $changed_insts] cells new, resized or moved, [llength $touched] nets touched"
+  utl::info FLW 1001 "[dict size $changed_insts] cells new, resized or moved, [llength $touched] nets touched"
   return $touched
 }
 
@@ -160,7 +170,7 @@ proc reroute {drc_report} {
     set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
     close $drc_file
   }
-  utl::info FLW 992 "$violations routing violations left after the ECO route"
+  utl::info FLW 1002 "$violations routing violations left after the ECO route"
 }
 
 # first round: repair on the routed wires
@@ -195,43 +205,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 reroute $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-read_extraction $eco_spef
-eco_report "after the reroute"
 
-# second round
-# The full reroute cost the top 5 ps of setup that the first repair could
-# not see. This round sizes cells on the new wires, bounded and without new
-# buffers, so that few nets change, and then repairs hold as before. Only
-# the touched nets are rerouted: the global route now holds the routes that
-# the router has just followed, so the other nets' wires match their guides.
-lassign [snapshot] masters locations net_pins
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-  -repair_tns $::env(TNS_END_PERCENT) -max_iterations $::env(ECO_RESIZE_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose
-legalize_changed $masters
-set touched [touched_nets $masters $locations $net_pins]
-# The router's first pass covers the whole die however few nets changed, so
-# a round that changed nothing is not routed again.
-if {[llength $touched] == 0} {
-  global_route -end_incremental
-  utl::info FLW 994 "ECO second round: no cell or net changed, no reroute"
-} else {
-  foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  reroute $::env(REPORTS_DIR)/5_4_eco_2_drc.rpt
-}
-
+check_patches $patches_before [wire_patches [ord::get_db_block]]
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_eco_1.odb
 
-# figures on the final wires
+# figures on the new wires
 read_extraction $eco_spef
-eco_report after
+eco_report "after the reroute"

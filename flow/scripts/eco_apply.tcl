@@ -2,27 +2,23 @@
 # chose, on a fresh load of the routed database.
 #
 # A swap between flavours of one layout keeps every pin, so its wires stay.
-# A cell that takes a new size is legalized with every other cell locked,
-# and only its own nets are routed again, incrementally on the stored
-# global route. Guards stop the stage on an unparsed change, a cell that
-# moved or changed without being on the list, more nets off the list whose
-# wires changed (the number of wire entries, end-cap patches included) than
-# nets rerouted, and routing violations left by the reroute.
+# A cell that takes a new size, or a buffer that splits a net, is legalized
+# with every other cell locked, and only its own nets are routed again,
+# incrementally on the stored global route. This session extracts nothing
+# before it writes its database, since extraction drops the end-cap
+# patches of every wire. Guards stop the stage on an unparsed change, a
+# cell that moved or changed without being on the list, a new cell other
+# than the split buffers, routing violations left by the reroute, and, in
+# eco_patches.tcl, more than 1% of the nets off the list with changed
+# wires or a database that holds less than half the end-cap patches of the
+# one it came from.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_round.tcl
+source $::env(FLOW_SCRIPTS)/eco_patches.tcl
 load_design $::eco_input 5_route.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
-
-proc wire_entries {block} {
-  set entries [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    dict set entries [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire count]}]
-  }
-  return $entries
-}
 
 # every cell but the fill, which is placed again
 proc cell_places {block} {
@@ -37,6 +33,7 @@ proc cell_places {block} {
 }
 
 set wires_before [wire_entries $block]
+set patches_before [wire_patches $block]
 set cells_before [cell_places $block]
 
 # read the list
@@ -44,8 +41,25 @@ set change_file $::eco_changes
 set f [open $change_file]
 set swaps {}
 set resizes {}
+set splits {}
 while {[gets $f line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {![catch {llength $line} n] && $n == 6 && [lindex $line 0] eq "split"} {
+    lassign $line - net_name master_name x y pins
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$db findMaster $master_name] eq "NULL" || ![string is double -strict $x]
+        || ![string is double -strict $y] || [llength $pins] < 2} {
+      utl::error FLW 991 "ECO: no net or buffer, or no place or loads, for: $line"
+    }
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] ne $net || [sta::find_pin $pin] eq "NULL"} {
+        utl::error FLW 991 "ECO: $pin is no load of $net_name"
+      }
+    }
+    lappend splits [list $net_name $master_name $x $y $pins]
     continue
   }
   if {[catch {llength $line} n] || $n != 2} {
@@ -70,9 +84,10 @@ foreach {inst master} $swaps {
   $inst swapMaster $master
 }
 
-# new sizes: legalize them alone, then reroute their nets
+# new sizes and split buffers: legalize them alone, then reroute their nets
 set touched [dict create]
-if {[llength $resizes] > 0} {
+set new_cells {}
+if {[llength $resizes] > 0 || [llength $splits] > 0} {
   if {![grt::have_routes]} {
     utl::error FLW 996 "ECO: the routed database holds no global route"
   }
@@ -88,6 +103,38 @@ if {[llength $resizes] > 0} {
   foreach {inst master} $resizes {
     $inst swapMaster $master
     $inst setPlacementStatus PLACED
+  }
+  set index 0
+  foreach split $splits {
+    lassign $split net_name master_name x y pins
+    set known [dict create]
+    foreach inst [$block getInsts] {
+      dict set known [$inst getName] 1
+    }
+    insert_buffer -buffer_cell $master_name -load_pins [lmap pin $pins {sta::find_pin $pin}] -location [list $x $y] \
+      -buffer_name eco_split_$index -net_name eco_split_net_$index
+    incr index
+    set added {}
+    foreach inst [$block getInsts] {
+      if {![dict exists $known [$inst getName]]} {
+        lappend added $inst
+      }
+    }
+    if {[llength $added] != 1 || [[[lindex $added 0] getMaster] getName] ne $master_name} {
+      utl::error FLW 1014 "ECO: splitting $net_name added [llength $added] cells, one $master_name expected"
+    }
+    set buffer [lindex $added 0]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells [$buffer getName]
+    foreach iterm [$buffer getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
   }
   detailed_placement
   foreach inst $locked {
@@ -129,8 +176,13 @@ foreach {inst master} [concat $swaps $resizes] {
   dict set listed [$inst getName] 1
 }
 set cells_after [cell_places $block]
-if {[dict size $cells_after] != [dict size $cells_before]} {
-  utl::error FLW 997 "ECO: [dict size $cells_before] cells before, [dict size $cells_after] after"
+if {[dict size $cells_after] != [dict size $cells_before] + [llength $new_cells]} {
+  utl::error FLW 997 "ECO: [dict size $cells_before] cells before and [llength $new_cells] split buffers, [dict size $cells_after] after"
+}
+foreach name $new_cells {
+  if {![dict exists $cells_after $name] || [dict exists $cells_before $name]} {
+    utl::error FLW 997 "ECO: split buffer $name is not a new cell"
+  }
 }
 dict for {name old} $cells_before {
   if {![dict exists $cells_after $name]} {
@@ -140,26 +192,9 @@ dict for {name old} $cells_before {
     utl::error FLW 998 "ECO: cell $name changed without being listed: $old -> [dict get $cells_after $name]"
   }
 }
-set wires_after [wire_entries $block]
-set changed 0
-dict for {name count} $wires_before {
-  if {![dict exists $touched $name] && [dict get $wires_after $name] != $count} {
-    if {$changed < 10} {
-      puts "ECO: wire of $name changed: $count -> [dict get $wires_after $name] entries"
-    }
-    incr changed
-  }
-}
-# The router may move a neighbour's wire to clear a violation, so some
-# nets off the list change (15 beside 60 rerouted nets on the fourth
-# layout). A write-back of the whole block, as in a session that ran
-# repair_timing, changes nearly every net. More changed neighbours than
-# rerouted nets stops the stage.
-utl::info FLW 989 "ECO: $changed nets beside the rerouted ones changed their wires"
-if {$changed > [dict size $touched]} {
-  utl::error FLW 993 "ECO: $changed nets off the list changed their wires, more than the [dict size $touched] rerouted"
-}
-utl::info FLW 994 "ECO round $::eco_round: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes with [dict size $touched] nets routed again and $changed beside them changed"
+set changed [check_neighbours $wires_before [wire_entries $block] $touched]
+check_patches $patches_before [wire_patches $block]
+utl::info FLW 994 "ECO round $::eco_round: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes and [llength $new_cells] split buffers with [dict size $touched] nets routed again and $changed beside them changed"
 write_db $::env(RESULTS_DIR)/$::eco_output
 
 # slack on this database's own extraction
@@ -174,6 +209,12 @@ foreach corner $::env(CORNERS) {
 # as sign-off times it, with clock reconvergence pessimism removed
 set ::sta_crpr_enabled 1
 puts "ECO round $::eco_round applied"
+if {[info exists ::env(ECO_SPLIT_SLEW)]} {
+  foreach corner $::env(CORNERS) {
+    puts "max slew at $corner on this database's own extraction"
+    report_check_types -max_slew -violators -corner $corner
+  }
+}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

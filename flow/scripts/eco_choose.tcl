@@ -1,14 +1,15 @@
-# Post-route ECO, first session: choose threshold swaps and cell sizes on
-# extracted parasitics
+# Post-route ECO, first session: choose the changes on extracted
+# parasitics
 #
-# Repair may only swap flavours and size cells: no buffer, no move, no new
-# net. Inside repair_timing the routed wires of the whole block are written
-# again as plain paths (the database it would save held none of the route's
-# 145,517 end-cap patches, and 545 nets came out open), so this session
+# Repair may only swap flavours and size cells, and a split round adds one
+# buffer a net: no move, no other new cell or net. Extraction rewrites the
+# routed wires of the whole block in memory as plain paths, without the
+# route's end-cap patches (5_3_fillcell.odb of the top read 28,522 patches
+# after load_design and none after extract_parasitics), so this session
 # saves no database. The changes go to a list, and eco_apply.tcl makes them
 # on a fresh load of the routed database: a swap between flavours of one
-# layout in place, a new size with a local reroute of its nets. The input,
-# list and moves of each round are in eco_round.tcl.
+# layout in place, a new size or a split buffer with a local reroute of its
+# nets. The input, list, mode and moves of each round are in eco_round.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_round.tcl
@@ -72,11 +73,12 @@ set before [cell_state]
 # the fourth layout's ECO worked 300 endpoints that sign-off passes and
 # left 17 that it fails, among them input paths that were SLVT from end to
 # end (ev_data to the bank's write word, -2.9 ps): those need a larger
-# cell, so sizing up is allowed too (round 1).
+# cell, so sizing up is allowed too (mode repair).
 #
-# Round 2 swaps flavours by its own loop on the extracted parasitics:
-# repair_timing estimates again every net that a swap touches, and on round
-# 1's database its ten swaps read +3.7 ps there and -4.8 ps once extracted.
+# Mode swap swaps flavours by its own loop on the extracted parasitics:
+# repair_timing estimates again every net that a swap touches, and on the
+# fifth layout's resized database its ten swaps read +3.7 ps there and
+# -4.8 ps once extracted.
 # Each pass takes the paths under the margin, worst first, and swaps every
 # cell on them that has a faster flavour of the same size, until no path is
 # under the margin or no cell on them is left to swap.
@@ -94,31 +96,129 @@ proc faster_flavour {master} {
   return ""
 }
 
-if {$::eco_round == 1} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::eco_moves -skip_pin_swap \
-    -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
-} else {
-  for {set pass 1} {$pass <= 50} {incr pass} {
-    set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
-                -group_path_count 1000 -endpoint_path_count 1]
-    set swaps 0
-    foreach end $ends {
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        set faster [faster_flavour [$inst getMaster]]
-        if {$faster ne ""} {
-          $inst swapMaster $faster
-          incr swaps
-        }
+# Split: nets with load pins over ECO_SPLIT_SLEW (ps) at any corner. The
+# routed wire's resistance against the loads' pin capacitance gives such a
+# slew, which repair before routing, on estimated wires, does not see. The
+# loads nearer the driver stay on it, and a buffer at the centroid of the
+# farther half drives the rest.
+proc slew_violators {limit} {
+  set_max_transition $limit [current_design]
+  set pins [dict create]
+  foreach corner $::env(CORNERS) {
+    set file $::env(RESULTS_DIR)/5_4_eco_slew_$corner.rpt
+    report_check_types -max_slew -violators -corner $corner > $file
+    set f [open $file]
+    set lines [split [read $f] "\n"]
+    close $f
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+          || [regexp {^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+ \(VIOLATED\)$} $line -> pin slew]} {
+        utl::error FLW 1010 "ECO: unparsed line in $file: $line"
+      }
+      if {![dict exists $pins $pin] || [dict get $pins $pin] < $slew} {
+        dict set pins $pin $slew
       }
     }
-    utl::info FLW 987 "ECO round 2, pass $pass: [llength $ends] paths under the margin, $swaps cells swapped"
-    if {$swaps == 0} {
-      break
+  }
+  return $pins
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_plan {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins [slew_violators $::env(ECO_SPLIT_SLEW)]
+  set nets [dict create]
+  dict for {pin slew} $pins {
+    set sta_pin [sta::find_pin $pin]
+    set iterm [expr {$sta_pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 1011 "ECO: slew violator $pin is no connected cell pin"
+    }
+    dict lappend nets [[$iterm getNet] getName] $pin
+  }
+  set plan {}
+  dict for {name over} $nets {
+    set net [$block findNet $name]
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2} {
+      utl::warn FLW 1012 "ECO: net $name has [llength $over] pins over the slew limit but no cell driver or one load, not split"
+      continue
+    }
+    lassign [centre [$driver getInst]] dx dy
+    set ranked {}
+    foreach iterm $loads {
+      lassign [centre [$iterm getInst]] x y
+      lappend ranked [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+    set ranked [lsort -integer -index 1 [lsort -index 0 $ranked]]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sx 0
+    set sy 0
+    set far_pins {}
+    foreach load $far {
+      lassign $load pin distance x y
+      lappend far_pins $pin
+      incr sx $x
+      incr sy $y
+    }
+    set x [format %.3f [expr {$sx / double([llength $far]) / $dbu}]]
+    set y [format %.3f [expr {$sy / double([llength $far]) / $dbu}]]
+    utl::info FLW 1013 "ECO: split $name, [llength $over] pins over $::env(ECO_SPLIT_SLEW) ps (worst [tcl::mathfunc::max {*}[lmap p $over {dict get $pins $p}]] ps): [llength $far] of [llength $loads] loads on a buffer at ($x, $y) um"
+    lappend plan [list split $name $::env(ECO_SPLIT_BUFFER) $x $y [lsort $far_pins]]
+  }
+  return $plan
+}
+
+set plan {}
+switch -- $::eco_mode {
+  split {
+    set plan [split_plan]
+  }
+  repair {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::eco_moves -skip_pin_swap \
+      -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+  }
+  swap {
+    for {set pass 1} {$pass <= 50} {incr pass} {
+      set ends [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1]
+      set swaps 0
+      foreach end $ends {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} {
+            continue
+          }
+          set inst [sta::sta_to_db_inst [$pin instance]]
+          set faster [faster_flavour [$inst getMaster]]
+          if {$faster ne ""} {
+            $inst swapMaster $faster
+            incr swaps
+          }
+        }
+      }
+      utl::info FLW 987 "ECO round $::eco_round, pass $pass: [llength $ends] paths under the margin, $swaps cells swapped"
+      if {$swaps == 0} {
+        break
+      }
     }
   }
 }
@@ -142,7 +242,7 @@ dict for {name old} $before {
     incr swapped
   }
 }
-utl::info FLW 999 "ECO round $::eco_round: $swapped flavour swaps and $resized new sizes chosen"
+utl::info FLW 999 "ECO round $::eco_round: $swapped flavour swaps, $resized new sizes and [llength $plan] split nets chosen"
 
 set f [open $::eco_changes w]
 puts $f "# generated by flow/scripts/eco_choose.tcl: instance and new master, one change a line as a Tcl list"
@@ -151,6 +251,9 @@ dict for {name old} $before {
   if {[lindex $old 0] ne [lindex $new 0]} {
     puts $f [list $name [lindex $new 0]]
   }
+}
+foreach split $plan {
+  puts $f $split
 }
 close $f
 

@@ -1,24 +1,40 @@
-# Rounds of the slice's post-route ECO (ECO_ROUND, 1 when unset)
+# Rounds of the post-route ECO (ECO_ROUND, 1 when unset), per level
 #
-# Round 1 works the routed database with threshold swaps and larger cells,
-# and reroutes the resized cells' nets. Those nets' new wires are timed only
-# once they are extracted, so round 2 works round 1's database again, with
-# threshold swaps alone, which need no routing, by a loop of its own in
-# eco_choose.tcl.
+# The slice: round 1 splits nets whose routed wires leave load pins over
+# the slew limit (less the flow's slew margin) with a buffer for the far
+# loads. Round 2 works that database with threshold swaps and larger
+# cells, and reroutes the resized cells' nets. Those nets' new wires are
+# timed only once they are extracted, so round 3 works round 2's database
+# again, with threshold swaps alone, which need no routing, by a loop of
+# its own in eco_choose.tcl.
+#
+# The top: round 1 is eco.tcl (repair with buffers, every signal net
+# routed again). Round 2 sizes cells and swaps flavours on round 1's
+# extracted wires, as the slice's round 2 does.
+#
+# Each round's mode: split, repair (repair_timing with the moves given) or
+# swap (the loop).
 set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-switch -- $::eco_round {
-  1 {
-    set ::eco_input 5_3_fillcell.odb
-    set ::eco_output 5_4_eco_1.odb
-    set ::eco_moves vt_swap,sizeup
-  }
-  2 {
-    set ::eco_input 5_4_eco_1.odb
-    set ::eco_output 5_4_eco.odb
-    set ::eco_moves {}
-  }
-  default {
-    utl::error FLW 988 "ECO: there is no round $::eco_round"
-  }
+set eco_rounds [dict create \
+  shaper_slice {
+    1 {5_3_fillcell.odb 5_4_eco_1.odb split {}}
+    2 {5_4_eco_1.odb 5_4_eco_2.odb repair vt_swap,sizeup}
+    3 {5_4_eco_2.odb 5_4_eco.odb swap {}}
+  } \
+  smilax_shp {
+    2 {5_4_eco_1.odb 5_4_eco.odb repair vt_swap,sizeup}
+  }]
+# ECO_ROUND_SPEC gives a round of its own (input, output, mode, moves), for
+# the guard tests on another design.
+if {[info exists ::env(ECO_ROUND_SPEC)]} {
+  set spec $::env(ECO_ROUND_SPEC)
+} elseif {[dict exists $eco_rounds $::env(DESIGN_NAME) $::eco_round]} {
+  set spec [dict get $eco_rounds $::env(DESIGN_NAME) $::eco_round]
+} else {
+  utl::error FLW 988 "ECO: there is no round $::eco_round for $::env(DESIGN_NAME)"
 }
+if {[llength $spec] != 4 || [lindex $spec 2] ni {split repair swap}} {
+  utl::error FLW 988 "ECO: round $::eco_round: no input, output, mode and moves in: $spec"
+}
+lassign $spec ::eco_input ::eco_output ::eco_mode ::eco_moves
 set ::eco_changes $::env(RESULTS_DIR)/5_4_eco_changes_$::eco_round.txt
