@@ -209,7 +209,7 @@ foreach corner $::env(CORNERS) {
 # as sign-off times it, with clock reconvergence pessimism removed
 set ::sta_crpr_enabled 1
 puts "ECO round $::eco_round applied"
-if {[info exists ::env(ECO_SPLIT_SLEW)]} {
+if {$::eco_mode eq "split"} {
   foreach corner $::env(CORNERS) {
     puts "max slew at $corner on this database's own extraction"
     report_check_types -max_slew -violators -corner $corner

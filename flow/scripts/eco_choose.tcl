@@ -96,7 +96,7 @@ proc faster_flavour {master} {
   return ""
 }
 
-# Split: nets with load pins over ECO_SPLIT_SLEW (ps) at any corner. The
+# Split: nets with load pins over the round's slew (ps) at any corner. The
 # routed wire's resistance against the loads' pin capacitance gives such a
 # slew, which repair before routing, on estimated wires, does not see. The
 # loads nearer the driver stay on it, and a buffer at the centroid of the
@@ -135,7 +135,8 @@ proc centre {inst} {
 proc split_plan {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set pins [slew_violators $::env(ECO_SPLIT_SLEW)]
+  lassign $::eco_moves split_slew split_buffer
+  set pins [slew_violators $split_slew]
   set nets [dict create]
   dict for {pin slew} $pins {
     set sta_pin [sta::find_pin $pin]
@@ -181,8 +182,8 @@ proc split_plan {} {
     }
     set x [format %.3f [expr {$sx / double([llength $far]) / $dbu}]]
     set y [format %.3f [expr {$sy / double([llength $far]) / $dbu}]]
-    utl::info FLW 1013 "ECO: split $name, [llength $over] pins over $::env(ECO_SPLIT_SLEW) ps (worst [tcl::mathfunc::max {*}[lmap p $over {dict get $pins $p}]] ps): [llength $far] of [llength $loads] loads on a buffer at ($x, $y) um"
-    lappend plan [list split $name $::env(ECO_SPLIT_BUFFER) $x $y [lsort $far_pins]]
+    utl::info FLW 1013 "ECO: split $name, [llength $over] pins over $split_slew ps (worst [tcl::mathfunc::max {*}[lmap p $over {dict get $pins $p}]] ps): [llength $far] of [llength $loads] loads on a buffer at ($x, $y) um"
+    lappend plan [list split $name $split_buffer $x $y [lsort $far_pins]]
   }
   return $plan
 }

@@ -13,11 +13,14 @@
 # extracted wires, as the slice's round 2 does.
 #
 # Each round's mode: split, repair (repair_timing with the moves given) or
-# swap (the loop).
+# swap (the loop). A split round's moves are the slew in ps over which a
+# load pin's net is split, at either corner, and the buffer: 272 ps is the
+# 320 ps limit less the flow's slew margin of 15%. The settings stay here,
+# out of the level's config.mk, which every stage before the ECO reads.
 set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds [dict create \
   shaper_slice {
-    1 {5_3_fillcell.odb 5_4_eco_1.odb split {}}
+    1 {5_3_fillcell.odb 5_4_eco_1.odb split {272 BUFx12f_ASAP7_75t_L}}
     2 {5_4_eco_1.odb 5_4_eco_2.odb repair vt_swap,sizeup}
     3 {5_4_eco_2.odb 5_4_eco.odb swap {}}
   } \

@@ -108,10 +108,6 @@ export ECO_HOLD_MARGIN = 10
 export ECO_SETUP_ITERATIONS = 400
 export ECO_HOLD_BUFFER_PERCENT = 5
 export ECO_ROUTE_ITERATIONS = 10
-# Split round: nets with load pins over the 320 ps slew limit less the
-# slew margin (15%) at either corner get a buffer for their farther loads.
-export ECO_SPLIT_SLEW = 272
-export ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 
 # final
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/stage_report.tcl
