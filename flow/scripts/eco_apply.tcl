@@ -201,6 +201,14 @@ write_db $::env(RESULTS_DIR)/$::eco_output
 define_process_corner -ext_model_index 0 eco
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+# The top's SDC takes the port budgets from the mean clock arrival on the
+# routed tree when it is read, so the parasitics are read before it, as in
+# eco_choose.tcl, and again after it for the port loads that it sets. Read
+# after it only, the top's round 2 read +39.8 ps setup and +2.9 ps hold,
+# where its choose session on the same database read +23.3 and +13.2.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_extracted.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC_SOURCE)
 foreach corner $::env(CORNERS) {
