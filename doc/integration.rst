@@ -10,8 +10,8 @@ all from one abstract. The chip places four tops, so sixteen slices in all.
 Ports and registers are specified in the
 interface specification and the floorplan in the plan.
 
-Figures come from the release 1.0 run, run record "Release 1.0", unless a
-row says otherwise. Times are in ps and capacitances in fF, as in the
+Figures come from the sixth sign-off run, run record "Sixth sign-off runs"
+(commit 47fa9ea, both levels SIGNOFF PASS), unless a row says otherwise. Times are in ps and capacitances in fF, as in the
 constraints.
 
 
@@ -170,8 +170,8 @@ two levels add: 1.0% in the slice and 2.0% at the top.
 =========== ========= ================ ========================
 Level       Limit     Reached          Run
 =========== ========= ================ ========================
-Slice       1.0%      0.58% (4.1 mV)   "Release 1.0", slice
-Top         2.0%      1.38% (9.7 mV)   "Release 1.0", top
+Slice       1.0%      0.58% (4.1 mV)   "Sixth sign-off runs"
+Top         2.0%      1.38% (9.7 mV)   "Sixth sign-off runs"
 Sum         3.0%      1.96%
 =========== ========= ================ ========================
 
@@ -204,11 +204,11 @@ hang on different branches, so after the tree ``top_port_skew.tcl`` delays
 the early side with ``BUFx4_ASAP7_75t_L`` buffers: first the slice pins onto
 the latest slice, then the registers beside each slice, then the port
 registers, until they lie within 10 ps. It takes the middle of the view's two arcs as the slice's mean arrival.
-In the release run the top's mean ``core_clk`` arrival at its port
-registers was 789.6 ps at SS, and port skew read 38.4 ps at SS on 296 port
+In the sixth sign-off run the top's mean ``core_clk`` arrival at its port
+registers was 788.3 ps at SS, and port skew read 40.9 ps at SS on 296 port
 registers against the specification's 56 ps.
 
-``ctl_clk`` has a small tree in the west strip (mean arrival 102.1 ps at SS
+``ctl_clk`` has a small tree in the west strip (mean arrival 102.4 ps at SS
 in the same run).
 
 
@@ -241,22 +241,24 @@ before ``up_data`` (up to 645 ps) and ``gr_credit`` (575 ps), and set each
 ``ev_data`` bit between 250 and 415 ps. The slice must hold ``ev_data``
 arriving up to 30 ps ahead of its mean clock at FF.
 
-The final flat run of the release, on both levels' sign-off netlists and
-parasitics with that budget unchanged, gave these worst figures at the
-slice ports (``scripts/flat_timing.py``, run record "Release 1.0").
+The final flat run, on both levels' sign-off netlists and parasitics of
+the sixth sign-off run with that budget unchanged, gave these worst figures
+at the slice ports (``scripts/flat_timing.py``, run record "Sixth sign-off
+runs").
 
 ============== ======================== ======================
 Instance       Setup at SS, worst port  Hold at FF, worst port
 ============== ======================== ======================
-``g_slice[0]`` +66.5 (``ev_data[27]``)  +19.8 (``ev_ready``)
-``g_slice[1]`` +74.5 (``ev_data[27]``)  +25.3 (``gr_data[2]``)
-``g_slice[2]`` +93.1 (``ev_data[20]``)  +26.2 (``up_data[22]``)
-``g_slice[3]`` +77.5 (``ev_data[25]``)  +36.9 (``gr_data[8]``)
+``g_slice[0]`` +60.4 (``ev_data[27]``)  +21.1 (``ev_ready``)
+``g_slice[1]`` +70.6 (``ev_data[27]``)  +28.3 (``gr_data[8]``)
+``g_slice[2]`` +101.4 (``ev_data[20]``) +20.1 (``up_data[22]``)
+``g_slice[3]`` +71.7 (``ev_data[27]``)  +32.1 (``gr_data[8]``)
 ============== ======================== ======================
 
 No slice port path fails. Over every path of the subsystem, those inside
-the slices included, the flat run reads +5.4 ps of setup at SS and
-+13.2 ps of hold at FF in ``func``, and the shift mode is met.
+the slices included, the flat run reads +6.0 ps of setup at SS (inside the
+slices, ``timing_wheel.link2_hit``) and +4.2 ps of hold at FF (the top's
+own path that its sign-off names) in ``func``, and the shift mode is met.
 
 At the top, the queue manager streams have 450 ps of input and output delay
 against ``core_clk`` and the register port 2.0 ns against ``ctl_clk``.
@@ -333,8 +335,8 @@ Port           Width Use
 ========= ======= ================= ========================
 Level     Chains  Flops a chain     Run
 ========= ======= ================= ========================
-Slice     8       892 to 898        "Release 1.0", scan shift
-Top       4       92 to 832         "Release 1.0", scan shift
+Slice     8       892 to 898        "Sixth sign-off runs", scan shift
+Top       4       92 to 832         "Sixth sign-off runs", scan shift
 ========= ======= ================= ========================
 
 In ``shift`` both clock ports take the tester's 100 MHz clock in phase, with
@@ -343,9 +345,9 @@ timed at 10 ns. ``scan_en`` and ``scan_mode`` fan out over the whole die
 into every slice, so the top times them against ``core_clk`` with 100 ps of
 input delay. The chain ends have 450 ps, each against its chain's clock.
 In ``func`` ``scan_en`` is held at 0, ``scan_in`` is don't-care and
-``scan_out`` must not be sampled. Shift setup was met with +895 ps at the
-top and +1,097 ps in the slice in the release run, and hold reads as in
-``func``.
+``scan_out`` must not be sampled. Shift setup was met with +894 ps at the
+top and +1,097 ps in the slice in the sixth sign-off run, and hold reads as
+in ``func``.
 
 
 Clock-domain crossings
@@ -409,13 +411,13 @@ simulation without cell delays, so glitch power is left out.
 ============================ =========== ========================
 Part                         Power (mW)  Run
 ============================ =========== ========================
-Slice, total                 95.4        "Release 1.0", slice
-Slice, of which SRAMs        72.6        "Release 1.0", slice
-Top, total                   423.8       "Release 1.0", top
-Top, of which macros         415.7       same run
+Slice, total                 95.4        "Sixth sign-off runs", slice
+Slice, of which SRAMs        72.6        "Sixth sign-off runs", slice
+Top, total                   423.8       "Sixth sign-off runs", top
+Top, of which macros         415.6       same run
 Four slices in that figure   381.5       same run, 95.4 mW a slice
-Policy SRAMs (derived)       34.1        415.7 - 381.5
-Top's own logic (derived)    8.2         423.8 - 415.7
+Policy SRAMs (derived)       34.1        415.6 - 381.5
+Top's own logic (derived)    8.1         423.8 - 415.6
 ============================ =========== ========================
 
 
@@ -433,15 +435,8 @@ share of the power. Their layout is not in the GDS either.
 Open items at hand-off
 ======================
 
-Release 1.0 is not signed off. Three items stand open, each on the
-project's list of open items with its figure and cause.
-
-* The slice fails the slew limit at TT and FF (worst 350 ps against 320) on
-  the 102 loads of one net across the wheel's bitmap select. Timing is met
-  at every corner. The planned fix, a buffer that splits the net, lies
-  inside the slice and away from its ports.
-* The top's own wiring lacks its end-cap patches after the ECO stage, so
-  the top's routing and DRC checks fail outside the slice cell. The fix
-  writes the ECO's database from a session that has not extracted; it
-  does not move cells.
-* The top's levels check stays open while the slice fails.
+No item stands open: both levels pass every check of the sign-off command
+in the sixth sign-off run, and flat timing of all four placements, the
+scan shift simulation and the own target checks pass. Two margins are thin
+and worth a look at integration: the top's hold at FF (+4.2 ps) and its
+worst slew (317.3 ps on ``wire374`` against 320).

@@ -46,6 +46,12 @@ slice release, ECO round 2     200e124  ECO                   +3.8       0.00   
 slice release sign-off         74d7888  sign-off              +4.5       0.00       +8.1      0          0     194.400 x 155.520   release_1_0.rst
 top   release routed run       200e124  GDS                   +38.0      0.00       +10.0     0          n/a   725.220 x 362.610   release_1_0.rst
 top   release sign-off         c09537a  sign-off              +25.3      0.00       +13.2     0          14917 725.220 x 362.610   release_1_0.rst
+slice sixth, ECO round 1 split 01bf2ed  ECO                   -46.7      -0.56      +8.3      0          n/a   194.400 x 155.520   signoff_sixth.rst
+slice sixth, ECO round 2       01bf2ed  ECO                   -8.8       -0.011     +8.2      0          n/a   194.400 x 155.520   signoff_sixth.rst
+slice sixth, ECO round 3       01bf2ed  ECO                   +4.7       0.00       +8.2      0          n/a   194.400 x 155.520   signoff_sixth.rst
+slice sixth sign-off           47fa9ea  sign-off              +4.7       0.00       +7.9      0          0     194.400 x 155.520   signoff_sixth.rst
+top   sixth routed run         01bf2ed  GDS                   +61.1      0.00       -0.07     0          n/a   725.220 x 362.610   signoff_sixth.rst
+top   sixth sign-off           47fa9ea  sign-off              +48.2      0.00       +4.2      0          0     725.220 x 362.610   signoff_sixth.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -60,5 +66,6 @@ and the top's scan ports, port skew and ECO rounds in top_items.rst. The
 fourth layouts and their sign-off runs are in slice_route_fourth.rst and
 signoff_fourth.rst; the slice's fourth sign-off has 545 open nets, so its
 slack stands for nothing. Where those were lost, and the two-session slice
-ECO, are in signoff_fifth.rst, and the release 1.0 run in
-release_1_0.rst.
+ECO, are in signoff_fifth.rst, the release 1.0 run in release_1_0.rst,
+and the slew split, the end-cap patches and the sign-off run of both
+levels that passes in signoff_sixth.rst.

@@ -251,6 +251,9 @@ What failed or went unchecked
   sign-off command's note and by which sessions lost them; no session has
   yet extracted without repairing, so the two causes are not separated by
   a test.
+  Correction (runs/signoff_sixth.rst): a session on this run's routed top
+  that only extracted lost all 28,522 patches, so the extraction alone
+  causes the loss.
 - Why the slice's earlier sign-off on the fourth routed layout passed the
   slew check, when this route fails it on the same kind of net, is not
   found.

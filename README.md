@@ -12,63 +12,65 @@ and takes two packet events every three cycles. The specification is
 
 ![Routed top, four slices and the notch](doc/images/smilax_shp_routed.png)
 
-The picture is the routed top of the release 1.0 run without its fill and
+The picture is the routed top of the sixth sign-off run without its fill and
 tap cells (the four slices with their twelve macros, the four policy macros
 of the west strip, the channels, the notch and the pin edges), drawn by
 `scripts/layout_picture.py`.
 
-**Release 1.0 is commit 53f4541, and it is not signed off.** Its figures
-come from one `make signoff` run on a clean clone with an empty build
-folder, and `signoff run --release` at both levels
-([runs/release_1_0.rst](runs/release_1_0.rst)). The slice meets setup and
-hold in both modes at every corner (+4.5 ps setup at SS, +8.1 ps hold at FF)
-and passes routing, DRC, LVS, parasitics, IR, power, mutants and the rest,
-but fails one check: 30 pins over the slew limit at FF and 16 at TT (worst
-350 ps against 320), all loads of one 102-load net across the wheel's bitmap
-whose routed wire the flow's repair did not split. The top passes slack
-(+25.3 ps setup, +13.2 ps hold), clocks, electrical, LVS, IR and mutants,
-but its ECO stage lost the end-cap patches of its own wiring, so routing and
-DRC fail outside the slice cell, and its levels check stays open while the
-slice fails. Flat timing of both levels in all four placements, with the
-single rebudget's port set unchanged, passes (+5.4 ps setup, +13.2 ps hold
-over all paths), as do the scan shift simulation of all 36 chains and the
-own target checks. After the RTL freeze at d32d5a5, two changes landed with
-their sign-off reports as reasons and a plan review each: the wheel's late
-flag is decided a cycle later (09b27ff), and the update link became a credit
-link with a stage at each end (d7437d3). Every open item stands in
-[signoff/pending](signoff/pending), and every run in
-[runs/index.rst](runs/index.rst).
+**Both levels are signed off: SIGNOFF PASS for `shaper_slice` and for
+`smilax_shp`, from commit 47fa9ea** (layouts from the flow of 01bf2ed; the
+one commit between them changes only the open-item list). The figures come
+from one `make signoff SIGNOFF_RECORD=--record` run
+([runs/signoff_sixth.rst](runs/signoff_sixth.rst)), whose stages up to the
+slice's route were kept by their content stamps from the release 1.0 run.
+The slice's ECO stage now splits the nets whose routed wires left load pins
+over the slew limit (five buffers; worst slew 276.7 ps against 320), and
+the top's ECO stage writes its database before it extracts again, so its
+wires keep their end-cap patches. The slice meets setup and hold in both
+modes at every corner (+4.7 ps setup at SS, +7.9 ps hold at FF), and so
+does the top (+48.2 ps, +4.2 ps). Flat timing of both levels in all four
+placements, with the single rebudget's port set unchanged, passes (+6.0 ps
+setup, +4.2 ps hold over all paths), as do the scan shift simulation of all
+36 chains and the own target checks. After the RTL freeze at
+d32d5a5, two changes landed with their sign-off reports as reasons and a
+plan review each: the wheel's late flag is decided a cycle later
+(09b27ff), and the update link became a credit link with a stage at each
+end (d7437d3). Release 1.0 (commit 53f4541,
+[runs/release_1_0.rst](runs/release_1_0.rst)) came before these ECO
+changes and is not signed off. [signoff/pending](signoff/pending) holds
+no open item, and every run is in [runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
-| Target | Specification | Measured in release 1.0 |
+| Target | Specification | Measured in the sixth sign-off run |
 |---|---|---|
 | Slice throughput | at least 595.2 Mpps | 595.2 Mpps (slice bench `+test=workload`) |
 | Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps (top bench `+test=workload`) |
 | Grant latency, uncontended | at most 8 cycles | 8 cycles (top bench `+test=latency`) |
-| Slice cells | corrected plan about 66,000; sign-off bar 72,000 | 66,126 at synthesis, 84,091 placed |
-| Top cells (own logic) | about 14,000, at most 28,000 | 12,655 at synthesis, 18,209 placed |
+| Slice cells | corrected plan about 66,000; sign-off bar 72,000 | 66,126 at synthesis, 84,091 placed (placement kept from release 1.0) |
+| Top cells (own logic) | about 14,000, at most 28,000 | 12,655 at synthesis; 18,209 placed in release 1.0 |
 | SRAM macros | 52 | 52 (12 a slice, 4 at the top) |
-| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um, 30,233 um2, 59.1% utilization when routed |
-| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um, 262,972 um2, 52.9% |
+| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um, 30,233 um2, 59.1% utilization when routed (release 1.0) |
+| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um, 262,972 um2, 52.9% (release 1.0) |
 | Channels between slices | at most 12 um | 12.00 um, 12.00 um, 12.00 um (`scripts/check_targets.py`) |
-| SLVT share | at most 28% a level | slice 17.3%, top 3.2% |
-| Placed WNS at SS | no worse than -56 ps | slice -54.6 ps, top +6.7 ps (flow, after placement repair) |
-| Slice setup at SS / hold at FF | slack at least 0 | +4.5 ps / +8.1 ps in `func`; `shift` setup +1,097 ps |
-| Top setup at SS / hold at FF | slack at least 0 | +25.3 ps / +13.2 ps in `func`; `shift` setup +895 ps |
-| Flat timing, four placements, rebudgeted set unchanged | met | FLAT TIMING PASS: +5.4 ps setup at SS and +13.2 ps hold at FF over all paths; worst slice port per instance +66.5 to +93.1 ps setup, +19.8 to +36.9 ps hold |
-| Slew, slice / top | at most 320 ps | slice fails: 30 pins at FF up to 350 ps, 16 at TT, on one net; top passes |
-| Port skew at the top | at most 56 ps | 38.4 ps at SS |
+| SLVT share | at most 28% a level | slice 17.3%, top 3.3% |
+| Placed WNS at SS | no worse than -56 ps | slice -54.6 ps (kept from release 1.0), top +4.7 ps (flow, after placement repair) |
+| Slice setup at SS / hold at FF | slack at least 0 | +4.7 ps / +7.9 ps in `func`; `shift` setup +1,097 ps |
+| Top setup at SS / hold at FF | slack at least 0 | +48.2 ps / +4.2 ps in `func`; `shift` setup +894 ps |
+| Flat timing, four placements, rebudgeted set unchanged | met | FLAT TIMING PASS: +6.0 ps setup at SS and +4.2 ps hold at FF over all paths; worst slice port per instance +60.4 to +101.4 ps setup, +20.1 to +32.1 ps hold |
+| Slew, slice / top | at most 320 ps | slice 276.7 ps at SS, 264.6 ps at FF; top 317.3 ps at SS |
+| Port skew at the top | at most 56 ps | 40.9 ps at SS |
 | Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.58%, top 1.38%, sum 1.96% |
-| Power, workload activity | reported | slice 95.4 mW (SRAMs 72.6 mW), top 423.8 mW with the four slices (8.2 mW of its own logic) |
-| DRC, LVS, routing | clean | slice clean; top LVS clean, routing and DRC fail in its own wiring (end-cap patches lost in its ECO stage) |
+| Power, workload activity | reported | slice 95.4 mW (SRAMs 72.6 mW), top 423.8 mW with the four slices (8.1 mW of its own logic) |
+| DRC, LVS, routing | clean | clean at both levels (DRC on the windows drawn) |
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation, 0 mismatches |
 | Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 98.1% / 97.9% |
 | Mutants | 85% of 30, and 70% of 20 in control | slice 86.7% / 80%, top 90% / 75% |
-| Verdicts | SIGNOFF PASS | slice SIGNOFF FAIL (electrical), top SIGNOFF FAIL (routing, drc, with levels open); `--release` FAIL at both levels |
+| Verdicts | SIGNOFF PASS | slice SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) |
 
-Every figure in the table comes from the release 1.0 run of
-[runs/release_1_0.rst](runs/release_1_0.rst): the flow's logs for the
+Every figure in the table comes from the sixth sign-off run of
+[runs/signoff_sixth.rst](runs/signoff_sixth.rst) unless it names release
+1.0 ([runs/release_1_0.rst](runs/release_1_0.rst)): the flow's logs for the
 placed figures, the sign-off runs of `make signoff` for the rest, flat
 timing, the scan shift simulation and `scripts/check_targets.py`.
 
@@ -86,30 +88,30 @@ by mode, with the slice's port budget rebudgeted once from flat timing and
 met unchanged in the final flat run of all four placements; the flow of
 both levels from the sources to GDS in one command, with fixed outlines, a
 placement estimate that the slice's sign-off bears out, timing views
-written one corner a session, and ECO stages; the scan shift simulation;
-the hand-off target and the integration notes. In release 1.0 both levels
-meet setup and hold in both modes at every corner, the slice's layout
-passes routing, DRC and LVS, the top passes clocks, electrical, LVS and
-IR, and flat timing passes.
+written one corner a session, and ECO stages that split long nets and keep
+the routed wires' end-cap patches; the scan shift simulation; the hand-off
+target and the integration notes. In the sixth sign-off run both levels
+pass every check of the sign-off command (SIGNOFF PASS), and flat timing,
+the scan shift simulation and the own target checks pass.
 
-Open, each in [signoff/pending](signoff/pending) with its figure:
+Open: no item stands in [signoff/pending](signoff/pending). Known
+weaknesses, each listed in the run record:
 
-- The slice's slew at TT and FF: 30 loads of one 102-load net
-  (`net22834`, driven by a `BUFx24` placement buffer across the wheel's
-  bitmap) see up to 350 ps at FF against 320. The slew comes from the
-  routed wire, which the route stage's repair judged on estimated wires.
-  The fix is an ECO buffer that splits the net; the slice's ECO stage makes
-  only swaps and new sizes so far.
-- The top's routing and DRC in its own wiring (17,590 minimum area and
-  1,842 corner spacing misses; 13,666 V1 enclosures in DRC), because its
-  ECO stage extracts parasitics in the session that writes its database
-  and the end-cap patches are lost. The slice's ECO already writes its
-  database before it extracts; the top's is to do the same.
-- The top's levels check, while the slice fails.
+- The top's hold margin is thin: +4.2 ps at FF after the ECO's full
+  reroute, which took it down from the repair's 10 ps margin, and its worst
+  slew is 317.3 ps against 320 on one net (`wire374`).
+- The DRC deck ran on the windows that the sign-off command drew (64 of
+  the slice's 320, 541 of the top's 2,701); the others were not checked.
 - A comment in the wheel still says that the grant register's inputs all
-  come from flops, which the late flag no longer does; it is corrected with
-  the next RTL change.
-- Release 1.0 is therefore not signed off.
+  come from flops, which the late flag no longer does, and bits 9 to 0 of
+  the wheel's `pop_return_time` are unused; both wait for the next RTL
+  change.
+- Two flow messages share the number FLW-0931 (the top's pin placement and
+  the flow checks after global placement).
+- No `signoff run --release` has been made on this run's build yet, so
+  there is no release after 1.0. The run's `make signoff` exited with
+  status 1, since its first slice sign-off failed on the stale open-item
+  row; the slice's second sign-off, on the same databases, passes.
 
 ## Hand-off views
 
@@ -117,8 +119,10 @@ Open, each in [signoff/pending](signoff/pending) with its figure:
 built yet, and collects these views with their SHA-1 sums in
 build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
 and how the slice is placed, powered, clocked and reset, is in
-[doc/integration.rst](doc/integration.rst). The views of release 1.0 were
-collected from the release run's databases (20 files, `HANDOFF PASS`).
+[doc/integration.rst](doc/integration.rst). `make handoff` on the build of
+the sixth sign-off run collected all 20 files from its databases
+(`HANDOFF PASS`; the flat netlist links with 4 slice netlists and 354,468
+leaf cells).
 
 | View | Files | Made by |
 |---|---|---|
@@ -146,10 +150,10 @@ unit run (`tests/link`), the four-state reset check (the RTL as Yosys
 elaborates it, in Icarus), one `signoff run --only
 lock,design,bench,coverage,mutants` a level, the slice flow through global
 placement, `signoff run --early` on the slice's placed database and on the
-top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,392 s (23 minutes) on a clean
-clone of commit 06d923d on this machine, with the top's release sign-off
-run beside it on 8 threads. The top's mutant run is its longest part
-(1,282 s), since every mutant reruns the twelve top bench runs.
+top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,321 s (22 minutes) on a clean
+clone of commit 47fa9ea on this machine, with the top's ECO, final stage
+and sign-off on 8 threads beside it. The top's mutant run is its longest part
+(1,320 s), since every mutant reruns the twelve top bench runs.
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command at both levels, flat timing (`scripts/flat_timing.py`), the scan
@@ -169,7 +173,8 @@ check in `scripts/check_targets.py`, `scripts/check_ir_split.py`,
 `scripts/flat_timing.py` and `tests/scan_shift/run.sh` on the planted inputs
 of `tests/own_checks/run.sh` (`make own_checks_selftest`), and the slice
 ECO's reroute guard on the flow's `gcd` example with 30 cells made wider
-and one routing iteration (`make eco_guard_selftest`). The benches were
+and one routing iteration, and the ECO's neighbour and end-cap patch guards
+on the routed `gcd` after an extraction (`make eco_guard_selftest`). The benches were
 each seen to fail on stand-ins with planted faults, each new bench test on a
 planted fault in a scratch copy of the RTL, `tests/link` on an extra credit,
 a dropped credit and a two-entry queue, the floorplan check's new scan pin
