@@ -210,7 +210,7 @@ proc place_on_row {inst x y} {
       incr site_x $site
     }
   }
-  utl::error FLW 931 "no free row site for [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
+  utl::error FLW 933 "no free row site for [$inst getName] at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]"
 }
 
 # A buffer at the point that drives the given pins from the given net;

@@ -242,7 +242,7 @@ proc align_groups {slice_clocks groups prefix} {
   if {$advanced > 0} {
     incr inserted $advanced
     estimate_parasitics -placement
-    utl::info FLW 988 "$prefix: $advanced late register clusters moved to earlier tree nets"
+    utl::info FLW 978 "$prefix: $advanced late register clusters moved to earlier tree nets"
   }
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
@@ -306,7 +306,7 @@ dict for {net entry} $branch_nets {
   }
 }
 incr inserted $branch_leaves
-utl::info FLW 989 "$branch_leaves leaf buffers for registers on branch nets"
+utl::info FLW 979 "$branch_leaves leaf buffers for registers on branch nets"
 
 set slice_clocks {}
 for {set index 0} {$index < 4} {incr index} {
@@ -320,7 +320,7 @@ foreach slice_clock $slice_clocks index {0 1 2 3} {
   incr inserted
 }
 estimate_parasitics -placement
-utl::info FLW 987 "slice registers at [lmap slice_clock $slice_clocks {format %.1f [slice_arrival $slice_clock]}] ps before alignment"
+utl::info FLW 977 "slice registers at [lmap slice_clock $slice_clocks {format %.1f [slice_arrival $slice_clock]}] ps before alignment"
 
 # The target stays fixed. Recomputed each round, it crept up by about 40 ps,
 # since a buffer before a slice pin adds more than the tolerance.
