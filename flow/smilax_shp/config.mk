@@ -96,6 +96,10 @@ export HOLD_SLACK_MARGIN = 20
 export HOLD_BUFFER_PERCENT = 50
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export CTS_SETUP_ITERATIONS = 800
+# Farthest register from its leaf buffer (um). A BUFx12 leaf read 27 ps of
+# clock slew at a reach of 23 um and 59 ps at 86 um; cts_post.tcl gives
+# registers beyond 40 um a copy of their leaf buffer.
+export CLOCK_LEAF_REACH = 40
 # The slices, the registers beside them and the qm port registers come off
 # different branches of the tree. top_port_skew.tcl delays the early ones
 # with these buffers until they lie within the tolerance (ps) of the latest
