@@ -14,11 +14,14 @@ include scripts/checks.mk
 all: signoff
 
 # checks that run at every landing, five at a time: the flow on its pinned
-# thread count, each sign-off run on 3, the simulations on one. Each level's
-# bench, coverage and mutants share one sign-off run, so nothing runs twice.
-CI_CHECKS = model units xcheck function_slice function_top early check_floorplan_ci
+# thread count, the top's function run on 6, since its mutants are the
+# longest check, the other sign-off runs on 3, the simulations on one. Each
+# level's bench, coverage and mutants share one sign-off run, so nothing
+# runs twice. The longest checks come first.
+CI_CHECKS = function_top early function_slice check_floorplan_ci model units xcheck
+FUNCTION_TOP_CORES ?= $(SIGNOFF_CORES)
 ci:
-	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 $(CI_CHECKS)
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 FUNCTION_TOP_CORES=6 $(CI_CHECKS)
 
 .PHONY: function_slice function_top
 function_slice:
@@ -26,7 +29,7 @@ function_slice:
 	  --out build/signoff/function_shaper_slice
 
 function_top:
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(FUNCTION_TOP_CORES) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/function_smilax_shp
 
 model:
@@ -86,10 +89,12 @@ check_floorplan_ci: slice_global_place
 # Every level from its sources to GDS, then sign-off of both levels, flat
 # timing, the scan shift simulation and the own target checks. The slice's
 # sign-off runs beside the top's flow, which needs only the slice's views;
-# the top's sign-off waits for it, since it reads the slice's verdict. Every
-# step runs, and the target fails unless each passes and both verdicts are
-# SIGNOFF PASS.
+# the top's sign-off waits for it, since it reads the slice's verdict, and
+# the scan shift simulation runs beside the top's sign-off. Every step runs,
+# and the target fails unless each passes and both verdicts are SIGNOFF
+# PASS.
 SIGNOFF_SLICE_CORES ?= 6
+SIGNOFF_TOP_CORES ?= 12
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures,
 # after a change that moves them; a release run compares against the file.
 SIGNOFF_RECORD ?=
@@ -102,10 +107,13 @@ signoff:
 	wait $$slice; \
 	cat build/signoff_shaper_slice.log; \
 	tail -n 1 build/signoff_shaper_slice.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
+	$(MAKE) --no-print-directory scan_shift > build/scan_shift.log 2>&1 & \
+	scan=$$!; \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
 	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
+	wait $$scan || status=1; \
+	cat build/scan_shift.log; \
 	$(MAKE) --no-print-directory flat_timing || status=1; \
-	$(MAKE) --no-print-directory scan_shift || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
 
