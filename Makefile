@@ -40,6 +40,7 @@ units:
 	MODEL_ONLY=1 tests/time_window/run.sh
 	tests/wheel_sizes/run.sh
 	tests/link/run.sh good 4 4 +seed=1
+	tests/time_wrap/run.sh
 
 xcheck:
 	tests/xcheck/run

@@ -305,9 +305,15 @@ covers it.
        ``now16 = {now, 4'b0}`` advancing by 16 modulo 2^33, which holds
        across the wrap.
      - Minor
-     - None. Reaching the wrap from the pins takes 2^29 cycles, about
-       50 minutes of simulation.
-     - Not covered by a run
+     - Reaching the wrap from the pins takes 2^29 cycles, about 50 minutes
+       of simulation, so a bench of its own moves the slice's time counters
+       forward after the sweep, all by the same multiple of 192 cycles, to a
+       few thousand cycles before the wrap.
+     - ``tests/time_wrap`` (linked sessions, parked pops, CHARGE, late
+       grants at ages 1,023 to 1,026 sixteenths and a held wheel across the
+       wrap, and the same traffic across bit 15 of the slot count, checked
+       against the reference model), which fails on a late compare without
+       the modulo and on bit 15 of the slot count stuck at 0
    * - C5
      - The new late path ends at the ``gr_data`` port register, and the
        pop's due test still has a 23-bit subtract behind the bank read.

@@ -146,10 +146,17 @@ class Session:
 
 
 class SliceRules:
-    """Event and update semantics of the slice, one event at a time at its charge stage."""
+    """Event and update semantics of the slice, one event at a time at its charge stage.
 
-    def __init__(self):
+    With start, the slice has run idle for that many cycles since the sweep:
+    once now is past 2^27 cycles, the scrub holds every idle T at now - 2^27.
+    """
+
+    def __init__(self, start=0):
         self.sessions = [Session() for _ in range(2048)]
+        if start >= LIMIT // 16:
+            for session in self.sessions:
+                session.time = (now16(start) - LIMIT) % TIME_MOD
         self.profiles = [0] * 16
         self.flags = 0
         self.update_header = None
@@ -224,14 +231,15 @@ class Wheel:
     """Slot-level wheel: R, S, link placement, parking, pops, grants and credits.
 
     Time advances one slot per step. Within a step every session due in [S, R] is
-    popped in slot order and FIFO order, while credits last.
+    popped in slot order and FIFO order, while credits last. With start, the
+    wheel begins empty at that cycle, with S = R at its slot.
     """
 
-    def __init__(self, slots=1024):
+    def __init__(self, slots=1024, start=0):
         self.slots = slots
-        self.real = 0
-        self.service = 0
-        self.real_start16 = 0
+        self.real = (start // SLOT_CYCLES) % slots
+        self.service = self.real
+        self.real_start16 = now16((start // SLOT_CYCLES) * SLOT_CYCLES)
         self.lists = [[] for _ in range(slots)]
         self.credits = CREDITS
         self.overrun = False
@@ -295,7 +303,7 @@ class Wheel:
                 return
             self.lists[slot].pop(0)
             self.credits -= 1
-            late = (current - eligible_time) % TIME_MOD > SLOT16
+            late = time_gt(current, (eligible_time + SLOT16) % TIME_MOD)
             self.grants.append((now, number, late))
             del self.eligible[number]
 
@@ -606,6 +614,13 @@ def selftest():
     check('held session granted late', times.get(1) == 1600 * 64 and wheel.grants[0][2])
     check('near-horizon session never early', 2 in times and times[2] >= 500 * 64 + 1014 * 64 - 64)
     check('credit error at 16', not Wheel(1024).credit())
+    early = Wheel(1024)
+    early.link(7, now16(5 * 64 + 10), now16(0))
+    for now in range(0, 8 * 64, 64):
+        early.advance(now)
+        early.serve(now)
+    check('granted at its slot start, before E, and not late',
+          [(n, late) for _, n, late in early.grants] == [(7, False)])
 
     # vectors and window
     check('vector cases drive some', sum(driven(wire_length(l, e), c, scaled_length(wire_length(l, e), c))
