@@ -45,7 +45,7 @@
       "+test=rates",
       "+test=hazards,update_pace,deep_queue,parking",
       "+test=horizon",
-      "+test=errors,late_edge,pop_update,pop_reset",
+      "+test=errors,late_edge,pop_update,pop_reset,rate_meet",
       "+test=resets",
       "+test=equal_rate",
       "+test=random +seed=1",

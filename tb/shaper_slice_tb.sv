@@ -2344,6 +2344,70 @@ module slice_tb_core #(
     end
   endtask
 
+  // A RATE payload and a CHARGE of its session whose bank read issues in the
+  // cycle in which the update is written to the store. The CHARGE is taken at
+  // the payload edge (it waits in the skid buffer) or one edge later. From
+  // the third round on, a zero-length CHARGE of the same session goes 1 to 5
+  // edges ahead, so the second one also takes T from its leader. Every such
+  // read comes after the payload beat, so it must be charged at the new rate
+  // of 8 cycles a byte and not at the sweep's zero code, which would make the
+  // ARRIVE behind it eligible at once.
+  task automatic test_rate_meet();
+    longint header;
+    longint at;
+    longint charged;
+    int session;
+    int ahead;
+    for (int round = 0; round < 7; round++) begin
+      session = 1600 + 8 * round;
+      ahead = round - 1;
+      header = cycle + 20;
+      while (now_of(header) % 3 != 2)
+        header++;
+      push_update(KIND_RATE, session, 0, 32'(inverse_code(10, 0)), header - 1);
+      if (round > 1)
+        send_event(CHARGE, 0, session, header + 3 - ahead);
+      send_event(CHARGE, 100, session, header + 2 + (round == 0 ? 0 : 1));
+      send_wait(ARRIVE, 0, session, at);
+      if (update_payload_cycle != header + 3)
+        fail($sformatf("RATE payload taken at now %0d, expected %0d", now_of(update_payload_cycle), now_of(header + 3)));
+      charged = accept_time[event_id_next - 2];
+      if (charged != header + 3 + (round == 0 ? 0 : 1))
+        fail($sformatf("CHARGE taken at now %0d, expected %0d", now_of(charged), now_of(header + 3 + (round == 0 ? 0 : 1))));
+
+      // 100 bytes put E 800 cycles on
+      while (grant_count[session] == 0 && cycle < charged + 700)
+        @(posedge core_clk);
+      if (grant_count[session] != 0)
+        fail($sformatf("session %0d granted %0d cycles after a CHARGE read with its RATE due in the store, expected about 800",
+             session, last_grant[session] - charged));
+    end
+
+    // CHARGE events of bank 0 keep its write queue too full for the update,
+    // so the update waits while the CHARGE of its session issues
+    session = 1600 + 8 * 7;
+    for (int k = 0; k < 24; k++)
+      send_event(CHARGE, 64, 1000 + 8 * k);
+    header = cycle;
+    push_update(KIND_RATE, session, 0, 32'(inverse_code(10, 0)), cycle + 12);
+    while (update_payload_cycle < header)
+      @(posedge core_clk);
+    send_event(CHARGE, 100, session);
+    for (int k = 24; k < 40; k++)
+      send_event(CHARGE, 64, 1000 + 8 * k);
+    send_wait(ARRIVE, 0, session, at);
+    charged = accept_time[event_id_next - 18];
+    while (grant_count[session] == 0 && cycle < charged + 700)
+      @(posedge core_clk);
+    if (grant_count[session] != 0)
+      fail($sformatf("session %0d granted %0d cycles after a CHARGE taken behind its RATE payload, expected about 800",
+           session, last_grant[session] - charged));
+
+    for (int round = 0; round < 8; round++)
+      wait_grants(1600 + 8 * round, 1, 400);
+    drain(1000);
+  endtask
+
   // Chained tests each start from a reset
   task automatic restart_slice();
     loose_mode = 0;
@@ -2375,6 +2439,7 @@ module slice_tb_core #(
       "late_edge": test_late_edge();
       "pop_reset": test_pop_reset();
       "pop_update": test_pop_update();
+      "rate_meet": test_rate_meet();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
