@@ -72,7 +72,7 @@
       "+test=flags +seed=10",
       "+test=workload",
       "+test=latency",
-      "+test=reset_mid +seed=1",
+      "+test=reset_mid,bank_queue +seed=1",
       "+test=reset_mid,sweep_update,charge_idle +seed=2",
       "+test=reset_min +seed=3",
       "+test=reset_min +seed=4",

@@ -1197,6 +1197,18 @@ module smilax_shp_tb;
     shaped_push(DEPART_MORE, 40);
     shaped_expect(charge, "40 bytes after the profile write");
 
+    // ATM cell edge with the overhead rest at an even and an odd count: 30
+    // bytes, the trailer and 10 overhead bytes fill one cell exactly, and 11
+    // overhead bytes need a second cell
+    for (int pppoe = 10; pppoe <= 11; pppoe++) begin
+      reg_write(A_PROFILE_WRITE, {4'h0, 4'd3, 7'h0, 1'b1, 8'(pppoe), 8'd0});
+      reg_write(A_PROFILE_WRITE, {4'h0, 4'd7, 7'h0, 1'b1, 8'(pppoe), 8'd0});
+      wait_core(40);
+      for (int stream = 0; stream < 4; stream++) charge[stream] = CYCLES_PER_BYTE * wire_bytes(30, 0, pppoe, 1'b1);
+      shaped_push(DEPART_MORE, 30);
+      shaped_expect(charge, $sformatf("30 bytes over ATM with %0d overhead bytes", pppoe));
+    end
+
     shaped_push(DEPART_EMPTY, 0);
     for (int stream = 0; stream < 4; stream++) push_event(stream, DEPART_EMPTY, 0, PROBE + 1);
     wait_all_drained(200, "profile test");
@@ -1385,6 +1397,52 @@ module smilax_shp_tb;
         wait_all_drained(400, $sformatf("DEPART_EMPTY burst in bank %0d", bank));
       end
     end
+  endtask
+
+  // Sustained traffic in one session bank per slice. Events, pops, tail
+  // appends and rate updates all write that bank, so its write queue runs
+  // deep, and a write lost or merged into the wrong entry shows as a grant
+  // of a session that is not linked, a session never granted or a flag.
+  localparam int QUEUE_SESSION = 1600;
+  localparam int QUEUE_SESSIONS = 24;
+  localparam int QUEUE_RATED = 6;
+
+  task automatic test_bank_queue();
+    int banks [4];
+    int session;
+
+    bring_up();
+    banks = '{4, 2, 6, 3};
+    reg_write(A_POLICY_LO, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1)));
+    reg_write(A_POLICY_HI, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1) >> 32));
+    for (int stream = 0; stream < 4; stream++) begin
+      credit_delay[stream] = 2;
+      workload_lengths[stream] = 64;
+      workload_mix[stream] = 1'b1;
+      workload_on[stream] = 1'b1;
+      for (int index = 0; index < QUEUE_SESSIONS; index++)
+        push_event(stream, ARRIVE, 0, QUEUE_SESSION + 8 * index + banks[stream]);
+    end
+    wait_core(600);
+
+    // rate updates into the busy bank while the traffic runs
+    for (int index = 0; index < QUEUE_RATED; index++)
+      for (int stream = 0; stream < 4; stream++) begin
+        session = 2048 * stream + QUEUE_SESSION + 8 * index + banks[stream];
+        reg_write(A_POLICY_INDEX, session);
+        reg_write(A_POLICY_CMD, 1);
+        rate_update(session, index % 2 == 0 ? SHAPED_KBPS : CEILING_MAX);
+      end
+    last_update_expect(2048 * 3 + QUEUE_SESSION + 8 * (QUEUE_RATED - 1) + banks[3], CEILING_MAX, inverse_code(CEILING_MAX),
+                       "last rate update into the busy bank");
+    wait_core(300);
+    stop_workload();
+    wait_all_drained(4000, "one-bank traffic");
+    for (int stream = 0; stream < 4; stream++)
+      if (grants_seen[stream] < 4 * QUEUE_SESSIONS)
+        fail($sformatf("slice %0d: %0d grants in the one-bank traffic", stream, grants_seen[stream]));
+    counters_expect("after the one-bank traffic");
+    flags_expect("after the one-bank traffic");
   endtask
 
   // ---------------------------------------------------------------------
@@ -2306,6 +2364,7 @@ module smilax_shp_tb;
           "sweep_ctl": test_sweep_ctl();
           "sweep_update": test_sweep_update();
           "charge_idle": test_charge_idle();
+          "bank_queue": test_bank_queue();
           default: fail($sformatf("unknown test %s", name));
         endcase
         wait_core(20);
