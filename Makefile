@@ -15,13 +15,15 @@ all: signoff
 
 # checks that run at every landing, five at a time: the flow on its pinned
 # thread count, the top's function run on 6, since its mutants are the
-# longest check, the other sign-off runs on 3, the simulations on one. Each
+# longest check, the slice's early run on 6, since it waits for the flow
+# and ends the run, the other sign-off runs on 3, the simulations on one. Each
 # level's bench, coverage and mutants share one sign-off run, so nothing
 # runs twice. The longest checks come first.
 CI_CHECKS = function_top early function_slice check_floorplan_ci model units xcheck
 FUNCTION_TOP_CORES ?= $(SIGNOFF_CORES)
+EARLY_SLICE_CORES ?= $(SIGNOFF_CORES)
 ci:
-	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 FUNCTION_TOP_CORES=6 $(CI_CHECKS)
+	$(MAKE) --no-print-directory -j5 --output-sync=target SIGNOFF_CORES=3 FUNCTION_TOP_CORES=6 EARLY_SLICE_CORES=6 $(CI_CHECKS)
 
 .PHONY: function_slice function_top
 function_slice:
@@ -77,7 +79,7 @@ coverage_top:
 early: early_slice early_top
 
 early_slice: slice_global_place
-	$(SIGNOFF) run signoff/shaper_slice.toml -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/shaper_slice.toml -j $(EARLY_SLICE_CORES) \
 	  --early $(SLICE_RESULTS)/3_3_place_gp.odb --out build/signoff/early_shaper_slice
 
 early_top: top_synth_only

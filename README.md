@@ -106,10 +106,32 @@ weaknesses, each listed in the run record:
   come from flops, which the late flag no longer does, and bits 9 to 0 of
   the wheel's `pop_return_time` are unused; both wait for the next RTL
   change.
-- Two flow messages share the number FLW-0931 (the top's pin placement and
-  the flow checks after global placement).
-- No `signoff run --release` has been made on this run's build yet, so
-  there is no release after 1.0. The run's `make signoff` exited with
+- The slice's global and detailed routes do not repeat exactly (see
+  Building and testing), so a rebuild gives other slice and top figures
+  than the sixth run's. A clean rebuild of 60e8a9f also passed sign-off at
+  both levels, with its slice at +5.5 ps setup and +8.7 ps hold, but the
+  top's clock slew there came within 0.9 ps of its 60 ps limit on one
+  leaf that spanned 130 um. The top's tree now copies a leaf's buffer for
+  registers more than 40 um from it (`CLOCK_LEAF_REACH`); no full run has
+  been made with it yet.
+- Mutants that no bench catches: in the slice 14, 103 and 104 (shown
+  equivalent: no pin differs in any cycle), 24 and 26 (a partial
+  write-queue entry that drains later, so the queue is one entry shallower
+  and `ev_ready` and the grants move by a cycle under deep one-bank
+  traffic), 91 and 93 (a slot bank read or an extra fill instead of a
+  cache hit, which moves grants by one or two cycles) and 25 (bit 15 of
+  the slot count, which acts after 2.1 M cycles; `tests/time_wrap` fails
+  on it). At the top, mutants in slices survive: 100 (shown equivalent),
+  25 (a wheel slot number bit that changes nothing before about 65,000
+  cycles), 26 and 99 (bank write-queue entries that the one-bank traffic
+  of `+test=bank_queue` did not reach), 28 (parking from 767 slots ahead,
+  which shows only about 49,000 cycles after a charge), 94 and 107 (a slot
+  bank read in place of a cache hit) and 103 (a pop held a cycle or two).
+  The plan fixes none of those cycles, so no pin check can tell them apart
+  within its rules. Their arguments are in the record of the next sign-off
+  run.
+- No `signoff run --release` has been made on the sixth run's build, so
+  there is no release after 1.0. That run's `make signoff` exited with
   status 1, since its first slice sign-off failed on the stale open-item
   row; the slice's second sign-off, on the same databases, passes.
 
@@ -144,16 +166,19 @@ The test command, which the landing checks run:
 
     make ci
 
-It runs, five at a time, the reference models' self-tests, the time-window
-model checks, the bench at 768 and 1,536 wheel slots and the update link's
-unit run (`tests/link`), the four-state reset check (the RTL as Yosys
-elaborates it, in Icarus), one `signoff run --only
+It runs, five at a time and the longest first, one `signoff run --only
 lock,design,bench,coverage,mutants` a level, the slice flow through global
 placement, `signoff run --early` on the slice's placed database and on the
-top's netlist, and `scripts/check_floorplan.py` on the slice. It took 1,321 s (22 minutes) on a clean
-clone of commit 47fa9ea on this machine, with the top's ECO, final stage
-and sign-off on 8 threads beside it. The top's mutant run is its longest part
-(1,320 s), since every mutant reruns the twelve top bench runs.
+top's netlist, `scripts/check_floorplan.py` on the slice, the reference
+models' self-tests, the time-window model checks, the bench at 768 and
+1,536 wheel slots, the update link's unit run (`tests/link`), the slice
+across the wrap of its time counter (`tests/time_wrap`), and the
+four-state reset check (the RTL as Yosys elaborates it, in Icarus). It
+took 1,197 s on a clean clone of commit 9cf385f on this machine with
+nothing else running. Its longest parts were the top's function run on 6
+threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
+the twelve top bench runs) and the slice flow through global placement
+followed by the slice's early run (228 s on 3 threads, 6 since then).
 
 `make signoff` builds both levels from the sources to GDS, runs the sign-off
 command at both levels, flat timing (`scripts/flat_timing.py`), the scan
@@ -162,7 +187,15 @@ shift simulation (`tests/scan_shift/run.sh`) and the own target checks
 every one passes. `make handoff` collects the hand-off views listed above.
 Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
-from committed files.
+from committed files. The rebuilt layouts are not the same wire for wire,
+though. Routed again on this machine from release 1.0's `4_cts.odb` with
+the same flow and 8 threads, the slice's global route repaired the same
+cells to the same worst slack (-54.04 ps) but read 0.2 ps more total
+negative slack, and the detailed route drew 38,558 of its 84,213 nets
+differently (total wire 593,608 um against 593,590, vias 955,495 against
+955,411; `scripts/route_digest.tcl` on both databases). Sign-off therefore
+rests on margins that carry that spread, and a release is judged on the
+layouts of its own run.
 
 The project's own checks were each seen to fail on a bad input: the
 four-state check with `tests/xcheck/run +skip_core_reset`,
@@ -180,7 +213,12 @@ planted fault in a scratch copy of the RTL, `tests/link` on an extra credit,
 a dropped credit and a two-entry queue, the floorplan check's new scan pin
 places on the last top's placement (38 failures), the slice SDC's budget
 source without its file, and `make handoff` on a missing or unsourced
-budget, a mismatched GDS, another SDC and netlists with a black box.
+budget, a mismatched GDS, another SDC and netlists with a black box. The
+slice bench's `rate_meet` fails on the forward of fresh rate fields turned
+off, the top bench's profile test on bit 0 of profile 7's rest count stuck
+at 0 in slice 3, and `tests/time_wrap` on a late compare without the modulo
+and on bit 15 of the slot count stuck at 0, each planted in a scratch copy
+of the RTL.
 
 ## Tools
 
