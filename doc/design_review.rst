@@ -367,3 +367,62 @@ covers it.
      - Moderate
      - Judged on the rebuilt top
      - Top sign-off and flat timing of the rebuilt top
+
+Review of ECO 1, the policy table clear
+=======================================
+
+The clear of the policy table (ECO 1) was read before its patch was written
+by an engineer who had no part in it and was given only the change, the
+interface specification's register port and rate update sections and the
+plan's policy table and reset sections. The reviewer worked the requests
+and resets that meet a clear through it cycle by cycle. The change was fixed
+as below before the patch, and the 21 cases that held became the bench's
+test cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 9 32 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Action
+     - Covered by
+   * - E1
+     - A core reset in the middle of a clear, or right after the command was
+       acknowledged, left ``STATUS.clearing`` at 0, so software that polled
+       it took a table with about half its rows uncleared for a clear one.
+     - Serious
+     - ``STATUS.cleared`` (bit 2) reads 1 only after a clear has written
+       its last row, and reset and a new clear command set it to 0
+     - Top ``+test=clear_core_reset``
+   * - E2
+     - A ``RATE_NET`` write held by the clear and then abandoned by a
+       control reset could either reach the rate engine after the clear or
+       be dropped, and a held command could answer the next request.
+     - Moderate
+     - The held write is dropped when the core domain sees the control
+       reset, and the register block is free with the bridge
+     - Top ``+test=clear_ctl_reset``
+   * - E3
+     - A rate command taken in the cycle in which the clear command is
+       carried out would read its policy word in the clear's first cycle,
+       from the clear's row.
+     - Minor
+     - The rate engine takes no command in that cycle either
+     - Top ``+test=clear_meet`` (a ``RATE_NET`` write during the clear
+       waits); the cycle itself cannot be reached through the port
+   * - E4
+     - Which rows a core reset leaves cleared was open by one row.
+     - Minor
+     - A reset that asserts in clear cycle k leaves rows 0 to k cleared,
+       and the macro enables are not gated by the reset
+     - Top ``+test=clear_core_reset``, within the synchronizers'
+       uncertainty at the pins
+   * - E5
+     - The wait was bounded at 2,048 cycles although a ``RATE_NET`` write
+       also waits for the engine, the ``ctl_clk`` figure was off, and the
+       clear's cycles were counted from 0 and from 1.
+     - Minor
+     - Wording fixed
+     - None needed
