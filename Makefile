@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 LEVELS = shaper_slice smilax_shp
 
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 
 .PHONY: all ci model units xcheck bench mutants mutants_slice mutants_top coverage coverage_slice coverage_top early early_slice early_top signoff handoff clean
@@ -19,7 +20,7 @@ all: signoff
 # and ends the run, the other sign-off runs on 3, the simulations on one. Each
 # level's bench, coverage and mutants share one sign-off run, so nothing
 # runs twice. The longest checks come first.
-CI_CHECKS = function_top early function_slice check_floorplan_ci model units xcheck
+CI_CHECKS = function_top early function_slice eco1_bench check_floorplan_ci model units xcheck
 FUNCTION_TOP_CORES ?= $(SIGNOFF_CORES)
 EARLY_SLICE_CORES ?= $(SIGNOFF_CORES)
 ci:

@@ -135,6 +135,24 @@ weaknesses, each listed in the run record:
   status 1, since its first slice sign-off failed on the stale open-item
   row; the slice's second sign-off, on the same databases, passes.
 
+## ECO 1: policy table clear
+
+The released design leaves the policy table undefined after power-up. ECO 1
+adds a hardware clear of all 8,192 entries (`POLICY_CMD` = 3, about 2,048
+cycles, `STATUS` bits 1 and 2, ID 0x5348_5002), specified in
+[doc/eco1_policy_clear.rst](doc/eco1_policy_clear.rst) and reviewed before
+its patch (review rows E1 to E5). The released sources stay as they are:
+the RTL change (`eco/eco1_rtl.patch`, 14 flops in the policy table and the
+register block's decode) and the bench and model change
+(`eco/eco1_bench.patch`, tests `clear_basic`, `clear_meet`,
+`clear_core_reset`, `clear_ctl_reset` and `clear_after`) are applied to a
+copy by `make eco1_source`. The patched design passes its bench
+(`signoff run signoff/smilax_shp_eco1.toml --only design,bench`: 12 runs,
+a clear measured at 2,071 cycles from acknowledge to the first status read
+that shows its end, throughput 2,381 Mpps and grant latency 8 cycles as
+released). Open: the ECO on the released top's routed database, the
+patched design's coverage, mutants and sign-off, and release 1.2.
+
 ## Hand-off views
 
 `make handoff` builds both levels up to their final stages, if they are not
@@ -173,8 +191,9 @@ top's netlist, `scripts/check_floorplan.py` on the slice, the reference
 models' self-tests, the time-window model checks, the bench at 768 and
 1,536 wheel slots, the update link's unit run (`tests/link`), the slice
 across the wrap of its time counter (`tests/time_wrap`), and the
-four-state reset check (the RTL as Yosys elaborates it, in Icarus). It
-took 1,197 s on a clean clone of commit 9cf385f on this machine with
+four-state reset check (the RTL as Yosys elaborates it, in Icarus), and
+the bench of the top with ECO 1's patches applied to a copy of the sources
+(`make eco1_bench`). It took 1,197 s on a clean clone of commit 9cf385f on this machine with
 nothing else running. Its longest parts were the top's function run on 6
 threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
 the twelve top bench runs) and the slice flow through global placement
