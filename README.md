@@ -106,9 +106,9 @@ weaknesses, each listed in the run record:
   come from flops, which the late flag no longer does, and bits 9 to 0 of
   the wheel's `pop_return_time` are unused; both wait for the next RTL
   change.
-- The slice's global and detailed routes do not repeat exactly (see
-  Building and testing), so a rebuild gives other slice and top figures
-  than the sixth run's. A clean rebuild of 60e8a9f also passed sign-off at
+- The slice's route repeats exactly on one machine but not across
+  sessions (see Building and testing), so a rebuild elsewhere can give
+  other slice and top figures than the sixth run's. A clean rebuild of 60e8a9f also passed sign-off at
   both levels, with its slice at +5.5 ps setup and +8.7 ps hold, but the
   top's clock slew there came within 0.9 ps of its 60 ps limit on one
   leaf that spanned 130 um. The top's tree now copies a leaf's buffer for
@@ -146,7 +146,11 @@ the RTL change (`eco/eco1_rtl.patch`, 14 flops in the policy table and the
 register block's decode) and the bench and model change
 (`eco/eco1_bench.patch`, tests `clear_basic`, `clear_meet`,
 `clear_core_reset`, `clear_ctl_reset` and `clear_after`) are applied to a
-copy by `make eco1_source`. The patched design passes its bench
+copy by `make eco1_source`. Each new test fails on the released RTL, and
+one or more fail on each of six faults planted in a scratch copy of the
+patched RTL (a clear one row short, commands 1 or 3 not refused, a
+`RATE_NET` not held, a core reset that does not stop the clear, refusals
+lasting 100 cycles past its end). The patched design passes its bench
 (`signoff run signoff/smilax_shp_eco1.toml --only design,bench`: 12 runs,
 a clear measured at 2,071 cycles from acknowledge to the first status read
 that shows its end, throughput 2,381 Mpps and grant latency 8 cycles as
@@ -206,15 +210,18 @@ shift simulation (`tests/scan_shift/run.sh`) and the own target checks
 every one passes. `make handoff` collects the hand-off views listed above.
 Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
-from committed files. The rebuilt layouts are not the same wire for wire,
-though. Routed again on this machine from release 1.0's `4_cts.odb` with
-the same flow and 8 threads, the slice's global route repaired the same
-cells to the same worst slack (-54.04 ps) but read 0.2 ps more total
-negative slack, and the detailed route drew 38,558 of its 84,213 nets
-differently (total wire 593,608 um against 593,590, vias 955,495 against
-955,411; `scripts/route_digest.tcl` on both databases). Sign-off therefore
-rests on margins that carry that spread, and a release is judged on the
-layouts of its own run.
+from committed files. On one machine the slice's detailed route repeats
+exactly: routed twice from release 1.0's `4_cts.odb` at the pinned 8
+threads, once on its own and once in the release 1.1 run, it gave two
+byte-identical `5_2_route.odb` files (SHA-1 e517df9a...), and so did
+everything before the route. The route that release 1.0 drew from the same
+`4_cts.odb` in an earlier session differs from them in 38,558 of 84,213
+nets (total wire 593,590 um against 593,608, vias 955,411 against 955,495;
+`scripts/route_digest.tcl`), and its global route read 0.2 ps less total
+negative slack. Its first reading after extraction was -47.02 ps where the
+repeated route reads -46.46 ps, with five nets to split against four. So a
+result rebuilt on another machine can differ, and sign-off rests on margins
+that carry that spread: both routes passed sign-off at both levels.
 
 The project's own checks were each seen to fail on a bad input: the
 four-state check with `tests/xcheck/run +skip_core_reset`,
