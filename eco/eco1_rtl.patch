@@ -1,20 +1,21 @@
 diff --git a/rtl/csr_block.sv b/rtl/csr_block.sv
-index 12a2348..9cdb361 100644
+index 12a2348..b7860fe 100644
 --- a/rtl/csr_block.sv
 +++ b/rtl/csr_block.sv
-@@ -2,8 +2,9 @@
+@@ -2,8 +2,10 @@
  // its read value selected in one cycle, then executed: plain registers finish
  // at once, policy commands wait for the policy table, and RATE_NET,
  // PROFILE_WRITE and FLAG_CLEAR wait until the rate engine or the update
 -// dispatch takes them. The access commits in the cycle access_done is high,
 -// and dropping access_valid before that abandons it without effect.
 +// dispatch takes them. While the policy table clears itself, policy commands
-+// are refused and RATE_NET waits. The access commits in the cycle access_done
-+// is high, and dropping access_valid before that abandons it without effect.
++// are refused and RATE_NET waits in IDLE. The access commits in the cycle
++// access_done is high, and dropping access_valid before that abandons it
++// without effect.
  module csr_block (
    input  logic            clk,
    input  logic            rst,
-@@ -25,6 +26,9 @@ module csr_block (
+@@ -25,6 +27,9 @@ module csr_block (
    output logic [38:0]     policy_wdata,
    input  logic            policy_rvalid,
    input  logic [38:0]     policy_rdata,
@@ -24,7 +25,7 @@ index 12a2348..9cdb361 100644
  
    // rate engine
    output logic            rate_valid,
-@@ -51,7 +55,7 @@ module csr_block (
+@@ -51,7 +56,7 @@ module csr_block (
    input  logic [3:0][7:0]  slice_flags
  );
  
@@ -33,15 +34,15 @@ index 12a2348..9cdb361 100644
  
    localparam logic [3:0] KIND_PROFILE = 4'd2;
    localparam logic [3:0] KIND_CLEAR   = 4'd3;
-@@ -70,6 +74,7 @@ module csr_block (
-   localparam logic [3:0] OP_RATE         = 4'd10;
-   localparam logic [3:0] OP_PROFILE      = 4'd11;
-   localparam logic [3:0] OP_CLEAR        = 4'd12;
-+  localparam logic [3:0] OP_POLICY_CLEAR = 4'd13;
+@@ -83,6 +88,7 @@ module csr_block (
+   logic [31:0] read_value;
+   logic [31:0] selected;
+   logic        aborted;
++  logic        clear_command;
  
-   typedef enum logic [1:0] {
-     IDLE,
-@@ -106,7 +111,7 @@ module csr_block (
+   // registers
+   logic        status_no_policy;
+@@ -106,7 +112,7 @@ module csr_block (
          end
          16'h0004: begin
            decoded  = access_write ? OP_STATUS : OP_READ;
@@ -50,45 +51,52 @@ index 12a2348..9cdb361 100644
          end
          16'h0010: begin
            decoded  = access_write ? OP_INDEX : OP_READ;
-@@ -123,10 +128,14 @@ module csr_block (
+@@ -123,7 +129,9 @@ module csr_block (
          16'h001C: begin
            if (!access_write) begin
              decoded = OP_READ;
+-          end else if (access_wdata == 32'd1) begin
 +          end else if (policy_clearing && access_wdata >= 32'd1 && access_wdata <= 32'd3) begin
 +            decoded = OP_ERROR;
-           end else if (access_wdata == 32'd1) begin
++          end else if (access_wdata == 32'd1 || access_wdata == 32'd3) begin
              decoded = OP_POLICY_WRITE;
            end else if (access_wdata == 32'd2) begin
              decoded = OP_POLICY_READ;
-+          end else if (access_wdata == 32'd3) begin
-+            decoded = OP_POLICY_CLEAR;
-           end else begin
-             decoded = OP_NONE;
-           end
-@@ -225,9 +234,10 @@ module csr_block (
+@@ -178,8 +186,9 @@ module csr_block (
+       aborted <= 1'b0;
+     end else begin
        case (state)
-         EXECUTE: begin
-           case (operation)
--            OP_POLICY_WRITE: access_done = policy_ready;
-+            OP_POLICY_WRITE,
-+            OP_POLICY_CLEAR: access_done = policy_ready;
-             OP_POLICY_READ:  access_done = 1'b0;
--            OP_RATE:         access_done = rate_ready;
-+            OP_RATE:         access_done = rate_ready && !policy_clearing;
-             OP_PROFILE,
-             OP_CLEAR:        access_done = control_ready;
-             default:         access_done = 1'b1;
-@@ -252,8 +262,9 @@ module csr_block (
++        // RATE_NET waits in IDLE while the clear runs and is decoded again
+         IDLE: begin
+-          if (access_valid) begin
++          if (access_valid && !(policy_clearing && decoded == OP_RATE)) begin
+             state <= EXECUTE;
+           end
+         end
+@@ -213,8 +222,10 @@ module csr_block (
+ 
+   always_ff @(posedge clk) begin
+     if (state == IDLE) begin
+-      operation  <= decoded;
+-      read_value <= selected;
++      operation     <= decoded;
++      read_value    <= selected;
++      clear_command <= access_address == 16'h001C && access_write && access_wdata == 32'd3
++                       && !policy_clearing;
+     end
+   end
+ 
+@@ -252,6 +263,10 @@ module csr_block (
    assign policy_write  = (operation == OP_POLICY_WRITE);
    assign policy_index  = policy_index_register;
    assign policy_wdata  = {policy_high, policy_low};
-+  assign policy_clear  = access_valid && (state == EXECUTE) && (operation == OP_POLICY_CLEAR);
++  // A clear is carried out as a policy write, so it takes the table's
++  // handshake. The table's clear mux keeps that write off the macro pins.
++  assign policy_clear  = access_valid && (state == EXECUTE) && (operation == OP_POLICY_WRITE)
++                         && clear_command;
  
--  assign rate_valid    = access_valid && (state == EXECUTE) && (operation == OP_RATE);
-+  assign rate_valid    = access_valid && (state == EXECUTE) && (operation == OP_RATE) && !policy_clearing;
+   assign rate_valid    = access_valid && (state == EXECUTE) && (operation == OP_RATE);
    assign rate_session  = session_register;
-   assign rate_net      = access_wdata;
- 
 diff --git a/rtl/policy_table.sv b/rtl/policy_table.sv
 index 80ad541..6982071 100644
 --- a/rtl/policy_table.sv
