@@ -130,8 +130,19 @@ weaknesses, each listed in the run record:
   The plan fixes none of those cycles, so no pin check can tell them apart
   within its rules. Their arguments are in the record of the next sign-off
   run.
-- No `signoff run --release` has been made on the sixth run's build, so
-  there is no release after 1.0. That run's `make signoff` exited with
+- Release 1.1 is not made yet. A first release run of commit 45b1108
+  (`make signoff SIGNOFF_RECORD=--record` on a clean checkout with an empty
+  build folder) ended with its working session in the top's ECO stage,
+  before the top's sign-off, so it gave no verdict. Up to there every slice
+  stage read as in the clean rebuild of 60e8a9f (placement -54.64 ps, tree
+  -72.53, global route -54.04, the ECO's first reading -46.46 ps with four
+  nets split), the slice passed sign-off (SIGNOFF PASS, 28 checks, +5.5 ps
+  setup at SS, +8.7 ps hold at FF, 95.4 mW) and `signoff run
+  signoff/shaper_slice.toml --release` on its build passed too (29
+  checks), and the top's tree gave two leaves a copied buffer (farthest
+  register 24.1 um from its leaf buffer). The whole run takes about six
+  and a half hours on this machine. No `signoff run --release` has been
+  made at the top, so there is no release after 1.0. That run's `make signoff` exited with
   status 1, since its first slice sign-off failed on the stale open-item
   row; the slice's second sign-off, on the same databases, passes.
 
