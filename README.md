@@ -139,8 +139,8 @@ weaknesses, each listed in the run record:
   nets split), the slice passed sign-off (SIGNOFF PASS, 28 checks, +5.5 ps
   setup at SS, +8.7 ps hold at FF, 95.4 mW) and `signoff run
   signoff/shaper_slice.toml --release` on its build passed too (29
-  checks), and the top's tree gave two leaves a copied buffer (farthest
-  register 24.1 um from its leaf buffer). The whole run takes about six
+  checks), and the top's tree bounded four far leaves with two buffer
+  copies (farthest register then 24.1 um from its leaf buffer). The whole run takes about six
   and a half hours on this machine. No `signoff run --release` has been
   made at the top, so there is no release after 1.0. That run's `make signoff` exited with
   status 1, since its first slice sign-off failed on the stale open-item
