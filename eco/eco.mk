@@ -19,3 +19,57 @@ eco1_source:
 eco1_bench: eco1_source
 	$(SIGNOFF) run signoff/smilax_shp_eco1.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
 	  --out build/signoff/bench_smilax_shp_eco1
+
+# synthesis of the patched RTL with the top's settings: the netlist that the
+# ECO's equivalence check compares the ECO'd top with
+ECO1_WORK = $(BUILD_DIR)/eco1
+ECO1_SYNTH_WORK = $(ECO1_WORK)/synth_work
+ECO1_SYNTH_RESULTS = $(ECO1_SYNTH_WORK)/results/asap7/smilax_shp/base
+ECO1_STAMPS = $(ECO1_WORK)/stamps
+.PHONY: eco1_synth
+eco1_synth: eco1_source
+	$(call staged,$(ECO1_STAMPS)/synth,$(sort $(wildcard $(ECO1_SOURCE)/rtl/*.sv)) $(TOP_SDC) $(TOP_CONFIG) $(SCRIPTS)/synth_blackbox.tcl, \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO1_SYNTH_WORK) NUM_CORES=1 RTL_DIR=$(ECO1_SOURCE)/rtl \
+	    do-yosys-canonicalize do-yosys)
+	mkdir -p $(ECO1_WORK)/synth
+	cp $(ECO1_SYNTH_RESULTS)/1_2_yosys.v $(ECO1_WORK)/synth/1_2_yosys.v
+
+# the change alone (eco/eco1_delta.sv), synthesized with the top's settings,
+# and its cells and connections as a Tcl list for the layout ECO
+ECO1_DELTA_WORK = $(ECO1_WORK)/delta
+ECO1_DELTA_RESULTS = $(ECO1_DELTA_WORK)/results/asap7/eco1_delta/base
+.PHONY: eco1_delta
+eco1_delta:
+	$(call staged,$(ECO1_STAMPS)/delta,$(PROJECT_ROOT)/eco/eco1_delta.sv $(PROJECT_ROOT)/eco/delta_cells.py $(TOP_SDC) $(TOP_CONFIG), \
+	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO1_DELTA_WORK) NUM_CORES=1 RTL_DIR=$(PROJECT_ROOT)/eco \
+	    DESIGN_NAME=eco1_delta DESIGN_NICKNAME=eco1_delta SYNTH_BLACKBOXES= do-yosys-canonicalize do-yosys && \
+	  $(PYTHON) $(PROJECT_ROOT)/eco/delta_cells.py $(ECO1_DELTA_RESULTS)/1_2_yosys.v $(ECO1_WORK)/delta_cells.tcl)
+
+# The layout ECO on the released top's routed database (by default this
+# build's), in a work folder of its own: eco/eco1_layout.tcl writes
+# 6_final.odb, .def and .v, then the GDS with the four slices merged in and
+# one SPEF a corner follow, as for the released top.
+ECO1_RESULTS = $(ECO1_WORK)/results/asap7/smilax_shp/base
+ECO1_START ?= $(TOP_RESULTS)/6_final.odb
+ECO1_START_SDC ?= $(TOP_RESULTS)/6_final.sdc
+ECO1_SLICE_ABSTRACT ?= $(SLICE_ABSTRACT)
+ECO1_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+ECO1_CORES ?= 4
+ECO1_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_CORES) \
+  SLICE_ABSTRACT=$(ECO1_SLICE_ABSTRACT) SLICE_GDS=$(ECO1_SLICE_GDS)
+.PHONY: eco1_layout eco1_final
+eco1_layout: eco1_delta
+	$(call staged,$(ECO1_STAMPS)/layout,$(ECO1_START) $(ECO1_START_SDC) $(ECO1_WORK)/delta_cells.tcl $(TOP_CONFIG) $(TOP_SDC) \
+	  $(PROJECT_ROOT)/eco/eco1_ports.tcl $(PROJECT_ROOT)/eco/eco1_layout.tcl $(SCRIPTS)/eco_patches.tcl \
+	  $(ECO1_SLICE_ABSTRACT)/shaper_slice.lef $(ECO1_SLICE_ABSTRACT)/shaper_slice_slow.lib $(ECO1_SLICE_ABSTRACT)/shaper_slice_fast.lib, \
+	  mkdir -p $(ECO1_RESULTS) && cp $(ECO1_START) $(ECO1_RESULTS)/eco1_start.odb && \
+	  cp $(ECO1_START_SDC) $(ECO1_RESULTS)/eco1_start.sdc && \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=eco1_layout \
+	    ECO1_CELLS=$(ECO1_WORK)/delta_cells.tcl ECO1_PORTS=$(PROJECT_ROOT)/eco/eco1_ports.tcl,$(ECO1_CORES))
+
+eco1_final: eco1_layout
+	$(call staged,$(ECO1_STAMPS)/final,$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_SLICE_GDS) $(TOP_CONFIG) $(SCRIPTS)/top_spef.tcl, \
+	  rm -f $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_final.gds && $(ECO1_ORFS) do-gds && \
+	  for corner in slow fast typical; do \
+	    $(ECO1_ORFS) run RUN_SCRIPT=$(SCRIPTS)/top_spef.tcl RUN_LOG_NAME_STEM=spef_$$corner SPEF_CORNER=$$corner || exit 1; \
+	  done,$(ECO1_CORES))

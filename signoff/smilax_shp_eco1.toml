@@ -6,8 +6,8 @@ design = "designs/smilax_shp_eco1.json"
 # flow's settings.
 [files]
 synth = "build/eco1/synth/1_2_yosys.v"
-odb = "build/eco1/results/6_final.odb"
-gds = "build/eco1/results/6_final.gds"
+odb = "build/eco1/results/asap7/smilax_shp/base/6_final.odb"
+gds = "build/eco1/results/asap7/smilax_shp/base/6_final.gds"
 
 # The released top's layout stays: pins, their order, the outline and every
 # placed cell. The clear's logic and the repair around it are new cells.
