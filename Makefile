@@ -44,6 +44,7 @@ units:
 	tests/wheel_sizes/run.sh
 	tests/link/run.sh good 4 4 +seed=1
 	tests/time_wrap/run.sh
+	tests/eco1_delta/run.sh
 
 xcheck:
 	tests/xcheck/run
