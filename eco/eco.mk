@@ -46,7 +46,9 @@ eco1_delta:
 	  $(PYTHON) $(PROJECT_ROOT)/eco/delta_cells.py $(ECO1_DELTA_RESULTS)/1_2_yosys.v $(ECO1_WORK)/delta_cells.tcl)
 
 # The layout ECO on the released top's routed database (by default this
-# build's), in a work folder of its own: eco/eco1_layout.tcl writes
+# build's), in a work folder of its own: eco/eco1_layout.tcl adds, places
+# and routes the change, eco/eco1_hold.tcl and eco/eco1_hold_apply.tcl
+# buffer its short paths for hold, eco/eco1_finish.tcl fills, checks and writes
 # 6_final.odb, .def and .v, then the GDS with the four slices merged in and
 # one SPEF a corner follow, as for the released top.
 ECO1_RESULTS = $(ECO1_WORK)/results/asap7/smilax_shp/base
@@ -57,7 +59,7 @@ ECO1_SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
 ECO1_CORES ?= 4
 ECO1_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO1_WORK) NUM_CORES=$(ECO1_CORES) \
   SLICE_ABSTRACT=$(ECO1_SLICE_ABSTRACT) SLICE_GDS=$(ECO1_SLICE_GDS)
-.PHONY: eco1_layout eco1_final
+.PHONY: eco1_layout eco1_hold eco1_finish eco1_final
 eco1_layout: eco1_delta
 	$(call staged,$(ECO1_STAMPS)/layout,$(ECO1_START) $(ECO1_START_SDC) $(ECO1_WORK)/delta_cells.tcl $(TOP_CONFIG) $(TOP_SDC) \
 	  $(PROJECT_ROOT)/eco/eco1_ports.tcl $(PROJECT_ROOT)/eco/eco1_layout.tcl $(SCRIPTS)/eco_patches.tcl \
@@ -67,9 +69,44 @@ eco1_layout: eco1_delta
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_layout.tcl RUN_LOG_NAME_STEM=eco1_layout \
 	    ECO1_CELLS=$(ECO1_WORK)/delta_cells.tcl ECO1_PORTS=$(PROJECT_ROOT)/eco/eco1_ports.tcl,$(ECO1_CORES))
 
-eco1_final: eco1_layout
+# hold buffers on the change's own nets, chosen on the routed ECO's
+# extraction and made on a fresh load, with their nets routed again
+eco1_hold: eco1_layout
+	$(call staged,$(ECO1_STAMPS)/hold,$(ECO1_RESULTS)/eco1_routed.odb $(ECO1_RESULTS)/eco1_snapshot.tcl $(ECO1_RESULTS)/eco1_start.sdc \
+	  $(TOP_CONFIG) $(TOP_SDC) $(PROJECT_ROOT)/eco/eco1_hold.tcl $(PROJECT_ROOT)/eco/eco1_hold_apply.tcl, \
+	  $(ECO1_ORFS) ECO_ROUND=1 run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_hold && \
+	  $(ECO1_ORFS) ECO_ROUND=1 run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_hold_apply.tcl RUN_LOG_NAME_STEM=eco1_hold_apply,$(ECO1_CORES))
+
+eco1_finish: eco1_hold
+	$(call staged,$(ECO1_STAMPS)/finish,$(ECO1_RESULTS)/eco1_hold.odb $(ECO1_RESULTS)/eco1_snapshot.tcl $(ECO1_RESULTS)/eco1_hold_snapshot.tcl $(ECO1_RESULTS)/eco1_start.sdc \
+	  $(TOP_CONFIG) $(TOP_SDC) $(PROJECT_ROOT)/eco/eco1_finish.tcl $(SCRIPTS)/eco_patches.tcl, \
+	  $(ECO1_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/eco/eco1_finish.tcl RUN_LOG_NAME_STEM=eco1_finish,$(ECO1_CORES))
+
+eco1_final: eco1_finish
 	$(call staged,$(ECO1_STAMPS)/final,$(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.def $(ECO1_SLICE_GDS) $(TOP_CONFIG) $(SCRIPTS)/top_spef.tcl, \
 	  rm -f $(ECO1_RESULTS)/6_1_merged.gds $(ECO1_RESULTS)/6_final.gds && $(ECO1_ORFS) do-gds && \
 	  for corner in slow fast typical; do \
 	    $(ECO1_ORFS) run RUN_SCRIPT=$(SCRIPTS)/top_spef.tcl RUN_LOG_NAME_STEM=spef_$$corner SPEF_CORNER=$$corner || exit 1; \
 	  done,$(ECO1_CORES))
+
+# the ECO'd top's own checks: the scan shift simulation through its
+# netlist, flat timing with the four slices and the rebudgeted port set
+# unchanged, and the own target checks
+.PHONY: scan_shift_eco1 flat_timing_eco1 own_checks_eco1 signoff_eco1
+scan_shift_eco1:
+	TOP_DB=$(ECO1_RESULTS)/6_final.odb SCAN_OUT=$(BUILD_DIR)/tests/scan_shift_eco1 tests/scan_shift/run.sh
+
+flat_timing_eco1:
+	$(PYTHON) scripts/flat_timing.py --slice-run $(SIGNOFF_RUNS)/shaper_slice \
+	  --top-run $(SIGNOFF_RUNS)/smilax_shp_eco1 --out $(SIGNOFF_RUNS)/flat_eco1 --jobs 2
+
+own_checks_eco1:
+	$(PYTHON) scripts/check_targets.py shaper_slice $(SLICE_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_targets.py smilax_shp $(ECO1_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_ir_split.py $(SIGNOFF_RUNS)/shaper_slice/report.json \
+	  $(SIGNOFF_RUNS)/smilax_shp_eco1/report.json
+
+# the ECO'd top's sign-off alone, on a finished build
+signoff_eco1:
+	$(SIGNOFF) run signoff/smilax_shp_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp_eco1.log
+	tail -n 1 build/signoff_smilax_shp_eco1.log | grep -q '^SIGNOFF PASS'

@@ -5,16 +5,15 @@
 # 6_final.odb and connected by query to the nets that eco/eco1_ports.tcl
 # names. The new flops take their scan twins, as scan_swap.tcl gives the
 # released flops, and join the scan chain of the nearest core_clk flop. The
-# new cells are legalized with every released cell locked, the nets that
-# the change touches are routed again on the stored global route, the fill
-# comes back, and the database, its DEF and its netlist are written before
-# any extraction (which drops the routed wires' end-cap patches,
-# eco_patches.tcl). The session then extracts and reports timing and slew.
+# new cells are legalized with every released cell locked, and the nets that
+# the change touches are routed again on the stored global route. The
+# session writes the routed database, eco1_routed.odb, and a snapshot of the
+# released layout for the finish session (eco/eco1_finish.tcl), which fills
+# the rows, checks the wires and writes the results.
 #
 # Guards stop the stage on a port that no row names or that finds no net,
-# a released cell that moved or changed, a released net off the list whose
-# wires changed beyond the flow's 1% bound, routing violations, or lost
-# end-cap patches.
+# a cone or macro query that finds no pin, a released cell that moved or
+# changed, and routing violations left after the reroute.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_patches.tcl
@@ -97,12 +96,6 @@ proc cell_places {block} {
 set wires_before [wire_entries $block]
 set patches_before [wire_patches $block]
 set cells_before [cell_places $block]
-set fills_before {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
-    lappend fills_before [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-}
 if {![grt::have_routes]} {
   utl::error FLW 2104 "ECO 1: the released database holds no global route"
 }
@@ -657,46 +650,10 @@ if {$violations > 0} {
 }
 elapsed "detailed route"
 
-# ---------------------------------------------------------------- fill
-# The released fill comes back wherever no new cell sits; the gaps left
-# take new fill.
-set boxes {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-set dropped 0
-foreach fill $fills_before {
-  lassign $fill name master_name location orient
-  set master [$db findMaster $master_name]
-  lassign $location x y
-  set x2 [expr {$x + [$master getWidth]}]
-  set y2 [expr {$y + [$master getHeight]}]
-  set clash 0
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
-      set clash 1
-      break
-    }
-  }
-  if {$clash} {
-    incr dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
-global_connect
-check_placement
-utl::info FLW 2116 "ECO 1: $restored released fill cells back in place, $dropped under new cells"
-
-# ---------------------------------------------------------------- guards
+# ---------------------------------------------------------------- hand-over
+# The released cells must stand where they stood; the finish session
+# (eco/eco1_finish.tcl) fills the rows, checks the wires and writes the
+# results from the routed database and this snapshot.
 set cells_after [cell_places $block]
 dict for {name old} $cells_before {
   if {![dict exists $cells_after $name]} {
@@ -710,71 +667,17 @@ set added [expr {[dict size $cells_after] - [dict size $cells_before]}]
 if {$added != [llength $new_cells]} {
   utl::error FLW 2119 "ECO 1: $added cells added, [llength $new_cells] expected"
 }
-set changed [check_neighbours $wires_before [wire_entries $block] $touched]
-check_patches $patches_before [wire_patches $block]
-
-# the change, for the record
-set f [open $report_dir/eco1_changes.txt w]
-puts $f "# ECO 1 layout change, written by eco/eco1_layout.tcl"
-puts $f "cells_added [llength $new_cells]"
-puts $f "nets_rerouted [dict size $touched]"
-puts $f "neighbour_nets_changed $changed"
-puts $f "released_pins_moved [llength $moved_pins]"
-puts $f "clock_leaves [lsort [dict keys $clock_leaves]]"
-puts $f "scan_chain_entry [plain [$chain_in getName]] -> [join $scan_lines { -> }] -> [plain [$next_flop getName]]/SI"
-foreach pin $moved_pins {
-  puts $f "moved_pin [plain $pin]"
-}
-foreach inst $new_cells {
-  lassign [$inst getLocation] x y
-  puts $f [format "cell %-48s %-22s %.3f %.3f" [plain [$inst getName]] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-dict for {name net} $touched {
-  puts $f "net [plain $name]"
-}
-close $f
-utl::info FLW 2120 "ECO 1: [llength $new_cells] cells added, [dict size $touched] nets routed again, $changed nets beside them changed"
-
 set results $::env(RESULTS_DIR)
-write_db $results/6_final.odb
-write_def $results/6_final.def
-write_verilog $results/6_final.v
-file copy -force $results/eco1_start.sdc $results/6_final.sdc
+write_db $results/eco1_routed.odb
+set f [open $results/eco1_snapshot.tcl w]
+puts $f "# written by eco/eco1_layout.tcl with eco1_routed.odb"
+puts $f [list set wires_before $wires_before]
+puts $f [list set patches_before $patches_before]
+puts $f [list set cells_before_count [dict size $cells_before]]
+puts $f [list set touched_names [dict keys $touched]]
+puts $f [list set new_cell_names [lmap inst $new_cells {$inst getName}]]
+puts $f [list set moved_pins $moved_pins]
+puts $f [list set clock_leaf_names [lsort [dict keys $clock_leaves]]]
+puts $f [list set scan_entry [list [plain [$chain_in getName]] $scan_lines [plain [$next_flop getName]]]]
+close $f
 elapsed written
-
-# ---------------------------------------------------------------- timing
-define_process_corner -ext_model_index 0 eco1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/eco1_extracted.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/eco1_extracted.spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC_SOURCE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/eco1_extracted.spef
-}
-set ::sta_crpr_enabled 1
-puts "ECO 1 timing on this database's own extraction"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner $::env(CORNERS) {
-  puts "max slew at $corner"
-  report_check_types -max_slew -max_capacitance -violators -corner $corner
-}
-set new_pins {}
-foreach inst $new_cells {
-  foreach iterm [signal_iterms $inst] {
-    if {[$iterm isInputSignal]} {
-      lappend new_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    }
-  }
-}
-puts "worst setup path through the new cells"
-report_checks -through $new_pins -path_delay max -format full_clock_expanded -digits 1
-puts "worst hold path through the new cells"
-report_checks -through $new_pins -path_delay min -format full_clock_expanded -digits 1
-elapsed timed
