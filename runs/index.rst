@@ -52,6 +52,7 @@ slice sixth, ECO round 3       01bf2ed  ECO                   +4.7       0.00   
 slice sixth sign-off           47fa9ea  sign-off              +4.7       0.00       +7.9      0          0     194.400 x 155.520   signoff_sixth.rst
 top   sixth routed run         01bf2ed  GDS                   +61.1      0.00       -0.07     0          n/a   725.220 x 362.610   signoff_sixth.rst
 top   sixth sign-off           47fa9ea  sign-off              +48.2      0.00       +4.2      0          0     725.220 x 362.610   signoff_sixth.rst
+top   ECO 1 on the sixth top   3118ae9  ECO, GDS              +45.5      0.00       +4.2      0          0     725.220 x 362.610   eco1_stand_in.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -68,4 +69,6 @@ signoff_fourth.rst; the slice's fourth sign-off has 545 open nets, so its
 slack stands for nothing. Where those were lost, and the two-session slice
 ECO, are in signoff_fifth.rst, the release 1.0 run in release_1_0.rst,
 and the slew split, the end-cap patches and the sign-off run of both
-levels that passes in signoff_sixth.rst.
+levels that passes in signoff_sixth.rst. The ECO 1 stage's trial on the
+sixth run's top is in eco1_stand_in.rst (its figures are the flow's own
+extraction; only equiv and frozen of its sign-off were run).

@@ -165,8 +165,23 @@ lasting 100 cycles past its end). The patched design passes its bench
 (`signoff run signoff/smilax_shp_eco1.toml --only design,bench`: 12 runs,
 a clear measured at 2,071 cycles from acknowledge to the first status read
 that shows its end, throughput 2,381 Mpps and grant latency 8 cycles as
-released). Open: the ECO on the released top's routed database, the
-patched design's coverage, mutants and sign-off, and release 1.2.
+released).
+
+The layout ECO is a scripted stage on the released top's routed database
+(`make eco1_final`): the change is written over the released nets in
+`eco/eco1_delta.sv`, synthesized alone with the flow's settings, added by
+query, legalized with every released cell locked, routed on the touched
+nets, buffered for hold on its own nets and checked by the flow's ECO
+guards. `make signoff` now runs it on the released top and signs off the
+ECO'd top (`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released
+database) beside the released one. The stage has so far run only on the
+sixth run's top as a stand-in ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)):
+217 cells added (43 of them hold buffers), none moved, 343 nets routed
+again with no routing violation, +45.5 ps setup and +4.2 ps hold by the
+flow's extraction, and the sign-off command's equiv and frozen checks pass.
+Open: the ECO on release 1.1's database, its full sign-off, flat timing and
+scan shift simulation on the routed result, the patched design's coverage
+and mutants, and release 1.2.
 
 ## Hand-off views
 
