@@ -37,8 +37,11 @@ plan review each: the wheel's late flag is decided a cycle later
 (09b27ff), and the update link became a credit link with a stage at each
 end (d7437d3). Release 1.0 (commit 53f4541,
 [runs/release_1_0.rst](runs/release_1_0.rst)) came before these ECO
-changes and is not signed off. [signoff/pending](signoff/pending) holds
-no open item, and every run is in [runs/index.rst](runs/index.rst).
+changes and is not signed off. Release 1.1 is not made: its run of
+ed5415b failed at the top on two checks (see Open below and
+[runs/release_1_1.rst](runs/release_1_1.rst)), so 47fa9ea stays the last
+signed-off commit. [signoff/pending](signoff/pending) holds no open item,
+and every run is in [runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
@@ -106,14 +109,15 @@ weaknesses, each listed in the run record:
   come from flops, which the late flag no longer does, and bits 9 to 0 of
   the wheel's `pop_return_time` are unused; both wait for the next RTL
   change.
-- The slice's route repeats exactly on one machine but not across
-  sessions (see Building and testing), so a rebuild elsewhere can give
-  other slice and top figures than the sixth run's. A clean rebuild of 60e8a9f also passed sign-off at
-  both levels, with its slice at +5.5 ps setup and +8.7 ps hold, but the
-  top's clock slew there came within 0.9 ps of its 60 ps limit on one
-  leaf that spanned 130 um. The top's tree now copies a leaf's buffer for
-  registers more than 40 um from it (`CLOCK_LEAF_REACH`); no full run has
-  been made with it yet.
+- The slice's route repeats exactly on one machine (three routes from one
+  `4_cts.odb` gave the same `5_2_route.odb`, the third in the release 1.1
+  run of ed5415b) but not across sessions on other machines (see Building
+  and testing), so a rebuild elsewhere can give other slice and top
+  figures than the sixth run's. The top's tree now copies a leaf's buffer
+  for registers more than 40 um from it (`CLOCK_LEAF_REACH`); in the
+  release 1.1 run its worst clock pin read 27.2 ps at TT against 60
+  (59.1 ps in the clean rebuild of 60e8a9f), and its farthest register sat
+  22.7 um from its leaf buffer.
 - Mutants that no bench catches: in the slice 14, 103 and 104 (shown
   equivalent: no pin differs in any cycle), 24 and 26 (a partial
   write-queue entry that drains later, so the queue is one entry shallower
@@ -130,21 +134,25 @@ weaknesses, each listed in the run record:
   The plan fixes none of those cycles, so no pin check can tell them apart
   within its rules. Their arguments are in the record of the next sign-off
   run.
-- Release 1.1 is not made yet. A first release run of commit 45b1108
-  (`make signoff SIGNOFF_RECORD=--record` on a clean checkout with an empty
-  build folder) ended with its working session in the top's ECO stage,
-  before the top's sign-off, so it gave no verdict. Up to there every slice
-  stage read as in the clean rebuild of 60e8a9f (placement -54.64 ps, tree
-  -72.53, global route -54.04, the ECO's first reading -46.46 ps with four
-  nets split), the slice passed sign-off (SIGNOFF PASS, 28 checks, +5.5 ps
-  setup at SS, +8.7 ps hold at FF, 95.4 mW) and `signoff run
-  signoff/shaper_slice.toml --release` on its build passed too (29
-  checks), and the top's tree bounded four far leaves with two buffer
-  copies (farthest register then 24.1 um from its leaf buffer). The whole run takes about six
-  and a half hours on this machine. No `signoff run --release` has been
-  made at the top, so there is no release after 1.0. That run's `make signoff` exited with
-  status 1, since its first slice sign-off failed on the stale open-item
-  row; the slice's second sign-off, on the same databases, passes.
+- Release 1.1 is not made yet. Its run of commit ed5415b (`make signoff
+  SIGNOFF_RECORD=--record` on a clean clone with an empty build folder,
+  [runs/release_1_1.rst](runs/release_1_1.rst)) ended with status 1: the
+  slice passed sign-off (SIGNOFF PASS, +5.5 ps setup, +8.7 ps hold) and
+  its `--release` run (29 checks), every slice stage and its route
+  repeated the clean rebuild of 60e8a9f byte for byte, and the scan shift
+  simulation and `make handoff` passed; but the top failed two checks by
+  small margins. Slew at `wire374/A` read 326.2 ps against 320 (slice 2's
+  `scan_mode` branch, 163 um of wire over the slice's east edge where no
+  repeater can stand; 317.3 ps in the sixth run), and the port skew of
+  `g_slice[3].u_qm_port.qm_gr_valid` read 56.011 ps against 56 (five
+  port-skew delay buffers on its clock; 40.9 ps in the sixth run). The top's
+  clock slew, the reason for the leaf bound, read 27.2 ps against 60. The
+  flow now gives the top's ECO a slew round on the rerouted wires, which
+  sizes that driver up (313.2 ps on the same extraction); the port skew
+  step still aligns group means only, and is open. A whole release run
+  takes about seven hours on this machine, longer than one working
+  session, so the next one has to continue on the same build in a second
+  session.
 
 ## ECO 1: policy table clear
 
@@ -172,9 +180,11 @@ The layout ECO is a scripted stage on the released top's routed database
 `eco/eco1_delta.sv`, synthesized alone with the flow's settings, added by
 query, legalized with every released cell locked, routed on the touched
 nets, buffered for hold on its own nets and checked by the flow's ECO
-guards. `make signoff` now runs it on the released top and signs off the
-ECO'd top (`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released
-database) beside the released one. The stage has so far run only on the
+guards. The ECO'd top has its own sign-off configuration
+(`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released database)
+and its own targets for sign-off, scan shift, flat timing and the own checks
+(`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`);
+`make signoff` takes them in once release 1.1 is made. The stage has so far run only on the
 sixth run's top as a stand-in ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)):
 217 cells added (43 of them hold buffers), none moved, 343 nets routed
 again with no routing violation, +45.5 ps setup and +4.2 ps hold by the
