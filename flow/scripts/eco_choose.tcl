@@ -135,7 +135,7 @@ proc centre {inst} {
 proc split_plan {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign $::eco_moves split_slew split_buffer
+  lassign $::eco_moves split_slew split_buffer single_driver
   set pins [slew_violators $split_slew]
   set nets [dict create]
   dict for {pin slew} $pins {
@@ -157,6 +157,22 @@ proc split_plan {} {
       } elseif {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
+    }
+    # The tree's own nets are left to the tree: a buffer on one would move
+    # the arrival at every register below it.
+    if {[$net getSigType] eq "CLOCK" && $single_driver ne ""} {
+      utl::warn FLW 1018 "ECO: clock net $name has [llength $over] pins over the slew limit, left to the tree"
+      continue
+    }
+    # A net with one load is a long wire that a split cannot shorten. Where
+    # the round names a driver for such nets (the top's round 2), a buffer
+    # that drives one takes that larger size.
+    if {$driver ne "NULL" && [llength $loads] == 1 && $single_driver ne ""
+        && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set worst [tcl::mathfunc::max {*}[lmap p $over {dict get $pins $p}]]
+      utl::info FLW 1017 "ECO: net $name has its one load over $split_slew ps ($worst ps): driver [[$driver getInst] getName] to $single_driver"
+      lappend plan [list [[$driver getInst] getName] $single_driver]
+      continue
     }
     if {$driver eq "NULL" || [llength $loads] < 2} {
       utl::warn FLW 1012 "ECO: net $name has [llength $over] pins over the slew limit but no cell driver or one load, not split"

@@ -9,13 +9,23 @@
 # its own in eco_choose.tcl.
 #
 # The top: round 1 is eco.tcl (repair with buffers, every signal net
-# routed again). Round 2 sizes cells and swaps flavours on round 1's
-# extracted wires, as the slice's round 2 does.
+# routed again). Nothing after that reroute looked at slew: in the release
+# 1.1 run of ed5415b the 163 um run of slice 2's scan_mode branch
+# (wire3917 to wire374, over the slice's east edge, where no cell can
+# stand) read 326.2 ps at SS at sign-off and by the flow's own extraction.
+# So round 2 works round 1's extracted wires as the slice's split round
+# does, with the top's 10% slew margin (288 ps), and gives a buffer that
+# drives a net with one load over it the largest buffer (BUFx24 SLVT read
+# 313.2 ps on that net, BUFx16f SLVT 315.7). Round 3 sizes cells and swaps
+# flavours, as the slice's round 2 does.
+#
+# A split round's moves: the slew limit, the split buffer, and optionally
+# the driver for a buffer whose net has one load over the limit.
 #
 # Each round's mode: split, repair (repair_timing with the moves given) or
 # swap (the loop). A split round's moves are the slew in ps over which a
 # load pin's net is split, at either corner, and the buffer: 272 ps is the
-# 320 ps limit less the flow's slew margin of 15%. The settings stay here,
+# 320 ps limit less the slice's slew margin of 15%. The settings stay here,
 # out of the level's config.mk, which every stage before the ECO reads.
 set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_rounds [dict create \
@@ -25,7 +35,8 @@ set eco_rounds [dict create \
     3 {5_4_eco_2.odb 5_4_eco.odb swap {}}
   } \
   smilax_shp {
-    2 {5_4_eco_1.odb 5_4_eco.odb repair vt_swap,sizeup}
+    2 {5_4_eco_1.odb 5_4_eco_2.odb split {288 BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_SL}}
+    3 {5_4_eco_2.odb 5_4_eco.odb repair vt_swap,sizeup}
   }]
 # ECO_ROUND_SPEC gives a round of its own (input, output, mode, moves), for
 # the guard tests on another design.
