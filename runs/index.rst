@@ -53,6 +53,11 @@ slice sixth sign-off           47fa9ea  sign-off              +4.7       0.00   
 top   sixth routed run         01bf2ed  GDS                   +61.1      0.00       -0.07     0          n/a   725.220 x 362.610   signoff_sixth.rst
 top   sixth sign-off           47fa9ea  sign-off              +48.2      0.00       +4.2      0          0     725.220 x 362.610   signoff_sixth.rst
 top   ECO 1 on the sixth top   3118ae9  ECO, GDS              +45.5      0.00       +4.2      0          0     725.220 x 362.610   eco1_stand_in.rst
+slice release 1.1, ECO round 1 ed5415b  ECO                   -46.25     -0.52      +8.71     0          n/a   194.400 x 155.520   release_1_1.rst
+slice release 1.1, ECO round 3 ed5415b  ECO                   +5.12      0.00       +8.78     0          n/a   194.400 x 155.520   release_1_1.rst
+slice release 1.1 sign-off     ed5415b  sign-off              +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_1.rst
+top   release 1.1 routed run   ed5415b  GDS                   +15.1      0.00       -0.8      0          n/a   725.220 x 362.610   release_1_1.rst
+top   release 1.1 sign-off     ed5415b  sign-off, FAIL        +10.5      0.00       +9.4      0          0     725.220 x 362.610   release_1_1.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -71,4 +76,6 @@ ECO, are in signoff_fifth.rst, the release 1.0 run in release_1_0.rst,
 and the slew split, the end-cap patches and the sign-off run of both
 levels that passes in signoff_sixth.rst. The ECO 1 stage's trial on the
 sixth run's top is in eco1_stand_in.rst (its figures are the flow's own
-extraction; only equiv and frozen of its sign-off were run).
+extraction; only equiv and frozen of its sign-off were run). The release
+1.1 run of ed5415b, whose top failed sign-off on one slew pin and one port
+register's clock skew, is in release_1_1.rst.

@@ -247,10 +247,11 @@ every one passes. `make handoff` collects the hand-off views listed above.
 Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
 from committed files. On one machine the slice's detailed route repeats
-exactly: routed twice from release 1.0's `4_cts.odb` at the pinned 8
-threads, once on its own and once in the release 1.1 run, it gave two
-byte-identical `5_2_route.odb` files (SHA-1 e517df9a...), and so did
-everything before the route. The route that release 1.0 drew from the same
+exactly: routed three times from the same `4_cts.odb` at the pinned 8
+threads (once on its own from release 1.0's, and in the release 1.1 runs of
+45b1108 and ed5415b, whose clean builds gave the same placed and tree
+databases), it gave three byte-identical `5_2_route.odb` files (SHA-1
+e517df9a...). The route that release 1.0 drew from the same
 `4_cts.odb` in an earlier session differs from them in 38,558 of 84,213
 nets (total wire 593,590 um against 593,608, vias 955,411 against 955,495;
 `scripts/route_digest.tcl`), and its global route read 0.2 ps less total
