@@ -238,8 +238,16 @@ stage (the top's ports ended 1.1 ps from the slices there), and the check
 holds single registers to the mean of all of them after routing. The clean
 rebuild of 60e8a9f read 31.4 ps and the sixth run 40.9 ps on this check; the
 leaf reach bound of a92a2f7 changed the tree between those runs and this
-one. The miss is 0.011 ps. A fix has to bound each delay chain against the
-mean of all port registers, not the group's; it is not made yet.
+one. The miss is 0.011 ps. The step brings the middle of the slow and fast
+figures to zero (the slice's tree slows less from FF to SS than the top's),
+and its own log shows where that leaves the slow corner: for slice 3 the
+lead was 22.8 ps slow and 44.9 ps fast before alignment, and after it the
+registers beside slice 3 ran 25.0 ps later than the slice at slow and 20.7
+ps earlier at fast (FLW-0981, FLW-0982). The check holds the port
+registers at SS to their own mean, so the registers aligned to the latest
+slice at SS stand out. A fix has to bound each delay chain against the
+slow arrival of all port registers, not only the group's middle; it is not
+made yet.
 
 The top's clock leaves on the final database (``scripts/clock_leaves.tcl``):
 320 leaves, the farthest register 22.7 um from its leaf buffer
