@@ -233,8 +233,9 @@ models' self-tests, the time-window model checks, the bench at 768 and
 across the wrap of its time counter (`tests/time_wrap`), and the
 four-state reset check (the RTL as Yosys elaborates it, in Icarus), and
 the bench of the top with ECO 1's patches applied to a copy of the sources
-(`make eco1_bench`). It took 1,197 s on a clean clone of commit 9cf385f on this machine with
-nothing else running. Its longest parts were the top's function run on 6
+(`make eco1_bench`). `.ci/run` took 1,151 s on a clean clone of commit
+c98979c on this machine with nothing else running (the aim is under 1,200
+s). Its longest parts were the top's function run on 6
 threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
 the twelve top bench runs) and the slice flow through global placement
 followed by the slice's early run (228 s on 3 threads, 6 since then).
