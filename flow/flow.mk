@@ -179,7 +179,7 @@ top_route: top_cts
 
 top_eco: top_route
 	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
-	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),$(TOP_ECO_RUNS))
+	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl eco_port_skew.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),$(TOP_ECO_RUNS))
 
 top_final: top_eco
 	$(call staged,$(TOP_STAMPS)/final,$(TOP_RESULTS)/5_route.odb $(TOP_CONFIG) $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds \

@@ -178,6 +178,9 @@ lassign [snapshot] masters locations net_pins
 remove_fillers
 global_route -start_incremental
 
+# the port registers' skew chains, on the extracted wires
+source $::env(FLOW_SCRIPTS)/eco_port_skew.tcl
+
 # Nets that repair_timing changes are estimated from placement, and the rest
 # keep their extracted parasitics. With the global route as the source, a
 # fresh session holds no routes for them, and repair saw a -17 ps path as

@@ -121,7 +121,35 @@ proc delay_pins {pins name} {
   set location [list [expr {$x / $count / $units}] [expr {$y / $count / $units}]]
   insert_buffer -buffer_cell $::env(PORT_SKEW_BUFFER) -load_pins $pins -location $location \
     -buffer_name ${name} -net_name ${name}_net
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  utl::error FLW 1019 "no driver on the skew buffer net [$net getName]"
+}
+
+# Takes a skew buffer out again: its loads go back onto its input net.
+proc undo_delay {buffer} {
+  set source [[$buffer findITerm A] getNet]
+  set net [[$buffer findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# The larger of a cluster's distances from the slices' arrival at the slow
+# and at the fast corner (ps).
+proc corner_distance {slice_clocks pins} {
+  lassign [slice_lead $slice_clocks $pins] lead slow fast
+  return [expr {max(abs($slow), abs($fast))}]
 }
 
 foreach corner {slow fast} {
@@ -224,7 +252,15 @@ proc advance_pins {pins name slice_clocks} {
 # than the late limit is first moved to an earlier tree net. Three port registers
 # of the top sat in the west strip on leaves behind two long wire buffers,
 # 75 ps after the mean arrival, and no delay on the others brings them back.
-proc align_groups {slice_clocks groups prefix} {
+#
+# With balance set, as for the top's own port registers, which sign-off
+# holds to the mean arrival at each corner on its own (5% of the period), a
+# buffer stays only where it brings the cluster's larger distance from the
+# slices, at the slow or the fast corner, down. Judged on the middle alone,
+# the last buffer of a chain could overshoot: in the release 1.1 run three
+# qm_gr_valid registers behind four or five buffers ended 45 to 56 ps after
+# the mean at the slow corner, though their middle lay within the tolerance.
+proc align_groups {slice_clocks groups prefix {balance 0}} {
   set inserted 0
   set clusters {}
   dict for {net pins} $groups {
@@ -244,20 +280,54 @@ proc align_groups {slice_clocks groups prefix} {
     estimate_parasitics -placement
     utl::info FLW 978 "$prefix: $advanced late register clusters moved to earlier tree nets"
   }
+  set settled {}
+  set undone 0
   for {set round 0} {$round < 8} {incr round} {
     set changed 0
+    set trials {}
     for {set index 0} {$index < [llength $clusters]} {incr index} {
       set pins [lindex $clusters $index]
+      if {$index in $settled} {
+        continue
+      }
       if {[lindex [slice_lead $slice_clocks $pins] 0] >= $::env(PORT_SKEW_TOLERANCE)} {
-        delay_pins $pins ${prefix}_${index}_$round
+        set before [corner_distance $slice_clocks $pins]
+        lappend trials [list $index $before [delay_pins $pins ${prefix}_${index}_$round]]
         incr changed
       }
     }
     if {$changed == 0} {
       break
     }
-    incr inserted $changed
     estimate_parasitics -placement
+    if {$balance} {
+      set removed 0
+      foreach trial $trials {
+        lassign $trial index before buffer
+        if {[corner_distance $slice_clocks [lindex $clusters $index]] > $before} {
+          undo_delay $buffer
+          lappend settled $index
+          incr removed
+        }
+      }
+      if {$removed > 0} {
+        incr changed -$removed
+        incr undone $removed
+        estimate_parasitics -placement
+      }
+    }
+    incr inserted $changed
+  }
+  if {$balance} {
+    set worst_slow 0.0
+    set worst_fast 0.0
+    foreach pins $clusters {
+      lassign [slice_lead $slice_clocks $pins] lead slow fast
+      if {abs($slow) > abs($worst_slow)} { set worst_slow $slow }
+      if {abs($fast) > abs($worst_fast)} { set worst_fast $fast }
+    }
+    utl::info FLW 1020 [format "%s: %d buffers taken out again as overshoot; farthest cluster %.1f ps from the slices at slow, %.1f at fast (negative: later)" \
+      $prefix $undone $worst_slow $worst_fast]
   }
   return $inserted
 }
@@ -391,7 +461,7 @@ set all_pins [concat {*}[dict values $groups]]
 lassign [slice_lead $slice_clocks $all_pins] lead slow fast
 utl::info FLW 984 [format "top ports before: %d registers, slices later by %.1f ps (slow %.1f, fast %.1f)" \
   [llength $all_pins] $lead $slow $fast]
-incr inserted [align_groups $slice_clocks $groups port_skew_top]
+incr inserted [align_groups $slice_clocks $groups port_skew_top 1]
 lassign [slice_lead $slice_clocks $all_pins] lead slow fast
 utl::info FLW 985 [format "top ports after: slices later by %.1f ps (slow %.1f, fast %.1f)" $lead $slow $fast]
 

@@ -106,6 +106,10 @@ export CLOCK_LEAF_REACH = 40
 # slice.
 export PORT_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 export PORT_SKEW_TOLERANCE = 10
+# After the route, the top's ECO (eco_port_skew.tcl) takes skew buffers out
+# of the chains of port registers that are later than the port registers'
+# mean by more than this (ps) at either corner.
+export PORT_SKEW_ECO_LATE = 20
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 1
