@@ -204,6 +204,15 @@ hang on different branches, so after the tree ``top_port_skew.tcl`` delays
 the early side with ``BUFx4_ASAP7_75t_L`` buffers: first the slice pins onto
 the latest slice, then the registers beside each slice, then the port
 registers, until they lie within 10 ps. It takes the middle of the view's two arcs as the slice's mean arrival.
+At the queue manager port registers, which sign-off holds to the mean
+arrival at each corner on its own, a buffer stays only where it brings the
+larger of the cluster's slow and fast distances from the slices down. Wires
+estimated from placement misjudge the routed clock (the long trunk nets to
+the slices carry a non-default rule and read about 0.105 fF/um routed,
+against the estimate's 0.17), so the top's first ECO round reads the port
+registers again on the extracted wires at both corners and takes the last
+skew buffers out of any chain whose registers are later than the port
+registers' mean by more than 20 ps (``eco_port_skew.tcl``).
 In the sixth sign-off run the top's mean ``core_clk`` arrival at its port
 registers was 788.3 ps at SS, and port skew read 40.9 ps at SS on 296 port
 registers against the specification's 56 ps.
