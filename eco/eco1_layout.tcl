@@ -198,6 +198,34 @@ proc macro_side {iterm} {
   return 1
 }
 
+# The loads in NET's buffer tree that lead only to policy macro pins: a
+# load that does is taken whole, and a buffer whose output also reaches
+# other logic is looked through. On a top built by the flow of 74e52a3 the
+# hold repair put one buffer on an address bit whose output net fed both
+# the macros' buffers and the register block's read-back logic.
+proc macro_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[macro_side $iterm]} {
+      lappend loads $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK" || ![is_buffer $inst]} {
+      continue
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [llength [[$out getNet] getBTerms]] == 0} {
+        lappend loads {*}[macro_loads [$out getNet]]
+      }
+    }
+  }
+  return $loads
+}
+
 foreach {port kind argument} $eco1_ports {
   if {![dict exists $port_direction $port]} {
     utl::error FLW 2105 "ECO 1: $port is no port of the change"
@@ -249,12 +277,11 @@ foreach {port kind argument} $eco1_ports {
       set old [find_net $argument]
       set new [odb::dbNet_create $block [escaped "eco1.[new_port $port]"]]
       set moved 0
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal] && [macro_side $iterm]} {
-          $iterm connect $new
-          lappend moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-          incr moved
-        }
+      foreach iterm [macro_loads $old] {
+        touch [$iterm getNet]
+        $iterm connect $new
+        lappend moved_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        incr moved
       }
       if {$moved == 0} {
         utl::error FLW 2106 "ECO 1: no load of $argument leads to a policy macro"

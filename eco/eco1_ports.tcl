@@ -13,8 +13,10 @@
 #               feeds nothing else, whose net is SOURCE's QN net or a buffered
 #               copy of it: the port takes that net, and the port NAME_new
 #               takes the pin
-#   driven NET  the net NET; its loads that lead only to the policy macro
-#               pins, through buffers, move to the port NAME_new
+#   driven NET  the net NET; the loads in its buffer tree that lead only to
+#               the policy macro pins, through buffers, move to the port
+#               NAME_new (a buffer that also feeds other logic stays on NET
+#               and is looked through)
 # A port that no row names, or a row that finds nothing, stops the ECO.
 
 set eco1_ports {
