@@ -246,8 +246,64 @@ registers beside slice 3 ran 25.0 ps later than the slice at slow and 20.7
 ps earlier at fast (FLW-0981, FLW-0982). The check holds the port
 registers at SS to their own mean, so the registers aligned to the latest
 slice at SS stand out. A fix has to bound each delay chain against the
-slow arrival of all port registers, not only the group's middle; it is not
-made yet.
+slow arrival of all port registers, not only the group's middle; it was
+made after this run (next section).
+
+The port skew fix and its trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run's own databases show the cause. Read on sign-off's SS extraction
+of the final top, the slice pins arrive 59 ps apart (526.7 to 585.6 ps),
+where the tree stage had put them within 9 ps of each other on placement
+estimates, and the qm_gr_valid registers are the four latest of the 296
+port registers. Segment by segment, the estimate gave the 172 um trunk net
+``clknet_1_0_0_core_clk`` 116.6 ps at SS where the routed net reads 74.8,
+while the chains of ``BUFx4`` skew buffers read 25.8 ps a buffer estimated
+and 25.6 routed. The top's long clock nets carry a non-default rule: the 19
+clock nets of 2 or 3 pins whose pins span over 50 um read 19.0 ohm and
+0.105 fF a micron of that span routed (sign-off's extraction), against the
+estimate's 19.3 ohm/um and 0.172 fF/um on M5. So the
+alignment after the tree cannot see the routed clock closely enough, and a
+chain aligned on the middle of the slow and fast figures overshoots at the
+slow corner. On the routed database before the ECO (``5_3_fillcell.odb``)
+the 296 port registers lay within 17 ps of their own mean at both corners,
+except three qm_gr_valid clusters at 38.0, 38.0 and 33.7 ps after it.
+
+Commit 74e52a3 makes two changes. After the tree, a skew buffer on a
+cluster of the top's port registers stays only where it brings the larger
+of the cluster's slow and fast distances from the slices down
+(``top_port_skew.tcl``, FLW-1020). After the route, the top's ECO round 1
+reads the port registers on the extracted wires at both corners and takes
+the last skew buffers out of any chain whose registers are later than the
+port registers' mean by more than 20 ps, before its repair and its reroute
+of every net (``eco_port_skew.tcl``, ``PORT_SKEW_ECO_LATE``, FLW-1022 to
+1024).
+
+The trial ran the top's flow of 74e52a3 from this run's placed top, on
+this run's slice views, at 7 threads (the release runs 8), from the clock
+tree to the final stage, then sign-off's clocks, electrical and slack
+checks alone (``--only``, own ``--out``) and flat timing with this run's
+slice sign-off:
+
+- At the tree, 15 of the port registers' skew buffers came out again as
+  overshoot; the farthest cluster ended 31.4 ps from the slices at slow and
+  32.2 ps at fast, by the estimate.
+- ECO round 1 read the port registers within 41.4 ps of their mean at
+  slow and 37.7 at fast, and took three buffers out (the chains of slice
+  0's, 1's and 2's qm_gr_valid). The round ended at +8.17 ps setup and
+  +8.79 ps hold (flow's view); the slew round then sized six drivers, among
+  them ``wire3917``.
+- Sign-off's checks passed: port skew 33.6 ps at SS
+  (``g_slice[3].u_qm_port.qm_gr_valid``, against 56), 20.6 at TT, 24.6 at
+  FF; worst slew 311.9 ps at ``wire374/A`` (against 320); setup +10.4 ps at
+  SS, hold +8.8 ps at FF; clock slew 27.3 ps at TT.
+- Flat timing passed in all four placements with the port set unchanged:
+  +7.18 ps setup at SS (inside the slices, as in this run) and +8.79 ps
+  hold at FF.
+
+The trial's top is no release: it ran at another thread count and started
+from this run's placement. The whole release run is being made again from
+a clean build on 74e52a3.
 
 The top's clock leaves on the final database (``scripts/clock_leaves.tcl``):
 320 leaves, the farthest register 22.7 um from its leaf buffer
@@ -384,9 +440,9 @@ What failed or went unchecked
 - The top's sign-off failed on slew at ``wire374/A`` (326.2 ps at SS) and
   on the port skew of one qm port register (56.011 ps), so ``make
   signoff`` exited 1 and release 1.1 is not made. This was the first
-  release 1.1 run to reach the top's sign-off; the slew fix is in the flow
-  (a slew round in the top's ECO), the port skew fix is not made. The
-  whole run is to be made again from a clean build.
+  release 1.1 run to reach the top's sign-off; the slew fix (a slew round
+  in the top's ECO, 2907fe4) and the port skew fix (74e52a3) came after it.
+  The whole run is to be made again from a clean build.
 - No ``--release`` run was made at the top.
 - DRC ran on the windows that the sign-off command drew: 64 of the slice's
   320, 541 of the top's 2,701.
