@@ -58,6 +58,7 @@ slice release 1.1, ECO round 3 ed5415b  ECO                   +5.12      0.00   
 slice release 1.1 sign-off     ed5415b  sign-off              +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_1.rst
 top   release 1.1 routed run   ed5415b  GDS                   +15.1      0.00       -0.8      0          n/a   725.220 x 362.610   release_1_1.rst
 top   release 1.1 sign-off     ed5415b  sign-off, FAIL        +10.5      0.00       +9.4      0          0     725.220 x 362.610   release_1_1.rst
+top   port skew fix trial      74e52a3  clocks, slack only    +10.4      0.00       +8.8      0          n/a   725.220 x 362.610   release_1_1.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -78,4 +79,6 @@ levels that passes in signoff_sixth.rst. The ECO 1 stage's trial on the
 sixth run's top is in eco1_stand_in.rst (its figures are the flow's own
 extraction; only equiv and frozen of its sign-off were run). The release
 1.1 run of ed5415b, whose top failed sign-off on one slew pin and one port
-register's clock skew, is in release_1_1.rst.
+register's clock skew, is in release_1_1.rst, with the trial of the port
+skew fix from its placed top (7 threads; sign-off's clocks, electrical and
+slack checks and flat timing only, so it is no release).
