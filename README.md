@@ -134,25 +134,26 @@ weaknesses, each listed in the run record:
   The plan fixes none of those cycles, so no pin check can tell them apart
   within its rules. Their arguments are in the record of the next sign-off
   run.
-- Release 1.1 is not made yet. Its run of commit ed5415b (`make signoff
-  SIGNOFF_RECORD=--record` on a clean clone with an empty build folder,
-  [runs/release_1_1.rst](runs/release_1_1.rst)) ended with status 1: the
-  slice passed sign-off (SIGNOFF PASS, +5.5 ps setup, +8.7 ps hold) and
-  its `--release` run (29 checks), every slice stage and its route
-  repeated the clean rebuild of 60e8a9f byte for byte, and the scan shift
-  simulation and `make handoff` passed; but the top failed two checks by
-  small margins. Slew at `wire374/A` read 326.2 ps against 320 (slice 2's
-  `scan_mode` branch, 163 um of wire over the slice's east edge where no
-  repeater can stand; 317.3 ps in the sixth run), and the port skew of
-  `g_slice[3].u_qm_port.qm_gr_valid` read 56.011 ps against 56 (five
-  port-skew delay buffers on its clock; 40.9 ps in the sixth run). The top's
-  clock slew, the reason for the leaf bound, read 27.2 ps against 60. The
-  flow now gives the top's ECO a slew round on the rerouted wires, which
-  sizes that driver up (313.2 ps on the same extraction); the port skew
-  step still aligns group means only, and is open. A whole release run
-  takes about seven hours on this machine, longer than one working
-  session, so the next one has to continue on the same build in a second
-  session.
+- Release 1.1 is not made yet. Its first run, of commit ed5415b (`make
+  signoff SIGNOFF_RECORD=--record` on a clean clone with an empty build
+  folder, [runs/release_1_1.rst](runs/release_1_1.rst)), ended with status
+  1: the slice passed sign-off (SIGNOFF PASS, +5.5 ps setup, +8.7 ps hold)
+  and its `--release` run (29 checks), every slice stage and its route
+  repeated the clean rebuild of 60e8a9f, and the scan shift simulation and
+  `make handoff` passed; but the top failed two checks by small margins.
+  Slew at `wire374/A` read 326.2 ps against 320 (slice 2's `scan_mode`
+  branch, 163 um of wire over the slice's east edge where no repeater can
+  stand), and the port skew of `g_slice[3].u_qm_port.qm_gr_valid` read
+  56.011 ps against 56 (five port-skew delay buffers on its clock). The
+  flow now gives the top's ECO a slew round on the rerouted wires (2907fe4)
+  and judges the port registers' skew chains at both corners, after the
+  tree and again on the extracted wires of the routed top (74e52a3). A
+  trial of both from that run's placed top, at 7 threads, read 33.6 ps of
+  port skew at SS, 311.9 ps of slew at `wire374/A`, +10.4 ps setup and
+  +8.8 ps hold, and flat timing passed; it is no release. The release run
+  of 74e52a3 is being made again from a clean build; a whole run takes
+  five to seven hours on this machine, so it may have to continue on the
+  same build in a second session.
 
 ## ECO 1: policy table clear
 
@@ -189,9 +190,19 @@ sixth run's top as a stand-in ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst))
 217 cells added (43 of them hold buffers), none moved, 343 nets routed
 again with no routing violation, +45.5 ps setup and +4.2 ps hold by the
 flow's extraction, and the sign-off command's equiv and frozen checks pass.
-Open: the ECO on release 1.1's database, its full sign-off, flat timing and
-scan shift simulation on the routed result, the patched design's coverage
-and mutants, and release 1.2.
+The patched design's function, coverage and mutants pass the ECO's
+sign-off configuration with the released design's bars (`--only
+lock,design,bench,coverage,mutants` on the sources of 717d4aa: 16 bench
+runs, 98.65% of lines and 98.68% of branches, mutants 90% (27 of 30) and
+75% in control (15 of 20), with the released top's survivors, a clear of
+2,071 cycles by the bench's measure, 2,381 Mpps and a grant latency of 8
+cycles). On the trial top of the port skew fix the stage stopped at its
+ports (FLW-2106: the hold repair had put one buffer on a policy address
+bit that fed both the macros and the register block's logic); a driven
+port now takes the macro-only branches deeper in the buffer tree
+(6e5cf68). Open: the ECO on release 1.1's database, its full sign-off,
+flat timing and scan shift simulation on the routed result, its place in
+`make signoff`, and release 1.2.
 
 ## Hand-off views
 
