@@ -47,6 +47,17 @@ global_connect
 check_placement
 
 # ---------------------------------------------------------------- guards
+# every signal net of two pins or more, released or new, has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+      && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 2127 "ECO 1: [llength $unrouted] signal nets have no wires, among them [lrange $unrouted 0 4]"
+}
 set changed [check_neighbours $wires_before [wire_entries $block] $touched]
 check_patches $patches_before [wire_patches $block]
 

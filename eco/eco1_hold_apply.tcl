@@ -134,6 +134,16 @@ if {[file exists $drc_report]} {
 if {$violations > 0} {
   utl::error FLW 2145 "ECO 1 hold: $violations routing violations left after the reroute"
 }
+set unrouted {}
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 2147 "ECO 1 hold: [llength $unrouted] nets to route have no wires after the route, among them [lrange $unrouted 0 4]"
+}
 utl::info FLW 2146 "ECO 1 hold: [llength $added] buffers placed, [dict size $touched] nets routed again"
 
 write_db $results/eco1_hold.odb

@@ -99,6 +99,11 @@ set cells_before [cell_places $block]
 if {![grt::have_routes]} {
   utl::error FLW 2104 "ECO 1: the released database holds no global route"
 }
+# The incremental global route starts ahead of every edit, so that it sees
+# each new net, pin and cell. Started only ahead of the route, it took the
+# nets made before it for routed ones: none of the change's 174 new nets got
+# a guide or a wire, and the detailed route still ended with no violation.
+global_route -start_incremental
 elapsed loaded
 
 # buffered copies of a released net
@@ -654,7 +659,6 @@ if {[info exists ::env(ECO1_STOP)] && $::env(ECO1_STOP) eq "place"} {
 }
 
 # ---------------------------------------------------------------- route
-global_route -start_incremental
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -674,6 +678,16 @@ if {[file exists $drc_report]} {
 }
 if {$violations > 0} {
   utl::error FLW 2115 "ECO 1: $violations routing violations left after the reroute"
+}
+# every net to route with two pins or more now has wires
+set unrouted {}
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    lappend unrouted $name
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 2126 "ECO 1: [llength $unrouted] nets to route have no wires after the route, among them [lrange $unrouted 0 4]"
 }
 elapsed "detailed route"
 
