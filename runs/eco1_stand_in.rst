@@ -10,6 +10,14 @@ with ``ECO1_START`` and the slice paths pointed at that build. These are
 that trial's figures; the ECO on release 1.1 and its sign-off are still to
 be made.
 
+The trial's layout figures are wrong where they rest on the change's own
+wires: a later trial (last section) found that the stage left every one of
+the change's new nets without a guide or a wire, and only sign-off's
+routing and lvs checks, which this trial did not run, showed it. So the
+"nets routed again", the routing violations and the timing after the ECO
+below count the released nets only, and the new cells' paths were timed
+without wires.
+
 The stage
 ---------
 
@@ -116,3 +124,41 @@ Not run on the trial: the rest of the ECO's sign-off (bench, coverage,
 mutants, drc, lvs, timing and the others), flat timing, and the scan shift
 simulation on the routed result. The two routes took 53 and 67 minutes on
 4 threads beside the release 1.1 run's own routes, at about 13 GB.
+
+Second trial: the top of the port skew fix
+------------------------------------------
+
+The stage ran again at 717d4aa on the top of the port skew fix's trial
+(runs/release_1_1.rst: the flow of 74e52a3 from the placed top of the
+release 1.1 run of ed5415b), with that run's slice views.
+
+- It stopped at its ports (FLW-2106): that top's hold repair had put one
+  buffer on policy macro 0's ``address[7]``, and the buffer's output fed
+  both the macros' buffers and the register block's read-back logic, so no
+  load of the net led to the macros alone. A driven port now takes the
+  macro-only branches deeper in the buffer tree (6e5cf68); the stage then
+  found 182 port bits and moved 68 released pins. FLW-2106 still stops it
+  on a row that names a net without such loads (``write_old driven
+  core_rst``).
+- It then ran to the end: 174 cells of the change and 32 hold buffers,
+  334 nets in its lists, 48 released nets beside them changed, +10.70 ps
+  setup and +7.59 ps hold by the flow's extraction.
+- Sign-off's layout checks on the result (``--only
+  equiv,frozen,slack,electrical,clocks,routing,lvs,placement,structure,sdc,constrained``)
+  passed equiv, frozen, slack (+12.9 ps setup, +7.6 ps hold), clocks and
+  electrical, and failed routing and lvs: 148 of 19,700 nets open, all of
+  them the change's. ``eco1_routed.odb`` held no wire on any of the 174 new
+  nets: the incremental global route was started only ahead of the route,
+  after the nets had been made, so it gave them no guides, and the detailed
+  route, which routes guided nets, ended with no violation. The hold
+  session, which starts it ahead of its edits, routed the 26 new nets that
+  its buffers touched.
+- The incremental global route now starts ahead of every edit, and each
+  session checks the nets it routes for wires (d4e64e4: FLW-2126 in the
+  layout session, FLW-2147 in the hold session, FLW-2127 on every signal
+  net of two pins or more in the finish session). FLW-2127 stops the
+  finish session on this trial's hold database, naming 148 nets, all of
+  them the change's, so no released net lacks wires.
+
+The stage is being run again from the same top with that change.
+

@@ -185,24 +185,32 @@ guards. The ECO'd top has its own sign-off configuration
 (`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released database)
 and its own targets for sign-off, scan shift, flat timing and the own checks
 (`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`);
-`make signoff` takes them in once release 1.1 is made. The stage has so far run only on the
-sixth run's top as a stand-in ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)):
-217 cells added (43 of them hold buffers), none moved, 343 nets routed
-again with no routing violation, +45.5 ps setup and +4.2 ps hold by the
-flow's extraction, and the sign-off command's equiv and frozen checks pass.
+`make signoff` takes them in once release 1.1 is made. The stage has so far
+run only on stand-in tops, never on release 1.1's
+([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)). On the sixth run's top
+it added 217 cells (43 of them hold buffers) and moved none, and the sign-off
+command's equiv and frozen checks passed. On the top of the port skew fix's
+trial, sign-off's layout checks found 148 of the change's nets open: the
+stage had started its incremental global route after making the new nets,
+so none of the 174 got a guide or a wire, and its detailed route still
+ended with no violation. The stand-in's routing and timing figures are
+therefore void for the change's own paths. The route now starts ahead of
+every edit and each session checks its nets for wires (d4e64e4); the stage
+is being run again on that top.
+
 The patched design's function, coverage and mutants pass the ECO's
 sign-off configuration with the released design's bars (`--only
 lock,design,bench,coverage,mutants` on the sources of 717d4aa: 16 bench
 runs, 98.65% of lines and 98.68% of branches, mutants 90% (27 of 30) and
 75% in control (15 of 20), with the released top's survivors, a clear of
 2,071 cycles by the bench's measure, 2,381 Mpps and a grant latency of 8
-cycles). On the trial top of the port skew fix the stage stopped at its
-ports (FLW-2106: the hold repair had put one buffer on a policy address
-bit that fed both the macros and the register block's logic); a driven
-port now takes the macro-only branches deeper in the buffer tree
-(6e5cf68). Open: the ECO on release 1.1's database, its full sign-off,
-flat timing and scan shift simulation on the routed result, its place in
-`make signoff`, and release 1.2.
+cycles). On the trial top the stage also stopped at its ports (FLW-2106:
+the hold repair had put one buffer on a policy address bit that fed both
+the macros and the register block's logic); a driven port now takes the
+macro-only branches deeper in the buffer tree (6e5cf68). Open: the ECO on
+release 1.1's database, its full sign-off, flat timing and scan shift
+simulation on the routed result, its place in `make signoff`, and release
+1.2.
 
 ## Hand-off views
 
