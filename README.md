@@ -151,9 +151,13 @@ weaknesses, each listed in the run record:
   trial of both from that run's placed top, at 7 threads, read 33.6 ps of
   port skew at SS, 311.9 ps of slew at `wire374/A`, +10.4 ps setup and
   +8.8 ps hold, and flat timing passed; it is no release. The release run
-  of 74e52a3 is being made again from a clean build; a whole run takes
-  five to seven hours on this machine, so it may have to continue on the
-  same build in a second session.
+  of 74e52a3 is being made again from a clean build, and is not finished
+  at this commit: so far its slice has passed sign-off (28 checks) and its
+  `--release` run (29), with every sign-off figure as in the run of
+  ed5415b and a final DEF identical to that run's byte for byte, and its
+  top has read the trial's figures through the ECO's first round. A whole
+  run takes five to seven hours on this machine, so it may have to
+  continue on the same build in a second session.
 
 ## ECO 1: policy table clear
 
