@@ -155,7 +155,11 @@ weaknesses, each listed in the run record:
   at this commit: so far its slice has passed sign-off (28 checks) and its
   `--release` run (29), with every sign-off figure as in the run of
   ed5415b and a final DEF identical to that run's byte for byte, and its
-  top has read the trial's figures through the ECO's first round. A whole
+  top has passed sign-off (SIGNOFF PASS, 29 checks: +10.4 ps setup at SS,
+  +8.8 ps hold at FF, port skew 33.6 ps at SS, worst slew 311.9 ps at
+  `wire374/A`, clock slew 27.3 ps at TT) and `make handoff` (20 files).
+  Flat timing, the scan shift simulation and the own checks of that run,
+  its exit status and the top's `--release` run are still to come. A whole
   run takes five to seven hours on this machine, so it may have to
   continue on the same build in a second session.
 
