@@ -91,16 +91,19 @@ early_top: top_synth_only
 check_floorplan_ci: slice_global_place
 	$(PYTHON) scripts/check_floorplan.py shaper_slice $(SLICE_RESULTS)/3_3_place_gp.odb
 
-# Every level from its sources to GDS, then sign-off of both levels, flat
-# timing, the scan shift simulation and the own target checks. The slice's
-# sign-off runs beside the top's flow, which needs only the slice's views;
-# the top's sign-off waits for it, since it reads the slice's verdict, and
-# the scan shift simulation runs beside the top's sign-off. Every step runs,
-# and the target fails unless each passes and both verdicts are SIGNOFF
-# PASS. ECO 1 is not part of it until release 1.1 is made: its stage and
-# its sign-off run by their own targets (eco/eco.mk, signoff_eco1).
+# Every level from its sources to GDS, ECO 1 on the released top's routed
+# database, then sign-off of the slice, the released top and the ECO'd top,
+# and flat timing, the scan shift simulation and the own target checks on
+# the ECO'd top. The slice's sign-off runs beside the top's flow, which
+# needs only the slice's views; both tops' sign-offs wait for it, since they
+# read the slice's verdict. The ECO's layout runs beside the released top's
+# sign-off, and the ECO'd top's scan shift simulation beside its own
+# sign-off. Every step runs, and the target fails unless each passes and all
+# three verdicts are SIGNOFF PASS.
 SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
+# the released top's sign-off, beside the ECO's layout on ECO1_CORES
+SIGNOFF_RELEASED_CORES ?= 10
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures,
 # after a change that moves them; a release run compares against the file.
 SIGNOFF_RECORD ?=
@@ -113,14 +116,20 @@ signoff:
 	wait $$slice; \
 	cat build/signoff_shaper_slice.log; \
 	tail -n 1 build/signoff_shaper_slice.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) --no-print-directory scan_shift > build/scan_shift.log 2>&1 & \
-	scan=$$!; \
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
+	$(MAKE) --no-print-directory eco1_final eco1_synth > build/eco1_layout.log 2>&1 & \
+	eco=$$!; \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_RELEASED_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
 	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
+	wait $$eco || status=1; \
+	tail -n 40 build/eco1_layout.log; \
+	$(MAKE) --no-print-directory scan_shift_eco1 > build/scan_shift_eco1.log 2>&1 & \
+	scan=$$!; \
+	$(SIGNOFF) run signoff/smilax_shp_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp_eco1.log; \
+	tail -n 1 build/signoff_smilax_shp_eco1.log | grep -q '^SIGNOFF PASS' || status=1; \
 	wait $$scan || status=1; \
-	cat build/scan_shift.log; \
-	$(MAKE) --no-print-directory flat_timing || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
+	cat build/scan_shift_eco1.log; \
+	$(MAKE) --no-print-directory flat_timing_eco1 || status=1; \
+	$(MAKE) --no-print-directory own_checks_eco1 || status=1; \
 	exit $$status
 
 clean: clean_flow

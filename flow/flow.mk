@@ -200,12 +200,17 @@ HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_CORES ?= 2
 SLICE_BUDGET ?= $(FLOW_DIR)/sdc/shaper_slice_budget.tcl
 BUDGET_RECORD ?= $(PROJECT_ROOT)/runs/budget_record.csv
+# The top's views come from the ECO'd top (eco/eco.mk) unless
+# HANDOFF_TOP_WORK names another work folder, such as $(TOP_WORK) for the
+# released top of release 1.1.
+HANDOFF_TOP_WORK ?= $(ECO1_WORK)
+HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/asap7/smilax_shp/base
 HANDOFF_SCRIPT = python3 $(PROJECT_ROOT)/scripts/handoff.py --build-dir $(BUILD_DIR) \
-  --slice-work $(SLICE_WORK) --top-work $(TOP_WORK) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
+  --slice-work $(SLICE_WORK) --top-work $(HANDOFF_TOP_WORK) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
   --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
 
 .PHONY: handoff handoff_collect
-handoff: slice_abstract top_spef
+handoff: slice_abstract $(if $(filter $(TOP_WORK),$(HANDOFF_TOP_WORK)),top_spef,eco1_final)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff_collect
 
 # Collects from finished results only, so it can run on its own against a
@@ -222,7 +227,7 @@ handoff_collect:
 	  $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(HANDOFF_WORK)/smilax_shp NUM_CORES=$(HANDOFF_CORES) \
 	    SLICE_ABSTRACT=$(SLICE_ABSTRACT) \
 	    run RUN_SCRIPT=$(SCRIPTS)/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode HANDOFF_MODE=$$mode \
-	    HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(TOP_RESULTS) HANDOFF_SDC=$(TOP_SDC) \
+	    HANDOFF_DB=$(HANDOFF_TOP_RESULTS)/6_final.odb HANDOFF_SPEF_DIR=$(HANDOFF_TOP_RESULTS) HANDOFF_SDC=$(TOP_SDC) \
 	    HANDOFF_REQUIRED= HANDOFF_SDC_DIR=$(HANDOFF_WORK)/sdc || exit 1; \
 	done
 	$(HANDOFF_SCRIPT)
