@@ -87,7 +87,8 @@ utl::info FLW 2120 "ECO 1: [llength $new_cells] cells added, [dict size $touched
 
 write_db $results/6_final.odb
 write_def $results/6_final.def
-write_verilog $results/6_final.v
+# as the flow's final report writes it: no filler, decap or tap cells
+write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
 file copy -force $results/eco1_start.sdc $results/6_final.sdc
 
 # ---------------------------------------------------------------- timing

@@ -202,12 +202,14 @@ SLICE_BUDGET ?= $(FLOW_DIR)/sdc/shaper_slice_budget.tcl
 BUDGET_RECORD ?= $(PROJECT_ROOT)/runs/budget_record.csv
 # The top's views come from the ECO'd top (eco/eco.mk) unless
 # HANDOFF_TOP_WORK names another work folder, such as $(TOP_WORK) for the
-# released top of release 1.1.
+# released top of release 1.1, with HANDOFF_TOP_CONFIG its sign-off
+# configuration, whose files the hand-off must take.
 HANDOFF_TOP_WORK ?= $(ECO1_WORK)
+HANDOFF_TOP_CONFIG ?= $(if $(filter $(TOP_WORK),$(HANDOFF_TOP_WORK)),signoff/smilax_shp.toml,signoff/smilax_shp_eco1.toml)
 HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/asap7/smilax_shp/base
 HANDOFF_SCRIPT = python3 $(PROJECT_ROOT)/scripts/handoff.py --build-dir $(BUILD_DIR) \
   --slice-work $(SLICE_WORK) --top-work $(HANDOFF_TOP_WORK) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
-  --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
+  --top-config $(PROJECT_ROOT)/$(HANDOFF_TOP_CONFIG) --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
 
 .PHONY: handoff handoff_collect
 handoff: slice_abstract $(if $(filter $(TOP_WORK),$(HANDOFF_TOP_WORK)),top_spef,eco1_final)

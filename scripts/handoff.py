@@ -73,8 +73,9 @@ def sha1(path):
 def signoff_files(arguments):
     """Files that the sign-off configurations read, with build/ taken as the rule's build folder."""
     read = {}
-    for level in ("shaper_slice", "smilax_shp"):
-        path = os.path.join(ROOT, "signoff", f"{level}.toml")
+    configurations = {"shaper_slice": os.path.join(ROOT, "signoff", "shaper_slice.toml"),
+                      "smilax_shp": arguments.top_config}
+    for level, path in configurations.items():
         with open(path, "rb") as stream:
             configuration = tomllib.load(stream)
         paths = [configuration.get("files", {}).get("gds")]
@@ -183,13 +184,16 @@ def main():
     parser.add_argument("--top-work", required=True)
     parser.add_argument("--slice-sdc", required=True)
     parser.add_argument("--top-sdc", required=True)
+    parser.add_argument("--top-config", default=os.path.join(ROOT, "signoff", "smilax_shp.toml"),
+                        help="the sign-off configuration of the top whose views are collected")
     parser.add_argument("--budget", required=True)
     parser.add_argument("--record", required=True)
     parser.add_argument("--work", required=True, help="folder of the constraint sessions")
     parser.add_argument("--out", required=True)
     parser.add_argument("--inputs-only", action="store_true", help="check the sources and stop")
     arguments = parser.parse_args()
-    for name in ("build_dir", "slice_work", "top_work", "slice_sdc", "top_sdc", "budget", "record", "work", "out"):
+    for name in ("build_dir", "slice_work", "top_work", "slice_sdc", "top_sdc", "top_config", "budget", "record",
+                 "work", "out"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
 
     entries = views(arguments)
