@@ -97,9 +97,9 @@ check_floorplan_ci: slice_global_place
 # the ECO'd top. The slice's sign-off runs beside the top's flow, which
 # needs only the slice's views; both tops' sign-offs wait for it, since they
 # read the slice's verdict. The ECO's layout runs beside the released top's
-# sign-off, and the ECO'd top's scan shift simulation beside its own
-# sign-off. Every step runs, and the target fails unless each passes and all
-# three verdicts are SIGNOFF PASS.
+# sign-off, the ECO'd top's scan shift simulation beside its own sign-off,
+# and its own target checks beside flat timing. Every step runs, and the
+# target fails unless each passes and all three verdicts are SIGNOFF PASS.
 SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
 # the released top's sign-off, beside the ECO's layout on ECO1_CORES
@@ -128,8 +128,11 @@ signoff:
 	tail -n 1 build/signoff_smilax_shp_eco1.log | grep -q '^SIGNOFF PASS' || status=1; \
 	wait $$scan || status=1; \
 	cat build/scan_shift_eco1.log; \
+	$(MAKE) --no-print-directory own_checks_eco1 > build/own_checks_eco1.log 2>&1 & \
+	own=$$!; \
 	$(MAKE) --no-print-directory flat_timing_eco1 || status=1; \
-	$(MAKE) --no-print-directory own_checks_eco1 || status=1; \
+	wait $$own || status=1; \
+	cat build/own_checks_eco1.log; \
 	exit $$status
 
 clean: clean_flow

@@ -205,14 +205,15 @@ BUDGET_RECORD ?= $(PROJECT_ROOT)/runs/budget_record.csv
 # released top of release 1.1, with HANDOFF_TOP_CONFIG its sign-off
 # configuration, whose files the hand-off must take.
 HANDOFF_TOP_WORK ?= $(ECO1_WORK)
-HANDOFF_TOP_CONFIG ?= $(if $(filter $(TOP_WORK),$(HANDOFF_TOP_WORK)),signoff/smilax_shp.toml,signoff/smilax_shp_eco1.toml)
-HANDOFF_TOP_RESULTS = $(HANDOFF_TOP_WORK)/results/asap7/smilax_shp/base
+HANDOFF_RELEASED_TOP = $(filter $(TOP_WORK),$(abspath $(HANDOFF_TOP_WORK)))
+HANDOFF_TOP_CONFIG ?= $(if $(HANDOFF_RELEASED_TOP),signoff/smilax_shp.toml,signoff/smilax_shp_eco1.toml)
+HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_WORK))/results/asap7/smilax_shp/base
 HANDOFF_SCRIPT = python3 $(PROJECT_ROOT)/scripts/handoff.py --build-dir $(BUILD_DIR) \
-  --slice-work $(SLICE_WORK) --top-work $(HANDOFF_TOP_WORK) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
+  --slice-work $(SLICE_WORK) --top-work $(abspath $(HANDOFF_TOP_WORK)) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
   --top-config $(PROJECT_ROOT)/$(HANDOFF_TOP_CONFIG) --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
 
 .PHONY: handoff handoff_collect
-handoff: slice_abstract $(if $(filter $(TOP_WORK),$(HANDOFF_TOP_WORK)),top_spef,eco1_final)
+handoff: slice_abstract $(if $(HANDOFF_RELEASED_TOP),top_spef,eco1_final)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff_collect
 
 # Collects from finished results only, so it can run on its own against a

@@ -192,8 +192,8 @@ nets, buffered for hold on its own nets and checked by the flow's ECO
 guards. The ECO'd top has its own sign-off configuration
 (`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released database)
 and its own targets for sign-off, scan shift, flat timing and the own checks
-(`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`);
-`make signoff` takes them in once release 1.1 is made. The stage has so far
+(`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`),
+which `make signoff` runs after release 1.1's. The stage has so far
 run only on stand-in tops, never on release 1.1's
 ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)). On the sixth run's top
 it added 217 cells (43 of them hold buffers) and moved none, and the sign-off
@@ -222,8 +222,8 @@ simulation on the routed result, its place in `make signoff`, and release
 
 ## Hand-off views
 
-`make handoff` builds both levels up to their final stages, if they are not
-built yet, and collects these views with their SHA-1 sums in
+`make handoff` builds both levels up to their final stages and ECO 1, if
+they are not built yet, and collects these views with their SHA-1 sums in
 build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
 and how the slice is placed, powered, clocked and reset, is in
 [doc/integration.rst](doc/integration.rst). `make handoff` on the build of
@@ -239,9 +239,9 @@ leaf cells).
 | Slice parasitics per corner | `shaper_slice/shaper_slice_{slow,typical,fast}.spef` | `make slice_abstract` |
 | Slice gate netlist | `shaper_slice/shaper_slice.v` | `make slice_final` |
 | Slice constraints by mode | `shaper_slice/shaper_slice.{func,shift}.sdc` | `make handoff_collect` |
-| Top layout, four slices merged | `smilax_shp/smilax_shp.gds` | `make top_final` |
+| Top layout, four slices merged | `smilax_shp/smilax_shp.gds` | `make eco1_final` (release 1.1: `make top_final`) |
 | Flat gate netlist of the subsystem | `smilax_shp/smilax_shp_flat.v` | `make handoff_collect` |
-| Top parasitics per corner | `smilax_shp/smilax_shp_{slow,typical,fast}.spef` | `make top_spef` |
+| Top parasitics per corner | `smilax_shp/smilax_shp_{slow,typical,fast}.spef` | `make eco1_final` (release 1.1: `make top_spef`) |
 | Top constraints by mode | `smilax_shp/smilax_shp.{func,shift}.sdc` | `make handoff_collect` |
 | Slice port budget and its record | `budget/shaper_slice_budget.tcl`, `budget/budget_record.csv` | `scripts/rebudget.py` (committed) |
 
@@ -267,11 +267,15 @@ threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
 the twelve top bench runs) and the slice flow through global placement
 followed by the slice's early run (228 s on 3 threads, 6 since then).
 
-`make signoff` builds both levels from the sources to GDS, runs the sign-off
-command at both levels, flat timing (`scripts/flat_timing.py`), the scan
-shift simulation (`tests/scan_shift/run.sh`) and the own target checks
-(`scripts/check_targets.py`, `scripts/check_ir_split.py`), and fails unless
-every one passes. `make handoff` collects the hand-off views listed above.
+`make signoff` builds both levels from the sources to GDS (release 1.1),
+applies ECO 1 to the top's routed database (`make eco1_final`), runs the
+sign-off command on the slice, the released top and the ECO'd top, then
+flat timing (`scripts/flat_timing.py`), the scan shift simulation
+(`tests/scan_shift/run.sh`) and the own target checks
+(`scripts/check_targets.py`, `scripts/check_ir_split.py`) on the ECO'd top,
+and fails unless every one passes. `make handoff` collects the hand-off
+views listed above, the top's from the ECO'd top; `make handoff
+HANDOFF_TOP_WORK=build/smilax_shp` collects release 1.1's top instead.
 Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
 from committed files. On one machine the slice's detailed route repeats
