@@ -10,8 +10,9 @@ all from one abstract. The chip places four tops, so sixteen slices in all.
 Ports and registers are specified in the
 interface specification and the floorplan in the plan.
 
-Figures come from the sixth sign-off run, run record "Sixth sign-off runs"
-(commit 47fa9ea, both levels SIGNOFF PASS), unless a row says otherwise. Times are in ps and capacitances in fF, as in the
+Figures come from release 1.1, run record "Release 1.1" (commit 74e52a3:
+both levels SIGNOFF PASS, and SIGNOFF PASS with ``--release``), unless a
+row says otherwise. Times are in ps and capacitances in fF, as in the
 constraints.
 
 
@@ -170,8 +171,8 @@ two levels add: 1.0% in the slice and 2.0% at the top.
 =========== ========= ================ ========================
 Level       Limit     Reached          Run
 =========== ========= ================ ========================
-Slice       1.0%      0.58% (4.1 mV)   "Sixth sign-off runs"
-Top         2.0%      1.38% (9.7 mV)   "Sixth sign-off runs"
+Slice       1.0%      0.58% (4.1 mV)   "Release 1.1"
+Top         2.0%      1.38% (9.7 mV)   "Release 1.1"
 Sum         3.0%      1.96%
 =========== ========= ================ ========================
 
@@ -213,11 +214,11 @@ against the estimate's 0.17), so the top's first ECO round reads the port
 registers again on the extracted wires at both corners and takes the last
 skew buffers out of any chain whose registers are later than the port
 registers' mean by more than 20 ps (``eco_port_skew.tcl``).
-In the sixth sign-off run the top's mean ``core_clk`` arrival at its port
-registers was 788.3 ps at SS, and port skew read 40.9 ps at SS on 296 port
-registers against the specification's 56 ps.
+In release 1.1 sign-off's mean ``core_clk`` arrival at the top was 805.3 ps
+at SS, and port skew read 33.6 ps at SS (20.6 at TT, 24.6 at FF)
+on 296 port registers against the specification's 56 ps.
 
-``ctl_clk`` has a small tree in the west strip (mean arrival 102.4 ps at SS
+``ctl_clk`` has a small tree in the west strip (mean arrival 105.1 ps at SS
 in the same run).
 
 
@@ -251,23 +252,23 @@ before ``up_data`` (up to 645 ps) and ``gr_credit`` (575 ps), and set each
 arriving up to 30 ps ahead of its mean clock at FF.
 
 The final flat run, on both levels' sign-off netlists and parasitics of
-the sixth sign-off run with that budget unchanged, gave these worst figures
-at the slice ports (``scripts/flat_timing.py``, run record "Sixth sign-off
-runs").
+release 1.1 with that budget unchanged, gave these worst figures at the
+slice ports (``scripts/flat_timing.py``, run record "Release 1.1").
 
 ============== ======================== ======================
 Instance       Setup at SS, worst port  Hold at FF, worst port
 ============== ======================== ======================
-``g_slice[0]`` +60.4 (``ev_data[27]``)  +21.1 (``ev_ready``)
-``g_slice[1]`` +70.6 (``ev_data[27]``)  +28.3 (``gr_data[8]``)
-``g_slice[2]`` +101.4 (``ev_data[20]``) +20.1 (``up_data[22]``)
-``g_slice[3]`` +71.7 (``ev_data[27]``)  +32.1 (``gr_data[8]``)
+``g_slice[0]`` +40.2 (``ev_data[27]``)  +13.6 (``gr_data[3]``)
+``g_slice[1]`` +87.1 (``ev_data[27]``)  +22.2 (``gr_data[8]``)
+``g_slice[2]`` +55.3 (``ev_data[27]``)  +34.4 (``up_data[22]``)
+``g_slice[3]`` +41.1 (``ev_data[25]``)  +15.1 (``gr_data[5]``)
 ============== ======================== ======================
 
 No slice port path fails. Over every path of the subsystem, those inside
-the slices included, the flat run reads +6.0 ps of setup at SS (inside the
-slices, ``timing_wheel.link2_hit``) and +4.2 ps of hold at FF (the top's
-own path that its sign-off names) in ``func``, and the shift mode is met.
+the slices included, the flat run reads +7.18 ps of setup at SS (inside slice
+0, ``timing_wheel.link2_hit``) and +8.79 ps of hold at FF (the top's scan
+input of ``g_slice[0].u_link_port.entries[0][0]``, the path that the top's
+sign-off names) in ``func``, and the shift mode is met.
 
 At the top, the queue manager streams have 450 ps of input and output delay
 against ``core_clk`` and the register port 2.0 ns against ``ctl_clk``.
@@ -344,8 +345,8 @@ Port           Width Use
 ========= ======= ================= ========================
 Level     Chains  Flops a chain     Run
 ========= ======= ================= ========================
-Slice     8       892 to 898        "Sixth sign-off runs", scan shift
-Top       4       92 to 832         "Sixth sign-off runs", scan shift
+Slice     8       892 to 898        "Release 1.1", scan shift
+Top       4       92 to 832         "Release 1.1", scan shift
 ========= ======= ================= ========================
 
 In ``shift`` both clock ports take the tester's 100 MHz clock in phase, with
@@ -354,9 +355,9 @@ timed at 10 ns. ``scan_en`` and ``scan_mode`` fan out over the whole die
 into every slice, so the top times them against ``core_clk`` with 100 ps of
 input delay. The chain ends have 450 ps, each against its chain's clock.
 In ``func`` ``scan_en`` is held at 0, ``scan_in`` is don't-care and
-``scan_out`` must not be sampled. Shift setup was met with +894 ps at the
-top and +1,097 ps in the slice in the sixth sign-off run, and hold reads as
-in ``func``.
+``scan_out`` must not be sampled. Shift setup was met with +842 ps at the
+top and +1,097 ps in the slice in release 1.1, and hold reads as in
+``func``.
 
 
 Clock-domain crossings
@@ -420,13 +421,13 @@ simulation without cell delays, so glitch power is left out.
 ============================ =========== ========================
 Part                         Power (mW)  Run
 ============================ =========== ========================
-Slice, total                 95.4        "Sixth sign-off runs", slice
-Slice, of which SRAMs        72.6        "Sixth sign-off runs", slice
-Top, total                   423.8       "Sixth sign-off runs", top
+Slice, total                 95.4        "Release 1.1", slice
+Slice, of which SRAMs        72.6        "Release 1.1", slice
+Top, total                   424.5       "Release 1.1", top
 Top, of which macros         415.6       same run
 Four slices in that figure   381.5       same run, 95.4 mW a slice
 Policy SRAMs (derived)       34.1        415.6 - 381.5
-Top's own logic (derived)    8.1         423.8 - 415.6
+Top's own logic (derived)    8.8         424.48 - 415.64
 ============================ =========== ========================
 
 
@@ -445,7 +446,9 @@ Open items at hand-off
 ======================
 
 No item stands open: both levels pass every check of the sign-off command
-in the sixth sign-off run, and flat timing of all four placements, the
-scan shift simulation and the own target checks pass. Two margins are thin
-and worth a look at integration: the top's hold at FF (+4.2 ps) and its
-worst slew (317.3 ps on ``wire374`` against 320).
+in release 1.1, with and without ``--release``, and flat timing of all four
+placements, the scan shift simulation and the own target checks pass.
+Three margins are thin and worth a look at integration: the top's setup at
+SS (+10.4 ps, from the input port ``qm1_ev_valid`` into slice 1's qm port
+skid), its hold at FF (+8.8 ps) and its worst slew (311.9 ps on
+``wire374`` against 320).

@@ -160,5 +160,82 @@ release 1.1 run of ed5415b), with that run's slice views.
   finish session on this trial's hold database, naming 148 nets, all of
   them the change's, so no released net lacks wires.
 
-The stage is being run again from the same top with that change.
+Third trial: the stage's route fixed
+------------------------------------
 
+With d4e64e4 the stage ran again from the same top, which is byte for byte
+release 1.1's routed top (``6_final.odb`` SHA-1 ea21f1b4...; the trial's
+top and release 1.1's were made by the same flow from the same placed top):
+
+- 182 port bits, 68 released pins moved, 174 cells of the change legalized
+  (largest move 3.0 um), 302 nets to route; the layout session's wire guard
+  (FLW-2126) passed. The hold session chose 7 buffers on 7 nets of the
+  change and routed 14 nets (FLW-2147 passed); the finish session found
+  every signal net of two pins or more with wires (FLW-2127) and wrote 181
+  cells added, 309 nets routed again and 57 released nets beside them
+  changed. +10.06 ps setup and +8.79 ps hold by the flow's extraction.
+- Sign-off's layout checks (``--only
+  equiv,frozen,slack,electrical,clocks,routing,lvs,placement,structure,sdc,constrained``,
+  3 threads) passed all 11: routing 6 of 6 and lvs 7 of 7 with no open
+  net, equiv 6 of 6, frozen 4 of 4 with no change to pins, pin order,
+  outline or placement, slack +10.4 ps setup at SS and +8.8 ps hold at FF,
+  port skew 33.3 ps at SS, worst slew 311.9 ps at ``wire374/A``.
+
+Full sign-off, flat timing, scan shift and own checks on that result
+--------------------------------------------------------------------
+
+The ECO'd top of the third trial was then taken through the ECO's whole
+sign-off configuration and the ECO's own targets, in a build that took the
+release 1.1 run's slice, top and slice sign-off folders as they were (the
+ECO's GDS carries the slice GDS of the release 1.1 run of ed5415b, which
+differs from release 1.1's only in its header; the slice's final DEF is
+byte-identical):
+
+- ``signoff run signoff/smilax_shp_eco1.toml -j 12`` (checkout 7acca30,
+  19:29 to 20:05 UTC on 2026-12-27) ended::
+
+    SIGNOFF FAIL smilax_shp_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+  The one failure is ``record``: runs/signoff.csv holds no row for
+  ``smilax_shp_eco1`` until a run with ``--record`` writes one, which
+  ``make signoff SIGNOFF_RECORD=--record`` of the release run does. Every
+  other check passed, among them drc (541 of 2,701 windows), lvs 7 of 7,
+  routing 6 of 6 (0 of 19,673 signal nets open), equiv 6 of 6 (2,608
+  registers and 520 macro inputs proved equal to the patched synthesis),
+  frozen 4 of 4 (0 changes to pins, pin order, outline and placement;
+  cells added 181, removed 0, resized 0, moved 0; nets rerouted 382 by the
+  command's count), bench 16 of 16 (clear 2,071 cycles, 2,381 Mpps, grant
+  latency 8), coverage and mutants with the released bars.
+- Timing and slew against the released top (release 1.1's sign-off in
+  brackets): setup at SS +10.37 ps (+10.40), on the same path from
+  ``qm1_ev_valid``; hold at FF +8.79 ps (+8.80), on the same scan input of
+  ``g_slice[0].u_link_port.entries[0][0]``; the change's own worst hold is
+  +42.5 ps at SS and +23.4 ps at TT (``u_csr_block.last_session[6]`` to
+  the scan input of ``u_csr_block.clear_command``); worst slew 311.9 ps at
+  ``wire374/A`` (311.9); port skew 33.3 ps at SS, 20.3 ps at TT and 24.3 ps
+  at FF (33.6, 20.6, 24.6); clock slew 27.3 ps at TT (27.3).
+- ``make scan_shift_eco1``: SCAN PASS, the slice's 8 chains (892 to 898
+  flops) and the ECO'd top's 36 (92 to 898 flops, the slices' joined
+  through the top's ports), 64 bits compared a chain, 0 mismatches.
+- ``make flat_timing_eco1`` (774 s; the first attempt was cut by the end of
+  a session and ran again): FLAT TIMING PASS in func and shift at SS and
+  FF in all four placements with the rebudgeted port set unchanged, +7.18 ps
+  setup at SS and +8.79 ps hold at FF over all paths. Worst slice port per
+  instance, setup at SS and hold at FF in ps: ``g_slice[0]`` +40.2
+  (``ev_data[27]``) and +13.5 (``gr_data[3]``), ``g_slice[1]`` +87.7
+  (``ev_data[27]``) and +22.5 (``gr_data[8]``), ``g_slice[2]`` +55.8
+  (``ev_data[27]``) and +34.1 (``up_data[22]``), ``g_slice[3]`` +41.1
+  (``ev_data[25]``) and +14.9 (``gr_data[5]``).
+- ``make own_checks_eco1``: PASS. The ECO'd top's three ``core_clk`` chains
+  hold 830 to 846 flops, the ``ctl_clk`` chain 92; the IR split reads VDD
+  0.579% + 1.383% and VSS 0.567% + 1.164%, within 3% in sum.
+- ``make handoff_collect`` on this build (8e7a14b) collected 20 files from
+  the ECO'd top (HANDOFF PASS, 355,806 leaf cells in the flat netlist).
+  The first two attempts, at 0d55dc4, stopped: the hand-off compared the
+  top's views with the released top's sign-off configuration, and the
+  stage's netlist held 239,119 filler and decap cells, which the flat link
+  took for black boxes. 8c89ca4 mended both.
+
+This is a trial, not a release: its stages were run one by one in a build
+assembled from other runs' folders. Release 1.2 is one ``make signoff`` of
+one commit from an empty build.

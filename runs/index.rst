@@ -59,6 +59,13 @@ slice release 1.1 sign-off     ed5415b  sign-off              +5.5       0.00   
 top   release 1.1 routed run   ed5415b  GDS                   +15.1      0.00       -0.8      0          n/a   725.220 x 362.610   release_1_1.rst
 top   release 1.1 sign-off     ed5415b  sign-off, FAIL        +10.5      0.00       +9.4      0          0     725.220 x 362.610   release_1_1.rst
 top   port skew fix trial      74e52a3  clocks, slack only    +10.4      0.00       +8.8      0          n/a   725.220 x 362.610   release_1_1.rst
+slice release 1.1 sign-off     74e52a3  sign-off              +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_1.rst
+slice release 1.1 --release    74e52a3  sign-off, release     +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_1.rst
+top   release 1.1 routed run   74e52a3  GDS                   +41.9      0.00       -3.0      0          n/a   725.220 x 362.610   release_1_1.rst
+top   release 1.1 sign-off     74e52a3  sign-off              +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_1.rst
+top   release 1.1 --release    74e52a3  sign-off, release     +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_1.rst
+top   ECO 1, third trial       d4e64e4  ECO, GDS              +10.06     0.00       +8.79     0          n/a   725.220 x 362.610   eco1_stand_in.rst
+top   ECO 1 trial sign-off     7acca30  sign-off, FAIL record +10.4      0.00       +8.8      0          0     725.220 x 362.610   eco1_stand_in.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -81,4 +88,10 @@ extraction; only equiv and frozen of its sign-off were run). The release
 1.1 run of ed5415b, whose top failed sign-off on one slew pin and one port
 register's clock skew, is in release_1_1.rst, with the trial of the port
 skew fix from its placed top (7 threads; sign-off's clocks, electrical and
-slack checks and flat timing only, so it is no release).
+slack checks and flat timing only, so it is no release), and release 1.1
+itself, the run of 74e52a3 that passes at both levels with and without
+``--release``. The ECO 1 stage's later trials are in eco1_stand_in.rst:
+the second, whose change's nets were left open, and the third, on a top
+byte-identical to release 1.1's, whose whole sign-off failed only the
+``record`` check (no row for the ECO'd top in runs/signoff.csv before a
+``--record`` run).

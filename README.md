@@ -12,68 +12,68 @@ and takes two packet events every three cycles. The specification is
 
 ![Routed top, four slices and the notch](doc/images/smilax_shp_routed.png)
 
-The picture is the routed top of the sixth sign-off run without its fill and
-tap cells (the four slices with their twelve macros, the four policy macros
-of the west strip, the channels, the notch and the pin edges), drawn by
+The picture is the routed top of release 1.1 without its fill and tap
+cells (the four slices with their twelve macros, the four policy macros of
+the west strip, the channels, the notch and the pin edges), drawn by
 `scripts/layout_picture.py`.
 
-**Both levels are signed off: SIGNOFF PASS for `shaper_slice` and for
-`smilax_shp`, from commit 47fa9ea** (layouts from the flow of 01bf2ed; the
-one commit between them changes only the open-item list). The figures come
-from one `make signoff SIGNOFF_RECORD=--record` run
-([runs/signoff_sixth.rst](runs/signoff_sixth.rst)), whose stages up to the
-slice's route were kept by their content stamps from the release 1.0 run.
-The slice's ECO stage now splits the nets whose routed wires left load pins
-over the slew limit (five buffers; worst slew 276.7 ps against 320), and
-the top's ECO stage writes its database before it extracts again, so its
-wires keep their end-cap patches. The slice meets setup and hold in both
-modes at every corner (+4.7 ps setup at SS, +7.9 ps hold at FF), and so
-does the top (+48.2 ps, +4.2 ps). Flat timing of both levels in all four
-placements, with the single rebudget's port set unchanged, passes (+6.0 ps
-setup, +4.2 ps hold over all paths), as do the scan shift simulation of all
-36 chains and the own target checks. After the RTL freeze at
-d32d5a5, two changes landed with their sign-off reports as reasons and a
-plan review each: the wheel's late flag is decided a cycle later
-(09b27ff), and the update link became a credit link with a stage at each
-end (d7437d3). Release 1.0 (commit 53f4541,
-[runs/release_1_0.rst](runs/release_1_0.rst)) came before these ECO
-changes and is not signed off. Release 1.1 is not made: its run of
-ed5415b failed at the top on two checks (see Open below and
-[runs/release_1_1.rst](runs/release_1_1.rst)), so 47fa9ea stays the last
-signed-off commit. [signoff/pending](signoff/pending) holds no open item,
-and every run is in [runs/index.rst](runs/index.rst).
+**Release 1.1 is commit 74e52a3, and it is signed off: SIGNOFF PASS for
+`shaper_slice` and for `smilax_shp`**, from one `make signoff
+SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty
+build folder, which ended with exit status 0
+([runs/release_1_1.rst](runs/release_1_1.rst)). `signoff run --release`
+on the same build gave SIGNOFF PASS at both levels (29 checks for the slice, 30 for the top), and
+`make handoff` gave HANDOFF PASS from the same databases. The slice meets
+setup and hold in both modes at every corner (+5.5 ps setup at SS, +8.7 ps
+hold at FF), and so does the top (+10.4 ps, +8.8 ps). Flat timing of both
+levels in all four placements, with the single rebudget's port set
+unchanged, passes (+7.18 ps setup at SS, +8.79 ps hold at FF over all
+paths), as do the scan shift simulation of all 36 chains and the own
+target checks. The RTL is the one frozen at d32d5a5 with the two changes
+that landed after the freeze, each with its sign-off report as reason and a
+plan review: the wheel's late flag is decided a cycle later (09b27ff), and
+the update link became a credit link with a stage at each end (d7437d3).
+Release 1.0 (commit 53f4541, [runs/release_1_0.rst](runs/release_1_0.rst))
+came before those changes and is not signed off. Later commits add ECO 1
+(below) to `make signoff` and `make handoff`, and change ECO 1's stage, the
+records and the documents; no RTL, flow script, constraint or sign-off
+configuration of release 1.1 has changed, so `make` still rebuilds it.
+Release 1.2, which adds ECO 1, is not made yet: its run, one `make signoff
+SIGNOFF_RECORD=--record` on a clean clone of 8e7a14b, is under way.
+[signoff/pending](signoff/pending) holds no open item, and every run is in
+[runs/index.rst](runs/index.rst).
 
 ## Targets and results
 
-| Target | Specification | Measured in the sixth sign-off run |
+| Target | Specification | Measured in the release 1.1 run of 74e52a3 |
 |---|---|---|
 | Slice throughput | at least 595.2 Mpps | 595.2 Mpps (slice bench `+test=workload`) |
-| Top throughput | at least 2,380.8 Mpps | 2,381.0 Mpps (top bench `+test=workload`) |
+| Top throughput | at least 2,380.8 Mpps | 2,381 Mpps (top bench `+test=workload`) |
 | Grant latency, uncontended | at most 8 cycles | 8 cycles (top bench `+test=latency`) |
-| Slice cells | corrected plan about 66,000; sign-off bar 72,000 | 66,126 at synthesis, 84,091 placed (placement kept from release 1.0) |
-| Top cells (own logic) | about 14,000, at most 28,000 | 12,655 at synthesis; 18,209 placed in release 1.0 |
+| Slice cells | corrected plan about 66,000; sign-off bar 72,000 | 66,126 at synthesis, 84,095 placed |
+| Top cells (own logic) | about 14,000, at most 28,000 | 12,655 at synthesis, 19,193 placed |
 | SRAM macros | 52 | 52 (12 a slice, 4 at the top) |
-| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um, 30,233 um2, 59.1% utilization when routed (release 1.0) |
-| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um, 262,972 um2, 52.9% (release 1.0) |
+| Slice outline | 1.25:1, 53% starting utilization, die at most 30,240 um2 | 194.400 x 155.520 um, 30,233 um2, 52.9% starting, 59.1% utilization when routed |
+| Top outline | 2:1 with the north-east notch, die at most 263,000 um2 | 725.220 x 362.610 um, notch x > 435.1, y > 181.3 um, 262,972 um2, 52.9% when routed |
 | Channels between slices | at most 12 um | 12.00 um, 12.00 um, 12.00 um (`scripts/check_targets.py`) |
 | SLVT share | at most 28% a level | slice 17.3%, top 3.3% |
-| Placed WNS at SS | no worse than -56 ps | slice -54.6 ps (kept from release 1.0), top +4.7 ps (flow, after placement repair) |
-| Slice setup at SS / hold at FF | slack at least 0 | +4.7 ps / +7.9 ps in `func`; `shift` setup +1,097 ps |
-| Top setup at SS / hold at FF | slack at least 0 | +48.2 ps / +4.2 ps in `func`; `shift` setup +894 ps |
-| Flat timing, four placements, rebudgeted set unchanged | met | FLAT TIMING PASS: +6.0 ps setup at SS and +4.2 ps hold at FF over all paths; worst slice port per instance +60.4 to +101.4 ps setup, +20.1 to +32.1 ps hold |
-| Slew, slice / top | at most 320 ps | slice 276.7 ps at SS, 264.6 ps at FF; top 317.3 ps at SS |
-| Port skew at the top | at most 56 ps | 40.9 ps at SS |
+| Placed WNS at SS | no worse than -56 ps | slice -54.6 ps, top +7.4 ps (flow, after placement repair) |
+| Slice setup at SS / hold at FF | slack at least 0 | +5.5 ps / +8.7 ps in `func`; `shift` setup +1,097 ps |
+| Top setup at SS / hold at FF | slack at least 0 | +10.4 ps / +8.8 ps in `func`; `shift` setup +842 ps |
+| Flat timing, four placements, rebudgeted set unchanged | met | FLAT TIMING PASS: +7.18 ps setup at SS and +8.79 ps hold at FF over all paths; worst slice port per instance +40.2 to +87.1 ps setup, +13.6 to +34.4 ps hold |
+| Slew, slice / top | at most 320 ps | slice 275.3 ps at SS, 259.9 ps at FF; top 311.9 ps at SS |
+| Port skew at the top | at most 56 ps | 33.6 ps at SS, 20.6 ps at TT, 24.6 ps at FF |
+| Clock slew at the top | at most 60 ps at TT | 27.3 ps |
 | Static IR drop | slice at most 1.0%, top at most 2.0%, sum at most 3% | slice 0.58%, top 1.38%, sum 1.96% |
-| Power, workload activity | reported | slice 95.4 mW (SRAMs 72.6 mW), top 423.8 mW with the four slices (8.1 mW of its own logic) |
+| Power, workload activity | reported | slice 95.4 mW (SRAMs 72.6 mW), top 424.5 mW with the four slices (8.8 mW of its own logic) |
 | DRC, LVS, routing | clean | clean at both levels (DRC on the windows drawn) |
 | Scan chains | 8 a slice, 4 at the top | 8 a slice (892 to 898 flops), 4 at the top (92 to 832), all 36 flushed in the shift simulation, 0 mismatches |
-| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 98.1% / 97.9% |
+| Coverage | 90% of lines and branches | slice 99.7% / 99.5%, top 98.5% / 98.5% |
 | Mutants | 85% of 30, and 70% of 20 in control | slice 86.7% / 80%, top 90% / 75% |
-| Verdicts | SIGNOFF PASS | slice SIGNOFF PASS (28 passed), top SIGNOFF PASS (29 passed) |
+| Verdicts | SIGNOFF PASS | slice SIGNOFF PASS (28 passed; `--release` 29), top SIGNOFF PASS (29 passed; `--release` 30) |
 
-Every figure in the table comes from the sixth sign-off run of
-[runs/signoff_sixth.rst](runs/signoff_sixth.rst) unless it names release
-1.0 ([runs/release_1_0.rst](runs/release_1_0.rst)): the flow's logs for the
+Every figure in the table comes from the release 1.1 run of
+[runs/release_1_1.rst](runs/release_1_1.rst): the flow's logs for the
 placed figures, the sign-off runs of `make signoff` for the rest, flat
 timing, the scan shift simulation and `scripts/check_targets.py`.
 
@@ -91,33 +91,34 @@ by mode, with the slice's port budget rebudgeted once from flat timing and
 met unchanged in the final flat run of all four placements; the flow of
 both levels from the sources to GDS in one command, with fixed outlines, a
 placement estimate that the slice's sign-off bears out, timing views
-written one corner a session, and ECO stages that split long nets and keep
-the routed wires' end-cap patches; the scan shift simulation; the hand-off
-target and the integration notes. In the sixth sign-off run both levels
-pass every check of the sign-off command (SIGNOFF PASS), and flat timing,
-the scan shift simulation and the own target checks pass.
+written one corner a session, ECO stages that split long nets, keep the
+routed wires' end-cap patches and trim the top's port skew chains on the
+extracted wires; the scan shift simulation; the hand-off target and the
+integration notes; and release 1.1, whose run passes every check of the
+sign-off command at both levels (SIGNOFF PASS, and SIGNOFF PASS with
+`--release`), flat timing, the scan shift simulation, the own target
+checks and the hand-off.
 
-Open: no item stands in [signoff/pending](signoff/pending). Known
+Open: release 1.2, which adds ECO 1 (see ECO 1 below); its run is under
+way. No item stands in [signoff/pending](signoff/pending). Known
 weaknesses, each listed in the run record:
 
-- The top's hold margin is thin: +4.2 ps at FF after the ECO's full
-  reroute, which took it down from the repair's 10 ps margin, and its worst
-  slew is 317.3 ps against 320 on one net (`wire374`).
-- The DRC deck ran on the windows that the sign-off command drew (64 of
-  the slice's 320, 541 of the top's 2,701); the others were not checked.
+- The top's margins are thin: +10.4 ps setup at SS (the input port
+  `qm1_ev_valid` into slice 1's qm port skid) and +8.8 ps hold at FF, and
+  its worst slew is 311.9 ps against 320 (`wire374/A`, slice 2's
+  `scan_mode` branch, 163 um of wire over the slice's east edge where no
+  repeater can stand, sized up by the ECO's slew round).
+- The DRC deck ran on the windows that the sign-off command drew; the
+  others were not checked.
 - A comment in the wheel still says that the grant register's inputs all
   come from flops, which the late flag no longer does, and bits 9 to 0 of
   the wheel's `pop_return_time` are unused; both wait for the next RTL
   change.
-- The slice's route repeats exactly on one machine (three routes from one
-  `4_cts.odb` gave the same `5_2_route.odb`, the third in the release 1.1
-  run of ed5415b) but not across sessions on other machines (see Building
-  and testing), so a rebuild elsewhere can give other slice and top
-  figures than the sixth run's. The top's tree now copies a leaf's buffer
-  for registers more than 40 um from it (`CLOCK_LEAF_REACH`); in the
-  release 1.1 run its worst clock pin read 27.2 ps at TT against 60
-  (59.1 ps in the clean rebuild of 60e8a9f), and its farthest register sat
-  22.7 um from its leaf buffer.
+- The slice's route repeats on this machine at its pinned 8 threads: three
+  routes from one `4_cts.odb` gave the same `5_2_route.odb`, and release
+  1.1's final DEF equals that of the run before it byte for byte. Across
+  sessions on other machines it did not repeat (see Building and testing),
+  so a rebuild elsewhere can give other slice and top figures.
 - Mutants that no bench catches: in the slice 14, 103 and 104 (shown
   equivalent: no pin differs in any cycle), 24 and 26 (a partial
   write-queue entry that drains later, so the queue is one entry shallower
@@ -132,36 +133,7 @@ weaknesses, each listed in the run record:
   which shows only about 49,000 cycles after a charge), 94 and 107 (a slot
   bank read in place of a cache hit) and 103 (a pop held a cycle or two).
   The plan fixes none of those cycles, so no pin check can tell them apart
-  within its rules. Their arguments are in the record of the next sign-off
-  run.
-- Release 1.1 is not made yet. Its first run, of commit ed5415b (`make
-  signoff SIGNOFF_RECORD=--record` on a clean clone with an empty build
-  folder, [runs/release_1_1.rst](runs/release_1_1.rst)), ended with status
-  1: the slice passed sign-off (SIGNOFF PASS, +5.5 ps setup, +8.7 ps hold)
-  and its `--release` run (29 checks), every slice stage and its route
-  repeated the clean rebuild of 60e8a9f, and the scan shift simulation and
-  `make handoff` passed; but the top failed two checks by small margins.
-  Slew at `wire374/A` read 326.2 ps against 320 (slice 2's `scan_mode`
-  branch, 163 um of wire over the slice's east edge where no repeater can
-  stand), and the port skew of `g_slice[3].u_qm_port.qm_gr_valid` read
-  56.011 ps against 56 (five port-skew delay buffers on its clock). The
-  flow now gives the top's ECO a slew round on the rerouted wires (2907fe4)
-  and judges the port registers' skew chains at both corners, after the
-  tree and again on the extracted wires of the routed top (74e52a3). A
-  trial of both from that run's placed top, at 7 threads, read 33.6 ps of
-  port skew at SS, 311.9 ps of slew at `wire374/A`, +10.4 ps setup and
-  +8.8 ps hold, and flat timing passed; it is no release. The release run
-  of 74e52a3 is being made again from a clean build, and is not finished
-  at this commit: so far its slice has passed sign-off (28 checks) and its
-  `--release` run (29), with every sign-off figure as in the run of
-  ed5415b and a final DEF identical to that run's byte for byte, and its
-  top has passed sign-off (SIGNOFF PASS, 29 checks: +10.4 ps setup at SS,
-  +8.8 ps hold at FF, port skew 33.6 ps at SS, worst slew 311.9 ps at
-  `wire374/A`, clock slew 27.3 ps at TT) and `make handoff` (20 files).
-  Flat timing, the scan shift simulation and the own checks of that run,
-  its exit status and the top's `--release` run are still to come. A whole
-  run takes five to seven hours on this machine, so it may have to
-  continue on the same build in a second session.
+  within its rules. Their arguments are in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 ## ECO 1: policy table clear
 
@@ -193,18 +165,34 @@ guards. The ECO'd top has its own sign-off configuration
 (`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released database)
 and its own targets for sign-off, scan shift, flat timing and the own checks
 (`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`),
-which `make signoff` runs after release 1.1's. The stage has so far
-run only on stand-in tops, never on release 1.1's
-([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst)). On the sixth run's top
-it added 217 cells (43 of them hold buffers) and moved none, and the sign-off
-command's equiv and frozen checks passed. On the top of the port skew fix's
-trial, sign-off's layout checks found 148 of the change's nets open: the
-stage had started its incremental global route after making the new nets,
-so none of the 174 got a guide or a wire, and its detailed route still
-ended with no violation. The stand-in's routing and timing figures are
-therefore void for the change's own paths. The route now starts ahead of
-every edit and each session checks its nets for wires (d4e64e4); the stage
-is being run again on that top.
+which `make signoff` runs after release 1.1's.
+
+The stage has run on release 1.1's routed top, not yet as part of a
+release ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst), third trial:
+its start database is byte-identical to release 1.1's `6_final.odb`). It
+added 181 cells (7 of them hold buffers), moved none and routed 309 nets
+again, 57 released nets beside them changing. The ECO's whole sign-off
+configuration then passed 30 checks, drc, lvs, routing (0 of 19,673 nets
+open), equiv (2,608 registers and 520 macro inputs equal to the patched
+synthesis), frozen (0 changes to pins, pin order, outline and placement;
+181 cells added, 0 removed, resized or moved; 382 nets rerouted by the
+command's count), bench, coverage and mutants among them, and failed only
+`record`, since runs/signoff.csv holds no row for the ECO'd top until a
+`--record` run writes one. Setup at SS is +10.37 ps and hold at FF +8.79
+ps against release 1.1's +10.40 and +8.80 ps, on the same paths; the
+change's own worst hold is +23.4 ps (TT); worst slew stays 311.9 ps and
+port skew is 33.3 ps at SS. Flat timing of the ECO'd top passes in all four
+placements with the set unchanged (+7.18 ps setup at SS, +8.79 ps hold at
+FF; worst slice port per instance +40.2 to +87.7 ps setup, +13.5 to +34.1
+ps hold), as do its scan shift simulation (36 chains), its own target
+checks and `make handoff_collect` (20 files). That trial was assembled from
+other runs' folders, so it is no release. Earlier trials on stand-in tops
+found two faults of the stage, both mended: it stopped at its ports where a
+hold buffer fed both the macros and other logic (6e5cf68), and its
+incremental global route started after the new nets were made, so 148 of
+them stayed open while the detailed route reported no violation (d4e64e4,
+with wire guards in each session); the stand-in's routing and timing
+figures for the change are void.
 
 The patched design's function, coverage and mutants pass the ECO's
 sign-off configuration with the released design's bars (`--only
@@ -212,13 +200,9 @@ lock,design,bench,coverage,mutants` on the sources of 717d4aa: 16 bench
 runs, 98.65% of lines and 98.68% of branches, mutants 90% (27 of 30) and
 75% in control (15 of 20), with the released top's survivors, a clear of
 2,071 cycles by the bench's measure, 2,381 Mpps and a grant latency of 8
-cycles). On the trial top the stage also stopped at its ports (FLW-2106:
-the hold repair had put one buffer on a policy address bit that fed both
-the macros and the register block's logic); a driven port now takes the
-macro-only branches deeper in the buffer tree (6e5cf68). Open: the ECO on
-release 1.1's database, its full sign-off, flat timing and scan shift
-simulation on the routed result, its place in `make signoff`, and release
-1.2.
+cycles). Open: release 1.2, whose run (one `make signoff
+SIGNOFF_RECORD=--record` of 8e7a14b from an empty build, then the ECO's
+`--release` run and `make handoff`) is under way, and its record.
 
 ## Hand-off views
 
@@ -226,10 +210,12 @@ simulation on the routed result, its place in `make signoff`, and release
 they are not built yet, and collects these views with their SHA-1 sums in
 build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
 and how the slice is placed, powered, clocked and reset, is in
-[doc/integration.rst](doc/integration.rst). `make handoff` on the build of
-the sixth sign-off run collected all 20 files from its databases
-(`HANDOFF PASS`; the flat netlist links with 4 slice netlists and 354,468
-leaf cells).
+[doc/integration.rst](doc/integration.rst). In the release 1.1 run,
+`make handoff` collected all 20 files from its databases (`HANDOFF PASS`;
+the flat netlist links with 4 slice netlists and 355,625 leaf cells). On
+that build with ECO 1 applied, `make handoff_collect` of 8e7a14b collected
+the ECO'd top's 20 files (`HANDOFF PASS`, 355,806 leaf cells), and with
+`HANDOFF_TOP_WORK=build/smilax_shp` release 1.1's again.
 
 | View | Files | Made by |
 |---|---|---|
@@ -261,8 +247,8 @@ across the wrap of its time counter (`tests/time_wrap`), and the
 four-state reset check (the RTL as Yosys elaborates it, in Icarus), and
 the bench of the top with ECO 1's patches applied to a copy of the sources
 (`make eco1_bench`). `.ci/run` took 1,151 s on a clean clone of commit
-c98979c on this machine with nothing else running (the aim is under 1,200
-s). Its longest parts were the top's function run on 6
+c98979c on this machine with nothing else running, and the landing checks of
+7acca30 passed in 758 s (the aim is under 1,200 s). Its longest parts were the top's function run on 6
 threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
 the twelve top bench runs) and the slice flow through global placement
 followed by the slice's early run (228 s on 3 threads, 6 since then).
