@@ -39,7 +39,13 @@ came before those changes and is not signed off. Later commits add ECO 1
 records and the documents; no RTL, flow script, constraint or sign-off
 configuration of release 1.1 has changed, so `make` still rebuilds it.
 Release 1.2, which adds ECO 1, is not made yet: its run, one `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of 8e7a14b, is under way.
+SIGNOFF_RECORD=--record` on a clean clone of 8e7a14b with an empty build
+folder, started at 20:38 UTC on 2026-12-27 and is under way at this
+commit. So far it has rebuilt release 1.1 exactly: the slice's placed and
+tree databases, its `5_2_route.odb` and final DEF, and the top's
+`6_final.odb` are byte-identical to the release 1.1 run's, and the slice
+passed sign-off again (SIGNOFF PASS, 28 checks, +5.5 ps setup, +8.7 ps
+hold). The released top's sign-off and the ECO stage were running.
 [signoff/pending](signoff/pending) holds no open item, and every run is in
 [runs/index.rst](runs/index.rst).
 
