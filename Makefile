@@ -7,7 +7,6 @@ SIGNOFF_CORES ?= 8
 LEVELS = shaper_slice smilax_shp
 
 include flow/flow.mk
-include eco/eco.mk
 include scripts/checks.mk
 
 .PHONY: all ci model units xcheck bench mutants mutants_slice mutants_top coverage coverage_slice coverage_top early early_slice early_top signoff handoff clean
@@ -20,7 +19,7 @@ all: signoff
 # and ends the run, the other sign-off runs on 3, the simulations on one. Each
 # level's bench, coverage and mutants share one sign-off run, so nothing
 # runs twice. The longest checks come first.
-CI_CHECKS = function_top early function_slice eco1_bench check_floorplan_ci model units xcheck
+CI_CHECKS = function_top early function_slice check_floorplan_ci model units xcheck
 FUNCTION_TOP_CORES ?= $(SIGNOFF_CORES)
 EARLY_SLICE_CORES ?= $(SIGNOFF_CORES)
 ci:
@@ -44,7 +43,6 @@ units:
 	tests/wheel_sizes/run.sh
 	tests/link/run.sh good 4 4 +seed=1
 	tests/time_wrap/run.sh
-	tests/eco1_delta/run.sh
 
 xcheck:
 	tests/xcheck/run
@@ -91,19 +89,16 @@ early_top: top_synth_only
 check_floorplan_ci: slice_global_place
 	$(PYTHON) scripts/check_floorplan.py shaper_slice $(SLICE_RESULTS)/3_3_place_gp.odb
 
-# Every level from its sources to GDS, ECO 1 on the released top's routed
-# database, then sign-off of the slice, the released top and the ECO'd top,
-# and flat timing, the scan shift simulation and the own target checks on
-# the ECO'd top. The slice's sign-off runs beside the top's flow, which
-# needs only the slice's views; both tops' sign-offs wait for it, since they
-# read the slice's verdict. The ECO's layout runs beside the released top's
-# sign-off, the ECO'd top's scan shift simulation beside its own sign-off,
-# and its own target checks beside flat timing. Every step runs, and the
-# target fails unless each passes and all three verdicts are SIGNOFF PASS.
+# Every level from its sources to GDS, then sign-off of both levels, flat
+# timing, the scan shift simulation and the own target checks. The slice's
+# sign-off runs beside the top's flow, which needs only the slice's views;
+# the top's sign-off waits for it, since it reads the slice's verdict, and
+# the scan shift simulation runs beside the top's sign-off, the own target
+# checks beside flat timing. Every step runs,
+# and the target fails unless each passes and both verdicts are SIGNOFF
+# PASS.
 SIGNOFF_SLICE_CORES ?= 6
 SIGNOFF_TOP_CORES ?= 12
-# the released top's sign-off, beside the ECO's layout on ECO1_CORES
-SIGNOFF_RELEASED_CORES ?= 10
 # SIGNOFF_RECORD=--record renews runs/signoff.csv from this run's figures,
 # after a change that moves them; a release run compares against the file.
 SIGNOFF_RECORD ?=
@@ -116,23 +111,17 @@ signoff:
 	wait $$slice; \
 	cat build/signoff_shaper_slice.log; \
 	tail -n 1 build/signoff_shaper_slice.log | grep -q '^SIGNOFF PASS' || status=1; \
-	$(MAKE) --no-print-directory eco1_final eco1_synth > build/eco1_layout.log 2>&1 & \
-	eco=$$!; \
-	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_RELEASED_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
-	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
-	wait $$eco || status=1; \
-	tail -n 40 build/eco1_layout.log; \
-	$(MAKE) --no-print-directory scan_shift_eco1 > build/scan_shift_eco1.log 2>&1 & \
+	$(MAKE) --no-print-directory scan_shift > build/scan_shift.log 2>&1 & \
 	scan=$$!; \
-	$(SIGNOFF) run signoff/smilax_shp_eco1.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp_eco1.log; \
-	tail -n 1 build/signoff_smilax_shp_eco1.log | grep -q '^SIGNOFF PASS' || status=1; \
+	$(SIGNOFF) run signoff/smilax_shp.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) | tee build/signoff_smilax_shp.log; \
+	tail -n 1 build/signoff_smilax_shp.log | grep -q '^SIGNOFF PASS' || status=1; \
 	wait $$scan || status=1; \
-	cat build/scan_shift_eco1.log; \
-	$(MAKE) --no-print-directory own_checks_eco1 > build/own_checks_eco1.log 2>&1 & \
+	cat build/scan_shift.log; \
+	$(MAKE) --no-print-directory own_checks > build/own_checks.log 2>&1 & \
 	own=$$!; \
-	$(MAKE) --no-print-directory flat_timing_eco1 || status=1; \
+	$(MAKE) --no-print-directory flat_timing || status=1; \
 	wait $$own || status=1; \
-	cat build/own_checks_eco1.log; \
+	cat build/own_checks.log; \
 	exit $$status
 
 clean: clean_flow

@@ -66,12 +66,12 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=regs",
-      "+test=rate",
-      "+test=profile",
-      "+test=flags +seed=10",
+      "+test=regs,clear_basic",
+      "+test=rate,clear_meet",
+      "+test=profile,clear_after",
+      "+test=flags,clear_core_reset +seed=10",
       "+test=workload",
-      "+test=latency",
+      "+test=latency,clear_ctl_reset",
       "+test=reset_mid,bank_queue +seed=1",
       "+test=reset_mid,sweep_update,charge_idle +seed=2",
       "+test=reset_min +seed=3",

@@ -200,20 +200,18 @@ HANDOFF_WORK = $(BUILD_DIR)/handoff_work
 HANDOFF_CORES ?= 2
 SLICE_BUDGET ?= $(FLOW_DIR)/sdc/shaper_slice_budget.tcl
 BUDGET_RECORD ?= $(PROJECT_ROOT)/runs/budget_record.csv
-# The top's views come from the ECO'd top (eco/eco.mk) unless
-# HANDOFF_TOP_WORK names another work folder, such as $(TOP_WORK) for the
-# released top of release 1.1, with HANDOFF_TOP_CONFIG its sign-off
-# configuration, whose files the hand-off must take.
-HANDOFF_TOP_WORK ?= $(ECO1_WORK)
-HANDOFF_RELEASED_TOP = $(filter $(TOP_WORK),$(abspath $(HANDOFF_TOP_WORK)))
-HANDOFF_TOP_CONFIG ?= $(if $(HANDOFF_RELEASED_TOP),signoff/smilax_shp.toml,signoff/smilax_shp_eco1.toml)
+# The top's views come from TOP_WORK unless HANDOFF_TOP_WORK names another
+# work folder, with HANDOFF_TOP_CONFIG its sign-off configuration, whose
+# files the hand-off must take.
+HANDOFF_TOP_WORK ?= $(TOP_WORK)
+HANDOFF_TOP_CONFIG ?= signoff/smilax_shp.toml
 HANDOFF_TOP_RESULTS = $(abspath $(HANDOFF_TOP_WORK))/results/asap7/smilax_shp/base
 HANDOFF_SCRIPT = python3 $(PROJECT_ROOT)/scripts/handoff.py --build-dir $(BUILD_DIR) \
   --slice-work $(SLICE_WORK) --top-work $(abspath $(HANDOFF_TOP_WORK)) --slice-sdc $(SLICE_SDC) --top-sdc $(TOP_SDC) \
   --top-config $(PROJECT_ROOT)/$(HANDOFF_TOP_CONFIG) --budget $(SLICE_BUDGET) --record $(BUDGET_RECORD) --work $(HANDOFF_WORK) --out $(HANDOFF)
 
 .PHONY: handoff handoff_collect
-handoff: slice_abstract $(if $(HANDOFF_RELEASED_TOP),top_spef,eco1_final)
+handoff: slice_abstract top_spef
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff_collect
 
 # Collects from finished results only, so it can run on its own against a

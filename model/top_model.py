@@ -14,10 +14,10 @@ FASTEST_CODE = (0 << 9) | 1
 CEILING_MAX = (1 << 26) - 1
 
 # register map
-ID_VALUE = 0x5348_5001
+ID_VALUE = 0x5348_5002
 REGISTERS = {
     0x0000: ("ID", "RO", 0xFFFF_FFFF),
-    0x0004: ("STATUS", "RW1C", 0x0000_0001),
+    0x0004: ("STATUS", "RW1C", 0x0000_0007),
     0x0010: ("POLICY_INDEX", "RW", 0x0000_1FFF),
     0x0014: ("POLICY_LO", "RW", 0xFFFF_FFFF),
     0x0018: ("POLICY_HI", "RW", 0x0000_007F),
@@ -35,6 +35,22 @@ for slice_index in range(4):
     REGISTERS[base + 0x0] = (f"EVENTS_{slice_index}", "RO", 0xFFFF_FFFF)
     REGISTERS[base + 0x4] = (f"GRANTS_{slice_index}", "RO", 0xFFFF_FFFF)
     REGISTERS[base + 0x8] = (f"FLAGS_{slice_index}", "RO", 0x0000_00FF)
+
+# policy table clear: STATUS bits and its length in core_clk cycles
+STATUS_NO_POLICY = 0x1
+STATUS_CLEARING = 0x2
+STATUS_CLEARED = 0x4
+CLEAR_ROWS = 2048
+
+
+def policy_command(value, clearing):
+    """Outcome of a POLICY_CMD write: "write", "read", "clear", "refused" or "none"."""
+    if value in (1, 2, 3):
+        if clearing:
+            return "refused"
+        return {1: "write", 2: "read", 3: "clear"}[value]
+    return "none"
+
 
 # update link
 KIND_RATE = 1
@@ -256,6 +272,9 @@ def selftest():
     check("RO write", register_access(0x0000, True), True)
     check("WO read", register_access(0x001C, False), False)
     check("FLAGS_3 read", register_access(0x0138, False), False)
+    check("clear refused while clearing", policy_command(3, True), "refused")
+    check("command 5 while clearing", policy_command(5, True), "none")
+    check("clear length", CLEAR_ROWS * 1000 / 892.8 // 10, 229)
 
     # the committed vectors match this model
     if VECTOR_FILE.exists():

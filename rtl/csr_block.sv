@@ -2,8 +2,10 @@
 // its read value selected in one cycle, then executed: plain registers finish
 // at once, policy commands wait for the policy table, and RATE_NET,
 // PROFILE_WRITE and FLAG_CLEAR wait until the rate engine or the update
-// dispatch takes them. The access commits in the cycle access_done is high,
-// and dropping access_valid before that abandons it without effect.
+// dispatch takes them. While the policy table clears itself, policy commands
+// are refused and RATE_NET waits in IDLE. The access commits in the cycle
+// access_done is high, and dropping access_valid before that abandons it
+// without effect.
 module csr_block (
   input  logic            clk,
   input  logic            rst,
@@ -25,6 +27,9 @@ module csr_block (
   output logic [38:0]     policy_wdata,
   input  logic            policy_rvalid,
   input  logic [38:0]     policy_rdata,
+  output logic            policy_clear,
+  input  logic            policy_clearing,
+  input  logic            policy_cleared,
 
   // rate engine
   output logic            rate_valid,
@@ -51,7 +56,7 @@ module csr_block (
   input  logic [3:0][7:0]  slice_flags
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5348_5001;
+  localparam logic [31:0] ID_VALUE = 32'h5348_5002;
 
   localparam logic [3:0] KIND_PROFILE = 4'd2;
   localparam logic [3:0] KIND_CLEAR   = 4'd3;
@@ -83,6 +88,7 @@ module csr_block (
   logic [31:0] read_value;
   logic [31:0] selected;
   logic        aborted;
+  logic        clear_command;
 
   // registers
   logic        status_no_policy;
@@ -106,7 +112,7 @@ module csr_block (
         end
         16'h0004: begin
           decoded  = access_write ? OP_STATUS : OP_READ;
-          selected = {31'd0, status_no_policy};
+          selected = {29'd0, policy_cleared, policy_clearing, status_no_policy};
         end
         16'h0010: begin
           decoded  = access_write ? OP_INDEX : OP_READ;
@@ -123,7 +129,9 @@ module csr_block (
         16'h001C: begin
           if (!access_write) begin
             decoded = OP_READ;
-          end else if (access_wdata == 32'd1) begin
+          end else if (policy_clearing && access_wdata >= 32'd1 && access_wdata <= 32'd3) begin
+            decoded = OP_ERROR;
+          end else if (access_wdata == 32'd1 || access_wdata == 32'd3) begin
             decoded = OP_POLICY_WRITE;
           end else if (access_wdata == 32'd2) begin
             decoded = OP_POLICY_READ;
@@ -178,8 +186,9 @@ module csr_block (
       aborted <= 1'b0;
     end else begin
       case (state)
+        // RATE_NET waits in IDLE while the clear runs and is decoded again
         IDLE: begin
-          if (access_valid) begin
+          if (access_valid && !(policy_clearing && decoded == OP_RATE)) begin
             state <= EXECUTE;
           end
         end
@@ -213,8 +222,10 @@ module csr_block (
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
-      operation  <= decoded;
-      read_value <= selected;
+      operation     <= decoded;
+      read_value    <= selected;
+      clear_command <= access_address == 16'h001C && access_write && access_wdata == 32'd3
+                       && !policy_clearing;
     end
   end
 
@@ -252,6 +263,10 @@ module csr_block (
   assign policy_write  = (operation == OP_POLICY_WRITE);
   assign policy_index  = policy_index_register;
   assign policy_wdata  = {policy_high, policy_low};
+  // A clear is carried out as a policy write, so it takes the table's
+  // handshake. The table's clear mux keeps that write off the macro pins.
+  assign policy_clear  = access_valid && (state == EXECUTE) && (operation == OP_POLICY_WRITE)
+                         && clear_command;
 
   assign rate_valid    = access_valid && (state == EXECUTE) && (operation == OP_RATE);
   assign rate_session  = session_register;

@@ -2,7 +2,9 @@
 // Two requesters share the macros: the rate engine's read port has priority
 // over the register port, which can read or write. Requests are registered
 // before the macro pins and the selected read word is registered after them,
-// so read data is registered three edges after the accepting edge.
+// so read data is registered three edges after the accepting edge. A clear
+// command writes the zero word into every row of all four macros, one row per
+// cycle. The register block keeps both requesters off the table while it runs.
 module policy_table (
   input  logic        clk,
   input  logic        rst,
@@ -14,6 +16,11 @@ module policy_table (
   input  logic [12:0] csr_index,
   input  logic [38:0] csr_wdata,
   output logic        csr_rvalid,
+  input  logic        csr_clear,
+
+  // clear state
+  output logic        clearing,
+  output logic        cleared,
 
   // rate engine port, read only
   input  logic        engine_valid,
@@ -28,6 +35,13 @@ module policy_table (
   logic [10:0] macro_address;
   logic [38:0] macro_wdata;
   logic [38:0] macro_rdata [4];
+
+  logic [3:0]  sram_enable;
+  logic        sram_write;
+  logic [10:0] sram_address;
+  logic [38:0] sram_wdata;
+  logic        clear_start;
+  logic [10:0] clear_row;
 
   logic [12:0] request_index;
   logic        request_valid;
@@ -66,14 +80,46 @@ module policy_table (
     end
   end
 
+  // clear sequence
+  assign clear_start = csr_clear && csr_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing <= 1'b0;
+      cleared  <= 1'b0;
+    end else if (clear_start) begin
+      clearing <= 1'b1;
+      cleared  <= 1'b0;
+    end else if (clearing && clear_row == 11'd2047) begin
+      clearing <= 1'b0;
+      cleared  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_start) begin
+      clear_row <= 11'd0;
+    end else if (clearing) begin
+      clear_row <= clear_row + 11'd1;
+    end
+  end
+
+  // The clear takes the pins after the pin registers, so row r is at the pins
+  // in the r-th cycle with clearing set. The enables are not gated by rst, so
+  // the row at the pins when a reset asserts is written whole.
+  assign sram_enable  = clearing ? 4'b1111 : macro_enable;
+  assign sram_write   = clearing || macro_write;
+  assign sram_address = clearing ? clear_row : macro_address;
+  assign sram_wdata   = clearing ? 39'd0 : macro_wdata;
+
   // macros
   for (genvar m = 0; m < 4; m++) begin : g_macro
     sram_2048x39 u_sram (
       .clk          (clk),
-      .chip_enable  (macro_enable[m]),
-      .write_enable (macro_write),
-      .address      (macro_address),
-      .write_data   (macro_wdata),
+      .chip_enable  (sram_enable[m]),
+      .write_enable (sram_write),
+      .address      (sram_address),
+      .write_data   (sram_wdata),
       .read_data    (macro_rdata[m])
     );
   end

@@ -77,6 +77,9 @@ module smilax_shp (
   logic [12:0] table_csr_index;
   logic [38:0] table_csr_wdata;
   logic        table_csr_rvalid;
+  logic        table_clear;
+  logic        table_clearing;
+  logic        table_cleared;
   logic        table_engine_valid;
   logic [12:0] table_engine_index;
   logic        table_engine_rvalid;
@@ -192,6 +195,9 @@ module smilax_shp (
     .policy_wdata    (table_csr_wdata),
     .policy_rvalid   (table_csr_rvalid),
     .policy_rdata    (table_read_data),
+    .policy_clear    (table_clear),
+    .policy_clearing (table_clearing),
+    .policy_cleared  (table_cleared),
     .rate_valid      (command_valid),
     .rate_ready      (command_ready),
     .rate_session    (command_session),
@@ -221,6 +227,9 @@ module smilax_shp (
     .csr_index     (table_csr_index),
     .csr_wdata     (table_csr_wdata),
     .csr_rvalid    (table_csr_rvalid),
+    .csr_clear     (table_clear),
+    .clearing      (table_clearing),
+    .cleared       (table_cleared),
     .engine_valid  (table_engine_valid),
     .engine_index  (table_engine_index),
     .engine_rvalid (table_engine_rvalid),

@@ -6,6 +6,16 @@ synth = "build/smilax_shp/results/asap7/smilax_shp/base/1_2_yosys.v"
 odb = "build/smilax_shp/results/asap7/smilax_shp/base/6_final.odb"
 gds = "build/smilax_shp/results/asap7/smilax_shp/base/6_final.gds"
 
+# The policy table clear takes 2,048 core_clk cycles. The bench measures
+# from the command's acknowledge to the acknowledge of the first STATUS read
+# that shows it ended, which adds the handshake's return (up to about 22
+# cycles) and the polling interval (about 36), so up to 2,106 cycles stand
+# for it.
+[[goal]]
+figure = "bench_clear_cycles"
+min = 2026
+max = 2106
+
 # the hardened slice, placed four times
 [[macro]]
 name = "shaper_slice"

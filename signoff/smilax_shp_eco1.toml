@@ -1,3 +1,7 @@
+# ECO 1 as a layout ECO on the routed top of release 1.1, as it ran at
+# commit 8e7a14b (release 1.2). Since the policy table clear is part of the
+# RTL, this configuration and the stage in eco/ are no longer part of the
+# build; they run at that commit.
 include = "signoff/smilax_shp.limits.toml"
 design = "designs/smilax_shp_eco1.json"
 
