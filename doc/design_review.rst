@@ -202,10 +202,10 @@ top) and its ``+test`` argument, or by its unit run under ``tests/``.
        would write the zero word over it, and the session would stay unshaped
        with LAST_SESSION showing the update as sent.
      - Serious
-     - ``up_ready`` rises only in the first cycle after the sweep, so the
-       message waits at the slice pins in ``link_port``. A RATE merge also
-       waits in the write-back queue, which does not drain while the sweep
-       holds the bank port.
+     - ``up_ready`` rises only after the sweep, in the first frame cycle 2
+       after ``ev_ready`` rises, so the message waits at the slice pins in
+       ``link_port``. A RATE merge also waits in the write-back queue, which
+       does not drain while the sweep holds the bank port.
      - Top ``+test=sweep_update``: the header is taken at the first
        ``up_ready`` and an ARRIVE at the first ``ev_ready``, and a 20-byte
        DEPART_MORE after the grant spaces the next grant 320 cycles on
@@ -368,16 +368,16 @@ covers it.
      - Judged on the rebuilt top
      - Top sign-off and flat timing of the rebuilt top
 
-Review of ECO 1, the policy table clear
-=======================================
+Review of the policy table clear
+================================
 
-The clear of the policy table (ECO 1) was read before its patch was written
-by an engineer who had no part in it and was given only the change, the
+The clear of the policy table was read before its RTL was written by an
+engineer who had no part in it and was given only its specification, the
 interface specification's register port and rate update sections and the
 plan's policy table and reset sections. The reviewer worked the requests
-and resets that meet a clear through it cycle by cycle. The change was fixed
-as below before the patch, and the 21 cases that held became the bench's
-test cases.
+and resets that meet a clear through it cycle by cycle. The specification
+was fixed as below before the RTL, and the 21 cases that held became the
+bench's test cases. Each row names the sections that hold its rule.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,8 @@ test cases.
      - Serious
      - ``STATUS.cleared`` (bit 2) reads 1 only after a clear has written
        its last row, and reset and a new clear command set it to 0
+       (interface specification, sections Register map and Policy table
+       clear)
      - Top ``+test=clear_core_reset``
    * - E2
      - A ``RATE_NET`` write held by the clear and then abandoned by a
@@ -402,21 +404,25 @@ test cases.
        be dropped, and a held command could answer the next request.
      - Moderate
      - The held write is dropped when the core domain sees the control
-       reset, and the register block is free with the bridge
+       reset, and the register block is free with the bridge (interface
+       specification, section Resets at the register port)
      - Top ``+test=clear_ctl_reset``
    * - E3
      - A rate command taken in the cycle in which the clear command is
        carried out would read its policy word in the clear's first cycle,
        from the clear's row.
      - Minor
-     - The rate engine takes no command in that cycle either
+     - The rate engine takes no command in that cycle either (interface
+       specification, section Where requests meet)
      - Top ``+test=clear_meet`` (a ``RATE_NET`` write during the clear
        waits); the cycle itself cannot be reached through the port
    * - E4
      - Which rows a core reset leaves cleared was open by one row.
      - Minor
-     - A reset that asserts in clear cycle k leaves rows 0 to k cleared,
-       and the macro enables are not gated by the reset
+     - A reset that asserts in clear cycle k leaves rows 0 to k cleared
+       (interface specification, section Resets at the register port), and
+       the macro enables are not gated by the reset (plan, section Rate
+       updates)
      - Top ``+test=clear_core_reset``, within the synchronizers'
        uncertainty at the pins
    * - E5
@@ -424,5 +430,5 @@ test cases.
        also waits for the engine, the ``ctl_clk`` figure was off, and the
        clear's cycles were counted from 0 and from 1.
      - Minor
-     - Wording fixed
+     - Wording fixed (interface specification, section Policy table clear)
      - None needed

@@ -289,40 +289,52 @@ Reset            Minimum length               Time
 ``ctl_rst_n``    8 ``ctl_clk`` cycles         32 ns
 ================ ============================ ===========
 
-After a core reset each slice sweeps its memories for 256 cycles. Only then
-do ``ev_ready`` and ``up_ready`` rise. The top's port stages can take a few
-events during the sweep and hand them on in order.
+After a core reset each slice sweeps its memories for 256 cycles. Counting
+the first cycle after the reset as cycle 0, the sweep takes cycles 1 to 256,
+``ev_ready`` rises in cycle 258 and ``up_ready`` is first 1 in cycle 260.
+The top's port stages can take a few events during the sweep and hand them
+on in order.
 
 The two resets are independent, and either can be applied alone.
 
 * A core reset alone clears the slices, the register block, the rate engine
   and the dispatch. An update in progress is lost, and the policy table keeps
-  its contents. A register request that meets the core reset before the core
-  domain carried it out is refused with ``reg_err``.
+  its contents. A clear of the policy table stops at the reset. A register
+  request that meets the core reset before the core domain carried it out
+  is refused with ``reg_err``.
 * A control reset alone clears the ``ctl_clk`` side of the bridge. A request
   in progress is abandoned without ``reg_ack``, and a write that had reached
-  the core domain took effect at most once. Traffic and registers are
-  untouched.
+  the core domain took effect at most once. Traffic, registers and a clear
+  of the policy table are untouched.
 
 After a core reset the queue manager and the control plane must follow this
 order.
 
 1. The queue manager starts again with 16 credits per slice and every
    session idle, and returns no credit before the slice grants, since a
-   credit returned during the sweep sets ``credit_error``.
+   credit returned in the first cycle after the reset or during the sweep
+   sets ``credit_error``.
 2. The control plane may issue register requests once the bridge sees the
    end of the core reset, about 4 ``ctl_clk`` cycles after ``core_rst_n``
    rises. A request that the bridge takes earlier is refused with
    ``reg_err`` and has no effect, so it must be issued again.
-3. The control plane resends the rates of its sessions (RATE_SESSION, then
+3. If a clear of the policy table was running when the reset came, the
+   control plane starts it again and then writes the policy words of its
+   sessions again.
+4. The control plane resends the rates of its sessions (RATE_SESSION, then
    RATE_NET). A rate written during the sweep is taken and its message waits
    for ``up_ready``.
 
-After power-up the policy table holds undefined words, so every session's
-policy word must be written (POLICY_INDEX, POLICY_LO, POLICY_HI,
-POLICY_CMD) before its first rate update. The details are in the plan
-(section Resets) and in the interface specification (section Resets at the
-register port).
+After power-up the policy table holds undefined words. The control plane
+clears it with a POLICY_CMD write of 3, which takes 2,048 ``core_clk``
+cycles (2.29 us), and polls STATUS until bit 1 (clearing) reads 0. Bit 2
+(cleared) then reads 1, unless a core reset stopped the clear, which must
+then be started again. The control plane then writes the policy word of
+every session it uses (POLICY_INDEX, POLICY_LO, POLICY_HI, POLICY_CMD = 1)
+before that session's first rate update. A rate update for a session left
+cleared sets STATUS.no_policy and sends nothing. The details are in the
+plan (sections Rate updates and Resets) and in the interface specification
+(sections Policy table clear and Resets at the register port).
 
 
 Scan

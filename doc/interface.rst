@@ -143,9 +143,11 @@ invalid type, or an event for a session in the wrong state, is taken and
 dropped and changes nothing but its flag.
 
 The slice takes an event into its pipeline in frame cycles 0 and 1. An event
-taken at the pins in frame cycle 2 waits one cycle in the skid buffer, and a
-bank conflict holds ``ev_ready`` low until the bank is free. Events are
-processed in the order in which they were taken.
+that cannot enter the pipeline at once (in frame cycle 2, with its session
+bank busy, with the wheel's link queue full or with events ahead of it) waits
+in a four-entry queue, in order, and ``ev_ready`` is 0 while the queue could
+not take another event. Events are processed in the order in which they were
+taken.
 
 Grants
 ------
@@ -160,10 +162,18 @@ Update link
 Each update message is two transfers, a header and then a payload. Their
 formats are given in the plan (section Rate updates). The slice processes one
 beat per frame, in frame cycle 2, so messages follow one another at most once
-every six cycles. A header with an unknown kind (0 or 4 to 15) sets
-``bad_update``, and the slice still takes the next beat as its payload and
-discards it. The top sends reserved header bits as 0, and the slice ignores
-them.
+every six cycles. ``up_ready`` is 1 only in frame cycle 2. A header with an
+unknown kind (0 or 4 to 15) sets ``bad_update``, and the slice still takes
+the next beat as its payload and discards it. The top sends reserved header
+bits as 0, and the slice ignores them.
+
+A RATE payload is merged into the session word through its bank's write-back
+queue. While the merge waits for room there, ``up_ready`` stays 0 and the
+slice keeps event and pop reads off that bank, so the wait is bounded.
+Outside a sweep, a slice takes the payload beat of a RATE message at most 40
+``core_clk`` cycles after LAST_SESSION, LAST_RATE and LAST_INVERSE show it,
+and that of a PROFILE or CLEAR message at most 200 ``core_clk`` cycles after
+``reg_ack`` of its write.
 
 In the top each link crosses the die between two stages. ``link_send``
 beside the dispatch sends a beat only while it holds a credit, and
@@ -177,7 +187,11 @@ Status flags
 ------------
 
 Each flag is set by its condition and stays set until a CLEAR message clears
-it.
+it. A flag shows in ``st_flags`` in the cycle after the charge, credit return
+or held wheel advance that sets it, and ``bad_update`` two cycles after its
+payload beat is taken. A CLEAR takes effect two cycles after its payload
+beat. The ``credit_error`` of a credit returned before the sweep ends shows
+within the first two cycles after the sweep.
 
 === ====================== ======================================================
 Bit Name                   Set when
@@ -187,9 +201,10 @@ Bit Name                   Set when
 2   ``charge_not_idle``    CHARGE for a session that is not idle
 3   ``bad_type``           Event type 0, 5, 6 or 7
 4   ``overrun``            R was held back because it reached S + WHEEL_SLOTS - 1
-5   ``credit_error``       A credit returned while the count is already 16
+5   ``credit_error``       A credit return would take the count above 16
 6   ``bad_update``         Update message with an unknown kind
-7   ``saturated``          A charge was limited at now + 2^27 cycles
+7   ``saturated``          A charge was cut, at 2^31 sixteenths of scaled length
+                           or at now + 2^27 cycles
 === ====================== ======================================================
 
 Reset
@@ -201,12 +216,17 @@ synchronized reset is asserted. It asserts together with ``core_rst_n`` and
 releases two ``core_clk`` edges after ``core_rst_n`` rises. The flops take
 the reset at the first edge after it asserts. In reset,
 ``ev_ready``, ``up_ready``, ``gr_valid`` and ``st_flags`` are 0, and
-``gr_credit`` is ignored. In the first cycle after reset the slice starts the
-256-cycle sweep of its memories. ``frame`` is 0 in that cycle, and the
-outputs stay as in reset. In the first cycle after the sweep ``ev_ready`` and
-``up_ready`` rise, and an event or beat offered in that cycle is taken. The
-credit count is 16 from the end of reset, so a credit returned during the
-sweep sets ``credit_error``.
+``gr_credit`` is ignored. In the first cycle after reset ``frame`` is 0, and
+the next 256 cycles sweep the memories. The outputs stay as in reset during
+the sweep. ``now`` is 0 in the first cycle after the sweep, ``ev_ready``
+rises in the cycle after that and ``up_ready`` in the first frame cycle 2
+from then on, and an event or beat offered then is taken. Until then valid
+and ready hold events and beats back, so none is lost. For example, with m the first cycle after reset, the sweep takes cycles m + 1 to
+m + 256, ``now`` is 0 in m + 257, ``ev_ready`` rises in m + 258 and
+``up_ready`` is first 1 in m + 260.
+
+The credit count is 16 from the end of reset, so a credit returned in the
+first cycle after reset or during the sweep sets ``credit_error``.
 
 Scan ports are not affected by reset.
 
@@ -376,12 +396,15 @@ A request is a level handshake on ``ctl_clk``.
 
 The latency is not fixed, because the request crosses into the core domain
 and back. A RATE_NET write is acknowledged only when the rate engine takes
-it. ``reg_ack`` does not rise without a request.
+it, and the engine takes none while the policy table is being cleared.
+``reg_ack`` does not rise without a request.
 
 The top answers with ``reg_err`` at 1 in these cases:
 
 * ``reg_addr[1:0]`` is not 0, or the address is not in the map
 * a write to a read-only register
+* a POLICY_CMD write of 1, 2 or 3 while the policy table is being cleared
+  (see `Policy table clear`_)
 * the core domain was in reset when the request started, or entered reset
   before carrying it out (see `Resets at the register port`_)
 
@@ -408,7 +431,7 @@ reset values on a core reset, and a control reset leaves them as they are.
    * - 0x0000
      - ID
      - RO
-     - 0x5348_5001
+     - 0x5348_5002
      - [31:0] constant
    * - 0x0004
      - STATUS
@@ -416,6 +439,10 @@ reset values on a core reset, and a control reset leaves them as they are.
      - 0
      - [0] no_policy: a rate update found its session's policy word not
        valid and sent nothing. Writing 1 clears it.
+       [1] clearing (RO): a clear of the policy table runs.
+       [2] cleared (RO): the last clear ran to its end. A core reset or a
+       new clear command sets it to 0.
+       Writes to bits 1 and 2 are ignored.
    * - 0x0010
      - POLICY_INDEX
      - RW
@@ -437,7 +464,7 @@ reset values on a core reset, and a control reset leaves them as they are.
      - 
      - [31:0] command. 1 writes {POLICY_HI[6:0], POLICY_LO} to the entry
        at POLICY_INDEX. 2 reads that entry into POLICY_LO and POLICY_HI.
-       Any other value does nothing.
+       3 clears the whole table. Any other value does nothing.
    * - 0x0020
      - RATE_SESSION
      - RW
@@ -497,7 +524,8 @@ Here i is 0 to 3. Any other address, 0x010C + 0x10i included, answers with
 
 The policy word has 39 bits: ceiling rate in kb/s [25:0], shaping
 percentage [33:26], profile [37:34] and valid [38]. The policy table is not
-cleared by any reset, and its contents after power-up are undefined.
+cleared by any reset, and its contents after power-up are undefined until a
+clear.
 
 Rate update
 -----------
@@ -510,17 +538,52 @@ taken its previous result, so a RATE message leaves ahead of every message
 from a request made after the next RATE_NET write is acknowledged.
 
 If the policy word is not valid, no message is sent, STATUS.no_policy is set
-and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. Otherwise the
-engine computes the effective rate and its inverse code (plan, section The
-charge) and sends a RATE message to slice ``session[12:11]`` with the local
-session ``session[10:0]`` and the profile from the policy word. LAST_SESSION,
-LAST_RATE and LAST_INVERSE are written when the dispatch hands the payload
-beat to the link, a few cycles before it reaches the slice.
+and LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were.
+STATUS.no_policy is set before the register port serves another request.
+Otherwise the engine computes the effective rate and its inverse code (plan,
+section The charge) and sends a RATE message to slice ``session[12:11]``
+with the local session ``session[10:0]`` and the profile from the policy
+word. LAST_SESSION, LAST_RATE and LAST_INVERSE are written when the dispatch
+hands the payload beat to the link, and the slice takes the beat within the
+time given in `Update link`_.
 
 For example, a policy word with a ceiling of 20,000 kb/s and 50% turns a net
 rate of 24,000 kb/s into an effective rate of min(12,000, 20,000) =
 12,000 kb/s. q = floor(468,084,326,400 / 12,000) = 39,007,027, whose leading
 one is bit 25, so the code is exp 16 and man 595 - 512 = 83.
+
+Policy table clear
+------------------
+
+A POLICY_CMD write of 3 writes the zero word (valid = 0) into all 8,192
+entries, all four policy macros in parallel. The core domain carries it out
+like a write of 1, when the policy table is free of the rate engine's read,
+which keeps its priority, and the register port acknowledges it then. The
+clear then runs for exactly 2,048 ``core_clk`` cycles (2.29 us). We count
+these clear cycles from 0, starting with the cycle after the command is
+carried out. In clear cycle r the zero word is written into row r of all
+four macros, so entry i is cleared in clear cycle i[10:0].
+STATUS.clearing reads 1 in clear cycles 0 to 2,047. STATUS.cleared reads 0
+in them and 1 from the cycle after clear cycle 2,047 until the next core
+reset or the next POLICY_CMD write of 3 that is carried out.
+
+For example, software that has just powered up the block writes POLICY_CMD
+= 3 and polls STATUS until bit 1 reads 0. If bit 2 then reads 1, the table
+is clear, and software writes the policy words of the sessions it uses. A
+rate update for any other session then finds valid = 0, sets
+STATUS.no_policy and sends nothing. If bit 2 reads 0, a core reset stopped
+the clear, and software writes POLICY_CMD = 3 again.
+
+A request meets the clear if STATUS.clearing is 1 in the cycle in which the
+core domain decodes it. The outcome for each kind of request is given in
+`Where requests meet`_, and for the resets in `Resets at the register
+port`_. A RATE_NET write that waits keeps its acknowledge open at least
+until the clear ends, up to 2,048 ``core_clk`` cycles (about 574 ``ctl_clk``
+cycles) after the decode, and then also waits for the rate engine. A refused
+request is answered at once with ``reg_err``. At the pins the bridge's
+synchronizers add about a cycle of either clock to when a request is
+decoded, so a test at the edges of a clear accepts the outcome of either
+neighbouring decode cycle.
 
 Resets at the register port
 ---------------------------
@@ -536,10 +599,27 @@ request held high across the reset is not taken, and the requester must drop
 
 A request that the core domain had already carried out when a core reset
 asserts is acknowledged normally. Any other request that meets a core reset
-is refused with ``reg_err``, and a refused write has no effect. A write
-carried out just before the reset is then undone by the reset, which returns
-the registers to their reset values, except that a POLICY_CMD write stands
-because reset does not clear the policy table.
+is refused with ``reg_err``, and a refused write has no effect. This holds
+for POLICY_CMD writes of 1 and 3 as well, and a refused clear writes no row.
+A write carried out just before the reset is then undone by the reset, which
+returns the registers to their reset values, except that a POLICY_CMD write
+of 1 stands because reset does not clear the policy table.
+
+A clear of the policy table stops at the first edge of a core reset. A reset
+that first asserts in clear cycle k leaves rows 0 to k of all four macros
+holding the zero word, and the other rows keep their old contents.
+STATUS.clearing and STATUS.cleared read 0 after the reset, so software sees
+that the clear did not finish and starts it again. A clear command carried
+out just before the reset is acknowledged, but its clear stops at the reset
+like any other and may have written no row at all.
+
+A control reset does not stop a clear, since the core domain is not reset.
+A POLICY_CMD write of 3 that the control reset abandons took effect at most
+once, as any write does. Either its clear runs and the acknowledge is lost,
+or it never started. A RATE_NET write that the clear holds back is dropped
+when the core domain sees the control reset. It never reaches the rate
+engine and does not set STATUS.no_policy, and the register block is free
+for the next request as soon as the bridge is.
 
 The bridge sees the end of a core reset about 4 ``ctl_clk`` cycles after
 ``core_rst_n`` rises (two ``core_clk`` edges for the core synchronizer, then
@@ -548,7 +628,8 @@ the bridge takes while it still sees the reset is refused, and any later one
 is served normally. A request raised in the first cycle after the core reset
 ends is therefore acknowledged, with or without ``reg_err``, and not left
 hanging. Registers are accessible during the slice sweep. A RATE_NET write in
-that time is taken, and its message waits for ``up_ready``.
+that time is taken unless a clear of the policy table runs, and its message
+waits for ``up_ready``.
 
 
 Where requests meet
@@ -589,7 +670,7 @@ Where requests meet
    * - A grant and a credit return in one cycle
      - They cancel and the count is unchanged.
    * - Two events in one session bank
-     - The second waits (``ev_ready`` low), and events keep their order.
+     - The second waits in the input queue, and events keep their order.
    * - The scrub and an event of one session
      - Order free. The scrub changes only an idle T older than 2^27 cycles,
        and the events that read an idle T use max(T, now), so the result is
@@ -612,6 +693,32 @@ Where requests meet
    * - A POLICY_CMD write and a rate update of that session
      - The rate update uses the policy word as written by the requests
        acknowledged before its RATE_NET write, and by none after.
+   * - A RATE_NET write and a clear of the policy table
+     - A RATE_NET write that meets the clear waits. The rate engine takes no
+       command while the clear runs, nor in the cycle in which the clear
+       command is carried out, so the write is acknowledged in the cycle
+       after the clear ends or later. The engine then reads the cleared
+       word, sets STATUS.no_policy and sends no RATE message, and
+       LAST_SESSION, LAST_RATE and LAST_INVERSE stay as they were. A rate
+       update whose RATE_NET write was acknowledged before the clear command
+       has read its policy word before the clear starts, so it uses the old
+       word and its RATE message is sent.
+   * - A POLICY_CMD write of 1 or 2 and a clear
+     - Refused with ``reg_err``. The entry stays as the clear leaves it, and
+       POLICY_LO and POLICY_HI keep their values.
+   * - A POLICY_CMD write of 3 and a clear already running
+     - Refused with ``reg_err``. The running clear goes on unchanged.
+   * - A POLICY_CMD write of 0 or of 4 and above and a clear
+     - Does nothing and is acknowledged without ``reg_err``.
+   * - Any other register request and a clear
+     - Served as usual, reads of STATUS included. PROFILE_WRITE and
+       FLAG_CLEAR do not wait for the clear, and a STATUS write of 1 clears
+       only no_policy.
+   * - A request decoded in the first cycle after a clear ends
+     - Served normally. STATUS.clearing reads 0 and STATUS.cleared 1, a
+       POLICY_CMD write of 1, 2 or 3 is taken (3 starts a new clear of
+       2,048 cycles), a policy read returns the zero word, and a RATE_NET
+       write finds valid = 0.
    * - A PROFILE write and an event using that profile
      - Each slice writes the entry when it takes the payload beat. An event
        whose wire length is computed after that uses the new entry, an

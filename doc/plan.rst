@@ -53,7 +53,8 @@ way to and from the slices.
        the read-back of the last update.
    * - ``policy_table``
      - Four ``fakeram7_2048x39`` macros holding one 39-bit policy word per
-       session (ceiling rate, shaping percentage, profile, valid).
+       session (ceiling rate, shaping percentage, profile, valid), and the
+       sequencer that clears the whole table.
    * - ``rate_engine``
      - The effective rate and its inverse, by an iterative divider. One
        update is in flight at a time.
@@ -72,7 +73,7 @@ way to and from the slices.
        register that drives the slice pins and returns a credit for each
        beat the slice takes, and a register for the slice's status flags.
 
-Inside the slice, an event from the queue manager passes the skid buffer
+Inside the slice, an event from the queue manager passes the input queue
 (``event_in``), reads its session word (``session_store``), gets its wire
 length and scaled length (``length_scaler``), is charged (``finish_time``)
 and is then either granted at once or linked onto the wheel (``wheel``).
@@ -95,8 +96,10 @@ or 672 bits on the wire, because 400 Gb/s / 672 bits = 595.2 Mpps. The four
 slices give 4 x 595.2 = 2,380.8 Mpps at the top (derived).
 
 The rate holds when consecutive events spread across the eight session banks.
-A bank conflict holds ``ev_ready`` low until the bank is free. An event that
-arrives in frame cycle 2 waits in the skid buffer for the next frame cycle 0.
+An event that cannot enter the pipeline at once waits in a four-entry queue,
+in order, and ``ev_ready`` is 0 while the queue could not take another event.
+An event that arrives in frame cycle 2 waits there for the next frame cycle 0,
+and one whose bank is busy waits until it is free.
 
 
 Session and slot words
@@ -216,8 +219,8 @@ the 10 Mb/s code above, a 1,500-byte packet with 8 PPPoE bytes (L = 1,508)
 scales to 1,508 x 714 x 16 = 17,227,392 sixteenths, 1.206 ms.
 
 The charge adds the scaled length to E (or to max(T, now) for CHARGE). The
-result is limited to now + 2^31 sixteenths (2^27 cycles), and the
-``saturated`` flag is set whenever the limit cut it.
+result is limited to now + 2^31 sixteenths (2^27 cycles). The ``saturated``
+flag is set whenever the scaled length saturates or the limit cuts the sum.
 
 
 Time and its range
@@ -243,10 +246,11 @@ within 2^27 cycles (150.3 ms) of its grant, and not to hold back all credits
 for that long.
 
 For an event, ``now`` is the count 3 cycles after the cycle in which the event
-enters the pipeline. A testbench sees only the transfer at the pins, and an
-event that meets frame cycle 2 or a bank conflict enters later, so the
-testbench allows 2 cycles either way on absolute times. The E values of one backlogged
-session are spaced by exactly the scaled lengths of its packets.
+enters the pipeline. An event that finds the queue empty, its bank free and
+frame cycle 0 or 1 enters the pipeline in the cycle of its transfer, and one
+transferred in frame cycle 2 enters in the next cycle. One that waits in the
+queue enters that much later. The E values of one backlogged session are
+spaced by exactly the scaled lengths of its packets.
 
 The saturation sets the lowest rate that is shaped exactly. 2^27 cycles at
 892.8 MHz are 134,217,728 / 892.8e6 = 150.3 ms (derived). The longest packet,
@@ -276,7 +280,9 @@ scales with the slot count.
 
 R does not pass S + ``WHEEL_SLOTS`` - 1. If grants stall that long (credits
 held back), R waits and the ``overrun`` flag is set. This keeps a link from
-landing in the range that S is still serving.
+landing in the range that S is still serving. Once S moves on, R advances in
+every frame cycle 2 until it has caught up with ``now``. start(R) is always
+64 cycles times the number of slots R has advanced since ``now`` was 0.
 
 Linking
 -------
@@ -291,6 +297,10 @@ where it goes.
 3. If (target - S) mod ``WHEEL_SLOTS`` < ``WHEEL_SLOTS`` - 1, the session is
    linked at the target. Otherwise it is parked at S - 1, the last slot S will
    reach in this turn of the wheel.
+
+The target is chosen from R, start(R), S and ``now`` of the cycle in which
+the session is charged. A link that waits keeps its target and counts as
+occupying it, so S does not pass it.
 
 Links append at the tail of the slot's list, so a slot is first in, first
 out. Because the horizon counts from S, a link cannot wrap around into the
@@ -308,10 +318,10 @@ its proper slot.
 Serving
 -------
 
-The search finds the first occupied slot from S up to R, R included. A link
-still in flight counts as occupying its target slot. This keeps S from passing
-a slot whose bitmap bit has not been set yet. When the search finds a slot, S moves
-to it, the slot's list is loaded into flops (the list in service) and its
+The search finds the first occupied slot from S up to R, R included. The
+target of a link in flight counts as occupied (see `Linking`_), because its
+bitmap bit has not been set yet. When the search finds a slot, S moves to
+it, the slot's list is loaded into flops (the list in service) and its
 bitmap bit is cleared.
 
 When nothing from S to R is occupied and the list in service is empty, S
@@ -444,8 +454,24 @@ RATE message to slice ``session[12:11]``.
 
 The policy word holds the ceiling rate, the shaping percentage (0 to 255),
 the profile and a valid bit, laid out as given in the interface
-specification. Reset does not clear the table, and the control plane writes
-each entry it uses.
+specification. No reset clears the table, and its contents after power-up
+are undefined. The control plane clears it with a POLICY_CMD write of 3,
+which writes the zero word (valid = 0) into all 8,192 entries, and then
+writes each entry it uses. A rate update for a session that it has not
+written then finds valid = 0 and sends nothing, where an undefined word
+could have sent a RATE message built from noise.
+
+The clear writes one row of all four macros per cycle, so it takes 2,048
+cycles (2.29 us). The policy table holds an 11-bit row counter, a running
+flag and a done flag, which STATUS shows as clearing and cleared. While the
+running flag is set, all four macro enables and the write enable are on,
+the address is the row counter and the write data is zero, and neither the
+rate engine nor the register port is served. The register block refuses
+policy commands and holds rate commands back meanwhile, as the interface
+specification gives (section Policy table clear). The macro enables come
+from the running flag's register alone and are not gated by the reset, so
+the row at the macro pins when a reset asserts is written whole. The macro
+wrapper writes all 39 bits of a word, so no write mask is involved.
 
 An update-link message is two beats, a header and then a payload, each
 one valid/ready transfer. The header is ``{kind[3:0], session[10:0],
@@ -463,7 +489,11 @@ else (none)   Both beats are consumed and ``bad_update`` is set
 ==== ======== ===================================================================
 
 The slice merges a RATE update into the session word through the write-back
-queue. An event uses the rate and profile of the one word version it read or
+queue. While the merge waits for room in its bank's queue, ``up_ready``
+stays 0, so a PROFILE or CLEAR message behind it waits too, and the slice
+keeps event and pop reads off that bank so that the wait is bounded. The
+bounds are given in the interface specification (section Update link). An
+event uses the rate and profile of the one word version it read or
 had forwarded, and a packet is not charged at a mix of two rates. A linked
 session keeps its slot, and only later charges see the new rate. The update
 does not reorder the wheel.
@@ -479,10 +509,10 @@ The full map with fields and reset values is in the interface specification.
 ============== ========================= ======================================
 Address        Register                  Use
 ============== ========================= ======================================
-0x0000         ID                        0x5348_5001
-0x0004         STATUS                    no_policy
-0x0010-0x001C  POLICY_INDEX, _LO, _HI,   Window on the policy table
-               _CMD
+0x0000         ID                        0x5348_5002
+0x0004         STATUS                    no_policy, clearing, cleared
+0x0010-0x001C  POLICY_INDEX, _LO, _HI,   Window on the policy table and its
+               _CMD                      clear
 0x0020-0x0024  RATE_SESSION, RATE_NET    Rate update command
 0x0030         PROFILE_WRITE             Profile entry, sent to all slices
 0x0034         FLAG_CLEAR                Clears one slice's flags
@@ -530,25 +560,29 @@ The lengths follow from what each reset must clear.
   synchronizer edges and the clearing edge with margin, and they are about 28
   core cycles.
 
-After the core reset ends, the slice sweeps its memories for 256 cycles. Each
-cycle writes one row in all eight session banks and in all slot banks with
-the zero word (T = 0, inverse rate 0, profile 0, next 0, state idle, and an
-empty slot). The bitmap, the list in service, the counters and the flags are
-reset by the reset itself. Only after the sweep do ``ev_ready`` and
-``up_ready`` rise, and ``now`` is 0 in the first cycle after it.
+In the first cycle after the core reset (cycle m) ``frame`` is 0, and cycles
+m + 1 to m + 256 sweep the slice's memories. Each cycle writes one row in all
+eight session banks and in all slot banks with the zero word (T = 0, inverse
+rate 0, profile 0, next 0, state idle, and an empty slot). The bitmap, the
+list in service, the counters and the flags are reset by the reset itself.
+``now`` is 0 in cycle m + 257, ``ev_ready`` rises in m + 258 and
+``up_ready`` is first 1 in the next frame cycle 2, m + 260. Events and beats
+offered meanwhile are held by valid and ready, so nothing is lost.
 
 A core reset alone clears the slices, the register block, the rate engine and
 the dispatch, and an update in progress is lost. The policy table keeps its
-contents. The control side keeps running, and a register request that meets
-the core reset before the core domain has carried it out is refused with
-``reg_err``. After it the control plane resends
-the rates of its sessions, and the queue manager starts again with 16 credits
-per slice and all sessions idle.
+contents, and a clear of it stops at the reset with only part of the table
+written (interface specification, section Resets at the register port).
+The control side keeps running, and a register request that meets the core
+reset before the core domain has carried it out is refused with
+``reg_err``. After it the control plane starts any clear that the reset
+stopped again and resends the rates of its sessions, and the queue manager
+starts again with 16 credits per slice and all sessions idle.
 
 A control reset alone clears the bridge's ``ctl_clk`` side. A request in
 progress is abandoned without ``reg_ack``, and a write that had already
-reached the core domain took effect at most once. Traffic, registers and the
-policy table are untouched.
+reached the core domain took effect at most once. Traffic, registers, the
+policy table and a clear in progress are untouched.
 
 
 Clocks and crossings
@@ -561,12 +595,13 @@ core_clk   892.8 MHz   100 MHz      The slices and the top's core logic
 ctl_clk    250 MHz     100 MHz      The register port side of ``ctl_bridge``
 ========== =========== ============ ==========================================
 
-The two clocks are asynchronous. All crossings are in ``ctl_bridge`` and the
-reset synchronizers. The bridge crosses by a four-phase level handshake, with
-request and acknowledge both idle at 0 and each passing a two-flop
-synchronizer (``bit_sync``). Address, write data and read data cross as
-held data, qualified by the handshake. Each side's reset state is synchronized
-into the other side.
+The two clocks are asynchronous, and function is specified at the ``func``
+frequencies, with the two clocks in any phase. All crossings are in
+``ctl_bridge`` and the reset synchronizers. The bridge crosses by a
+four-phase level handshake, with request and acknowledge both idle at 0 and
+each passing a two-flop synchronizer (``bit_sync``). Address, write data and
+read data cross as held data, qualified by the handshake. Each side's reset
+state is synchronized into the other side.
 
 Timing is closed at SS, 0.63 V and 100 C with 5% OCV, and hold also at FF.
 The clock uncertainty is 34 ps for setup and 8 ps for hold. The queue manager
@@ -921,6 +956,12 @@ each test on its own.
    * - Register map, policy window, rate engine, profiles, flags, counters
      - Top ``+test=regs``, ``+test=rate``, ``+test=profile`` and
        ``+test=flags``
+   * - The policy table clear: its length and STATUS bits, every register
+       request during it and in the cycles around its end, and each reset
+       alone in the middle of it
+     - Top ``+test=clear_basic``, ``+test=clear_meet``,
+       ``+test=clear_after``, ``+test=clear_core_reset`` and
+       ``+test=clear_ctl_reset``
    * - Each reset alone and both together at their minimum lengths, in each
        cycle of a register transfer, and a request in the first cycle after
        each reset
