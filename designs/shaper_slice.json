@@ -45,8 +45,8 @@
       "+test=rates",
       "+test=hazards,update_pace,deep_queue,parking",
       "+test=horizon",
-      "+test=errors,late_edge,pop_update,pop_reset,rate_meet",
-      "+test=resets",
+      "+test=errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant",
+      "+test=resets,sweep_credit",
       "+test=equal_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -30,6 +30,10 @@ grant in the same cycle leave the count unchanged. A return that would take
 the count above 16 is ignored and sets ``credit_error``. The queue manager
 must return each credit once it can take another grant.
 
+For example, a slice holds all 16 credits and grants in cycle g. A credit
+returned in cycle g leaves 16. One returned in cycle g - 1 is ignored and sets
+``credit_error``, and 15 credits remain after the grant.
+
 The queue manager must also report each departure (DEPART_MORE or
 DEPART_EMPTY) within 2^27 cycles (150.3 ms) of its grant, and must not hold
 back all credits for that long. These limits keep the slice's times inside
@@ -193,9 +197,9 @@ payload beat is taken. A CLEAR takes effect two cycles after its payload
 beat. The ``credit_error`` of a credit returned before the sweep ends shows
 within the first two cycles after the sweep.
 
-=== ====================== ======================================================
+=== ====================== =========================================================
 Bit Name                   Set when
-=== ====================== ======================================================
+=== ====================== =========================================================
 0   ``arrive_not_idle``    ARRIVE for a session that is not idle
 1   ``depart_not_granted`` DEPART_MORE or DEPART_EMPTY for a session not granted
 2   ``charge_not_idle``    CHARGE for a session that is not idle
@@ -205,7 +209,7 @@ Bit Name                   Set when
 6   ``bad_update``         Update message with an unknown kind
 7   ``saturated``          A charge was cut, at 2^31 sixteenths of scaled length
                            or at now + 2^27 cycles
-=== ====================== ======================================================
+=== ====================== =========================================================
 
 Reset
 -----
@@ -221,9 +225,10 @@ the next 256 cycles sweep the memories. The outputs stay as in reset during
 the sweep. ``now`` is 0 in the first cycle after the sweep, ``ev_ready``
 rises in the cycle after that and ``up_ready`` in the first frame cycle 2
 from then on, and an event or beat offered then is taken. Until then valid
-and ready hold events and beats back, so none is lost. For example, with m the first cycle after reset, the sweep takes cycles m + 1 to
-m + 256, ``now`` is 0 in m + 257, ``ev_ready`` rises in m + 258 and
-``up_ready`` is first 1 in m + 260.
+and ready hold events and beats back, so none is lost. For example, with m
+the first cycle after reset, the sweep takes cycles m + 1 to m + 256,
+``now`` is 0 in m + 257, ``ev_ready`` rises in m + 258 and ``up_ready`` is
+first 1 in m + 260.
 
 The credit count is 16 from the end of reset, so a credit returned in the
 first cycle after reset or during the sweep sets ``credit_error``.

@@ -214,13 +214,17 @@ Scaled length and the finish time
 
 The scaled length in sixteenths is floor(L x (512 + man) x 2^(exp - 12)), or
 0 for the zero code. It is computed as P = L x (512 + man), shifted left by
-exp - 12 or right by 12 - exp with truncation, and saturated at 2^31. With
-the 10 Mb/s code above, a 1,500-byte packet with 8 PPPoE bytes (L = 1,508)
-scales to 1,508 x 714 x 16 = 17,227,392 sixteenths, 1.206 ms.
+exp - 12 or right by 12 - exp with truncation. A result of 2^31 or more
+saturates, that is, it is held at 2^31. With the 10 Mb/s code above, a
+1,500-byte packet with 8 PPPoE bytes (L = 1,508) scales to
+1,508 x 714 x 16 = 17,227,392 sixteenths, 1.206 ms.
 
 The charge adds the scaled length to E (or to max(T, now) for CHARGE). The
 result is limited to now + 2^31 sixteenths (2^27 cycles). The ``saturated``
 flag is set whenever the scaled length saturates or the limit cuts the sum.
+A saturated length added to an E behind ``now``, as in a departure after a
+late grant, stays short of the limit. The limit then leaves the sum as it is,
+but the flag is still set.
 
 
 Time and its range
@@ -919,8 +923,9 @@ its sustained workload, and the top testbench reports ``FIGURE mpps`` and
 The sign-off command takes at most twelve runs per bench, so a run can
 chain several tests as a comma list in ``+test``, and the bench resets the
 design before each test after the first. The slice bench chains
-``hazards,update_pace,deep_queue,parking`` and
-``errors,late_edge,pop_update,pop_reset``, and the top bench chains
+``hazards,update_pace,deep_queue,parking``,
+``errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant``
+and ``resets,sweep_credit``, and the top bench chains
 ``reset_mid,sweep_update,charge_idle`` with ``+seed=2``. The table names
 each test on its own.
 
@@ -948,6 +953,17 @@ each test on its own.
      - Slice ``+test=horizon``
    * - Error flags, invalid types and kinds, credit errors, CLEAR
      - Slice ``+test=errors``
+   * - A saturated scaled length sets ``saturated``, for a CHARGE from now
+       and for a DEPART_EMPTY whose E is behind now
+     - Slice ``+test=saturated_length``
+   * - With 16 credits held, a credit returned in the cycle before
+       ``gr_valid`` sets ``credit_error`` and leaves 15 credits, and one
+       returned with ``gr_valid`` leaves 16
+     - Slice ``+test=credit_before_grant``
+   * - A credit at the last reset edge is ignored. One in the first cycle
+       after reset, in the sweep or in its last two cycles sets
+       ``credit_error``, shown only after the sweep, and 16 credits remain.
+     - Slice ``+test=sweep_credit``
    * - Core reset at its minimum length from a random state and in
        mid-traffic, the sweep, an event in the first cycle after it
      - Slice ``+test=resets``

@@ -121,12 +121,15 @@ def rate_inverse(eff_kbps):
 
 
 def charge(eligible, scaled, now_sixteenths):
-    """VFT' = E + scaled, limited to now + 2^27 cycles. Returns (VFT', saturated)."""
+    """VFT' = E + scaled, limited to now + 2^27 cycles. Returns (VFT', saturated).
+
+    A scaled length of SCALED_MAX has saturated and sets the flag even where
+    the limit leaves the sum as it is."""
     finish = (eligible + scaled) % TIME_MOD
     limit = (now_sixteenths + LIMIT) % TIME_MOD
     if time_gt(finish, limit):
         return limit, True
-    return finish, False
+    return finish, scaled >= SCALED_MAX
 
 
 def scrub(finish, now_sixteenths):
@@ -433,7 +436,11 @@ def window_checks(passed=None):
         current = now16(edge)
         ahead = (current + LIMIT) % TIME_MOD
         behind = (current - LIMIT) % TIME_MOD
-        check('saturated limit ahead at %d' % edge, charge(current, SCALED_MAX, current) == (ahead, False))
+        check('saturated length lands on the limit at %d' % edge, charge(current, SCALED_MAX, current) == (ahead, True))
+        check('saturated length behind now is not cut at %d' % edge,
+              charge((current - 16) % TIME_MOD, SCALED_MAX, current) == ((ahead - 16) % TIME_MOD, True))
+        check('length under saturation sets no flag at %d' % edge,
+              charge(current, SCALED_MAX - 1, current) == ((ahead - 1) % TIME_MOD, False))
         check('limit applies past 2^27 at %d' % edge, charge((current + 16) % TIME_MOD, SCALED_MAX, current) == (ahead, True))
         check('idle just under 2^27 kept at %d' % edge, scrub((behind + 16) % TIME_MOD, current) == (behind + 16) % TIME_MOD)
         check('idle at 2^27 lifted at %d' % edge, scrub(behind, current) == behind)
@@ -524,6 +531,8 @@ def selftest():
     check('right shift truncates', scaled_length(1, inverse_code(0, 1)) == 0)
     check('left shift', scaled_length(1, inverse_code(13, 0)) == 1024)
     check('saturation at 2^31', scaled_length(18709, SLOWEST_CODE) == SCALED_MAX)
+    check('longest ATM packet at 500 kb/s saturates',
+          scaled_length(wire_length(16383, profile_entry(0, 0, 1)), 0x297C) == SCALED_MAX)
     check('10 Mb/s code', rate_inverse(10_000) == inverse_code(16, 202))
     check('10 Mb/s 1,500 bytes spacing', scaled_length(1500, rate_inverse(10_000)) == 1500 * 714 * 16)
     check('zero rate', rate_inverse(0) == SLOWEST_CODE)
@@ -566,6 +575,23 @@ def selftest():
     check('rate update', rules.sessions[7].code == inverse_code(9, 5) and rules.sessions[7].profile == 3)
     rules.update((PROFILE << 28) | (3 << 13), profile_entry(1, 2, 1))
     check('profile update', rules.profiles[3] == profile_entry(1, 2, 1))
+
+    # a saturated scaled length flags at CHARGE and at a DEPART behind now
+    rules = SliceRules()
+    rules.profiles[1] = profile_entry(0, 0, 1)
+    rules.sessions[10].code = 0x297C
+    rules.sessions[10].profile = 1
+    rules.event(CHARGE, 16383, 10, 50)
+    check('saturated length flags a CHARGE', rules.flags == 1 << SATURATED
+          and rules.sessions[10].time == now16(50) + SCALED_MAX)
+    rules.flags = 0
+    rules.sessions[11].code = 0x297C
+    rules.sessions[11].profile = 1
+    rules.event(ARRIVE, 0, 11, 60)
+    rules.grant(11)
+    result = rules.event(DEPART_EMPTY, 16383, 11, 70)
+    check('saturated length flags a DEPART behind now', rules.flags == 1 << SATURATED
+          and result == ('idle', now16(60) + SCALED_MAX))
 
     # R4: two charges in a row accumulate
     rules = SliceRules()

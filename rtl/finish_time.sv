@@ -388,7 +388,8 @@ module finish_time (
       flag_set[1] = stage3_depart && !legal;
       flag_set[2] = (stage3_type == CHARGE) && !legal;
       flag_set[3] = !type_valid;
-      flag_set[7] = legal && (stage3_type != ARRIVE) && saturate;
+      // bit 31 of the scaled length is set only by its saturation
+      flag_set[7] = legal && (stage3_type != ARRIVE) && (saturate || scaled[31]);
     end
   end
 

@@ -21,12 +21,16 @@ module grant_out (
   localparam logic [4:0] CREDITS_RESET = 5'd16;
 
   logic grant;
-  logic credit_in;
   logic credit_error;
+  logic credit_taken;
+  logic credit_early;
 
+  // A grant leaves the count in the cycle it is decided, one cycle ahead of
+  // its gr_valid. The port rule pairs a return with gr_valid, so a return
+  // overflows when the count is 16 and gr_valid is 0.
   assign grant = direct_valid || pop_valid;
-  assign credit_in = gr_credit && active;
-  assign credit_error = credit_in && !grant && (credits == CREDITS_RESET);
+  assign credit_error = gr_credit && !gr_valid && (credits == CREDITS_RESET);
+  assign credit_taken = gr_credit && !credit_error;
 
   // grant register
   always_ff @(posedge clk) begin
@@ -49,10 +53,20 @@ module grant_out (
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS_RESET;
-    end else if (grant && !credit_in) begin
+    end else if (grant && !credit_taken) begin
       credits <= credits - 5'd1;
-    end else if (credit_in && !grant && !credit_error) begin
+    end else if (credit_taken && !grant) begin
       credits <= credits + 5'd1;
+    end
+  end
+
+  // st_flags stays 0 through the sweep, so a return before the slice is
+  // active is held here and shown in the first active cycle's update.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_early <= 1'b0;
+    end else begin
+      credit_early <= !active && (credit_early || credit_error);
     end
   end
 
@@ -61,7 +75,8 @@ module grant_out (
     if (rst) begin
       st_flags <= 8'd0;
     end else begin
-      st_flags <= (st_flags & ~flag_clear) | flag_set | {2'b00, credit_error, 5'b00000};
+      st_flags <= (st_flags & ~flag_clear) | flag_set
+                | {2'b00, active && (credit_error || credit_early), 5'b00000};
     end
   end
 

@@ -218,6 +218,7 @@ module slice_tb_core #(
   bit           credit_hold;
   int           credit_delay;
   int           extra_credits;
+  longint       credit_edge;
   bit           update_header_seen;
   logic [31:0]  update_header;
   longint       update_payload_cycle;
@@ -403,7 +404,7 @@ module slice_tb_core #(
     end
     finish_low = min2(entry.base_low + low, entry.limit_low);
     finish_high = min2(entry.base_high + high, entry.limit_high);
-    if (entry.base_high + high > entry.limit_low)
+    if (entry.base_high + high > entry.limit_low || high >= LIMIT16)
       flag_maybe(FLAG_SATURATED);
     shift_low = finish_low - entry.finish_low;
     shift_high = finish_high - entry.finish_high;
@@ -577,9 +578,10 @@ module slice_tb_core #(
           charge = open_charge(session, kind, length, at);
           finish_low = time_low[session] + charge.scaled_low;
           finish_high = time_high[session] + charge.scaled_high;
-          if (finish_low > limit_high)
+          // a saturated scaled length flags even when the limit cuts nothing
+          if (finish_low > limit_high || charge.scaled_low >= LIMIT16)
             flag_set(FLAG_SATURATED);
-          else if (finish_high > limit_low)
+          else if (finish_high > limit_low || charge.scaled_high >= LIMIT16)
             flag_maybe(FLAG_SATURATED);
           finish_low = min2(finish_low, limit_low);
           finish_high = min2(finish_high, limit_high);
@@ -612,9 +614,9 @@ module slice_tb_core #(
           finish_low = charge.base_low + charge.scaled_low;
           finish_high = charge.base_high + charge.scaled_high;
           // the limit moves with now, so compare each end at its own now
-          if (max2(time_low[session] - now_high, 0) + charge.scaled_low > LIMIT16)
+          if (max2(time_low[session] - now_high, 0) + charge.scaled_low > LIMIT16 || charge.scaled_low >= LIMIT16)
             flag_set(FLAG_SATURATED);
-          else if (max2(time_high[session] - now_low, 0) + charge.scaled_high > LIMIT16)
+          else if (max2(time_high[session] - now_low, 0) + charge.scaled_high > LIMIT16 || charge.scaled_high >= LIMIT16)
             flag_maybe(FLAG_SATURATED);
           time_low[session] = min2(finish_low, limit_low);
           time_high[session] = min2(finish_high, limit_high);
@@ -920,10 +922,13 @@ module slice_tb_core #(
       presenting = 0;
     end
 
-    if (gr_credit && credit_queue.size() > 0 && extra_credits == 0)
-      void'(credit_queue.pop_front());
-    else if (gr_credit && extra_credits > 0)
-      extra_credits--;
+    // the credit at credit_edge is the test's own and owes nothing
+    if (gr_credit && cycle != credit_edge) begin
+      if (credit_queue.size() > 0 && extra_credits == 0)
+        void'(credit_queue.pop_front());
+      else if (extra_credits > 0)
+        extra_credits--;
+    end
 
     // flags
     for (int b = 0; b < 8; b++)
@@ -1011,8 +1016,9 @@ module slice_tb_core #(
       beat_presenting = 1;
     up_valid <= beat_presenting;
     up_data <= beat_presenting ? beat_queue[0].data : next_random();
-    gr_credit <= (core_rst_n || drive_during_reset) && !credit_hold &&
-                 ((credit_queue.size() > 0 && credit_queue[0] <= cycle) || extra_credits > 0);
+    gr_credit <= ((core_rst_n || drive_during_reset) && !credit_hold &&
+                  ((credit_queue.size() > 0 && credit_queue[0] <= cycle) || extra_credits > 0))
+                 || credit_edge == cycle + 1;
   end
 
   // helpers for directed runs
@@ -1648,11 +1654,15 @@ module slice_tb_core #(
     update_wait();
     wait_cycles(30);
 
-    // saturated: a second charge of 2^27 cycles passes the limit
+    // saturated: a charge of 2^27 cycles from now, then a second one that
+    // passes the limit
     set_rate(54, (31 << 9) | 511, 0);
     update_wait();
     send_wait(CHARGE, 16383, 54, at);
     wait_cycles(40);
+    clear_flags(8'h80);
+    update_wait();
+    wait_cycles(30);
     send_wait(CHARGE, 16383, 54, at);
     wait_cycles(40);
 
@@ -2408,6 +2418,170 @@ module slice_tb_core #(
     drain(1000);
   endtask
 
+  // The longest ATM packet at 500 kb/s (code 0x297C) is 18,126 bytes on the
+  // wire and scales past 2^31 sixteenths. Its charge is held at 2^31 and must
+  // set saturated, for a CHARGE from now (which lands exactly on the limit)
+  // and for a DEPART_EMPTY whose E is behind now (which stays short of it).
+  task automatic test_saturated_length();
+    longint at;
+    set_profile(1, profile_entry(0, 0, 1));
+    set_rate(60, 16'h297C, 1);
+    set_rate(61, 16'h297C, 1);
+    update_wait();
+    if (scaled_length(wire_length(16383, table_new[1]), 16'h297C) != LIMIT16)
+      fail("the 500 kb/s ATM charge does not saturate in the bench arithmetic");
+
+    send_wait(CHARGE, 16383, 60, at);
+    wait_cycles(40);
+    clear_flags(1 << FLAG_SATURATED);
+    update_wait();
+    wait_cycles(30);
+
+    send_wait(ARRIVE, 0, 61, at);
+    wait_state(61, GRANTED, 200);
+    wait_cycles(10);
+    send_wait(DEPART_EMPTY, 16383, 61, at);
+    wait_cycles(40);
+    if (time_high[61] > 16 * now_of(at) + LIMIT16 - 16)
+      fail("the DEPART_EMPTY of the saturation test was not charged from an E behind now");
+    clear_flags(1 << FLAG_SATURATED);
+    update_wait();
+    wait_cycles(30);
+  endtask
+
+  // Edge of the direct grant of an ARRIVE for an idle unshaped session, which
+  // must be taken at the edge `accept`
+  task automatic direct_grant_at(int session, longint accept, output longint granted);
+    int count;
+    count = grant_count[session];
+    send_event(ARRIVE, 0, session, accept - 1);
+    wait_grants(session, count + 1, 40);
+    if (accept_time[event_id_next - 1] != accept)
+      fail($sformatf("ARRIVE of session %0d taken at now %0d, expected %0d", session,
+           now_of(accept_time[event_id_next - 1]), now_of(accept)));
+    granted = last_grant[session];
+  endtask
+
+  // Grants that follow with no credit returned: 17 ARRIVEs, of which
+  // `expected` must be granted.
+  task automatic grants_left(int first, int expected, string what);
+    int held;
+    credit_auto = 0;
+    held = outstanding;
+    for (int s = 0; s < CREDITS + 1; s++)
+      send_event(ARRIVE, 0, first + s);
+    wait_cycles(200);
+    if (outstanding - held != expected)
+      fail($sformatf("%0d grants with no credit returned %s, expected %0d", outstanding - held, what, expected));
+    return_credits();
+    drain(1000);
+  endtask
+
+  // A return is paired with the grant at the pins, the cycle with gr_valid
+  // at 1. With all 16 credits back, one returned with gr_valid leaves the
+  // count at 16, and one returned in the cycle before gr_valid is refused,
+  // sets credit_error and leaves 15 for the grants that follow.
+  task automatic test_credit_before_grant();
+    longint accept;
+    longint granted;
+    longint latency;
+    credit_auto = 1;
+    while (outstanding > 0)
+      @(posedge core_clk);
+    wait_cycles(10);
+
+    // the direct grant's latency from an accept edge in frame phase 0
+    accept = cycle + 4;
+    while (now_of(accept) % 3 != 0)
+      accept++;
+    direct_grant_at(1740, accept, granted);
+    latency = granted - accept;
+    while (outstanding > 0)
+      @(posedge core_clk);
+    credit_auto = 0;
+    wait_cycles(10);
+
+    // returned with gr_valid
+    accept = cycle + 4;
+    while (now_of(accept) % 3 != 0)
+      accept++;
+    credit_edge = accept + latency;
+    direct_grant_at(1741, accept, granted);
+    if (granted != accept + latency)
+      fail($sformatf("grant %0d edges after its ARRIVE, expected %0d", granted - accept, latency));
+    wait_cycles(2);
+    grants_left(1700, CREDITS, "after a return with gr_valid");
+
+    // returned in the cycle before gr_valid
+    while (outstanding > 0)
+      @(posedge core_clk);
+    credit_auto = 0;
+    wait_cycles(10);
+    accept = cycle + 4;
+    while (now_of(accept) % 3 != 0)
+      accept++;
+    credit_edge = accept + latency - 1;
+    direct_grant_at(1742, accept, granted);
+    if (granted != accept + latency)
+      fail($sformatf("grant %0d edges after its ARRIVE, expected %0d", granted - accept, latency));
+    wait_cycles(2);
+    if (st_flags[FLAG_CREDIT] != 1)
+      fail("credit_error not set by a return in the cycle before gr_valid with 16 credits held");
+    credit_edge = NEVER;
+    grants_left(1720, CREDITS - 1, "after a return in the cycle before gr_valid");
+    clear_flags(1 << FLAG_CREDIT);
+    update_wait();
+    wait_cycles(30);
+  endtask
+
+  // One credit in a single cycle near the sweep and no grant. At the last
+  // reset edge it is ignored. In the first cycle after reset, within the
+  // sweep and in its last two cycles it must set credit_error, while st_flags
+  // stays 0 up to the first cycle with ev_ready high and shows the flag by
+  // the second, and the count stays at 16. The first case measures the edges
+  // from release_cycle to ev_ready, which place the last sweep cycles.
+  task automatic test_sweep_credit();
+    longint span;
+    longint offsets [5];
+    logic [7:0] seen;
+    bit expected;
+    span = 0;
+    offsets = '{1, 2, 130, 0, 0};
+    for (int k = 0; k < 5; k++) begin
+      if (k >= 3)
+        offsets[k] = span - 5 + k;
+      apply_reset_only(20);
+      release_reset();
+      credit_edge = release_cycle + offsets[k];
+      expected = offsets[k] >= 2;
+      // seen holds st_flags as the monitor samples it at the next edge
+      seen = 0;
+      flag_settle[FLAG_CREDIT] = release_cycle + SWEEP_CYCLES + SWEEP_LATE + 16;
+      forever begin
+        after_edge(cycle + 1);
+        if (ready_seen)
+          break;
+        if (seen != 0)
+          fail($sformatf("st_flags %02x during the sweep, %0d edges after reset", seen, cycle - release_cycle));
+        seen = st_flags;
+        if (cycle > release_cycle + SWEEP_CYCLES + SWEEP_LATE + 8)
+          break;
+      end
+      credit_edge = NEVER;
+      if (k == 0)
+        span = time_zero - release_cycle;
+      else if (time_zero - release_cycle != span)
+        fail($sformatf("ev_ready rose %0d edges after reset, %0d before", time_zero - release_cycle, span));
+      if (st_flags[FLAG_CREDIT] != expected)
+        fail($sformatf("st_flags bit %0d is %0d in the second cycle after the sweep, expected %0d, for a credit %0d edges after reset",
+             FLAG_CREDIT, st_flags[FLAG_CREDIT], expected, offsets[k]));
+      flag_expect[FLAG_CREDIT] = expected;
+      flag_settle[FLAG_CREDIT] = cycle;
+      flag_cause[FLAG_CREDIT] = cycle;
+      grants_left(1700, CREDITS, $sformatf("after a credit %0d edges after reset", offsets[k]));
+    end
+  endtask
+
   // Chained tests each start from a reset
   task automatic restart_slice();
     loose_mode = 0;
@@ -2440,6 +2614,9 @@ module slice_tb_core #(
       "pop_reset": test_pop_reset();
       "pop_update": test_pop_update();
       "rate_meet": test_rate_meet();
+      "saturated_length": test_saturated_length();
+      "credit_before_grant": test_credit_before_grant();
+      "sweep_credit": test_sweep_credit();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2518,6 +2695,7 @@ module slice_tb_core #(
     release_cycle = 0;
     time_zero = 0;
     update_payload_cycle = NEVER;
+    credit_edge = NEVER;
     pace_check = 0;
     last_beat = NEVER;
     core_rst_n = 0;
