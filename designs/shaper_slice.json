@@ -43,9 +43,9 @@
     "plusargs": [
       "+test=workload",
       "+test=rates",
-      "+test=hazards,update_pace,deep_queue,parking",
+      "+test=hazards,update_pace,deep_queue,parking,eligible_first",
       "+test=horizon",
-      "+test=errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant",
+      "+test=errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant,rate_bank_load",
       "+test=resets,sweep_credit",
       "+test=equal_rate",
       "+test=random +seed=1",

@@ -72,7 +72,7 @@
       "+test=flags,clear_core_reset +seed=10",
       "+test=workload",
       "+test=latency,clear_ctl_reset",
-      "+test=reset_mid,bank_queue +seed=1",
+      "+test=reset_mid,bank_queue,rate_busy_bank +seed=1",
       "+test=reset_mid,sweep_update,charge_idle +seed=2",
       "+test=reset_min +seed=3",
       "+test=reset_min +seed=4",

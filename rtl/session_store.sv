@@ -3,6 +3,8 @@
 // writers to the banks, returns the pipeline and pop read words, and keeps a
 // count of reserved queue entries per bank so that the event pipeline and the
 // pops, which cannot wait once issued, always find room for their write-back.
+// A rate update that finds no room closes its bank to new reads until it is
+// written, so its wait is bounded however busy the bank is.
 module session_store #(
   parameter int DEPTH = 6
 ) (
@@ -54,6 +56,8 @@ module session_store #(
   logic [2:0]        bank_used [8];
   logic [2:0]        reserved [8];
   logic [3:0]        room [8];
+  logic [7:0]        update_room;
+  logic [7:0]        held_banks;
   logic [2:0]        tail_bank;
   logic [2:0]        update_bank;
   logic              update_meets_write;
@@ -71,17 +75,32 @@ module session_store #(
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       room[b] = 4'(DEPTH) - {1'b0, bank_used[b]} - {1'b0, reserved[b]};
-      bank_room[b] = (room[b] != 4'd0) && !room[b][3];
+      bank_room[b] = (room[b] != 4'd0) && !room[b][3] && !held_banks[b];
+      update_room[b] = !room[b][3] && (room[b] >= (held_banks[b] ? 4'd2 : 4'd3));
     end
   end
 
   // The tail and update writes keep room for this cycle's read reservations
   // (at most one per bank) and for each other without looking at them, so
   // neither the event pins nor the pointer chase reach the queue allocation.
+  // A held bank takes no read, so there the update needs room for itself and
+  // the tail only.
   always_comb begin
     tail_accept = tail_valid && !room[tail_bank][3] && (room[tail_bank] >= 4'd2);
-    update_accept = update_valid && !room[update_bank][3] && (room[update_bank] >= 4'd3)
-                  && !update_meets_write;
+    update_accept = update_valid && update_room[update_bank] && !update_meets_write;
+  end
+
+  // An update that could not be written holds its bank from the next cycle.
+  // The event reads, the pops and the scrub would otherwise take every entry
+  // the queue frees. The hold is a register so the read decisions stay short.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_banks <= 8'd0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        held_banks[b] <= update_valid && !update_accept && (update_bank == 3'(b));
+      end
+    end
   end
 
   // reservations
@@ -192,6 +211,23 @@ module session_store #(
         else $error("pop and tail write one session in one cycle");
       for (int b = 0; b < 8; b++) begin
       end
+    end
+  end
+
+  // The hold drains the bank within a few frames. A longer wait would hold
+  // up_ready past the pace that the update link promises.
+  localparam int UPDATE_WAIT_LIMIT = 12;
+  int update_wait = 0;
+
+  always_ff @(posedge clk) begin
+    if (rst || !update_valid || update_accept) begin
+      update_wait <= 0;
+    end else begin
+      update_wait <= update_wait + 1;
+    end
+    if (!rst && reset_seen) begin
+      assert (update_wait < UPDATE_WAIT_LIMIT)
+        else $error("rate update waited %0d cycles for its session bank", update_wait + 1);
     end
   end
 `endif

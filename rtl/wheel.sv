@@ -1,12 +1,13 @@
 // Timing wheel: occupancy bitmap, slot lists, list in service and pops.
-// Sessions link into slot lists through a queue and a three-step link path
-// (slot choice, redirect against the service pointer S, apply). Slot words sit
-// in WHEEL_SLOTS/256 banks behind a small write-through cache, so a link costs
-// one slot-bank write and never appends behind a stale tail. The list of slot S
-// is held in flops and popped by a one-cycle pointer chase through the session
-// banks; a popped session is granted, or relinked when it was parked. When
-// S lags R, a pipelined two-level search over the bitmap finds the first
-// occupied slot after S, up to R, and S jumps straight to it.
+// A link's slot is chosen when it enters the link queue, and the link then
+// passes a bitmap lookup and an apply step. S does not move past the slot of
+// a link that waits. Slot words sit in WHEEL_SLOTS/256 banks behind a small
+// write-through cache, so a link costs one slot-bank write and never appends
+// behind a stale tail. The list of slot S is held in flops and popped by a
+// one-cycle pointer chase through the session banks; a popped session is
+// granted, or relinked when it was parked. When S lags R, a pipelined
+// two-level search over the bitmap finds the first occupied slot after S, up
+// to R, and S jumps straight to it.
 module wheel #(
   parameter int WHEEL_SLOTS = 1024
 ) (
@@ -60,7 +61,6 @@ module wheel #(
   localparam int BB = $clog2(NB);
   localparam int NW = W / 32;
   localparam int WB = $clog2(NW);
-  localparam logic [SB-1:0] LAST = SB'(W - 1);
   localparam logic [1:0] GRANTED = 2'd2;
 
   // slot arithmetic modulo W
@@ -129,7 +129,7 @@ module wheel #(
 
   // link queue and link path
   logic [10:0]   queue_session [LD];
-  logic [32:0]   queue_time [LD];
+  logic [SB-1:0] queue_target [LD];
   logic          relink;
   logic [3:0]    queue_read;
   logic [3:0]    queue_write;
@@ -137,9 +137,7 @@ module wheel #(
   logic [3:0]    link_reserved;
   logic          link1_valid;
   logic [10:0]   link1_session;
-  logic [SB-1:0] link1_offset;
   logic [SB-1:0] link1_target;
-  logic [SB-1:0] link1_service_at;
   logic          link2_valid;
   logic [10:0]   link2_session;
   logic [SB-1:0] link2_target;
@@ -210,6 +208,16 @@ module wheel #(
   logic          result_load;
   logic [SB-1:0] result_slot;
 
+  // Links whose slot was chosen before the last R advance hold S where it is
+  // until they are applied, because their slot may lie behind R. A link that
+  // is still to be applied in the advance cycle keeps S from following R.
+  logic          links_waiting;
+  logic          hold_start;
+  logic          s_hold;
+
+  assign links_waiting = (queue_count != 4'd0) || link1_valid || event_link_valid || relink;
+  assign hold_start = r_advance && (links_waiting || link2_valid);
+
   assign service_empty = !head_reg && !head_flight;
 
   // The bitmap has one lookup and one write port. The lookup serves the check
@@ -221,8 +229,8 @@ module wheel #(
   assign lookup_slot = step_check ? s_slot : (link1_valid ? link1_target : s_plus);
   assign lookup_bit = (bitmap_write && (bitmap_write_slot == lookup_slot)) ? bitmap_write_value
                                                                            : bitmap[lookup_slot];
-  assign step = active && service_empty && !loading && !link2_valid && !step_check
-              && ((s_plus == r_slot) || ((s_slot == r_slot) && r_advance));
+  assign step = active && service_empty && !loading && !link2_valid && !step_check && !s_hold
+              && ((s_plus == r_slot) || ((s_slot == r_slot) && r_advance && !links_waiting));
   assign step_load = (step_check && lookup_bit) || (step && plus_known && plus_bit) || jump_load;
 
   always_ff @(posedge clk) begin
@@ -275,7 +283,8 @@ module wheel #(
   // bitmap write port from the first stage on is merged into the result,
   // which keeps the nearest slot. Without a hit the result is R as it was at
   // the start, with no load. The jump waits for link stage 2 to drain and for
-  // its set to be merged, and link stage 1 redirects a target that S passed.
+  // its set to be merged. No search starts while links hold S. One started
+  // before the hold ends at R as it was then, so its jump passes no held link.
   logic [NW-1:0] summary;
   logic [31:0]   bitmap_word [NW];
   logic          search_start;
@@ -317,7 +326,7 @@ module wheel #(
   end
 
   assign search_start = active && (s_slot != r_slot) && (s_plus != r_slot) && !search1_valid && !search2_valid
-                      && !search3_valid && !result_valid && !jump && !step;
+                      && !search3_valid && !result_valid && !jump && !step && !s_hold;
 
   // stage 1
   assign start_word = s_plus[SB-1:5];
@@ -532,56 +541,21 @@ module wheel #(
   assign pop_issue = |pop_banks;
   assign pop_session = candidate;
 
-  // link path stage 0: slot offset from S for time E
+  // link path stage 0: the head of the link queue
   logic [10:0]   link0_session;
-  logic [32:0]   link0_time;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [32:0]   link0_wait;
-  logic [22:0]   link0_distance;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [22:0]   link0_slots;
-  logic [SB:0]   link0_sum;
-  logic [SB-1:0] link0_offset;
   logic [SB-1:0] link0_target;
   logic          link0_take;
   logic          link1_move;
   logic          link2_done;
 
   assign link0_session = queue_session[queue_read];
-  assign link0_time = queue_time[queue_read];
-  assign link0_wait = now16 - link0_time;
-  assign link0_distance = link0_time[32:10] - r_start;
-  assign link0_slots = link0_distance;
-  assign link0_sum = {1'b0, lag} + {1'b0, link0_slots[SB-1:0]};
-
-  // the offset from S decides parking, the slot itself comes from R in parallel
-  always_comb begin
-    if (!link0_wait[32] || link0_distance[22]) begin
-      link0_offset = lag;
-      link0_target = r_slot;
-    end else if ((link0_slots >= 23'(W - 1)) || (link0_sum >= (SB + 1)'(W - 1))) begin
-      link0_offset = LAST;
-      link0_target = sub_mod(s_slot, SB'(1));
-    end else begin
-      link0_offset = link0_sum[SB-1:0];
-      link0_target = add_mod(r_slot, link0_slots[SB-1:0]);
-    end
-  end
+  assign link0_target = queue_target[queue_read];
 
   // link stage 1 holds while a jump waits, so stage 2 drains and S can move
   assign link1_move = link1_valid && !step && !step_check && !jump_wait && (!link2_valid || link2_done);
   assign link0_take = (queue_count != 4'd0) && (!link1_valid || link1_move);
 
-  // link path stage 1: a target that S has passed goes to the slot in service;
-  // the bitmap bit of the target is looked up here
-  logic [SB-1:0] link1_passed;
-  logic          link1_behind;
-  logic [SB-1:0] link2_target_in;
-
-  assign link1_passed = sub_mod(s_slot, link1_service_at);
-  assign link1_behind = (link1_offset < link1_passed);
-  assign link2_target_in = link1_behind ? s_slot : link1_target;
-
+  // link path stage 1: the bitmap bit of the target is looked up here
   always_ff @(posedge clk) begin
     if (rst) begin
       link1_valid <= 1'b0;
@@ -603,14 +577,12 @@ module wheel #(
   always_ff @(posedge clk) begin
     if (link0_take) begin
       link1_session <= link0_session;
-      link1_offset <= link0_offset;
       link1_target <= link0_target;
-      link1_service_at <= s_slot;
     end
     if (link1_move) begin
       link2_session <= link1_session;
-      link2_target <= link2_target_in;
-      link2_service <= link1_behind || (link1_target == s_slot);
+      link2_target <= link1_target;
+      link2_service <= (link1_target == s_slot);
       link2_bit <= lookup_bit || (link2_set && (link2_target == link1_target));
     end
   end
@@ -846,7 +818,7 @@ module wheel #(
   logic          link2_hit_next;
   logic [1:0]    link2_index_next;
 
-  assign in_new = cache_write ? (link2_target == link2_target_in) : (prefetch_slot == link2_target_in);
+  assign in_new = cache_write ? (link2_target == link1_target) : (prefetch_slot == link1_target);
   assign stay_new = cache_write || (prefetch_slot == link2_target);
 
   always_comb begin
@@ -856,7 +828,7 @@ module wheel #(
       if (cache_replace[e]) begin
         link2_match_next[e] = link1_move ? in_new : stay_new;
       end else begin
-        link2_match_next[e] = link1_move ? (cache_slot[e] == link2_target_in) : (cache_slot[e] == link2_target);
+        link2_match_next[e] = link1_move ? (cache_slot[e] == link1_target) : (cache_slot[e] == link2_target);
       end
       link2_match_next[e] = link2_match_next[e] && cache_valid_next[e];
       if (link2_match_next[e]) begin
@@ -988,11 +960,35 @@ module wheel #(
   assign pop_release = pop_decide_valid;
   assign pop_release_bank = pop_decide_session[2:0];
 
+  // Link target, chosen in the cycle the link is queued: R when E is due or
+  // behind start(R), R + d within the horizon from S, else parked at S - 1.
+  function automatic logic [SB-1:0] link_target(input logic [32:0] link_time);
+    logic [32:0] wait_time;
+    logic [22:0] distance;
+    logic [SB:0] ahead;
+    wait_time = now16 - link_time;
+    distance = link_time[32:10] - r_start;
+    ahead = {1'b0, lag} + {1'b0, distance[SB-1:0]};
+    if (!wait_time[32] || distance[22]) begin
+      return r_slot;
+    end else if ((distance >= 23'(W - 1)) || (ahead >= (SB + 1)'(W - 1))) begin
+      return sub_mod(s_slot, SB'(1));
+    end
+    return add_mod(r_slot, distance[SB-1:0]);
+  endfunction
+
   // link queue: the event pipeline and the relink of a parked session
-  logic [1:0] pushes;
+  logic [1:0]    pushes;
+  logic [SB-1:0] event_link_target;
+  logic [SB-1:0] relink_target;
 
   assign relink = pop_decide_valid && !pop_decide_due;
   assign pushes = {1'b0, event_link_valid} + {1'b0, relink};
+
+  always_comb begin
+    event_link_target = link_target(event_link_time);
+    relink_target = link_target(pop_decide_time);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1014,11 +1010,31 @@ module wheel #(
   always_ff @(posedge clk) begin
     if (event_link_valid) begin
       queue_session[queue_write] <= event_link_session;
-      queue_time[queue_write] <= event_link_time;
+      queue_target[queue_write] <= event_link_target;
     end
     if (relink) begin
       queue_session[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_session;
-      queue_time[queue_index(queue_write, {1'b0, event_link_valid})] <= pop_decide_time;
+      queue_target[queue_index(queue_write, {1'b0, event_link_valid})] <= relink_target;
+    end
+  end
+
+  // The hold counts the links queued or in the link path at the R advance
+  // and ends when the last of them is applied. Links leave in queue order.
+  logic [3:0] hold_count;
+  logic [3:0] hold_links;
+
+  assign hold_links = queue_count + {2'd0, pushes} + {3'd0, link1_valid} + {3'd0, link2_valid};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_hold <= 1'b0;
+      hold_count <= 4'd0;
+    end else if (hold_start) begin
+      s_hold <= (hold_links != {3'd0, link2_done});
+      hold_count <= hold_links - {3'd0, link2_done};
+    end else if (s_hold && link2_done) begin
+      s_hold <= (hold_count != 4'd1);
+      hold_count <= hold_count - 4'd1;
     end
   end
 
@@ -1099,9 +1115,27 @@ module wheel #(
     end
   end
 
+  // S as it was when each link was queued
+  logic [SB-1:0] queue_start [LD];
+  logic [SB-1:0] link1_start;
+
+  always_ff @(posedge clk) begin
+    if (event_link_valid) begin
+      queue_start[queue_write] <= s_slot;
+    end
+    if (relink) begin
+      queue_start[queue_index(queue_write, {1'b0, event_link_valid})] <= s_slot;
+    end
+    if (link0_take) begin
+      link1_start <= queue_start[queue_read];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && reset_seen) begin
       assert (queue_count + {2'd0, pushes} <= 4'(LD)) else $error("link queue overflow");
+      assert (!link1_valid || (sub_mod(s_slot, link1_start) <= sub_mod(link1_target, link1_start)))
+        else $error("S passed the slot of a waiting link");
       assert (!(load_port && (link2_slot_write || link2_slot_read))) else $error("slot port conflict");
       assert (step_check || !(bitmap[s_slot] && !(bitmap_write && (bitmap_write_slot == s_slot))))
         else $error("bitmap bit of the slot in service is set");

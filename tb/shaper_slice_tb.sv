@@ -123,6 +123,7 @@ module slice_tb_core #(
   bit     fifo_free [SESSIONS];
   bit     order_free [SESSIONS];
   bit     loose [SESSIONS];
+  bit     unbounded [SESSIONS];
   int     link_epoch [SESSIONS];
   longint last_grant [SESSIONS];
   int     grant_count [SESSIONS];
@@ -154,6 +155,7 @@ module slice_tb_core #(
   int     epoch;
   bit     loose_mode;
   bit     hold_mode;
+  bit     bank_mode;
   int     late_grants;
   longint max_lateness;
 
@@ -499,6 +501,7 @@ module slice_tb_core #(
     blocked_mark[session] = blocked_total;
     grants_mark[session] = grants_total;
     loose[session] = loose_mode;
+    unbounded[session] = bank_mode;
     order_free[session] = hold_mode;
     link_epoch[session] = epoch;
     overdue[session] = 0;
@@ -687,7 +690,7 @@ module slice_tb_core #(
     if (now_value < (time_low[session] >>> 4) - SLOT - SLACK)
       fail($sformatf("session %0d granted at %0d, before the start of the slot of E = %0d (expected not before %0d)",
            session, now_value, time_low[session] >>> 4, (time_low[session] >>> 4) - SLOT));
-    if (now_value > deadline(session) && !overdue[session])
+    if (now_value > deadline(session) && !overdue[session] && !unbounded[session])
       fail($sformatf("session %0d granted at %0d, later than its bound %0d (E = %0d, linked at %0d)",
            session, now_value, deadline(session), time_high[session] >>> 4, now_of(link_accept[session])));
     decided_low = (now_value - 4) * 16;
@@ -773,6 +776,7 @@ module slice_tb_core #(
       order_free[s] = 0;
       overdue[s] = 0;
       loose[s] = 0;
+      unbounded[s] = 0;
       link_epoch[s] = 0;
       last_grant[s] = NEVER;
       grant_count[s] = 0;
@@ -940,7 +944,7 @@ module slice_tb_core #(
       for (int i = linked_count - 1; i >= 0; i--) begin
         int s;
         s = linked_list[i];
-        if (!overdue[s] && now_of(cycle) > deadline(s) + 1) begin
+        if (!overdue[s] && !unbounded[s] && now_of(cycle) > deadline(s) + 1) begin
           fail($sformatf("session %0d not granted by its bound %0d (E = %0d, linked at %0d)",
                s, deadline(s), time_high[s] >>> 4, now_of(link_accept[s])));
           overdue[s] = 1;
@@ -2582,10 +2586,129 @@ module slice_tb_core #(
     end
   endtask
 
+  // RATE messages for a loaded bank. Sixty unshaped sessions of bank 5 are
+  // granted in turn and answered at once, so bank 5 serves an event read and
+  // a pop in nearly every frame. Four RATE messages for other sessions of
+  // bank 5 are then offered back to back, and each payload must be taken
+  // within RATE_WAIT cycles of the one before: two frames for the beats, up
+  // to four frames for the merge and one to meet frame cycle 2 again.
+  localparam int RATE_WAIT = 3 * 7;
+
+  task automatic test_rate_bank_load();
+    longint offered;
+    longint last;
+    longint seen;
+    int taken;
+    loose_mode = 1;
+    qm_delay = 1;
+    credit_delay = 0;
+    for (int j = 0; j < 60; j++) begin
+      qm_on[8 * j + 5] = 1;
+      qm_backlog[8 * j + 5] = 1000000;
+      qm_length[8 * j + 5] = 64;
+      send_event(ARRIVE, 0, 8 * j + 5);
+    end
+    wait_cycles(400);
+
+    offered = cycle;
+    for (int k = 0; k < 4; k++)
+      set_rate(8 * (200 + k) + 5, inverse_code(12, k), 0);
+    last = offered;
+    seen = update_payload_cycle;
+    taken = 0;
+    while (taken < 4 && cycle - last <= 2000) begin
+      @(posedge core_clk);
+      if (update_payload_cycle != seen) begin
+        seen = update_payload_cycle;
+        if (taken > 0 && seen - last > RATE_WAIT)
+          fail($sformatf("RATE payload %0d taken %0d cycles after the one before, expected at most %0d",
+               taken + 1, seen - last, RATE_WAIT));
+        last = seen;
+        taken++;
+      end
+    end
+    if (taken < 4)
+      fail($sformatf("%0d of 4 RATE messages taken in %0d cycles under bank 5 load", taken, cycle - offered));
+    else
+      $display("rate_bank_load: 4 RATE messages taken in %0d cycles", last - offered);
+    drain(8000);
+  endtask
+
+  // Sessions eligible at once must be granted before sessions whose E lies in
+  // a later slot, also when bank pressure holds their link in the link
+  // queue across a slot boundary. Sixty unshaped sessions of bank 3 are kept
+  // backlogged as in rate_bank_load. In frame cycle 2 near the start of a
+  // slot, four markers of bank 3 at 2 sixteenths a byte are charged 94 to
+  // 142 cycles ahead and linked, and two idle unshaped probes of bank 3
+  // arrive 18 to 56 cycles into the slot. Every probe must be granted
+  // before every marker that lies in a later slot for certain. One bank
+  // carries the whole load, well below the rated throughput, so the grant
+  // bounds are not checked here, and the order checks are.
+  task automatic test_eligible_first();
+    int markers [4];
+    int probes [2];
+    longint slot_start;
+    int checked;
+    loose_mode = 1;
+    bank_mode = 1;
+    qm_delay = 1;
+    credit_delay = 0;
+    for (int t = 0; t < 20; t++)
+      for (int i = 0; i < 4; i++)
+        set_rate(8 * (100 + 6 * t + i) + 3, inverse_code(4, 0), 0);
+    update_wait();
+    for (int j = 0; j < 60; j++) begin
+      qm_on[8 * j + 3] = 1;
+      qm_backlog[8 * j + 3] = 1000000;
+      qm_length[8 * j + 3] = 64;
+      send_event(ARRIVE, 0, 8 * j + 3);
+    end
+    wait_cycles(400);
+
+    checked = 0;
+    for (int t = 0; t < 20; t++) begin
+      for (int i = 0; i < 4; i++)
+        markers[i] = 8 * (100 + 6 * t + i) + 3;
+      for (int i = 0; i < 2; i++)
+        probes[i] = 8 * (100 + 6 * t + 4 + i) + 3;
+      slot_start = (floor_div(now_of(cycle), SLOT) + 2) * SLOT;
+      while ((slot_start + 2) % 3 != 2)
+        slot_start += SLOT;
+      for (int i = 0; i < 4; i++) begin
+        send_event(CHARGE, 8 * (94 + 16 * i), markers[i], time_zero + slot_start + 2);
+        send_event(ARRIVE, 0, markers[i], time_zero + slot_start + 2);
+      end
+      send_event(ARRIVE, 0, probes[0], time_zero + slot_start + 18 + 2 * t);
+      send_event(ARRIVE, 0, probes[1], time_zero + slot_start + 18 + 2 * t);
+      for (int i = 0; i < 4; i++)
+        wait_grants(markers[i], 1, 2000);
+      for (int i = 0; i < 2; i++)
+        wait_grants(probes[i], 1, 2000);
+      foreach (probes[p])
+        foreach (markers[m])
+          if (floor_div(time_high[probes[p]] >>> 4, SLOT) < floor_div(time_low[markers[m]] >>> 4, SLOT)) begin
+            checked++;
+            if (last_grant[probes[p]] > last_grant[markers[m]])
+              fail($sformatf("probe %0d (E = %0d) granted at now %0d after marker %0d (E = %0d) at now %0d",
+                   probes[p], time_high[probes[p]] >>> 4, now_of(last_grant[probes[p]]), markers[m],
+                   time_low[markers[m]] >>> 4, now_of(last_grant[markers[m]])));
+          end
+      for (int i = 0; i < 4; i++)
+        send_event(DEPART_EMPTY, 0, markers[i]);
+      for (int i = 0; i < 2; i++)
+        send_event(DEPART_EMPTY, 0, probes[i]);
+    end
+    if (checked < 100)
+      fail($sformatf("only %0d probe and marker pairs lay in certainly ordered slots", checked));
+    $display("eligible_first: %0d probe and marker pairs checked", checked);
+    drain(8000);
+  endtask
+
   // Chained tests each start from a reset
   task automatic restart_slice();
     loose_mode = 0;
     hold_mode = 0;
+    bank_mode = 0;
     filler_on = 0;
     credit_auto = 1;
     credit_hold = 0;
@@ -2617,6 +2740,8 @@ module slice_tb_core #(
       "saturated_length": test_saturated_length();
       "credit_before_grant": test_credit_before_grant();
       "sweep_credit": test_sweep_credit();
+      "rate_bank_load": test_rate_bank_load();
+      "eligible_first": test_eligible_first();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2679,6 +2804,7 @@ module slice_tb_core #(
     max_lateness = 0;
     loose_mode = 0;
     hold_mode = 0;
+    bank_mode = 0;
     window_open = 0;
     window_events = 0;
     filler_on = 0;

@@ -1459,6 +1459,50 @@ module smilax_shp_tb;
     flags_expect("after the one-bank traffic");
   endtask
 
+  // Rate updates for a busy bank. Sixty unshaped sessions of bank 7 of slice
+  // 0 are granted in turn and answered at once, so that bank serves an event
+  // read and a pop in nearly every frame. Twelve RATE_SESSION and RATE_NET
+  // pairs for other sessions of that bank follow, and every RATE_NET must be
+  // acknowledged within RATE_ACK_LIMIT ctl_clk cycles.
+  localparam int BUSY_SESSION = 1063;
+  localparam int BUSY_SESSIONS = 60;
+  localparam int BUSY_UPDATES = 12;
+  localparam int RATE_ACK_LIMIT = 40;
+
+  task automatic test_rate_busy_bank();
+    int session;
+    int worst;
+
+    bring_up();
+    for (int index = 0; index < BUSY_UPDATES; index++)
+      policy_write(BUSY_SESSION + 8 * index, policy_word(CEILING_MAX, 100, 0, 1'b1));
+    credit_delay[0] = 0;
+    workload_lengths[0] = 64;
+    workload_mix[0] = 1'b0;
+    workload_on[0] = 1'b1;
+    for (int index = 0; index < BUSY_SESSIONS; index++)
+      push_event(0, ARRIVE, 0, 8 * index + 7);
+    wait_core(600);
+
+    worst = 0;
+    for (int index = 0; index < BUSY_UPDATES; index++) begin
+      session = BUSY_SESSION + 8 * index;
+      reg_write(A_RATE_SESSION, session);
+      reg_write(A_RATE_NET, 1_000_000 + 1000 * index);
+      if (last_transfer_cycles > worst) worst = last_transfer_cycles;
+      if (last_transfer_cycles > RATE_ACK_LIMIT)
+        fail($sformatf("RATE_NET for session %0d acknowledged after %0d ctl_clk cycles under bank 7 load, expected at most %0d",
+                       session, last_transfer_cycles, RATE_ACK_LIMIT));
+    end
+    $display("rate_busy_bank: slowest RATE_NET acknowledged after %0d ctl_clk cycles", worst);
+    last_update_expect(session, 1_000_000 + 1000 * (BUSY_UPDATES - 1), inverse_code(1_000_000 + 1000 * (BUSY_UPDATES - 1)),
+                       "last rate update into the busy bank");
+    stop_workload();
+    wait_all_drained(4000, "bank 7 traffic");
+    counters_expect("after the bank 7 traffic");
+    flags_expect("after the bank 7 traffic");
+  endtask
+
   // ---------------------------------------------------------------------
   // Sustained workload
   // ---------------------------------------------------------------------
@@ -2847,6 +2891,7 @@ module smilax_shp_tb;
           "sweep_update": test_sweep_update();
           "charge_idle": test_charge_idle();
           "bank_queue": test_bank_queue();
+          "rate_busy_bank": test_rate_busy_bank();
           "clear_basic": test_clear_basic();
           "clear_meet": test_clear_meet();
           "clear_core_reset": test_clear_core_reset();
