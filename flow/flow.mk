@@ -66,6 +66,13 @@ $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
 endef
 
 # shaper_slice
+# The slice is built from its own sources alone, as its sign-off
+# configuration lists them, so a change to the top's RTL leaves the slice's
+# stages as they are.
+SLICE_RTL := $(addprefix $(RTL_DIR)/,$(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/designs/shaper_slice.json'))['files']))")))
+ifeq ($(strip $(SLICE_RTL)),)
+$(error the slice's sources could not be read from designs/shaper_slice.json)
+endif
 SLICE_WORK = $(BUILD_DIR)/shaper_slice
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/shaper_slice/base
 SLICE_STAMPS = $(SLICE_WORK)/stamps
@@ -73,7 +80,7 @@ SLICE_ABSTRACT = $(SLICE_WORK)/abstract
 SLICE_CONFIG = $(FLOW_DIR)/shaper_slice/config.mk
 SLICE_SDC = $(FLOW_DIR)/sdc/shaper_slice.sdc
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/shaper_slice/config.mk \
-  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES)
+  WORK_HOME=$(SLICE_WORK) NUM_CORES=$(SLICE_CORES) SLICE_RTL='$(SLICE_RTL)'
 
 # CI path, from an empty folder
 .PHONY: slice_global_place
@@ -83,7 +90,7 @@ slice_global_place:
 # stamped stages
 .PHONY: slice_synth slice_floorplan slice_place slice_cts slice_route slice_eco slice_final
 slice_synth:
-	$(call staged,$(SLICE_STAMPS)/synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) $(SLICE_SDC) $(SLICE_CONFIG), \
+	$(call staged,$(SLICE_STAMPS)/synth,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONFIG), \
 	  $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
 
 slice_floorplan: slice_synth

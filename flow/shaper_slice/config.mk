@@ -34,7 +34,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
 # synthesis
-export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export VERILOG_FILES = $(SLICE_RTL)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/sdc/shaper_slice.sdc
 export SDC_SOURCE = $(SDC_FILE)
