@@ -43,6 +43,7 @@ units:
 	tests/wheel_sizes/run.sh
 	tests/link/run.sh good 4 4 +seed=1
 	tests/time_wrap/run.sh
+	tests/policy_reset_skew/run.sh
 
 xcheck:
 	tests/xcheck/run

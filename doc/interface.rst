@@ -603,7 +603,10 @@ request held high across the reset is not taken, and the requester must drop
 ``reg_req`` and raise it again.
 
 A request that the core domain had already carried out when a core reset
-asserts is acknowledged normally. Any other request that meets a core reset
+asserts is acknowledged normally. A request whose commit falls at the first
+``core_clk`` edge after the reset asserts counts as carried out, because the
+bridge, the register block and the policy table decide it from their own
+flops at that edge. Any other request that meets a core reset
 is refused with ``reg_err``, and a refused write has no effect. This holds
 for POLICY_CMD writes of 1 and 3 as well, and a refused clear writes no row.
 A write carried out just before the reset is then undone by the reset, which

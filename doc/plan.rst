@@ -540,6 +540,14 @@ whole reset (``reg_ack`` and ``reg_err``) are gated with the synchronizer
 output, which follows the pin without a clock edge. Both clocks must run
 during reset.
 
+Because the internal reset asserts at any point of a cycle, it can reach two
+flops at different edges. A decision that writes state no reset clears (the
+bridge's acknowledge and response, the policy macros and the clear) is
+therefore taken from flops alone and never from the reset. The bridge's
+commit and the policy table's write of one register access fall at the same
+edge, and the reset ends an access by clearing the bridge's busy and armed
+flops.
+
 ================ ============================== ===========
 Reset            Minimum length                 Time
 ================ ============================== ===========
@@ -923,11 +931,13 @@ its sustained workload, and the top testbench reports ``FIGURE mpps`` and
 The sign-off command takes at most twelve runs per bench, so a run can
 chain several tests as a comma list in ``+test``, and the bench resets the
 design before each test after the first. The slice bench chains
-``hazards,update_pace,deep_queue,parking``,
-``errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant``
+``hazards,update_pace,deep_queue,parking,eligible_first``,
+``errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant,rate_bank_load``
 and ``resets,sweep_credit``, and the top bench chains
-``reset_mid,sweep_update,charge_idle`` with ``+seed=2``. The table names
-each test on its own.
+``reset_mid,bank_queue,rate_busy_bank`` with ``+seed=1``,
+``reset_mid,sweep_update,charge_idle`` with ``+seed=2`` and one clear test
+with each of ``regs``, ``rate``, ``profile``, ``flags`` and ``latency``.
+The table names each test on its own.
 
 .. list-table::
    :header-rows: 1
@@ -964,6 +974,16 @@ each test on its own.
        after reset, in the sweep or in its last two cycles sets
        ``credit_error``, shown only after the sweep, and 16 credits remain.
      - Slice ``+test=sweep_credit``
+   * - Four RATE messages for sessions of one session bank kept busy by 60
+       backlogged sessions, each payload taken within 21 cycles of the one
+       before
+     - Slice ``+test=rate_bank_load``
+   * - RATE_SESSION and RATE_NET writes for sessions of one loaded bank of
+       slice 0, each RATE_NET acknowledged within 40 ``ctl_clk`` cycles
+     - Top ``+test=rate_busy_bank``
+   * - Under one-bank load, sessions eligible at once granted before every
+       session whose E lies in a later slot, in 20 trials
+     - Slice ``+test=eligible_first``
    * - Core reset at its minimum length from a random state and in
        mid-traffic, the sweep, an event in the first cycle after it
      - Slice ``+test=resets``
@@ -978,6 +998,12 @@ each test on its own.
      - Top ``+test=clear_basic``, ``+test=clear_meet``,
        ``+test=clear_after``, ``+test=clear_core_reset`` and
        ``+test=clear_ctl_reset``
+   * - The core reset reaching the policy table one edge before or after the
+       bridge and the register block at the commit of a POLICY_CMD write of
+       1 or 3. The write stands and is acknowledged, or it is refused with
+       ``reg_err`` and leaves the table as it was.
+     - Unit run ``tests/policy_reset_skew`` (it forces a reset inside the
+       design, which the sign-off bench may not do)
    * - Each reset alone and both together at their minimum lengths, in each
        cycle of a register transfer, and a request in the first cycle after
        each reset

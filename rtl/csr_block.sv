@@ -229,10 +229,11 @@ module csr_block (
     end
   end
 
-  // commit
+  // Commit. No rst term here: the reset asserts at any point of the cycle, and
+  // the bridge and the policy table must see the same decision at the edge.
   always_comb begin
     access_done = 1'b0;
-    if (access_valid && !rst) begin
+    if (access_valid) begin
       case (state)
         EXECUTE: begin
           case (operation)
@@ -264,7 +265,7 @@ module csr_block (
   assign policy_index  = policy_index_register;
   assign policy_wdata  = {policy_high, policy_low};
   // A clear is carried out as a policy write, so it takes the table's
-  // handshake. The table's clear mux keeps that write off the macro pins.
+  // handshake. The table drops the write itself and starts the clear.
   assign policy_clear  = access_valid && (state == EXECUTE) && (operation == OP_POLICY_WRITE)
                          && clear_command;
 

@@ -15,6 +15,11 @@
 // are not reset, so an access committed just before the reset completes
 // normally and is never refused.
 //
+// core_rst asserts at any point of the cycle and reaches each flop at its own
+// time, so start, refuse and commit are decoded from flops alone. The reset
+// ends an access by clearing busy and armed, and a commit falls at the same
+// edge as the register block's and the policy table's action on the access.
+//
 // Ctl reset: the synchronized reset asserts with the pin, so it holds reg_ack
 // at 0 at once, and the request and the ctl state clear at the next edge.
 // ctl_rst crosses into the core domain beside the request level. The core
@@ -187,10 +192,10 @@ module ctl_bridge (
     .data_out (ctl_down_core)
   );
 
-  assign start    = !core_rst && armed && !busy && !acknowledge && request_core && !ctl_down_core;
-  assign refuse   = (core_rst || !armed) && !busy && !acknowledge && request_core;
+  assign start    = armed && !busy && !acknowledge && request_core && !ctl_down_core;
+  assign refuse   = !armed && !busy && !acknowledge && request_core;
   assign withdraw = !request_core || ctl_down_core;
-  assign commit   = !core_rst && busy && access_done;
+  assign commit   = busy && access_done;
 
   // armed once the request has been seen low after a core reset
   always_ff @(posedge core_clk) begin

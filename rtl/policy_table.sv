@@ -54,20 +54,21 @@ module policy_table (
   logic        output_csr;
   logic        output_engine;
 
-  // arbitration
+  // Arbitration. A clear command takes the register port's handshake but
+  // writes nothing through it, so the entry at csr_index is left alone when a
+  // reset stops the clear at its first edge.
   assign csr_ready      = !engine_valid;
   assign request_valid  = engine_valid || csr_valid;
-  assign request_write  = !engine_valid && csr_write;
+  assign request_write  = !engine_valid && csr_write && !csr_clear;
   assign request_index  = engine_valid ? engine_index : csr_index;
 
-  // macro pin registers
+  // Macro pin registers. The enables have no reset: a register write is
+  // carried out at the edge where the bridge commits it, whichever edge the
+  // asynchronously asserted reset reaches first. Requests stop one edge into
+  // the reset, so the enables are 0 from its second edge.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      macro_enable <= 4'b0000;
-    end else begin
-      for (int m = 0; m < 4; m++) begin
-        macro_enable[m] <= request_valid && (request_index[12:11] == 2'(m));
-      end
+    for (int m = 0; m < 4; m++) begin
+      macro_enable[m] <= request_valid && (request_index[12:11] == 2'(m));
     end
   end
 

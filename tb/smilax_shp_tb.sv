@@ -2849,6 +2849,99 @@ module smilax_shp_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Core reset skew at a policy command
+  // ---------------------------------------------------------------------
+
+  // In this zero-delay bench the core reset reaches every flop at one
+  // instant, while in silicon it asserts anywhere in the cycle and each flop
+  // sees it at its own time. The policy table's reset input is forced one
+  // edge ahead of or behind the bridge and the register block at the edge
+  // where a POLICY_CMD write commits. The write must stand and be
+  // acknowledged, or be refused with reg_err and leave the table as it was.
+  // A clear that stands stops at the reset, so row 0 of every macro is either
+  // zero in all four or old in all four, and the entry at POLICY_INDEX never
+  // takes POLICY_LO and POLICY_HI.
+  localparam int SKEW_ENTRY = 2048 * 2 + 700;
+
+  // Skew hook. The skew needs the commit and the policy table's reset inside
+  // the design, which a sign-off bench does not name, so this test runs only
+  // under the wrapper of tests/policy_reset_skew. The wrapper sets
+  // skew_hooked at time 0. For each skew_request it forces the table's reset
+  // around the commit, drives core_rst_n low and clears skew_request.
+  bit skew_hooked = 1'b0;
+  bit skew_request = 1'b0;
+  bit skew_table_first = 1'b0;
+
+  task automatic reset_skew_round(input logic [31:0] command, input bit table_first, input string what);
+    logic [38:0] old_word;
+    logic [38:0] new_word;
+    logic [38:0] row_zero [4];
+    logic [38:0] word;
+    logic [31:0] rdata;
+    bit err;
+    int status;
+    int refusals;
+    int zero_rows;
+
+    for (int macro = 0; macro < 4; macro++) begin
+      row_zero[macro] = valid_word();
+      policy_fill(2048 * macro, row_zero[macro]);
+    end
+    old_word = valid_word();
+    new_word = valid_word();
+    policy_fill(SKEW_ENTRY, old_word);
+    reg_write(A_POLICY_LO, new_word[31:0]);
+    reg_write(A_POLICY_HI, {25'h0, new_word[38:32]});
+
+    fork
+      reg_access(1'b1, A_POLICY_CMD, command, rdata, err, status);
+      begin
+        skew_table_first = table_first;
+        skew_request = 1'b1;
+        wait (!skew_request);
+        repeat (15) @(posedge core_clk);
+        core_reset_release();
+      end
+    join
+    if (status != ACKED) fail($sformatf("%s: POLICY_CMD write of %0d abandoned", what, command));
+    $display("%s: POLICY_CMD write of %0d %s", what, command, err ? "refused with reg_err" : "acknowledged");
+
+    wait_core(8);
+    reg_read_retry(A_STATUS, rdata, refusals);
+    if (rdata != 0) fail($sformatf("%s: STATUS 0x%08h after the core reset, expected 0", what, rdata));
+    policy_read(SKEW_ENTRY, word);
+    if (command == 32'd1 && !err && word != new_word)
+      fail($sformatf("%s: POLICY_CMD 1 acknowledged without reg_err, but entry %0d holds 0x%010h, not the written 0x%010h",
+                     what, SKEW_ENTRY, word, new_word));
+    if ((command != 32'd1 || err) && word != old_word)
+      fail($sformatf("%s: POLICY_CMD %0d %s, but entry %0d holds 0x%010h, expected its old 0x%010h", what, command,
+                     err ? "refused with reg_err" : "acknowledged", SKEW_ENTRY, word, old_word));
+    zero_rows = 0;
+    for (int macro = 0; macro < 4; macro++) begin
+      policy_read(2048 * macro, word);
+      if (word == 39'h0) zero_rows++;
+      else if (word != row_zero[macro])
+        fail($sformatf("%s: row 0 of macro %0d holds 0x%010h, neither zero nor its old 0x%010h", what, macro, word,
+                       row_zero[macro]));
+    end
+    if (zero_rows != 0 && (command != 32'd3 || err))
+      fail($sformatf("%s: POLICY_CMD %0d %s, but row 0 is zero in %0d of the four macros", what, command,
+                     err ? "refused with reg_err" : "acknowledged", zero_rows));
+    if (zero_rows != 0 && zero_rows != 4)
+      fail($sformatf("%s: the clear left row 0 zero in %0d of the four macros", what, zero_rows));
+  endtask
+
+  task automatic test_policy_reset_skew();
+    if (!skew_hooked)
+      fail("policy_reset_skew runs only under tests/policy_reset_skew/run.sh, whose wrapper skews the policy table's reset");
+    bring_up();
+    reset_skew_round(32'd1, 1'b0, "POLICY_CMD 1, table reset an edge late");
+    reset_skew_round(32'd1, 1'b1, "POLICY_CMD 1, table reset an edge early");
+    reset_skew_round(32'd3, 1'b0, "POLICY_CMD 3, table reset an edge late");
+    reset_skew_round(32'd3, 1'b1, "POLICY_CMD 3, table reset an edge early");
+  endtask
+
+  // ---------------------------------------------------------------------
   // Top
   // ---------------------------------------------------------------------
 
@@ -2897,6 +2990,7 @@ module smilax_shp_tb;
           "clear_core_reset": test_clear_core_reset();
           "clear_ctl_reset": test_clear_ctl_reset();
           "clear_after": test_clear_after();
+          "policy_reset_skew": test_policy_reset_skew();
           default: fail($sformatf("unknown test %s", name));
         endcase
         wait_core(20);
