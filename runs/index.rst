@@ -66,6 +66,9 @@ top   release 1.1 sign-off     74e52a3  sign-off              +10.4      0.00   
 top   release 1.1 --release    74e52a3  sign-off, release     +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_1.rst
 top   ECO 1, third trial       d4e64e4  ECO, GDS              +10.06     0.00       +8.79     0          n/a   725.220 x 362.610   eco1_stand_in.rst
 top   ECO 1 trial sign-off     7acca30  sign-off, FAIL record +10.4      0.00       +8.8      0          0     725.220 x 362.610   eco1_stand_in.rst
+slice release 1.2 run          8e7a14b  sign-off              +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_2.rst
+top   release 1.2, released    8e7a14b  sign-off              +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_2.rst
+top   release 1.2, ECO'd top   8e7a14b  sign-off              +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_2.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -95,3 +98,8 @@ the second, whose change's nets were left open, and the third, on a top
 byte-identical to release 1.1's, whose whole sign-off failed only the
 ``record`` check (no row for the ECO'd top in runs/signoff.csv before a
 ``--record`` run).
+
+The release 1.2 run of 8e7a14b, which rebuilt release 1.1 byte for byte and
+signed off the slice, the released top and the ECO'd top, but whose ECO
+configuration's ``--release`` run gave no verdict, is in release_1_2.rst;
+its figures were read from logs that were lost with the machine.
