@@ -46,7 +46,7 @@
       "+test=hazards,update_pace,deep_queue,parking,eligible_first",
       "+test=horizon",
       "+test=errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant,rate_bank_load",
-      "+test=resets,sweep_credit",
+      "+test=resets,sweep_credit,park_prefetch",
       "+test=equal_rate",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -933,7 +933,7 @@ chain several tests as a comma list in ``+test``, and the bench resets the
 design before each test after the first. The slice bench chains
 ``hazards,update_pace,deep_queue,parking,eligible_first``,
 ``errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant,rate_bank_load``
-and ``resets,sweep_credit``, and the top bench chains
+and ``resets,sweep_credit,park_prefetch``, and the top bench chains
 ``reset_mid,bank_queue,rate_busy_bank`` with ``+seed=1``,
 ``reset_mid,sweep_update,charge_idle`` with ``+seed=2`` and one clear test
 with each of ``regs``, ``rate``, ``profile``, ``flags`` and ``latency``.
@@ -1022,6 +1022,10 @@ The table names each test on its own.
    * - Direct grants within 5 edges while a session is parked at S - 1, and
        a link a whole wheel and 4 slots ahead not granted a turn early
      - Slice ``+test=parking``
+   * - Links parked at S - 1 while the slot word of S + 15 is prefetched,
+       with S stopped by held credits; every session of S + 15 and later
+       granted, and no parked one
+     - Slice ``+test=park_prefetch``
    * - The late bit of a pop at ages 1,023 to 1,026 sixteenths, on both
        sides of the 1,024 boundary
      - Slice ``+test=late_edge``

@@ -2704,6 +2704,76 @@ module slice_tb_core #(
     drain(8000);
   endtask
 
+  // A link parked at S - 1 must not land in the cached word of another
+  // slot. With every credit held, two sessions stop S in slot X while R runs
+  // on; two more wait in slot Y = X + 4, one in Y + 15 and four in later
+  // slots, so the word of Y + 15 has left the slot cache. Two credits then let
+  // S jump to Y, where it stops again and prefetches the word of Y + 15 while
+  // a stream of sessions charged past the horizon is parked at Y - 1. Each
+  // round starts the stream a cycle later, so that a parked link meets the
+  // prefetch fill in some round. Every session in Y + 15 and later must then
+  // be granted, and no parked one.
+  task automatic test_park_prefetch();
+    int stopped [2];
+    int waiting [2];
+    int ahead;
+    int later [4];
+    int parked [24];
+    longint slot_x;
+    longint slot_y;
+    longint start;
+    stopped = '{600, 601};
+    waiting = '{610, 611};
+    ahead = 620;
+    later = '{630, 631, 632, 633};
+    foreach (parked[i])
+      parked[i] = 700 + i;
+    for (int round = 0; round < 8; round++) begin
+      if (round > 0)
+        restart_slice();
+      foreach (parked[i])
+        set_rate(parked[i], inverse_code(12, 0), 0);
+      update_wait();
+      foreach (parked[i])
+        send_event(CHARGE, 2 * (WHEEL + 100), parked[i]);
+      wait_events_done(400);
+      hold_credits(1900);
+      // Y - 1 lies in the lower half of a 32-slot word
+      slot_x = floor_div(now_of(cycle), SLOT) + 2;
+      while ((slot_x + 3) % 32 < 4 || (slot_x + 3) % 32 > 11)
+        slot_x++;
+      slot_y = slot_x + 4;
+      wait_now(slot_x * SLOT + SLOT / 2);
+      foreach (stopped[i])
+        send_event(ARRIVE, 0, stopped[i]);
+      wait_now(slot_y * SLOT + SLOT / 2);
+      foreach (waiting[i])
+        send_event(ARRIVE, 0, waiting[i]);
+      wait_now((slot_y + 15) * SLOT + SLOT / 2);
+      send_event(ARRIVE, 0, ahead);
+      foreach (later[i]) begin
+        wait_now((slot_y + 17 + i) * SLOT + SLOT / 2);
+        send_event(ARRIVE, 0, later[i]);
+      end
+      wait_now((slot_y + 22) * SLOT);
+      start = cycle + round;
+      foreach (parked[i])
+        send_event(ARRIVE, 0, parked[i], start + 5 * i);
+      extra_credits = 2;
+      wait_cycles(200);
+      foreach (parked[i])
+        if (session_state[parked[i]] != LINKED)
+          fail($sformatf("parked session %0d is not linked", parked[i]));
+      return_credits();
+      foreach (waiting[i])
+        wait_grants(waiting[i], 1, 400);
+      wait_grants(ahead, 1, 2000);
+      foreach (later[i])
+        wait_grants(later[i], 1, 2000);
+      wait_cycles(100);
+    end
+  endtask
+
   // Chained tests each start from a reset
   task automatic restart_slice();
     loose_mode = 0;
@@ -2742,6 +2812,7 @@ module slice_tb_core #(
       "sweep_credit": test_sweep_credit();
       "rate_bank_load": test_rate_bank_load();
       "eligible_first": test_eligible_first();
+      "park_prefetch": test_park_prefetch();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
