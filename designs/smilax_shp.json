@@ -75,7 +75,7 @@
       "+test=reset_mid,bank_queue,rate_busy_bank +seed=1",
       "+test=reset_mid,sweep_update,charge_idle +seed=2",
       "+test=reset_min +seed=3",
-      "+test=reset_min +seed=4",
+      "+test=reset_min,credit_overflow +seed=4",
       "+test=sweep_core +seed=5",
       "+test=sweep_ctl +seed=6"
     ]

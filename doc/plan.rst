@@ -935,8 +935,9 @@ design before each test after the first. The slice bench chains
 ``errors,late_edge,pop_update,pop_reset,rate_meet,saturated_length,credit_before_grant,rate_bank_load``
 and ``resets,sweep_credit,park_prefetch``, and the top bench chains
 ``reset_mid,bank_queue,rate_busy_bank`` with ``+seed=1``,
-``reset_mid,sweep_update,charge_idle`` with ``+seed=2`` and one clear test
-with each of ``regs``, ``rate``, ``profile``, ``flags`` and ``latency``.
+``reset_mid,sweep_update,charge_idle`` with ``+seed=2``,
+``reset_min,credit_overflow`` with ``+seed=4`` and one clear test with each
+of ``regs``, ``rate``, ``profile``, ``flags`` and ``latency``.
 The table names each test on its own.
 
 .. list-table::
@@ -992,6 +993,11 @@ The table names each test on its own.
    * - Register map, policy window, rate engine, profiles, flags, counters
      - Top ``+test=regs``, ``+test=rate``, ``+test=profile`` and
        ``+test=flags``
+   * - A credit returned at ``qmN_gr_credit`` while slice N holds 16
+       credits and no grant is in flight sets ``credit_error`` in FLAGS_N
+       and in no other slice, for each slice in turn, and the slice still
+       stops at 16 grants outstanding
+     - Top ``+test=credit_overflow``
    * - The policy table clear: its length and STATUS bits, every register
        request during it and in the cycles around its end, and each reset
        alone in the middle of it

@@ -1413,6 +1413,49 @@ module smilax_shp_tb;
     end
   endtask
 
+  // One credit too many at each slice's qm port in turn, with all 16 credits
+  // back and no grant in flight. FLAGS_i must show credit_error for that
+  // slice only, and the extra credit must not raise the limit of 16 grants.
+  localparam int OVERFLOW_SESSION = 300;
+
+  task automatic test_credit_overflow();
+    bring_up();
+
+    // some grants taken and returned
+    for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, OVERFLOW_SESSION, 8);
+    wait_all_drained(200, "grants before the extra credits");
+    for (int stream = 0; stream < 4; stream++)
+      if (credits_held[stream] != 0)
+        fail($sformatf("slice %0d: %0d credits still owed before the extra credit", stream, credits_held[stream]));
+    flags_expect("before the extra credits");
+
+    // extra credit, slice by slice
+    for (int stream = 0; stream < 4; stream++) begin
+      extra_credit[stream] = 1'b1;
+      expected_flags[stream][5] = 1'b1;
+      wait_core(20);
+      flags_expect($sformatf("extra credit at slice %0d", stream));
+      reg_write(A_FLAG_CLEAR, {22'h0, stream[1:0], 8'h20});
+      expected_flags[stream][5] = 1'b0;
+      wait_core(40);
+    end
+    flags_expect("after clearing credit_error");
+
+    // Credits held back with 17 sessions linked. A 17th grant fails in
+    // grant_seen, so only the count left over is checked here.
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b0;
+    for (int stream = 0; stream < 4; stream++) arrive_sessions(stream, OVERFLOW_SESSION + 8, CREDITS + 1);
+    wait_core(200);
+    for (int stream = 0; stream < 4; stream++)
+      if (credits_held[stream] != CREDITS || linked_count[stream] != 1)
+        fail($sformatf("slice %0d: %0d grants outstanding and %0d sessions waiting with credits held back, expected %0d and 1",
+                       stream, credits_held[stream], linked_count[stream], CREDITS));
+    for (int stream = 0; stream < 4; stream++) credit_enable[stream] = 1'b1;
+    wait_all_drained(200, "credit release after the extra credits");
+    counters_expect("after the extra credits");
+    flags_expect("after the extra credits");
+  endtask
+
   // Sustained traffic in one session bank per slice. Events, pops, tail
   // appends and rate updates all write that bank, so its write queue runs
   // deep, and a write lost or merged into the wrong entry shows as a grant
@@ -2975,6 +3018,7 @@ module smilax_shp_tb;
           "rate": test_rate();
           "profile": test_profile();
           "flags": test_flags();
+          "credit_overflow": test_credit_overflow();
           "workload": test_workload();
           "latency": test_latency();
           "reset_mid": test_reset_mid();
