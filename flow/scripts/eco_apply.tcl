@@ -155,7 +155,45 @@ if {[llength $resizes] > 0 || [llength $splits] > 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$::eco_round.rpt
   file delete $drc_report
-  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1
+  # The router can stop on a pin of an untouched net that finds no access
+  # point beside that net's old wires (DRT-1231). The pin's net is then
+  # unrouted too and the route runs again on the stored guides, up to three
+  # times. The pin's name is read from this session's log.
+  set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} route_error]} {
+      break
+    }
+    set pins {}
+    if {[file exists $route_log]} {
+      set log_file [open $route_log]
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
+      close $log_file
+    }
+    set unrouted 0
+    foreach {- pin_name} $pins {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm $pin_name]
+      }
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {![dict exists $touched [$net getName]]} {
+        utl::info FLW 993 "ECO: route attempt $attempt stopped on $pin_name, so [$net getName] is routed again"
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr unrouted
+      }
+    }
+    if {$unrouted == 0 || $attempt >= 3} {
+      utl::error FLW 992 "ECO: detailed route stopped ($route_error) after $attempt attempts"
+    }
+    file delete $drc_report
+  }
   set violations 0
   if {[file exists $drc_report]} {
     set drc_file [open $drc_report]
