@@ -77,7 +77,7 @@
       "+test=reset_min +seed=3",
       "+test=reset_min,credit_overflow +seed=4",
       "+test=sweep_core +seed=5",
-      "+test=sweep_ctl +seed=6"
+      "+test=sweep_ctl,bank_rates +seed=6"
     ]
   },
   "spec": "doc/plan.rst",

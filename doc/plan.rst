@@ -936,7 +936,8 @@ design before each test after the first. The slice bench chains
 and ``resets,sweep_credit,park_prefetch``, and the top bench chains
 ``reset_mid,bank_queue,rate_busy_bank`` with ``+seed=1``,
 ``reset_mid,sweep_update,charge_idle`` with ``+seed=2``,
-``reset_min,credit_overflow`` with ``+seed=4`` and one clear test with each
+``reset_min,credit_overflow`` with ``+seed=4``,
+``sweep_ctl,bank_rates`` with ``+seed=6`` and one clear test with each
 of ``regs``, ``rate``, ``profile``, ``flags`` and ``latency``.
 The table names each test on its own.
 
@@ -982,6 +983,11 @@ The table names each test on its own.
    * - RATE_SESSION and RATE_NET writes for sessions of one loaded bank of
        slice 0, each RATE_NET acknowledged within 40 ``ctl_clk`` cycles
      - Top ``+test=rate_busy_bank``
+   * - One-bank traffic in bank 0, 5, 6 and 1 of slices 0 to 3, with a rate
+       update into the loaded bank of slice 0 and 24 rewrites of four
+       sessions of the loaded bank of slice 2. Every linked session is
+       granted, the last update reads back and no flag is set.
+     - Top ``+test=bank_rates``
    * - Under one-bank load, sessions eligible at once granted before every
        session whose E lies in a later slot, in 20 trials
      - Slice ``+test=eligible_first``

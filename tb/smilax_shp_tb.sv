@@ -1502,6 +1502,55 @@ module smilax_shp_tb;
     flags_expect("after the one-bank traffic");
   endtask
 
+  // One-bank traffic in the banks that bank_queue leaves alone, and rate
+  // updates into the loaded bank of slices 0 and 2 while it runs. The first
+  // update finds a bank 0 queue that has been full of complete entries, and
+  // the rewrites of four slice 2 sessions come every few frames, so that a
+  // queue entry lost, stuck or taken twice shows as a session never granted
+  // again, a grant of a session that is not linked or a flag.
+  localparam int RATES_UPDATES = 24;
+  localparam int RATES_SESSIONS = 4;
+
+  task automatic test_bank_rates();
+    int banks [4];
+    int session;
+
+    bring_up();
+    banks = '{0, 5, 6, 1};
+    reg_write(A_POLICY_LO, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1)));
+    reg_write(A_POLICY_HI, 32'(policy_word(CEILING_MAX, 100, 0, 1'b1) >> 32));
+    for (int index = 0; index < RATES_SESSIONS; index++) begin
+      reg_write(A_POLICY_INDEX, 2048 * 2 + QUEUE_SESSION + 8 * index + banks[2]);
+      reg_write(A_POLICY_CMD, 1);
+    end
+    reg_write(A_POLICY_INDEX, QUEUE_SESSION + banks[0]);
+    reg_write(A_POLICY_CMD, 1);
+
+    for (int stream = 0; stream < 4; stream++) begin
+      credit_delay[stream] = 2;
+      workload_lengths[stream] = 64;
+      workload_mix[stream] = 1'b1;
+      workload_on[stream] = 1'b1;
+      for (int index = 0; index < QUEUE_SESSIONS; index++)
+        push_event(stream, ARRIVE, 0, QUEUE_SESSION + 8 * index + banks[stream]);
+    end
+    wait_core(600);
+
+    rate_update(QUEUE_SESSION + banks[0], SHAPED_KBPS);
+    for (int index = 0; index < RATES_UPDATES; index++) begin
+      session = 2048 * 2 + QUEUE_SESSION + 8 * (index % RATES_SESSIONS) + banks[2];
+      rate_update(session, index % 2 == 0 ? SHAPED_KBPS : CEILING_MAX);
+    end
+    last_update_expect(session, CEILING_MAX, inverse_code(CEILING_MAX), "last rate update into slice 2 bank 6");
+    stop_workload();
+    wait_all_drained(4000, "one-bank traffic with rate updates");
+    for (int stream = 0; stream < 4; stream++)
+      if (grants_seen[stream] < 4 * QUEUE_SESSIONS)
+        fail($sformatf("slice %0d: %0d grants in the one-bank traffic with rate updates", stream, grants_seen[stream]));
+    counters_expect("after the one-bank traffic with rate updates");
+    flags_expect("after the one-bank traffic with rate updates");
+  endtask
+
   // Rate updates for a busy bank. Sixty unshaped sessions of bank 7 of slice
   // 0 are granted in turn and answered at once, so that bank serves an event
   // read and a pop in nearly every frame. Twelve RATE_SESSION and RATE_NET
@@ -3028,6 +3077,7 @@ module smilax_shp_tb;
           "sweep_update": test_sweep_update();
           "charge_idle": test_charge_idle();
           "bank_queue": test_bank_queue();
+          "bank_rates": test_bank_rates();
           "rate_busy_bank": test_rate_busy_bank();
           "clear_basic": test_clear_basic();
           "clear_meet": test_clear_meet();
