@@ -45,7 +45,8 @@ endef
 # goes back instead. A choose session (eco_choose.tcl) picks changes on
 # extracted parasitics, and an apply session (eco_apply.tcl) makes them on
 # a fresh load of the database, rerouting only the nets of new and resized
-# cells. The slice splits nets over the slew limit, then sizes cells and
+# cells. An apply whose route stops on an untouched net's pin (FLW-1025)
+# runs again in a new session with that net rerouted, up to three sessions. The slice splits nets over the slew limit, then sizes cells and
 # swaps flavours, then swaps flavours alone on the extracted wires. The top
 # repairs with buffers and routes every net again (eco.tcl), then splits
 # the nets that its new wires leave over the slew limit, then sizes cells
@@ -60,8 +61,11 @@ TOP_ECO_RUNS = eco.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_a
 define eco_stage
 $(if $(filter 1,$(6)),rm -f $(2); cp $(1)/5_3_fillcell.odb $(1)/5_route.odb,
 $(call staged,$(2),$(1)/5_3_fillcell.odb $(3), \
-  $(foreach s,$(7),$(4) run RUN_SCRIPT=$(SCRIPTS)/$(firstword $(subst :, ,$(s))) \
-    ECO_ROUND=$(lastword $(subst :, ,$(s))) RUN_LOG_NAME_STEM=5_4_$(subst .tcl:,_,$(s)) &&) true,$(5))
+  rm -f $(1)/5_4_eco_reroute_* $(1)/5_4_eco_retry_*; \
+  $(foreach s,$(7),{ attempt=1; until $(4) run RUN_SCRIPT=$(SCRIPTS)/$(firstword $(subst :, ,$(s))) \
+    ECO_ROUND=$(lastword $(subst :, ,$(s))) RUN_LOG_NAME_STEM=5_4_$(subst .tcl:,_,$(s)); do \
+    test $$attempt -lt 3 && test -f $(1)/5_4_eco_retry_$(lastword $(subst :, ,$(s))) || exit 1; \
+    rm -f $(1)/5_4_eco_retry_$(lastword $(subst :, ,$(s))); attempt=$$((attempt + 1)); done; } &&) true,$(5))
 @cmp -s $(1)/5_4_eco.odb $(1)/5_route.odb || cp $(1)/5_4_eco.odb $(1)/5_route.odb)
 endef
 

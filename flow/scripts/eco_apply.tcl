@@ -140,6 +140,22 @@ if {[llength $resizes] > 0 || [llength $splits] > 0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set reroute_file $::env(RESULTS_DIR)/5_4_eco_reroute_$::eco_round.txt
+  if {[file exists $reroute_file]} {
+    set list_file [open $reroute_file]
+    foreach net_name [split [string trim [read $list_file]] \n] {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 992 "ECO: no net $net_name from $reroute_file"
+      }
+      utl::info FLW 993 "ECO: $net_name is routed again, since an earlier session's route stopped on one of its pins"
+      dict set touched $net_name 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    close $list_file
+  }
   foreach {inst master} $resizes {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -156,43 +172,37 @@ if {[llength $resizes] > 0 || [llength $splits] > 0} {
   set drc_report $::env(REPORTS_DIR)/5_4_eco_drc_$::eco_round.rpt
   file delete $drc_report
   # The router can stop on a pin of an untouched net that finds no access
-  # point beside that net's old wires (DRT-1231). The pin's net is then
-  # unrouted too and the route runs again on the stored guides, up to three
-  # times. The pin's name is read from this session's log.
-  set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} route_error]} {
-      break
-    }
+  # point beside that net's old wires (DRT-1231). A second route in the same
+  # session stalled with its violations on the rerouted nets, so the pin's
+  # net is written to the reroute list and the flow starts a new session,
+  # which unroutes it with the touched nets. The pin's name is read from
+  # this session's log.
+  if {[catch {detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -output_drc $drc_report -verbose 1} route_error]} {
+    set route_log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     set pins {}
     if {[file exists $route_log]} {
       set log_file [open $route_log]
       set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log_file]]
       close $log_file
     }
-    set unrouted 0
+    set stopped {}
     foreach {- pin_name} $pins {
       set iterm [$block findITerm [string map {\\ {}} $pin_name]]
       if {$iterm eq "NULL"} {
         set iterm [$block findITerm $pin_name]
       }
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {![dict exists $touched [$net getName]]} {
-        utl::info FLW 993 "ECO: route attempt $attempt stopped on $pin_name, so [$net getName] is routed again"
-        dict set touched [$net getName] 1
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        incr unrouted
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![dict exists $touched [[$iterm getNet] getName]]} {
+        lappend stopped [[$iterm getNet] getName]
       }
     }
-    if {$unrouted == 0 || $attempt >= 3} {
-      utl::error FLW 992 "ECO: detailed route stopped ($route_error) after $attempt attempts"
+    if {[llength $stopped] == 0} {
+      utl::error FLW 992 "ECO: detailed route stopped ($route_error)"
     }
-    file delete $drc_report
+    set list_file [open $reroute_file a]
+    puts $list_file [join $stopped \n]
+    close $list_file
+    close [open $::env(RESULTS_DIR)/5_4_eco_retry_$::eco_round w]
+    utl::error FLW 1025 "ECO: route stopped on a pin of [join $stopped], which a new session routes again"
   }
   set violations 0
   if {[file exists $drc_report]} {
