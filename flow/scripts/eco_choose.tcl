@@ -139,10 +139,17 @@ proc split_plan {} {
   set pins [slew_violators $split_slew]
   set nets [dict create]
   dict for {pin slew} $pins {
+    # An output port of the design is a load of its net too (the top's
+    # scan_out ports read 335 ps at FF after round 1 of the run of cf41158).
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      dict lappend nets [[$bterm getNet] getName] $pin
+      continue
+    }
     set sta_pin [sta::find_pin $pin]
     set iterm [expr {$sta_pin eq "NULL" ? "NULL" : [sta::sta_to_db_pin $sta_pin]}]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::error FLW 1011 "ECO: slew violator $pin is no connected cell pin"
+      utl::error FLW 1011 "ECO: slew violator $pin is no connected cell pin or output port"
     }
     dict lappend nets [[$iterm getNet] getName] $pin
   }
@@ -158,6 +165,10 @@ proc split_plan {} {
         lappend loads $iterm
       }
     }
+    # Output ports stay on the driver: a split moves cell loads alone.
+    set port_loads [llength [lmap bterm [$net getBTerms] {
+      expr {[$bterm getIoType] eq "OUTPUT" ? 1 : [continue]}
+    }]]
     # The tree's own nets are left to the tree: a buffer on one would move
     # the arrival at every register below it.
     if {[$net getSigType] eq "CLOCK" && $single_driver ne ""} {
@@ -167,7 +178,7 @@ proc split_plan {} {
     # A net with one load is a long wire that a split cannot shorten. Where
     # the round names a driver for such nets (the top's round 2), a buffer
     # that drives one takes that larger size.
-    if {$driver ne "NULL" && [llength $loads] == 1 && $single_driver ne ""
+    if {$driver ne "NULL" && [llength $loads] + $port_loads == 1 && $single_driver ne ""
         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set worst [tcl::mathfunc::max {*}[lmap p $over {dict get $pins $p}]]
       utl::info FLW 1017 "ECO: net $name has its one load over $split_slew ps ($worst ps): driver [[$driver getInst] getName] to $single_driver"
