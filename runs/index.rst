@@ -69,6 +69,9 @@ top   ECO 1 trial sign-off     7acca30  sign-off, FAIL record +10.4      0.00   
 slice release 1.2 run          8e7a14b  sign-off              +5.5       0.00       +8.7      0          0     194.400 x 155.520   release_1_2.rst
 top   release 1.2, released    8e7a14b  sign-off              +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_2.rst
 top   release 1.2, ECO'd top   8e7a14b  sign-off              +10.4      0.00       +8.8      0          0     725.220 x 362.610   release_1_2.rst
+slice mended RTL sign-off      cf41158  sign-off              +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout.rst
+slice mended RTL --release     cf41158  sign-off, release     +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout.rst
+top   mended RTL, ECO stopped  cf41158  ECO round 1           -6.95      -0.007     -9.26     0          n/a   725.220 x 362.610   mended_layout.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -103,3 +106,6 @@ The release 1.2 run of 8e7a14b, which rebuilt release 1.1 byte for byte and
 signed off the slice, the released top and the ECO'd top, but whose ECO
 configuration's ``--release`` run gave no verdict, is in release_1_2.rst;
 its figures were read from logs that were lost with the machine.
+
+The layout of the RTL with the six mends, run at cf41158, is in
+mended_layout.rst: the slice signed off, the top stopped in its ECO stage.

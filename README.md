@@ -17,35 +17,69 @@ cells (the four slices with their twelve macros, the four policy macros of
 the west strip, the channels, the notch and the pin edges), drawn by
 `scripts/layout_picture.py`.
 
-**Release 1.1 is commit 74e52a3, and it is signed off: SIGNOFF PASS for
-`shaper_slice` and for `smilax_shp`**, from one `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of that commit with an empty
-build folder, which ended with exit status 0
+The slice's RTL at this commit is signed off; the top's is not yet. It is
+release 1.1's RTL with the policy table clear (below) and the mends of six
+defects that runs of the slice and the top against the specification
+found:
+
+- A RATE merge no longer starves behind event and pop traffic in its
+  session bank. It holds the bank from new reads until it is written, so
+  `up_ready` and the register port no longer hang (slice
+  `+test=rate_bank_load`, top `+test=rate_busy_bank`).
+- A link's slot is chosen when the session is charged, and S does not pass
+  a waiting link, so a session eligible at once is no longer linked a slot
+  or two late under one-bank load (slice `+test=eligible_first`).
+- A charge whose scaled length saturates sets `saturated`
+  (`+test=saturated_length`).
+- A credit returned in the cycle before `gr_valid` with 16 credits held,
+  and one returned in the first cycle after reset or during the sweep, set
+  `credit_error` (`+test=credit_before_grant`, `+test=sweep_credit`).
+- The core reset can no longer make the register bridge and the policy
+  table act on one `POLICY_CMD` write at different edges
+  (`tests/policy_reset_skew`).
+
+Each test failed on the RTL before its mend. The specification was
+corrected beside them: the reset sequence, the event input queue, and the
+rules it had left open (which cycle's R a link takes, when `saturated`,
+`up_ready`, the flags and STATUS.no_policy show, and how soon an update
+reaches its slice).
+
+The layout of this RTL is built and judged by the run of cf41158
+([runs/mended_layout.rst](runs/mended_layout.rst)). The slice is signed
+off: SIGNOFF PASS (28 checks), +6.4 ps setup at SS and +9.9 ps hold at FF,
+after three ECO rounds on its routed database (-28.51 ps on the first
+extraction), and SIGNOFF PASS with `--release` (29 checks) on the same
+build. The top is routed with 0 violations, but its post-route ECO is not
+done: after round 1, which rerouted every signal net, it read -6.95 ps
+setup and -9.26 ps hold, and four pins over the slew limit; round 2 then
+stopped on an output port among the slew violators, which 413880f mends.
+The top's final stage and sign-off, flat timing, the scan shift simulation
+and the top's own checks have not run on this RTL. The slice's figures
+come from the flow of cf41158; 413880f changes a script of the ECO stage
+that both levels read, so the next build runs the slice's ECO again.
+
+**Release 1.1 is commit 74e52a3, and it is the last signed-off release:
+SIGNOFF PASS for `shaper_slice` and for `smilax_shp`**, from one `make
+signoff SIGNOFF_RECORD=--record` on a clean clone of that commit with an
+empty build folder, which ended with exit status 0
 ([runs/release_1_1.rst](runs/release_1_1.rst)). `signoff run --release`
-on the same build gave SIGNOFF PASS at both levels (29 checks for the slice, 30 for the top), and
-`make handoff` gave HANDOFF PASS from the same databases. The slice meets
-setup and hold in both modes at every corner (+5.5 ps setup at SS, +8.7 ps
-hold at FF), and so does the top (+10.4 ps, +8.8 ps). Flat timing of both
-levels in all four placements, with the single rebudget's port set
-unchanged, passes (+7.18 ps setup at SS, +8.79 ps hold at FF over all
-paths), as do the scan shift simulation of all 36 chains and the own
-target checks. The RTL is the one frozen at d32d5a5 with the two changes
-that landed after the freeze, each with its sign-off report as reason and a
-plan review: the wheel's late flag is decided a cycle later (09b27ff), and
-the update link became a credit link with a stage at each end (d7437d3).
+on the same build gave SIGNOFF PASS at both levels (29 checks for the
+slice, 30 for the top), and `make handoff` gave HANDOFF PASS from the same
+databases. The slice meets setup and hold in both modes at every corner
+(+5.5 ps setup at SS, +8.7 ps hold at FF), and so does the top (+10.4 ps,
++8.8 ps). Flat timing of both levels in all four placements, with the
+single rebudget's port set unchanged, passes (+7.18 ps setup at SS, +8.79
+ps hold at FF over all paths), as do the scan shift simulation of all 36
+chains and the own target checks. Release 1.1 has the six defects above.
 Release 1.0 (commit 53f4541, [runs/release_1_0.rst](runs/release_1_0.rst))
-came before those changes and is not signed off. Later commits add ECO 1
-(below) to `make signoff` and `make handoff`, and change ECO 1's stage, the
-records and the documents; no RTL, flow script, constraint or sign-off
-configuration of release 1.1 has changed, so `make` still rebuilds it.
-Release 1.2, which adds ECO 1, is not made yet: its run, one `make signoff
-SIGNOFF_RECORD=--record` on a clean clone of 8e7a14b with an empty build
-folder, started at 20:38 UTC on 2026-12-27 and is under way at this
-commit. So far it has rebuilt release 1.1 exactly: the slice's placed and
-tree databases, its `5_2_route.odb` and final DEF, and the top's
-`6_final.odb` are byte-identical to the release 1.1 run's, and the slice
-passed sign-off again (SIGNOFF PASS, 28 checks, +5.5 ps setup, +8.7 ps
-hold). The released top's sign-off and the ECO stage were running.
+came before two reviewed RTL changes and is not signed off.
+
+Release 1.2 was to be release 1.1 with the policy table clear made as a
+layout ECO on its routed top. Its run of 8e7a14b rebuilt release 1.1 byte
+for byte, applied the ECO and ended with exit status 0, with SIGNOFF PASS
+for the slice, the released top and the ECO'd top; the ECO configuration's
+`--release` run gave no verdict before the machine was replaced, so
+release 1.2 was not made ([runs/release_1_2.rst](runs/release_1_2.rst)).
 [signoff/pending](signoff/pending) holds no open item, and every run is in
 [runs/index.rst](runs/index.rst).
 
@@ -89,139 +123,114 @@ typical corner only, so they are estimates.
 ## What is closed and what is open
 
 Closed: the specification, the interface and the review table, with the
-second review's cases and the reviews of both RTL changes after the freeze;
-the reference models; the RTL of both levels; both sign-off benches with
-coverage above 97% and the mutant bars met at both levels; the four-state
-reset check and the update link's unit run; the constraints of both levels
-by mode, with the slice's port budget rebudgeted once from flat timing and
-met unchanged in the final flat run of all four placements; the flow of
-both levels from the sources to GDS in one command, with fixed outlines, a
-placement estimate that the slice's sign-off bears out, timing views
-written one corner a session, ECO stages that split long nets, keep the
-routed wires' end-cap patches and trim the top's port skew chains on the
-extracted wires; the scan shift simulation; the hand-off target and the
-integration notes; and release 1.1, whose run passes every check of the
-sign-off command at both levels (SIGNOFF PASS, and SIGNOFF PASS with
-`--release`), flat timing, the scan shift simulation, the own target
-checks and the hand-off.
+second review's cases, the reviews of both RTL changes after the freeze and
+the review of the policy table clear; the reference models; the RTL of both
+levels with the six mends above; both sign-off benches, with a test for each
+mend that failed before it; the four-state reset check, the update link's
+unit run and the reset skew unit run; the constraints of both levels by
+mode, with the slice's port budget rebudgeted once from flat timing; the
+flow of both levels from the sources to GDS in one command, with fixed
+outlines, timing views written one corner a session, and ECO stages that
+split long nets, keep the routed wires' end-cap patches and trim the top's
+port skew chains on the extracted wires; the scan shift simulation; the
+hand-off target and the integration notes; and release 1.1, whose run
+passes every check of the sign-off command at both levels (SIGNOFF PASS,
+and SIGNOFF PASS with `--release`), flat timing, the scan shift simulation,
+the own target checks and the hand-off.
 
-Open: release 1.2, which adds ECO 1 (see ECO 1 below); its run is under
-way. No item stands in [signoff/pending](signoff/pending). Known
-weaknesses, each listed in the run record:
+Open:
 
-- The top's margins are thin: +10.4 ps setup at SS (the input port
-  `qm1_ev_valid` into slice 1's qm port skid) and +8.8 ps hold at FF, and
-  its worst slew is 311.9 ps against 320 (`wire374/A`, slice 2's
-  `scan_mode` branch, 163 um of wire over the slice's east edge where no
-  repeater can stand, sized up by the ECO's slew round).
+- The top's layout of the RTL at this commit: its post-route ECO (no round
+  after round 1 repairs hold, and round 1's reroute of every signal net
+  turned +10.04 ps of hold into -9.26 ps), final stage and sign-off; flat
+  timing in all four placements with the port set unchanged; the scan
+  shift simulation; the top's own checks; `make handoff`; and the release
+  that follows. Until then the figures of the table above are release
+  1.1's, and the top rows of `runs/signoff.csv` too. No item stands in
+  [signoff/pending](signoff/pending).
+- The slice's clock slew reads 59.48 ps at TT against 60
+  (`store.bank[0].unit.entry_word[5][58]`), where release 1.1 read 17.5
+  ps; the leaf was not looked at.
+- The slice ECO's router stops on the pin of a net that the ECO does not
+  touch (DRT-1231, a pin with no access point). The ECO stage then starts a
+  new session that routes that net again with the touched ones, which in
+  the run of cf41158 ended with 0 violations; why the router loses the
+  pin's access point was not found.
+- Mutants that survive the benches. In the landing checks of cf41158 the
+  slice's function run catches 26 of 30 (86.7%, 2 more proved equivalent
+  by the sign-off command) and 16 of 20 in control (80%), as its sign-off
+  does, and the top's, with `+test=bank_rates`, catches 29 of 30 (96.7%, 1
+  proved equivalent) and 15 of 20 in control (75%). In the slice,
+  15 lets entry 5 of a bank's write queue look free to a later reader in
+  the same cycle, which needs a seventh entry; 25 keeps bank 0's partial
+  entries from draining by a read, so they drain only when a full write
+  hits their row; 27 clears the read mark of the wrong entries in a RATE
+  merge; 26 is bit 15 of the slot count, which acts after 2.1 M cycles and
+  which `tests/time_wrap` catches. For 15, 25 and 27 the reasons are argued
+  from the RTL, not proved. The top's 25 makes slice 3's R wrap from slot
+  512 to 1. Pops decide on E against start(R), so grants keep their times
+  and order, and the first change at the pins is the `overrun` flag after
+  about 511 slots of held credits, which no bench run reaches.
+  `bank_rates` catches top mutant 26 in the one run it is chained into
+  (`sweep_ctl`, seed 6) and missed it in the 10 others it was tried in, so
+  a change of that run's timing can lose the catch. The control survivors
+  (slice 92, 94, 104, 105; top 94, 99, 100, 103, 107) are listed by the
+  runs and not traced.
+- S now waits for every link queued before an R advance, including links
+  aimed at later slots, so the slice's workload shows 2 late grants (at
+  most 61 cycles late) where release 1.1 showed none; the plan allows them.
+- Under one-bank overload a tail append still waits for room behind the
+  bank's reads. The link queue then throttles events and pops, and since S
+  waits for queued links, grants pause. The RATE merge is bounded; the tail
+  append is not held to a bound beyond the link queue's.
+- The 40-cycle bound from LAST_* to a RATE payload at the slice is worked
+  out (about 30 cycles) and not measured at the slice pins; the top bench
+  measures the RATE_NET acknowledge (at most 22 `ctl_clk` cycles under
+  one-bank load).
+- `tests/policy_reset_skew` skews whole units against each other, not flops
+  inside one unit, and takes about 5 minutes, nearly all of it the bench's
+  build.
+- The top's margins in release 1.1 are thin: +10.4 ps setup at SS and +8.8
+  ps hold at FF, and its worst slew is 311.9 ps against 320 (`wire374/A`,
+  slice 2's `scan_mode` branch, 163 um of wire over the slice's east edge
+  where no repeater can stand).
 - The DRC deck ran on the windows that the sign-off command drew; the
   others were not checked.
 - A comment in the wheel still says that the grant register's inputs all
   come from flops, which the late flag no longer does, and bits 9 to 0 of
-  the wheel's `pop_return_time` are unused; both wait for the next RTL
-  change.
-- The slice's route repeats on this machine at its pinned 8 threads: three
+  the wheel's `pop_return_time` are unused. The RTL change above mends the
+  six defects alone, so both are left.
+- The slice's route repeats on one machine at its pinned 8 threads: three
   routes from one `4_cts.odb` gave the same `5_2_route.odb`, and release
-  1.1's final DEF equals that of the run before it byte for byte. Across
-  sessions on other machines it did not repeat (see Building and testing),
-  so a rebuild elsewhere can give other slice and top figures.
-- Mutants that no bench catches: in the slice 14, 103 and 104 (shown
-  equivalent: no pin differs in any cycle), 24 and 26 (a partial
-  write-queue entry that drains later, so the queue is one entry shallower
-  and `ev_ready` and the grants move by a cycle under deep one-bank
-  traffic), 91 and 93 (a slot bank read or an extra fill instead of a
-  cache hit, which moves grants by one or two cycles) and 25 (bit 15 of
-  the slot count, which acts after 2.1 M cycles; `tests/time_wrap` fails
-  on it). At the top, mutants in slices survive: 100 (shown equivalent),
-  25 (a wheel slot number bit that changes nothing before about 65,000
-  cycles), 26 and 99 (bank write-queue entries that the one-bank traffic
-  of `+test=bank_queue` did not reach), 28 (parking from 767 slots ahead,
-  which shows only about 49,000 cycles after a charge), 94 and 107 (a slot
-  bank read in place of a cache hit) and 103 (a pop held a cycle or two).
-  The plan fixes none of those cycles, so no pin check can tell them apart
-  within its rules. Their arguments are in [runs/release_1_1.rst](runs/release_1_1.rst).
+  1.2's run rebuilt release 1.1's databases byte for byte. Across sessions
+  on other machines it did not repeat (see Building and testing), so a
+  rebuild elsewhere can give other slice and top figures.
 
-## ECO 1: policy table clear
+## Policy table clear
 
-The released design leaves the policy table undefined after power-up. ECO 1
-adds a hardware clear of all 8,192 entries (`POLICY_CMD` = 3, about 2,048
-cycles, `STATUS` bits 1 and 2, ID 0x5348_5002), specified in
-[doc/eco1_policy_clear.rst](doc/eco1_policy_clear.rst) and reviewed before
-its patch (review rows E1 to E5). The released sources stay as they are:
-the RTL change (`eco/eco1_rtl.patch`, 14 flops in the policy table and the
-register block's decode) and the bench and model change
-(`eco/eco1_bench.patch`, tests `clear_basic`, `clear_meet`,
-`clear_core_reset`, `clear_ctl_reset` and `clear_after`) are applied to a
-copy by `make eco1_source`. Each new test fails on the released RTL, and
-one or more fail on each of six faults planted in a scratch copy of the
-patched RTL (a clear one row short, commands 1 or 3 not refused, a
-`RATE_NET` not held, a core reset that does not stop the clear, refusals
-lasting 100 cycles past its end). The patched design passes its bench
-(`signoff run signoff/smilax_shp_eco1.toml --only design,bench`: 12 runs,
-a clear measured at 2,071 cycles from acknowledge to the first status read
-that shows its end, throughput 2,381 Mpps and grant latency 8 cycles as
-released).
-
-The layout ECO is a scripted stage on the released top's routed database
-(`make eco1_final`): the change is written over the released nets in
-`eco/eco1_delta.sv`, synthesized alone with the flow's settings, added by
-query, legalized with every released cell locked, routed on the touched
-nets, buffered for hold on its own nets and checked by the flow's ECO
-guards. The ECO'd top has its own sign-off configuration
-(`signoff/smilax_shp_eco1.toml`, with `[frozen]` on the released database)
-and its own targets for sign-off, scan shift, flat timing and the own checks
-(`signoff_eco1`, `scan_shift_eco1`, `flat_timing_eco1`, `own_checks_eco1`),
-which `make signoff` runs after release 1.1's.
-
-The stage has run on release 1.1's routed top, not yet as part of a
-release ([runs/eco1_stand_in.rst](runs/eco1_stand_in.rst), third trial:
-its start database is byte-identical to release 1.1's `6_final.odb`). It
-added 181 cells (7 of them hold buffers), moved none and routed 309 nets
-again, 57 released nets beside them changing. The ECO's whole sign-off
-configuration then passed 30 checks, drc, lvs, routing (0 of 19,673 nets
-open), equiv (2,608 registers and 520 macro inputs equal to the patched
-synthesis), frozen (0 changes to pins, pin order, outline and placement;
-181 cells added, 0 removed, resized or moved; 382 nets rerouted by the
-command's count), bench, coverage and mutants among them, and failed only
-`record`, since runs/signoff.csv holds no row for the ECO'd top until a
-`--record` run writes one. Setup at SS is +10.37 ps and hold at FF +8.79
-ps against release 1.1's +10.40 and +8.80 ps, on the same paths; the
-change's own worst hold is +23.4 ps (TT); worst slew stays 311.9 ps and
-port skew is 33.3 ps at SS. Flat timing of the ECO'd top passes in all four
-placements with the set unchanged (+7.18 ps setup at SS, +8.79 ps hold at
-FF; worst slice port per instance +40.2 to +87.7 ps setup, +13.5 to +34.1
-ps hold), as do its scan shift simulation (36 chains), its own target
-checks and `make handoff_collect` (20 files). That trial was assembled from
-other runs' folders, so it is no release. Earlier trials on stand-in tops
-found two faults of the stage, both mended: it stopped at its ports where a
-hold buffer fed both the macros and other logic (6e5cf68), and its
-incremental global route started after the new nets were made, so 148 of
-them stayed open while the detailed route reported no violation (d4e64e4,
-with wire guards in each session); the stand-in's routing and timing
-figures for the change are void.
-
-The patched design's function, coverage and mutants pass the ECO's
-sign-off configuration with the released design's bars (`--only
-lock,design,bench,coverage,mutants` on the sources of 717d4aa: 16 bench
-runs, 98.65% of lines and 98.68% of branches, mutants 90% (27 of 30) and
-75% in control (15 of 20), with the released top's survivors, a clear of
-2,071 cycles by the bench's measure, 2,381 Mpps and a grant latency of 8
-cycles). Open: release 1.2, whose run (one `make signoff
-SIGNOFF_RECORD=--record` of 8e7a14b from an empty build, then the ECO's
-`--release` run and `make handoff`) is under way, and its record.
+The policy table's contents after power-up are undefined. A `POLICY_CMD`
+write of 3 clears all 8,192 entries in 2,048 cycles, and `STATUS` bits 1
+and 2 show it running and finished (ID 0x5348_5002; interface
+specification, section Policy table clear). It was first made as ECO 1, a
+patch to a copy of release 1.1's sources and a scripted layout ECO on its
+routed top, and is now part of the RTL, the bench (tests `clear_basic`,
+`clear_meet`, `clear_core_reset`, `clear_ctl_reset` and `clear_after`)
+and the model. The ECO's stage, patches and sign-off configuration
+(`eco/`, `signoff/smilax_shp_eco1.toml`, `designs/smilax_shp_eco1.json`,
+`tests/eco1_delta`) stay in the tree outside the build and the landing
+checks; they run at commit 8e7a14b, whose run is in
+[runs/release_1_2.rst](runs/release_1_2.rst) and whose trials are in
+[runs/eco1_stand_in.rst](runs/eco1_stand_in.rst).
 
 ## Hand-off views
 
-`make handoff` builds both levels up to their final stages and ECO 1, if
-they are not built yet, and collects these views with their SHA-1 sums in
+`make handoff` builds both levels up to their final stages, if they are not
+built yet, and collects these views with their SHA-1 sums in
 build/handoff/ (`MANIFEST`). It fails if any is missing. What each view is,
 and how the slice is placed, powered, clocked and reset, is in
 [doc/integration.rst](doc/integration.rst). In the release 1.1 run,
 `make handoff` collected all 20 files from its databases (`HANDOFF PASS`;
-the flat netlist links with 4 slice netlists and 355,625 leaf cells). On
-that build with ECO 1 applied, `make handoff_collect` of 8e7a14b collected
-the ECO'd top's 20 files (`HANDOFF PASS`, 355,806 leaf cells), and with
-`HANDOFF_TOP_WORK=build/smilax_shp` release 1.1's again.
+the flat netlist links with 4 slice netlists and 355,625 leaf cells).
 
 | View | Files | Made by |
 |---|---|---|
@@ -231,9 +240,9 @@ the ECO'd top's 20 files (`HANDOFF PASS`, 355,806 leaf cells), and with
 | Slice parasitics per corner | `shaper_slice/shaper_slice_{slow,typical,fast}.spef` | `make slice_abstract` |
 | Slice gate netlist | `shaper_slice/shaper_slice.v` | `make slice_final` |
 | Slice constraints by mode | `shaper_slice/shaper_slice.{func,shift}.sdc` | `make handoff_collect` |
-| Top layout, four slices merged | `smilax_shp/smilax_shp.gds` | `make eco1_final` (release 1.1: `make top_final`) |
+| Top layout, four slices merged | `smilax_shp/smilax_shp.gds` | `make top_final` |
 | Flat gate netlist of the subsystem | `smilax_shp/smilax_shp_flat.v` | `make handoff_collect` |
-| Top parasitics per corner | `smilax_shp/smilax_shp_{slow,typical,fast}.spef` | `make eco1_final` (release 1.1: `make top_spef`) |
+| Top parasitics per corner | `smilax_shp/smilax_shp_{slow,typical,fast}.spef` | `make top_spef` |
 | Top constraints by mode | `smilax_shp/smilax_shp.{func,shift}.sdc` | `make handoff_collect` |
 | Slice port budget and its record | `budget/shaper_slice_budget.tcl`, `budget/budget_record.csv` | `scripts/rebudget.py` (committed) |
 
@@ -249,26 +258,24 @@ placement, `signoff run --early` on the slice's placed database and on the
 top's netlist, `scripts/check_floorplan.py` on the slice, the reference
 models' self-tests, the time-window model checks, the bench at 768 and
 1,536 wheel slots, the update link's unit run (`tests/link`), the slice
-across the wrap of its time counter (`tests/time_wrap`), and the
-four-state reset check (the RTL as Yosys elaborates it, in Icarus), and
-the bench of the top with ECO 1's patches applied to a copy of the sources
-(`make eco1_bench`). `.ci/run` took 1,151 s on a clean clone of commit
-c98979c on this machine with nothing else running, and the landing checks of
-7acca30 passed in 758 s (the aim is under 1,200 s). Its longest parts were the top's function run on 6
-threads (bench and coverage 164 s, mutants 873 s, since every mutant reruns
-the twelve top bench runs) and the slice flow through global placement
-followed by the slice's early run (228 s on 3 threads, 6 since then).
+across the wrap of its time counter (`tests/time_wrap`), the reset skew
+unit run of the top (`tests/policy_reset_skew`), and the four-state reset
+check (the RTL as Yosys elaborates it, in Icarus). `.ci/run` passed in
+1,997 s on a clean clone of cf41158 with an empty HOME, niced, beside the
+top's ECO stage of `make signoff` on 8 threads. Its longest parts are the
+top's function run on 6 threads (mutants alone took 1,649 s there, since
+every mutant reruns the twelve top bench runs) and the slice's function run
+and flow through global placement beside it.
 
-`make signoff` builds both levels from the sources to GDS (release 1.1),
-applies ECO 1 to the top's routed database (`make eco1_final`), runs the
-sign-off command on the slice, the released top and the ECO'd top, then
-flat timing (`scripts/flat_timing.py`), the scan shift simulation
+`make signoff` builds both levels from the sources to GDS, runs the
+sign-off command on the slice and the top, then flat timing
+(`scripts/flat_timing.py`), the scan shift simulation
 (`tests/scan_shift/run.sh`) and the own target checks
-(`scripts/check_targets.py`, `scripts/check_ir_split.py`) on the ECO'd top,
-and fails unless every one passes. `make handoff` collects the hand-off
-views listed above, the top's from the ECO'd top; `make handoff
-HANDOFF_TOP_WORK=build/smilax_shp` collects release 1.1's top instead.
-Each flow stage reruns only when the content of its inputs changes, so
+(`scripts/check_targets.py`, `scripts/check_ir_split.py`), and fails unless
+every one passes. `make handoff` collects the hand-off views listed above.
+The slice is synthesized from the files that its sign-off configuration
+lists, so a change to the top's RTL alone leaves the slice's stages as they
+are. Each flow stage reruns only when the content of its inputs changes, so
 `build/` may be a link to a cache folder, and every result can be rebuilt
 from committed files. On one machine the slice's detailed route repeats
 exactly: routed three times from the same `4_cts.odb` at the pinned 8
@@ -294,7 +301,8 @@ check in `scripts/check_targets.py`, `scripts/check_ir_split.py`,
 of `tests/own_checks/run.sh` (`make own_checks_selftest`), and the slice
 ECO's reroute guard on the flow's `gcd` example with 30 cells made wider
 and one routing iteration, and the ECO's neighbour and end-cap patch guards
-on the routed `gcd` after an extraction (`make eco_guard_selftest`). The benches were
+on the routed `gcd` after an extraction (`make eco_guard_selftest`). `tests/policy_reset_skew` fails on the RTL before the reset mend
+(a refused `POLICY_CMD` write of 1 that was still written). The benches were
 each seen to fail on stand-ins with planted faults, each new bench test on a
 planted fault in a scratch copy of the RTL, `tests/link` on an extra credit,
 a dropped credit and a two-entry queue, the floorplan check's new scan pin
