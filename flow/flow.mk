@@ -50,11 +50,13 @@ endef
 # swaps flavours, then swaps flavours alone on the extracted wires. The top
 # repairs with buffers and routes every net again (eco.tcl), then splits
 # the nets that its new wires leave over the slew limit, then sizes cells
-# and swaps flavours (eco_round.tcl).
+# and swaps flavours, then puts delay buffers in front of data pins under
+# the hold margin (eco_round.tcl).
 SLICE_SKIP_ECO ?= 0
 SLICE_ECO_RUNS = eco_choose.tcl:1 eco_apply.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_apply.tcl:3
 TOP_SKIP_ECO ?= 0
-TOP_ECO_RUNS = eco.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_apply.tcl:3
+TOP_ECO_RUNS = eco.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_apply.tcl:3 \
+  eco_choose.tcl:4 eco_apply.tcl:4
 
 # $(1) results folder, $(2) stamp file, $(3) input files, $(4) ORFS call,
 # $(5) settings, $(6) skip, $(7) script:round pairs, run in turn

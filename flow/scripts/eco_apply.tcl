@@ -2,14 +2,15 @@
 # chose, on a fresh load of the routed database.
 #
 # A swap between flavours of one layout keeps every pin, so its wires stay.
-# A cell that takes a new size, or a buffer that splits a net, is legalized
-# with every other cell locked, and only its own nets are routed again,
+# A cell that takes a new size, a buffer that splits a net, or a delay
+# buffer in front of a data pin (a hold line) is legalized with every
+# other cell locked, and only its own nets are routed again,
 # incrementally on the stored global route. This session extracts nothing
 # before it writes its database, since extraction drops the end-cap
 # patches of every wire. Guards stop the stage on an unparsed change, a
 # cell that moved or changed without being on the list, a new cell other
-# than the split buffers, routing violations left by the reroute, and, in
-# eco_patches.tcl, more than 1% of the nets off the list with changed
+# than the split and hold buffers, routing violations left by the reroute,
+# and, in eco_patches.tcl, more than 1% of the nets off the list with changed
 # wires or a database that holds less than half the end-cap patches of the
 # one it came from.
 
@@ -42,6 +43,7 @@ set f [open $change_file]
 set swaps {}
 set resizes {}
 set splits {}
+set holds {}
 while {[gets $f line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
@@ -60,6 +62,19 @@ while {[gets $f line] >= 0} {
       }
     }
     lappend splits [list $net_name $master_name $x $y $pins]
+    continue
+  }
+  # A hold line puts a count of buffers in series in front of one pin.
+  if {![catch {llength $line} n] && $n == 7 && [lindex $line 0] eq "hold"} {
+    lassign $line - net_name master_name x y pin count
+    set net [$block findNet $net_name]
+    set iterm [$block findITerm $pin]
+    if {$net eq "NULL" || [$db findMaster $master_name] eq "NULL" || ![string is double -strict $x]
+        || ![string is double -strict $y] || ![string is integer -strict $count] || $count < 1
+        || $iterm eq "NULL" || [$iterm getNet] ne $net || [sta::find_pin $pin] eq "NULL"} {
+      utl::error FLW 991 "ECO: no net, buffer, place, count or load pin for: $line"
+    }
+    lappend holds [list $net_name $master_name $x $y $pin $count]
     continue
   }
   if {[catch {llength $line} n] || $n != 2} {
@@ -84,10 +99,10 @@ foreach {inst master} $swaps {
   $inst swapMaster $master
 }
 
-# new sizes and split buffers: legalize them alone, then reroute their nets
+# new sizes, split and hold buffers: legalize them alone, then reroute their nets
 set touched [dict create]
 set new_cells {}
-if {[llength $resizes] > 0 || [llength $splits] > 0} {
+if {[llength $resizes] > 0 || [llength $splits] > 0 || [llength $holds] > 0} {
   if {![grt::have_routes]} {
     utl::error FLW 996 "ECO: the routed database holds no global route"
   }
@@ -134,6 +149,43 @@ if {[llength $resizes] > 0 || [llength $splits] > 0} {
           odb::dbWire_destroy [$net getWire]
         }
       }
+    }
+  }
+  set index 0
+  foreach hold $holds {
+    lassign $hold net_name master_name x y pin count
+    set iterm [$block findITerm $pin]
+    for {set n 0} {$n < $count} {incr n} {
+      set net [$iterm getNet]
+      dict set touched [$net getName] 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      set known [dict create]
+      foreach inst [$block getInsts] {
+        dict set known [$inst getName] 1
+      }
+      insert_buffer -buffer_cell $master_name -load_pins [list [sta::find_pin $pin]] -location [list $x $y] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      incr index
+      set added {}
+      foreach inst [$block getInsts] {
+        if {![dict exists $known [$inst getName]]} {
+          lappend added $inst
+        }
+      }
+      set driver NULL
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {[llength $added] != 1 || [[[lindex $added 0] getMaster] getName] ne $master_name || $driver ne [lindex $added 0]} {
+        utl::error FLW 1014 "ECO: a hold buffer in front of $pin was not made as listed"
+      }
+      $driver setPlacementStatus PLACED
+      lappend new_cells [$driver getName]
+      dict set touched [[$iterm getNet] getName] 1
     }
   }
   detailed_placement
@@ -225,11 +277,11 @@ foreach {inst master} [concat $swaps $resizes] {
 }
 set cells_after [cell_places $block]
 if {[dict size $cells_after] != [dict size $cells_before] + [llength $new_cells]} {
-  utl::error FLW 997 "ECO: [dict size $cells_before] cells before and [llength $new_cells] split buffers, [dict size $cells_after] after"
+  utl::error FLW 997 "ECO: [dict size $cells_before] cells before and [llength $new_cells] split or hold buffers, [dict size $cells_after] after"
 }
 foreach name $new_cells {
   if {![dict exists $cells_after $name] || [dict exists $cells_before $name]} {
-    utl::error FLW 997 "ECO: split buffer $name is not a new cell"
+    utl::error FLW 997 "ECO: buffer $name is not a new cell"
   }
 }
 dict for {name old} $cells_before {
@@ -242,7 +294,7 @@ dict for {name old} $cells_before {
 }
 set changed [check_neighbours $wires_before [wire_entries $block] $touched]
 check_patches $patches_before [wire_patches $block]
-utl::info FLW 994 "ECO round $::eco_round: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes and [llength $new_cells] split buffers with [dict size $touched] nets routed again and $changed beside them changed"
+utl::info FLW 994 "ECO round $::eco_round: [expr {[llength $swaps] / 2}] flavour swaps in place, [expr {[llength $resizes] / 2}] new sizes and [llength $new_cells] split or hold buffers with [dict size $touched] nets routed again and $changed beside them changed"
 write_db $::env(RESULTS_DIR)/$::eco_output
 
 # slack on this database's own extraction

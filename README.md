@@ -52,7 +52,9 @@ extraction), and SIGNOFF PASS with `--release` (29 checks) on the same
 build. The top is routed with 0 violations, but its post-route ECO is not
 done: after round 1, which rerouted every signal net, it read -6.95 ps
 setup and -9.26 ps hold, and four pins over the slew limit; round 2 then
-stopped on an output port among the slew violators, which 413880f mends.
+stopped on an output port among the slew violators, which 413880f mends,
+and no round after round 1 repaired hold, for which the top's ECO now has
+a fourth round.
 The top's final stage and sign-off, flat timing, the scan shift simulation
 and the top's own checks have not run on this RTL. The slice's figures
 come from the flow of cf41158; 413880f changes a script of the ECO stage
@@ -140,9 +142,10 @@ the own target checks and the hand-off.
 
 Open:
 
-- The top's layout of the RTL at this commit: its post-route ECO (no round
-  after round 1 repairs hold, and round 1's reroute of every signal net
-  turned +10.04 ps of hold into -9.26 ps), final stage and sign-off; flat
+- The top's layout of the RTL at this commit: its post-route ECO (round
+  1's reroute of every signal net turned +10.04 ps of hold into -9.26 ps;
+  a fourth round now puts delay buffers in front of the data pins under
+  the hold margin, which has run on `gcd` alone), final stage and sign-off; flat
   timing in all four placements with the port set unchanged; the scan
   shift simulation; the top's own checks; `make handoff`; and the release
   that follows. Until then the figures of the table above are release
@@ -300,8 +303,11 @@ check in `scripts/check_targets.py`, `scripts/check_ir_split.py`,
 `scripts/flat_timing.py` and `tests/scan_shift/run.sh` on the planted inputs
 of `tests/own_checks/run.sh` (`make own_checks_selftest`), and the slice
 ECO's reroute guard on the flow's `gcd` example with 30 cells made wider
-and one routing iteration, and the ECO's neighbour and end-cap patch guards
-on the routed `gcd` after an extraction (`make eco_guard_selftest`). `tests/policy_reset_skew` fails on the RTL before the reset mend
+and one routing iteration, the ECO's neighbour and end-cap patch guards
+on the routed `gcd` after an extraction, and the top's hold round, whose
+check failed on an empty change list (hold stayed at -28.55 ps) and whose
+apply session stops on a hold line that names another net (`make
+eco_guard_selftest`). `tests/policy_reset_skew` fails on the RTL before the reset mend
 (a refused `POLICY_CMD` write of 1 that was still written). The benches were
 each seen to fail on stand-ins with planted faults, each new bench test on a
 planted fault in a scratch copy of the RTL, `tests/link` on an extra credit,
