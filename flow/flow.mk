@@ -51,7 +51,8 @@ endef
 # repairs with buffers and routes every net again (eco.tcl), then splits
 # the nets that its new wires leave over the slew limit, then sizes cells
 # and swaps flavours, then puts delay buffers in front of data pins under
-# the hold margin (eco_round.tcl).
+# the hold margin. Each level's rounds after the first are in eco_rounds.tcl
+# beside its config.mk, which its ECO stage alone hashes.
 SLICE_SKIP_ECO ?= 0
 SLICE_ECO_RUNS = eco_choose.tcl:1 eco_apply.tcl:1 eco_choose.tcl:2 eco_apply.tcl:2 eco_choose.tcl:3 eco_apply.tcl:3
 TOP_SKIP_ECO ?= 0
@@ -120,7 +121,7 @@ slice_route: slice_cts
 	  $(SLICE_ORFS) do-route,$(SLICE_CORES))
 
 slice_eco: slice_route
-	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) \
+	$(call eco_stage,$(SLICE_RESULTS),$(SLICE_STAMPS)/eco,$(SLICE_SDC) $(SLICE_CONFIG) $(FLOW_DIR)/shaper_slice/eco_rounds.tcl \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(SLICE_ORFS),$(SLICE_CORES),$(SLICE_SKIP_ECO),$(SLICE_ECO_RUNS))
 
 slice_final: slice_eco
@@ -191,7 +192,7 @@ top_route: top_cts
 	  $(TOP_ORFS) do-route,$(TOP_CORES))
 
 top_eco: top_route
-	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(SLICE_VIEWS) \
+	$(call eco_stage,$(TOP_RESULTS),$(TOP_STAMPS)/eco,$(TOP_SDC) $(TOP_CONFIG) $(FLOW_DIR)/smilax_shp/eco_rounds.tcl $(SLICE_VIEWS) \
 	  $(addprefix $(SCRIPTS)/,stage_timing.tcl eco.tcl eco_port_skew.tcl eco_round.tcl eco_choose.tcl eco_apply.tcl eco_patches.tcl),$(TOP_ORFS),$(TOP_CORES),$(TOP_SKIP_ECO),$(TOP_ECO_RUNS))
 
 top_final: top_eco
