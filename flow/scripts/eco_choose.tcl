@@ -215,7 +215,7 @@ proc split_plan {} {
   return $plan
 }
 
-# Hold: each data pin whose hold slack is under the hold margin gets a
+# Hold: each data pin whose hold slack is under the round's margin gets a
 # delay buffer in front of it, at its cell, and is timed again, until it
 # meets the margin or has the round's most buffers. A buffer that would take
 # the pin's setup slack under the setup margin is not counted, and the pin
@@ -230,13 +230,14 @@ proc pin_slack {pin min_max} {
 }
 
 proc hold_plan {} {
-  lassign $::eco_moves hold_buffer most
+  lassign $::eco_moves hold_buffer most margin
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  if {[[ord::get_db] findMaster $hold_buffer] eq "NULL" || ![string is integer -strict $most] || $most < 1} {
-    utl::error FLW 1019 "ECO: round $::eco_round: no buffer or count in the moves: $::eco_moves"
+  if {[[ord::get_db] findMaster $hold_buffer] eq "NULL" || ![string is integer -strict $most] || $most < 1
+      || ![string is double -strict $margin]} {
+    utl::error FLW 1019 "ECO: round $::eco_round: no buffer, count or margin in the moves: $::eco_moves"
   }
-  set ends [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+  set ends [find_timing_paths -path_delay min -slack_max $margin \
               -group_path_count 10000 -endpoint_path_count 1]
   set names {}
   foreach end $ends {
@@ -259,7 +260,7 @@ proc hold_plan {} {
     set net_name [[$iterm getNet] getName]
     set first [pin_slack $sta_pin min]
     set count 0
-    while {$count < $most && [pin_slack $sta_pin min] < $::env(ECO_HOLD_MARGIN)} {
+    while {$count < $most && [pin_slack $sta_pin min] < $margin} {
       insert_buffer -buffer_cell $hold_buffer -load_pins [list $sta_pin] -location [list $x $y] \
         -buffer_name eco_hold_trial_$index -net_name eco_hold_trial_net_$index
       incr index

@@ -7,8 +7,8 @@
 # swap (the loop in eco_choose.tcl) or hold. A split round's moves are the
 # slew in ps over which a load pin's net is split, at either corner, the
 # split buffer, and optionally the driver for a buffer whose net has one
-# load over the limit. A hold round's moves are the delay buffer and the
-# most buffers that one data pin may get. The settings stay out of the
+# load over the limit. A hold round's moves are the delay buffer, the
+# most buffers that one data pin may get, and the hold margin in ps. The settings stay out of the
 # level's config.mk, which every stage before the ECO reads.
 set ::eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 # ECO_ROUND_SPEC gives a round of its own (input, output, mode, moves), for

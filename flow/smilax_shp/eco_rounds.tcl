@@ -16,9 +16,12 @@
 # well as setup (the run of cf41158 read +20.02 ps of hold at global route
 # and -9.26 ps after round 1, on an input path into slice 0's queue-manager
 # port skid), so round 4 puts up to three BUFx2 RVT buffers in front of
-# each data pin under the hold margin.
+# each data pin under 5 ps of hold. Its margin is half the flow's hold
+# margin (ECO_HOLD_MARGIN, 10 ps, with which round 1 repairs), so that it
+# buffers the pins that the reroute took down, not every pin near the
+# margin, each of which is a net routed again.
 set eco_rounds {
   2 {5_4_eco_1.odb 5_4_eco_2.odb split {288 BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_SL}}
   3 {5_4_eco_2.odb 5_4_eco_3.odb repair vt_swap,sizeup}
-  4 {5_4_eco_3.odb 5_4_eco.odb hold {BUFx2_ASAP7_75t_R 3}}
+  4 {5_4_eco_3.odb 5_4_eco.odb hold {BUFx2_ASAP7_75t_R 3 5}}
 }

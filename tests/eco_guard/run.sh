@@ -65,7 +65,7 @@ else
 fi
 
 # the hold round, on the routed gcd with constraints of its own
-hold=(ECO_ROUND_SPEC="5_3_fillcell.odb 5_4_eco_hold.odb hold {BUFx2_ASAP7_75t_R 3}"
+hold=(ECO_ROUND_SPEC="5_3_fillcell.odb 5_4_eco_hold.odb hold {BUFx2_ASAP7_75t_R 3 0}"
   FLOW_SCRIPTS="$root/flow/scripts" SDC_SOURCE="$root/tests/cases/eco_hold/gcd.sdc"
   CORNERS="slow fast" SLOW_LIB_FILES='$(WC_NLDM_LIB_FILES)' FAST_LIB_FILES='$(BC_NLDM_LIB_FILES)'
   ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=5 ECO_SETUP_ITERATIONS=10 ECO_ROUTE_ITERATIONS=10)
@@ -97,7 +97,7 @@ other=$(grep -m2 '^hold ' "$results/5_4_eco_changes_4.txt" | tail -n 1 | cut -d'
   echo "$first" | awk -v n="$other" '{$2 = n; print}'; } > "$results/5_4_eco_changes_5.txt"
 status=0
 "${orfs[@]}" run RUN_SCRIPT="$root/flow/scripts/eco_apply.tcl" ECO_ROUND=5 RUN_LOG_NAME_STEM=eco_guard_hold_bad \
-  "${hold[@]}" ECO_ROUND_SPEC="5_3_fillcell.odb 5_4_eco_bad.odb hold {BUFx2_ASAP7_75t_R 3}" \
+  "${hold[@]}" ECO_ROUND_SPEC="5_3_fillcell.odb 5_4_eco_bad.odb hold {BUFx2_ASAP7_75t_R 3 0}" \
   > "$out/hold_bad.log" 2>&1 || status=$?
 line=$(grep -m1 'ERROR FLW-0991' "$out/hold_bad.log" || true)
 if [[ $status -ne 0 && -n $line && $first != "" && $other != "" ]]; then
