@@ -44,21 +44,31 @@ rules it had left open (which cycle's R a link takes, when `saturated`,
 `up_ready`, the flags and STATUS.no_policy show, and how soon an update
 reaches its slice).
 
-The layout of this RTL is built and judged by the run of cf41158
-([runs/mended_layout.rst](runs/mended_layout.rst)). The slice is signed
-off: SIGNOFF PASS (28 checks), +6.4 ps setup at SS and +9.9 ps hold at FF,
-after three ECO rounds on its routed database (-28.51 ps on the first
-extraction), and SIGNOFF PASS with `--release` (29 checks) on the same
-build. The top is routed with 0 violations, but its post-route ECO is not
-done: after round 1, which rerouted every signal net, it read -6.95 ps
-setup and -9.26 ps hold, and four pins over the slew limit; round 2 then
-stopped on an output port among the slew violators, which 413880f mends,
-and no round after round 1 repaired hold, for which the top's ECO now has
-a fourth round.
-The top's final stage and sign-off, flat timing, the scan shift simulation
-and the top's own checks have not run on this RTL. The slice's figures
-come from the flow of cf41158; 413880f changes a script of the ECO stage
-that both levels read, so the next build runs the slice's ECO again.
+The layout of this RTL was built and judged by the run of cf41158
+([runs/mended_layout.rst](runs/mended_layout.rst)). That run signed off
+the slice: SIGNOFF PASS (28 checks), +6.4 ps setup at SS and +9.9 ps hold
+at FF, after three ECO rounds on its routed database (-28.51 ps on the
+first extraction), and SIGNOFF PASS with `--release` (29 checks) on the
+same build. It routed the top with 0 violations, but stopped in the top's
+post-route ECO: after round 1, which reroutes every signal net, the top
+read -6.95 ps setup and -9.26 ps hold, and four pins over the slew limit;
+round 2 stopped on an output port among the slew violators, which 413880f
+mends, and no later round repaired hold. The top's ECO now has a fourth
+round, which puts delay buffers in front of data pins under 5 ps of hold;
+it has run on the flow's `gcd` example alone (-28.55 ps to +16.48 ps), not
+on the top. The top's final stage and sign-off, flat timing, the scan
+shift simulation, the top's own checks and `make handoff` have not run on
+this RTL.
+
+The scripts of the ECO stage that both levels read changed after the run
+of cf41158, so the slice's sign-off there is not from the flow at this
+commit. A second build at this commit's flow
+([runs/mended_layout_second.rst](runs/mended_layout_second.rst)) repeated
+the slice's stages up to its routed database byte for byte, and its ECO's
+first round and its second round's choice read as in the run of cf41158;
+the rest of that build, and the slice's sign-off at this flow, had not
+run when this was written. Each level's ECO rounds now sit in a file of that level's own, so a change
+to the top's rounds no longer reruns the slice's ECO.
 
 **Release 1.1 is commit 74e52a3, and it is the last signed-off release:
 SIGNOFF PASS for `shaper_slice` and for `smilax_shp`**, from one `make
@@ -142,18 +152,24 @@ the own target checks and the hand-off.
 
 Open:
 
+- The slice's sign-off from the flow at this commit, in the same run as
+  the top's.
 - The top's layout of the RTL at this commit: its post-route ECO (round
   1's reroute of every signal net turned +10.04 ps of hold into -9.26 ps;
   a fourth round now puts delay buffers in front of the data pins under
-  the hold margin, which has run on `gcd` alone), final stage and sign-off; flat
-  timing in all four placements with the port set unchanged; the scan
+  5 ps of hold, which has run on `gcd` alone), final stage and sign-off;
+  flat timing in all four placements with the port set unchanged; the scan
   shift simulation; the top's own checks; `make handoff`; and the release
   that follows. Until then the figures of the table above are release
   1.1's, and the top rows of `runs/signoff.csv` too. No item stands in
   [signoff/pending](signoff/pending).
 - The slice's clock slew reads 59.48 ps at TT against 60
   (`store.bank[0].unit.entry_word[5][58]`), where release 1.1 read 17.5
-  ps; the leaf was not looked at.
+  ps. That flop stands 22.8 um west and 7.8 um north of its leaf buffer
+  (a BUFx12 driving three flops and a load cell), where the leaf's other
+  flops stand within 5 um; the slice, unlike the top, sets no limit on a
+  register's distance from its leaf (CLOCK_LEAF_REACH). Why the flop lies
+  there was not read.
 - The slice ECO's router stops on the pin of a net that the ECO does not
   touch (DRT-1231, a pin with no access point). The ECO stage then starts a
   new session that routes that net again with the touched ones, which in
@@ -292,7 +308,10 @@ nets (total wire 593,590 um against 593,608, vias 955,411 against 955,495;
 negative slack. Its first reading after extraction was -47.02 ps where the
 repeated route reads -46.46 ps, with five nets to split against four. So a
 result rebuilt on another machine can differ, and sign-off rests on margins
-that carry that spread: both routes passed sign-off at both levels.
+that carry that spread: both routes passed sign-off at both levels. The
+mended RTL's slice has been built up to its routed database on three
+machines in turn, and each build gave the same database (SHA-1 aebc324e...;
+[runs/mended_layout_second.rst](runs/mended_layout_second.rst)).
 
 The project's own checks were each seen to fail on a bad input: the
 four-state check with `tests/xcheck/run +skip_core_reset`,
