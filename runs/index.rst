@@ -72,7 +72,7 @@ top   release 1.2, ECO'd top   8e7a14b  sign-off              +10.4      0.00   
 slice mended RTL sign-off      cf41158  sign-off              +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout.rst
 slice mended RTL --release     cf41158  sign-off, release     +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout.rst
 top   mended RTL, ECO stopped  cf41158  ECO round 1           -6.95      -0.007     -9.26     0          n/a   725.220 x 362.610   mended_layout.rst
-slice mended RTL, second build 7d244bc  ECO round 1           -28.27     -0.080     +9.62     0          n/a   194.400 x 155.520   mended_layout_second.rst
+slice mended RTL, second build 7d244bc  ECO round 2           +3.12      0.00       +9.63     0          n/a   194.400 x 155.520   mended_layout_second.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -113,5 +113,5 @@ mended_layout.rst: the slice signed off, the top stopped in its ECO stage.
 
 Its second build, of the slice alone at 7d244bc on a new machine, is in
 mended_layout_second.rst: the routed slice repeated byte for byte, and the
-ECO's first round repeated its figures; the rest had not run when the
-record was written.
+ECO's first two rounds repeated their figures; the rest had not run when
+the record was written.

@@ -13,7 +13,11 @@ round's tests on the flow's ``gcd`` example beside its placement.
 
 Outcome: the slice's stages up to its fill repeated the run of cf41158
 (runs/mended_layout.rst) to the last digit the flow prints, and its routed
-database has the same SHA-1 (aebc324e...). Its ECO stage then repeated that run's figures as far as it had come when this record was written: round 1 -28.27 ps setup and +9.62 ps hold, round 2's choice of 23 swaps and 2 sizes (+6.51 ps on its own estimate); round 2's apply session was routing, with round 3, the final stage and the views still to come. The top was not
+database has the same SHA-1 (aebc324e...). Its ECO stage then repeated that
+run's figures as far as it had come when this record was written: round 1
+-28.27 ps setup and +9.62 ps hold, round 2 (23 swaps and 2 sizes, 5 nets
+routed again and 1 beside them changed) +3.12 ps setup and +9.63 ps hold;
+round 3, the final stage and the views were still to come. The top was not
 built: it needs the slice's views, and its flow (about 3.5 hours to the end
 of its ECO in the run of cf41158) and sign-off do not fit in what was left
 of the session. So no figure of the top, and no sign-off of either level,
@@ -31,9 +35,8 @@ Detailed route (extracted)   -28.51         -0.082      +9.55       0 violations
                                                                     as in the run of cf41158
 ECO round 1 (splits)         -28.27         -0.080      +9.62       4 nets split; 9 nets routed,
                                                                     19 beside them changed
-ECO round 2 (sizes, swaps)   not read       not read    not read    23 swaps, 2 sizes chosen (+6.51
-                                                                    ps on the chooser's estimate);
-                                                                    apply running
+ECO round 2 (sizes, swaps)   +3.12          0.00        +9.63       23 swaps, 2 sizes; 5 nets
+                                                                    routed, 1 beside them changed
 ECO round 3 (swaps)          not run
 ============================ ============== =========== =========== ================================
 
@@ -105,8 +108,8 @@ Slice detailed route             122.5 min    beside the landing checks of 7d244
                                               (97.4 min in the run of cf41158)
 Slice ECO round 1                87 min       20:08 to 21:35, two apply sessions
                                               (69 min in the run of cf41158)
-Slice ECO round 2                running      choose 21:35 to 21:44; apply still
-                                              routing at 22:30
+Slice ECO round 2                63 min       21:35 to 22:38 (56 min in the run of
+                                              cf41158)
 ``.ci/run``                      35 min       19:26 to 20:02, clean clone of 7d244bc,
                                               niced, beside the slice's detailed route
 ================================ ============ =========================================
@@ -117,6 +120,6 @@ What was not run
 - The top's flow from synthesis on, so its ECO with the new hold round has
   not run on the top, and the top's sign-off, flat timing, the scan shift
   simulation, the top's own checks and ``make handoff``.
-- The slice's ECO rounds 2 (its apply) and 3, final stage, GDS and views
+- The slice's ECO round 3, final stage, GDS and views
   were still running when this record was written, and the slice's
   sign-off at this flow has not run.

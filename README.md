@@ -65,7 +65,8 @@ of cf41158, so the slice's sign-off there is not from the flow at this
 commit. A second build at this commit's flow
 ([runs/mended_layout_second.rst](runs/mended_layout_second.rst)) repeated
 the slice's stages up to its routed database byte for byte, and its ECO's
-first round and its second round's choice read as in the run of cf41158;
+first two rounds read as in the run of cf41158 (+3.12 ps setup and +9.63
+ps hold after round 2);
 the rest of that build, and the slice's sign-off at this flow, had not
 run when this was written. Each level's ECO rounds now sit in a file of that level's own, so a change
 to the top's rounds no longer reruns the slice's ECO.
