@@ -73,6 +73,8 @@ slice mended RTL sign-off      cf41158  sign-off              +6.4       0.00   
 slice mended RTL --release     cf41158  sign-off, release     +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout.rst
 top   mended RTL, ECO stopped  cf41158  ECO round 1           -6.95      -0.007     -9.26     0          n/a   725.220 x 362.610   mended_layout.rst
 slice mended RTL, second build 7d244bc  ECO round 2           +3.12      0.00       +9.63     0          n/a   194.400 x 155.520   mended_layout_second.rst
+slice mended RTL, third build  6ce4a09  sign-off              +6.4       0.00       +9.9      0          0     194.400 x 155.520   mended_layout_third.rst
+top   mended RTL, third build  6ce4a09  ECO round 2           -6.59      -0.007     -8.91     0          n/a   725.220 x 362.610   mended_layout_third.rst
 ===== ======================== ======== ===================== ========== ========== ========= ========== ===== =================== =========================
 
 The scratch top run was made on a copy with one instance renamed by hand and
@@ -115,3 +117,9 @@ Its second build, of the slice alone at 7d244bc on a new machine, is in
 mended_layout_second.rst: the routed slice repeated byte for byte, and the
 ECO's first two rounds repeated their figures; the rest had not run when
 the record was written.
+
+Its third build, of both levels at 6ce4a09 on another new machine, is in
+mended_layout_third.rst: the slice repeated byte for byte and signed off
+from this flow, and the top repeated the run of cf41158 to the end of its
+ECO round 1 and went on into rounds 2 and 3; its hold round, final stage
+and sign-off had not run when the record was written.

@@ -60,16 +60,18 @@ on the top. The top's final stage and sign-off, flat timing, the scan
 shift simulation, the top's own checks and `make handoff` have not run on
 this RTL.
 
-The scripts of the ECO stage that both levels read changed after the run
-of cf41158, so the slice's sign-off there is not from the flow at this
-commit. A second build at this commit's flow
-([runs/mended_layout_second.rst](runs/mended_layout_second.rst)) repeated
-the slice's stages up to its routed database byte for byte, and its ECO's
-first two rounds read as in the run of cf41158 (+3.12 ps setup and +9.63
-ps hold after round 2);
-the rest of that build, and the slice's sign-off at this flow, had not
-run when this was written. Each level's ECO rounds now sit in a file of that level's own, so a change
-to the top's rounds no longer reruns the slice's ECO.
+The run of this commit's flow
+([runs/mended_layout_third.rst](runs/mended_layout_third.rst), `make
+signoff SIGNOFF_RECORD=--record` on an empty build folder) signed off the
+slice: SIGNOFF PASS (28 checks), with the same figures as the run of
+cf41158 (+6.4 ps setup at SS, +9.9 ps hold at FF), from the same routed
+database byte for byte. In that run the top repeated the run of cf41158
+to the end of its ECO round 1 (-6.95 ps setup, -9.26 ps hold), and its
+round 2 then split its slew violators (-6.59 ps and -8.91 ps); its
+round 3, the hold round, the final stage and the top's sign-off had not
+finished when this was written. Each level's ECO rounds sit in a file of
+that level's own, so a change to the top's rounds does not rerun the
+slice's ECO.
 
 **Release 1.1 is commit 74e52a3, and it is the last signed-off release:
 SIGNOFF PASS for `shaper_slice` and for `smilax_shp`**, from one `make
@@ -153,12 +155,11 @@ the own target checks and the hand-off.
 
 Open:
 
-- The slice's sign-off from the flow at this commit, in the same run as
-  the top's.
 - The top's layout of the RTL at this commit: its post-route ECO (round
-  1's reroute of every signal net turned +10.04 ps of hold into -9.26 ps;
-  a fourth round now puts delay buffers in front of the data pins under
-  5 ps of hold, which has run on `gcd` alone), final stage and sign-off;
+  1's reroute of every signal net turns +10.04 ps of hold into -9.26 ps;
+  a fourth round puts delay buffers in front of the data pins under 5 ps
+  of hold, which has run on `gcd` alone, and not yet on the top), final
+  stage and sign-off, in the same run as the slice's sign-off;
   flat timing in all four placements with the port set unchanged; the scan
   shift simulation; the top's own checks; `make handoff`; and the release
   that follows. Until then the figures of the table above are release
@@ -168,9 +169,10 @@ Open:
   (`store.bank[0].unit.entry_word[5][58]`), where release 1.1 read 17.5
   ps. That flop stands 22.8 um west and 7.8 um north of its leaf buffer
   (a BUFx12 driving three flops and a load cell), where the leaf's other
-  flops stand within 5 um; the slice, unlike the top, sets no limit on a
-  register's distance from its leaf (CLOCK_LEAF_REACH). Why the flop lies
-  there was not read.
+  flops stand within 5 um. It has stood there since detailed placement and
+  the tree stage did not move it, so the tree builder's clustering drew
+  the long leaf; the slice, unlike the top, sets no limit on a register's
+  distance from its leaf (CLOCK_LEAF_REACH).
 - The slice ECO's router stops on the pin of a net that the ECO does not
   touch (DRT-1231, a pin with no access point). The ECO stage then starts a
   new session that routes that net again with the touched ones, which in
@@ -220,11 +222,12 @@ Open:
   come from flops, which the late flag no longer does, and bits 9 to 0 of
   the wheel's `pop_return_time` are unused. The RTL change above mends the
   six defects alone, so both are left.
-- The slice's route repeats on one machine at its pinned 8 threads: three
-  routes from one `4_cts.odb` gave the same `5_2_route.odb`, and release
-  1.2's run rebuilt release 1.1's databases byte for byte. Across sessions
-  on other machines it did not repeat (see Building and testing), so a
-  rebuild elsewhere can give other slice and top figures.
+- Release 1.0's slice route did not repeat in a later session on another
+  machine (see Building and testing), while the mended RTL's slice gave
+  the same routed database on four machines and its top the same figures
+  on two up to its ECO round 1. Why the first did not repeat was not
+  found, so a rebuild elsewhere can still give other slice and top
+  figures.
 
 ## Policy table clear
 
@@ -310,9 +313,10 @@ negative slack. Its first reading after extraction was -47.02 ps where the
 repeated route reads -46.46 ps, with five nets to split against four. So a
 result rebuilt on another machine can differ, and sign-off rests on margins
 that carry that spread: both routes passed sign-off at both levels. The
-mended RTL's slice has been built up to its routed database on three
+mended RTL's slice has been built up to its routed database on four
 machines in turn, and each build gave the same database (SHA-1 aebc324e...;
-[runs/mended_layout_second.rst](runs/mended_layout_second.rst)).
+[runs/mended_layout_second.rst](runs/mended_layout_second.rst),
+[runs/mended_layout_third.rst](runs/mended_layout_third.rst)).
 
 The project's own checks were each seen to fail on a bad input: the
 four-state check with `tests/xcheck/run +skip_core_reset`,
